@@ -124,7 +124,7 @@ Bits 2:0 of every descriptor give its command. Commands are executed in the orde
      - the unit layout below
    * - 1
      - context initialization
-     - bits 8:3 ``SliceQpY`` (0 to 63), bits 10:9 initialization type (0 to 2)
+     - bits 8:3 ``SliceQpY`` (0 to 63), bits 10:9 initialization type (0 to 2; 3 is consumed and ignored, and sets ``ERROR.opcode``)
    * - 2
      - snapshot save
      - none; copies both context macros into the snapshot
@@ -217,11 +217,16 @@ Residual unit descriptor:
      - ignored
 
 A unit descriptor is malformed when a size is outside 2 to 6, ``chroma`` is set with a luma size below 8, a chroma coded flag is set without ``chroma``, ``cbf_y`` is set without ``luma``, ``joint`` is set with ``jcc_mode`` 0, or ``part`` is not 0 on a unit that opens a group.
-The block then takes the unit's ``prs_ad`` transfer, returns its range and offset unchanged with ``bitpos`` 0 and the error flag, sends nothing to the transform or reconstruction, and sets ``ERROR.unit``.
+The block then takes the unit's ``prs_ad`` transfer, returns its range, offset and ``bitpos`` unchanged with the error flag, sends nothing to the transform or reconstruction, and sets ``ERROR.unit``.
+
+In a joint Cb-Cr unit ``jcc_mode`` alone selects the coded chroma block, Cb for modes 1 and 2 and Cr for mode 3, and ``cbf_cb`` and ``cbf_cr`` are not read.
+``joint`` without ``chroma`` is ignored.
+A unit with neither ``luma`` nor ``chroma`` is well formed: it reads no bits, sends no words and counts in the unit sequence number.
 
 Units of one coding unit that share a coefficient buffer half (the subpartitions of an intra subpartition coding unit) carry ``group_end`` 0 on all but the last.
 Their coefficients are held until the last unit of the group is decoded, so the transform can wait for ``lfnst_idx`` without stopping the decoder.
 A group holds at most four units, with at most 32 coded luma subblocks each and chroma only in the last.
+The parser must keep within these limits, and the block's output for a group beyond them is not specified.
 
 Bitstream handover
 ~~~~~~~~~~~~~~~~~~
@@ -299,7 +304,8 @@ Sample k of a word (bits 16k+15 to 16k) is the sample at column k mod 4 and row 
 
 Every block of a unit that is not transform-skipped is sent in full, coded or not, as words in raster order of its subblocks, luma first, then Cb, then Cr.
 Subblocks outside the coded region (beyond 32 in a 64-wide or 64-high luma block) and uncoded subblocks are sent as zeros.
-In a joint Cb-Cr unit only the coded chroma block is sent, Cb for ``jcc_mode`` 1 and 2 and Cr for mode 3.
+In a joint Cb-Cr unit only the coded chroma block is sent, Cb for ``jcc_mode`` 1 and 2 and Cr for mode 3, with the joint bit set.
+A unit whose blocks are all transform-skipped sends no coefficient word.
 A transform-skipped block goes round the transform straight to the residual return.
 
 The transform returns one residual word for each coefficient word, in the order received, with the same info.
@@ -358,7 +364,8 @@ Reconstruction interface (south)
      - word information
 
 Every unit leaves in full: luma, Cb and Cr blocks in that order, each in raster order of its subblocks.
-A joint Cb-Cr unit leaves both chroma blocks, expanded from the returned one.
+A joint Cb-Cr unit leaves both chroma blocks, expanded from the returned one, both with the joint bit set and the transform-skip bit of the coded block.
+The unit sequence number starts at 0 after the core reset and counts well-formed units only.
 
 Register interface (north)
 --------------------------

@@ -91,3 +91,136 @@ Events to the registers
 
 Each is a one-cycle pulse on ``clk``: ``evt_unit`` (a return transfer), ``evt_opcode``, ``evt_bad_unit``, ``evt_decode``, ``evt_bin`` (a context-coded bin), ``evt_bubble``, ``evt_order``.
 Levels: ``busy`` (a unit is being decoded), ``half_full[1:0]``, ``fifo_nonempty``.
+
+Data flow
+---------
+
+Data flows from the parser on the west edge through the entropy decoder and dequantization to the coefficient buffer on the east edge, out to the transform, back in from the transform on the east edge, and down to the reconstruction port on the south edge.
+A unit is one transform unit, a luma block and two 4:2:0 chroma blocks.
+A 64x64 unit codes at most its low-frequency 32x32 luma region and two 32x32 chroma blocks, 192 subblocks, and leaves as 384 words of 16 samples because the read side zero-fills the rest of the 64x64 luma block.
+
+The entropy decoder fills one coefficient buffer half while the read side empties the other.
+The 384-cycle rate is therefore reached when each unit's bins decode within 384 cycles.
+A dense unit is bounded by its context-coded bins instead, up to 1,792 for a 32x32 region.
+The sustained workload on which the rate is measured, and the rate on a dense unit, are defined in the residual coding document.
+
+The detailed behaviour of each unit is specified in its own document:
+
+* Residual coding: syntax, context tables, dequantization formulas, the sustained workload and the vector format.
+* Entropy decoder: bit window, arithmetic decoder, context map and read-ahead, bubbles, snapshot.
+* Datapath: dequantization, coefficient buffer, residual return, reconstruction FIFO, registers, clocks and resets.
+* Physical design: floorplan, power grid, constraints and flow.
+* Verification: the bench runs and what each checks.
+
+Main sizes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Output rate
+     - 4,096 + 2 x 1,024 samples of a 64x64 unit at 16 a cycle
+     - 384 cycles
+   * - Context capacity
+     - 2 regfiles x 64 words x 2 states, against about 230 residual contexts
+     - 256 states
+   * - Buffer half
+     - 4 macros x 256 words x 64 bits, one 4x4 subblock a 256-bit word
+     - 256 subblocks
+   * - Subpartition group
+     - 4 x 32 luma subblocks, then 2 x 64 chroma subblocks
+     - 256 subblocks
+   * - Reconstruction FIFO
+     - 6 macros x 256 words x 4 samples
+     - 6,144 samples, one 64x64 unit
+   * - Macro area
+     - 14 x 16.72 x 42 + 2 x 8.36 x 28 + 16.72 x 21.6 um2
+     - 10,660 um2
+   * - Planned core
+     - (8,500 + 10,660) um2 / 0.53 at 1.2:1
+     - 208 x 174 um
+   * - Macro power
+     - 14 x 4 mW + 3 x 3 mW
+     - 65 mW
+
+Timing budget
+-------------
+
+The period is 1,111 ps.
+After 33 ps of setup uncertainty and 5% OCV a register-to-register path has about 1,020 ps.
+Every ``prs_``, ``xfm_`` and ``rec_`` signal is registered at its pin, and ready inputs feed only their pin register's hold and a registered copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside delay
+     - Left inside the block
+   * - Parser
+     - 440 ps
+     - 638 ps
+   * - Transform
+     - 560 ps
+     - 518 ps
+   * - Reconstruction
+     - 500 ps
+     - 578 ps
+   * - AXI4-Lite on ``axi_clk``
+     - 890 ps
+     - 1,299 ps
+   * - ``axi_clk_en`` on ``clk``
+     - 890 ps
+     - 188 ps
+
+The bin loop has about 240 ps for the regfile read (218 ps plus the 10% derate of a typical-only view), then candidate and forward select, the LPS range table on the stored index, the compare, renormalization and the bit window.
+No adder stands before the table, because the index is stored, and no port or other macro is on the loop.
+
+The coefficient word takes one cycle from the macro to the slice register and one to cross about 90 um east into the port register.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+   * - ``clk``
+     - port ``clk``
+     - 1.111 ns
+     - ``func``
+   * - ``axi_clk``
+     - output of the clock gate that ``axi_clk_en`` enables, generated from ``clk`` with edges 1, 2 and 5
+     - 2.222 ns
+     - ``func``
+   * - ``scan_clk``
+     - port ``clk``
+     - 10 ns
+     - ``shift``
+
+The SoC's clock controller gives the phase of the divided clock on ``axi_clk_en``, which is high in the core cycle that ends with each rising edge of the SoC's AXI clock.
+The enable passes two registers without reset, the first at the pin, before the gate's latch.
+One register would open the gate one core cycle late, so ``axi_clk`` would rise half an AXI period after the SoC's edge while the SDC timed it as aligned.
+With two the delay is one whole AXI period and the gated clock rises on the SoC's own edges.
+The first rising edge after ``axi_clk_en`` starts toggling is skipped.
+Neither register has a reset, so a core reset never stops ``axi_clk``.
+``axi_clk`` and ``clk`` share one tree, so paths between them are timed as synchronous and no synchronizer stands between them.
+
+In ``func`` mode ``scan_en`` is 0.
+In ``shift`` mode ``scan_en`` is 1, both resets are held inactive, and every clock gate passes the clock through its test enable.
+Scan is full: every flip-flop except the two of each reset synchronizer is a scan flip-flop, on 16 chains stitched by location on ``scan_in[15:0]`` and ``scan_out[15:0]``.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``axi_aresetn`` the register domain.
+ASAP7 has no scan flip-flop with an asynchronous reset, so every functional flip-flop that needs a reset takes it synchronously from its domain's ``rdec_reset_sync``.
+The synchronizer takes both assertion and release through two flip-flops without asynchronous clear.
+An asynchronous assertion would reach the neighbours' ready and valid inputs mid-cycle through the port gating, inside their setup window and with no timing arc to show it.
+Every ready and valid output of a domain is ANDed with its synchronizer output after the pin register, so from the clock edge that takes the reset until the release no port of that domain accepts or offers a transfer.
+What the other domain sees during and after a reset of one domain alone is given in the datapath document.

@@ -1,0 +1,103 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by readings that took concrete cases through it step by step.
+Area, outline, pin counts, port remainders, context capacity, FIFO capacity and ping-pong bandwidth were recomputed and held.
+A second reading of the plan added R1 to R5.
+Each row names the bench run or the flow run that covers it, by the run names of the verification plan.
+A row whose covering run has not passed yet says so in its last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - The pin register of ``xfm_coef``, ``rec`` or ``prs_ret`` advances on a registered copy of ready. Ready low for one cycle then loses or repeats a word, and the only safe policy halves the rate to 768 cycles a unit.
+     - high
+     - Data and valid leave from pin registers that hold or advance on the ready pin itself. The registered copy of ready only stalls the logic behind them.
+     - ``backpressure`` run, random ready on every output at once, scoreboards for lost and repeated words
+   * - DR2
+     - ``axi_clk_en`` registered once and latched by the gate opens the gate one core cycle late, so ``axi_clk`` rises half an AXI period after the SoC's edge while the SDC times it as aligned (1,299 ps timed, 188 ps real).
+     - high
+     - Two registers without reset before the gate, so the gate opens one AXI period later, on the SoC's own edges. The first edge after the enable starts is skipped.
+     - ``registers`` run, AXI outputs change only after the SoC's AXI edges, and an access in the first ``axi_clk`` cycle
+   * - DR3
+     - The scan flip-flops have no reset pin. ``rst_n`` falling 300 ps after an edge with ``prs_bs_valid`` and ``prs_bs_ready`` high leaves ready high until the next edge, and the parser counts a word that the block drops.
+     - high
+     - Synchronous reset from each domain's synchronizer, and every ready and valid output ANDed with the synchronizer output after its pin register. R4 changes the synchronizer itself.
+     - ``core_reset`` and ``axi_reset`` runs, each reset alone mid-cycle in mid-traffic, an access in the first cycle after each reset ends
+   * - DR4
+     - With entropy coding sync, row 1 must start from the states saved after the first CTU of row 0. The 128x64 macro held template edges instead, so row 1 started from the states at the end of row 0.
+     - high
+     - The macro holds the wavefront copy of both context macros, 128 words, saved and restored in 128 cycles each. Template edges are kept in flip-flops.
+     - ``wavefront`` run, three CTU rows against the model's returned range, offset and bit position
+   * - DR5
+     - In a 16x16 unit with transform skip allowed, the chroma ``transform_skip_flag`` sits between residual blocks, so a parser-side decode read it as a last-position bin. The parser also needs the LFNST and MTS flags that only residual coding derives.
+     - high
+     - The block decodes the transform skip flag of each coded block from presence bits in the descriptor and returns the four LFNST and MTS flags with the arithmetic decoder state.
+     - ``tools`` run, every returned field against the model
+   * - DR6
+     - A 64x64 joint Cb-Cr unit that writes every chroma word twice needs 8 accesses a cycle on 6 single-port macros, 512 cycles at the south port against 384.
+     - high
+     - The first component cuts through while the second is written once and read out afterwards, 256 + 64 + 64 = 384 cycles.
+     - ``workload`` run, a quarter of its units joint, ``unit_cycles`` at most 384
+   * - DR7
+     - The coefficient path had four register stages after the address, so a word that waited in a skid buffer during a two-cycle stall reached the port 5 or 6 cycles after its read.
+     - medium
+     - Three stages and no skid buffer. On a stall the port register holds on the ready pin and the read sequencer rewinds and reads again.
+     - ``read_latency`` printed by every run that reads the buffer, ``backpressure`` included, goal at most 4
+   * - DR8
+     - After a greater-than-3 flag both candidates for the next significance flag are significance contexts. With the whole flag in one single-port macro the engine decodes with the wrong probability, and two bins in a row on one context read a state that is still being written.
+     - high
+     - Significance contexts are split over both regfiles by the parity of their increment. A remaining same-regfile pair costs one bubble, and a forward path covers the two following bins of a context.
+     - ``dense`` run and the model's vectors that reach every bubble transition of the entropy decoder document
+   * - DR9
+     - 65 mW of macros over 0.036 mm2 is 1.8 W/mm2, about 4 W/mm2 over the macro groups, which scales to 3% drop or more before any cell power.
+     - high
+     - Bumps modelled over their 20 um pads, M7 straps allowed over the macro groups, M8 and M9 given their resistances, and the drop analysed from the floorplan on.
+     - IR analysis at the floorplan stage, then the sign-off ``ir`` check (open until the first full sign-off run)
+   * - DR10
+     - At the slow corner a 10-bit adder in front of the LPS table left about 810 ps of logic after the 240 ps regfile read, against about 780 ps.
+     - medium
+     - The write-back stores the LPS table index and the most probable symbol with each state, and window sizes come from the table.
+     - the bin loop synthesized and placed alone at the slow corner, then placed top-level timing within 5% of the period
+   * - DR11
+     - The stock power grid draws M1 and M2 rails and M5 straps across the north-east keep-out, where nothing below M6 may be routed.
+     - medium
+     - The grid script cuts every shape below M6 out of the keep-out.
+     - the floorplan check on the placed design
+   * - DR12
+     - The kit's ``fakeram_256x64`` model ORs a write into the old word, so a rewritten buffer or FIFO word reads back wrong, and the 128x64 and regfile models are unusable.
+     - medium
+     - The project's own model of each macro.
+     - every bench run, which rewrites both buffer halves and FIFO words
+   * - R1
+     - An intra subpartition coding unit has four units, and ``lfnst_idx`` follows the fourth. A transform that holds ``xfm_coef_ready`` low until it has the index lets units 1 and 2 fill both halves, unit 3 never returns its state, the parser never reaches the index, and everything stops.
+     - high
+     - The units of one coding unit share one half (luma words at 32 per subpartition, chroma with the last), marked by ``part`` and ``group_end`` in the descriptor, and the half goes to the transform after the group's last unit. Other multi-unit coding units carry no index that the transform must wait for.
+     - ``isp`` run, with the transform stand-in holding ready low until the group has returned
+   * - R2
+     - Prefetched bitstream words had no defined boundary between units. A word the parser holds valid at a unit's end was either taken as the next unit's first word or the next unit's first word was dropped.
+     - medium
+     - From a unit's end until the next ``prs_ad`` transfer the block accepts and discards every word, and the parser sends a unit's words only after its ``prs_ad`` transfer.
+     - every case run, whose parser sends at least two words past each unit's end
+   * - R3
+     - A CTU without residual has no unit to mark. A row whose first CTU is empty needs restore then save on one descriptor, and a row with units only in its first CTU needs save then restore, so either fixed order decodes a row wrongly.
+     - high
+     - Initialization, save and restore are commands of their own in the descriptor stream, executed in order.
+     - ``wavefront`` run, which includes both rows
+   * - R4
+     - An asynchronously asserted reset pulls ``xfm_res_ready`` and ``xfm_coef_valid`` low mid-cycle through the AND gates, inside the transform's setup window, with no timing arc to show it.
+     - high
+     - The synchronizer takes assertion as well as release through two flip-flops without asynchronous clear, and its output gates the ports and resets the logic on clock edges.
+     - ``core_reset`` run, which asserts the reset 600 ps after an edge and checks the outputs hold until the next edge; port timing from the synchronizer in sign-off
+   * - R5
+     - Back-pressure on ``rec_ready`` during a joint Cb-Cr block queued later Cb words behind stored Cr words, so Cr words left before the block's last Cb words.
+     - medium
+     - A joint word is taken only when the earlier FIFO contents have drained and its Cb word can cut through, else ``xfm_res_ready`` stays low. Cr is read out after the last Cb word.
+     - ``backpressure`` run, which stalls ``rec_ready`` inside joint blocks
