@@ -223,4 +223,8 @@ ASAP7 has no scan flip-flop with an asynchronous reset, so every functional flip
 The synchronizer takes both assertion and release through two flip-flops without asynchronous clear.
 An asynchronous assertion would reach the neighbours' ready and valid inputs mid-cycle through the port gating, inside their setup window and with no timing arc to show it.
 Every ready and valid output of a domain is ANDed with its synchronizer output after the pin register, so from the clock edge that takes the reset until the release no port of that domain accepts or offers a transfer.
+
+When a reset input falls between two edges of its domain's clock, transfers can still complete on the next two edges, taken by logic that is still running.
+From the third edge on the ports are closed, and the logic is reset on that edge.
+After the reset input rises, the core ports take their first transfer on the fourth ``clk`` edge (the synchronizer's two stages and the pin registers' first load), and the AXI ports on the third ``axi_clk`` edge.
 What the other domain sees during and after a reset of one domain alone is given in the datapath document.

@@ -1,0 +1,301 @@
+Boulder-RDEC datapath
+=====================
+
+The datapath takes the entropy decoder's subblock and unit-end beats, dequantizes them, holds a unit's coefficients in a ping-pong buffer, sends them to the inverse transform, takes the residuals back in unit order and hands them to reconstruction through a FIFO.
+The register block and the clock and reset logic of the top level are described here too.
+Ports, descriptors, word formats and registers are in the interface document, and the internal ``dq_*`` channel is in the specification.
+
+Every port register of the transform, reconstruction and AXI interfaces sits at its pin.
+An output register holds or advances on the incoming ready pin itself, and the logic behind it only sees a registered copy of that ready.
+Inputs are registered at the pin with a skid buffer, and their ready comes from a register.
+Valid and ready outputs are ANDed with their domain's synchronized reset after the port register.
+
+Dequantization
+--------------
+
+``rdec_dequant`` takes one beat into an input register and runs it through ``LANES`` copies of ``rdec_dequant_lane``.
+With 16 lanes a subblock takes one cycle.
+With fewer lanes (8 to 15) the input register holds the beat for two passes, and the first pass's results wait in a holding register until the second pass completes the word.
+Unit-end beats take one pass and leave in order with the subblocks.
+
+The scaling follows H.266 section 8.7.3 with the flat matrix entry m = 16:
+
+* ``rectNonTsFlag`` is set for an odd size sum when the block is not transform-skipped.
+* ``bdShift = 5 + rectNonTsFlag + ((log2W + log2H) >> 1) + dep_quant``, for transform-skipped blocks as well (where ``rectNonTsFlag`` is 0).
+* ``qP`` is incremented by one when dependent quantization applies, and the level scale is {40, 45, 51, 57, 64, 72} or {57, 64, 72, 80, 90, 102}.
+* The result is rounded with ``bdOffset`` and clipped to 16 bits.
+
+A lane has four registered stages: the level, the 16 x 7 bit product, the product aligned by the net shift ``bdShift - 4 - qP / 6`` (from 9 right to 9 left) with one fraction bit kept, and the rounded and clipped result.
+The aligned value saturates at 18 bits, which leaves the final clip unchanged and keeps the last stage short.
+The whole pipeline stalls together when its output word is not taken.
+Each stage bank is clocked through its own clock gate, enabled by the stage advancing with a valid beat.
+
+Coefficient buffer
+------------------
+
+``rdec_coef_buffer`` has two halves, each four ``rdec_sram_256x64`` macros on one address.
+Slice k holds coefficients 4k to 4k+3 of every word, which is row k of the subblock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words in a half
+     - Contents
+   * - 0 to 127
+     - luma; unit p of a group starts at 32p, and an ordinary unit uses 0 to 63
+   * - 128 to 191
+     - Cb
+   * - 192 to 255
+     - Cr
+
+Inside a block the word is ``ys * (coded width / 4) + xs``, where the coded region is at most 32 x 32, so the address is formed by OR without an adder.
+The luma offset comes from the number of units already written into the half, not from the descriptor's ``part``.
+The sizes of a beat (``dq_log2w`` and ``dq_log2h``) are those of its own block, so a chroma beat carries the chroma size, one less than the luma size.
+
+Write side
+~~~~~~~~~~
+
+Subblock beats are written into the write half, and a bitmap of 256 bits per half records which words were written.
+A unit-end beat stores the unit record and appends the unit's blocks to a list of up to eight blocks for the half: luma when the unit has one, then Cb and Cr, or only the coded chroma block of a joint unit.
+Units with the error flag add no block.
+When the beat carries ``group_end``, the half is handed to the read side and the write side moves to the other half.
+The buffer's ready is low while the write half is still held by the read side, so ``dq_ready`` falls when no half is free.
+
+Read side
+~~~~~~~~~
+
+The read side walks every word of every listed block of a full half in raster order of subblocks.
+It is a chain of stages, each one cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - position
+     - next word of the walk, its address and whether it lies outside the coded region
+   * - launch
+     - the address register that drives the macros; a word is zero-filled when it is outside the coded region or its bitmap bit is clear, and it then reads no macro
+   * - macro
+     - the macros take the address at this edge
+   * - slice
+     - the half select and the zero fill, into the slice register
+   * - port
+     - the transform port register on the east edge, or the residual return's input register for a transform-skipped block
+
+From the edge that launches an address to the edge that launches the word at ``xfm_coef_data`` there are 3 cycles (the limit is 4).
+A word sampled at the port at edge t was therefore read by the macro at edge t - 3.
+
+Every launched word carries a 4-bit serial number, and the port takes only the word whose number is the next expected one.
+When the transform stalls, the port holds its word on ``xfm_coef_ready`` and the slice word is lost.
+One cycle later the position stage is rewound to the first word not yet taken, its descriptor is reloaded, and the walk is launched again.
+Words launched before the rewind carry stale serial numbers and are dropped.
+Reading again is harmless because the half being read is never written, and no 256-bit skid buffer is needed.
+Each stall therefore costs three to four cycles after ``xfm_coef_ready`` returns, and every word at the port was read exactly 3 cycles before.
+
+A half is released to the write side when its last word is taken.
+The walk may move on to the other half before that, and a half whose last word has been launched is not walked again until it is released.
+A rewind discards every later launch, so it clears that mark.
+An empty half (a group whose units all carry errors) is released only once every launched word is taken, because a rewind could otherwise walk back across it.
+
+Transform-skipped blocks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A transform-skipped block goes to the residual return instead of the transform port.
+Its first word is launched only when every earlier word has been taken and every word sent to the transform has come back (the buffer counts them).
+The block after it waits until the bypass words are taken, and the same rewind applies when the return cannot take a bypass word.
+
+Each unit is announced to the residual return when its first word is first launched, because the return cannot take a bypass word before it knows the unit.
+The announcement carries the unit record.
+A relaunch after a rewind carries an older unit ordinal and is not announced again.
+A unit is launched only while the return's unit queue has room for eight more units.
+
+Residual return
+---------------
+
+``rdec_residual_return`` registers ``xfm_res_*`` at the pin and keeps a second word in a skid register, so ``xfm_res_ready`` is a register.
+A queue of 16 unit records tells it which word comes next.
+From the head unit it derives the expected info of every word and whether the word comes from the transform or from the coefficient buffer's bypass, then takes that word into its input register behind a 2:1 source mux.
+A returned info that differs from the expected one raises ``evt_order``, and the expected info is used from then on.
+
+The output stage computes the residual:
+
+* Transform-skip: ``r = ((d << tsShift) + 512) >> 10`` with ``tsShift = 5 + ((log2W + log2H) >> 1)``, clipped to 16 bits.
+* Joint Cb-Cr: the other component is ``(CSign * c) >> 1`` in modes 1 and 3 and ``CSign * c`` in mode 2, with ``CSign = 1 - 2 * jcc_sign``, clipped to 16 bits. The FIFO gets Cb as the first word and Cr as the second.
+
+Both stages stall together on the FIFO's ready.
+``rec_info`` bit 19 is set for transform-skipped blocks, and bit 18 of a joint unit moves to the last Cr word.
+
+Reconstruction FIFO
+-------------------
+
+``rdec_recon_fifo`` has six ``rdec_sram_256x64`` macros that hold 1,536 words of 64 bits, one 64 x 64 unit.
+The 64-bit part p of the stream sits in macro p mod 6 at row p / 6, so the four parts of a residual word use four different macros.
+A word cannot be written and another read in the same cycle (eight accesses on six macros), so the FIFO has a cut-through path.
+
+The south port is a two-entry buffer: the port register and a spare.
+Both move on ``rec_ready`` itself.
+The FIFO offers at most one word a cycle to this buffer, chosen in this order:
+
+#. the held first Cr word of a joint block (below);
+#. the word read from the macros at the last edge, if it is the next one to leave;
+#. the residual return's output word, cut through, while the macros are empty and the spare is free.
+
+A word from the macros that finds the buffer full is read again, as in the coefficient buffer.
+A cut-through word never finds it full, because it is only offered while the spare is free.
+
+Words go into the macros only while the spare is full, that is while reconstruction holds back.
+Reads have priority, and the return stalls (and ``xfm_res_ready`` falls) in any cycle in which a word can neither cut through nor be written.
+Once reconstruction takes words again the macros drain and cut-through resumes.
+Writing whenever no read is pending would leave the FIFO alternating reads and writes at half rate for the rest of the stream.
+
+The macros carry no word info.
+A queue of up to eight runs keeps the info of the next word of each stored stretch of one block, and stepping that info in raster order gives the info of the following words.
+
+Joint Cb-Cr rule
+~~~~~~~~~~~~~~~~
+
+A joint word is accepted only when the earlier contents have drained and its Cb word can cut through.
+Otherwise the return is held and ``xfm_res_ready`` stays low.
+The first Cr word is kept in a hold register and the others are written to the macros once.
+Reading starts at the edge after the block's last word is accepted: the hold register leaves first, while the macros read the second Cr word.
+Without the hold register the first read would collide with the last write and cost a cycle per joint unit.
+A 64 x 64 joint unit therefore leaves in 256 + 64 + 64 = 384 cycles, with the input held during the last 64, and the next unit cuts through on the cycle after the last Cr word.
+
+Registers
+---------
+
+``rdec_axi_regs`` implements the register table of the interface document on ``axi_clk``.
+``awready`` and ``wready`` are one register, which rises for one cycle when both valids are high and no write response is pending.
+The write takes effect one cycle after its transfer, together with ``bvalid``.
+``arready`` is a register, low from the read transfer until the read data has been taken.
+``axi_rdata`` loads only when ``rvalid`` is low, so it needs no hold path, and ``axi_irq`` is registered.
+
+Events are one-cycle pulses on ``clk``.
+Each sets a pending bit in the core domain, and the pending bits are cleared at the ``clk`` edges that are also ``axi_clk`` edges, where the register domain takes them into ``ERROR`` and ``EVENT``.
+The counters and the inputs of ``STATUS`` are registers on ``clk``.
+``COEF_STALL`` and ``REC_STALL`` count registered copies of the port handshakes, so they lag by one cycle.
+
+Clocks and resets
+-----------------
+
+``axi_clk_en`` goes through two registers without reset, the first at the pin, into the enable of an ``rdec_clock_gate`` on ``clk``.
+The gated clock is ``axi_clk`` and rises on the SoC's own AXI edges.
+The first edge after the enable starts toggling is skipped.
+The second register also tells the core domain which ``clk`` edge is an ``axi_clk`` edge.
+Both clocks share one tree and are timed as synchronous, so no synchronizer stands between them.
+
+``rst_n`` and ``axi_aresetn`` each pass through an ``rdec_reset_sync``, on ``clk`` and on ``axi_clk`` respectively.
+Its two flip-flops have no asynchronous clear, so both assertion and release wait for clock edges, and the output is 0 two edges after the input goes low.
+Every functional flip-flop that needs a reset is reset synchronously from its domain's synchronizer, and data-only flip-flops have none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What the other domain sees
+   * - core (``rst_n``)
+     - ``STATUS`` bit 0 is 1 and its other bits are 0, the counters read 0, no events arrive; ``CONTROL``, ``ERROR``, ``EVENT`` and ``SCRATCH`` keep their values, and the AXI port keeps working
+   * - register (``axi_aresetn``)
+     - the AXI handshakes are low and the registers return to their reset values; the core runs on, its counters keep counting, and events in the meantime are lost
+
+Clock gating and scan
+---------------------
+
+Functional ``rdec_clock_gate`` instances gate the wide banks: the dequantization input and the four lane stages, the coefficient buffer's launch, macro and slice stages, the residual return's input and output stages and the FIFO's hold register.
+Each is enabled when its stage takes a valid word, and its test enable is ``scan_en``.
+The port registers and skid registers use a hold mux instead, because they follow the ready pins.
+``scan_in`` is unused and ``scan_out`` is tied to 0, since the chains are stitched in the physical flow.
+
+Latency probe
+-------------
+
+The coefficient buffer's macros are the instances ``half0_slice0`` to ``half1_slice3`` of ``rdec_coef_buffer`` (instance ``coef_buffer`` in ``rdec``), each containing the macro instance ``macro``.
+The reconstruction FIFO's macros are ``bank[0].ram`` to ``bank[5].ram``.
+The behavioural macro model reports every read to ``rdec_probe_pkg::note_coef_read``, which records the time only for paths that contain ``coef_buffer`` and ``half0_slice0`` or ``half1_slice0``.
+``rdec_probe_pkg::last_coef_read(data)`` returns the time of the newest read of that slice-0 data, or -1.0.
+The time is the edge at which the macro took the address, in the time unit of the package's compilation unit, so the bench should compile the package with its own time unit (``--timescale 1ns/1ps`` for Verilator).
+The package must be compiled before the macro models, which import it.
+A word first seen at the transform port at edge t gives t minus that time equal to 3 cycles.
+Zero-filled words read no macro, and words whose slice 0 is zero may match an older read.
+
+Verification
+------------
+
+Unit benches run under Verilator 5.046 (``--binary --timing``).
+One script in the unit test folder builds them at 16 and 8 lanes, runs every case and ends with a count of passed and failed runs.
+The datapath bench connects dequantization, coefficient buffer, residual return and FIFO as the top level does, with an identity transform that returns words in order after a set delay.
+It predicts every word at the south port from the same arithmetic as the reference model, and checks that neither output changes while it is stalled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Result at 16 lanes
+   * - dequantization
+     - 4,000 beats from the reference model's ``dequantize`` (sizes 4 to 64, qP 0 to 75, transform skip, dependent quantization, extreme levels), 30 % back-pressure, unit-end beats in between
+     - all match, also at 8 lanes
+   * - plain
+     - 300 random units and subpartition groups, error units, chroma-only and joint units, transform skip
+     - 16,139 words match
+   * - transform stalls
+     - ``xfm_coef_ready`` and ``xfm_res_valid`` low 30 % of cycles
+     - 14,097 words match
+   * - reconstruction stalls
+     - ``rec_ready`` low 30 % and 80 % of cycles
+     - 15,386 and 16,090 words match, FIFO full at 384 words
+   * - both and slow transform
+     - 20 % and 40 % stalls with a 7-cycle transform, 60 % stalls with a 20-cycle transform
+     - 13,974 and 15,406 words match
+   * - one-word units
+     - 2,000 units of 4 x 4 and 8 x 4, 40- and 60-cycle transform
+     - all match, unit queue throttle reached
+   * - sustained
+     - 64 x 64 units back to back, a quarter joint, no back-pressure
+     - 384.0 cycles per unit
+   * - registers
+     - ID, strobes, unmapped reads, event capture at half rate, counters, interrupt enables, write-one-to-clear, each reset alone
+     - all match
+
+Every word at the transform port was read exactly 3 cycles before, in every case.
+Each check was seen to fail once: a corrupted returned info fails the datapath bench through ``evt_order``, an altered vector or a missing vector file fails the dequantization bench, and a register block that drops its pending events fails the register bench.
+
+The integrated top level was linted with Verilator and elaborated by yosys with ``read_slang``, with the entropy decoder in place.
+It has not been simulated as a whole here.
+
+Cell count
+----------
+
+The top level and each unit were mapped with yosys (``synth``, then ``abc`` to the ASAP7 RVT slow-corner cells), with no timing-driven sizing or buffering, so the placed design will be larger.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Cells
+     - Flip-flops
+   * - ``rdec`` with the entropy decoder, 16 lanes
+     - 60,873
+     - 9,107
+   * - ``rdec_dequant``, 16 lanes
+     - 15,148
+     - 1,591
+   * - ``rdec_dequant``, 8 lanes
+     - 8,693
+     - 1,139
+   * - ``rdec_coef_buffer``
+     - 6,699
+     - 1,634
+   * - ``rdec_residual_return``
+     - 9,761
+     - 1,758
+   * - ``rdec_recon_fifo``
+     - 6,140
+     - 1,139
+   * - ``rdec_axi_regs``
+     - 1,198
+     - 303
+
+Each count includes the macros and clock gates as one cell each (17 macros and 13 clock gates in the top level).
+The top level is above the planned 50,000 cells, mostly in dequantization, and 8 lanes would save about 6,500 cells.

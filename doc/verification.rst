@@ -1,0 +1,273 @@
+Boulder-RDEC verification
+=========================
+
+The top-level testbench drives ``rdec`` through its four interfaces as the SoC would and checks every word that leaves against the reference model's vectors.
+It is written from the interface document and the specification, and it looks at nothing inside the block except the read probe that the coefficient buffer's macro models keep.
+Verilator (``--binary --timing``) builds it, and it runs once for each entry of the run list, from the project's root.
+
+Bench structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Role
+   * - ``rdec_tb``
+     - clocks, resets, the SoC's AXI phase, the runs, timing and reset checks, figures
+   * - ``rdec_tb_parser``
+     - parser: descriptors, decoder state and bitstream words of each unit, returned state taken
+   * - ``rdec_tb_transform``
+     - transform stand-in: identity, a queue of 16 words, 8 cycles of latency
+   * - ``rdec_tb_axi``
+     - AXI4-Lite master on the SoC's AXI edges
+   * - ``rdec_tb_scoreboard``
+     - compares every transfer of one port with its vector file, in order
+   * - ``rdec_tb_channel``
+     - handshake rules of one output channel
+   * - ``rdec_tb_info_check``
+     - word information and unit order on the transform and reconstruction ports
+   * - ``rdec_tb_pkg``
+     - error count and the bench's own random generator
+
+The clock runs at ``+period_ns`` (1.111 ns).
+The SoC's AXI clock is modelled as ``clk`` divided by two, and ``axi_clk_en`` is high in the ``clk`` cycle that ends with each of its rising edges.
+Every input is driven 0.2 ns after the edge that it follows, so a path from an input to an output shows as an output change between edges.
+The bench uses its own xorshift generator, seeded from ``+seed``, so a run repeats exactly on every simulator and netlist.
+Both resets are held for the first 16 cycles, and no output is judged before the twelfth edge, when the AXI side has taken its reset too.
+
+Stimulus
+--------
+
+The parser model sends each case's descriptors in order.
+It offers a unit's decoder state once the descriptor has been taken, the previous unit has returned and no word of the previous unit is still waiting.
+After the state transfer it streams the unit's words from ``bs.hex``, and past them it keeps offering random words until the unit returns, as a parser streaming on through the slice would.
+The block must discard every word past the unit's end, so a word that waits at the end of a unit is exercised in every run.
+Each run prints how many words past the units were taken.
+
+The transform stand-in returns each coefficient word as the residual word with the same info, in order, 8 cycles after taking it.
+It takes no word while 16 are queued.
+
+The reconstruction sink has three modes.
+The workload measurement keeps ``rec_ready`` high.
+The back-pressure run gives random ready.
+Every other pass holds ``rec_ready`` low until no residual has been taken for 48 cycles, then drains the FIFO, so words go through the FIFO macros.
+
+Checks
+------
+
+Every run checks these on every cycle once the reset has acted:
+
+* Each transfer on ``xfm_coef``, ``rec`` and ``prs_ret`` equals the next word of ``coef.hex``, ``rec.hex`` and ``ret.hex`` (data and info, or range, offset, bit position and flags), and no word is missing or extra at the end of the case.
+* A valid output is not withdrawn before its transfer, and its data does not change while it waits. This covers ``prs_ret``, ``xfm_coef``, ``rec`` and the AXI ``B`` and ``R`` channels.
+* No ready, valid, response or ``axi_irq`` output is unknown.
+* The info fields on both output ports keep the order of the interface document. Components come in order within a unit, subblocks in raster order, the first-word, last-word and unit-last flags sit in their places, and the fields are constant within a block. On the reconstruction port the units are numbered 0, 1, 2 and on from the core reset, and on the transform port no number repeats.
+* A core output changes only at a ``clk`` edge, and an AXI output only at a rising edge of the SoC's AXI clock or in the ``clk`` cycle after it.
+* ``awready`` and ``wready`` are equal whenever a write is offered.
+* The read latency of every coefficient word is at most 4.
+* At the end of each case, ``ERROR``, ``EVENT``, ``UNIT_COUNT``, ``COEF_STALL``, ``REC_STALL`` and ``STATUS`` read what the traffic gives. ``ERROR`` has ``opcode`` set when the case holds a reserved command and ``unit`` set when a return carries the error flag. The stall counts are the bench's own count of cycles with valid high and ready low.
+
+Runs
+----
+
+Every run but ``backpressure`` ends with a rewrite pass: a core reset, then the ``workload`` case under the FIFO-filling sink.
+Its 16 units write both coefficient halves eight times, and its 6,144 reconstruction words wrap the 1,536 FIFO words more than once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case and stimulus
+     - Checks beyond the common ones
+     - Figures
+   * - ``workload``
+     - ``workload``, no back-pressure
+     - unit cycles at most 384
+     - ``unit_cycles``, ``workload_end_ns``, ``read_latency``
+   * - ``sizes``
+     - ``sizes``
+     -
+     - ``read_latency``
+   * - ``tools``
+     - ``tools``
+     -
+     - ``read_latency``
+   * - ``wavefront``
+     - ``wavefront``
+     -
+     - ``read_latency``
+   * - ``dense``
+     - ``dense``
+     - ``BIN_COUNT`` is 3,742 (two units of 1,871 context-coded bins)
+     - ``dense_cycles``, ``read_latency``
+   * - ``isp``
+     - ``isp``; the transform takes no word of a group before the group's last unit has returned
+     - the case completes
+     - ``read_latency``
+   * - ``malformed``
+     - ``malformed``
+     - ``ERROR`` bits
+     - ``read_latency``
+   * - ``backpressure``
+     - ``workload``, a core reset, then ``tools``; random ready on ``xfm_coef``, ``rec`` and ``prs_ret``, random valid gaps on every input, random transform latency, random ``bready`` and ``rready``
+     - scoreboards catch a lost or repeated word
+     - ``read_latency``
+   * - ``core_reset``
+     - ``sizes`` cut by ``rst_n`` alone, then ``small``
+     - see below
+     - ``read_latency``
+   * - ``axi_reset``
+     - ``workload`` with ``axi_aresetn`` alone asserted in mid-traffic
+     - see below
+     - ``read_latency``
+   * - ``registers``
+     - register accesses, ``malformed``, ``wavefront`` and ``small``
+     - see below
+     - ``read_latency``
+   * - ``backpressure`` seed 2
+     - as ``backpressure`` with another seed
+     - as ``backpressure``
+     - ``read_latency``
+
+Measurements
+------------
+
+Unit cycles are measured at the reconstruction port in the first pass of the workload run.
+We take the time of the last word of each unit and divide the span from the first unit to the last by the number of units less one, in ``clk`` periods, rounded up.
+The first unit carries the pipeline fill and is left out.
+``FIGURE workload_end_ns`` marks the end of that pass and can bound the power window.
+
+Read latency is measured on every coefficient word whose slice-0 data (bits 63 to 0) is not zero.
+The macro models record each read of the coefficient buffer's slice-0 macros with its time, which is the edge at which the macro takes the address.
+When a word first appears at ``xfm_coef_data`` with valid high, the bench finds the newest recorded read of the same 64 bits among the reads made before that edge.
+This is ``last_coef_read`` of the probe, limited to reads before the word appeared, because a later read of equal data would otherwise match.
+The latency is the time from that read to the edge that launched the word, in periods, plus one for the edge that launched the read address.
+A latency above 4 is an error, and the run prints the maximum.
+Note that two words with equal slice-0 data read close together can still match the later read, which gives a shorter latency than the true one.
+
+``FIGURE dense_cycles`` is the longest time from a dense unit's decoder state transfer to its return, in periods.
+
+Resets
+------
+
+In the ``core_reset`` run, ``rst_n`` falls 0.6 ns after an edge while units are being decoded and words move on both transform ports.
+The parser model and the transform stand-in keep a word offered on every input during the reset, and the register side keeps running.
+
+* The core outputs must not change between the assertion and the next edge.
+* From the first edge after the assertion until the release, every ready and valid output of the core must be low.
+* ``ID`` reads its value, ``STATUS`` reads 1, and ``UNIT_COUNT``, ``BIN_COUNT``, ``BUBBLE_COUNT``, ``COEF_STALL`` and ``REC_STALL`` read 0 during the reset.
+* ``SCRATCH``, ``CONTROL``, ``EVENT`` and ``ERROR`` keep the values written or set before the reset, and ``axi_irq`` stays high for the unit interrupt enabled before it.
+* ``rst_n`` is released 0.6 ns after an edge, with the next case's first descriptor and a stale bitstream word already offered. Both must be taken on the fourth edge after the release.
+* The ``small`` case then runs in full, and ``STATUS`` bit 0 reads 0.
+
+In the ``axi_reset`` run, ``axi_aresetn`` falls 0.6 ns after an edge while a read is in flight and the workload runs.
+
+* Requests wait on every AXI channel during the reset. From the third AXI edge after the assertion none may be taken, and no response or ``axi_irq`` may be offered.
+* The reset lasts until two more units have returned, so the core is seen to carry on.
+* After the release a read of ``ID`` is offered at once and must be taken on the third AXI edge.
+* ``CONTROL``, ``SCRATCH`` and ``ERROR`` then read 0 and ``axi_irq`` is low, while ``UNIT_COUNT`` and the stall counters hold the whole case.
+
+The edge counts are set by ``+reset_edges`` (default 2) and ``+release_edges`` (default 3, and 4 in the ``core_reset`` run), as the specification gives them.
+
+Registers
+---------
+
+The ``registers`` run checks:
+
+* the reset value of every register, and 0 with ``OKAY`` from unmapped addresses (``0x02C``, ``0x030``, ``0x0FC``, ``0x100``, ``0x428``, ``0x804``, ``0xFFC``), whose writes change nothing,
+* writes to every read-only register, which change nothing,
+* byte strobes on ``SCRATCH`` and ``CONTROL``,
+* a read and a write of ``SCRATCH``, then of ``CONTROL``, in the same cycle, where the read returns the old value,
+* ``axi_irq`` for each enable in ``CONTROL``, and write-one-to-clear of each ``ERROR`` bit and of ``EVENT``, with writes of zeros and without strobes changing nothing,
+* the AXI clock stopped for ten cycles and started again, with a read offered on the SoC's first edge and taken on the second, the first edge of the block's ``axi_clk``,
+* ``STATUS`` polled through ``wavefront`` under the FIFO-filling sink, where bits 1 to 4 must each be seen set and bit 0 never,
+* the counters after ``malformed`` with random stalls and after ``small``.
+
+Checking the bench
+------------------
+
+``make bench-faults`` builds the bench around a fault shim (``tb/faults/rdec.sv``) that wraps the design and breaks one behaviour chosen by ``+fault``.
+Each fault must make its run fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - First error seen
+   * - ``async_reset``: ``xfm_coef_valid`` and ``xfm_res_ready`` gated by ``rst_n`` directly
+     - ``core_reset``
+     - core output changed 0.600 ns after the clk edge
+   * - ``axi_late``: AXI outputs one ``clk`` cycle late
+     - ``registers``
+     - AXI output changed 1.111 ns after the SoC's AXI edge
+   * - ``lost_word``: one reconstruction word hidden from the sink
+     - ``sizes``
+     - ``rec`` word 50 differs
+   * - ``registered_ready``: the design sees ``rec_ready`` one cycle late
+     - ``backpressure``
+     - ``rec`` word 1 repeats word 0
+   * - ``withdrawn``: ``rec_valid`` dropped once while waiting
+     - ``sizes``
+     - ``rec`` valid withdrawn before its transfer
+   * - ``data_change``: a waiting ``rec_data`` bit flipped
+     - ``sizes``
+     - ``rec`` data changed while valid and not ready
+   * - ``info_order``: a subblock column bit flipped on one coefficient word
+     - ``sizes``
+     - ``xfm_coef`` word 20 differs
+   * - ``coef_latency``: two more register stages on the coefficient port
+     - ``sizes``
+     - read latency 6 cycles
+   * - ``irq_low``: ``axi_irq`` held low
+     - ``registers``
+     - ``axi_irq`` is 0, expected 1
+
+The unit-cycle bound, the reset checks, the scoreboards and the watchdog were also seen to fail on the design as it stood during development.
+
+Design-review coverage
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Covered by
+   * - DR1, random ready on every output with a scoreboard
+     - ``backpressure`` (two seeds), scoreboards on all three output ports
+   * - DR2, ``axi_clk`` phase and an access in the first ``axi_clk`` cycle
+     - AXI output timing check in every run; ``registers`` restarts the AXI clock and reads in its first cycle
+   * - DR3, each reset alone mid-cycle in mid-traffic
+     - ``core_reset``, ``axi_reset``
+   * - DR4, wavefront over three CTU rows
+     - ``wavefront`` (four rows)
+   * - DR5, transform skip on all components, LFNST and MTS flags
+     - ``tools``; the flags are part of every ``prs_ret`` comparison
+   * - DR6, joint Cb-Cr units in the workload at 384 cycles
+     - ``workload``
+   * - DR7, read latency in every run that reads the buffer
+     - every run, ``backpressure`` included
+   * - DR8, dense unit and every same-macro transition
+     - ``dense``, with ``FIGURE dense_cycles`` and ``BIN_COUNT``
+   * - DR12, both buffer halves and every FIFO word rewritten
+     - the rewrite pass of every run, and the random sink of ``backpressure``
+   * - Second review 1, transform waiting for the group's last return
+     - ``isp``
+   * - Second review 2, a word waiting on ``prs_bs`` at a unit's end
+     - every run, through the words offered past each unit
+   * - Second review 3, snapshot commands with a row whose first CTU has no units
+     - ``wavefront``, whose second row has a restore followed at once by a save
+   * - Second review 4, core reset 600 ps after an edge
+     - ``core_reset``, with the core output timing check
+   * - Second review 5, back-pressure on ``rec_ready`` in a joint Cb-Cr block
+     - ``backpressure``, whose workload has four joint units
+
+Not covered
+-----------
+
+* Scan shift and ``scan_out`` are not exercised. ``scan_en`` is held at 0.
+* The bench is two-state under Verilator, so the unknown-value checks act only in a four-state simulation.
+* ``BIN_COUNT`` is checked against a known value only in the ``dense`` run, and ``BUBBLE_COUNT`` only at reset and against writes.
+* ``STATUS`` bits 1 to 4 are checked as seen set during traffic and clear when idle, not cycle by cycle.
+* In ``isp`` the design returns a group's last unit before its first coefficient word leaves, so the transform's wait never stalls the port. The deadlock case is therefore not reached with the present design.
+* The reconstruction FIFO's cut-through path and its macros are not told apart from outside, so the rewrite of every FIFO word rests on the traffic volume and not on an observation.

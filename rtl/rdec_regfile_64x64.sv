@@ -1,0 +1,25 @@
+// Wrapper for the 64-word by 64-bit register file macro with one read and one write port.
+module rdec_regfile_64x64 (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [5:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [5:0]  write_address,
+  input  logic [63:0] write_mask,
+  input  logic [63:0] write_data
+);
+
+  fakeregfile_64x64 macro (
+    .rclk      (clk),
+    .wclk      (clk),
+    .ren_in    (read_enable),
+    .wen_in    (write_enable),
+    .raddr_in  (read_address),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  (write_mask),
+    .rdata_out (read_data)
+  );
+
+endmodule

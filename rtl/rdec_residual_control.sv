@@ -1,0 +1,1706 @@
+// Residual syntax of one unit, run one context-coded bin ahead so that both candidate contexts are read in time.
+module rdec_residual_control (
+  input  logic         clk,
+  input  logic         rst,
+
+  // UNIT
+  input  logic         unit_start,
+  input  logic [63:0]  descriptor,
+  input  logic [23:0]  unit_record,         // record without the decoded fields
+  output logic         unit_done,
+  output logic [7:0]   unit_flags,
+  output logic         decode_error,
+  output logic         busy,
+
+  // ARITHMETIC DECODER
+  input  logic         bits_ready,
+  input  logic         bin,
+  input  logic [3:0]   bypass_bins,
+  input  logic [2:0]   bypass_used,
+  input  logic         state_mps,
+  output logic         context_go,
+  output logic         bypass_go,
+  output logic [2:0]   bypass_count,
+  output logic         bypass_prefix,
+
+  // CONTEXT STORE
+  output logic         read_valid,
+  output logic [7:0]   read_slot_zero,
+  output logic [7:0]   read_slot_one,
+  output logic         select,
+
+  // EVENTS
+  output logic         bin_event,
+  output logic         bubble_event,
+
+  // DEQUANTIZATION CHANNEL
+  output logic         dq_valid,
+  input  logic         dq_ready,
+  output logic         dq_unit_end,
+  output logic [255:0] dq_level,
+  output logic [1:0]   dq_comp,
+  output logic [3:0]   dq_xs,
+  output logic [3:0]   dq_ys,
+  output logic [2:0]   dq_log2w,
+  output logic [2:0]   dq_log2h,
+  output logic [6:0]   dq_qp,
+  output logic         dq_ts,
+  output logic         dq_dep_quant,
+  output logic [23:0]  dq_unit
+);
+
+  // SYNTAX ELEMENT KINDS
+  localparam logic [2:0] SIG = 3'd0;
+  localparam logic [2:0] GTX = 3'd1;
+  localparam logic [2:0] PAR = 3'd2;
+  localparam logic [2:0] LAST_X = 3'd3;
+  localparam logic [2:0] LAST_Y = 3'd4;
+  localparam logic [2:0] CODED = 3'd5;
+  localparam logic [2:0] SIGN = 3'd6;
+  localparam logic [2:0] SKIP = 3'd7;
+
+  // STEPS
+  typedef enum logic [4:0] {
+    IDLE, BLOCK, SKIP_FLAG, LAST_PREFIX_X, LAST_PREFIX_Y, LAST_SUFFIX_X, LAST_SUFFIX_Y, LAST_POSITION,
+    SB_FLAG, SB_START, SIG_FLAG, GT1_FLAG, PAR_FLAG, GT3_FLAG, ITEMS, SIGN_PREPARE, SIGNS, SB_END,
+    TS_START, TS_SB_FLAG, TS_SB_START, TS_SIG_FLAG, TS_SIGN_FLAG, TS_GT1_FLAG, TS_PAR_FLAG, TS_GTX_FLAG,
+    UNIT_END
+  } step_t;
+
+  typedef struct packed {
+    step_t       step;
+    logic [1:0]  block;                     // 0 luma, 1 Cb, 2 Cr
+    logic [3:0]  n;                         // scan position, or bin index of a last prefix
+    logic [2:0]  j;                         // greater-than flag of a transform-skip level
+    logic [10:0] budget;                    // remaining context-coded bins of pass 1
+    logic [1:0]  qstate;
+    logic        infer;                     // inferred DC or inferred last significance flag
+    logic        coded;
+    logic        parity;
+    logic [4:0]  offset;                    // greater-than context offset of the position
+    logic [2:0]  xs;
+    logic [2:0]  ys;
+    logic        last_sb;
+    logic        infer_sb;
+    logic [3:0]  prefix_x;
+    logic [3:0]  prefix_y;
+    logic [4:0]  mode1;                     // regular: positions below are coded in pass 3
+    logic [4:0]  pass1_end;                 // transform skip: positions below went through pass 1
+    logic [4:0]  pass2_end;
+    logic [15:0] greater;                   // greater-than-3 flags, or greater-than-1 flags in transform skip
+    logic        fresh;                     // first cycle of the bypass items
+    logic        uses_context;                 // the step decodes a context-coded bin
+    logic [2:0]  kind;
+    logic [6:0]  increment;
+  } fsm_t;
+
+  // 4x4 SCAN
+  function automatic logic [3:0] raster_of(input logic [3:0] n);
+    case (n)
+      4'd0: raster_of = 4'd0;
+      4'd1: raster_of = 4'd4;
+      4'd2: raster_of = 4'd1;
+      4'd3: raster_of = 4'd8;
+      4'd4: raster_of = 4'd5;
+      4'd5: raster_of = 4'd2;
+      4'd6: raster_of = 4'd12;
+      4'd7: raster_of = 4'd9;
+      4'd8: raster_of = 4'd6;
+      4'd9: raster_of = 4'd3;
+      4'd10: raster_of = 4'd13;
+      4'd11: raster_of = 4'd10;
+      4'd12: raster_of = 4'd7;
+      4'd13: raster_of = 4'd14;
+      4'd14: raster_of = 4'd11;
+      default: raster_of = 4'd15;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] scan_of(input logic [3:0] raster);
+    case (raster)
+      4'd0: scan_of = 4'd0;
+      4'd1: scan_of = 4'd2;
+      4'd2: scan_of = 4'd5;
+      4'd3: scan_of = 4'd9;
+      4'd4: scan_of = 4'd1;
+      4'd5: scan_of = 4'd4;
+      4'd6: scan_of = 4'd8;
+      4'd7: scan_of = 4'd12;
+      4'd8: scan_of = 4'd3;
+      4'd9: scan_of = 4'd7;
+      4'd10: scan_of = 4'd11;
+      4'd11: scan_of = 4'd14;
+      4'd12: scan_of = 4'd6;
+      4'd13: scan_of = 4'd10;
+      4'd14: scan_of = 4'd13;
+      default: scan_of = 4'd15;
+    endcase
+  endfunction
+
+  function automatic logic [3:0] highest(input logic [15:0] mask);
+    highest = 4'd0;
+    for (int k = 0; k < 16; k++) begin
+      if (mask[k]) highest = 4'(k);
+    end
+  endfunction
+
+  function automatic logic [3:0] lowest(input logic [15:0] mask);
+    lowest = 4'd15;
+    for (int k = 15; k >= 0; k--) begin
+      if (mask[k]) lowest = 4'(k);
+    end
+  endfunction
+
+  function automatic logic [2:0] rice_of(input logic [4:0] sum);
+    if (sum < 5'd7) rice_of = 3'd0;
+    else if (sum < 5'd14) rice_of = 3'd1;
+    else if (sum < 5'd26) rice_of = 3'd2;
+    else rice_of = 3'd3;
+  endfunction
+
+  function automatic logic [5:0] clip6(input logic [15:0] value);
+    clip6 = (value[15:6] != 10'd0) ? {5'b11111, value[0]} : value[5:0];
+  endfunction
+
+  function automatic logic [2:0] pass1_of(input logic [5:0] value);
+    pass1_of = (value >= 6'd4) ? {2'b10, value[0]} : value[2:0];
+  endfunction
+
+  function automatic logic [1:0] qstate_next(input logic [1:0] state, input logic odd);
+    case (state)
+      2'd0: qstate_next = odd ? 2'd2 : 2'd0;
+      2'd1: qstate_next = odd ? 2'd0 : 2'd2;
+      2'd2: qstate_next = odd ? 2'd3 : 2'd1;
+      default: qstate_next = odd ? 2'd1 : 2'd3;
+    endcase
+  endfunction
+
+  // UNIT FIELDS
+  logic [2:0] unit_log2_width;
+  logic [2:0] unit_log2_height;
+  logic       ts_rc_off;
+  logic       dependent;
+  logic       hiding;
+  logic       joint;
+  logic [1:0] joint_mode;
+
+  assign unit_log2_width = descriptor[5:3];
+  assign unit_log2_height = descriptor[8:6];
+  assign joint = descriptor[15] && descriptor[50];
+  assign joint_mode = descriptor[17:16];
+  assign dependent = descriptor[19];
+  assign hiding = descriptor[20];
+  assign ts_rc_off = descriptor[21];
+
+  // REGISTERS
+  fsm_t        s;
+  logic        selected;
+  logic [2:0]  skip_flags;
+  logic        lfnst_dc_only;
+  logic        lfnst_zero_out;
+  logic        mts_dc_only;
+  logic        mts_zero_out;
+  logic        error;
+  logic [4:0]  last_x;
+  logic [4:0]  last_y;
+  logic [15:0] item_mask;
+  logic [2:0]  item_phase;
+  logic [4:0]  item_prefix;
+  logic [3:0]  item_left;
+  logic [14:0] item_suffix;
+  logic [1:0]  item_rice;
+  logic [3:0]  sign_position;
+  logic [3:0]  bypass_bins_q;
+  logic [2:0]  bypass_used_q;
+  logic [15:0] sign_mask;
+  logic        hidden;
+  logic [3:0]  hidden_raster;
+  logic        conflict_q;
+  logic        predict_q;
+  logic [7:0]  presented_zero;
+  logic [7:0]  presented_one;
+  logic [7:0]  raw_zero_q;
+  logic [7:0]  raw_one_q;
+
+  localparam logic [2:0] ITEM_START = 3'd0;
+  localparam logic [2:0] ITEM_PREFIX = 3'd1;
+  localparam logic [2:0] ITEM_SUFFIX = 3'd2;
+  localparam logic [2:0] ITEM_SIGN = 3'd3;
+  localparam logic [2:0] ITEM_WAIT = 3'd4;
+  localparam logic [2:0] ITEM_CHECK = 3'd5;
+
+  // VALUE STAGE
+  // An item's value is formed and written in the cycle after its last bin, so the syntax never waits
+  // for the remainder arithmetic. The next item starts one cycle later, which keeps its Rice template
+  // behind the write.
+  logic        value_valid;
+  logic [3:0]  value_item;
+  logic [4:0]  value_prefix;
+  logic [2:0]  value_rice;
+  logic [14:0] value_suffix;
+  logic        value_pass2;
+  logic        value_after;
+  logic [1:0]  dec_state;
+  logic        sign_needed;
+
+  // BLOCK PARAMETERS
+  logic       luma;
+  logic [2:0] log2_width;
+  logic [2:0] log2_height;
+  logic [2:0] zero_width;
+  logic [2:0] zero_height;
+  logic [2:0] coded_width;
+  logic [2:0] coded_height;
+  logic [3:0] sb_columns;
+  logic [3:0] sb_rows;
+  logic       ts_coding;
+  logic       block_coded;
+  logic       ts_present;
+  logic [6:0] block_qp;
+  logic [10:0] budget_initial;
+  logic [4:0] last_offset_x;
+  logic [4:0] last_offset_y;
+  logic [1:0] last_shift_x;
+  logic [1:0] last_shift_y;
+  logic [3:0] last_max_x;
+  logic [3:0] last_max_y;
+
+  assign luma = (s.block == 2'd0);
+  assign log2_width = luma ? unit_log2_width : unit_log2_width - 3'd1;
+  assign log2_height = luma ? unit_log2_height : unit_log2_height - 3'd1;
+  assign zero_width = (log2_width > 3'd5) ? 3'd5 : log2_width;
+  assign zero_height = (log2_height > 3'd5) ? 3'd5 : log2_height;
+  assign ts_coding = skip_flags[s.block] && !ts_rc_off;
+  assign coded_width = ts_coding ? log2_width : zero_width;
+  assign coded_height = ts_coding ? log2_height : zero_height;
+  assign sb_columns = 4'd1 << (coded_width - 3'd2);
+  assign sb_rows = 4'd1 << (coded_height - 3'd2);
+  assign budget_initial = 11'((14'd7 << ({1'b0, coded_width} + {1'b0, coded_height})) >> 2);
+  assign last_max_x = {zero_width, 1'b0} - 4'd1;
+  assign last_max_y = {zero_height, 1'b0} - 4'd1;
+
+  always_comb begin
+    case (s.block)
+      2'd0: begin
+        block_coded = descriptor[49] && descriptor[9];
+        ts_present = descriptor[12];
+        block_qp = descriptor[28:22];
+      end
+      2'd1: begin
+        block_coded = descriptor[50] && (joint ? ((joint_mode == 2'd1) || (joint_mode == 2'd2)) : descriptor[10]);
+        ts_present = descriptor[13];
+        block_qp = descriptor[35:29];
+      end
+      default: begin
+        block_coded = descriptor[50] && (joint ? (joint_mode == 2'd3) : descriptor[11]);
+        ts_present = descriptor[14];
+        block_qp = joint ? descriptor[35:29] : descriptor[42:36];
+      end
+    endcase
+  end
+
+  // Last prefix contexts follow the reference model: luma offset 3 * (log2 - 2) + ((log2 - 1) >> 2)
+  always_comb begin
+    if (luma) begin
+      last_offset_x = 5'(3 * (log2_width - 3'd2)) + 5'((log2_width - 3'd1) >> 2);
+      last_offset_y = 5'(3 * (log2_height - 3'd2)) + 5'((log2_height - 3'd1) >> 2);
+      last_shift_x = 2'((log2_width + 3'd1) >> 2);
+      last_shift_y = 2'((log2_height + 3'd1) >> 2);
+    end else begin
+      last_offset_x = 5'd20;
+      last_offset_y = 5'd20;
+      last_shift_x = (log2_width == 3'd2) ? 2'd0 : ((log2_width == 3'd3) ? 2'd1 : 2'd2);
+      last_shift_y = (log2_height == 3'd2) ? 2'd0 : ((log2_height == 3'd3) ? 2'd1 : 2'd2);
+    end
+  end
+
+  // STORAGE
+  logic [15:0] level [16];
+  logic [15:0] sign;
+  logic [67:0] row_entry;
+  logic [67:0] column_entry;
+  logic [5:0]  corner;
+  logic        row_coded;
+  logic        column_coded;
+  logic [2:0]  next_x;
+  logic [2:0]  next_y;
+  logic        next_row_coded;
+  logic        next_column_coded;
+
+  // SUBBLOCK ORDER
+  // Regular coding walks the diagonal scan backwards, transform skip forwards.
+  logic [2:0] reverse_x;
+  logic [2:0] reverse_y;
+  logic [2:0] forward_x;
+  logic [2:0] forward_y;
+  logic       at_origin;
+  logic       at_end;
+
+  always_comb begin
+    logic [3:0] diagonal;
+    diagonal = {1'b0, s.xs} + {1'b0, s.ys};
+    if ((s.xs != 3'd0) && ({1'b0, s.ys} + 4'd1 < sb_rows)) begin
+      reverse_x = s.xs - 3'd1;
+      reverse_y = s.ys + 3'd1;
+    end else begin
+      logic [3:0] column;
+      column = (diagonal - 4'd1 < sb_columns - 4'd1) ? diagonal - 4'd1 : sb_columns - 4'd1;
+      reverse_x = column[2:0];
+      reverse_y = 3'(diagonal - 4'd1 - column);
+    end
+    if ((s.ys != 3'd0) && ({1'b0, s.xs} + 4'd1 < sb_columns)) begin
+      forward_x = s.xs + 3'd1;
+      forward_y = s.ys - 3'd1;
+    end else begin
+      logic [3:0] row;
+      row = (diagonal + 4'd1 < sb_rows - 4'd1) ? diagonal + 4'd1 : sb_rows - 4'd1;
+      forward_y = row[2:0];
+      forward_x = 3'(diagonal + 4'd1 - row);
+    end
+  end
+
+  assign at_origin = (s.xs == 3'd0) && (s.ys == 3'd0);
+  assign at_end = ({1'b0, s.xs} == sb_columns - 4'd1) && ({1'b0, s.ys} == sb_rows - 4'd1);
+  assign next_x = ts_coding ? forward_x : reverse_x;
+  assign next_y = ts_coding ? forward_y : reverse_y;
+
+  // Coded flags of the next subblock's neighbours; the current one is written only at this edge.
+  logic right_of_next_is_current;
+  logic below_of_next_is_current;
+  logic left_of_next_is_current;
+  logic above_of_next_is_current;
+
+  assign right_of_next_is_current = (next_x + 3'd1 == s.xs) && (next_y == s.ys);
+  assign below_of_next_is_current = (next_x == s.xs) && (next_y + 3'd1 == s.ys);
+  assign left_of_next_is_current = (next_x == s.xs + 3'd1) && (next_y == s.ys);
+  assign above_of_next_is_current = (next_x == s.xs) && (next_y == s.ys + 3'd1);
+
+  // BYPASS ITEMS
+  logic [15:0] item_initial;
+  logic [15:0] items;
+  logic [3:0]  item;
+  logic        item_any;
+  logic [15:0] items_after;
+  logic [3:0]  item_next;
+  logic        item_next_any;
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      if (ts_coding) begin
+        item_initial[k] = (5'(k) < s.pass1_end) ? (level[raster_of(4'(k))] != 16'd0) : s.coded;
+      end else begin
+        item_initial[k] = (5'(k) >= s.mode1) ? s.greater[k] : s.coded;
+      end
+    end
+  end
+
+  assign items = s.fresh ? item_initial : item_mask;
+  assign item = ts_coding ? lowest(items) : highest(items);
+  assign item_any = (items != 16'd0);
+  assign items_after = items & ~(16'd1 << item);
+  assign item_next = ts_coding ? lowest(items_after) : highest(items_after);
+  assign item_next_any = (items_after != 16'd0);
+
+  function automatic logic remainder_needed(input logic transform_skip, input logic [3:0] position,
+                                            input logic [15:0] value, input logic [4:0] pass1_end,
+                                            input logic [4:0] pass2_end);
+    if (!transform_skip) remainder_needed = 1'b1;
+    else if ({1'b0, position} < pass2_end) remainder_needed = (value >= 16'd10);
+    else if ({1'b0, position} < pass1_end) remainder_needed = (value >= 16'd2);
+    else remainder_needed = 1'b1;
+  endfunction
+
+  logic item_has_remainder;
+  logic item_next_has_remainder;
+
+  assign item_has_remainder = remainder_needed(ts_coding, item, level[raster_of(item)], s.pass1_end, s.pass2_end);
+  assign item_next_has_remainder = remainder_needed(ts_coding, item_next, level[raster_of(item_next)], s.pass1_end,
+                                                    s.pass2_end);
+
+  // TEMPLATE GATHER
+  // One position a cycle: the next pass-1 position, the first of a subblock, or the current bypass item.
+  logic [3:0] gather_position;
+  logic [1:0] gather_x;
+  logic [1:0] gather_y;
+
+  always_comb begin
+    case (s.step)
+      SIG_FLAG, GT1_FLAG, PAR_FLAG, GT3_FLAG: gather_position = s.n - 4'd1;
+      TS_SIG_FLAG, TS_SIGN_FLAG, TS_GT1_FLAG, TS_PAR_FLAG: gather_position = s.n + 4'd1;
+      SB_FLAG, SB_START: gather_position = 4'd15;
+      TS_SB_FLAG, TS_SB_START: gather_position = 4'd0;
+      default: gather_position = ts_coding ? value_item : item;
+    endcase
+  end
+
+  assign gather_x = raster_of(gather_position)[1:0];
+  assign gather_y = raster_of(gather_position)[3:2];
+
+  // Regular template, five neighbours at (1,0), (2,0), (1,1), (0,1) and (0,2)
+  function automatic logic [5:0] window(input logic [2:0] x, input logic [2:0] y, input logic [15:0] levels [16],
+                                        input logic [67:0] right, input logic [67:0] below, input logic [5:0] diagonal);
+    if ((x < 3'd4) && (y < 3'd4)) window = clip6(levels[{y[1:0], x[1:0]}]);
+    else if (y < 3'd4) window = right[6 * ({y[1:0], 1'b0} + {2'b0, x[0]}) +: 6];
+    else if (x < 3'd4) window = below[6 * ({y[0], x[1:0]}) +: 6];
+    else window = diagonal;
+  endfunction
+
+  logic [5:0] neighbour [5];
+  logic [4:0] template_pass1;
+  logic [2:0] template_count;
+  logic [8:0] template_full;
+
+  always_comb begin
+    logic [2:0] x;
+    logic [2:0] y;
+    x = {1'b0, gather_x};
+    y = {1'b0, gather_y};
+    neighbour[0] = window(x + 3'd1, y, level, row_entry, column_entry, corner);
+    neighbour[1] = window(x + 3'd2, y, level, row_entry, column_entry, corner);
+    neighbour[2] = window(x + 3'd1, y + 3'd1, level, row_entry, column_entry, corner);
+    neighbour[3] = window(x, y + 3'd1, level, row_entry, column_entry, corner);
+    neighbour[4] = window(x, y + 3'd2, level, row_entry, column_entry, corner);
+    template_pass1 = 5'd0;
+    template_count = 3'd0;
+    template_full = 9'd0;
+    for (int k = 0; k < 5; k++) begin
+      template_pass1 = template_pass1 + {2'b0, pass1_of(neighbour[k])};
+      template_count = template_count + {2'b0, (neighbour[k] != 6'd0)};
+      template_full = template_full + {3'b0, neighbour[k]};
+    end
+  end
+
+  // Transform-skip template, left and above
+  logic [15:0] left_level;
+  logic [15:0] above_level;
+  logic        left_sign;
+  logic        above_sign;
+
+  always_comb begin
+    if (gather_x != 2'd0) begin
+      left_level = level[{gather_y, gather_x - 2'd1}];
+      left_sign = sign[{gather_y, gather_x - 2'd1}];
+    end else begin
+      left_level = row_entry[17 * gather_y +: 16];
+      left_sign = row_entry[17 * gather_y + 16];
+    end
+    if (gather_y != 2'd0) begin
+      above_level = level[{gather_y - 2'd1, gather_x}];
+      above_sign = sign[{gather_y - 2'd1, gather_x}];
+    end else begin
+      above_level = column_entry[17 * gather_x +: 16];
+      above_sign = column_entry[17 * gather_x + 16];
+    end
+  end
+
+  function automatic logic [1:0] sign_context(input logic left_nonzero, input logic left_negative,
+                                              input logic above_nonzero, input logic above_negative);
+    if (!left_nonzero && !above_nonzero) sign_context = 2'd0;
+    else if (left_nonzero && above_nonzero && (left_negative != above_negative)) sign_context = 2'd0;
+    else if (!(left_nonzero && left_negative) && !(above_nonzero && above_negative)) sign_context = 2'd1;
+    else sign_context = 2'd2;
+  endfunction
+
+  // Regular significance and greater-than contexts of the gathered position
+  function automatic logic [6:0] sig_increment(input logic is_luma, input logic [1:0] state, input logic [4:0] sum,
+                                               input logic [5:0] diagonal);
+    logic [1:0] set;
+    logic [1:0] part;
+    set = (state == 2'd0) ? 2'd0 : state - 2'd1;
+    part = (sum >= 5'd5) ? 2'd3 : 2'((sum + 5'd1) >> 1);
+    if (is_luma) begin
+      sig_increment = 7'(12 * set) + {5'd0, part} + ((diagonal < 6'd2) ? 7'd8 : ((diagonal < 6'd5) ? 7'd4 : 7'd0));
+    end else begin
+      sig_increment = 7'd36 + 7'(8 * set) + {5'd0, part} + ((diagonal < 6'd2) ? 7'd4 : 7'd0);
+    end
+  endfunction
+
+  function automatic logic [4:0] gtx_offset(input logic is_luma, input logic [4:0] sum, input logic [2:0] count,
+                                            input logic [5:0] diagonal);
+    logic [4:0] base;
+    base = ((sum - {2'b0, count}) > 5'd4) ? 5'd4 : sum - {2'b0, count};
+    if (is_luma) begin
+      gtx_offset = 5'd1 + base + ((diagonal == 6'd0) ? 5'd15 : ((diagonal < 6'd3) ? 5'd10 :
+                                  ((diagonal < 6'd10) ? 5'd5 : 5'd0)));
+    end else begin
+      gtx_offset = 5'd22 + base + ((diagonal == 6'd0) ? 5'd5 : 5'd0);
+    end
+  endfunction
+
+  logic [5:0] gather_diagonal;
+
+  assign gather_diagonal = {s.xs, 2'b0} + {s.ys, 2'b0} + {4'd0, gather_x} + {4'd0, gather_y};
+
+  // RICE PARAMETER OF THE CURRENT ITEM
+  logic [2:0] item_rice_now;
+  logic       item_pass2;
+
+  assign item_pass2 = ({1'b0, item} >= s.mode1);
+
+  always_comb begin
+    logic [8:0] reduced;
+    reduced = item_pass2 ? ((template_full > 9'd20) ? template_full - 9'd20 : 9'd0) : template_full;
+    item_rice_now = ts_coding ? 3'd1 : rice_of((reduced > 9'd31) ? 5'd31 : reduced[4:0]);
+  end
+
+  // ITEM FOLD
+  logic        zero_found_q;
+  logic [2:0]  ones_q;
+  logic [4:0]  prefix_total;
+  logic        prefix_done;
+  logic [3:0]  suffix_length;
+  logic [14:0] suffix_folded;
+  logic [3:0]  chunk;
+
+  always_comb begin
+    zero_found_q = 1'b0;
+    for (int k = 3; k >= 0; k--) begin
+      if ((3'(k) < bypass_used_q) && !bypass_bins_q[k]) zero_found_q = 1'b1;
+    end
+    ones_q = bypass_used_q - {2'b0, zero_found_q};
+    prefix_total = item_prefix + {2'b0, ones_q};
+    prefix_done = zero_found_q || (prefix_total == 5'd17);
+    if (prefix_total < 5'd5) suffix_length = {1'b0, item_rice_now};
+    else if (prefix_total == 5'd17) suffix_length = 4'd15;
+    else suffix_length = 4'(prefix_total - 5'd5) + {1'b0, item_rice_now};
+    chunk = 4'd0;
+    for (int k = 0; k < 4; k++) begin
+      if (3'(k) < bypass_used_q) chunk = {chunk[2:0], bypass_bins_q[k]};
+    end
+    suffix_folded = (item_suffix << bypass_used_q) | {11'd0, chunk};
+  end
+
+  function automatic logic [17:0] remainder_value(input logic [4:0] prefix, input logic [2:0] rice,
+                                                  input logic [14:0] suffix);
+    if (prefix < 5'd5) remainder_value = ({13'd0, prefix} << rice) + {3'd0, suffix};
+    else remainder_value = ((18'd1 << (prefix - 5'd5)) + 18'd4 << rice) + {3'd0, suffix};
+  endfunction
+
+  // Value of the item in the value stage
+  logic [4:0]  complete_prefix;
+  logic [2:0]  complete_rice;
+  logic [14:0] complete_suffix;
+  logic [17:0] remainder;
+  logic [18:0] item_value_wide;
+  logic [15:0] item_value;
+  logic        item_overflow;
+
+  always_comb begin
+    logic [15:0] base;
+    logic [15:0] prediction;
+    logic [18:0] zero_position;
+    base = level[raster_of(value_item)];
+    remainder = remainder_value(value_prefix, value_rice, value_suffix);
+    prediction = (left_level > above_level) ? left_level : above_level;
+    zero_position = {16'd0, (dec_state < 2'd2) ? 3'd1 : 3'd2} << value_rice;
+    if (ts_coding) begin
+      if (!value_after) begin
+        item_value_wide = {3'd0, base} + {remainder, 1'b0};
+        if ((item_value_wide == 19'd1) && (prediction != 16'd0)) item_value_wide = {3'd0, prediction};
+        else if ((item_value_wide != 19'd0) && (item_value_wide <= {3'd0, prediction})) item_value_wide = item_value_wide - 19'd1;
+      end else begin
+        item_value_wide = {1'b0, remainder};
+      end
+    end else if (value_pass2) begin
+      item_value_wide = {3'd0, base} + {remainder, 1'b0};
+    end else begin
+      if ({1'b0, remainder} == zero_position) item_value_wide = 19'd0;
+      else if ({1'b0, remainder} < zero_position) item_value_wide = {1'b0, remainder} + 19'd1;
+      else item_value_wide = {1'b0, remainder};
+    end
+    item_overflow = (item_value_wide > 19'd32767);
+    item_value = item_value_wide[15:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      value_valid <= 1'b0;
+    end else begin
+      value_valid <= go && (s.step == ITEMS) && item_complete;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go && (s.step == ITEMS) && item_complete) begin
+      value_item <= item;
+      value_prefix <= complete_prefix;
+      value_rice <= complete_rice;
+      value_suffix <= complete_suffix;
+      value_pass2 <= item_pass2;
+      value_after <= ({1'b0, item} >= s.pass1_end);
+    end
+    if (go && (s.step == ITEMS) && s.fresh) begin
+      dec_state <= s.qstate;
+    end else if (value_valid && !ts_coding && !value_pass2 && dependent) begin
+      dec_state <= qstate_next(dec_state, item_value[0]);
+    end
+    if (value_valid) begin
+      sign_needed <= value_after && (item_value != 16'd0);
+    end
+  end
+
+  // SIGNS, FOUR A CYCLE
+  logic [3:0]  sign_pick [4];
+  logic [3:0]  sign_valid;
+  logic [15:0] sign_left;
+  logic [2:0]  sign_count;
+
+  always_comb begin
+    logic [15:0] remaining;
+    remaining = sign_mask;
+    sign_count = 3'd0;
+    for (int k = 0; k < 4; k++) begin
+      sign_pick[k] = highest(remaining);
+      sign_valid[k] = (remaining != 16'd0);
+      if (sign_valid[k]) begin
+        remaining = remaining & ~(16'd1 << sign_pick[k]);
+        sign_count = sign_count + 3'd1;
+      end
+    end
+    sign_left = remaining;
+  end
+
+  // Significant positions of the subblock, for sign hiding
+  logic [15:0] nonzero;
+  logic [3:0]  first_significant;
+  logic [3:0]  last_significant;
+  logic        hide_now;
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      nonzero[k] = (level[raster_of(4'(k))] != 16'd0);
+    end
+    first_significant = lowest(nonzero);
+    last_significant = highest(nonzero);
+    hide_now = !dependent && hiding && (nonzero != 16'd0) && (last_significant - first_significant > 4'd3);
+  end
+
+  // LAST POSITION
+  function automatic logic [4:0] last_base(input logic [3:0] prefix);
+    logic [4:0] half;
+    half = 5'd1 << (prefix[3:1] - 3'd1);
+    last_base = prefix[0] ? (half << 1) + half : half << 1;
+  endfunction
+
+  function automatic logic [4:0] last_value(input logic [3:0] prefix, input logic [3:0] suffix_bins, input logic [2:0] used);
+    logic [4:0] suffix;
+    suffix = 5'd0;
+    for (int k = 0; k < 3; k++) begin
+      if (3'(k) < used) suffix = {suffix[3:0], suffix_bins[k]};
+    end
+    if (prefix <= 4'd3) last_value = {1'b0, prefix};
+    else last_value = last_base(prefix) + suffix;
+  endfunction
+
+  // The suffix bins of the step before are folded here
+  logic [4:0] position_x;
+  logic [4:0] position_y;
+
+  always_comb begin
+    position_x = last_x;
+    position_y = last_y;
+    if (s.step == LAST_SUFFIX_Y) begin
+      if (s.prefix_x > 4'd3) position_x = last_value(s.prefix_x, bypass_bins_q, bypass_used_q);
+    end else if (s.prefix_y > 4'd3) begin
+      position_y = last_value(s.prefix_y, bypass_bins_q, bypass_used_q);
+    end else if (s.prefix_x > 4'd3) begin
+      position_x = last_value(s.prefix_x, bypass_bins_q, bypass_used_q);
+    end
+  end
+
+  // CONTROL
+  logic bubble;
+  logic emitting;
+  logic go;
+  logic decided;
+
+  assign bubble = conflict_q && (selected != predict_q) && s.uses_context;
+
+  always_comb begin
+    emitting = 1'b0;
+    if ((s.step == SB_END) && s.coded) emitting = 1'b1;
+    if (s.step == UNIT_END) emitting = 1'b1;
+  end
+
+  logic beat_free;
+  logic bits_needed;
+
+  logic value_wait;
+
+  assign value_wait = value_valid && ((s.step == SIGN_PREPARE) || (s.step == SB_END));
+  assign go = (s.step != IDLE) && !bubble && !(bits_needed && !bits_ready) && !(emitting && !beat_free) && !value_wait;
+  assign decided = s.uses_context && bin;
+
+  // NEXT STEP FOR EACH VALUE OF THE BIN
+  fsm_t        future [2];
+  logic        level_write [2];
+  logic [3:0]  level_position [2];
+  logic [15:0] level_value [2];
+  logic        state_write [2];
+  logic [3:0]  state_position [2];
+  logic        template_write [2];
+  logic        template_coded [2];
+  logic        skip_write [2];
+  logic        sign_write_flag [2];
+  logic [15:0] sign_write_mask [2];
+  logic        mts_zero_out_clear [2];
+  logic        overflow [2];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      fsm_t f;
+      logic [10:0] budget_after;
+      logic [2:0]  value;
+      logic [3:0]  m;
+      logic        end_of_pass;
+
+      f = s;
+      f.fresh = 1'b0;
+      level_write[b] = 1'b0;
+      level_position[b] = raster_of(s.n);
+      level_value[b] = 16'd0;
+      state_write[b] = 1'b0;
+      state_position[b] = raster_of(s.n);
+      template_write[b] = 1'b0;
+      template_coded[b] = 1'b0;
+      skip_write[b] = 1'b0;
+      sign_write_flag[b] = 1'b0;
+      sign_write_mask[b] = 16'd0;
+      mts_zero_out_clear[b] = 1'b0;
+      overflow[b] = 1'b0;
+      budget_after = s.budget - 11'd1;
+      value = 3'd0;
+      end_of_pass = 1'b0;
+      m = s.n - 4'd1;
+
+      case (s.step)
+        BLOCK: begin
+          if (s.block == 2'd3) begin
+            f.step = UNIT_END;
+          end else if (!block_coded) begin
+            f.block = s.block + 2'd1;
+          end else if (ts_present) begin
+            f.step = SKIP_FLAG;
+          end else begin
+            f.step = LAST_PREFIX_X;
+            f.n = 4'd0;
+          end
+        end
+
+        SKIP_FLAG: begin
+          skip_write[b] = 1'b1;
+          if (b[0] && !ts_rc_off) begin
+            f.step = TS_START;
+          end else begin
+            f.step = LAST_PREFIX_X;
+            f.n = 4'd0;
+          end
+        end
+
+        LAST_PREFIX_X: begin
+          if (b[0] && (s.n + 4'd1 < last_max_x)) begin
+            f.n = s.n + 4'd1;
+          end else begin
+            f.prefix_x = s.n + {3'd0, b[0]};
+            f.step = LAST_PREFIX_Y;
+            f.n = 4'd0;
+          end
+        end
+
+        LAST_PREFIX_Y: begin
+          if (b[0] && (s.n + 4'd1 < last_max_y)) begin
+            f.n = s.n + 4'd1;
+          end else begin
+            f.prefix_y = s.n + {3'd0, b[0]};
+            if (s.prefix_x > 4'd3) f.step = LAST_SUFFIX_X;
+            else if (s.n + {3'd0, b[0]} > 4'd3) f.step = LAST_SUFFIX_Y;
+            else f.step = LAST_POSITION;
+          end
+        end
+
+        LAST_SUFFIX_X: begin
+          f.step = (s.prefix_y > 4'd3) ? LAST_SUFFIX_Y : LAST_POSITION;
+        end
+
+        LAST_SUFFIX_Y: begin
+          f.step = LAST_POSITION;
+        end
+
+        LAST_POSITION: begin
+          f.step = GT1_FLAG;
+          f.xs = position_x[4:2];
+          f.ys = position_y[4:2];
+          f.n = scan_of({position_y[1:0], position_x[1:0]});
+          f.offset = luma ? 5'd0 : 5'd21;
+          f.last_sb = 1'b1;
+          f.coded = 1'b1;
+          f.infer = 1'b0;
+          f.budget = budget_initial;
+          f.qstate = 2'd0;
+          f.greater = 16'd0;
+          f.mode1 = 5'd0;
+        end
+
+        SB_FLAG, SB_START: begin
+          if ((s.step == SB_FLAG) && !b[0]) begin
+            template_write[b] = 1'b1;
+            template_coded[b] = 1'b0;
+            f.xs = reverse_x;
+            f.ys = reverse_y;
+            if ((reverse_x == 3'd0) && (reverse_y == 3'd0)) begin
+              f.step = SB_START;
+            end else begin
+              f.step = SB_FLAG;
+            end
+          end else begin
+            f.coded = 1'b1;
+            f.infer = (s.step == SB_FLAG);
+            f.greater = 16'd0;
+            f.last_sb = 1'b0;
+            if (luma && ((s.xs > 3'd3) || (s.ys > 3'd3))) mts_zero_out_clear[b] = 1'b1;
+            if (s.budget >= 11'd4) begin
+              f.step = SIG_FLAG;
+              f.n = 4'd15;
+              f.offset = gtx_offset(luma, template_pass1, template_count, gather_diagonal);
+            end else begin
+              f.step = ITEMS;
+              f.fresh = 1'b1;
+              f.mode1 = 5'd16;
+            end
+          end
+        end
+
+        SIG_FLAG, GT1_FLAG, PAR_FLAG, GT3_FLAG: begin
+          logic position_done;
+          logic [2:0] contribution;
+          position_done = 1'b0;
+          f.budget = budget_after;
+          case (s.step)
+            SIG_FLAG: begin
+              if (b[0]) begin
+                f.step = GT1_FLAG;
+                f.infer = 1'b0;
+              end else begin
+                position_done = 1'b1;
+                value = 3'd0;
+              end
+            end
+            GT1_FLAG: begin
+              if (b[0]) begin
+                f.step = PAR_FLAG;
+              end else begin
+                position_done = 1'b1;
+                value = 3'd1;
+              end
+            end
+            PAR_FLAG: begin
+              f.step = GT3_FLAG;
+              f.parity = b[0];
+            end
+            default: begin
+              position_done = 1'b1;
+              value = 3'd2 + {2'b0, s.parity} + {b[0], 1'b0};
+              f.greater[s.n] = b[0];
+            end
+          endcase
+          if (position_done) begin
+            logic [4:0] sum;
+            logic [2:0] count;
+            level_write[b] = 1'b1;
+            level_value[b] = {13'd0, value};
+            state_write[b] = 1'b1;
+            f.qstate = dependent ? qstate_next(s.qstate, value[0]) : s.qstate;
+            f.mode1 = {1'b0, s.n};
+            sum = template_pass1;
+            count = template_count;
+            // Positions 1 and 15 are in the template of the position decoded right after them
+            if (((s.n == 4'd1) || (s.n == 4'd15)) && (value != 3'd0)) begin
+              sum = sum + {2'b0, value};
+              count = count + 3'd1;
+            end
+            contribution = value;
+            if ((s.n == 4'd0) || (budget_after < 11'd4)) begin
+              f.step = ITEMS;
+              f.fresh = 1'b1;
+            end else if ((m != 4'd0) || !s.infer) begin
+              f.step = SIG_FLAG;
+              f.n = m;
+              f.offset = gtx_offset(luma, sum, count, gather_diagonal);
+              f.kind = SIG;
+              f.increment = sig_increment(luma, f.qstate, sum, gather_diagonal);
+            end else begin
+              f.step = GT1_FLAG;
+              f.n = m;
+              f.offset = gtx_offset(luma, sum, count, gather_diagonal);
+            end
+          end
+        end
+
+        ITEMS: begin
+          f.fresh = 1'b0;
+        end
+
+        SIGN_PREPARE: begin
+          f.step = hide_now ? ((nonzero & ~(16'd1 << first_significant)) != 16'd0 ? SIGNS : SB_END)
+                            : ((nonzero != 16'd0) ? SIGNS : SB_END);
+        end
+
+        SIGNS: begin
+          if (sign_left == 16'd0) f.step = SB_END;
+        end
+
+        SB_END: begin
+          template_write[b] = 1'b1;
+          template_coded[b] = s.coded;
+          f.qstate = dec_state;
+          if (ts_coding) begin
+            if (at_end) begin
+              f.step = BLOCK;
+              f.block = s.block + 2'd1;
+            end else begin
+              f.xs = forward_x;
+              f.ys = forward_y;
+              f.last_sb = ({1'b0, forward_x} == sb_columns - 4'd1) && ({1'b0, forward_y} == sb_rows - 4'd1);
+              f.step = (f.last_sb && s.infer_sb) ? TS_SB_START : TS_SB_FLAG;
+            end
+          end else begin
+            if (at_origin) begin
+              f.step = BLOCK;
+              f.block = s.block + 2'd1;
+            end else begin
+              f.xs = reverse_x;
+              f.ys = reverse_y;
+              f.step = ((reverse_x == 3'd0) && (reverse_y == 3'd0)) ? SB_START : SB_FLAG;
+            end
+          end
+        end
+
+        TS_START: begin
+          f.xs = 3'd0;
+          f.ys = 3'd0;
+          f.infer_sb = 1'b1;
+          f.budget = budget_initial;
+          f.last_sb = (sb_columns == 4'd1) && (sb_rows == 4'd1);
+          f.step = f.last_sb ? TS_SB_START : TS_SB_FLAG;
+        end
+
+        TS_SB_FLAG, TS_SB_START: begin
+          logic coded_now;
+          coded_now = (s.step == TS_SB_START) || b[0];
+          f.coded = coded_now;
+          if (coded_now && !s.last_sb) f.infer_sb = 1'b0;
+          f.greater = 16'd0;
+          f.infer = 1'b1;
+          f.pass1_end = 5'd0;
+          f.pass2_end = 5'd0;
+          if (!coded_now) begin
+            f.step = SB_END;
+          end else if (s.budget >= 11'd4) begin
+            f.step = TS_SIG_FLAG;
+            f.n = 4'd0;
+          end else begin
+            f.step = ITEMS;
+            f.fresh = 1'b1;
+          end
+        end
+
+        TS_SIG_FLAG, TS_SIGN_FLAG, TS_GT1_FLAG, TS_PAR_FLAG: begin
+          logic position_done;
+          logic [3:0] following;
+          position_done = 1'b0;
+          f.budget = budget_after;
+          following = s.n + 4'd1;
+          case (s.step)
+            TS_SIG_FLAG: begin
+              if (b[0]) begin
+                f.step = TS_SIGN_FLAG;
+                f.infer = 1'b0;
+              end else begin
+                position_done = 1'b1;
+                value = 3'd0;
+              end
+            end
+            TS_SIGN_FLAG: begin
+              sign_write_flag[b] = 1'b1;
+              f.step = TS_GT1_FLAG;
+            end
+            TS_GT1_FLAG: begin
+              if (b[0]) begin
+                f.step = TS_PAR_FLAG;
+                f.greater[s.n] = 1'b1;
+              end else begin
+                position_done = 1'b1;
+                value = 3'd1;
+              end
+            end
+            default: begin
+              position_done = 1'b1;
+              value = 3'd2 + {2'b0, b[0]};
+            end
+          endcase
+          if (position_done) begin
+            level_write[b] = 1'b1;
+            level_value[b] = {13'd0, value};
+            f.pass1_end = {1'b0, s.n} + 5'd1;
+            if ((s.n != 4'd15) && (budget_after >= 11'd4)) begin
+              f.n = following;
+              if ((following != 4'd15) || !s.infer) begin
+                f.step = TS_SIG_FLAG;
+              end else begin
+                f.step = TS_SIGN_FLAG;
+              end
+            end else begin
+              logic [15:0] greater;
+              greater = f.greater;
+              if ((budget_after >= 11'd4) && (greater != 16'd0)) begin
+                f.step = TS_GTX_FLAG;
+                f.n = lowest(greater);
+                f.j = 3'd1;
+              end else begin
+                f.pass2_end = (budget_after >= 11'd4) ? 5'd16 : 5'd0;
+                f.step = ITEMS;
+                f.fresh = 1'b1;
+              end
+            end
+          end
+        end
+
+        TS_GTX_FLAG: begin
+          logic [15:0] later;
+          f.budget = budget_after;
+          level_write[b] = 1'b1;
+          level_value[b] = level[raster_of(s.n)] + {14'd0, b[0], 1'b0};
+          if (b[0] && (s.j != 3'd4)) begin
+            f.j = s.j + 3'd1;
+          end else begin
+            later = s.greater & ~((16'd2 << s.n) - 16'd1);
+            if ((budget_after >= 11'd4) && (later != 16'd0)) begin
+              f.n = lowest(later);
+              f.j = 3'd1;
+            end else begin
+              f.pass2_end = (budget_after >= 11'd4) ? 5'd16 : {1'b0, s.n} + 5'd1;
+              f.step = ITEMS;
+              f.fresh = 1'b1;
+            end
+          end
+        end
+
+        UNIT_END: begin
+          f.step = IDLE;
+        end
+
+        default: begin
+        end
+      endcase
+
+      future[b] = f;
+    end
+  end
+
+  // The inferred significance flag of the last transform-skip position goes straight to its sign
+  // Bypass items and internal steps do not depend on a bin, so they run on future[0].
+  fsm_t item_future;
+  logic item_sign_write;
+  logic [2:0]  item_phase_next;
+  logic [4:0]  item_prefix_next;
+  logic [3:0]  item_left_next;
+  logic [14:0] item_suffix_next;
+  logic [1:0]  item_rice_next;
+  logic [15:0] item_mask_next;
+  logic [3:0]  sign_position_next;
+  logic        bypass_want;
+  logic        item_complete;
+
+  always_comb begin
+    logic complete;
+    logic start_next;
+    item_future = future[0];
+    item_sign_write = 1'b0;
+    item_phase_next = item_phase;
+    item_prefix_next = item_prefix;
+    item_left_next = item_left;
+    item_suffix_next = item_suffix;
+    item_rice_next = item_rice;
+    item_mask_next = items;
+    sign_position_next = sign_position;
+    bypass_want = 1'b0;
+    bypass_count = 3'd1;
+    bypass_prefix = 1'b0;
+    complete = 1'b0;
+    start_next = 1'b0;
+    complete_prefix = prefix_total;
+    complete_rice = item_rice_now;
+    complete_suffix = 15'd0;
+
+    case (s.step)
+      LAST_SUFFIX_X: begin
+        bypass_want = 1'b1;
+        bypass_count = 3'(s.prefix_x[3:1] - 3'd1);
+      end
+      LAST_SUFFIX_Y: begin
+        bypass_want = 1'b1;
+        bypass_count = 3'(s.prefix_y[3:1] - 3'd1);
+      end
+      SIGNS: begin
+        bypass_want = 1'b1;
+        bypass_count = sign_count;
+      end
+      ITEMS: begin
+        case (s.fresh ? ITEM_START : item_phase)
+          ITEM_START: begin
+            if (!item_any) begin
+              item_future.step = ts_coding ? SB_END : SIGN_PREPARE;
+            end else if (item_has_remainder) begin
+              bypass_want = 1'b1;
+              bypass_count = 3'd4;
+              bypass_prefix = 1'b1;
+              item_phase_next = ITEM_PREFIX;
+              item_prefix_next = 5'd0;
+              item_suffix_next = 15'd0;
+            end else begin
+              complete = 1'b1;
+              complete_prefix = 5'd0;
+              complete_rice = 3'd0;
+              complete_suffix = 15'd0;
+            end
+          end
+          ITEM_PREFIX: begin
+            if (!prefix_done) begin
+              bypass_want = 1'b1;
+              bypass_count = ((5'd17 - prefix_total) < 5'd4) ? 3'(5'd17 - prefix_total) : 3'd4;
+              bypass_prefix = 1'b1;
+              item_prefix_next = prefix_total;
+            end else if (suffix_length != 4'd0) begin
+              bypass_want = 1'b1;
+              bypass_count = (suffix_length < 4'd4) ? suffix_length[2:0] : 3'd4;
+              item_left_next = suffix_length - {1'b0, bypass_count};
+              item_prefix_next = prefix_total;
+              item_rice_next = item_rice_now[1:0];
+              item_suffix_next = 15'd0;
+              item_phase_next = ITEM_SUFFIX;
+            end else begin
+              complete = 1'b1;
+              complete_prefix = prefix_total;
+              complete_rice = item_rice_now;
+              complete_suffix = 15'd0;
+            end
+          end
+          ITEM_SUFFIX: begin
+            if (item_left != 4'd0) begin
+              bypass_want = 1'b1;
+              bypass_count = (item_left < 4'd4) ? item_left[2:0] : 3'd4;
+              item_left_next = item_left - {1'b0, bypass_count};
+              item_suffix_next = suffix_folded;
+            end else begin
+              complete = 1'b1;
+              complete_prefix = item_prefix;
+              complete_rice = {1'b0, item_rice};
+              complete_suffix = suffix_folded;
+            end
+          end
+          ITEM_SIGN: begin
+            item_sign_write = 1'b1;
+            start_next = 1'b1;
+          end
+          ITEM_WAIT: begin
+            item_phase_next = ITEM_CHECK;
+          end
+          default: begin
+            if (sign_needed) begin
+              bypass_want = 1'b1;
+              bypass_count = 3'd1;
+              item_phase_next = ITEM_SIGN;
+            end else begin
+              start_next = 1'b1;
+            end
+          end
+        endcase
+      end
+      default: begin
+      end
+    endcase
+
+    item_complete = complete;
+
+    if (complete) begin
+      item_mask_next = items_after;
+      sign_position_next = item;
+      if (ts_coding && ({1'b0, item} >= s.pass1_end)) begin
+        item_phase_next = ITEM_WAIT;
+      end else begin
+        start_next = 1'b1;
+      end
+    end
+
+    if (start_next) begin
+      logic pending_any;
+      pending_any = complete ? item_next_any : item_any;
+      item_phase_next = ITEM_START;
+      if (!pending_any) item_future.step = ts_coding ? SB_END : SIGN_PREPARE;
+    end
+  end
+
+  // Bits are needed when a bin is decoded this cycle
+  assign bits_needed = s.uses_context || bypass_want;
+  assign bypass_go = go && bypass_want;
+  assign context_go = go && s.uses_context;
+
+  // Neighbours of the current transform-skip position, for its sign and greater-than-1 contexts
+  logic        ts_pass1;
+  logic [15:0] current_left;
+  logic [15:0] current_above;
+  logic        current_left_sign;
+  logic        current_above_sign;
+
+  assign ts_pass1 = (s.step == TS_SIG_FLAG) || (s.step == TS_SIGN_FLAG) || (s.step == TS_GT1_FLAG) || (s.step == TS_PAR_FLAG);
+
+  always_comb begin
+    logic [1:0] x;
+    logic [1:0] y;
+    x = raster_of(s.n)[1:0];
+    y = raster_of(s.n)[3:2];
+    if (x != 2'd0) begin
+      current_left = level[{y, x - 2'd1}];
+      current_left_sign = sign[{y, x - 2'd1}];
+    end else begin
+      current_left = row_entry[17 * y +: 16];
+      current_left_sign = row_entry[17 * y + 16];
+    end
+    if (y != 2'd0) begin
+      current_above = level[{y - 2'd1, x}];
+      current_above_sign = sign[{y - 2'd1, x}];
+    end else begin
+      current_above = column_entry[17 * x +: 16];
+      current_above_sign = column_entry[17 * x + 16];
+    end
+  end
+
+  // CONTEXT READ-AHEAD
+  logic [7:0] slot_zero;
+  logic [7:0] slot_one;
+  logic [7:0] raw_zero;
+  logic [7:0] raw_one;
+  logic       conflict;
+  fsm_t       candidate [2];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      // Bypass items are never followed by a context-coded bin, so their outcome stays off the read-ahead
+      candidate[b] = future[b];
+      candidate[b].uses_context = (s.step != ITEMS);
+      case (candidate[b].step)
+        SKIP_FLAG: begin
+          candidate[b].kind = SKIP;
+          candidate[b].increment = luma ? 7'd0 : 7'd1;
+        end
+        LAST_PREFIX_X: begin
+          candidate[b].kind = LAST_X;
+          candidate[b].increment = {2'b0, last_offset_x} + 7'(candidate[b].n >> last_shift_x);
+        end
+        LAST_PREFIX_Y: begin
+          candidate[b].kind = LAST_Y;
+          candidate[b].increment = {2'b0, last_offset_y} + 7'(candidate[b].n >> last_shift_y);
+        end
+        SB_FLAG: begin
+          logic right;
+          logic below;
+          right = right_of_next_is_current ? ((s.step == SB_END) && s.coded) : next_row_coded;
+          below = below_of_next_is_current ? ((s.step == SB_END) && s.coded) : next_column_coded;
+          if ({1'b0, next_x} + 4'd1 >= sb_columns) right = 1'b0;
+          if ({1'b0, next_y} + 4'd1 >= sb_rows) below = 1'b0;
+          candidate[b].kind = CODED;
+          candidate[b].increment = {6'd0, right || below} + (luma ? 7'd0 : 7'd2);
+        end
+        SIG_FLAG: begin
+          candidate[b].kind = SIG;
+          if ((s.step == SB_FLAG) || (s.step == SB_START)) begin
+            candidate[b].increment = sig_increment(luma, candidate[b].qstate, template_pass1, gather_diagonal);
+          end
+        end
+        GT1_FLAG: begin
+          candidate[b].kind = GTX;
+          candidate[b].increment = {2'b0, candidate[b].offset};
+        end
+        PAR_FLAG: begin
+          candidate[b].kind = PAR;
+          candidate[b].increment = {2'b0, candidate[b].offset};
+        end
+        GT3_FLAG: begin
+          candidate[b].kind = GTX;
+          candidate[b].increment = 7'd32 + {2'b0, candidate[b].offset};
+        end
+        TS_SB_FLAG: begin
+          logic left;
+          logic above;
+          left = left_of_next_is_current ? ((s.step == SB_END) && s.coded) : next_row_coded;
+          above = above_of_next_is_current ? ((s.step == SB_END) && s.coded) : next_column_coded;
+          if (s.step == TS_START) begin
+            left = 1'b0;
+            above = 1'b0;
+          end
+          candidate[b].kind = CODED;
+          candidate[b].increment = 7'd4 + {6'd0, left} + {6'd0, above};
+        end
+        TS_SIG_FLAG, TS_SIGN_FLAG, TS_GT1_FLAG: begin
+          logic same;
+          logic left_nonzero;
+          logic above_nonzero;
+          logic left_negative;
+          logic above_negative;
+          same = (candidate[b].n == s.n) && ts_pass1;
+          left_nonzero = same ? (current_left != 16'd0) : (left_level != 16'd0);
+          above_nonzero = same ? (current_above != 16'd0) : (above_level != 16'd0);
+          left_negative = same ? current_left_sign : left_sign;
+          above_negative = same ? current_above_sign : above_sign;
+          // The position just finished is the upper neighbour of scan positions 1 and 15
+          if (!same && (((candidate[b].n == 4'd1) && (s.n == 4'd0)) || ((candidate[b].n == 4'd15) && (s.n == 4'd14)))
+              && ((s.step == TS_GT1_FLAG) || (s.step == TS_PAR_FLAG))) begin
+            above_nonzero = 1'b1;
+          end
+          if (candidate[b].step == TS_SIG_FLAG) begin
+            candidate[b].kind = SIG;
+            candidate[b].increment = 7'd60 + {6'd0, left_nonzero} + {6'd0, above_nonzero};
+          end else if (candidate[b].step == TS_GT1_FLAG) begin
+            candidate[b].kind = GTX;
+            candidate[b].increment = 7'd64 + {6'd0, left_nonzero} + {6'd0, above_nonzero};
+          end else begin
+            candidate[b].kind = SIGN;
+            candidate[b].increment = {5'd0, sign_context(left_nonzero, left_negative, above_nonzero, above_negative)};
+          end
+        end
+        TS_PAR_FLAG: begin
+          candidate[b].kind = PAR;
+          candidate[b].increment = 7'd32;
+        end
+        TS_GTX_FLAG: begin
+          candidate[b].kind = GTX;
+          candidate[b].increment = 7'd67 + {4'd0, candidate[b].j};
+        end
+        default: begin
+          candidate[b].uses_context = 1'b0;
+        end
+      endcase
+    end
+  end
+
+  fsm_t next_zero;
+  fsm_t next_one;
+
+  assign next_zero = candidate[0];
+  assign next_one = candidate[1];
+
+  rdec_context_select context_select (
+    .coded_zero     (next_zero.uses_context),
+    .kind_zero      (next_zero.kind),
+    .increment_zero (next_zero.increment),
+    .coded_one      (next_one.uses_context),
+    .kind_one       (next_one.kind),
+    .increment_one  (next_one.increment),
+    .predict        (state_mps),
+    .slot_zero      (slot_zero),
+    .slot_one       (slot_one),
+    .raw_zero       (raw_zero),
+    .raw_one        (raw_one),
+    .conflict       (conflict)
+  );
+
+  assign read_valid = 1'b1;
+  assign select = selected;
+
+  always_comb begin
+    if (bubble) begin
+      read_slot_zero = selected ? raw_one_q : raw_zero_q;
+      read_slot_one = read_slot_zero;
+    end else if (!go) begin
+      read_slot_zero = presented_zero;
+      read_slot_one = presented_one;
+    end else begin
+      read_slot_zero = slot_zero;
+      read_slot_one = slot_one;
+    end
+  end
+
+  // STATE REGISTERS
+  fsm_t chosen;
+
+  always_comb begin
+    if (s.step == ITEMS) begin
+      chosen = item_future;
+      chosen.uses_context = 1'b0;
+    end else begin
+      chosen = decided ? next_one : next_zero;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s <= '0;
+      selected <= 1'b0;
+      conflict_q <= 1'b0;
+      predict_q <= 1'b0;
+    end else begin
+      if (unit_start && (s.step == IDLE)) begin
+        s <= '0;
+        s.step <= BLOCK;
+        selected <= 1'b0;
+        conflict_q <= 1'b0;
+      end else if (go) begin
+        s <= chosen;
+        selected <= decided;
+        conflict_q <= conflict;
+        predict_q <= state_mps;
+      end else if (bubble) begin
+        conflict_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (go || bubble) begin
+      presented_zero <= read_slot_zero;
+      presented_one <= read_slot_one;
+    end
+    if (go) begin
+      raw_zero_q <= raw_zero;
+      raw_one_q <= raw_one;
+    end
+  end
+
+  // BYPASS RESULTS AND ITEMS
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      item_phase <= ITEM_START;
+      item_mask <= 16'd0;
+      bypass_used_q <= 3'd0;
+    end else if (go) begin
+      if (bypass_want) begin
+        bypass_bins_q <= bypass_bins;
+        bypass_used_q <= bypass_used;
+      end
+      if (s.step == ITEMS) begin
+        item_phase <= item_phase_next;
+        item_prefix <= item_prefix_next;
+        item_left <= item_left_next;
+        item_suffix <= item_suffix_next;
+        item_rice <= item_rice_next;
+        item_mask <= item_mask_next;
+        sign_position <= sign_position_next;
+      end else begin
+        item_phase <= ITEM_START;
+      end
+    end
+  end
+
+  // LAST POSITION REGISTERS
+  always_ff @(posedge clk) begin
+    if (go) begin
+      if (s.step == LAST_PREFIX_Y) begin
+        last_x <= {1'b0, s.prefix_x};
+        last_y <= {1'b0, s.n} + {4'd0, bin};
+      end
+      if (s.step == LAST_SUFFIX_Y) begin
+        last_x <= position_x;
+      end
+    end
+  end
+
+  // SIGN HIDING STATE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hidden <= 1'b0;
+    end else if (go && (s.step == SIGN_PREPARE)) begin
+      hidden <= hide_now;
+      hidden_raster <= raster_of(first_significant);
+      sign_mask <= hide_now ? (nonzero & ~(16'd1 << first_significant)) : nonzero;
+    end else if (go && (s.step == SIGNS)) begin
+      sign_mask <= sign_left;
+    end else if (go && (s.step == SB_END)) begin
+      hidden <= 1'b0;
+    end
+  end
+
+  // UNIT FLAGS
+  always_ff @(posedge clk) begin
+    if (rst || (unit_start && (s.step == IDLE))) begin
+      skip_flags <= 3'd0;
+      lfnst_dc_only <= 1'b1;
+      lfnst_zero_out <= 1'b1;
+      mts_dc_only <= 1'b1;
+      mts_zero_out <= 1'b1;
+      error <= 1'b0;
+    end else begin
+      if (value_valid && item_overflow) error <= 1'b1;
+    end
+    if (!rst && !(unit_start && (s.step == IDLE)) && go) begin
+      if (skip_write[decided]) skip_flags[s.block] <= bin;
+      if (mts_zero_out_clear[decided]) mts_zero_out <= 1'b0;
+      if (s.step == LAST_POSITION) begin
+        logic last_origin;
+        logic [3:0] last_scan;
+        last_origin = (position_x[4:2] == 3'd0) && (position_y[4:2] == 3'd0);
+        last_scan = scan_of({position_y[1:0], position_x[1:0]});
+        if (last_origin && !skip_flags[s.block] && (last_scan != 4'd0)) lfnst_dc_only <= 1'b0;
+        if (!last_origin || ((last_scan > 4'd7) && ((zero_width == 3'd2) || (zero_width == 3'd3))
+                             && (zero_width == zero_height))) lfnst_zero_out <= 1'b0;
+        if ((!last_origin || (last_scan != 4'd0)) && luma) mts_dc_only <= 1'b0;
+        if (luma && ((position_x[4:2] > 3'd3) || (position_y[4:2] > 3'd3))) mts_zero_out <= 1'b0;
+      end
+    end
+  end
+
+  assign unit_flags = {error, skip_flags, mts_zero_out, mts_dc_only, lfnst_zero_out, lfnst_dc_only};
+  assign decode_error = error;
+  assign unit_done = go && (s.step == UNIT_END);
+  assign busy = (s.step != IDLE);
+  assign bin_event = go && s.uses_context;
+  assign bubble_event = bubble;
+
+  // STORAGE WRITES
+  logic        write_level;
+  logic [3:0]  write_position;
+  logic [15:0] write_value;
+  logic        write_state;
+  logic [3:0]  write_state_position;
+  logic [15:0] write_sign_mask;
+  logic [15:0] write_sign_value;
+  logic        clear_levels;
+  logic        clear_template;
+  logic        value_write;
+  logic        value_state_write;
+
+  always_comb begin
+    write_level = 1'b0;
+    write_position = level_position[decided];
+    write_value = level_value[decided];
+    write_state = 1'b0;
+    write_state_position = state_position[decided];
+    write_sign_mask = 16'd0;
+    write_sign_value = 16'd0;
+    if (go) begin
+      if (s.step == ITEMS) begin
+        if (item_sign_write) begin
+          write_sign_mask = 16'd1 << raster_of(sign_position);
+          write_sign_value = {16{bypass_bins_q[0]}};
+        end
+      end else begin
+        write_level = level_write[decided];
+        write_state = state_write[decided];
+        if (sign_write_flag[decided]) begin
+          write_sign_mask = 16'd1 << raster_of(s.n);
+          write_sign_value = {16{bin}};
+        end
+        if (s.step == SIGNS) begin
+          for (int k = 0; k < 4; k++) begin
+            if (sign_valid[k]) begin
+              write_sign_mask[raster_of(sign_pick[k])] = 1'b1;
+              write_sign_value[raster_of(sign_pick[k])] = bypass_bins[k];
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // The value stage writes whatever the syntax does in its cycle
+  always_comb begin
+    value_write = value_valid;
+    value_state_write = value_valid && !ts_coding && !value_pass2;
+  end
+
+  assign clear_levels = go && ((s.step == SB_END) || (s.step == BLOCK) || ((s.step == SB_FLAG) && !decided));
+  assign clear_template = go && (s.step == BLOCK);
+
+  // Subblock edges to the template store
+  logic [67:0] template_row;
+  logic [67:0] template_column;
+
+  always_comb begin
+    template_row = 68'd0;
+    template_column = 68'd0;
+    if (ts_coding) begin
+      for (int k = 0; k < 4; k++) begin
+        template_row[17 * k +: 17] = {sign[4 * k + 3], level[4 * k + 3]};
+        template_column[17 * k +: 17] = {sign[12 + k], level[12 + k]};
+      end
+    end else begin
+      for (int r = 0; r < 4; r++) begin
+        for (int c = 0; c < 2; c++) begin
+          template_row[6 * (2 * r + c) +: 6] = clip6(level[4 * r + c]);
+        end
+      end
+      for (int r = 0; r < 2; r++) begin
+        for (int c = 0; c < 4; c++) begin
+          template_column[6 * (4 * r + c) +: 6] = clip6(level[4 * r + c]);
+        end
+      end
+    end
+  end
+
+  rdec_template neighbours (
+    .clk               (clk),
+    .clear             (clear_template),
+    .sb_x              (s.xs),
+    .sb_y              (s.ys),
+    .row_entry         (row_entry),
+    .column_entry      (column_entry),
+    .corner            (corner),
+    .row_coded         (row_coded),
+    .column_coded      (column_coded),
+    .next_x            (next_x),
+    .next_y            (next_y),
+    .next_row_coded    (next_row_coded),
+    .next_column_coded (next_column_coded),
+    .write             (go && template_write[decided]),
+    .write_coded       (template_coded[decided]),
+    .write_row         (template_row),
+    .write_column      (template_column)
+  );
+
+  logic [23:0] record;
+
+  assign record = unit_record | {5'd0, error, 7'd0, skip_flags, 8'd0};
+
+  rdec_level_assembly levels (
+    .clk             (clk),
+    .rst             (rst),
+    .clear           (clear_levels),
+    .level_write     (write_level || value_write),
+    .level_position  (value_write ? raster_of(value_item) : write_position),
+    .level_value     (value_write ? item_value : write_value),
+    .state_write     (write_state || value_state_write),
+    .state_position  (value_state_write ? raster_of(value_item) : write_state_position),
+    .state_value     (value_state_write ? dec_state : s.qstate),
+    .sign_write      (write_sign_mask),
+    .sign_value      (write_sign_value),
+    .level           (level),
+    .sign            (sign),
+    .emit_subblock   (go && (s.step == SB_END) && s.coded),
+    .emit_unit       (go && (s.step == UNIT_END)),
+    .dependent       (dependent && !ts_coding),
+    .hidden          (hidden),
+    .hidden_position (hidden_raster),
+    .comp            (s.block),
+    .sb_x            ({1'b0, s.xs}),
+    .sb_y            ({1'b0, s.ys}),
+    .log2_width      (log2_width),
+    .log2_height     (log2_height),
+    .qp              ((skip_flags[s.block] && (block_qp < {1'b0, descriptor[48:43]})) ? {1'b0, descriptor[48:43]} : block_qp),
+    .transform_skip  (skip_flags[s.block]),
+    .unit_record     (record),
+    .beat_free       (beat_free),
+    .dq_valid        (dq_valid),
+    .dq_ready        (dq_ready),
+    .dq_unit_end     (dq_unit_end),
+    .dq_level        (dq_level),
+    .dq_comp         (dq_comp),
+    .dq_xs           (dq_xs),
+    .dq_ys           (dq_ys),
+    .dq_log2w        (dq_log2w),
+    .dq_log2h        (dq_log2h),
+    .dq_qp           (dq_qp),
+    .dq_ts           (dq_ts),
+    .dq_dep_quant    (dq_dep_quant),
+    .dq_unit         (dq_unit)
+  );
+
+endmodule

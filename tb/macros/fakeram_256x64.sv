@@ -1,0 +1,26 @@
+// Behavioural model of the 256x64 single-port SRAM macro.
+module fakeram_256x64
+  import rdec_probe_pkg::*;
+(
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] memory [256];
+
+  // A write replaces the word and leaves the output as it was
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+      note_coef_read($sformatf("%m"), memory[addr_in]);
+    end
+  end
+
+endmodule

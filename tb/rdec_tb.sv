@@ -1,0 +1,1107 @@
+`timescale 1ns/1ps
+
+module rdec_tb;
+
+  import rdec_tb_pkg::*;
+
+  // RUN SETTINGS
+  string test = "workload";
+  real period_ns = 1.111;
+  real high_ns;
+  real low_ns;
+  real skew_ns = 0.2;
+  int unsigned seed = 1;
+  int watchdog_us = 200;
+  int reset_edges = 2;        // edges after a mid-cycle reset before every port is closed
+  int release_edges = 3;      // edges from a reset release to the first transfer it allows
+
+  // CLOCKS AND RESETS
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic axi_aresetn = 1'b0;
+  logic axi_clk_en = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+  bit axi_running = 1'b1;     // the SoC's AXI clock toggles
+  bit axi_phase = 1'b0;       // the SoC's AXI clock, divided from clk
+  realtime last_edge = 0;
+  realtime last_axi_edge = 0;
+  longint cycle = 0;
+
+  // PARSER PORTS
+  logic prs_tu_valid;
+  logic prs_tu_ready;
+  logic [63:0] prs_tu_data;
+  logic prs_bs_valid;
+  logic prs_bs_ready;
+  logic [127:0] prs_bs_data;
+  logic prs_ad_valid;
+  logic prs_ad_ready;
+  logic [8:0] prs_ad_range;
+  logic [8:0] prs_ad_offset;
+  logic [6:0] prs_ad_bitpos;
+  logic prs_ret_valid;
+  logic prs_ret_ready;
+  logic [8:0] prs_ret_range;
+  logic [8:0] prs_ret_offset;
+  logic [19:0] prs_ret_bitpos;
+  logic [7:0] prs_ret_flags;
+
+  // TRANSFORM PORTS
+  logic xfm_coef_valid;
+  logic xfm_coef_ready;
+  logic [255:0] xfm_coef_data;
+  logic [23:0] xfm_coef_info;
+  logic xfm_res_valid;
+  logic xfm_res_ready;
+  logic [255:0] xfm_res_data;
+  logic [23:0] xfm_res_info;
+
+  // RECONSTRUCTION PORT
+  logic rec_valid;
+  logic rec_ready = 1'b0;
+  logic [255:0] rec_data;
+  logic [23:0] rec_info;
+
+  // REGISTER PORT
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [11:0] axi_awaddr;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [31:0] axi_wdata;
+  logic [3:0] axi_wstrb;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [11:0] axi_araddr;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic axi_irq;
+
+  rdec dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .axi_clk_en     (axi_clk_en),
+    .axi_aresetn    (axi_aresetn),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .prs_tu_valid   (prs_tu_valid),
+    .prs_tu_ready   (prs_tu_ready),
+    .prs_tu_data    (prs_tu_data),
+    .prs_bs_valid   (prs_bs_valid),
+    .prs_bs_ready   (prs_bs_ready),
+    .prs_bs_data    (prs_bs_data),
+    .prs_ad_valid   (prs_ad_valid),
+    .prs_ad_ready   (prs_ad_ready),
+    .prs_ad_range   (prs_ad_range),
+    .prs_ad_offset  (prs_ad_offset),
+    .prs_ad_bitpos  (prs_ad_bitpos),
+    .prs_ret_valid  (prs_ret_valid),
+    .prs_ret_ready  (prs_ret_ready),
+    .prs_ret_range  (prs_ret_range),
+    .prs_ret_offset (prs_ret_offset),
+    .prs_ret_bitpos (prs_ret_bitpos),
+    .prs_ret_flags  (prs_ret_flags),
+    .xfm_coef_valid (xfm_coef_valid),
+    .xfm_coef_ready (xfm_coef_ready),
+    .xfm_coef_data  (xfm_coef_data),
+    .xfm_coef_info  (xfm_coef_info),
+    .xfm_res_valid  (xfm_res_valid),
+    .xfm_res_ready  (xfm_res_ready),
+    .xfm_res_data   (xfm_res_data),
+    .xfm_res_info   (xfm_res_info),
+    .rec_valid      (rec_valid),
+    .rec_ready      (rec_ready),
+    .rec_data       (rec_data),
+    .rec_info       (rec_info),
+    .axi_awvalid    (axi_awvalid),
+    .axi_awready    (axi_awready),
+    .axi_awaddr     (axi_awaddr),
+    .axi_wvalid     (axi_wvalid),
+    .axi_wready     (axi_wready),
+    .axi_wdata      (axi_wdata),
+    .axi_wstrb      (axi_wstrb),
+    .axi_bvalid     (axi_bvalid),
+    .axi_bready     (axi_bready),
+    .axi_bresp      (axi_bresp),
+    .axi_arvalid    (axi_arvalid),
+    .axi_arready    (axi_arready),
+    .axi_araddr     (axi_araddr),
+    .axi_rvalid     (axi_rvalid),
+    .axi_rready     (axi_rready),
+    .axi_rdata      (axi_rdata),
+    .axi_rresp      (axi_rresp),
+    .axi_irq        (axi_irq)
+  );
+
+  // CHECK ENABLES
+  bit core_acted = 1'b0;      // the core reset has acted since time 0
+  bit axi_acted = 1'b0;
+  logic core_check;
+  logic axi_check;
+  logic core_reset;
+  logic axi_reset;
+  logic transform_released;
+
+  assign core_check = core_acted && rst_n;
+  assign axi_check = axi_acted && axi_aresetn;
+  assign core_reset = !rst_n;
+  assign axi_reset = !axi_aresetn;
+
+  // BENCH MODELS
+  rdec_tb_parser parser (
+    .clk            (clk),
+    .core_reset     (core_reset),
+    .prs_tu_valid   (prs_tu_valid),
+    .prs_tu_ready   (prs_tu_ready),
+    .prs_tu_data    (prs_tu_data),
+    .prs_bs_valid   (prs_bs_valid),
+    .prs_bs_ready   (prs_bs_ready),
+    .prs_bs_data    (prs_bs_data),
+    .prs_ad_valid   (prs_ad_valid),
+    .prs_ad_ready   (prs_ad_ready),
+    .prs_ad_range   (prs_ad_range),
+    .prs_ad_offset  (prs_ad_offset),
+    .prs_ad_bitpos  (prs_ad_bitpos),
+    .prs_ret_valid  (prs_ret_valid),
+    .prs_ret_ready  (prs_ret_ready)
+  );
+
+  rdec_tb_transform transform (
+    .clk            (clk),
+    .core_reset     (core_reset),
+    .released       (transform_released),
+    .xfm_coef_valid (xfm_coef_valid),
+    .xfm_coef_ready (xfm_coef_ready),
+    .xfm_coef_data  (xfm_coef_data),
+    .xfm_coef_info  (xfm_coef_info),
+    .xfm_res_valid  (xfm_res_valid),
+    .xfm_res_ready  (xfm_res_ready),
+    .xfm_res_data   (xfm_res_data),
+    .xfm_res_info   (xfm_res_info)
+  );
+
+  rdec_tb_axi axi (
+    .clk         (clk),
+    .axi_clk_en  (axi_clk_en),
+    .axi_reset   (axi_reset),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_awaddr  (axi_awaddr),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_wdata   (axi_wdata),
+    .axi_wstrb   (axi_wstrb),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_bresp   (axi_bresp),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_araddr  (axi_araddr),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp)
+  );
+
+  // SCOREBOARDS
+  rdec_tb_scoreboard #(.WIDTH(280), .DEPTH(32768), .NAME("xfm_coef")) coef_board (
+    .clk     (clk),
+    .check   (core_check),
+    .valid   (xfm_coef_valid),
+    .ready   (xfm_coef_ready),
+    .payload ({xfm_coef_info, xfm_coef_data})
+  );
+
+  rdec_tb_scoreboard #(.WIDTH(280), .DEPTH(32768), .NAME("rec")) rec_board (
+    .clk     (clk),
+    .check   (core_check),
+    .valid   (rec_valid),
+    .ready   (rec_ready),
+    .payload ({rec_info, rec_data})
+  );
+
+  rdec_tb_scoreboard #(.WIDTH(46), .DEPTH(8192), .NAME("prs_ret")) ret_board (
+    .clk     (clk),
+    .check   (core_check),
+    .valid   (prs_ret_valid),
+    .ready   (prs_ret_ready),
+    .payload ({prs_ret_flags, prs_ret_bitpos, prs_ret_offset, prs_ret_range})
+  );
+
+  // HANDSHAKE RULES
+  rdec_tb_channel #(.WIDTH(46), .NAME("prs_ret")) ret_rules (
+    .clk     (clk),
+    .check   (core_check),
+    .sample  (1'b1),
+    .valid   (prs_ret_valid),
+    .ready   (prs_ret_ready),
+    .payload ({prs_ret_flags, prs_ret_bitpos, prs_ret_offset, prs_ret_range})
+  );
+
+  rdec_tb_channel #(.WIDTH(280), .NAME("xfm_coef")) coef_rules (
+    .clk     (clk),
+    .check   (core_check),
+    .sample  (1'b1),
+    .valid   (xfm_coef_valid),
+    .ready   (xfm_coef_ready),
+    .payload ({xfm_coef_info, xfm_coef_data})
+  );
+
+  rdec_tb_channel #(.WIDTH(280), .NAME("rec")) rec_rules (
+    .clk     (clk),
+    .check   (core_check),
+    .sample  (1'b1),
+    .valid   (rec_valid),
+    .ready   (rec_ready),
+    .payload ({rec_info, rec_data})
+  );
+
+  rdec_tb_channel #(.WIDTH(2), .NAME("axi_b")) write_response_rules (
+    .clk     (clk),
+    .check   (axi_check),
+    .sample  (axi_clk_en),
+    .valid   (axi_bvalid),
+    .ready   (axi_bready),
+    .payload (axi_bresp)
+  );
+
+  rdec_tb_channel #(.WIDTH(34), .NAME("axi_r")) read_data_rules (
+    .clk     (clk),
+    .check   (axi_check),
+    .sample  (axi_clk_en),
+    .valid   (axi_rvalid),
+    .ready   (axi_rready),
+    .payload ({axi_rresp, axi_rdata})
+  );
+
+  rdec_tb_info_check #(.RECON(1'b0), .NAME("xfm_coef_info")) coef_order (
+    .clk   (clk),
+    .check (core_check),
+    .valid (xfm_coef_valid),
+    .ready (xfm_coef_ready),
+    .info  (xfm_coef_info)
+  );
+
+  rdec_tb_info_check #(.RECON(1'b1), .NAME("rec_info")) rec_order (
+    .clk   (clk),
+    .check (core_check),
+    .valid (rec_valid),
+    .ready (rec_ready),
+    .info  (rec_info)
+  );
+
+  // CLOCK AND AXI PHASE
+  initial begin
+    int period_ps;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    void'($value$plusargs("reset_edges=%d", reset_edges));
+    void'($value$plusargs("release_edges=%d", release_edges));
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.111;
+    period_ps = int'(period_ns * 1000.0);
+    high_ns = real'(period_ps / 2) / 1000.0;
+    low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    forever begin
+      #(low_ns);
+      clk = 1'b1;
+      #(high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  // axi_clk_en is high in the clk cycle that ends with a rising edge of the SoC's AXI clock.
+  initial forever begin
+    @(posedge clk);
+    cycle++;
+    last_edge = $realtime;
+    if (axi_clk_en)
+      last_axi_edge = $realtime;
+    if (axi_running)
+      axi_phase = !axi_phase;
+    #(skew_ns);
+    axi_clk_en = axi_running && !axi_phase;
+  end
+
+  // WATCHDOG
+  initial begin
+    #1;
+    #(real'(watchdog_us) * 1000.0);
+    fail($sformatf("watchdog: run %s still going after %0d us; %s", test, watchdog_us, progress()));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // OUTPUT TIMING
+  // Core outputs leave pin registers, so they may change only at a clk edge.
+  // AXI outputs may change only at an edge of the SoC's AXI clock or in the clk cycle after it.
+  wire [613:0] core_outputs = {prs_tu_ready, prs_bs_ready, prs_ad_ready, prs_ret_valid, prs_ret_range, prs_ret_offset, prs_ret_bitpos, prs_ret_flags,
+                               xfm_coef_valid, xfm_coef_data, xfm_coef_info, xfm_res_ready, rec_valid, rec_data[255:0], rec_info, 3'b000};
+  wire [71:0] axi_outputs = {axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rdata, axi_rresp, axi_irq, 29'd0};
+
+  always @(core_outputs)
+    if (core_acted && $realtime != last_edge)
+      fail($sformatf("core output changed %0.3f ns after the clk edge", $realtime - last_edge));
+
+  always @(axi_outputs)
+    if (axi_acted && (last_edge != last_axi_edge || $realtime - last_edge >= period_ns * 0.99))
+      fail($sformatf("AXI output changed %0.3f ns after the SoC's AXI edge", $realtime - last_axi_edge));
+
+  // CONTROL OUTPUTS KNOWN
+  always @(posedge clk) begin
+    if (core_acted && $isunknown({prs_tu_ready, prs_bs_ready, prs_ad_ready, prs_ret_valid, xfm_coef_valid, xfm_res_ready, rec_valid}))
+      fail("core ready or valid unknown");
+    if (axi_acted && $isunknown({axi_awready, axi_wready, axi_bvalid, axi_bresp, axi_arready, axi_rvalid, axi_rresp, axi_irq}))
+      fail("AXI ready, valid, response or irq unknown");
+  end
+
+  // RECONSTRUCTION SINK
+  typedef enum {SINK_READY, SINK_RANDOM, SINK_FILL} sink_mode_t;
+  sink_mode_t sink_mode = SINK_READY;
+  int unsigned sink_random = 11;
+  bit sink_draining = 1'b0;
+  int sink_idle = 0;
+
+  initial forever begin
+    @(posedge clk);
+    if (sink_mode == SINK_FILL) begin
+      // Hold rec_ready low until the residual side has stopped, so the FIFO macros fill.
+      if (xfm_res_valid && xfm_res_ready)
+        sink_idle = 0;
+      else
+        sink_idle++;
+      if (!sink_draining && sink_idle >= 48)
+        sink_draining = 1'b1;
+      else if (sink_draining && !rec_valid)
+        sink_draining = 1'b0;
+    end
+    #(skew_ns);
+    case (sink_mode)
+      SINK_READY:
+        rec_ready = 1'b1;
+      SINK_RANDOM:
+        rec_ready = random_next(sink_random) % 100 < 55;
+      SINK_FILL:
+        rec_ready = sink_draining;
+    endcase
+  end
+
+  // STALL COUNTS
+  longint coef_stalls = 0;
+  longint rec_stalls = 0;
+
+  always @(posedge clk) begin
+    if (core_check) begin
+      if (xfm_coef_valid && !xfm_coef_ready)
+        coef_stalls++;
+      if (rec_valid && !rec_ready)
+        rec_stalls++;
+    end
+  end
+
+  // UNIT TIMES AT THE RECONSTRUCTION PORT
+  realtime unit_end_time [$];
+
+  always @(posedge clk)
+    if (core_check && rec_valid && rec_ready && rec_info[18])
+      unit_end_time.push_back($realtime);
+
+  // READ LATENCY
+  // The word's slice-0 data finds its buffer read in the probe, among the reads recorded before the word appeared.
+  int read_latency_max = -1;
+  int read_latency_words = 0;
+  int probe_count_before = 0;
+  logic coef_held = 1'b0;
+
+  always @(posedge clk)
+    coef_held = xfm_coef_valid && !xfm_coef_ready;
+
+  always @(negedge clk) begin
+    if (core_check && xfm_coef_valid && !coef_held && xfm_coef_data[63:0] != 64'd0) begin
+      realtime read_time;
+      int found;
+      int latency;
+      found = 0;
+      for (int i = 1; i <= rdec_probe_pkg::DEPTH && i <= probe_count_before; i++) begin
+        int slot;
+        slot = (probe_count_before - i) % rdec_probe_pkg::DEPTH;
+        if (rdec_probe_pkg::read_data[slot] === xfm_coef_data[63:0]) begin
+          read_time = rdec_probe_pkg::read_time[slot];
+          found = 1;
+          break;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("read latency: no buffer read recorded for the word %h", xfm_coef_info));
+      end else begin
+        latency = int'((last_edge - read_time) / period_ns) + 1;
+        read_latency_words++;
+        if (latency > read_latency_max)
+          read_latency_max = latency;
+        if (latency > 4)
+          fail($sformatf("read latency %0d cycles on the word %h", latency, xfm_coef_info));
+      end
+    end
+    probe_count_before = rdec_probe_pkg::read_count;
+  end
+
+  // HOLD FOR THE GROUP
+  // In the subpartition run the transform takes no word of a group before its last unit has returned, as it would wait for lfnst_idx.
+  bit hold_for_group = 1'b0;
+  int coef_unit_base = 0;
+  int held_cycles = 0;
+
+  initial forever begin
+    @(posedge clk);
+    if (core_check && xfm_coef_valid && xfm_coef_ready && xfm_coef_info[18])
+      coef_unit_base = unit_of(xfm_coef_info[23:21]) + 1;
+    if (core_reset)
+      coef_unit_base = 0;
+    #(skew_ns / 2.0);
+    transform_released = 1'b1;
+    if (hold_for_group && xfm_coef_valid)
+      transform_released = parser.returned > parser.group_end[unit_of(xfm_coef_info[23:21])];
+    if (!transform_released)
+      held_cycles++;
+  end
+
+  function automatic int unit_of(logic [2:0] sequence_number);
+    return coef_unit_base + int'(3'(sequence_number - 3'(coef_unit_base)));
+  endfunction
+
+  // CASES
+  string case_name = "";
+  int case_units = 0;
+
+  task automatic load_case(string name);
+    string directory;
+    directory = {"tests/cases/", name, "/"};
+    case_name = name;
+    parser.load(directory);
+    coef_board.load({directory, "coef.hex"});
+    rec_board.load({directory, "rec.hex"});
+    ret_board.load({directory, "ret.hex"});
+    if (ret_board.count != parser.unit_count)
+      fail($sformatf("case %s: %0d returns expected for %0d units", name, ret_board.count, parser.unit_count));
+    if (rec_board.count == 0)
+      fail($sformatf("case %s: no reconstruction words expected", name));
+    case_units = parser.unit_count;
+    $display("case %s: %0d commands, %0d units, %0d words to the transform, %0d to reconstruction",
+             name, parser.command_count, parser.unit_count, coef_board.count, rec_board.count);
+  endtask
+
+  function automatic string progress();
+    return $sformatf("case %s: %0d of %0d descriptors taken, %0d units started, %0d of %0d returned, %0d of %0d transform words, %0d of %0d reconstruction words, %0d residuals pending",
+                     case_name, parser.command_index, parser.command_count, parser.started, parser.returned, parser.unit_count,
+                     coef_board.index, coef_board.count, rec_board.index, rec_board.count, transform.queue.size());
+  endfunction
+
+  function automatic bit case_done();
+    return parser.done() && coef_board.done() && rec_board.done() && ret_board.done() && transform.queue.size() == 0 && !rec_valid;
+  endfunction
+
+  task automatic wait_case(int limit_cycles);
+    int waited;
+    waited = 0;
+    while (!case_done()) begin
+      @(posedge clk);
+      if (++waited > limit_cycles) begin
+        fail($sformatf("unfinished after %0d cycles: %s", limit_cycles, progress()));
+        return;
+      end
+    end
+    // a late extra word still shows on its scoreboard
+    repeat (32) @(posedge clk);
+  endtask
+
+  task automatic run_case(string name, int limit_cycles = 100000);
+    load_case(name);
+    parser.start();
+    wait_case(limit_cycles);
+    $display("case %s: done at cycle %0d, %0d words past the units taken, %0d stale words discarded", name, cycle, parser.filler_taken, parser.stale_discarded);
+  endtask
+
+  // Words pass through the FIFO macros under back-pressure and wrap them, after two halves' worth of groups.
+  task automatic rewrite_pass();
+    core_reset_pulse(8);
+    clear_events();
+    sink_mode = SINK_FILL;
+    run_case("workload");
+    check_registers_after_case(case_units);
+  endtask
+
+  // EXPECTED ERROR
+  // Reserved commands set ERROR.opcode. The cases hold no decode error, so return flag 7 marks a malformed unit.
+  function automatic logic [31:0] expected_error();
+    logic [31:0] error;
+    error = '0;
+    for (int i = 0; i < parser.command_count; i++)
+      if (parser.commands[i][2:0] >= 3'd4)
+        error[0] = 1'b1;
+    for (int i = 0; i < ret_board.count; i++)
+      if (ret_board.expected[i][45])
+        error[1] = 1'b1;
+    return error;
+  endfunction
+
+  // REGISTERS
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CONTROL = 12'h004;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] ERROR = 12'h00c;
+  localparam logic [11:0] EVENT = 12'h010;
+  localparam logic [11:0] UNIT_COUNT = 12'h014;
+  localparam logic [11:0] BIN_COUNT = 12'h018;
+  localparam logic [11:0] BUBBLE_COUNT = 12'h01c;
+  localparam logic [11:0] COEF_STALL = 12'h020;
+  localparam logic [11:0] REC_STALL = 12'h024;
+  localparam logic [11:0] SCRATCH = 12'h028;
+
+  // Registers after a case that ran from a core reset.
+  task automatic check_registers_after_case(int units);
+    axi.expect_read(ERROR, expected_error(), 32'hffff_ffff, "ERROR");
+    axi.expect_read(EVENT, units > 0 ? 32'd1 : 32'd0, 32'hffff_ffff, "EVENT");
+    axi.expect_read(UNIT_COUNT, units, 32'hffff_ffff, "UNIT_COUNT");
+    axi.expect_read(COEF_STALL, 32'(coef_stalls), 32'hffff_ffff, "COEF_STALL");
+    axi.expect_read(REC_STALL, 32'(rec_stalls), 32'hffff_ffff, "REC_STALL");
+    axi.expect_read(STATUS, 32'd0, 32'h0000_001f, "STATUS when idle");
+  endtask
+
+  task automatic clear_events();
+    axi.expect_write(ERROR, 32'h0000_000f, 4'hf, "ERROR clear");
+    axi.expect_write(EVENT, 32'h0000_0001, 4'hf, "EVENT clear");
+  endtask
+
+  // RESETS
+  // Assert rst_n at a given offset after a clk edge.
+  task automatic core_reset_at(real offset_ns);
+    @(posedge clk);
+    #(offset_ns);
+    rst_n = 1'b0;
+  endtask
+
+  task automatic core_release_at(real offset_ns);
+    @(posedge clk);
+    #(offset_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset_pulse(int cycles);
+    core_reset_at(0.6);
+    repeat (cycles) @(posedge clk);
+    core_release_at(0.6);
+    coef_stalls = 0;
+    rec_stalls = 0;
+    repeat (4) @(posedge clk);
+  endtask
+
+  // FIGURES
+  task automatic print_read_latency();
+    if (read_latency_words == 0) begin
+      fail("read latency: no coefficient word was measured");
+    end else begin
+      $display("read latency measured on %0d words", read_latency_words);
+      $display("FIGURE read_latency %0d", read_latency_max);
+    end
+  endtask
+
+  task automatic print_unit_cycles();
+    int units;
+    real cycles;
+    units = unit_end_time.size();
+    if (units < 3) begin
+      fail($sformatf("unit cycles: only %0d units reached the reconstruction port", units));
+      return;
+    end
+    // the first unit carries the pipeline fill
+    cycles = (unit_end_time[units - 1] - unit_end_time[0]) / period_ns / real'(units - 1);
+    $display("unit cycles %0.2f over %0d units", cycles, units - 1);
+    begin
+      real decode;
+      decode = 0.0;
+      for (int i = 0; i < parser.unit_count; i++)
+        decode += (parser.return_time[i] - parser.start_time[i]) / period_ns;
+      $display("decode %0.1f cycles a unit on average, from the decoder state to the return", decode / real'(parser.unit_count));
+    end
+    $display("FIGURE unit_cycles %0d", int'($ceil(cycles - 0.001)));
+    if (cycles > 384.001)
+      fail($sformatf("unit cycles %0.2f above 384", cycles));
+  endtask
+
+  // RUNS
+  // The measured pass ends at FIGURE workload_end_ns, which bounds the power window.
+  task automatic run_workload();
+    sink_mode = SINK_READY;
+    run_case("workload");
+    print_unit_cycles();
+    check_registers_after_case(case_units);
+    $display("FIGURE workload_end_ns %0d", int'($realtime));
+    rewrite_pass();
+    print_read_latency();
+  endtask
+
+  task automatic run_cases(string name);
+    sink_mode = SINK_FILL;
+    run_case(name);
+    check_registers_after_case(case_units);
+    rewrite_pass();
+    print_read_latency();
+  endtask
+
+  // Both dense units decode 1,871 context-coded bins each.
+  task automatic run_dense();
+    int longest;
+    sink_mode = SINK_FILL;
+    run_case("dense");
+    longest = 0;
+    for (int i = 0; i < parser.unit_count; i++) begin
+      int cycles;
+      cycles = int'((parser.return_time[i] - parser.start_time[i]) / period_ns + 0.5);
+      $display("dense unit %0d: %0d cycles from its decoder state to its return", i, cycles);
+      if (cycles > longest)
+        longest = cycles;
+    end
+    $display("FIGURE dense_cycles %0d", longest);
+    check_registers_after_case(case_units);
+    axi.expect_read(BIN_COUNT, 32'd3742, 32'hffff_ffff, "BIN_COUNT after the dense case");
+    rewrite_pass();
+    print_read_latency();
+  endtask
+
+  task automatic run_isp();
+    sink_mode = SINK_FILL;
+    hold_for_group = 1'b1;
+    run_case("isp");
+    hold_for_group = 1'b0;
+    $display("transform held for the group's last return in %0d cycles", held_cycles);
+    check_registers_after_case(case_units);
+    rewrite_pass();
+    print_read_latency();
+  endtask
+
+  task automatic run_backpressure();
+    parser.random_mode = 1'b1;
+    transform.random_mode = 1'b1;
+    axi.random_mode = 1'b1;
+    sink_mode = SINK_RANDOM;
+    run_case("workload", 400000);
+    check_registers_after_case(case_units);
+    core_reset_pulse(8);
+    clear_events();
+    run_case("tools", 400000);
+    check_registers_after_case(case_units);
+    print_read_latency();
+  endtask
+
+  // Core reset in mid-traffic, with the AXI side still running.
+  bit reset_window = 1'b0;
+  int reset_edge_count = 0;
+
+  always @(posedge clk) begin
+    if (reset_window) begin
+      reset_edge_count++;
+      if (reset_edge_count > reset_edges) begin
+        if (prs_tu_ready || prs_bs_ready || prs_ad_ready || prs_ret_valid || xfm_coef_valid || xfm_res_ready || rec_valid)
+          fail($sformatf("core port open %0d edges into the core reset: ready %b%b%b%b valid %b%b%b", reset_edge_count,
+                         prs_tu_ready, prs_bs_ready, prs_ad_ready, xfm_res_ready, prs_ret_valid, xfm_coef_valid, rec_valid));
+      end
+    end
+  end
+
+  task automatic run_core_reset();
+    int returned_before;
+    int edges;
+    bit tu_seen;
+    bit bs_seen;
+
+    sink_mode = SINK_RANDOM;
+    parser.offer_in_reset = 1'b1;
+    transform.offer_in_reset = 1'b1;
+    axi.expect_write(SCRATCH, 32'ha5a5_1234, 4'hf, "SCRATCH");
+    axi.expect_write(CONTROL, 32'h0000_0002, 4'hf, "CONTROL unit interrupt");
+    load_case("sizes");
+    parser.start();
+
+    // wait for mid-traffic, with units returned and words on both transform ports
+    while (!(parser.returned >= 2 && xfm_coef_valid && xfm_res_valid))
+      @(posedge clk);
+    returned_before = parser.returned;
+    @(posedge clk);
+    #(0.6);
+    rst_n = 1'b0;
+    reset_window = 1'b1;
+    reset_edge_count = 0;
+    parser.stop();
+    coef_board.abandon();
+    rec_board.abandon();
+    ret_board.abandon();
+
+    // The register side answers throughout the reset and keeps its own registers.
+    repeat (3) begin
+      axi.expect_read(ID, 32'h5244_4543, 32'hffff_ffff, "ID during the core reset");
+      axi.expect_read(STATUS, 32'd1, 32'h0000_001f, "STATUS during the core reset");
+      axi.expect_read(UNIT_COUNT, 32'd0, 32'hffff_ffff, "UNIT_COUNT during the core reset");
+    end
+    axi.expect_read(SCRATCH, 32'ha5a5_1234, 32'hffff_ffff, "SCRATCH during the core reset");
+    axi.expect_read(CONTROL, 32'h0000_0002, 32'hffff_ffff, "CONTROL during the core reset");
+    axi.expect_read(EVENT, 32'h0000_0001, 32'hffff_ffff, "EVENT during the core reset");
+    axi.expect_read(ERROR, 32'h0000_0000, 32'hffff_ffff, "ERROR during the core reset");
+    if (axi_irq !== 1'b1)
+      fail("axi_irq fell during the core reset");
+    axi.expect_read(BIN_COUNT, 32'd0, 32'hffff_ffff, "BIN_COUNT during the core reset");
+    axi.expect_read(BUBBLE_COUNT, 32'd0, 32'hffff_ffff, "BUBBLE_COUNT during the core reset");
+    axi.expect_read(COEF_STALL, 32'd0, 32'hffff_ffff, "COEF_STALL during the core reset");
+    axi.expect_read(REC_STALL, 32'd0, 32'hffff_ffff, "REC_STALL during the core reset");
+
+    // release mid-cycle with the next case's first descriptor and a stale word already offered
+    load_case("small");
+    parser.start();
+    @(posedge clk);
+    #(0.6);
+    rst_n = 1'b1;
+    reset_window = 1'b0;
+    coef_stalls = 0;
+    rec_stalls = 0;
+    edges = 0;
+    tu_seen = 1'b0;
+    bs_seen = 1'b0;
+    while (!(tu_seen && bs_seen) && edges < 16) begin
+      @(posedge clk);
+      edges++;
+      if (prs_tu_valid && prs_tu_ready && !tu_seen) begin
+        tu_seen = 1'b1;
+        if (edges != release_edges)
+          fail($sformatf("descriptor taken %0d edges after the core reset release, expected %0d", edges, release_edges));
+      end
+      if (prs_bs_valid && prs_bs_ready && !bs_seen) begin
+        bs_seen = 1'b1;
+        if (edges != release_edges)
+          fail($sformatf("stale word taken %0d edges after the core reset release, expected %0d", edges, release_edges));
+      end
+    end
+    if (!tu_seen || !bs_seen)
+      fail("no descriptor or stale word taken after the core reset");
+    $display("returns before the reset %0d, stale words discarded after it %0d", returned_before, parser.stale_discarded);
+
+    wait_case(100000);
+    axi.expect_read(STATUS, 32'd0, 32'h0000_0001, "STATUS after the core reset");
+    axi.expect_read(SCRATCH, 32'ha5a5_1234, 32'hffff_ffff, "SCRATCH after the core reset");
+    axi.expect_read(CONTROL, 32'h0000_0002, 32'hffff_ffff, "CONTROL after the core reset");
+    axi.expect_write(CONTROL, 32'h0000_0000, 4'hf, "CONTROL");
+    check_registers_after_case(case_units);
+    rewrite_pass();
+    print_read_latency();
+  endtask
+
+  // Register reset in mid-traffic; the core must carry on.
+  task automatic run_axi_reset();
+    logic [31:0] data;
+    logic [1:0] response;
+    int units_before;
+    longint reset_edge;
+    longint assert_edge;
+
+    sink_mode = SINK_READY;
+    load_case("workload");
+    parser.start();
+    axi.expect_write(SCRATCH, 32'h5a5a_0f0f, 4'hf, "SCRATCH");
+    axi.expect_write(CONTROL, 32'h0000_0003, 4'hf, "CONTROL");
+
+    // AXI traffic until a few units have returned
+    while (parser.returned < 2) begin
+      axi.expect_read(ID, 32'h5244_4543, 32'hffff_ffff, "ID");
+      axi.expect_write(SCRATCH, 32'h5a5a_0f0f, 4'hf, "SCRATCH");
+    end
+
+    // assert mid-cycle while a read is in flight
+    fork
+      begin
+        axi.read(UNIT_COUNT, data, response);
+      end
+      begin
+        repeat (3) @(posedge clk);
+        #(0.6);
+        axi_aresetn = 1'b0;
+        assert_edge = axi.edges;
+      end
+    join
+    units_before = parser.returned;
+
+    // Requests wait on every channel, and none may be taken once the reset has acted.
+    // The reset lasts until two more units have returned.
+    while (parser.returned < units_before + 2) begin
+      axi.edge_wait();
+      if (axi.edges - assert_edge > longint'(reset_edges))
+        if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid || axi_irq)
+          fail($sformatf("AXI port active %0d AXI edges into the register reset", axi.edges - assert_edge));
+      if (axi.edges - assert_edge > 4000) begin
+        fail("the core stopped during the register reset");
+        break;
+      end
+      #(skew_ns);
+      axi.axi_arvalid = 1'b1;
+      axi.axi_araddr = ID;
+      axi.axi_awvalid = 1'b1;
+      axi.axi_awaddr = SCRATCH;
+      axi.axi_wvalid = 1'b1;
+      axi.axi_wdata = 32'hffff_ffff;
+      axi.axi_wstrb = 4'hf;
+    end
+    axi.axi_awvalid = 1'b0;
+    axi.axi_wvalid = 1'b0;
+
+    // release, then an access in the first axi_clk cycle after it
+    @(posedge clk);
+    while (!axi_clk_en)
+      @(posedge clk);
+    #(0.6);
+    axi_aresetn = 1'b1;
+    reset_edge = axi.edges;
+    axi.read(ID, data, response);
+    if (data !== 32'h5244_4543 || response != 2'b00)
+      fail($sformatf("first read after the register reset gave %h %b", data, response));
+    $display("first read after the register reset taken %0d AXI edges after the release", axi.last_accept - reset_edge);
+    if (axi.last_accept - reset_edge != longint'(release_edges))
+      fail($sformatf("first read taken %0d AXI edges after the release, expected %0d", axi.last_accept - reset_edge, release_edges));
+
+    axi.expect_read(CONTROL, 32'd0, 32'hffff_ffff, "CONTROL after the register reset");
+    axi.expect_read(SCRATCH, 32'd0, 32'hffff_ffff, "SCRATCH after the register reset");
+    axi.expect_read(ERROR, 32'd0, 32'hffff_ffff, "ERROR after the register reset");
+    if (axi_irq !== 1'b0)
+      fail("axi_irq high after the register reset");
+
+    wait_case(100000);
+    axi.expect_read(UNIT_COUNT, case_units, 32'hffff_ffff, "UNIT_COUNT across the register reset");
+    axi.expect_read(COEF_STALL, 32'(coef_stalls), 32'hffff_ffff, "COEF_STALL across the register reset");
+    axi.expect_read(REC_STALL, 32'(rec_stalls), 32'hffff_ffff, "REC_STALL across the register reset");
+    rewrite_pass();
+    print_read_latency();
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] error;
+    logic [31:0] status_seen;
+    logic [1:0] response;
+    bit polling;
+
+    // reset values
+    axi.expect_read(ID, 32'h5244_4543, 32'hffff_ffff, "ID");
+    axi.expect_read(CONTROL, 32'd0, 32'hffff_ffff, "CONTROL");
+    axi.expect_read(STATUS, 32'd0, 32'hffff_ffff, "STATUS");
+    axi.expect_read(ERROR, 32'd0, 32'hffff_ffff, "ERROR");
+    axi.expect_read(EVENT, 32'd0, 32'hffff_ffff, "EVENT");
+    axi.expect_read(UNIT_COUNT, 32'd0, 32'hffff_ffff, "UNIT_COUNT");
+    axi.expect_read(BIN_COUNT, 32'd0, 32'hffff_ffff, "BIN_COUNT");
+    axi.expect_read(BUBBLE_COUNT, 32'd0, 32'hffff_ffff, "BUBBLE_COUNT");
+    axi.expect_read(COEF_STALL, 32'd0, 32'hffff_ffff, "COEF_STALL");
+    axi.expect_read(REC_STALL, 32'd0, 32'hffff_ffff, "REC_STALL");
+    axi.expect_read(SCRATCH, 32'd0, 32'hffff_ffff, "SCRATCH");
+
+    // unmapped addresses read 0 and take writes without effect
+    begin
+      logic [11:0] unmapped [7] = '{12'h02c, 12'h030, 12'h0fc, 12'h100, 12'h428, 12'h804, 12'hffc};
+      foreach (unmapped[i]) begin
+        axi.expect_write(unmapped[i], 32'hffff_ffff, 4'hf, "an unmapped address");
+        axi.expect_read(unmapped[i], 32'd0, 32'hffff_ffff, $sformatf("unmapped %h", unmapped[i]));
+      end
+    end
+    axi.expect_read(CONTROL, 32'd0, 32'hffff_ffff, "CONTROL after unmapped writes");
+    axi.expect_read(SCRATCH, 32'd0, 32'hffff_ffff, "SCRATCH after unmapped writes");
+
+    // read-only registers ignore writes
+    axi.expect_write(ID, 32'hffff_ffff, 4'hf, "ID");
+    axi.expect_write(STATUS, 32'hffff_ffff, 4'hf, "STATUS");
+    axi.expect_write(UNIT_COUNT, 32'hffff_ffff, 4'hf, "UNIT_COUNT");
+    axi.expect_write(BIN_COUNT, 32'hffff_ffff, 4'hf, "BIN_COUNT");
+    axi.expect_write(BUBBLE_COUNT, 32'hffff_ffff, 4'hf, "BUBBLE_COUNT");
+    axi.expect_write(COEF_STALL, 32'hffff_ffff, 4'hf, "COEF_STALL");
+    axi.expect_write(REC_STALL, 32'hffff_ffff, 4'hf, "REC_STALL");
+    axi.expect_read(ID, 32'h5244_4543, 32'hffff_ffff, "ID after a write");
+    axi.expect_read(STATUS, 32'd0, 32'hffff_ffff, "STATUS after a write");
+    axi.expect_read(UNIT_COUNT, 32'd0, 32'hffff_ffff, "UNIT_COUNT after a write");
+    axi.expect_read(BIN_COUNT, 32'd0, 32'hffff_ffff, "BIN_COUNT after a write");
+    axi.expect_read(BUBBLE_COUNT, 32'd0, 32'hffff_ffff, "BUBBLE_COUNT after a write");
+    axi.expect_read(COEF_STALL, 32'd0, 32'hffff_ffff, "COEF_STALL after a write");
+    axi.expect_read(REC_STALL, 32'd0, 32'hffff_ffff, "REC_STALL after a write");
+    if (axi_irq)
+      fail("axi_irq high with nothing enabled");
+
+    // byte strobes
+    axi.expect_write(SCRATCH, 32'h1234_5678, 4'hf, "SCRATCH");
+    axi.expect_read(SCRATCH, 32'h1234_5678, 32'hffff_ffff, "SCRATCH");
+    axi.expect_write(SCRATCH, 32'haabb_ccdd, 4'b0101, "SCRATCH bytes 0 and 2");
+    axi.expect_read(SCRATCH, 32'h12bb_56dd, 32'hffff_ffff, "SCRATCH after bytes 0 and 2");
+    axi.expect_write(SCRATCH, 32'h1122_3344, 4'b1010, "SCRATCH bytes 1 and 3");
+    axi.expect_read(SCRATCH, 32'h11bb_33dd, 32'hffff_ffff, "SCRATCH after bytes 1 and 3");
+    axi.expect_write(SCRATCH, 32'h0000_0000, 4'b0000, "SCRATCH without strobes");
+    axi.expect_read(SCRATCH, 32'h11bb_33dd, 32'hffff_ffff, "SCRATCH after a write without strobes");
+    axi.expect_write(CONTROL, 32'h0000_0003, 4'b1110, "CONTROL without byte 0");
+    axi.expect_read(CONTROL, 32'd0, 32'h0000_0003, "CONTROL after a write without byte 0");
+    axi.expect_write(CONTROL, 32'hffff_ffff, 4'hf, "CONTROL");
+    axi.expect_read(CONTROL, 32'h0000_0003, 32'h0000_0003, "CONTROL");
+    axi.expect_write(CONTROL, 32'h0000_0000, 4'hf, "CONTROL");
+    axi.expect_read(CONTROL, 32'd0, 32'hffff_ffff, "CONTROL cleared");
+
+    // a read and a write of one register in the same cycle
+    axi.read_write(SCRATCH, data, SCRATCH, 32'hcafe_f00d);
+    if (data !== 32'h11bb_33dd)
+      fail($sformatf("read beside a write of SCRATCH returned %h, expected the old value", data));
+    axi.expect_read(SCRATCH, 32'hcafe_f00d, 32'hffff_ffff, "SCRATCH after the simultaneous write");
+    axi.read_write(CONTROL, data, CONTROL, 32'h0000_0002);
+    if (data !== 32'd0)
+      fail($sformatf("read beside a write of CONTROL returned %h", data));
+    axi.expect_read(CONTROL, 32'h0000_0002, 32'hffff_ffff, "CONTROL after the simultaneous write");
+    axi.expect_write(CONTROL, 32'h0000_0000, 4'hf, "CONTROL");
+
+    // a small case with errors and stalls, interrupts masked
+    sink_mode = SINK_RANDOM;
+    transform.random_mode = 1'b1;
+    run_case("malformed");
+    if (axi_irq)
+      fail("axi_irq high with CONTROL 0");
+    error = expected_error();
+    check_registers_after_case(case_units);
+
+    // interrupts and write-one-to-clear
+    axi.expect_write(CONTROL, 32'h0000_0001, 4'hf, "CONTROL error interrupt");
+    wait_irq(error != 0, "error interrupt enabled");
+    axi.expect_write(ERROR, 32'h0000_0000, 4'hf, "ERROR with zeros");
+    axi.expect_read(ERROR, error, 32'hffff_ffff, "ERROR after writing zeros");
+    axi.expect_write(ERROR, error, 4'h0, "ERROR without strobes");
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      if (error[bit_index]) begin
+        axi.expect_write(ERROR, 32'd1 << bit_index, 4'hf, "ERROR one bit");
+        error[bit_index] = 1'b0;
+        axi.expect_read(ERROR, error, 32'hffff_ffff, "ERROR after clearing one bit");
+      end
+    end
+    wait_irq(1'b0, "error interrupt after ERROR cleared");
+    axi.expect_write(CONTROL, 32'h0000_0002, 4'hf, "CONTROL unit interrupt");
+    wait_irq(1'b1, "unit interrupt enabled");
+    axi.expect_write(EVENT, 32'h0000_0000, 4'hf, "EVENT with zeros");
+    axi.expect_read(EVENT, 32'h0000_0001, 32'hffff_ffff, "EVENT after writing zeros");
+    axi.expect_write(EVENT, 32'h0000_0001, 4'hf, "EVENT clear");
+    axi.expect_read(EVENT, 32'h0000_0000, 32'hffff_ffff, "EVENT after clearing");
+    wait_irq(1'b0, "unit interrupt after EVENT cleared");
+    axi.expect_write(CONTROL, 32'h0000_0000, 4'hf, "CONTROL");
+
+    // AXI clock restart and an access in its first cycle
+    restart_axi_clock();
+
+    // STATUS level bits polled through a case that fills the FIFO
+    core_reset_pulse(8);
+    clear_events();
+    sink_mode = SINK_FILL;
+    transform.random_mode = 1'b0;
+    status_seen = '0;
+    polling = 1'b1;
+    fork
+      begin
+        run_case("wavefront");
+        polling = 1'b0;
+      end
+      begin
+        while (polling) begin
+          axi.read(STATUS, data, response);
+          status_seen |= data;
+        end
+      end
+    join
+    if (status_seen[4:0] != 5'b11110)
+      fail($sformatf("STATUS bits seen during the case %b, expected 11110", status_seen[4:0]));
+    check_registers_after_case(case_units);
+
+    // counters against a second small case, with the unit interrupt on
+    core_reset_pulse(8);
+    axi.expect_write(CONTROL, 32'h0000_0002, 4'hf, "CONTROL unit interrupt");
+    clear_events();
+    sink_mode = SINK_RANDOM;
+    run_case("small");
+    wait_irq(1'b1, "unit interrupt after a case");
+    check_registers_after_case(case_units);
+    axi.expect_write(CONTROL, 32'h0000_0000, 4'hf, "CONTROL");
+    rewrite_pass();
+    print_read_latency();
+  endtask
+
+  task automatic wait_irq(bit expected, string what);
+    repeat (6) axi.edge_wait();
+    if (axi_irq !== expected)
+      fail($sformatf("axi_irq is %b, expected %b: %s", axi_irq, expected, what));
+  endtask
+
+  // Stop the SoC's AXI clock, start it again, and offer a read in the first cycle of the block's axi_clk.
+  task automatic restart_axi_clock();
+    logic [31:0] data;
+    logic [1:0] response;
+    longint first_edge;
+    axi.edge_wait();
+    #(skew_ns / 2.0);
+    axi_running = 1'b0;
+    repeat (10) @(posedge clk);
+    #(skew_ns / 2.0);
+    axi_running = 1'b1;
+
+    // The block skips the SoC's first edge after the restart, so the read waits for the second.
+    axi.edge_wait();
+    first_edge = axi.edges;
+    axi.read(ID, data, response);
+    if (data !== 32'h5244_4543 || response != 2'b00)
+      fail($sformatf("read in the first axi_clk cycle gave %h %b", data, response));
+    if (axi.last_accept != first_edge + 1)
+      fail($sformatf("read in the first axi_clk cycle taken at AXI edge %0d, expected %0d", axi.last_accept - first_edge, 1));
+  endtask
+
+  // MAIN
+  initial begin
+    parser.random_state = random_seed(seed, 1);
+    transform.random_state = random_seed(seed, 2);
+    axi.random_state = random_seed(seed, 3);
+    sink_random = random_seed(seed, 4);
+    parser.skew_ns = skew_ns;
+    transform.skew_ns = skew_ns;
+    axi.skew_ns = skew_ns;
+    $display("run %s, seed %0d", test, seed);
+
+    // Both resets are held from time 0, and checks start once they have acted on the AXI side too, four axi_clk edges in.
+    repeat (12) @(posedge clk);
+    core_acted = 1'b1;
+    axi_acted = 1'b1;
+    repeat (4) @(posedge clk);
+    #(skew_ns);
+    rst_n = 1'b1;
+    axi_aresetn = 1'b1;
+    repeat (8) @(posedge clk);
+
+    case (test)
+      "workload": run_workload();
+      "sizes", "tools", "wavefront", "malformed": run_cases(test);
+      "dense": run_dense();
+      "isp": run_isp();
+      "backpressure": run_backpressure();
+      "core_reset": run_core_reset();
+      "axi_reset": run_axi_reset();
+      "registers": run_registers();
+      default: fail({"unknown run ", test});
+    endcase
+
+    repeat (16) @(posedge clk);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL with %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Builds the entropy decoder bench and runs it on every case of tests/cases against the reference model.
+set -u
+ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+BUILD=$ROOT/build/entropy/unit
+STALL=${STALL:-0}
+SEED=${SEED:-1}
+mkdir -p "$BUILD"
+
+SOURCES="$ROOT/tb/macros/fakeregfile_64x64.sv $ROOT/tb/macros/fakeram7_128x64.sv"
+for module in regfile_64x64 sram_128x64 context_table context_store context_select arith_decoder bitstream \
+              entropy_skid template level_assembly residual_control entropy; do
+  SOURCES="$SOURCES $ROOT/rtl/rdec_$module.sv"
+done
+SOURCES="$SOURCES $ROOT/tests/unit/rdec_entropy_tb.sv"
+
+if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module rdec_entropy_tb \
+       -Mdir "$BUILD/obj" $SOURCES > "$BUILD/build.log" 2>&1; then
+  tail -20 "$BUILD/build.log"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+
+CASES=${CASES:-$(cd "$ROOT/tests/cases" && for d in */; do [ -f "$d/tu.hex" ] && echo "${d%/}"; done)}
+passed=0
+failed=0
+for name in $CASES; do
+  if ! (cd "$ROOT" && python3 tests/unit/entropy_vectors.py "$name" "$BUILD/cases/$name/dq.hex") > /dev/null; then
+    echo "$name: no vectors"
+    failed=$((failed + 1))
+    continue
+  fi
+  log=$BUILD/cases/$name/run.log
+  timeout 1200 "$BUILD/obj/Vrdec_entropy_tb" +case="$ROOT/tests/cases/$name" +expect="$BUILD/cases/$name/dq.hex" \
+    +seed="$SEED" +stall="$STALL" > "$log" 2>&1
+  result=$(grep "^RESULT" "$log")
+  echo "$name: ${result:-no result line}"
+  if echo "$result" | grep -q "RESULT PASS"; then
+    passed=$((passed + 1))
+  else
+    grep -m 8 "MISMATCH\|TIMEOUT\|EXTRA\|COUNT\|got\|expected" "$log"
+    failed=$((failed + 1))
+  fi
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
