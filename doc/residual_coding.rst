@@ -56,7 +56,7 @@ The coded block is dequantized with the ``qp_cb`` field, which carries ``Qp'CbCr
 Contexts
 --------
 
-The block keeps 221 context states.
+The block keeps 225 context states.
 The flat index used by the hardwired initialization table and by both context macros is the order of ``CONTEXTS`` in ``model/context_tables.py``.
 Within each syntax element the order is that of the standard's ctxInc.
 
@@ -72,35 +72,35 @@ Within each syntax element the order is that of the standard's ctxInc.
      - 2
      - 0
    * - ``last_sig_coeff_x_prefix``
-     - 0 to 17 luma, 20 to 22 chroma
-     - 21
+     - 0 to 19 luma, 20 to 22 chroma
+     - 23
      - 2
    * - ``last_sig_coeff_y_prefix``
-     - 0 to 17 luma, 20 to 22 chroma
-     - 21
+     - 0 to 19 luma, 20 to 22 chroma
+     - 23
      - 23
    * - ``sb_coded_flag``
      - 0 to 3 regular, 4 to 6 transform skip
      - 7
-     - 44
+     - 48
    * - ``sig_coeff_flag``
      - 0 to 35 luma, 36 to 59 chroma, 60 to 62 transform skip
      - 63
-     - 51
+     - 55
    * - ``par_level_flag``
      - 0 to 20 luma, 21 to 31 chroma, 32 transform skip
      - 33
-     - 114
+     - 118
    * - ``abs_level_gtx_flag``
      - 0 to 31 for [0], 32 to 63 for [1], 64 to 66 transform-skip [0], 68 to 71 transform-skip [1] to [4]
      - 71
-     - 147
+     - 151
    * - ``coeff_sign_flag``
      - 0 to 2 transform skip
      - 3
-     - 218
+     - 222
 
-ctxInc 18 and 19 of the last position prefixes belong to luma sizes above 64 and are never selected, so they are left out.
+The luma last position prefixes take their offset from the standard's table (0, 0, 3, 6, 10, 15 by log2 size), so a 64-sample side uses ctxInc 15 to 19.
 
 The initValue and shiftIdx tables were typed from ITU-T H.266 (VVC), clause 9.3.2.2 "Initialization process for context variables".
 They have not been checked against conformance bitstreams, because none are available to the project.
@@ -109,7 +109,7 @@ The encoder in the model uses the same tables, so a wrong value cannot be found 
 Context initialization (command 1) sets every state from ``SliceQpY`` and the initialization type as in clause 9.3.2.2.
 ``preCtxState`` = Clip3(1, 127, ((``m`` x (Clip3(0, 63, ``SliceQpY``) - 16)) >> 1) + ``n``), with ``m`` = (initValue >> 3) - 4 and ``n`` = (initValue & 7) x 18 + 1.
 Then ``pStateIdx0`` = ``preCtxState`` << 3 and ``pStateIdx1`` = ``preCtxState`` << 7.
-Snapshot save (command 2) copies all 221 states, and restore (command 3) copies them back.
+Snapshot save (command 2) copies all 225 states, and restore (command 3) copies them back.
 Both execute in descriptor order between units, which is what wavefront parallel processing needs.
 
 Regular residual coding
@@ -122,7 +122,7 @@ The points below are the ones that an implementation is most likely to get wrong
 * The context-coded bin budget ``remBinsPass1`` = ((1 << (log2ZoW + log2ZoH)) x 7) >> 2 is set once per block and counts down across its subblocks. Pass 1 stops at a position when fewer than 4 bins remain, and every later position of the block is coded with ``dec_abs_level``. Only ``sig_coeff_flag``, ``abs_level_gtx_flag`` and ``par_level_flag`` count against it.
 * The ``sig_coeff_flag`` template sums ``AbsLevelPass1`` over (x+1, y), (x+2, y), (x+1, y+1), (x, y+1) and (x, y+2) inside the coded region. Because the budget never recovers, a template never meets a coefficient coded with ``dec_abs_level``.
 * ``par_level_flag`` and ``abs_level_gtx_flag`` use ``Min(locSumAbsPass1 - numSig, 4)`` and the diagonal class. The last significant position always takes ctxInc 0 (luma) or 21 (chroma). An inferred DC coefficient still computes its template.
-* The Rice parameter comes from the template sum of the full ``AbsLevel`` values, less 20 for ``abs_remainder`` (``baseLevel`` 4), clipped to 0 to 31 and mapped through 0 0 0 0 0 0 0 1 1 1 1 1 1 1 2 2 2 2 2 2 2 2 2 2 2 2 3 3 3 3 3 3.
+* The Rice parameter comes from the template sum of the full ``AbsLevel`` values, less 20 for ``abs_remainder`` (``baseLevel`` 4), clipped to 0 to 31 and mapped through 0 0 0 0 0 0 0 1 1 1 1 1 1 1 2 2 2 2 2 2 2 2 2 2 2 2 2 2 3 3 3 3.
 * ``ZeroPos`` = (``QState`` < 2 ? 1 : 2) << ``cRiceParam`` for ``dec_abs_level``, with ``QState`` at that position.
 * ``QState`` runs whenever ``dep_quant`` is set, over every position of the subblock, including those of an uncoded subblock.
 * Sign data hiding applies when ``sign_hiding`` is set, ``dep_quant`` is clear and ``lastSigScanPosSb`` - ``firstSigScanPosSb`` > 3. The hidden sign is that of ``firstSigScanPosSb`` and is negative when the subblock's sum of ``AbsLevel`` is odd.

@@ -5,11 +5,12 @@ from .context_tables import BASE
 # CONSTANTS
 
 QSTATE_NEXT = ((0, 2), (2, 0), (1, 3), (3, 1))
-RICE_FROM_SUM = (0,) * 7 + (1,) * 7 + (2,) * 12 + (3,) * 6
+RICE_FROM_SUM = (0,) * 7 + (1,) * 7 + (2,) * 14 + (3,) * 4
 REM_CUTOFF = 5
 REM_MAX_PREFIX = 17
 LOG2_TRANSFORM_RANGE = 15
 TS_RICE = 1
+LAST_OFFSET_LUMA = (0, 0, 3, 6, 10, 15)
 
 CTX_TS_FLAG = BASE["transform_skip_flag"]
 CTX_LAST_X = BASE["last_sig_coeff_x_prefix"]
@@ -37,14 +38,14 @@ def diag_scan(width, height):
 
 
 def last_prefix_ctx(log2_size, luma):
-    """ctxInc of last_sig_coeff_x/y_prefix as (offset, shift); ctxInc 18 and 19 are absent from the flat table."""
+    """ctxInc of last_sig_coeff_x/y_prefix as (offset, shift)."""
     if luma:
-        return 3 * (log2_size - 2) + ((log2_size - 1) >> 2), (log2_size + 1) >> 2
+        return LAST_OFFSET_LUMA[log2_size - 1], (log2_size + 1) >> 2
     return 20, min(max((1 << log2_size) >> 3, 0), 2)
 
 
 def last_prefix_index(base, ctx_inc):
-    return base + (ctx_inc if ctx_inc < 18 else ctx_inc - 2)
+    return base + ctx_inc
 
 
 # BIN INTERFACES

@@ -2,7 +2,7 @@ from model import context_tables as tables
 
 
 def test_flat_index_fits_the_table():
-    assert tables.NUM_CONTEXTS == 221
+    assert tables.NUM_CONTEXTS == 225
     assert tables.NUM_CONTEXTS <= 256
     assert len(set(tables.CONTEXTS)) == tables.NUM_CONTEXTS
     for init_type in range(3):
@@ -16,7 +16,7 @@ def test_group_sizes():
     for name, _ in tables.CONTEXTS:
         counts[name] = counts.get(name, 0) + 1
     assert counts == {
-        "transform_skip_flag": 2, "last_sig_coeff_x_prefix": 21, "last_sig_coeff_y_prefix": 21,
+        "transform_skip_flag": 2, "last_sig_coeff_x_prefix": 23, "last_sig_coeff_y_prefix": 23,
         "sb_coded_flag": 7, "sig_coeff_flag": 63, "par_level_flag": 33, "abs_level_gtx_flag": 71,
         "coeff_sign_flag": 3,
     }
