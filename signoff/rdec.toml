@@ -32,3 +32,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by the flow after placement; the RTL ties the outputs low"
+
+# The scan ports exist in functional mode too, where they only reach the scan inputs of the flip-flops.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]

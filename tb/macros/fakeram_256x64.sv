@@ -1,7 +1,5 @@
 // Behavioural model of the 256x64 single-port SRAM macro.
-module fakeram_256x64
-  import rdec_probe_pkg::*;
-(
+module fakeram_256x64 (
   input  logic        clk,
   input  logic        ce_in,
   input  logic        we_in,
@@ -9,6 +7,8 @@ module fakeram_256x64
   input  logic [63:0] wd_in,
   output logic [63:0] rd_out
 );
+
+  import rdec_probe_pkg::*;
 
   logic [63:0] memory [256];
 

@@ -1,0 +1,127 @@
+RDEC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD := $(RDEC_ROOT)/build/flow
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+FLOW_LOGS := $(FLOW_BUILD)/logs
+PLATFORM_COPY := $(RDEC_ROOT)/build/platform/asap7
+ORFS_WORK := $(FLOW_BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/rdec/base
+
+RDEC_RTL ?= $(sort $(wildcard $(RDEC_ROOT)/rtl/*.sv))
+NUM_CORES ?= 8
+LANES ?=
+# The platform's own list is replaced on the command line, so it is repeated here.
+RDEC_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+SYNTH_NETLIST := $(FLOW_BUILD)/rdec_synth.v
+SYNTH_ODB := $(FLOW_BUILD)/1_synth.odb
+FLOORPLAN_ODB := $(FLOW_BUILD)/2_floorplan.odb
+PDN_ODB := $(FLOW_BUILD)/3_pdn.odb
+PLACE_ODB := $(FLOW_BUILD)/4_place.odb
+
+FLOW_ENV := RDEC_ROOT=$(RDEC_ROOT) FLOW_BUILD=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_COPY) NUM_CORES=$(NUM_CORES)
+FLOW_OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+
+.PHONY: platform synth floorplan pdn place check-floorplan check-floorplan-cases flow-force
+
+# STAMPS
+# A stage restarts only when the hash of its inputs' content and settings changes, so a new
+# date on an unchanged file starts nothing. content_stamp hashes the files in $(1) and the
+# settings in $(2), and rewrites $@ only when the hash differs.
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.list
+	@echo '$(2)' >> $@.list
+	@sha256sum < $@.list > $@.new && rm -f $@.list
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: $(notdir $(basename $@)) inputs changed"; fi
+endef
+
+# PLATFORM
+platform: $(PLATFORM_COPY)/config.mk
+
+$(FLOW_STAMPS)/platform.hash: flow-force
+	$(call content_stamp,$(RDEC_ROOT)/flow/platform.sh,$(FLOW_HOME))
+
+$(PLATFORM_COPY)/config.mk: $(FLOW_STAMPS)/platform.hash
+	FLOW_HOME=$(FLOW_HOME) $(RDEC_ROOT)/flow/platform.sh $(PLATFORM_COPY)
+	touch $@
+
+# SYNTHESIS
+synth: $(SYNTH_ODB)
+
+$(FLOW_STAMPS)/synth.hash: flow-force $(PLATFORM_COPY)/config.mk
+	$(call content_stamp,$(RDEC_RTL) $(FLOW_STAMPS)/platform.hash $(RDEC_ROOT)/flow/config.mk \
+	  $(RDEC_ROOT)/constraints/rdec_func.sdc $(RDEC_ROOT)/flow/cell_count.py,$(LANES) $(RDEC_DONT_USE))
+
+$(SYNTH_ODB): $(FLOW_STAMPS)/synth.hash
+	@test -n "$(RDEC_RTL)" || { echo "flow: no RTL in rtl/"; exit 1; }
+	rm -rf $(ORFS_WORK)
+	mkdir -p $(FLOW_LOGS)
+	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	  DESIGN_CONFIG=$(RDEC_ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) PLATFORM_DIR=$(PLATFORM_COPY) \
+	  RDEC_ROOT=$(RDEC_ROOT) RDEC_RTL="$(RDEC_RTL)" LANES=$(LANES) NUM_CORES=$(NUM_CORES) \
+	  DONT_USE_CELLS="$(RDEC_DONT_USE)" synth > $(FLOW_LOGS)/synth.log 2>&1 \
+	  || { tail -30 $(FLOW_LOGS)/synth.log; exit 1; }
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(SYNTH_NETLIST)
+	python3 $(RDEC_ROOT)/scripts/check_no_withdrawn_macro.py $(SYNTH_NETLIST)
+	python3 $(RDEC_ROOT)/flow/cell_count.py $(SYNTH_NETLIST) > $(FLOW_BUILD)/synth_cells.txt \
+	  || { cat $(FLOW_BUILD)/synth_cells.txt; exit 1; }
+	cat $(FLOW_BUILD)/synth_cells.txt
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+# FLOORPLAN, SCAN SWAP INCLUDED
+floorplan: $(FLOORPLAN_ODB)
+
+$(FLOW_STAMPS)/floorplan.hash: flow-force $(SYNTH_ODB)
+	$(call content_stamp,$(SYNTH_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl floorplan.tcl scan_replace.tcl) \
+	  $(RDEC_ROOT)/constraints/rdec_func.sdc,$(RDEC_DONT_USE))
+
+$(FLOORPLAN_ODB): $(FLOW_STAMPS)/floorplan.hash
+	mkdir -p $(FLOW_LOGS)
+	$(FLOW_ENV) $(FLOW_OPENROAD) $(RDEC_ROOT)/flow/floorplan.tcl > $(FLOW_LOGS)/floorplan.log 2>&1 \
+	  || { tail -40 $(FLOW_LOGS)/floorplan.log; exit 1; }
+	test -f $@
+
+# POWER GRID AND DROP
+pdn: $(PDN_ODB)
+
+$(FLOW_STAMPS)/pdn.hash: flow-force $(FLOORPLAN_ODB)
+	$(call content_stamp,$(FLOORPLAN_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl pdn.tcl),)
+
+$(PDN_ODB): $(FLOW_STAMPS)/pdn.hash
+	mkdir -p $(FLOW_LOGS)
+	$(FLOW_ENV) $(FLOW_OPENROAD) $(RDEC_ROOT)/flow/pdn.tcl > $(FLOW_LOGS)/pdn.log 2>&1 \
+	  || { tail -40 $(FLOW_LOGS)/pdn.log; exit 1; }
+	test -f $@
+
+# PLACEMENT, SCAN STITCH INCLUDED
+place: $(PLACE_ODB)
+
+$(FLOW_STAMPS)/place.hash: flow-force $(PDN_ODB)
+	$(call content_stamp,$(PDN_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl place.tcl scan_stitch.tcl) \
+	  $(RDEC_ROOT)/constraints/rdec_func.sdc $(RDEC_ROOT)/constraints/rdec_shift.sdc,$(RDEC_DONT_USE))
+
+$(PLACE_ODB): $(FLOW_STAMPS)/place.hash
+	mkdir -p $(FLOW_LOGS)
+	$(FLOW_ENV) $(FLOW_OPENROAD) $(RDEC_ROOT)/flow/place.tcl > $(FLOW_LOGS)/place.log 2>&1 \
+	  || { tail -40 $(FLOW_LOGS)/place.log; exit 1; }
+	test -f $@
+
+# CHECKS
+# CHECK_INPUT may name another database or DEF, such as a broken case from tests/cases.
+CHECK_INPUT ?= $(PLACE_ODB)
+
+check-floorplan: $(PLACE_ODB)
+	$(FLOW_ENV) CHECK_INPUT=$(CHECK_INPUT) $(FLOW_OPENROAD) $(RDEC_ROOT)/scripts/check_floorplan.tcl
+
+# The check must reject each broken copy of the placed design.
+check-floorplan-cases: $(PLACE_ODB)
+	$(FLOW_ENV) $(FLOW_OPENROAD) $(RDEC_ROOT)/tests/cases/floorplan_bad_cases.tcl > $(FLOW_LOGS)/check_cases.log 2>&1
+	for case in macro_r180:macro_orientation pin_moved:pin_sides; do \
+	  def=$(FLOW_BUILD)/check_cases/$${case%%:*}.def; rule=$${case##*:}; \
+	  if $(FLOW_ENV) CHECK_INPUT=$$def $(FLOW_OPENROAD) $(RDEC_ROOT)/scripts/check_floorplan.tcl > $$def.log 2>&1; then \
+	    echo "check-floorplan-cases: $$def passed, it must fail"; exit 1; fi; \
+	  grep "^FAIL $$rule" $$def.log || { echo "check-floorplan-cases: $$def failed without FAIL $$rule"; exit 1; }; \
+	done
+
+flow-force:
