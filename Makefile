@@ -7,6 +7,7 @@ SIGNOFF_CONFIG := signoff/rdec.toml
 
 -include tb/bench.mk
 -include flow/flow.mk
+-include scripts/checks.mk
 
 .PHONY: ci model-test cases function early signoff
 

@@ -1,0 +1,192 @@
+Checks outside sign-off
+-----------------------
+
+Three short checks cover what the sign-off run leaves to the project: unknown values on the control outputs after reset, the scan shift path through every chain, and the share of SLVT cells.
+Each is a make target in ``scripts/checks.mk``, works in ``build/checks`` and uses at most two threads.
+None of them starts the flow.
+A check fails when its tool, an input file or its run is missing, crashes or times out, and it passes only when its run prints its pass line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Tool
+     - Input
+     - Passes when
+   * - ``make xcheck``
+     - Icarus Verilog 13 (``-g2012``)
+     - ``rtl/`` and the macro and clock-gate models in ``tb/macros``
+     - no control output is X or Z from cycle 8 to cycle 200
+   * - ``make scan-shift``
+     - OpenROAD, Yosys, Verilator 5 (``--binary --timing``)
+     - placed database and chain list
+     - every ``scan_out`` bit returns its chain's pattern
+   * - ``make check-slvt``
+     - Python 3
+     - placed database, or any flat netlist
+     - SLVT cells are at most 32% of the standard cells
+
+Control outputs after reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We simulate ``rdec`` in four states with a small driver of our own (``scripts/xcheck/rdec_xcheck.sv``), not the top-level testbench.
+No flip-flop or memory is initialized, so every register starts at X.
+``clk`` runs at 1.111 ns, and ``axi_clk_en`` toggles every cycle, which is the phase of an AXI clock at half the core rate.
+``rst_n`` and ``axi_aresetn`` are low for 16 cycles and rise 0.2 ns after an edge.
+Every other input is 0, so no valid is raised and no ready is given.
+
+From cycle 8, when both reset synchronizers have taken the reset, to cycle 200, the outputs below are sampled at every falling edge of ``clk``.
+The first X or Z on each is printed with its cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Outputs
+   * - Parser
+     - ``prs_tu_ready``, ``prs_bs_ready``, ``prs_ad_ready``, ``prs_ret_valid``, ``prs_ret_flags``
+   * - Transform and reconstruction
+     - ``xfm_coef_valid``, ``xfm_res_ready``, ``rec_valid``
+   * - Registers
+     - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_bresp``, ``axi_arready``, ``axi_rvalid``, ``axi_rresp``, ``axi_irq``
+   * - Scan
+     - ``scan_out``, tied low until the chains are stitched
+
+``XCHECK_SOURCES`` replaces the source list, for example with a copy of the RTL in which one file is changed.
+
+Icarus 13 does not compile the present RTL.
+The constructs that it rejects are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Construct
+     - File
+     - Icarus message
+   * - package-scoped call of a void function as a statement (``rdec_probe_pkg::note_coef_read(...)``)
+     - ``tb/macros/fakeram_256x64.sv``
+     - syntax error
+   * - part-select of a function's result (``raster_of(...)[1:0]``)
+     - ``rtl/rdec_residual_control.sv``
+     - syntax error
+   * - function argument with an unpacked dimension (``levels [16]`` of ``window``)
+     - ``rtl/rdec_residual_control.sv``
+     - not yet supported
+   * - variable bit-select of a packed-struct member (``s.greater[k]``, and ``f.greater[s.n]`` as a target)
+     - ``rtl/rdec_residual_control.sv``
+     - not a constant expression, and the compiler crashes on the target
+   * - function call inside a loop index (``level[raster_of(4'(k))]``)
+     - ``rtl/rdec_residual_control.sv``
+     - not a constant expression
+   * - enum-typed struct member assigned a ``?:`` of enum literals (``f.step = ... ? SIGNS : SB_END``)
+     - ``rtl/rdec_residual_control.sv``
+     - explicit cast required
+   * - member write into an element of an unpacked array of structs (``candidate[b].uses_context``)
+     - ``rtl/rdec_residual_control.sv``
+     - compiler assertion
+   * - one word of an unpacked array driven by ``assign`` and the others by ``always_comb`` (``bypass_offset``)
+     - ``rtl/rdec_arith_decoder.sv``
+     - procedural and continuous assignment to one array
+
+Icarus also warns that ``always_comb`` blocks with constant selects are made sensitive to the whole vector.
+That costs time only.
+
+To see the check at work we rewrote exactly these constructs in a copy of the RTL under ``build/checks``, with the same function.
+On that copy the check fails on ``prs_ret_flags``, which is loaded only with a returned unit and has no reset:
+
+.. code-block:: text
+
+   XCHECK: prs_ret_flags is xxxxxxxx at cycle 8, in reset
+   XCHECK: 200 cycles, reset released at cycle 16, 192 unknown samples
+   XCHECK FAIL
+
+With a reset added to ``prs_ret_flags`` in a further copy, the check passes with 0 unknown samples.
+As a bad input we then removed the reset of ``return_valid`` in the copy of ``rdec_entropy.sv``, and the check fails on the parser's return channel two cycles after the release:
+
+.. code-block:: text
+
+   XCHECK: prs_ret_flags is xxxxxxxx at cycle 8, in reset
+   XCHECK: prs_ret_valid is x at cycle 18, after the release
+   XCHECK: 200 cycles, reset released at cycle 16, 374 unknown samples
+   XCHECK FAIL
+
+Scan shift
+~~~~~~~~~~
+
+The netlist is written from the placed database (``CHECKS_ODB``, by default ``build/flow/4_place.odb``) with OpenROAD's ``write_verilog``.
+``CHECKS_NETLIST`` may name a Verilog netlist instead.
+The chain list (``SCAN_CHAINS``, by default ``build/flow/scan_chains.txt``) is the one that the flow's stitching writes.
+It has one line for each flip-flop, with the chain number, the position counted from ``scan_in`` and the instance name, and lines that start with ``#`` are comments:
+
+.. code-block:: text
+
+   0 0 tu_q\[13\]$_SDFFE_PN0P_
+   0 1 tu_q\[23\]$_SDFFE_PN0P_
+
+``scripts/scan_shift/chains.py`` compares the list with the netlist before anything is simulated.
+It fails when one of the 16 chains is empty, a position is out of order, a listed instance is missing or is not a scan flip-flop, an instance is listed twice, or a scan flip-flop of the netlist is on no chain.
+ASAP7's SDFH has only QN, so each stage inverts, and a chain of odd length returns its pattern inverted.
+The script writes the lengths and polarities into a package for the testbench.
+
+Cell models come from the slow-corner Liberty of the LVT, RVT and SLVT cells, read by Yosys without ``-lib`` so that every combinational cell, flip-flop and latch gets its function.
+Yosys leaves out the clock gates, whose function is a state table, so ``ICGx1_ASAP7_75t_R`` takes its model from ``tb/macros``, as do the SRAM and register-file macros.
+Taps and fill get empty modules.
+
+Verilator builds the netlist with ``scripts/scan_shift/rdec_scan_shift.sv``.
+``scan_en`` is held at 1, both resets at 1 and ``axi_clk_en`` at 0, so every clock gate passes ``clk`` through its test enable, and ``clk`` runs at 10 ns.
+Each chain gets its own xorshift sequence on its ``scan_in`` bit for twice the longest chain plus 64 cycles.
+From the edge count equal to its length on, each ``scan_out`` bit must equal the bit driven that many edges before, inverted where the chain inverts.
+
+The check first ran before the block was placed, and it failed on the missing database.
+We then tested it on the scan-swapped floorplan database (``build/flow/2_floorplan.odb``), stitched into 16 chains in name order by ``scripts/scan_shift/stitch_sample.tcl``, which puts a buffer at each ``scan_out``.
+Its database, netlist and chain list are named by ``SAMPLE_INPUT``, ``SAMPLE_NETLIST`` and ``SAMPLE_CHAINS``.
+Once the flow had written ``build/flow/4_place.odb`` and its chain list, the check ran on them as well.
+The bad inputs are changed copies of the name-order sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist and chain list
+     - Flip-flops
+     - Result
+   * - floorplan database, name order
+     - 1,448 on chains of 83 to 91
+     - pass, 155 to 163 bits compared on each chain
+   * - placed database and the flow's chain list, stitched by location
+     - 1,448 on chains of 90 and 91
+     - pass, 155 or 156 bits compared on each chain
+   * - floorplan database, reverse name order, so that chains cross from ``clk`` to ``axi_clk`` flip-flops and back
+     - 1,448
+     - pass
+   * - bad input: last flip-flop of chain 3 moved to the end of chain 4 in the list
+     - 1,448
+     - fail, ``chain 3 differs first after 90 edges``, ``chain 4 differs first after 96 edges``
+   * - bad input: one ``SI`` pin of chain 7 tied to 0 in the netlist
+     - 1,448
+     - fail, ``chain 7 differs first after 92 edges``
+
+Verilator took 20 s to build a netlist of about 12,400 instances, taps included, and the run took under a second.
+
+SLVT share
+~~~~~~~~~~
+
+``scripts/check_slvt.py`` counts the instances of a flat netlist whose cell name ends in ``_ASAP7_75t_SL`` against all ASAP7 standard-cell instances.
+Macros (``fakeram*``, ``fakeregfile*``), taps (``TAPCELL*``) and the flow's fill cells (``FILLER*``, ``DECAP*``) are not counted, while ties, buffers and clock-tree cells are.
+The check fails above 32%, and also on a netlist with cells that are neither ASAP7 cells nor macros, such as a hierarchical one.
+It counts instances, not area or leakage.
+
+On the netlist of ``build/flow/4_place.odb`` it printed ``341 SLVT of 7241 standard cells, 4.7%``.
+As a bad input we changed every ``INVx1_ASAP7_75t_R`` of the sample netlist to the SLVT flavour:
+
+.. code-block:: text
+
+   check_slvt: 1993 SLVT of 5575 standard cells, 35.7% (limit 32%, without macros, taps and fill)
+   check_slvt: FAIL, SLVT share above the limit
+
+Not covered
+~~~~~~~~~~~
+
+* ``xcheck`` drives idle inputs only, so an X that needs traffic to reach a control output is not seen. An ``if`` on an X condition takes its ``else`` branch in RTL simulation, which can hide an X. Data outputs are not checked.
+* ``xcheck`` does not run on the present RTL until the constructs above are changed, or Icarus supports them.
+* ``scan-shift`` tests the shift path only, with no delays, so neither capture nor shift timing is checked. It relies on the chain list for lengths and polarity, and it rejects a lockup latch in the list.
+* Only ``ICGx1_ASAP7_75t_R`` has a clock-gate model. A netlist with another clock-gate size fails to build.
