@@ -54,7 +54,7 @@ A row whose covering run has not passed yet says so in its last column.
    * - DR8
      - After a greater-than-3 flag both candidates for the next significance flag are significance contexts. With the whole flag in one single-port macro the engine decodes with the wrong probability, and two bins in a row on one context read a state that is still being written.
      - high
-     - Significance contexts are split over both regfiles by the parity of their increment. A remaining same-regfile pair costs one bubble, and a forward path covers the two following bins of a context.
+     - Every significance context sits in one regfile, with increments 0 and 1, and 2 and 3, sharing one 64-bit word, so one read brings both candidates. The plan's split by parity was not taken, because it paired a significance candidate with a greater-than-1 or parity candidate in one regfile at almost every coefficient. The one remaining same-regfile pair (increments 1 and 2 after a greater-than-3 flag) reads the candidate of the current bin's MPS and costs one bubble when the bin is the LPS. A forward path covers the two following bins of a context.
      - ``dense`` run and the model's vectors that reach every bubble transition of the entropy decoder document
    * - DR9
      - 65 mW of macros over 0.036 mm2 is 1.8 W/mm2, about 4 W/mm2 over the macro groups, which scales to 3% drop or more before any cell power.
