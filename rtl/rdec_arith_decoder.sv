@@ -104,7 +104,6 @@ module rdec_arith_decoder (
   logic [31:0] mps_low_at;
   logic        lps;
   logic        mps_low;
-  logic [2:0]  context_shift;
   logic [8:0]  context_range;
   logic [8:0]  context_offset;
   logic [8:0]  lps_offset_shifted;
@@ -133,11 +132,9 @@ module rdec_arith_decoder (
 
   always_comb begin
     if (lps) begin
-      context_shift = lps_shift;
       context_range = lps_normal;
       context_offset = lps_offset_shifted;
     end else begin
-      context_shift = {2'b0, mps_low};
       context_range = mps_low ? {mps_range[7:0], 1'b0} : mps_range;
       context_offset = mps_offset_shifted;
     end

@@ -27,26 +27,24 @@ module rdec_context_select (
   // CONTEXT MAP
   // Slots 0 to 127 are in the first regfile, 128 to 255 in the second, two states a word.
   // Significance contexts stay together in the first regfile, and the greater-than-1 and parity
-  // contexts that follow a significance flag are in the second. Adjacent significance increments
-  // share a word, which covers the pair at subblock position 0 after a greater-than-3 flag.
+  // contexts that follow a significance flag are in the second. Increments 0 and 1, and 2 and 3, of a
+  // significance class share a word, which covers most pairs met after a greater-than-3 flag.
   function automatic logic [7:0] slot_of(input logic [2:0] kind, input logic [6:0] increment);
-    logic [7:0] last_position;
-    last_position = (increment < 7'd18) ? {1'b0, increment} : {1'b0, increment} - 8'd2;
     case (kind)
       SIG:    slot_of = {1'b0, increment};
       GTX: begin
         if (increment < 7'd32) slot_of = 8'd128 + {1'b0, increment};
-        else if (increment < 7'd64) slot_of = {1'b0, increment} + 8'd54;
-        else if (increment < 7'd67) slot_of = {1'b0, increment} + 8'd55;
-        else if (increment == 7'd68) slot_of = 8'd118;
-        else slot_of = {1'b0, increment} + 8'd155;
+        else if (increment < 7'd64) slot_of = {1'b0, increment} + 8'd56;
+        else if (increment < 7'd67) slot_of = {1'b0, increment} + 8'd57;
+        else if (increment == 7'd68) slot_of = 8'd120;
+        else slot_of = {1'b0, increment} + 8'd157;
       end
       PAR:    slot_of = 8'd160 + {1'b0, increment};
-      LAST_X: slot_of = 8'd64 + last_position;
-      LAST_Y: slot_of = 8'd200 + last_position;
+      LAST_X: slot_of = 8'd64 + {1'b0, increment};
+      LAST_Y: slot_of = 8'd200 + {1'b0, increment};
       CODED:  slot_of = 8'd193 + {1'b0, increment};
-      SIGN:   slot_of = 8'd221 + {1'b0, increment};
-      default: slot_of = 8'd122 + {1'b0, increment};
+      SIGN:   slot_of = 8'd223 + {1'b0, increment};
+      SKIP:   slot_of = 8'd124 + {1'b0, increment};
     endcase
   endfunction
 

@@ -9,7 +9,6 @@ module rdec_context_store (
   input  logic [7:0]  read_slot_one,        // candidate for a bin of 1
   input  logic        select,               // decided bin, registered
   output logic [31:0] state,
-  output logic [7:0]  state_slot,
   output logic [3:0]  shift_index,
 
   // WRITE-BACK
@@ -32,6 +31,7 @@ module rdec_context_store (
   logic [7:0] step;
   logic [7:0] slot_zero;
   logic [7:0] slot_one;
+  logic [7:0] state_slot;
   logic [5:0] qp;
   logic [1:0] table_type;
 
@@ -66,21 +66,14 @@ module rdec_context_store (
   logic [31:0] init_state [4];
   logic signed [7:0] qp_term;
 
-  logic [3:0] shift_zero;
-  logic [3:0] shift_one;
-
+  // The window size of the selected candidate is looked up while the regfiles read
   rdec_context_table context_table (
     .init_type   (table_type),
     .init_word   (step[5:0]),
     .init_values (init_values),
-    .slot_zero   (slot_zero),
-    .slot_one    (slot_one),
-    .shift_zero  (shift_zero),
-    .shift_one   (shift_one)
+    .slot        (state_slot),
+    .shift_index (shift_index)
   );
-
-  // The window sizes of both candidates are looked up while the regfiles read
-  assign shift_index = select ? shift_one : shift_zero;
 
   assign qp_term = $signed({2'b0, qp}) - 8'sd16;
 
@@ -134,8 +127,6 @@ module rdec_context_store (
   logic        update_pending;
   logic [7:0]  update_slot;
   logic [31:0] update_value;
-  logic        written_valid;
-  logic [7:0]  written_slot;
   logic [31:0] written_value;
 
   always_comb begin
@@ -240,10 +231,8 @@ module rdec_context_store (
   always_ff @(posedge clk) begin
     if (rst) begin
       update_pending <= 1'b0;
-      written_valid <= 1'b0;
     end else begin
       update_pending <= update_valid;
-      written_valid <= update_pending;
     end
   end
 
@@ -253,7 +242,6 @@ module rdec_context_store (
       update_value <= update_state;
     end
     if (update_pending) begin
-      written_slot <= update_slot;
       written_value <= update_value;
     end
   end

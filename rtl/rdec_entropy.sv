@@ -213,7 +213,6 @@ module rdec_entropy (
   logic [7:0]  read_slot_zero;
   logic [7:0]  read_slot_one;
   logic        select;
-  logic [7:0]  state_slot;
 
   rdec_arith_decoder arith (
     .clk           (clk),
@@ -252,7 +251,6 @@ module rdec_entropy (
     .read_slot_one  (read_slot_one),
     .select         (select),
     .state          (state),
-    .state_slot     (state_slot),
     .shift_index    (shift_index),
     .update_valid   (context_go),
     .update_state   (updated_state),
@@ -325,8 +323,14 @@ module rdec_entropy (
     end
   end
 
+  // The returned fields are reset as well, so the parser port never shows an unknown value
   always_ff @(posedge clk) begin
-    if (return_load) begin
+    if (rst) begin
+      prs_ret_range <= 9'd0;
+      prs_ret_offset <= 9'd0;
+      prs_ret_bitpos <= 20'd0;
+      prs_ret_flags <= 8'd0;
+    end else if (return_load) begin
       if (malformed) begin
         prs_ret_range <= ad_range;
         prs_ret_offset <= ad_offset;

@@ -89,9 +89,12 @@ module rdec_residual_control (
     logic [4:0]  pass2_end;
     logic [15:0] greater;                   // greater-than-3 flags, or greater-than-1 flags in transform skip
     logic        fresh;                     // first cycle of the bypass items
-    logic        uses_context;                 // the step decodes a context-coded bin
+    logic        uses_context;              // the step decodes a context-coded bin
     logic [2:0]  kind;
     logic [6:0]  increment;
+    logic [4:0]  t_pass1;                   // template of position n - 1, position n left out
+    logic [2:0]  t_count;
+    logic [5:0]  t_diagonal;
   } fsm_t;
 
   // 4x4 SCAN
@@ -154,8 +157,18 @@ module rdec_residual_control (
   function automatic logic [2:0] rice_of(input logic [4:0] sum);
     if (sum < 5'd7) rice_of = 3'd0;
     else if (sum < 5'd14) rice_of = 3'd1;
-    else if (sum < 5'd26) rice_of = 3'd2;
+    else if (sum < 5'd28) rice_of = 3'd2;
     else rice_of = 3'd3;
+  endfunction
+
+  function automatic logic [4:0] last_offset_of(input logic [2:0] log2_size);
+    case (log2_size)
+      3'd3: last_offset_of = 5'd3;
+      3'd4: last_offset_of = 5'd6;
+      3'd5: last_offset_of = 5'd10;
+      3'd6: last_offset_of = 5'd15;
+      default: last_offset_of = 5'd0;
+    endcase
   endfunction
 
   function automatic logic [5:0] clip6(input logic [15:0] value);
@@ -194,6 +207,8 @@ module rdec_residual_control (
 
   // REGISTERS
   fsm_t        s;
+  logic        go;                          // the step advances this cycle
+  logic        item_complete;
   logic        selected;
   logic [2:0]  skip_flags;
   logic        lfnst_dc_only;
@@ -209,6 +224,11 @@ module rdec_residual_control (
   logic [3:0]  item_left;
   logic [14:0] item_suffix;
   logic [1:0]  item_rice;
+  logic [3:0]  item_q;                      // highest (lowest in transform skip) pending item
+  logic        item_any_q;
+  logic        item_remainder_q;
+  logic [2:0]  rice_q;
+  logic        rice_ready;
   logic [3:0]  sign_position;
   logic [3:0]  bypass_bins_q;
   logic [2:0]  bypass_used_q;
@@ -228,12 +248,20 @@ module rdec_residual_control (
   localparam logic [2:0] ITEM_SIGN = 3'd3;
   localparam logic [2:0] ITEM_WAIT = 3'd4;
   localparam logic [2:0] ITEM_CHECK = 3'd5;
+  localparam logic [2:0] ITEM_SETTLE = 3'd6;
+  localparam logic [2:0] ITEM_RICE = 3'd7;
 
   // VALUE STAGE
   // An item's value is formed and written in the cycle after its last bin, so the syntax never waits
   // for the remainder arithmetic. The next item starts one cycle later, which keeps its Rice template
   // behind the write.
   logic        value_valid;
+  logic        remainder_valid;
+  logic [17:0] remainder_q;
+  logic [3:0]  remainder_item;
+  logic [2:0]  remainder_rice;
+  logic        remainder_pass2;
+  logic        remainder_after;
   logic [3:0]  value_item;
   logic [4:0]  value_prefix;
   logic [2:0]  value_rice;
@@ -299,11 +327,11 @@ module rdec_residual_control (
     endcase
   end
 
-  // Last prefix contexts follow the reference model: luma offset 3 * (log2 - 2) + ((log2 - 1) >> 2)
+  // Last prefix contexts, luma offsets 0, 3, 6, 10 and 15 for sizes 4 to 64
   always_comb begin
     if (luma) begin
-      last_offset_x = 5'(3 * (log2_width - 3'd2)) + 5'((log2_width - 3'd1) >> 2);
-      last_offset_y = 5'(3 * (log2_height - 3'd2)) + 5'((log2_height - 3'd1) >> 2);
+      last_offset_x = last_offset_of(log2_width);
+      last_offset_y = last_offset_of(log2_height);
       last_shift_x = 2'((log2_width + 3'd1) >> 2);
       last_shift_y = 2'((log2_height + 3'd1) >> 2);
     end else begin
@@ -320,8 +348,6 @@ module rdec_residual_control (
   logic [67:0] row_entry;
   logic [67:0] column_entry;
   logic [5:0]  corner;
-  logic        row_coded;
-  logic        column_coded;
   logic [2:0]  next_x;
   logic [2:0]  next_y;
   logic        next_row_coded;
@@ -338,13 +364,15 @@ module rdec_residual_control (
 
   always_comb begin
     logic [3:0] diagonal;
+    logic [3:0] column;
+    logic [3:0] row;
     diagonal = {1'b0, s.xs} + {1'b0, s.ys};
+    column = (diagonal - 4'd1 < sb_columns - 4'd1) ? diagonal - 4'd1 : sb_columns - 4'd1;
+    row = (diagonal + 4'd1 < sb_rows - 4'd1) ? diagonal + 4'd1 : sb_rows - 4'd1;
     if ((s.xs != 3'd0) && ({1'b0, s.ys} + 4'd1 < sb_rows)) begin
       reverse_x = s.xs - 3'd1;
       reverse_y = s.ys + 3'd1;
     end else begin
-      logic [3:0] column;
-      column = (diagonal - 4'd1 < sb_columns - 4'd1) ? diagonal - 4'd1 : sb_columns - 4'd1;
       reverse_x = column[2:0];
       reverse_y = 3'(diagonal - 4'd1 - column);
     end
@@ -352,8 +380,6 @@ module rdec_residual_control (
       forward_x = s.xs + 3'd1;
       forward_y = s.ys - 3'd1;
     end else begin
-      logic [3:0] row;
-      row = (diagonal + 4'd1 < sb_rows - 4'd1) ? diagonal + 4'd1 : sb_rows - 4'd1;
       forward_y = row[2:0];
       forward_x = 3'(diagonal + 4'd1 - row);
     end
@@ -375,31 +401,58 @@ module rdec_residual_control (
   assign left_of_next_is_current = (next_x == s.xs + 3'd1) && (next_y == s.ys);
   assign above_of_next_is_current = (next_x == s.xs) && (next_y == s.ys + 3'd1);
 
+  // LEVEL FLAGS
+  // Levels clipped to 6 bits and nonzero flags, raster order
+  logic [95:0] levels6;
+  logic [15:0] level_nonzero;
+  logic [3:0]  row_nonzero;
+  logic [3:0]  column_nonzero;
+
+  always_comb begin
+    for (int r = 0; r < 16; r++) begin
+      levels6[6 * r +: 6] = clip6(level[r]);
+      level_nonzero[r] = (level[r] != 16'd0);
+    end
+    for (int k = 0; k < 4; k++) begin
+      row_nonzero[k] = (row_entry[17 * k +: 16] != 16'd0);
+      column_nonzero[k] = (column_entry[17 * k +: 16] != 16'd0);
+    end
+  end
+
   // BYPASS ITEMS
+  // The pending item and whether it takes a remainder are registered, and an item is only started a
+  // cycle after the mask last changed, so no priority encoder stands in front of the bypass count.
   logic [15:0] item_initial;
   logic [15:0] items;
+  logic [3:0]  item_first;
   logic [3:0]  item;
   logic        item_any;
   logic [15:0] items_after;
-  logic [3:0]  item_next;
-  logic        item_next_any;
+  logic [15:0] pass1_nonzero;
+  logic [15:0] greater_flags;
+
+  assign greater_flags = s.greater;
 
   always_comb begin
     for (int k = 0; k < 16; k++) begin
+      logic [3:0] raster;
+      raster = raster_of(4'(k));
+      pass1_nonzero[k] = level_nonzero[raster];
+    end
+    for (int k = 0; k < 16; k++) begin
       if (ts_coding) begin
-        item_initial[k] = (5'(k) < s.pass1_end) ? (level[raster_of(4'(k))] != 16'd0) : s.coded;
+        item_initial[k] = (5'(k) < s.pass1_end) ? pass1_nonzero[k] : s.coded;
       end else begin
-        item_initial[k] = (5'(k) >= s.mode1) ? s.greater[k] : s.coded;
+        item_initial[k] = (5'(k) >= s.mode1) ? greater_flags[k] : s.coded;
       end
     end
   end
 
   assign items = s.fresh ? item_initial : item_mask;
-  assign item = ts_coding ? lowest(items) : highest(items);
+  assign item_first = ts_coding ? lowest(items) : highest(items);
+  assign item = item_q;
   assign item_any = (items != 16'd0);
   assign items_after = items & ~(16'd1 << item);
-  assign item_next = ts_coding ? lowest(items_after) : highest(items_after);
-  assign item_next_any = (items_after != 16'd0);
 
   function automatic logic remainder_needed(input logic transform_skip, input logic [3:0] position,
                                             input logic [15:0] value, input logic [4:0] pass1_end,
@@ -410,87 +463,140 @@ module rdec_residual_control (
     else remainder_needed = 1'b1;
   endfunction
 
-  logic item_has_remainder;
-  logic item_next_has_remainder;
-
-  assign item_has_remainder = remainder_needed(ts_coding, item, level[raster_of(item)], s.pass1_end, s.pass2_end);
-  assign item_next_has_remainder = remainder_needed(ts_coding, item_next, level[raster_of(item_next)], s.pass1_end,
-                                                    s.pass2_end);
-
-  // TEMPLATE GATHER
-  // One position a cycle: the next pass-1 position, the first of a subblock, or the current bypass item.
-  logic [3:0] gather_position;
-  logic [1:0] gather_x;
-  logic [1:0] gather_y;
-
-  always_comb begin
-    case (s.step)
-      SIG_FLAG, GT1_FLAG, PAR_FLAG, GT3_FLAG: gather_position = s.n - 4'd1;
-      TS_SIG_FLAG, TS_SIGN_FLAG, TS_GT1_FLAG, TS_PAR_FLAG: gather_position = s.n + 4'd1;
-      SB_FLAG, SB_START: gather_position = 4'd15;
-      TS_SB_FLAG, TS_SB_START: gather_position = 4'd0;
-      default: gather_position = ts_coding ? value_item : item;
-    endcase
+  always_ff @(posedge clk) begin
+    logic [3:0] raster;
+    raster = raster_of(item_first);
+    item_q <= item_first;
+    item_any_q <= item_any;
+    item_remainder_q <= remainder_needed(ts_coding, item_first, level[raster], s.pass1_end, s.pass2_end);
   end
 
-  assign gather_x = raster_of(gather_position)[1:0];
-  assign gather_y = raster_of(gather_position)[3:2];
-
+  // TEMPLATE GATHER
   // Regular template, five neighbours at (1,0), (2,0), (1,1), (0,1) and (0,2)
-  function automatic logic [5:0] window(input logic [2:0] x, input logic [2:0] y, input logic [15:0] levels [16],
+  function automatic logic [5:0] window(input logic [2:0] x, input logic [2:0] y, input logic [95:0] levels,
                                         input logic [67:0] right, input logic [67:0] below, input logic [5:0] diagonal);
-    if ((x < 3'd4) && (y < 3'd4)) window = clip6(levels[{y[1:0], x[1:0]}]);
+    if ((x < 3'd4) && (y < 3'd4)) window = levels[6 * {y[1:0], x[1:0]} +: 6];
     else if (y < 3'd4) window = right[6 * ({y[1:0], 1'b0} + {2'b0, x[0]}) +: 6];
     else if (x < 3'd4) window = below[6 * ({y[0], x[1:0]}) +: 6];
     else window = diagonal;
   endfunction
 
-  logic [5:0] neighbour [5];
-  logic [4:0] template_pass1;
-  logic [2:0] template_count;
-  logic [8:0] template_full;
-
-  always_comb begin
+  // Sums of one position: AbsLevelPass1 in 16:12, significant neighbours in 11:9, full levels in 8:0
+  function automatic logic [16:0] template_of(input logic [3:0] position, input logic [95:0] levels,
+                                              input logic [67:0] right, input logic [67:0] below, input logic [5:0] diagonal);
+    logic [3:0] raster;
     logic [2:0] x;
     logic [2:0] y;
-    x = {1'b0, gather_x};
-    y = {1'b0, gather_y};
-    neighbour[0] = window(x + 3'd1, y, level, row_entry, column_entry, corner);
-    neighbour[1] = window(x + 3'd2, y, level, row_entry, column_entry, corner);
-    neighbour[2] = window(x + 3'd1, y + 3'd1, level, row_entry, column_entry, corner);
-    neighbour[3] = window(x, y + 3'd1, level, row_entry, column_entry, corner);
-    neighbour[4] = window(x, y + 3'd2, level, row_entry, column_entry, corner);
-    template_pass1 = 5'd0;
-    template_count = 3'd0;
-    template_full = 9'd0;
+    logic [5:0] neighbour [5];
+    logic [4:0] pass1;
+    logic [2:0] count;
+    logic [8:0] full;
+    raster = raster_of(position);
+    x = {1'b0, raster[1:0]};
+    y = {1'b0, raster[3:2]};
+    neighbour[0] = window(x + 3'd1, y, levels, right, below, diagonal);
+    neighbour[1] = window(x + 3'd2, y, levels, right, below, diagonal);
+    neighbour[2] = window(x + 3'd1, y + 3'd1, levels, right, below, diagonal);
+    neighbour[3] = window(x, y + 3'd1, levels, right, below, diagonal);
+    neighbour[4] = window(x, y + 3'd2, levels, right, below, diagonal);
+    pass1 = 5'd0;
+    count = 3'd0;
+    full = 9'd0;
     for (int k = 0; k < 5; k++) begin
-      template_pass1 = template_pass1 + {2'b0, pass1_of(neighbour[k])};
-      template_count = template_count + {2'b0, (neighbour[k] != 6'd0)};
-      template_full = template_full + {3'b0, neighbour[k]};
+      pass1 = pass1 + {2'b0, pass1_of(neighbour[k])};
+      count = count + {2'b0, (neighbour[k] != 6'd0)};
+      full = full + {3'b0, neighbour[k]};
     end
-  end
+    template_of = {pass1, count, full};
+  endfunction
 
-  // Transform-skip template, left and above
+  function automatic logic [5:0] diagonal_of(input logic [2:0] xs, input logic [2:0] ys, input logic [3:0] position);
+    logic [3:0] raster;
+    raster = raster_of(position);
+    diagonal_of = {xs, 2'b0} + {ys, 2'b0} + {4'd0, raster[1:0]} + {4'd0, raster[3:2]};
+  endfunction
+
+  // Position 15 of a new subblock: the subblock's own levels are all zero, so only the entries count.
+  logic [16:0] entry_template;
+  logic [5:0]  entry_diagonal;
+
+  assign entry_template = template_of(4'd15, 96'd0, row_entry, column_entry, corner);
+  assign entry_diagonal = diagonal_of(s.xs, s.ys, 4'd15);
+
+  // Two positions ahead: the template of n - 2 while position n decodes, registered with the step.
+  // Position 14 is taken instead when a subblock starts.
+  logic [3:0]  ahead_position;
+  logic [16:0] ahead_template;
+  logic [5:0]  ahead_diagonal;
+
+  assign ahead_position = ((s.step == SB_FLAG) || (s.step == SB_START)) ? 4'd14 : s.n - 4'd2;
+  assign ahead_template = template_of(ahead_position, levels6, row_entry, column_entry, corner);
+  assign ahead_diagonal = diagonal_of(s.xs, s.ys, ahead_position);
+
+  // Position n feeds the template of n - 1 at scan positions 1 and 15, and that of n - 2 at these
+  localparam logic [15:0] NEAR_ONE = 16'b1000_0000_0000_0010;
+  localparam logic [15:0] NEAR_TWO = 16'b1110_0000_0001_1100;
+
+  // Bypass item: full template of the item for its Rice parameter
+  logic [16:0] item_template;
+
+  assign item_template = template_of(item_q, levels6, row_entry, column_entry, corner);
+
+  // Transform-skip neighbours, left and above
+  function automatic logic [3:0] ts_neighbours(input logic [3:0] position, input logic [15:0] nonzero,
+                                               input logic [15:0] signs, input logic [3:0] row_flags,
+                                               input logic [3:0] column_flags, input logic [67:0] row,
+                                               input logic [67:0] column);
+    logic [3:0] raster;
+    logic [1:0] x;
+    logic [1:0] y;
+    logic       left_nonzero;
+    logic       left_negative;
+    logic       above_nonzero;
+    logic       above_negative;
+    raster = raster_of(position);
+    x = raster[1:0];
+    y = raster[3:2];
+    if (x != 2'd0) begin
+      left_nonzero = nonzero[{y, x - 2'd1}];
+      left_negative = signs[{y, x - 2'd1}];
+    end else begin
+      left_nonzero = row_flags[y];
+      left_negative = row[17 * y + 16];
+    end
+    if (y != 2'd0) begin
+      above_nonzero = nonzero[{y - 2'd1, x}];
+      above_negative = signs[{y - 2'd1, x}];
+    end else begin
+      above_nonzero = column_flags[x];
+      above_negative = column[17 * x + 16];
+    end
+    ts_neighbours = {left_nonzero, left_negative, above_nonzero, above_negative};
+  endfunction
+
+  logic [3:0] ts_next_neighbours;
+  logic [3:0] ts_current_neighbours;
+  logic       ts_pass1;
+
+  assign ts_pass1 = (s.step == TS_SIG_FLAG) || (s.step == TS_SIGN_FLAG) || (s.step == TS_GT1_FLAG) || (s.step == TS_PAR_FLAG);
+  assign ts_next_neighbours = ts_neighbours(ts_pass1 ? s.n + 4'd1 : 4'd0, level_nonzero, sign, row_nonzero,
+                                            column_nonzero, row_entry, column_entry);
+  assign ts_current_neighbours = ts_neighbours(s.n, level_nonzero, sign, row_nonzero, column_nonzero, row_entry,
+                                               column_entry);
+
+  // Transform-skip levels left and above the item in the value stage, for the level mapping
   logic [15:0] left_level;
   logic [15:0] above_level;
-  logic        left_sign;
-  logic        above_sign;
 
   always_comb begin
-    if (gather_x != 2'd0) begin
-      left_level = level[{gather_y, gather_x - 2'd1}];
-      left_sign = sign[{gather_y, gather_x - 2'd1}];
-    end else begin
-      left_level = row_entry[17 * gather_y +: 16];
-      left_sign = row_entry[17 * gather_y + 16];
-    end
-    if (gather_y != 2'd0) begin
-      above_level = level[{gather_y - 2'd1, gather_x}];
-      above_sign = sign[{gather_y - 2'd1, gather_x}];
-    end else begin
-      above_level = column_entry[17 * gather_x +: 16];
-      above_sign = column_entry[17 * gather_x + 16];
-    end
+    logic [3:0] raster;
+    logic [1:0] x;
+    logic [1:0] y;
+    raster = raster_of(remainder_item);
+    x = raster[1:0];
+    y = raster[3:2];
+    left_level = (x != 2'd0) ? level[{y, x - 2'd1}] : row_entry[17 * y +: 16];
+    above_level = (y != 2'd0) ? level[{y - 2'd1, x}] : column_entry[17 * x +: 16];
   end
 
   function automatic logic [1:0] sign_context(input logic left_nonzero, input logic left_negative,
@@ -527,23 +633,34 @@ module rdec_residual_control (
     end
   endfunction
 
-  logic [5:0] gather_diagonal;
-
-  assign gather_diagonal = {s.xs, 2'b0} + {s.ys, 2'b0} + {4'd0, gather_x} + {4'd0, gather_y};
-
   // RICE PARAMETER OF THE CURRENT ITEM
-  logic [2:0] item_rice_now;
+  // Registered from the item's template. It is valid once the item has spent a cycle in its prefix,
+  // because the level of the item before it is written in the item's first cycle.
   logic       item_pass2;
+  logic [2:0] rice_now;
 
   assign item_pass2 = ({1'b0, item} >= s.mode1);
 
   always_comb begin
+    logic [8:0] full;
     logic [8:0] reduced;
-    reduced = item_pass2 ? ((template_full > 9'd20) ? template_full - 9'd20 : 9'd0) : template_full;
-    item_rice_now = ts_coding ? 3'd1 : rice_of((reduced > 9'd31) ? 5'd31 : reduced[4:0]);
+    full = item_template[8:0];
+    reduced = item_pass2 ? ((full > 9'd20) ? full - 9'd20 : 9'd0) : full;
+    rice_now = ts_coding ? 3'd1 : rice_of((reduced > 9'd31) ? 5'd31 : reduced[4:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    rice_q <= rice_now;
+    rice_ready <= ts_coding || ((s.step == ITEMS) && !s.fresh && (item_phase == ITEM_PREFIX));
   end
 
   // ITEM FOLD
+  function automatic logic [3:0] suffix_length_of(input logic [4:0] prefix, input logic [2:0] rice);
+    if (prefix < 5'd5) suffix_length_of = {1'b0, rice};
+    else if (prefix == 5'd17) suffix_length_of = 4'd15;
+    else suffix_length_of = 4'(prefix - 5'd5) + {1'b0, rice};
+  endfunction
+
   logic        zero_found_q;
   logic [2:0]  ones_q;
   logic [4:0]  prefix_total;
@@ -560,9 +677,7 @@ module rdec_residual_control (
     ones_q = bypass_used_q - {2'b0, zero_found_q};
     prefix_total = item_prefix + {2'b0, ones_q};
     prefix_done = zero_found_q || (prefix_total == 5'd17);
-    if (prefix_total < 5'd5) suffix_length = {1'b0, item_rice_now};
-    else if (prefix_total == 5'd17) suffix_length = 4'd15;
-    else suffix_length = 4'(prefix_total - 5'd5) + {1'b0, item_rice_now};
+    suffix_length = suffix_length_of(prefix_total, rice_q);
     chunk = 4'd0;
     for (int k = 0; k < 4; k++) begin
       if (3'(k) < bypass_used_q) chunk = {chunk[2:0], bypass_bins_q[k]};
@@ -589,19 +704,21 @@ module rdec_residual_control (
     logic [15:0] base;
     logic [15:0] prediction;
     logic [18:0] zero_position;
-    base = level[raster_of(value_item)];
-    remainder = remainder_value(value_prefix, value_rice, value_suffix);
+    logic [3:0]  raster;
+    raster = raster_of(remainder_item);
+    base = level[raster];
+    remainder = remainder_q;
     prediction = (left_level > above_level) ? left_level : above_level;
-    zero_position = {16'd0, (dec_state < 2'd2) ? 3'd1 : 3'd2} << value_rice;
+    zero_position = {16'd0, (dec_state < 2'd2) ? 3'd1 : 3'd2} << remainder_rice;
     if (ts_coding) begin
-      if (!value_after) begin
+      if (!remainder_after) begin
         item_value_wide = {3'd0, base} + {remainder, 1'b0};
         if ((item_value_wide == 19'd1) && (prediction != 16'd0)) item_value_wide = {3'd0, prediction};
         else if ((item_value_wide != 19'd0) && (item_value_wide <= {3'd0, prediction})) item_value_wide = item_value_wide - 19'd1;
       end else begin
         item_value_wide = {1'b0, remainder};
       end
-    end else if (value_pass2) begin
+    end else if (remainder_pass2) begin
       item_value_wide = {3'd0, base} + {remainder, 1'b0};
     end else begin
       if ({1'b0, remainder} == zero_position) item_value_wide = 19'd0;
@@ -612,11 +729,14 @@ module rdec_residual_control (
     item_value = item_value_wide[15:0];
   end
 
+  // First stage: the remainder from its prefix and suffix; second stage: the level
   always_ff @(posedge clk) begin
     if (rst) begin
+      remainder_valid <= 1'b0;
       value_valid <= 1'b0;
     end else begin
-      value_valid <= go && (s.step == ITEMS) && item_complete;
+      remainder_valid <= go && (s.step == ITEMS) && item_complete;
+      value_valid <= remainder_valid;
     end
   end
 
@@ -629,13 +749,20 @@ module rdec_residual_control (
       value_pass2 <= item_pass2;
       value_after <= ({1'b0, item} >= s.pass1_end);
     end
+    if (remainder_valid) begin
+      remainder_q <= remainder_value(value_prefix, value_rice, value_suffix);
+      remainder_item <= value_item;
+      remainder_rice <= value_rice;
+      remainder_pass2 <= value_pass2;
+      remainder_after <= value_after;
+    end
     if (go && (s.step == ITEMS) && s.fresh) begin
       dec_state <= s.qstate;
-    end else if (value_valid && !ts_coding && !value_pass2 && dependent) begin
+    end else if (value_valid && !ts_coding && !remainder_pass2 && dependent) begin
       dec_state <= qstate_next(dec_state, item_value[0]);
     end
     if (value_valid) begin
-      sign_needed <= value_after && (item_value != 16'd0);
+      sign_needed <= remainder_after && (item_value != 16'd0);
     end
   end
 
@@ -648,16 +775,22 @@ module rdec_residual_control (
   always_comb begin
     logic [15:0] remaining;
     remaining = sign_mask;
-    sign_count = 3'd0;
     for (int k = 0; k < 4; k++) begin
       sign_pick[k] = highest(remaining);
       sign_valid[k] = (remaining != 16'd0);
-      if (sign_valid[k]) begin
-        remaining = remaining & ~(16'd1 << sign_pick[k]);
-        sign_count = sign_count + 3'd1;
-      end
+      if (sign_valid[k]) remaining = remaining & ~(16'd1 << sign_pick[k]);
     end
     sign_left = remaining;
+  end
+
+  // The bin count is a saturated population count, which is shallower than the four picks
+  always_comb begin
+    logic [4:0] total;
+    total = 5'd0;
+    for (int k = 0; k < 16; k++) begin
+      total = total + {4'd0, sign_mask[k]};
+    end
+    sign_count = (total > 5'd4) ? 3'd4 : total[2:0];
   end
 
   // Significant positions of the subblock, for sign hiding
@@ -667,9 +800,7 @@ module rdec_residual_control (
   logic        hide_now;
 
   always_comb begin
-    for (int k = 0; k < 16; k++) begin
-      nonzero[k] = (level[raster_of(4'(k))] != 16'd0);
-    end
+    nonzero = pass1_nonzero;
     first_significant = lowest(nonzero);
     last_significant = highest(nonzero);
     hide_now = !dependent && hiding && (nonzero != 16'd0) && (last_significant - first_significant > 4'd3);
@@ -711,7 +842,6 @@ module rdec_residual_control (
   // CONTROL
   logic bubble;
   logic emitting;
-  logic go;
   logic decided;
 
   assign bubble = conflict_q && (selected != predict_q) && s.uses_context;
@@ -727,9 +857,18 @@ module rdec_residual_control (
 
   logic value_wait;
 
-  assign value_wait = value_valid && ((s.step == SIGN_PREPARE) || (s.step == SB_END));
+  assign value_wait = (remainder_valid || value_valid) && ((s.step == SIGN_PREPARE) || (s.step == SB_END));
   assign go = (s.step != IDLE) && !bubble && !(bits_needed && !bits_ready) && !(emitting && !beat_free) && !value_wait;
   assign decided = s.uses_context && bin;
+
+  // Level at the current scan position
+  logic [15:0] current_level;
+
+  always_comb begin
+    logic [3:0] raster;
+    raster = raster_of(s.n);
+    current_level = level[raster];
+  end
 
   // NEXT STEP FOR EACH VALUE OF THE BIN
   fsm_t        future [2];
@@ -742,9 +881,7 @@ module rdec_residual_control (
   logic        template_coded [2];
   logic        skip_write [2];
   logic        sign_write_flag [2];
-  logic [15:0] sign_write_mask [2];
   logic        mts_zero_out_clear [2];
-  logic        overflow [2];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -752,7 +889,6 @@ module rdec_residual_control (
       logic [10:0] budget_after;
       logic [2:0]  value;
       logic [3:0]  m;
-      logic        end_of_pass;
 
       f = s;
       f.fresh = 1'b0;
@@ -765,12 +901,9 @@ module rdec_residual_control (
       template_coded[b] = 1'b0;
       skip_write[b] = 1'b0;
       sign_write_flag[b] = 1'b0;
-      sign_write_mask[b] = 16'd0;
       mts_zero_out_clear[b] = 1'b0;
-      overflow[b] = 1'b0;
       budget_after = s.budget - 11'd1;
       value = 3'd0;
-      end_of_pass = 1'b0;
       m = s.n - 4'd1;
 
       case (s.step)
@@ -819,7 +952,8 @@ module rdec_residual_control (
         end
 
         LAST_SUFFIX_X: begin
-          f.step = (s.prefix_y > 4'd3) ? LAST_SUFFIX_Y : LAST_POSITION;
+          if (s.prefix_y > 4'd3) f.step = LAST_SUFFIX_Y;
+          else f.step = LAST_POSITION;
         end
 
         LAST_SUFFIX_Y: begin
@@ -831,6 +965,9 @@ module rdec_residual_control (
           f.xs = position_x[4:2];
           f.ys = position_y[4:2];
           f.n = scan_of({position_y[1:0], position_x[1:0]});
+          f.t_pass1 = 5'd0;
+          f.t_count = 3'd0;
+          f.t_diagonal = diagonal_of(position_x[4:2], position_y[4:2], f.n - 4'd1);
           f.offset = luma ? 5'd0 : 5'd21;
           f.last_sb = 1'b1;
           f.coded = 1'b1;
@@ -861,7 +998,10 @@ module rdec_residual_control (
             if (s.budget >= 11'd4) begin
               f.step = SIG_FLAG;
               f.n = 4'd15;
-              f.offset = gtx_offset(luma, template_pass1, template_count, gather_diagonal);
+              f.offset = gtx_offset(luma, entry_template[16:12], entry_template[11:9], entry_diagonal);
+              f.t_pass1 = ahead_template[16:12];
+              f.t_count = ahead_template[11:9];
+              f.t_diagonal = ahead_diagonal;
             end else begin
               f.step = ITEMS;
               f.fresh = 1'b1;
@@ -872,7 +1012,6 @@ module rdec_residual_control (
 
         SIG_FLAG, GT1_FLAG, PAR_FLAG, GT3_FLAG: begin
           logic position_done;
-          logic [2:0] contribution;
           position_done = 1'b0;
           f.budget = budget_after;
           case (s.step)
@@ -900,7 +1039,7 @@ module rdec_residual_control (
             default: begin
               position_done = 1'b1;
               value = 3'd2 + {2'b0, s.parity} + {b[0], 1'b0};
-              f.greater[s.n] = b[0];
+              f.greater = s.greater | ({15'd0, b[0]} << s.n);
             end
           endcase
           if (position_done) begin
@@ -911,27 +1050,33 @@ module rdec_residual_control (
             state_write[b] = 1'b1;
             f.qstate = dependent ? qstate_next(s.qstate, value[0]) : s.qstate;
             f.mode1 = {1'b0, s.n};
-            sum = template_pass1;
-            count = template_count;
-            // Positions 1 and 15 are in the template of the position decoded right after them
-            if (((s.n == 4'd1) || (s.n == 4'd15)) && (value != 3'd0)) begin
+            sum = s.t_pass1;
+            count = s.t_count;
+            f.t_pass1 = ahead_template[16:12];
+            f.t_count = ahead_template[11:9];
+            f.t_diagonal = ahead_diagonal;
+            // The finished position joins the templates that the registered sums left it out of
+            if (NEAR_ONE[s.n] && (value != 3'd0)) begin
               sum = sum + {2'b0, value};
               count = count + 3'd1;
             end
-            contribution = value;
+            if (NEAR_TWO[s.n] && (value != 3'd0)) begin
+              f.t_pass1 = f.t_pass1 + {2'b0, value};
+              f.t_count = f.t_count + 3'd1;
+            end
             if ((s.n == 4'd0) || (budget_after < 11'd4)) begin
               f.step = ITEMS;
               f.fresh = 1'b1;
             end else if ((m != 4'd0) || !s.infer) begin
               f.step = SIG_FLAG;
               f.n = m;
-              f.offset = gtx_offset(luma, sum, count, gather_diagonal);
+              f.offset = gtx_offset(luma, sum, count, s.t_diagonal);
               f.kind = SIG;
-              f.increment = sig_increment(luma, f.qstate, sum, gather_diagonal);
+              f.increment = sig_increment(luma, f.qstate, sum, s.t_diagonal);
             end else begin
               f.step = GT1_FLAG;
               f.n = m;
-              f.offset = gtx_offset(luma, sum, count, gather_diagonal);
+              f.offset = gtx_offset(luma, sum, count, s.t_diagonal);
             end
           end
         end
@@ -941,8 +1086,9 @@ module rdec_residual_control (
         end
 
         SIGN_PREPARE: begin
-          f.step = hide_now ? ((nonzero & ~(16'd1 << first_significant)) != 16'd0 ? SIGNS : SB_END)
-                            : ((nonzero != 16'd0) ? SIGNS : SB_END);
+          if (hide_now && ((nonzero & ~(16'd1 << first_significant)) == 16'd0)) f.step = SB_END;
+          else if (nonzero == 16'd0) f.step = SB_END;
+          else f.step = SIGNS;
         end
 
         SIGNS: begin
@@ -961,7 +1107,8 @@ module rdec_residual_control (
               f.xs = forward_x;
               f.ys = forward_y;
               f.last_sb = ({1'b0, forward_x} == sb_columns - 4'd1) && ({1'b0, forward_y} == sb_rows - 4'd1);
-              f.step = (f.last_sb && s.infer_sb) ? TS_SB_START : TS_SB_FLAG;
+              if (f.last_sb && s.infer_sb) f.step = TS_SB_START;
+              else f.step = TS_SB_FLAG;
             end
           end else begin
             if (at_origin) begin
@@ -970,7 +1117,8 @@ module rdec_residual_control (
             end else begin
               f.xs = reverse_x;
               f.ys = reverse_y;
-              f.step = ((reverse_x == 3'd0) && (reverse_y == 3'd0)) ? SB_START : SB_FLAG;
+              if ((reverse_x == 3'd0) && (reverse_y == 3'd0)) f.step = SB_START;
+              else f.step = SB_FLAG;
             end
           end
         end
@@ -981,7 +1129,8 @@ module rdec_residual_control (
           f.infer_sb = 1'b1;
           f.budget = budget_initial;
           f.last_sb = (sb_columns == 4'd1) && (sb_rows == 4'd1);
-          f.step = f.last_sb ? TS_SB_START : TS_SB_FLAG;
+          if (f.last_sb) f.step = TS_SB_START;
+          else f.step = TS_SB_FLAG;
         end
 
         TS_SB_FLAG, TS_SB_START: begin
@@ -1027,7 +1176,7 @@ module rdec_residual_control (
             TS_GT1_FLAG: begin
               if (b[0]) begin
                 f.step = TS_PAR_FLAG;
-                f.greater[s.n] = 1'b1;
+                f.greater = s.greater | (16'd1 << s.n);
               end else begin
                 position_done = 1'b1;
                 value = 3'd1;
@@ -1069,7 +1218,7 @@ module rdec_residual_control (
           logic [15:0] later;
           f.budget = budget_after;
           level_write[b] = 1'b1;
-          level_value[b] = level[raster_of(s.n)] + {14'd0, b[0], 1'b0};
+          level_value[b] = current_level + {14'd0, b[0], 1'b0};
           if (b[0] && (s.j != 3'd4)) begin
             f.j = s.j + 3'd1;
           end else begin
@@ -1097,8 +1246,7 @@ module rdec_residual_control (
     end
   end
 
-  // The inferred significance flag of the last transform-skip position goes straight to its sign
-  // Bypass items and internal steps do not depend on a bin, so they run on future[0].
+  // Bypass items do not depend on a bin, so they run on future[0]
   fsm_t item_future;
   logic item_sign_write;
   logic [2:0]  item_phase_next;
@@ -1109,7 +1257,17 @@ module rdec_residual_control (
   logic [15:0] item_mask_next;
   logic [3:0]  sign_position_next;
   logic        bypass_want;
-  logic        item_complete;
+
+  step_t step_after_items;
+
+  assign step_after_items = step_t'(ts_coding ? SB_END : SIGN_PREPARE);
+
+  // Prefix and suffix length of an item whose prefix is complete
+  logic [4:0] held_prefix;
+  logic [3:0] held_length;
+
+  assign held_prefix = (item_phase == ITEM_RICE) ? item_prefix : prefix_total;
+  assign held_length = (item_phase == ITEM_RICE) ? suffix_length_of(item_prefix, rice_q) : suffix_length;
 
   always_comb begin
     logic complete;
@@ -1129,7 +1287,7 @@ module rdec_residual_control (
     complete = 1'b0;
     start_next = 1'b0;
     complete_prefix = prefix_total;
-    complete_rice = item_rice_now;
+    complete_rice = rice_q;
     complete_suffix = 15'd0;
 
     case (s.step)
@@ -1146,75 +1304,88 @@ module rdec_residual_control (
         bypass_count = sign_count;
       end
       ITEMS: begin
-        case (s.fresh ? ITEM_START : item_phase)
-          ITEM_START: begin
-            if (!item_any) begin
-              item_future.step = ts_coding ? SB_END : SIGN_PREPARE;
-            end else if (item_has_remainder) begin
-              bypass_want = 1'b1;
-              bypass_count = 3'd4;
-              bypass_prefix = 1'b1;
-              item_phase_next = ITEM_PREFIX;
-              item_prefix_next = 5'd0;
-              item_suffix_next = 15'd0;
-            end else begin
-              complete = 1'b1;
-              complete_prefix = 5'd0;
-              complete_rice = 3'd0;
-              complete_suffix = 15'd0;
+        // The first cycle loads the item mask and takes no bin
+        if (s.fresh) begin
+          item_phase_next = ITEM_START;
+          if (!item_any) item_future.step = step_after_items;
+        end else begin
+          case (item_phase)
+            ITEM_START: begin
+              if (!item_any_q) begin
+                item_future.step = step_after_items;
+              end else if (item_remainder_q) begin
+                bypass_want = 1'b1;
+                bypass_count = 3'd4;
+                bypass_prefix = 1'b1;
+                item_phase_next = ITEM_PREFIX;
+                item_prefix_next = 5'd0;
+                item_suffix_next = 15'd0;
+              end else begin
+                complete = 1'b1;
+                complete_prefix = 5'd0;
+                complete_rice = 3'd0;
+                complete_suffix = 15'd0;
+              end
             end
-          end
-          ITEM_PREFIX: begin
-            if (!prefix_done) begin
-              bypass_want = 1'b1;
-              bypass_count = ((5'd17 - prefix_total) < 5'd4) ? 3'(5'd17 - prefix_total) : 3'd4;
-              bypass_prefix = 1'b1;
-              item_prefix_next = prefix_total;
-            end else if (suffix_length != 4'd0) begin
-              bypass_want = 1'b1;
-              bypass_count = (suffix_length < 4'd4) ? suffix_length[2:0] : 3'd4;
-              item_left_next = suffix_length - {1'b0, bypass_count};
-              item_prefix_next = prefix_total;
-              item_rice_next = item_rice_now[1:0];
-              item_suffix_next = 15'd0;
-              item_phase_next = ITEM_SUFFIX;
-            end else begin
-              complete = 1'b1;
-              complete_prefix = prefix_total;
-              complete_rice = item_rice_now;
-              complete_suffix = 15'd0;
+            ITEM_PREFIX, ITEM_RICE: begin
+              if ((item_phase == ITEM_PREFIX) && !prefix_done) begin
+                bypass_want = 1'b1;
+                bypass_count = ((5'd17 - prefix_total) < 5'd4) ? 3'(5'd17 - prefix_total) : 3'd4;
+                bypass_prefix = 1'b1;
+                item_prefix_next = prefix_total;
+              end else if (!rice_ready) begin
+                item_prefix_next = prefix_total;
+                item_phase_next = ITEM_RICE;
+              end else if (held_length != 4'd0) begin
+                bypass_want = 1'b1;
+                bypass_count = (held_length < 4'd4) ? held_length[2:0] : 3'd4;
+                item_left_next = held_length - {1'b0, bypass_count};
+                item_prefix_next = held_prefix;
+                item_rice_next = rice_q[1:0];
+                item_suffix_next = 15'd0;
+                item_phase_next = ITEM_SUFFIX;
+              end else begin
+                complete = 1'b1;
+                complete_prefix = held_prefix;
+                complete_rice = rice_q;
+                complete_suffix = 15'd0;
+              end
             end
-          end
-          ITEM_SUFFIX: begin
-            if (item_left != 4'd0) begin
-              bypass_want = 1'b1;
-              bypass_count = (item_left < 4'd4) ? item_left[2:0] : 3'd4;
-              item_left_next = item_left - {1'b0, bypass_count};
-              item_suffix_next = suffix_folded;
-            end else begin
-              complete = 1'b1;
-              complete_prefix = item_prefix;
-              complete_rice = {1'b0, item_rice};
-              complete_suffix = suffix_folded;
+            ITEM_SUFFIX: begin
+              if (item_left != 4'd0) begin
+                bypass_want = 1'b1;
+                bypass_count = (item_left < 4'd4) ? item_left[2:0] : 3'd4;
+                item_left_next = item_left - {1'b0, bypass_count};
+                item_suffix_next = suffix_folded;
+              end else begin
+                complete = 1'b1;
+                complete_prefix = item_prefix;
+                complete_rice = {1'b0, item_rice};
+                complete_suffix = suffix_folded;
+              end
             end
-          end
-          ITEM_SIGN: begin
-            item_sign_write = 1'b1;
-            start_next = 1'b1;
-          end
-          ITEM_WAIT: begin
-            item_phase_next = ITEM_CHECK;
-          end
-          default: begin
-            if (sign_needed) begin
-              bypass_want = 1'b1;
-              bypass_count = 3'd1;
-              item_phase_next = ITEM_SIGN;
-            end else begin
+            ITEM_SIGN: begin
+              item_sign_write = 1'b1;
               start_next = 1'b1;
             end
-          end
-        endcase
+            ITEM_WAIT: begin
+              if (ts_coding && value_after) item_phase_next = ITEM_SETTLE;
+              else start_next = 1'b1;
+            end
+            ITEM_SETTLE: begin
+              item_phase_next = ITEM_CHECK;
+            end
+            default: begin
+              if (sign_needed) begin
+                bypass_want = 1'b1;
+                bypass_count = 3'd1;
+                item_phase_next = ITEM_SIGN;
+              end else begin
+                start_next = 1'b1;
+              end
+            end
+          endcase
+        end
       end
       default: begin
       end
@@ -1222,58 +1393,25 @@ module rdec_residual_control (
 
     item_complete = complete;
 
+    // A completed item waits one cycle, so the next one folds its prefix after the level is written
     if (complete) begin
       item_mask_next = items_after;
       sign_position_next = item;
-      if (ts_coding && ({1'b0, item} >= s.pass1_end)) begin
-        item_phase_next = ITEM_WAIT;
-      end else begin
-        start_next = 1'b1;
-      end
+      item_phase_next = ITEM_WAIT;
     end
 
     if (start_next) begin
-      logic pending_any;
-      pending_any = complete ? item_next_any : item_any;
       item_phase_next = ITEM_START;
-      if (!pending_any) item_future.step = ts_coding ? SB_END : SIGN_PREPARE;
+      if (!item_any) item_future.step = step_after_items;
     end
   end
 
-  // Bits are needed when a bin is decoded this cycle
-  assign bits_needed = s.uses_context || bypass_want;
+  // Steps that may take bypass bins wait for the window whether or not they take one this cycle,
+  // which keeps the item and Rice logic out of the stall.
+  assign bits_needed = s.uses_context || (s.step == ITEMS) || (s.step == SIGNS) || (s.step == LAST_SUFFIX_X)
+                       || (s.step == LAST_SUFFIX_Y);
   assign bypass_go = go && bypass_want;
   assign context_go = go && s.uses_context;
-
-  // Neighbours of the current transform-skip position, for its sign and greater-than-1 contexts
-  logic        ts_pass1;
-  logic [15:0] current_left;
-  logic [15:0] current_above;
-  logic        current_left_sign;
-  logic        current_above_sign;
-
-  assign ts_pass1 = (s.step == TS_SIG_FLAG) || (s.step == TS_SIGN_FLAG) || (s.step == TS_GT1_FLAG) || (s.step == TS_PAR_FLAG);
-
-  always_comb begin
-    logic [1:0] x;
-    logic [1:0] y;
-    x = raster_of(s.n)[1:0];
-    y = raster_of(s.n)[3:2];
-    if (x != 2'd0) begin
-      current_left = level[{y, x - 2'd1}];
-      current_left_sign = sign[{y, x - 2'd1}];
-    end else begin
-      current_left = row_entry[17 * y +: 16];
-      current_left_sign = row_entry[17 * y + 16];
-    end
-    if (y != 2'd0) begin
-      current_above = level[{y - 2'd1, x}];
-      current_above_sign = sign[{y - 2'd1, x}];
-    end else begin
-      current_above = column_entry[17 * x +: 16];
-      current_above_sign = column_entry[17 * x + 16];
-    end
-  end
 
   // CONTEXT READ-AHEAD
   logic [7:0] slot_zero;
@@ -1285,101 +1423,109 @@ module rdec_residual_control (
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
+      fsm_t c;
+      logic right;
+      logic below;
+      logic left;
+      logic above;
+      logic same;
+      logic [3:0] around;
+      logic left_nonzero;
+      logic above_nonzero;
+      right = 1'b0;
+      below = 1'b0;
+      left = 1'b0;
+      above = 1'b0;
+      same = 1'b0;
+      around = 4'd0;
+      left_nonzero = 1'b0;
+      above_nonzero = 1'b0;
+      c = future[b];
       // Bypass items are never followed by a context-coded bin, so their outcome stays off the read-ahead
-      candidate[b] = future[b];
-      candidate[b].uses_context = (s.step != ITEMS);
-      case (candidate[b].step)
+      c.uses_context = (s.step != ITEMS);
+      case (c.step)
         SKIP_FLAG: begin
-          candidate[b].kind = SKIP;
-          candidate[b].increment = luma ? 7'd0 : 7'd1;
+          c.kind = SKIP;
+          c.increment = luma ? 7'd0 : 7'd1;
         end
         LAST_PREFIX_X: begin
-          candidate[b].kind = LAST_X;
-          candidate[b].increment = {2'b0, last_offset_x} + 7'(candidate[b].n >> last_shift_x);
+          c.kind = LAST_X;
+          c.increment = {2'b0, last_offset_x} + 7'(c.n >> last_shift_x);
         end
         LAST_PREFIX_Y: begin
-          candidate[b].kind = LAST_Y;
-          candidate[b].increment = {2'b0, last_offset_y} + 7'(candidate[b].n >> last_shift_y);
+          c.kind = LAST_Y;
+          c.increment = {2'b0, last_offset_y} + 7'(c.n >> last_shift_y);
         end
         SB_FLAG: begin
-          logic right;
-          logic below;
           right = right_of_next_is_current ? ((s.step == SB_END) && s.coded) : next_row_coded;
           below = below_of_next_is_current ? ((s.step == SB_END) && s.coded) : next_column_coded;
           if ({1'b0, next_x} + 4'd1 >= sb_columns) right = 1'b0;
           if ({1'b0, next_y} + 4'd1 >= sb_rows) below = 1'b0;
-          candidate[b].kind = CODED;
-          candidate[b].increment = {6'd0, right || below} + (luma ? 7'd0 : 7'd2);
+          c.kind = CODED;
+          c.increment = {6'd0, right || below} + (luma ? 7'd0 : 7'd2);
         end
         SIG_FLAG: begin
-          candidate[b].kind = SIG;
+          c.kind = SIG;
           if ((s.step == SB_FLAG) || (s.step == SB_START)) begin
-            candidate[b].increment = sig_increment(luma, candidate[b].qstate, template_pass1, gather_diagonal);
+            c.increment = sig_increment(luma, c.qstate, entry_template[16:12], entry_diagonal);
           end
         end
         GT1_FLAG: begin
-          candidate[b].kind = GTX;
-          candidate[b].increment = {2'b0, candidate[b].offset};
+          c.kind = GTX;
+          c.increment = {2'b0, c.offset};
         end
         PAR_FLAG: begin
-          candidate[b].kind = PAR;
-          candidate[b].increment = {2'b0, candidate[b].offset};
+          c.kind = PAR;
+          c.increment = {2'b0, c.offset};
         end
         GT3_FLAG: begin
-          candidate[b].kind = GTX;
-          candidate[b].increment = 7'd32 + {2'b0, candidate[b].offset};
+          c.kind = GTX;
+          c.increment = 7'd32 + {2'b0, c.offset};
         end
         TS_SB_FLAG: begin
-          logic left;
-          logic above;
           left = left_of_next_is_current ? ((s.step == SB_END) && s.coded) : next_row_coded;
           above = above_of_next_is_current ? ((s.step == SB_END) && s.coded) : next_column_coded;
           if (s.step == TS_START) begin
             left = 1'b0;
             above = 1'b0;
           end
-          candidate[b].kind = CODED;
-          candidate[b].increment = 7'd4 + {6'd0, left} + {6'd0, above};
+          c.kind = CODED;
+          c.increment = 7'd4 + {6'd0, left} + {6'd0, above};
         end
         TS_SIG_FLAG, TS_SIGN_FLAG, TS_GT1_FLAG: begin
-          logic same;
-          logic left_nonzero;
-          logic above_nonzero;
-          logic left_negative;
-          logic above_negative;
-          same = (candidate[b].n == s.n) && ts_pass1;
-          left_nonzero = same ? (current_left != 16'd0) : (left_level != 16'd0);
-          above_nonzero = same ? (current_above != 16'd0) : (above_level != 16'd0);
-          left_negative = same ? current_left_sign : left_sign;
-          above_negative = same ? current_above_sign : above_sign;
+          same = (c.n == s.n) && ts_pass1;
+          around = same ? ts_current_neighbours : ts_next_neighbours;
+          left_nonzero = around[3];
+          above_nonzero = around[1];
           // The position just finished is the upper neighbour of scan positions 1 and 15
-          if (!same && (((candidate[b].n == 4'd1) && (s.n == 4'd0)) || ((candidate[b].n == 4'd15) && (s.n == 4'd14)))
+          if (!same && (((c.n == 4'd1) && (s.n == 4'd0)) || ((c.n == 4'd15) && (s.n == 4'd14)))
               && ((s.step == TS_GT1_FLAG) || (s.step == TS_PAR_FLAG))) begin
             above_nonzero = 1'b1;
           end
-          if (candidate[b].step == TS_SIG_FLAG) begin
-            candidate[b].kind = SIG;
-            candidate[b].increment = 7'd60 + {6'd0, left_nonzero} + {6'd0, above_nonzero};
-          end else if (candidate[b].step == TS_GT1_FLAG) begin
-            candidate[b].kind = GTX;
-            candidate[b].increment = 7'd64 + {6'd0, left_nonzero} + {6'd0, above_nonzero};
+          if (c.step == TS_SIG_FLAG) begin
+            c.kind = SIG;
+            c.increment = 7'd60 + {6'd0, left_nonzero} + {6'd0, above_nonzero};
+          end else if (c.step == TS_GT1_FLAG) begin
+            c.kind = GTX;
+            c.increment = 7'd64 + {6'd0, left_nonzero} + {6'd0, above_nonzero};
           end else begin
-            candidate[b].kind = SIGN;
-            candidate[b].increment = {5'd0, sign_context(left_nonzero, left_negative, above_nonzero, above_negative)};
+            c.kind = SIGN;
+            c.increment = {5'd0, sign_context(left_nonzero, around[2], above_nonzero, around[0])};
           end
         end
         TS_PAR_FLAG: begin
-          candidate[b].kind = PAR;
-          candidate[b].increment = 7'd32;
+          c.kind = PAR;
+          c.increment = 7'd32;
         end
         TS_GTX_FLAG: begin
-          candidate[b].kind = GTX;
-          candidate[b].increment = 7'd67 + {4'd0, candidate[b].j};
+          c.kind = GTX;
+          c.increment = 7'd67 + {4'd0, c.j};
         end
         default: begin
-          candidate[b].uses_context = 1'b0;
+          c.uses_context = 1'b0;
         end
       endcase
+      candidate[b] = c;
     end
   end
 
@@ -1604,7 +1750,7 @@ module rdec_residual_control (
   // The value stage writes whatever the syntax does in its cycle
   always_comb begin
     value_write = value_valid;
-    value_state_write = value_valid && !ts_coding && !value_pass2;
+    value_state_write = value_valid && !ts_coding && !remainder_pass2;
   end
 
   assign clear_levels = go && ((s.step == SB_END) || (s.step == BLOCK) || ((s.step == SB_FLAG) && !decided));
@@ -1644,8 +1790,6 @@ module rdec_residual_control (
     .row_entry         (row_entry),
     .column_entry      (column_entry),
     .corner            (corner),
-    .row_coded         (row_coded),
-    .column_coded      (column_coded),
     .next_x            (next_x),
     .next_y            (next_y),
     .next_row_coded    (next_row_coded),
@@ -1665,10 +1809,10 @@ module rdec_residual_control (
     .rst             (rst),
     .clear           (clear_levels),
     .level_write     (write_level || value_write),
-    .level_position  (value_write ? raster_of(value_item) : write_position),
+    .level_position  (value_write ? raster_of(remainder_item) : write_position),
     .level_value     (value_write ? item_value : write_value),
     .state_write     (write_state || value_state_write),
-    .state_position  (value_state_write ? raster_of(value_item) : write_state_position),
+    .state_position  (value_state_write ? raster_of(remainder_item) : write_state_position),
     .state_value     (value_state_write ? dec_state : s.qstate),
     .sign_write      (write_sign_mask),
     .sign_value      (write_sign_value),

@@ -9,8 +9,6 @@ module rdec_template (
   output logic [67:0] row_entry,            // regular: left two columns of the right neighbour; transform skip: right column of the left one
   output logic [67:0] column_entry,         // regular: top two rows of the lower neighbour; transform skip: bottom row of the upper one
   output logic [5:0]  corner,               // regular: position 0 of the lower right neighbour
-  output logic        row_coded,
-  output logic        column_coded,
 
   // NEXT SUBBLOCK
   input  logic [2:0]  next_x,
@@ -34,8 +32,6 @@ module rdec_template (
   assign row_entry = rows[sb_y];
   assign column_entry = columns[sb_x];
   assign corner = (sb_y == 3'd7) ? 6'd0 : corners[sb_y + 3'd1];
-  assign row_coded = rows_coded[sb_y];
-  assign column_coded = columns_coded[sb_x];
   assign next_row_coded = rows_coded[next_y];
   assign next_column_coded = columns_coded[next_x];
 

@@ -163,12 +163,41 @@ module rdec_entropy_tb;
   always @(posedge clk) begin
     if ((trace_unit >= 0) && (returns == trace_unit)) begin
       if (dut.context_go) begin
-        $display("C slot %0d step %0d n %0d bin %0d r %0d o %0d", dut.state_slot, dut.control.s.step, dut.control.s.n,
+        $display("C slot %0d step %0d n %0d bin %0d r %0d o %0d", dut.contexts.state_slot, dut.control.s.step, dut.control.s.n,
                  dut.bin, dut.range, dut.offset);
       end
       if (dut.bypass_go) begin
         $display("B count %0d used %0d bins %b r %0d o %0d", dut.bypass_count, dut.bypass_used, dut.bypass_bins, dut.range,
                  dut.offset);
+      end
+    end
+  end
+
+  // UNKNOWN VALUES
+  // Only a four-state simulator can see these: handshakes after reset, and returned data with its valid.
+  // The XOR reduction is used because Icarus 13 reports every concatenation as unknown to $isunknown.
+  logic [11:0]  handshakes;
+  logic [45:0]  returned;
+  logic [305:0] beat;
+
+  assign handshakes = {prs_tu_ready, prs_bs_ready, prs_ad_ready, prs_ret_valid, dq_valid, evt_unit, evt_opcode,
+                       evt_bad_unit, evt_decode, evt_bin, evt_bubble, busy};
+  assign returned = {prs_ret_range, prs_ret_offset, prs_ret_bitpos, prs_ret_flags};
+  assign beat = {dq_unit_end, dq_level, dq_comp, dq_xs, dq_ys, dq_log2w, dq_log2h, dq_qp, dq_ts, dq_dep_quant, dq_unit};
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if ((^handshakes) === 1'bx) begin
+        errors++;
+        $display("UNKNOWN HANDSHAKE or EVENT at cycle %0d", cycles);
+      end
+      if ((^returned) === 1'bx) begin
+        errors++;
+        $display("UNKNOWN RETURN at cycle %0d", cycles);
+      end
+      if (dq_valid && ((^beat) === 1'bx)) begin
+        errors++;
+        $display("UNKNOWN BEAT at cycle %0d", cycles);
       end
     end
   end

@@ -14,11 +14,25 @@ for module in regfile_64x64 sram_128x64 context_table context_store context_sele
 done
 SOURCES="$SOURCES $ROOT/tests/unit/rdec_entropy_tb.sv"
 
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module rdec_entropy_tb \
-       -Mdir "$BUILD/obj" $SOURCES > "$BUILD/build.log" 2>&1; then
-  tail -20 "$BUILD/build.log"
-  echo "0 passed, 1 failed"
-  exit 1
+# SIMULATOR=icarus runs the four-state simulation, which also sees unknown values on the ports
+SIMULATOR=${SIMULATOR:-verilator}
+if [ "$SIMULATOR" = icarus ]; then
+  BUILD=$BUILD/icarus
+  mkdir -p "$BUILD"
+  if ! iverilog -g2012 -s rdec_entropy_tb -o "$BUILD/tb.vvp" $SOURCES > "$BUILD/build.log" 2>&1; then
+    grep -v "sorry: constant selects" "$BUILD/build.log" | tail -20
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+  SIMULATE="vvp -n $BUILD/tb.vvp"
+else
+  if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module rdec_entropy_tb \
+         -Mdir "$BUILD/obj" $SOURCES > "$BUILD/build.log" 2>&1; then
+    tail -20 "$BUILD/build.log"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+  SIMULATE="$BUILD/obj/Vrdec_entropy_tb"
 fi
 
 CASES=${CASES:-$(cd "$ROOT/tests/cases" && for d in */; do [ -f "$d/tu.hex" ] && echo "${d%/}"; done)}
@@ -31,14 +45,14 @@ for name in $CASES; do
     continue
   fi
   log=$BUILD/cases/$name/run.log
-  timeout 1200 "$BUILD/obj/Vrdec_entropy_tb" +case="$ROOT/tests/cases/$name" +expect="$BUILD/cases/$name/dq.hex" \
+  timeout 1200 $SIMULATE +case="$ROOT/tests/cases/$name" +expect="$BUILD/cases/$name/dq.hex" \
     +seed="$SEED" +stall="$STALL" > "$log" 2>&1
   result=$(grep "^RESULT" "$log")
   echo "$name: ${result:-no result line}"
   if echo "$result" | grep -q "RESULT PASS"; then
     passed=$((passed + 1))
   else
-    grep -m 8 "MISMATCH\|TIMEOUT\|EXTRA\|COUNT\|got\|expected" "$log"
+    grep -m 8 "MISMATCH\|TIMEOUT\|EXTRA\|COUNT\|UNKNOWN\|got\|expected" "$log"
     failed=$((failed + 1))
   fi
 done

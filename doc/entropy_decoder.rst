@@ -1,0 +1,455 @@
+Entropy decoder
+===============
+
+The entropy decoder takes descriptors, bitstream words and the arithmetic decoder state from the parser, decodes the residual syntax of each unit and hands one beat of 16 ``TransCoeffLevel`` values per coded subblock to dequantization.
+It decodes one context-coded bin a cycle, or up to four bypass bins.
+The context states of the residual syntax live in two ``rdec_regfile_64x64`` macros, and the wavefront copy in one ``rdec_sram_128x64``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``rdec_entropy``
+     - parser ports, command sequence, return register, events
+   * - ``rdec_entropy_skid``
+     - two-entry skid buffer of the descriptor port
+   * - ``rdec_bitstream``
+     - two-word window on ``prs_bs``, aligned 32-bit chunks, discard between units
+   * - ``rdec_arith_decoder``
+     - bit ring, context-coded bin, bypass bins, state update
+   * - ``rdec_context_store``
+     - both regfiles, candidate select, forwarding, initialization, snapshot
+   * - ``rdec_context_table``
+     - initialization values and window sizes, generated from the reference model's tables
+   * - ``rdec_context_select``
+     - context map and the same-regfile check of the two candidates
+   * - ``rdec_residual_control``
+     - residual syntax run one bin ahead, bypass items, signs, subblock order
+   * - ``rdec_template``
+     - template levels of the neighbouring subblocks
+   * - ``rdec_level_assembly``
+     - levels, signs and quantizer states of the subblock, TransCoeffLevel, the beat register
+
+Ports and handshakes
+--------------------
+
+The ``prs_`` ports are those of the interface document and the ``dq_`` channel is the one of the specification.
+Every ``prs_`` output leaves from a register, and every ready and valid output is ANDed with the inverse of ``rst`` after its register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Pin register
+   * - ``prs_tu``
+     - two-entry skid buffer, ready is a register
+   * - ``prs_bs``
+     - the two words of the window form the skid buffer, ready is a register
+   * - ``prs_ad``
+     - one holding register; ready is set when a unit waits for its state and falls on the edge that takes it
+   * - ``prs_ret``
+     - valid and data hold or advance on the ``prs_ret_ready`` pin; a new return is loaded only into an empty register, and the data fields are reset to zero
+   * - ``dq_``
+     - beat register in ``rdec_level_assembly``, advancing on ``dq_ready``
+   * - ``evt_``, ``busy``
+     - registers; ``evt_bin`` and ``evt_bubble`` are one cycle after the bin
+
+From an input pin only a 2:1 select stands before the data registers.
+
+Commands
+--------
+
+Descriptors are executed in order, one at a time, and a command waits until the previous unit has returned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Cycles
+     - Operation
+   * - initialization
+     - 65
+     - four states a cycle, one word of each regfile, from the table values registered one step earlier
+   * - snapshot save
+     - 129
+     - word k of the regfiles is read in step k and written to the SRAM in step k + 1
+   * - snapshot restore
+     - 129
+     - SRAM word k is read in step k and written to its regfile in step k + 1
+   * - reserved
+     - 1
+     - consumed, ``evt_opcode``
+
+Unit sequence
+-------------
+
+A unit descriptor is checked for the malformed cases of the interface document when it is taken.
+The block then raises ``prs_ad_ready`` and takes the state.
+A malformed unit returns its range and offset unchanged with the bit position it was given, flags 0x80 and ``evt_bad_unit``, and sends no beat.
+A well-formed unit starts the arithmetic decoder and the residual control, and returns when the unit-end beat has been sent and the return register is free.
+Its ``prs_ret_bitpos`` is the chunk count since bit 127 of the unit's first word, times 32, less the bits still held in the ring.
+The unit sequence number counts well-formed units from reset, modulo 8.
+
+Bit window
+----------
+
+``rdec_bitstream`` keeps two 128-bit words.
+The first is the window that chunks are taken from, 32 bits at a time and aligned to the word, starting at chunk ``prs_ad_bitpos[6:5]``.
+A word is taken from the pin only after the unit's ``prs_ad`` transfer; a word offered on the same edge as that transfer is still discarded.
+From the return of a unit until the next ``prs_ad`` transfer, ready stays high and every word is dropped.
+
+The arithmetic decoder keeps the chunks in a 64-bit ring at their stream position modulo 64, so bits are read at a pointer and never shifted.
+A chunk is taken while at most 32 bits are unread, into the half whose bits have all been read.
+The six bits at the pointer sit in a register that is refreshed every cycle from a 12-bit look-ahead, selected by the bits the current cycle consumes.
+A bin is decoded only when those six bits are valid, which costs one or two cycles at the start of a unit and nothing in steady state.
+
+Arithmetic decoder
+------------------
+
+The engine follows clause 9.3.4.3 of ITU-T H.266 with the 9-bit range and offset and the two-rate estimate.
+The LPS range ``((qRangeIdx * q) >> 1) + 4`` is formed for all 32 values of the stored index ``q`` from the range at the start of the cycle, together with its renormalized value and shift.
+Two comparisons are also made for every index while the regfiles read: whether the offset reaches the MPS range (the LPS case) and whether the MPS range drops below 256.
+The stored index then only selects, so the bin is known five mux levels after the state arrives.
+The offset difference of the LPS case still needs an adder, but it runs in parallel with the decision.
+
+Bypass bins are decoded two at a time against one, two and three times the range, which does not change over bypass bins.
+A step asks for one to four bins; a remainder prefix stops after its first zero bin.
+
+The state update forms both outcomes while the bin resolves.
+The new estimates, the MPS and the LPS table index come from one multi-operand sum, so the stored word is complete in the cycle of its bin and the next bin needs no adder in front of its table.
+
+Context store
+-------------
+
+Each state takes half of a regfile word and is written with the mask.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 9:0
+     - ``pStateIdx0``
+   * - 23:10
+     - ``pStateIdx1``
+   * - 24
+     - MPS
+   * - 29:25
+     - LPS table index ``q``
+   * - 31:30
+     - zero
+
+The window size (``shiftIdx``) of the selected candidate is looked up in ``rdec_context_table`` while the regfiles read.
+The lookup takes the select between the two registered slots, not a register itself, because synthesis turns a constant table behind a bare register into a ROM and moves the register to its output, where the table lands on the address path.
+A state is written one cycle after its bin from the update register.
+The next bin of the same context takes it from the update register, and the bin after that from the write register, because a read on the edge of the write returns the old word.
+The source of the state (four regfile halves and the two registers) is decided on the edge that presents the addresses and kept one-hot in registers, so the regfile data meets a single AND-OR.
+
+Context map
+~~~~~~~~~~~
+
+A slot is ``{regfile, word[5:0], half}``.
+Increments are those of the reference model's flat tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slots
+     - Contexts
+   * - 0 to 62
+     - ``sig_coeff_flag`` 0 to 62
+   * - 64 to 86
+     - ``last_sig_coeff_x_prefix`` 0 to 22
+   * - 88 to 119
+     - ``abs_level_gtx_flag`` 32 to 63 (greater than 3)
+   * - 120
+     - ``abs_level_gtx_flag`` 68 (transform skip, greater than 3)
+   * - 121 to 123
+     - ``abs_level_gtx_flag`` 64 to 66 (transform skip, greater than 1)
+   * - 124, 125
+     - ``transform_skip_flag``
+   * - 128 to 159
+     - ``abs_level_gtx_flag`` 0 to 31 (greater than 1)
+   * - 160 to 192
+     - ``par_level_flag``
+   * - 193 to 199
+     - ``sb_coded_flag``
+   * - 200 to 222
+     - ``last_sig_coeff_y_prefix`` 0 to 22
+   * - 223 to 225
+     - ``coeff_sign_flag``
+   * - 226 to 228
+     - ``abs_level_gtx_flag`` 69 to 71
+
+That is 124 states in the first regfile and 101 in the second, out of 128 each.
+``scripts/gen_context_table.py`` holds the same map and refuses a slot outside the regfiles or taken twice.
+
+The significance contexts stay together in the first regfile, and the greater-than-1 and parity contexts that can follow a significance flag are in the second.
+The plan fixed the pair behind DR8 by splitting the significance contexts over both regfiles by the parity of their increment.
+We did not do that, because it would put half of the significance candidates in the regfile of the greater-than-1 or parity candidate met at the same bin, a bubble at about every second coefficient of a dense block.
+Instead the two significance contexts of a pair share one 64-bit word when their increments are 0 and 1 or 2 and 3 of a class.
+The pair with increments 1 and 2 still falls in two words, and it is the first bubble case below.
+
+Read-ahead and bubbles
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rdec_residual_control`` runs the syntax one bin ahead.
+In the cycle of a bin it forms the next step for a bin of 0 and for a bin of 1, and ``rdec_context_select`` maps both to their slots and presents them, one to each regfile.
+The decided bin picks the step and the state at the start of the next cycle.
+
+The template sums that the next significance and greater-than contexts need come from registers in the step state.
+While position ``n`` decodes, the template of ``n - 2`` is gathered from the subblock's levels and the neighbour entries and loaded with the step that leaves ``n``.
+Position ``n`` itself is still undecoded at that time, so its value is added on the way in when it is a neighbour of ``n - 2`` (scan positions 2, 3, 4, 13, 14 and 15), and again in the candidate when it is a neighbour of ``n - 1`` (scan positions 1 and 15).
+The value added is the one of the branch being formed, so it does not wait for the bin.
+A new subblock loads the template of position 14 in its ``sb_coded_flag`` cycle, and the last subblock of a block starts from zero because nothing around it is decoded.
+
+Where both candidates fall in different words of one regfile, the candidate of the current context's MPS is read.
+A bubble cycle (``evt_bubble``) follows only when the bin is the LPS, and then the other candidate is read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Current bin
+     - Candidates
+     - Bubble
+   * - ``abs_level_gtx_flag`` greater than 3 at scan position 1 or 15
+     - two ``sig_coeff_flag`` contexts of the next position, increments ``c`` and ``c + 1``
+     - when ``c`` is odd (increments 1 and 2 sit in different words) and the bin is the LPS
+   * - ``sig_coeff_flag`` at scan position 1 of a subblock whose DC is still inferable
+     - greater-than-1 contexts of position 1 and of the inferred DC
+     - when the two offsets sit in different words and the bin is the LPS
+   * - transform-skip ``sig_coeff_flag`` at scan position 14 with position 15 inferable
+     - sign contexts of positions 14 and 15
+     - when context 0 meets context 1 or 2 and the bin is the LPS
+   * - every other bin
+     - different regfiles, one word, or not both context-coded
+     - never
+
+The second and third rows were found by going through every pair of next steps, not by a test that aims at them.
+A step that does not decode a context-coded bin (bypass bins, subblock bookkeeping) presents the context of the step after it, so no cycle is lost between them.
+
+Residual syntax
+---------------
+
+The control follows clauses 7.3.11.11 and 7.3.11.12 of ITU-T H.266 and, where they differ, the reference model.
+Regular coding walks the subblocks backwards in diagonal order, transform-skip coding forwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Kind
+     - Job
+   * - block
+     - internal
+     - next coded block of the unit (Y, Cb, Cr; Cb only or Cr only in a joint unit), clears the template and levels
+   * - ``transform_skip_flag``
+     - context
+     - when the descriptor marks it present
+   * - last prefixes and suffixes
+     - context, bypass
+     - suffix bins folded one cycle later
+   * - last position
+     - internal
+     - last subblock and position, LFNST and MTS conditions
+   * - ``sb_coded_flag``
+     - context
+     - a skipped subblock writes zeros to the template in the same cycle
+   * - pass 1
+     - context
+     - significance, greater-than-1, parity and greater-than-3 flags, quantizer state, the 1.75-bin budget
+   * - items
+     - bypass
+     - ``abs_remainder`` and ``dec_abs_level``, one item at a time, prefix and suffix
+   * - signs
+     - bypass
+     - four signs a cycle after the sign-hiding decision
+   * - subblock end
+     - internal
+     - TransCoeffLevel, beat, template update, next subblock
+   * - transform-skip passes
+     - context, bypass
+     - significance, sign, greater-than-1, parity, greater-than-3 to 9, then remainder, bypass sign and level mapping
+   * - unit end
+     - internal
+     - unit-end beat with the unit record, return
+
+The first cycle of the bypass items loads the item mask and decodes nothing.
+From then on the pending item and whether it takes a remainder sit in registers, so no priority encoder stands in front of the bypass count.
+A remainder prefix is decoded four bins at a time.
+The Rice parameter is registered from the item's template, and it is only used once the item has spent a cycle in its prefix, because the level of the item before it is written in the item's first cycle.
+When the prefix ends in its first group, which is the usual case, the item waits one cycle for the Rice parameter before its suffix.
+The level of an item is formed in two stages after its last bin: the remainder from prefix, suffix and Rice parameter, then the level with the dependent-quantization zero position or the transform-skip mapping.
+The next item starts two cycles after the last bin of the one before.
+A regular remainder item therefore costs four cycles plus one for every four suffix bins, a transform-skip item three, and a transform-skip item beyond pass 1 two more for its sign.
+Steps that may take bypass bins wait for a valid bit window whether or not they take one, which keeps the item logic out of the stall condition.
+
+``rdec_template`` keeps, for each subblock row and column of a 32x32 region, the levels of the last subblock decoded in it: the left two columns and the top two rows (6 bits each) in regular coding, the right column and bottom row with their signs (17 bits each) in transform-skip coding, and position 0 of the previous subblock of each row.
+That is 1,148 flip-flops.
+
+``rdec_level_assembly`` holds the 16 levels, signs and quantizer states of the current subblock and forms TransCoeffLevel in the cycle of the beat: ``2 * AbsLevel - (QState > 1)`` under dependent quantization, the sign-hiding parity otherwise.
+A beat is sent for every subblock whose ``sb_coded_flag`` is 1, decoded or inferred, then one unit-end beat per well-formed unit.
+
+Verification
+------------
+
+The unit bench (``tests/unit/rdec_entropy_tb.sv``, run by ``tests/unit/run_entropy.sh``) feeds the descriptors, states and words of each case in ``tests/cases`` into ``rdec_entropy`` and compares every return with ``ret.hex`` and every beat with the reference model, whose expected beats ``tests/unit/entropy_vectors.py`` writes.
+``STALL`` sets the percentage of cycles in which ``prs_ret_ready`` and ``dq_ready`` are low.
+``SIMULATOR=icarus`` runs the same bench four-state in Icarus, where it also fails on an unknown handshake, event, returned field, or beat field while ``dq_valid`` is high.
+That check was seen to fail (119 errors on the ``small`` case) with the reset of the return register taken out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Units
+     - Beats
+     - Context bins
+     - Bubbles
+     - Busy cycles
+   * - dense
+     - 2
+     - 130
+     - 3,742
+     - 1
+     - 15,414
+   * - isp
+     - 5
+     - 18
+     - 207
+     - 0
+     - 343
+   * - malformed
+     - 16
+     - 45
+     - 494
+     - 0
+     - 785
+   * - sizes
+     - 41
+     - 105
+     - 1,116
+     - 2
+     - 1,896
+   * - small
+     - 3
+     - 9
+     - 67
+     - 0
+     - 123
+   * - tools
+     - 25
+     - 562
+     - 15,302
+     - 5
+     - 26,343
+   * - wavefront
+     - 13
+     - 61
+     - 737
+     - 1
+     - 1,169
+   * - workload
+     - 16
+     - 126
+     - 2,492
+     - 3
+     - 3,423
+
+Every case passes in Verilator with no stalls, with ``STALL=30`` and with ``STALL=70`` (seed 7), and in Icarus with no stalls.
+
+Bin rate
+~~~~~~~~
+
+On the model's dense case (run ``dense`` of the unit bench, no stalls) pass 1 runs at one context-coded bin a cycle: 3,742 bins with one bubble.
+The two dense units together take 15,414 busy cycles, of which 5,988 decode bypass bins (18,523 bins, 3.1 a cycle).
+Before the Rice parameter and the pending item were registered they took 14,195, so the item changes cost 1,219 cycles (8.6%) and no context-coded bin.
+A dense unit is bound by its remainders and their item overhead, about 7,700 cycles each, far above the 384 cycles of an ordinary unit.
+The workload case takes 3,423 busy cycles for 16 units (214 a unit) against 3,348 before.
+
+Timing
+------
+
+The unit timing runs are ``make -C flow/unit entropy`` and ``make -C flow/unit binloop``, with their settings in ``flow/unit/config.mk`` and the constraints next to it.
+Each run copies the kit to ``build/entropy/platform`` with the project's platform script, then runs ORFS synthesis, floorplan, global placement and resizing (up to stage 3_4) on ASAP7 at the slow corner (``CORNER=WC``) with LVT, RVT and SLVT cells, and reports with OpenSTA and placement parasitics into ``build/entropy/orfs/<unit>_timing.rpt``.
+The clock is 1,111 ps with 33 ps setup uncertainty, 5% derates, and 10% on the macros for their typical-only view.
+The parser ports take 440 ps outside, the ``dq_`` and event ports 300 ps.
+
+Bin loop
+~~~~~~~~
+
+``rdec_binloop`` puts ``rdec_arith_decoder`` and ``rdec_context_store`` between registers.
+Before the present changes its worst slack was +71.7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Arrival
+     - Slack
+     - Cells on the path
+   * - regfile read to ``range`` (the bin loop)
+     - 977.8 ps
+     - +91.3 ps
+     - 18
+   * - ``range`` to ``offset``
+     - 986.8 ps
+     - +75.5 ps
+     - 18
+   * - bit window to ``offset`` (bypass bins)
+     - 914.5 ps
+     - +147.8 ps
+     - 17
+
+The regfile read itself is 239.8 ps with the derate.
+Four changes took this loop from -129 ps to these figures: the one-hot source select, the per-index decisions, the bit ring with its window register, and bypass bins resolved in pairs.
+
+After the window-size lookup moved behind the candidate select, ``make -C flow/unit binloop`` gives a worst slack of +0.8 ps (7,340 cells).
+The worst path now runs from the registered select through the slot select, the window-size table and the state update into the update register (``update_value[25]``), so the table and the regfile read are now about equally long in front of the update.
+The bin loop itself (regfile to ``range`` and ``offset``) was not re-measured separately in this run.
+
+Whole decoder
+~~~~~~~~~~~~~
+
+``make -C flow/unit entropy`` synthesizes and places ``rdec_entropy`` alone under the same constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells after synthesis
+     - Worst slack after placement
+     - Worst paths
+   * - before (previous RTL)
+     - 30,397
+     - -1,089.7 ps
+     - syntax state through the shared template gather, the next steps of both bins and the slot map into the candidate addresses and the window-size table (about 60 cells); Rice parameter into the bypass count (-907 ps at ``offset``)
+   * - after
+     - 30,443
+     - -324.7 ps
+     - ``dq_ready`` through the advance condition into the read-address select (-324.7 ps); regfile data through the MPS prediction into the forward-match registers ``pick_zero`` and ``pick_one`` (-311.7 ps); regfile data through the arithmetic decoder's decision into the read address (-302.4 ps); the level registers of ``rdec_level_assembly`` (-271 ps)
+
+These changes took the first run to the second:
+
+* The template gather that the pass-1 contexts, the Rice parameter and the transform-skip mapping shared is now three gathers, each addressed from registers. The significance and greater-than contexts take their template sums from the step state (see read-ahead above), so no level multiplexer stands between the step register and the candidate address.
+* The pending bypass item, whether it takes a remainder, and its Rice parameter are registered, which took the priority encoders and the template out of the bypass count. This costs one cycle a subblock and one a regular remainder item, and no context-coded bin.
+* The sign count is a saturated population count instead of four chained picks.
+* The window-size table is a packed constant addressed by the candidate select. As a case over the registered slots, and also as a packed constant over a bare register, synthesis made it a ROM and moved the slot registers to its output (endpoint ``context_table.shift_one``, -315 ps in the floorplan repair of an intermediate run).
+
+The goal of -56 ps is not met. The next cuts we see, none of them tried yet:
+
+* Let a beat stall (``dq_ready`` low at ``SB_END`` or ``UNIT_END``) hold the step but not the read addresses. Those steps decode no bin, so the candidates they present are the same in every stalled cycle, and ``dq_ready`` then leaves the address path.
+* Form the forward matches for both raw candidates and let the prediction pick the result, so the slot comparison leaves the path behind the regfile read.
+* Trace the path from the regfile data through the decision into the read address. It passes an adder after the LPS decision, so something in the candidate logic still reads the decoded bin or the new range.
+* Check the level-register path of ``rdec_level_assembly``, which starts at a control register and was not looked at.
+
+Open items
+----------
+
+* ``rdec_entropy`` misses the period by 324.7 ps after placement (see the timing above).
+* The dense bin rate is bound by the bypass items, which now cost one cycle more each (see the bin rate above).
+* Only the first bubble case of the table is known to occur in the cases; the other two were found by going through the step pairs and have no aimed test.
+* A decode error is raised only for a level above 32,767; the reference model stops on such a level instead of returning.
+* The template store covers a 32x32 region, so a transform-skip block 64 samples wide, which the descriptor does not forbid, is not decoded correctly.
+* The ``dq_`` data fields are not reset. They are qualified by ``dq_valid``, and the Icarus run of the unit bench checks that they are known whenever it is high.
