@@ -21,13 +21,30 @@
     "rtl/rdec_coef_buffer.sv",
     "rtl/rdec_residual_return.sv",
     "rtl/rdec_recon_fifo.sv",
+    "rtl/rdec_axi_regs_counter.sv",
     "rtl/rdec_axi_regs.sv",
     "rtl/rdec.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_aresetn", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rdec_tb",
     "files": [
@@ -46,7 +63,9 @@
       "tb/rdec_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -66,9 +85,24 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/block.py",
-  "macros": ["fakeram_256x64", "fakeregfile_64x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/rdec_func.sdc"]},
-  "goal": {"figure": "unit_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/rdec_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "unit_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

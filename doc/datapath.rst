@@ -14,6 +14,7 @@ Dequantization
 --------------
 
 ``rdec_dequant`` takes one beat into an input register and runs it through ``LANES`` copies of ``rdec_dequant_lane``.
+The level scale and the net shift are decoded from the beat's ``dq_qp``, sizes and flags before the input register, which holds them with the levels.
 With 16 lanes a subblock takes one cycle.
 With fewer lanes (8 to 15) the input register holds the beat for two passes, and the first pass's results wait in a holding register until the second pass completes the word.
 Unit-end beats take one pass and leave in order with the subblocks.
@@ -25,7 +26,8 @@ The scaling follows H.266 section 8.7.3 with the flat matrix entry m = 16:
 * ``qP`` is incremented by one when dependent quantization applies, and the level scale is {40, 45, 51, 57, 64, 72} or {57, 64, 72, 80, 90, 102}.
 * The result is rounded with ``bdOffset`` and clipped to 16 bits.
 
-A lane has four registered stages: the level, the 16 x 7 bit product, the product aligned by the net shift ``bdShift - 4 - qP / 6`` (from 9 right to 9 left) with one fraction bit kept, and the rounded and clipped result.
+A lane has four registered stages: the seven partial products of the level reduced by full adders to a sum and a carry word, their sum as the 23-bit product (carry select at bit 12), the product aligned by the net shift ``bdShift - 4 - qP / 6`` (from 9 right to 9 left) with one fraction bit kept, and the rounded and clipped result.
+From the input register to the output word there are four cycles.
 The aligned value saturates at 18 bits, which leaves the final clip unchanged and keeps the last stage short.
 The whole pipeline stalls together when its output word is not taken.
 Each stage bank is clocked through its own clock gate, enabled by the stage advancing with a valid beat.
@@ -116,12 +118,13 @@ Residual return
 ``rdec_residual_return`` registers ``xfm_res_*`` at the pin and keeps a second word in a skid register, so ``xfm_res_ready`` is a register.
 A queue of 16 unit records tells it which word comes next.
 From the head unit it derives the expected info of every word and whether the word comes from the transform or from the coefficient buffer's bypass, then takes that word into its input register behind a 2:1 source mux.
+A bypass word is scaled on its way to that mux, so the input register holds residuals of either source.
 A returned info that differs from the expected one raises ``evt_order``, and the expected info is used from then on.
 
-The output stage computes the residual:
+The residual is formed in two steps:
 
-* Transform-skip: ``r = ((d << tsShift) + 512) >> 10`` with ``tsShift = 5 + ((log2W + log2H) >> 1)``, clipped to 16 bits.
-* Joint Cb-Cr: the other component is ``(CSign * c) >> 1`` in modes 1 and 3 and ``CSign * c`` in mode 2, with ``CSign = 1 - 2 * jcc_sign``, clipped to 16 bits. The FIFO gets Cb as the first word and Cr as the second.
+* Transform-skip, before the input register: ``r = ((d << tsShift) + 512) >> 10`` with ``tsShift = 5 + ((log2W + log2H) >> 1)``, clipped to 16 bits.
+* Joint Cb-Cr, in the output stage: the other component is ``(CSign * c) >> 1`` in modes 1 and 3 and ``CSign * c`` in mode 2, with ``CSign = 1 - 2 * jcc_sign``, clipped to 16 bits. The FIFO gets Cb as the first word and Cr as the second.
 
 Both stages stall together on the FIFO's ready.
 ``rec_info`` bit 19 is set for transform-skipped blocks, and bit 18 of a joint unit moves to the last Cr word.
@@ -149,6 +152,10 @@ Reads have priority, and the return stalls (and ``xfm_res_ready`` falls) in any 
 Once reconstruction takes words again the macros drain and cut-through resumes.
 Writing whenever no read is pending would leave the FIFO alternating reads and writes at half rate for the rest of the stream.
 
+The FIFO's control runs on flags rather than on the count after the current commit.
+The count register is decoded for empty, one word and full, the head is kept together with its successor, and each bank's row and part are decoded from the head, the read pointer and the tail in parallel.
+The late read decision then only selects among them.
+
 The macros carry no word info.
 A queue of up to eight runs keeps the info of the next word of each stored stretch of one block, and stepping that info in raster order gives the info of the following words.
 
@@ -174,6 +181,7 @@ The write takes effect one cycle after its transfer, together with ``bvalid``.
 Events are one-cycle pulses on ``clk``.
 Each sets a pending bit in the core domain, and the pending bits are cleared at the ``clk`` edges that are also ``axi_clk`` edges, where the register domain takes them into ``ERROR`` and ``EVENT``.
 The counters and the inputs of ``STATUS`` are registers on ``clk``.
+Each counter (``rdec_axi_regs_counter``) has two 16-bit halves, and the upper half steps on a registered flag that marks a lower half of all ones, so the value is exact at every edge.
 ``COEF_STALL`` and ``REC_STALL`` count registered copies of the port handshakes, so they lag by one cycle.
 
 Clocks and resets
@@ -206,6 +214,64 @@ Functional ``rdec_clock_gate`` instances gate the wide banks: the dequantization
 Each is enabled when its stage takes a valid word, and its test enable is ``scan_en``.
 The port registers and skid registers use a hold mux instead, because they follow the ready pins.
 ``scan_in`` is unused and ``scan_out`` is tied to 0, since the chains are stitched in the physical flow.
+
+Timing
+------
+
+The placed top level at the slow corner (ideal clocks, before ``repair_timing``) missed 900 MHz in every datapath unit.
+Most adders and wide compares in the failing paths appear as ripple chains, which the mapper accepts because its own estimate, without wires and buffers, meets the period.
+We therefore took the chains out of the late-arriving and deep cycles rather than rely on the mapper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Worst slack before
+     - Cause
+     - Change
+   * - dequantization
+     - -554 ps
+     - the 16 x 7 bit product and its final adder in one stage, behind a scale register with a fanout of 256
+     - the scale and shift are decoded before the input register, the level stage reduces the partial products to a sum and a carry word with no carry chain, and the product stage adds them with a carry-select adder
+   * - residual return
+     - -414 ps
+     - the output stage held the transform-skip rounding adder, its clip, the joint Cb-Cr negation and a second clip in series
+     - transform-skip scaling moved in front of the input register, on the bypass word only
+   * - residual return
+     - -201 ps
+     - the unit count and ``unit_space`` added and compared after the late pop, and the skid load waited for the consume
+     - both neighbours of the count and the room flag are formed from the register, and the skid loads whenever the pin register is full
+   * - reconstruction FIFO
+     - -321 ps
+     - the count after the commit (a ripple decrement), the stepped head and the bank row adder all sat behind ``ready_q``, and the macro write data waited for the write decision
+     - flags decoded from the count register, the head's successor kept in a register, rows and parts decoded for every pointer in parallel, write data selected by ``in_joint`` and the tail alone
+   * - coefficient buffer
+     - -237 ps
+     - the outstanding count added the late ``res_taken`` through a 10-bit adder
+     - the count steps to a precomputed neighbour
+   * - registers
+     - -173 ps
+     - each 32-bit counter carried across the whole word in one cycle
+     - two 16-bit halves with a registered carry flag
+
+The 14 unnamed flip-flops at -769 ps are taken to be entropy-decoder registers that lost their names in synthesis.
+Two of them share their D net with ``entropy.control.s[53]`` and ``s[57]``, and their worst path starts at ``entropy.control.skip_flags``.
+
+The pipeline figures after these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cycles
+   * - dequantization input register to output word
+     - 4
+   * - coefficient buffer read address to ``xfm_coef_data``
+     - 3 (limit 4)
+   * - residual return input register to output register
+     - 1
+   * - sustained 64 x 64 unit
+     - 384
 
 Latency probe
 -------------
@@ -296,6 +362,10 @@ The top level and each unit were mapped with yosys (``synth``, then ``abc`` to t
    * - ``rdec_axi_regs``
      - 1,198
      - 303
+
+The table predates the changes in the Timing section and has not been measured again.
+Dequantization alone at 16 lanes was mapped before and after them with the flow's adder map and ABC restricted to the RVT inverter, buffer and simple-gate libraries: the flip-flops went from 1,591 to 1,981, and the cells from 21,313 to 17,170, because the carry-save reduction maps smaller than the multiplier it replaces.
+The reconstruction FIFO gained 19 flip-flops for the stepped head, the register block 5 for the counters' carry flags, and the residual return lost 7 from its input stage.
 
 Each count includes the macros and clock gates as one cell each (17 macros and 13 clock gates in the top level).
 The top level is above the planned 50,000 cells, mostly in dequantization, and 8 lanes would save about 6,500 cells.

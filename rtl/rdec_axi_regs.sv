@@ -60,26 +60,23 @@ module rdec_axi_regs (
   logic [31:0] bubble_count;
   logic [31:0] coef_stall_count;
   logic [31:0] rec_stall_count;
+
+  rdec_axi_regs_counter unit_counter (.clk(clk), .rst(!core_reset_n), .count_event(evt_unit), .count(unit_count));
+  rdec_axi_regs_counter bin_counter (.clk(clk), .rst(!core_reset_n), .count_event(evt_bin), .count(bin_count));
+  rdec_axi_regs_counter bubble_counter (.clk(clk), .rst(!core_reset_n), .count_event(evt_bubble), .count(bubble_count));
+  rdec_axi_regs_counter coef_stall_counter (.clk(clk), .rst(!core_reset_n), .count_event(coef_stall), .count(coef_stall_count));
+  rdec_axi_regs_counter rec_stall_counter (.clk(clk), .rst(!core_reset_n), .count_event(rec_stall), .count(rec_stall_count));
+
   logic        busy_q;
   logic [1:0]  half_full_q;
   logic        fifo_nonempty_q;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      unit_count <= 32'd0;
-      bin_count <= 32'd0;
-      bubble_count <= 32'd0;
-      coef_stall_count <= 32'd0;
-      rec_stall_count <= 32'd0;
       busy_q <= 1'b0;
       half_full_q <= 2'b00;
       fifo_nonempty_q <= 1'b0;
     end else begin
-      unit_count <= unit_count + 32'(evt_unit);
-      bin_count <= bin_count + 32'(evt_bin);
-      bubble_count <= bubble_count + 32'(evt_bubble);
-      coef_stall_count <= coef_stall_count + 32'(coef_stall);
-      rec_stall_count <= rec_stall_count + 32'(rec_stall);
       busy_q <= busy;
       half_full_q <= half_full;
       fifo_nonempty_q <= fifo_nonempty;

@@ -598,13 +598,27 @@ module rdec_coef_buffer (
   assign rewind_outside = expected_position[20];
   assign rewind_ordinal = expected_position[25:22];
 
+  // Both neighbours of the count come from the register, because res_taken arrives late from the
+  // FIFO's ready chain.
+  logic       sent_to_transform;
+  logic [9:0] outstanding_up;
+  logic [9:0] outstanding_down;
+
+  assign sent_to_transform = took & ~expected_ts_q;
+  assign outstanding_up = outstanding + 10'd1;
+  assign outstanding_down = outstanding - 10'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       commit_serial <= 4'd0;
       outstanding <= 10'd0;
     end else begin
       commit_serial <= commit_next;
-      outstanding <= outstanding + {9'd0, took & ~expected_ts_q} - {9'd0, res_taken};
+      if (sent_to_transform && !res_taken) begin
+        outstanding <= outstanding_up;
+      end else if (res_taken && !sent_to_transform) begin
+        outstanding <= outstanding_down;
+      end
     end
   end
 

@@ -50,53 +50,6 @@ module rdec_dequant #(
   assign input_last = dq_unit_end_q | (32'(pass_index) == PASSES - 1);
   assign dq_ready = advance & (~input_valid | input_last);
 
-  // INPUT STAGE
-  logic [255:0] level_q;
-  logic [6:0]   qp_q;
-  logic         ts_q;
-  logic         dep_quant_q;
-  logic [2:0]   log2w_q;
-  logic [2:0]   log2h_q;
-  logic [23:0]  tag_q;
-  logic         input_clk;
-  logic         take;
-
-  assign take = dq_valid & dq_ready;
-
-  rdec_clock_gate input_gate (
-    .clk         (clk),
-    .enable      (take),
-    .test_enable (scan_en),
-    .gated_clk   (input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
-    dq_unit_end_q <= dq_unit_end;
-    level_q <= dq_level;
-    qp_q <= dq_qp;
-    ts_q <= dq_ts;
-    dep_quant_q <= dq_dep_quant;
-    log2w_q <= dq_log2w;
-    log2h_q <= dq_log2h;
-    tag_q <= dq_unit_end ? dq_unit : {8'd0, dq_log2h, dq_log2w, dq_ys, dq_xs, dq_comp};
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      input_valid <= 1'b0;
-      pass_index <= 1'b0;
-    end else if (advance) begin
-      if (take) begin
-        input_valid <= 1'b1;
-        pass_index <= 1'b0;
-      end else if (input_valid && !input_last) begin
-        pass_index <= pass_index + 1'b1;
-      end else begin
-        input_valid <= 1'b0;
-      end
-    end
-  end
-
   // SCALING PARAMETERS
   logic [6:0] qp_effective;
   logic [3:0] qp_div6;
@@ -107,7 +60,7 @@ module rdec_dequant #(
   logic [6:0] level_scale;
   logic [4:0] shift_code;
 
-  assign qp_effective = qp_q + 7'(dep_quant_q);
+  assign qp_effective = dq_qp + 7'(dq_dep_quant);
 
   always_comb begin
     qp_div6 = 4'd0;
@@ -119,10 +72,10 @@ module rdec_dequant #(
   end
 
   assign qp_mod6 = 3'(qp_effective - 7'(6 * qp_div6));
-  assign size_sum = {1'b0, log2w_q} + {1'b0, log2h_q};
-  assign rect_non_ts = ~ts_q & size_sum[0];
+  assign size_sum = {1'b0, dq_log2w} + {1'b0, dq_log2h};
+  assign rect_non_ts = ~dq_ts & size_sum[0];
   // Transform-skip blocks use the same shift with rectNonTsFlag 0, and the residual return scales them
-  assign bd_shift = 4'd5 + 4'(rect_non_ts) + 4'(size_sum[3:1]) + 4'(dep_quant_q);
+  assign bd_shift = 4'd5 + 4'(rect_non_ts) + 4'(size_sum[3:1]) + 4'(dq_dep_quant);
 
   always_comb begin
     case ({rect_non_ts, qp_mod6})
@@ -144,9 +97,51 @@ module rdec_dequant #(
   // The flat matrix entry 16 is folded into the shift, which runs from 9 left to 9 right.
   assign shift_code = 5'(5'd9 + 5'(bd_shift) - 5'd4 - 5'(qp_div6));
 
+  // INPUT STAGE
+  // The level scale and the shift are decoded from the beat before the input register, so the first
+  // lane stage can start the product.
+  logic [255:0] level_q;
+  logic [6:0]   scale_q;
+  logic [4:0]   code_q;
+  logic [23:0]  tag_q;
+  logic         input_clk;
+  logic         take;
+
+  assign take = dq_valid & dq_ready;
+
+  rdec_clock_gate input_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    dq_unit_end_q <= dq_unit_end;
+    level_q <= dq_level;
+    scale_q <= level_scale;
+    code_q <= shift_code;
+    tag_q <= dq_unit_end ? dq_unit : {8'd0, dq_log2h, dq_log2w, dq_ys, dq_xs, dq_comp};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      input_valid <= 1'b0;
+      pass_index <= 1'b0;
+    end else if (advance) begin
+      if (take) begin
+        input_valid <= 1'b1;
+        pass_index <= 1'b0;
+      end else if (input_valid && !input_last) begin
+        pass_index <= pass_index + 1'b1;
+      end else begin
+        input_valid <= 1'b0;
+      end
+    end
+  end
+
   // LANE STAGES
   logic [4:1] stage_clk;
-  logic [6:0] scale_q;
   logic [4:0] code_level_q;
   logic [4:0] code_product_q;
   logic [23:0] stage_tag [4:1];
@@ -175,8 +170,7 @@ module rdec_dequant #(
   end
 
   always_ff @(posedge stage_clk[1]) begin
-    scale_q <= level_scale;
-    code_level_q <= shift_code;
+    code_level_q <= code_q;
   end
 
   always_ff @(posedge stage_clk[2]) begin

@@ -5,24 +5,68 @@ module rdec_dequant_lane (
   input  logic        align_clk,
   input  logic        result_clk,
   input  logic [15:0] level,       // TransCoeffLevel
-  input  logic [6:0]  scale,       // levelScale, at the level stage
+  input  logic [6:0]  scale,       // levelScale, with the level
   input  logic [4:0]  shift_code,  // net right shift plus 9, at the product stage
   output logic [15:0] coefficient
 );
 
-  logic signed [15:0] level_q;
+  logic [22:0]        sum_q;
+  logic [22:0]        carry_q;
   logic signed [22:0] product_q;
   logic signed [17:0] aligned_q;
   logic signed [15:0] result_q;
 
-  // LEVEL
+  // PARTIAL PRODUCTS
+  // The seven rows are reduced to a sum and a carry word by four levels of full adders written out
+  // bit by bit. No carry runs along the word in this stage, so synthesis cannot map it as a ripple
+  // chain. The sum is exact modulo 2^23, which holds every product.
+  function automatic logic [45:0] full_add(logic [22:0] a, logic [22:0] b, logic [22:0] c);
+    logic [22:0] sum;
+    logic [22:0] carry;
+    sum = a ^ b ^ c;
+    carry = (a & b) | (a & c) | (b & c);
+    return {sum, carry[21:0], 1'b0};
+  endfunction
+
+  logic [22:0] row [7];
+  logic [22:0] sum1;
+  logic [22:0] carry1;
+  logic [22:0] sum2;
+  logic [22:0] carry2;
+  logic [22:0] sum3;
+  logic [22:0] carry3;
+  logic [22:0] sum4;
+  logic [22:0] carry4;
+  logic [22:0] sum5;
+  logic [22:0] carry5;
+
+  for (genvar i = 0; i < 7; i++) begin : partial
+    assign row[i] = scale[i] ? 23'(23'($signed(level)) << i) : 23'd0;
+  end
+
+  assign {sum1, carry1} = full_add(row[0], row[1], row[2]);
+  assign {sum2, carry2} = full_add(row[3], row[4], row[5]);
+  assign {sum3, carry3} = full_add(sum1, carry1, sum2);
+  assign {sum4, carry4} = full_add(sum3, carry3, carry2);
+  assign {sum5, carry5} = full_add(sum4, carry4, row[6]);
+
   always_ff @(posedge level_clk) begin
-    level_q <= level;
+    sum_q <= sum5;
+    carry_q <= carry5;
   end
 
   // PRODUCT
+  // Carry select at bit 12 keeps the final adder to two short halves.
+  logic [12:0] product_low;
+  logic [10:0] product_high;
+  logic [10:0] product_high_carry;
+
+  assign product_low = {1'b0, sum_q[11:0]} + {1'b0, carry_q[11:0]};
+  assign product_high = sum_q[22:12] + carry_q[22:12];
+  assign product_high_carry = sum_q[22:12] + carry_q[22:12] + 11'd1;
+
   always_ff @(posedge product_clk) begin
-    product_q <= 23'(level_q * $signed({1'b0, scale}));
+    product_q <= {product_low[12] ? product_high_carry : product_high, product_low[11:0]};
   end
 
   // ALIGN

@@ -112,6 +112,7 @@ module rdec_recon_fifo (
   // STORE POINTERS
   logic [18:0] tail;
   logic [18:0] head;
+  logic [18:0] head_step;      // head stepped by one word
   logic [18:0] read_pointer;
   logic [8:0]  count;
   logic        read_pending;   // a read was issued at the last edge
@@ -120,14 +121,19 @@ module rdec_recon_fifo (
   logic        commit_read;
   logic        commit_hold;
   logic        rewind;
-  logic [18:0] head_next;
-  logic [8:0]  count_now;
 
   assign commit_read = accepted & (offered_q == OFFER_READ);
   assign commit_hold = accepted & (offered_q == OFFER_HOLD);
   assign rewind = head_read_q & ~commit_read;
-  assign head_next = commit_read ? step_pointer(head) : head;
-  assign count_now = count - 9'(commit_read);
+
+  // COUNT FLAGS
+  // The commit arrives late in the cycle, so the count after it is known only through flags decoded
+  // from the count register, and the stepped pointers are kept in registers.
+  logic count_empty_now;
+  logic count_full_now;
+
+  assign count_empty_now = (count == 9'd0) | ((count == 9'd1) & commit_read);
+  assign count_full_now = (count == 9'(WORDS)) & ~commit_read;
 
   // HOLD REGISTER
   // The first word of a joint block's second component waits here instead of the macros, so reading
@@ -171,7 +177,7 @@ module rdec_recon_fifo (
   assign stepped_end = (stepped_xs == head_xs_last) & (stepped_ys == head_ys_last);
   assign stepped_info = {head_info[23:19], stepped_end & head_run[24], stepped_end, 1'b0,
                          head_info[15:10], stepped_ys, stepped_xs, head_info[1:0]};
-  assign run_pop = commit_read & (head_block_end | (count_now == 9'd0));
+  assign run_pop = commit_read & (head_block_end | count_empty_now);
   assign run_step = commit_read & ~run_pop;
 
   // PLAN FOR THE COMING EDGE
@@ -182,12 +188,15 @@ module rdec_recon_fifo (
   logic hold_load;
   logic write_new_run;
   logic [3:0] run_count_now;
+  logic run_none_now;
+  logic runs_blocked;
   logic tail_open_now;
   logic store_idle;
 
   assign run_count_now = run_count - 4'(run_pop);
-  assign tail_open_now = tail_open & (count_now != 9'd0);
-  assign store_idle = (count_now == 9'd0) & ~hold_now;
+  assign run_none_now = (run_count == 4'd0) | ((run_count == 4'd1) & run_pop);
+  assign tail_open_now = tail_open & ~count_empty_now;
+  assign store_idle = count_empty_now & ~hold_now;
 
   always_comb begin
     if (joint_fill) begin
@@ -200,15 +209,24 @@ module rdec_recon_fifo (
   logic [18:0] read_from;
   logic        unread;
 
-  assign read_from = rewind ? head_next : read_pointer;
-  assign unread = (read_from[18:10] != tail[18:10]) | ((count_now == 9'(WORDS)) & (read_from[18:10] == head_next[18:10]));
-  assign read = ~joint_fill & unread & (count_now != 9'd0) & (~spare_valid | ready_q);
-  assign write_new_run = ~tail_open_now | (run_count_now == 4'd0);
+  // A rewind only happens without a commit, so it restarts from the head itself.
+  logic read_at_tail;
+  logic read_at_head;
+
+  assign read_from = rewind ? head : read_pointer;
+  assign read_at_tail = rewind ? (head[18:10] == tail[18:10]) : (read_pointer[18:10] == tail[18:10]);
+  assign read_at_head = rewind | (commit_read ? (read_pointer[18:10] == head_step[18:10])
+                                              : (read_pointer[18:10] == head[18:10]));
+  assign unread = ~read_at_tail | (count_full_now & read_at_head);
+  assign read = ~joint_fill & unread & ~count_empty_now & (~spare_valid | ready_q);
+  assign write_new_run = ~tail_open_now | run_none_now;
+  // With all eight runs in use a new run is needed exactly when the tail is closed, so the late
+  // run_pop enters only the last gate.
+  assign runs_blocked = (run_count == 4'd8) & ~tail_open_now & ~run_pop;
   // A word goes to the macros only while the output buffer is backed up. Otherwise the input waits
   // for the macros to drain, which returns the FIFO to cut-through instead of alternating reads and
   // writes at half rate.
-  assign write = in_valid & ~cut & ~in_joint & ~read & spare_valid & (count_now != 9'(WORDS))
-               & (~write_new_run | (run_count_now != 4'd8));
+  assign write = in_valid & ~cut & ~in_joint & ~read & spare_valid & ~count_full_now & ~runs_blocked;
   assign hold_load = cut & in_joint & in_info[16];
   assign write_second = cut & in_joint & ~in_info[16];
   assign in_ready = cut | write;
@@ -229,7 +247,7 @@ module rdec_recon_fifo (
     end
   end
 
-  assign read_here = read_pending & (read_index_q == head_next[18:10]);
+  assign read_here = read_pending & (commit_read ? (read_index_q == head_step[18:10]) : (read_index_q == head[18:10]));
 
   logic [1:0] offer;
 
@@ -256,6 +274,14 @@ module rdec_recon_fifo (
   assign candidate_valid = offer != OFFER_NONE;
 
   // STATE
+  logic [8:0]  count_up;
+  logic [8:0]  count_down;
+  logic [18:0] read_step;
+
+  assign count_up = count + 9'd1;
+  assign count_down = count - 9'd1;
+  assign read_step = step_pointer(read_pointer);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       offered_q <= OFFER_NONE;
@@ -263,6 +289,7 @@ module rdec_recon_fifo (
       read_pending <= 1'b0;
       tail <= '0;
       head <= '0;
+      head_step <= step_pointer('0);
       read_pointer <= '0;
       count <= 9'd0;
       hold_valid <= 1'b0;
@@ -275,12 +302,19 @@ module rdec_recon_fifo (
       offered_q <= offer;
       head_read_q <= read_here;
       read_pending <= read;
-      head <= head_next;
-      count <= count_now + 9'(write | write_second);
+      if (commit_read) begin
+        head <= head_step;
+        head_step <= step_pointer(head_step);
+      end
+      if ((write || write_second) && !commit_read) begin
+        count <= count_up;
+      end else if (commit_read && !(write || write_second)) begin
+        count <= count_down;
+      end
       if (read) begin
-        read_pointer <= step_pointer(read_from);
+        read_pointer <= rewind ? head_step : read_step;
       end else if (rewind) begin
-        read_pointer <= head_next;
+        read_pointer <= head;
       end
       if (write || write_second) begin
         tail <= step_pointer(tail);
@@ -328,31 +362,67 @@ module rdec_recon_fifo (
   end
 
   // MACROS
-  logic [18:0]  access;
-  logic [2:0]   access_offset;
+  // Row and part of every bank are decoded from each pointer in parallel, and the late read decision
+  // only selects among them. Writes always use the tail, and a write from a joint word is its second
+  // component.
+  logic [8:0]   access_index;
+  logic [1:0]   access_phase;
   logic [255:0] write_word;
+  logic [2:0]   head_offset;
+  logic [2:0]   pointer_offset;
+  logic [2:0]   tail_offset;
+  logic [7:0]   head_row_up;
+  logic [7:0]   pointer_row_up;
+  logic [7:0]   tail_row_up;
 
-  assign access = read ? read_from : tail;
-  assign access_offset = phase_offset(access[1:0]);
-  assign write_word = write ? in_data : in_second_data;
+  assign access_index = read ? read_from[18:10] : tail[18:10];
+  assign access_phase = read ? read_from[1:0] : tail[1:0];
+  assign write_word = in_joint ? in_second_data : in_data;
+  assign head_offset = phase_offset(head[1:0]);
+  assign pointer_offset = phase_offset(read_pointer[1:0]);
+  assign tail_offset = phase_offset(tail[1:0]);
+  assign head_row_up = head[9:2] + 8'd1;
+  assign pointer_row_up = read_pointer[9:2] + 8'd1;
+  assign tail_row_up = tail[9:2] + 8'd1;
 
   always_ff @(posedge clk) begin
-    read_index_q <= access[18:10];
-    read_phase_q <= access[1:0];
+    read_index_q <= access_index;
+    read_phase_q <= access_phase;
   end
 
   for (genvar m = 0; m < 6; m++) begin : bank
-    logic [2:0]  part;
+    logic [2:0]  head_part;
+    logic [2:0]  pointer_part;
+    logic [2:0]  tail_part;
+    logic [7:0]  head_row;
+    logic [7:0]  pointer_row;
+    logic [7:0]  tail_row;
     logic        used;
     logic [7:0]  row;
     logic [63:0] write_part;
 
-    assign part = 3'((m + 6 - 32'(access_offset)) % 6);
-    assign used = part < 3'd4;
-    assign row = access[9:2] + 8'(3'(m) < access_offset);
+    assign head_part = 3'((m + 6 - 32'(head_offset)) % 6);
+    assign pointer_part = 3'((m + 6 - 32'(pointer_offset)) % 6);
+    assign tail_part = 3'((m + 6 - 32'(tail_offset)) % 6);
+    assign head_row = (3'(m) < head_offset) ? head_row_up : head[9:2];
+    assign pointer_row = (3'(m) < pointer_offset) ? pointer_row_up : read_pointer[9:2];
+    assign tail_row = (3'(m) < tail_offset) ? tail_row_up : tail[9:2];
 
     always_comb begin
-      case (part)
+      if (!read) begin
+        used = tail_part < 3'd4;
+        row = tail_row;
+      end else if (rewind) begin
+        used = head_part < 3'd4;
+        row = head_row;
+      end else begin
+        used = pointer_part < 3'd4;
+        row = pointer_row;
+      end
+    end
+
+    always_comb begin
+      case (tail_part)
         3'd0:    write_part = write_word[63:0];
         3'd1:    write_part = write_word[127:64];
         3'd2:    write_part = write_word[191:128];

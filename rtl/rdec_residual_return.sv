@@ -51,8 +51,10 @@ module rdec_residual_return (
     end
   end
 
+  // The skid loads whenever the pin register holds a word, whether or not it is consumed. res_consume
+  // comes late from the FIFO's ready, and skid_valid alone decides whether the copy is used.
   always_ff @(posedge clk) begin
-    if (res_ready_q && pin_valid && !res_consume) begin
+    if (res_ready_q && pin_valid) begin
       skid_data <= pin_data;
       skid_info <= pin_info;
     end
@@ -106,6 +108,19 @@ module rdec_residual_return (
     end
   end
 
+  // The pop comes late from the FIFO's ready, so both neighbours of the count are formed in advance
+  logic       queue_grow;
+  logic       queue_shrink;
+  logic [4:0] queue_count_up;
+  logic [4:0] queue_count_down;
+  logic [3:0] queue_head_next;
+
+  assign queue_grow = unit_push & ~queue_pop;
+  assign queue_shrink = queue_pop & ~unit_push;
+  assign queue_count_up = queue_count + 5'd1;
+  assign queue_count_down = queue_count - 5'd1;
+  assign queue_head_next = queue_head + 4'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_head <= 4'd0;
@@ -114,10 +129,19 @@ module rdec_residual_return (
       unit_space <= 1'b0;
     end else begin
       queue_tail <= queue_tail + 4'(unit_push);
-      queue_head <= queue_head + 4'(queue_pop);
-      queue_count <= queue_count + 5'(unit_push) - 5'(queue_pop);
+      if (queue_pop) begin
+        queue_head <= queue_head_next;
+      end
       // Leaves room for the units already launched by the coefficient buffer
-      unit_space <= (queue_count + 5'(unit_push) - 5'(queue_pop)) <= 5'd8;
+      if (queue_grow) begin
+        queue_count <= queue_count_up;
+        unit_space <= queue_count <= 5'd7;
+      end else if (queue_shrink) begin
+        queue_count <= queue_count_down;
+        unit_space <= queue_count <= 5'd9;
+      end else begin
+        unit_space <= queue_count <= 5'd8;
+      end
     end
   end
 
@@ -231,14 +255,59 @@ module rdec_residual_return (
     end
   end
 
+  // TRANSFORM-SKIP SCALING
+  // A bypass word is scaled on its way from the coefficient buffer, which leaves the output stage
+  // only the joint Cb-Cr expansion. tsShift is 5 + half the size sum (2 to 6), and
+  // ((d << tsShift) + 512) >> 10 is a rounded right shift by 3 to 1, no shift or a left shift by 1.
+  logic [2:0]   ts_half;
+  logic [2:0]   ts_round;
+  logic [255:0] ts_scaled;
+
+  assign ts_half = 3'((4'(walk_log2w) + 4'(walk_log2h)) >> 1);
+
+  always_comb begin
+    case (ts_half)
+      3'd2:    ts_round = 3'd4;
+      3'd3:    ts_round = 3'd2;
+      3'd4:    ts_round = 3'd1;
+      default: ts_round = 3'd0;
+    endcase
+  end
+
+  for (genvar k = 0; k < 16; k++) begin : ts_sample
+    logic signed [15:0] coefficient;
+    logic signed [16:0] rounded;
+    logic signed [16:0] residual;
+
+    assign coefficient = ts_data[16 * k +: 16];
+    assign rounded = 17'(coefficient) + 17'(ts_round);
+
+    always_comb begin
+      case (ts_half)
+        3'd2:    residual = rounded >>> 3;
+        3'd3:    residual = rounded >>> 2;
+        3'd4:    residual = rounded >>> 1;
+        3'd5:    residual = rounded;
+        default: residual = rounded <<< 1;
+      endcase
+    end
+
+    always_comb begin
+      if (residual > 17'sd32767) begin
+        ts_scaled[16 * k +: 16] = 16'sh7FFF;
+      end else if (residual < -17'sd32768) begin
+        ts_scaled[16 * k +: 16] = -16'sh8000;
+      end else begin
+        ts_scaled[16 * k +: 16] = residual[15:0];
+      end
+    end
+  end
+
   // INPUT STAGE
   // The word crossing from the east edge only passes a source mux before this register.
   logic         input_clk;
   logic [255:0] input_data;
   logic [23:0]  input_info;
-  logic         input_ts;
-  logic [2:0]   input_ts_shift;
-  logic [2:0]   input_ts_round;
   logic         input_joint;
   logic [1:0]   input_mode;
   logic         input_sign;
@@ -252,16 +321,8 @@ module rdec_residual_return (
   );
 
   always_ff @(posedge input_clk) begin
-    input_data <= walk_ts ? ts_data : res_data;
+    input_data <= walk_ts ? ts_scaled : res_data;
     input_info <= {expected_info[23:20], walk_ts, expected_info[18:0]};
-    input_ts <= walk_ts;
-    input_ts_shift <= 3'((4'(walk_log2w) + 4'(walk_log2h)) >> 1);
-    case (3'((4'(walk_log2w) + 4'(walk_log2h)) >> 1))
-      3'd2:    input_ts_round <= 3'd4;
-      3'd3:    input_ts_round <= 3'd2;
-      3'd4:    input_ts_round <= 3'd1;
-      default: input_ts_round <= 3'd0;
-    endcase
     input_joint <= walk_record[11] & (walk_comp != 2'd0);
     input_mode <= walk_record[13:12];
     input_sign <= walk_record[14];
@@ -285,41 +346,12 @@ module rdec_residual_return (
   logic [255:0] second_data;
 
   for (genvar k = 0; k < 16; k++) begin : sample
-    logic signed [15:0] coefficient;
-    logic signed [16:0] residual;
     logic signed [15:0] primary;
     logic signed [16:0] signed_primary;
     logic signed [16:0] derived;
     logic signed [15:0] derived_clipped;
 
-    assign coefficient = input_data[16 * k +: 16];
-
-    // Transform skip: ((d << tsShift) + 512) >> 10, tsShift = 5 + half the size sum (2 to 6)
-    logic signed [16:0] rounded;
-
-    assign rounded = 17'(coefficient) + 17'(input_ts_round);
-
-    always_comb begin
-      case (input_ts_shift)
-        3'd2:    residual = rounded >>> 3;
-        3'd3:    residual = rounded >>> 2;
-        3'd4:    residual = rounded >>> 1;
-        3'd5:    residual = rounded;
-        default: residual = rounded <<< 1;
-      endcase
-    end
-
-    always_comb begin
-      if (!input_ts) begin
-        primary = coefficient;
-      end else if (residual > 17'sd32767) begin
-        primary = 16'sh7FFF;
-      end else if (residual < -17'sd32768) begin
-        primary = -16'sh8000;
-      end else begin
-        primary = residual[15:0];
-      end
-    end
+    assign primary = input_data[16 * k +: 16];
 
     // Joint Cb-Cr: the other component is CSign times the returned one, halved except in mode 2
     assign signed_primary = input_sign ? -17'(primary) : 17'(primary);

@@ -1,5 +1,5 @@
 ROOT := $(abspath ../..)
-BUILD := $(ROOT)/build/datapath/unit
+BUILD ?= $(ROOT)/build/datapath/unit
 LANES ?= 16
 MACROS := $(ROOT)/tb/macros/rdec_probe_pkg.sv $(ROOT)/tb/macros/fakeram_256x64.sv $(ROOT)/tb/macros/ICGx1_ASAP7_75t_R.sv
 DATAPATH := $(addprefix $(ROOT)/rtl/,rdec_clock_gate.sv rdec_sram_256x64.sv rdec_dequant_lane.sv rdec_dequant.sv \
@@ -20,7 +20,7 @@ $(BUILD)/dequant_$(LANES)/Vrdec_dequant_tb: rdec_dequant_tb.sv $(DATAPATH) $(MAC
 
 dequant: $(BUILD)/dequant_$(LANES)/Vrdec_dequant_tb
 
-$(BUILD)/axi_regs/Vrdec_axi_regs_tb: rdec_axi_regs_tb.sv $(ROOT)/rtl/rdec_axi_regs.sv $(ROOT)/rtl/rdec_clock_gate.sv $(ROOT)/rtl/rdec_reset_sync.sv $(MACROS)
-	$(VERILATOR) --top-module rdec_axi_regs_tb -Mdir $(BUILD)/axi_regs $(MACROS) $(ROOT)/rtl/rdec_clock_gate.sv $(ROOT)/rtl/rdec_reset_sync.sv $(ROOT)/rtl/rdec_axi_regs.sv rdec_axi_regs_tb.sv
+$(BUILD)/axi_regs/Vrdec_axi_regs_tb: rdec_axi_regs_tb.sv $(ROOT)/rtl/rdec_axi_regs.sv $(ROOT)/rtl/rdec_axi_regs_counter.sv $(ROOT)/rtl/rdec_clock_gate.sv $(ROOT)/rtl/rdec_reset_sync.sv $(MACROS)
+	$(VERILATOR) --top-module rdec_axi_regs_tb -Mdir $(BUILD)/axi_regs $(MACROS) $(ROOT)/rtl/rdec_clock_gate.sv $(ROOT)/rtl/rdec_reset_sync.sv $(ROOT)/rtl/rdec_axi_regs_counter.sv $(ROOT)/rtl/rdec_axi_regs.sv rdec_axi_regs_tb.sv
 
 axi_regs: $(BUILD)/axi_regs/Vrdec_axi_regs_tb

@@ -2,7 +2,8 @@
 set -u
 cd "$(dirname "$0")"
 ROOT=$(cd ../.. && pwd)
-BUILD=$ROOT/build/datapath/unit
+BUILD=${DATAPATH_BUILD:-$ROOT/build/datapath/unit}
+export BUILD
 mkdir -p "$BUILD"
 passed=0
 failed=0
