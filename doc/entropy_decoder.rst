@@ -51,7 +51,7 @@ Every ``prs_`` output leaves from a register, and every ready and valid output i
    * - ``prs_ret``
      - valid and data hold or advance on the ``prs_ret_ready`` pin; a new return is loaded only into an empty register, and the data fields are reset to zero
    * - ``dq_``
-     - beat register in ``rdec_level_assembly``, advancing on ``dq_ready``
+     - beat register in ``rdec_level_assembly``, advancing on ``dq_ready``; the pin reaches only the beat register and the step register
    * - ``evt_``, ``busy``
      - registers; ``evt_bin`` and ``evt_bubble`` are one cycle after the bin
 
@@ -140,8 +140,8 @@ Each state takes half of a regfile word and is written with the mask.
    * - 31:30
      - zero
 
-The window size (``shiftIdx``) of the selected candidate is looked up in ``rdec_context_table`` while the regfiles read.
-The lookup takes the select between the two registered slots, not a register itself, because synthesis turns a constant table behind a bare register into a ROM and moves the register to its output, where the table lands on the address path.
+The window sizes (``shiftIdx``) of both candidates are looked up in ``rdec_context_table`` from their read addresses and registered next to the slots.
+The decided bin then picks one of two registered sizes, as it picks the source of the state, and the table is off the bin loop.
 A state is written one cycle after its bin from the update register.
 The next bin of the same context takes it from the update register, and the bin after that from the write register, because a read on the edge of the write returns the old word.
 The source of the state (four regfile halves and the two registers) is decided on the edge that presents the addresses and kept one-hot in registers, so the regfile data meets a single AND-OR.
@@ -203,6 +203,8 @@ While position ``n`` decodes, the template of ``n - 2`` is gathered from the sub
 Position ``n`` itself is still undecoded at that time, so its value is added on the way in when it is a neighbour of ``n - 2`` (scan positions 2, 3, 4, 13, 14 and 15), and again in the candidate when it is a neighbour of ``n - 1`` (scan positions 1 and 15).
 The value added is the one of the branch being formed, so it does not wait for the bin.
 A new subblock loads the template of position 14 in its ``sb_coded_flag`` cycle, and the last subblock of a block starts from zero because nothing around it is decoded.
+The template of position 15, which the first significance context of a subblock needs, is registered in the step that leaves for the subblock (``SB_END`` or a skipped ``sb_coded_flag``).
+It is formed from the entries of the next subblock, and the template write of that same step is taken in directly where it changes what the next subblock reads (its row entry, its column entry or the corner below its row).
 
 Where both candidates fall in different words of one regfile, the candidate of the current context's MPS is read.
 A bubble cycle (``evt_bubble``) follows only when the bin is the LPS, and then the other candidate is read.
@@ -228,6 +230,8 @@ A bubble cycle (``evt_bubble``) follows only when the bin is the LPS, and then t
 
 The second and third rows were found by going through every pair of next steps, not by a test that aims at them.
 A step that does not decode a context-coded bin (bypass bins, subblock bookkeeping) presents the context of the step after it, so no cycle is lost between them.
+A step that waits for the beat register decodes no bin and presents the same candidates in every cycle.
+The read addresses, the decoder enables and the bin event therefore follow every advance condition except the beat stall, and ``dq_ready`` only holds the step.
 
 Residual syntax
 ---------------
@@ -281,12 +285,15 @@ A remainder prefix is decoded four bins at a time.
 The Rice parameter is registered from the item's template, and it is only used once the item has spent a cycle in its prefix, because the level of the item before it is written in the item's first cycle.
 When the prefix ends in its first group, which is the usual case, the item waits one cycle for the Rice parameter before its suffix.
 The level of an item is formed in two stages after its last bin: the remainder from prefix, suffix and Rice parameter, then the level with the dependent-quantization zero position or the transform-skip mapping.
+The first stage also registers the item's pass-1 level and the larger of its left and above levels.
+Completed items are at least two cycles apart, so the level written by the second stage of one item is visible to the first stage of the next.
 The next item starts two cycles after the last bin of the one before.
 A regular remainder item therefore costs four cycles plus one for every four suffix bins, a transform-skip item three, and a transform-skip item beyond pass 1 two more for its sign.
 Steps that may take bypass bins wait for a valid bit window whether or not they take one, which keeps the item logic out of the stall condition.
 
 ``rdec_template`` keeps, for each subblock row and column of a 32x32 region, the levels of the last subblock decoded in it: the left two columns and the top two rows (6 bits each) in regular coding, the right column and bottom row with their signs (17 bits each) in transform-skip coding, and position 0 of the previous subblock of each row.
 That is 1,148 flip-flops.
+The entries are packed vectors, written by a loop, because as arrays synthesis made them memories whose read ports absorbed the subblock position register (see the timing notes below).
 
 ``rdec_level_assembly`` holds the 16 levels, signs and quantizer states of the current subblock and forms TransCoeffLevel in the cycle of the beat: ``2 * AbsLevel - (QState > 1)`` under dependent quantization, the sign-hiding parity otherwise.
 A beat is sent for every subblock whose ``sb_coded_flag`` is 1, decoded or inferred, then one unit-end beat per well-formed unit.
@@ -298,6 +305,10 @@ The unit bench (``tests/unit/rdec_entropy_tb.sv``, run by ``tests/unit/run_entro
 ``STALL`` sets the percentage of cycles in which ``prs_ret_ready`` and ``dq_ready`` are low.
 ``SIMULATOR=icarus`` runs the same bench four-state in Icarus, where it also fails on an unknown handshake, event, returned field, or beat field while ``dq_valid`` is high.
 That check was seen to fail (119 errors on the ``small`` case) with the reset of the return register taken out.
+
+The ``narrow`` case comes from ``tests/unit/entropy_cases.py``, not from the model's case list.
+It holds blocks one subblock high or wide with uniform levels, where the subblock just finished is the neighbour of the next one and its template entries must be taken in the cycle they are written.
+None of the other cases reaches that bypass: with any one of its three terms (row, column, corner) taken out, the other eight cases still passed and ``narrow`` failed (first mismatch at beats 1, 47 and 131).
 
 .. list-table::
    :header-rows: 1
@@ -332,6 +343,12 @@ That check was seen to fail (119 errors on the ``small`` case) with the reset of
      - 1,116
      - 2
      - 1,896
+   * - narrow
+     - 20
+     - 164
+     - 4,333
+     - 1
+     - 8,273
    * - small
      - 3
      - 9
@@ -373,6 +390,9 @@ Timing
 
 The unit timing runs are ``make -C flow/unit entropy`` and ``make -C flow/unit binloop``, with their settings in ``flow/unit/config.mk`` and the constraints next to it.
 Each run copies the kit to ``build/entropy/platform`` with the project's platform script, then runs ORFS synthesis, floorplan, global placement and resizing (up to stage 3_4) on ASAP7 at the slow corner (``CORNER=WC``) with LVT, RVT and SLVT cells, and reports with OpenSTA and placement parasitics into ``build/entropy/orfs/<unit>_timing.rpt``.
+Synthesis runs with ``SYNTH_ARGS = -noabc`` and no adder map, the settings of the top-level flow, so the unit figures predict the top-level run.
+Earlier unit runs used the ORFS default (ABC inside ``synth``), and their figures are marked below.
+``RTL=<folder>`` runs the same flow on a copy of the sources and ``TAG=<name>`` keeps its results apart.
 The clock is 1,111 ps with 33 ps setup uncertainty, 5% derates, and 10% on the macros for their typical-only view.
 The parser ports take 440 ps outside, the ``dq_`` and event ports 300 ps.
 
@@ -380,34 +400,24 @@ Bin loop
 ~~~~~~~~
 
 ``rdec_binloop`` puts ``rdec_arith_decoder`` and ``rdec_context_store`` between registers.
-Before the present changes its worst slack was +71.7 ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - Path
-     - Arrival
-     - Slack
-     - Cells on the path
-   * - regfile read to ``range`` (the bin loop)
-     - 977.8 ps
-     - +91.3 ps
-     - 18
-   * - ``range`` to ``offset``
-     - 986.8 ps
-     - +75.5 ps
-     - 18
-   * - bit window to ``offset`` (bypass bins)
-     - 914.5 ps
-     - +147.8 ps
-     - 17
+   * - Run
+     - Cells after synthesis
+     - Worst slack
+     - Worst path
+   * - window size looked up behind the candidate select (ABC in synthesis)
+     - 7,340
+     - +0.8 ps
+     - registered select through the slot select and the window-size table into ``update_value[25]``
+   * - window sizes registered with the candidates (top-level settings)
+     - 7,888
+     - +30.9 ps
+     - registered select through the state source and the decision into ``buffered_bits[6]``; ``update_value`` at +60.1 ps
 
 The regfile read itself is 239.8 ps with the derate.
-Four changes took this loop from -129 ps to these figures: the one-hot source select, the per-index decisions, the bit ring with its window register, and bypass bins resolved in pairs.
-
-After the window-size lookup moved behind the candidate select, ``make -C flow/unit binloop`` gives a worst slack of +0.8 ps (7,340 cells).
-The worst path now runs from the registered select through the slot select, the window-size table and the state update into the update register (``update_value[25]``), so the table and the regfile read are now about equally long in front of the update.
-The bin loop itself (regfile to ``range`` and ``offset``) was not re-measured separately in this run.
 
 Whole decoder
 ~~~~~~~~~~~~~
@@ -421,33 +431,86 @@ Whole decoder
      - Cells after synthesis
      - Worst slack after placement
      - Worst paths
-   * - before (previous RTL)
+   * - first RTL, ABC in synthesis
      - 30,397
      - -1,089.7 ps
-     - syntax state through the shared template gather, the next steps of both bins and the slot map into the candidate addresses and the window-size table (about 60 cells); Rice parameter into the bypass count (-907 ps at ``offset``)
-   * - after
+     - syntax state through the shared template gather and the next steps of both bins into the candidate addresses; Rice parameter into the bypass count
+   * - previous RTL, ABC in synthesis
      - 30,443
      - -324.7 ps
-     - ``dq_ready`` through the advance condition into the read-address select (-324.7 ps); regfile data through the MPS prediction into the forward-match registers ``pick_zero`` and ``pick_one`` (-311.7 ps); regfile data through the arithmetic decoder's decision into the read address (-302.4 ps); the level registers of ``rdec_level_assembly`` (-271 ps)
+     - ``dq_ready`` into the read addresses (-324.7 ps); regfile data into ``pick_zero`` (-311.7 ps) and into the read address (-302.4 ps); level registers (-271 ps)
+   * - previous RTL, top-level settings
+     - 30,651
+     - -367.8 ps
+     - step register ``s.ys`` through the template gather and the same merged logic into the read addresses and the forward matches
+   * - present RTL, top-level settings
+     - 31,990
+     - -253.4 ps
+     - step register ``s.xs`` through the next step and the context map into the window-size registers (-253.4 ps), ``pick_zero`` (-248.6 ps) and the read addresses (-244.4 ps)
 
-These changes took the first run to the second:
+The regfile-to-address and ``dq_ready`` paths of the previous RTL were traced in the netlists of its two runs.
+Both entered the candidate logic itself, long before the final read-address select, for two reasons:
 
-* The template gather that the pass-1 contexts, the Rice parameter and the transform-skip mapping shared is now three gathers, each addressed from registers. The significance and greater-than contexts take their template sums from the step state (see read-ahead above), so no level multiplexer stands between the step register and the candidate address.
-* The pending bypass item, whether it takes a remainder, and its Rice parameter are registered, which took the priority encoders and the template out of the bypass count. This costs one cycle a subblock and one a regular remainder item, and no context-coded bin.
-* The sign count is a saturated population count instead of four chained picks.
-* The window-size table is a packed constant addressed by the candidate select. As a case over the registered slots, and also as a packed constant over a bare register, synthesis made it a ROM and moved the slot registers to its output (endpoint ``context_table.shift_one``, -315 ps in the floorplan repair of an intermediate run).
+* The template entries of ``rdec_template`` were arrays. Synthesis inferred memories from them and merged the subblock position register (``s.xs``, ``s.ys``) into their read ports, which made the reads transparent to the template write of the same cycle. The write enable (the advance and the decided bin) and the next position after the decision then stood in front of every template read, so ``dq_ready`` and the regfile data reached the candidate addresses. The entries are now packed vectors and stay flip-flops.
+* Resource sharing merged seven ``16'd1 << n`` shifters of different steps (pending item, sign picks, greater-than-3 flags, sign hiding, sign writes) into one, with the step, the decided bin, the advance and ``item_complete`` selecting its input. The merged shifter fed the next step of both candidates. The position masks are now built from comparisons, and a yosys run of the present RTL with the same options shares no cell.
 
-The goal of -56 ps is not met. The next cuts we see, none of them tried yet:
+A cone check on the gate netlist of that yosys run finds no combinational path from ``dq_ready`` to the regfile read addresses.
+The other changes since the previous run:
 
-* Let a beat stall (``dq_ready`` low at ``SB_END`` or ``UNIT_END``) hold the step but not the read addresses. Those steps decode no bin, so the candidates they present are the same in every stalled cycle, and ``dq_ready`` then leaves the address path.
-* Form the forward matches for both raw candidates and let the prediction pick the result, so the slot comparison leaves the path behind the regfile read.
-* Trace the path from the regfile data through the decision into the read address. It passes an adder after the LPS decision, so something in the candidate logic still reads the decoded bin or the new range.
-* Check the level-register path of ``rdec_level_assembly``, which starts at a control register and was not looked at.
+* The read addresses, ``context_go``, ``bypass_go`` and the bin event use the advance condition without the beat stall (``go_step``), see the read-ahead above.
+* The window sizes of both candidates are registered with them (bin loop above).
+* The template of position 15 of the next subblock is registered (read-ahead above), so the first significance context of a subblock no longer needs the gather behind the step register.
+* The first value stage registers the item's pass-1 level and its larger neighbour, which took the level multiplexers and one comparison out of the transform-skip mapping.
+
+The worst endpoints of each group after placement of the present RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Previous RTL (ABC)
+     - Present RTL
+   * - ``dq_ready`` to any register
+     - -324.7 ps
+     - +143.3 ps
+   * - regfile data to the read addresses
+     - -302.4 ps
+     - +238.1 ps
+   * - regfile data to the forward matches
+     - -311.7 ps
+     - +229.6 ps
+   * - step register to the window-size registers, forward matches and read addresses
+     - not reported
+     - -253.4 ps
+   * - step register to ``entry_template``
+     - none
+     - -165.4 ps
+   * - step register to the step register
+     - not reported
+     - -145.4 ps
+   * - ``range`` to the level registers (pass-1 decision)
+     - -271 ps (from a control register)
+     - -109.6 ps
+   * - ``range`` to ``offset`` (bin loop)
+     - not reported
+     - -90.5 ps
+   * - regfile data to ``update_value``
+     - not reported
+     - -44.0 ps
+
+The goal of -56 ps is not met.
+What is left is the depth of the read-ahead itself, about 1,250 ps after placement.
+The deepest chain in a generic gate netlist of the present RTL (71 gates) starts at ``s.xs``, forms the forward subblock position of transform-skip coding, compares it for the last subblock in ``SB_END``, picks the next step, selects the candidate by that step, maps it to its slot and runs the same-regfile check into the read slot.
+The next cuts we see, none of them tried yet:
+
+* Register the next subblock positions (forward and reverse), ``at_end``, ``at_origin`` and the last-subblock compare from the step register. The position never changes on the edge into ``SB_END``, so that step can use the registered values. The back-to-back ``sb_coded_flag`` steps of skipped subblocks cannot, and need the positions after next instead.
+* Move the same-regfile check onto the raw candidates of the cycle before, or compare only the regfile and word bits of the two kinds that can meet.
+* The bin loop is slower inside the whole decoder (-90.5 ps at ``offset``) than in its harness (+30.9 ps), so its placement needs a look as well.
 
 Open items
 ----------
 
-* ``rdec_entropy`` misses the period by 324.7 ps after placement (see the timing above).
+* ``rdec_entropy`` misses the period by 253.4 ps after placement with the top-level synthesis settings (see the timing above).
 * The dense bin rate is bound by the bypass items, which now cost one cycle more each (see the bin rate above).
 * Only the first bubble case of the table is known to occur in the cases; the other two were found by going through the step pairs and have no aimed test.
 * A decode error is raised only for a level above 32,767; the reference model stops on such a level instead of returning.

@@ -66,13 +66,18 @@ module rdec_context_store (
   logic [31:0] init_state [4];
   logic signed [7:0] qp_term;
 
-  // The window size of the selected candidate is looked up while the regfiles read
+  // The window sizes of both candidates are looked up with their addresses and registered
+  logic [3:0] shift_zero_next;
+  logic [3:0] shift_one_next;
+
   rdec_context_table context_table (
     .init_type   (table_type),
     .init_word   (step[5:0]),
     .init_values (init_values),
-    .slot        (state_slot),
-    .shift_index (shift_index)
+    .slot_zero   (read_slot_zero),
+    .slot_one    (read_slot_one),
+    .shift_zero  (shift_zero_next),
+    .shift_one   (shift_one_next)
   );
 
   assign qp_term = $signed({2'b0, qp}) - 8'sd16;
@@ -195,9 +200,14 @@ module rdec_context_store (
 
   // CANDIDATE SELECT AND FORWARD
 
+  logic [3:0] shift_zero;
+  logic [3:0] shift_one;
+
   always_ff @(posedge clk) begin
     slot_zero <= read_slot_zero;
     slot_one <= read_slot_one;
+    shift_zero <= shift_zero_next;
+    shift_one <= shift_one_next;
   end
 
   // The six sources are picked one-hot from registers, so the regfile data meets only an AND-OR.
@@ -223,6 +233,7 @@ module rdec_context_store (
 
   assign state_slot = select ? slot_one : slot_zero;
   assign pick = select ? pick_one : pick_zero;
+  assign shift_index = select ? shift_one : shift_zero;
 
   assign state = ({32{pick[0]}} & bank_read_data[0][31:0]) | ({32{pick[1]}} & bank_read_data[0][63:32])
                  | ({32{pick[2]}} & bank_read_data[1][31:0]) | ({32{pick[3]}} & bank_read_data[1][63:32])

@@ -97,6 +97,21 @@ module rdec_residual_control (
     logic [5:0]  t_diagonal;
   } fsm_t;
 
+  // POSITION MASKS
+  // Built from comparisons rather than shifts: resource sharing merged the shifters of different steps
+  // into one and put the step, bin and advance logic in front of every mask, the read-ahead included.
+  function automatic logic [15:0] one_hot(input logic [3:0] position);
+    for (int k = 0; k < 16; k++) begin
+      one_hot[k] = (position == 4'(k));
+    end
+  endfunction
+
+  function automatic logic [15:0] above(input logic [3:0] position);
+    for (int k = 0; k < 16; k++) begin
+      above[k] = (4'(k) > position);
+    end
+  endfunction
+
   // 4x4 SCAN
   function automatic logic [3:0] raster_of(input logic [3:0] n);
     case (n)
@@ -259,6 +274,8 @@ module rdec_residual_control (
   logic        remainder_valid;
   logic [17:0] remainder_q;
   logic [3:0]  remainder_item;
+  logic [15:0] remainder_base;              // pass-1 level of the item
+  logic [15:0] remainder_prediction;        // larger of the left and above levels
   logic [2:0]  remainder_rice;
   logic        remainder_pass2;
   logic        remainder_after;
@@ -452,7 +469,7 @@ module rdec_residual_control (
   assign item_first = ts_coding ? lowest(items) : highest(items);
   assign item = item_q;
   assign item_any = (items != 16'd0);
-  assign items_after = items & ~(16'd1 << item);
+  assign items_after = items & ~one_hot(item);
 
   function automatic logic remainder_needed(input logic transform_skip, input logic [3:0] position,
                                             input logic [15:0] value, input logic [4:0] pass1_end,
@@ -517,10 +534,35 @@ module rdec_residual_control (
   endfunction
 
   // Position 15 of a new subblock: the subblock's own levels are all zero, so only the entries count.
+  // The template is registered from the entries of the next subblock in the step that leaves for it
+  // (SB_END or a skipped SB_FLAG), with the template write of that step taken in directly.
   logic [16:0] entry_template;
   logic [5:0]  entry_diagonal;
+  logic [67:0] next_row_entry;
+  logic [67:0] next_column_entry;
+  logic [5:0]  next_corner;
+  logic [67:0] template_row;               // template write at the end of a subblock
+  logic [67:0] template_column;
+  logic [67:0] entry_row;
+  logic [67:0] entry_column;
+  logic [5:0]  entry_corner;
+  logic        entry_written;
 
-  assign entry_template = template_of(4'd15, 96'd0, row_entry, column_entry, corner);
+  assign entry_written = (s.step == SB_END) || (s.step == SB_FLAG);
+
+  always_comb begin
+    entry_row = next_row_entry;
+    entry_column = next_column_entry;
+    entry_corner = next_corner;
+    if (entry_written && (next_y == s.ys)) entry_row = template_row;
+    if (entry_written && (next_x == s.xs)) entry_column = template_column;
+    if (entry_written && (next_y != 3'd7) && (next_y + 3'd1 == s.ys)) entry_corner = row_entry[5:0];
+  end
+
+  always_ff @(posedge clk) begin
+    entry_template <= template_of(4'd15, 96'd0, entry_row, entry_column, entry_corner);
+  end
+
   assign entry_diagonal = diagonal_of(s.xs, s.ys, 4'd15);
 
   // Two positions ahead: the template of n - 2 while position n decodes, registered with the step.
@@ -584,7 +626,7 @@ module rdec_residual_control (
   assign ts_current_neighbours = ts_neighbours(s.n, level_nonzero, sign, row_nonzero, column_nonzero, row_entry,
                                                column_entry);
 
-  // Transform-skip levels left and above the item in the value stage, for the level mapping
+  // Transform-skip levels left and above the item in the first value stage, for the level mapping
   logic [15:0] left_level;
   logic [15:0] above_level;
 
@@ -592,7 +634,7 @@ module rdec_residual_control (
     logic [3:0] raster;
     logic [1:0] x;
     logic [1:0] y;
-    raster = raster_of(remainder_item);
+    raster = raster_of(value_item);
     x = raster[1:0];
     y = raster[3:2];
     left_level = (x != 2'd0) ? level[{y, x - 2'd1}] : row_entry[17 * y +: 16];
@@ -704,11 +746,9 @@ module rdec_residual_control (
     logic [15:0] base;
     logic [15:0] prediction;
     logic [18:0] zero_position;
-    logic [3:0]  raster;
-    raster = raster_of(remainder_item);
-    base = level[raster];
+    base = remainder_base;
     remainder = remainder_q;
-    prediction = (left_level > above_level) ? left_level : above_level;
+    prediction = remainder_prediction;
     zero_position = {16'd0, (dec_state < 2'd2) ? 3'd1 : 3'd2} << remainder_rice;
     if (ts_coding) begin
       if (!remainder_after) begin
@@ -729,7 +769,9 @@ module rdec_residual_control (
     item_value = item_value_wide[15:0];
   end
 
-  // First stage: the remainder from its prefix and suffix; second stage: the level
+  // First stage: the remainder from its prefix and suffix, with the item's own level and the larger
+  // neighbour; second stage: the level. Completed items are at least two cycles apart, so the level
+  // written by the second stage of one item is visible to the first stage of the next.
   always_ff @(posedge clk) begin
     if (rst) begin
       remainder_valid <= 1'b0;
@@ -752,6 +794,8 @@ module rdec_residual_control (
     if (remainder_valid) begin
       remainder_q <= remainder_value(value_prefix, value_rice, value_suffix);
       remainder_item <= value_item;
+      remainder_base <= level[raster_of(value_item)];
+      remainder_prediction <= (left_level > above_level) ? left_level : above_level;
       remainder_rice <= value_rice;
       remainder_pass2 <= value_pass2;
       remainder_after <= value_after;
@@ -778,7 +822,7 @@ module rdec_residual_control (
     for (int k = 0; k < 4; k++) begin
       sign_pick[k] = highest(remaining);
       sign_valid[k] = (remaining != 16'd0);
-      if (sign_valid[k]) remaining = remaining & ~(16'd1 << sign_pick[k]);
+      if (sign_valid[k]) remaining = remaining & ~one_hot(sign_pick[k]);
     end
     sign_left = remaining;
   end
@@ -858,7 +902,12 @@ module rdec_residual_control (
   logic value_wait;
 
   assign value_wait = (remainder_valid || value_valid) && ((s.step == SIGN_PREPARE) || (s.step == SB_END));
-  assign go = (s.step != IDLE) && !bubble && !(bits_needed && !bits_ready) && !(emitting && !beat_free) && !value_wait;
+  logic go_step;                            // every condition but the beat stall
+
+  // A step that waits for the beat register decodes no bin and presents the same candidates in every
+  // cycle, so the read addresses and the decoder enables follow go_step and leave dq_ready out.
+  assign go_step = (s.step != IDLE) && !bubble && !(bits_needed && !bits_ready) && !value_wait;
+  assign go = go_step && !(emitting && !beat_free);
   assign decided = s.uses_context && bin;
 
   // Level at the current scan position
@@ -1039,7 +1088,7 @@ module rdec_residual_control (
             default: begin
               position_done = 1'b1;
               value = 3'd2 + {2'b0, s.parity} + {b[0], 1'b0};
-              f.greater = s.greater | ({15'd0, b[0]} << s.n);
+              f.greater = s.greater | ({16{b[0]}} & one_hot(s.n));
             end
           endcase
           if (position_done) begin
@@ -1086,7 +1135,7 @@ module rdec_residual_control (
         end
 
         SIGN_PREPARE: begin
-          if (hide_now && ((nonzero & ~(16'd1 << first_significant)) == 16'd0)) f.step = SB_END;
+          if (hide_now && ((nonzero & ~one_hot(first_significant)) == 16'd0)) f.step = SB_END;
           else if (nonzero == 16'd0) f.step = SB_END;
           else f.step = SIGNS;
         end
@@ -1176,7 +1225,7 @@ module rdec_residual_control (
             TS_GT1_FLAG: begin
               if (b[0]) begin
                 f.step = TS_PAR_FLAG;
-                f.greater = s.greater | (16'd1 << s.n);
+                f.greater = s.greater | one_hot(s.n);
               end else begin
                 position_done = 1'b1;
                 value = 3'd1;
@@ -1222,7 +1271,7 @@ module rdec_residual_control (
           if (b[0] && (s.j != 3'd4)) begin
             f.j = s.j + 3'd1;
           end else begin
-            later = s.greater & ~((16'd2 << s.n) - 16'd1);
+            later = s.greater & above(s.n);
             if ((budget_after >= 11'd4) && (later != 16'd0)) begin
               f.n = lowest(later);
               f.j = 3'd1;
@@ -1410,8 +1459,8 @@ module rdec_residual_control (
   // which keeps the item and Rice logic out of the stall.
   assign bits_needed = s.uses_context || (s.step == ITEMS) || (s.step == SIGNS) || (s.step == LAST_SUFFIX_X)
                        || (s.step == LAST_SUFFIX_Y);
-  assign bypass_go = go && bypass_want;
-  assign context_go = go && s.uses_context;
+  assign bypass_go = go_step && bypass_want;
+  assign context_go = go_step && s.uses_context;
 
   // CONTEXT READ-AHEAD
   logic [7:0] slot_zero;
@@ -1557,7 +1606,7 @@ module rdec_residual_control (
     if (bubble) begin
       read_slot_zero = selected ? raw_one_q : raw_zero_q;
       read_slot_one = read_slot_zero;
-    end else if (!go) begin
+    end else if (!go_step) begin
       read_slot_zero = presented_zero;
       read_slot_one = presented_one;
     end else begin
@@ -1657,7 +1706,7 @@ module rdec_residual_control (
     end else if (go && (s.step == SIGN_PREPARE)) begin
       hidden <= hide_now;
       hidden_raster <= raster_of(first_significant);
-      sign_mask <= hide_now ? (nonzero & ~(16'd1 << first_significant)) : nonzero;
+      sign_mask <= hide_now ? (nonzero & ~one_hot(first_significant)) : nonzero;
     end else if (go && (s.step == SIGNS)) begin
       sign_mask <= sign_left;
     end else if (go && (s.step == SB_END)) begin
@@ -1698,7 +1747,7 @@ module rdec_residual_control (
   assign decode_error = error;
   assign unit_done = go && (s.step == UNIT_END);
   assign busy = (s.step != IDLE);
-  assign bin_event = go && s.uses_context;
+  assign bin_event = context_go;
   assign bubble_event = bubble;
 
   // STORAGE WRITES
@@ -1725,14 +1774,14 @@ module rdec_residual_control (
     if (go) begin
       if (s.step == ITEMS) begin
         if (item_sign_write) begin
-          write_sign_mask = 16'd1 << raster_of(sign_position);
+          write_sign_mask = one_hot(raster_of(sign_position));
           write_sign_value = {16{bypass_bins_q[0]}};
         end
       end else begin
         write_level = level_write[decided];
         write_state = state_write[decided];
         if (sign_write_flag[decided]) begin
-          write_sign_mask = 16'd1 << raster_of(s.n);
+          write_sign_mask = one_hot(raster_of(s.n));
           write_sign_value = {16{bin}};
         end
         if (s.step == SIGNS) begin
@@ -1757,8 +1806,6 @@ module rdec_residual_control (
   assign clear_template = go && (s.step == BLOCK);
 
   // Subblock edges to the template store
-  logic [67:0] template_row;
-  logic [67:0] template_column;
 
   always_comb begin
     template_row = 68'd0;
@@ -1794,6 +1841,9 @@ module rdec_residual_control (
     .next_y            (next_y),
     .next_row_coded    (next_row_coded),
     .next_column_coded (next_column_coded),
+    .next_row_entry    (next_row_entry),
+    .next_column_entry (next_column_entry),
+    .next_corner       (next_corner),
     .write             (go && template_write[decided]),
     .write_coded       (template_coded[decided]),
     .write_row         (template_row),

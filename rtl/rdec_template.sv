@@ -15,6 +15,9 @@ module rdec_template (
   input  logic [2:0]  next_y,
   output logic        next_row_coded,
   output logic        next_column_coded,
+  output logic [67:0] next_row_entry,
+  output logic [67:0] next_column_entry,
+  output logic [5:0]  next_corner,
 
   // WRITE AT THE END OF A SUBBLOCK
   input  logic        write,
@@ -23,35 +26,45 @@ module rdec_template (
   input  logic [67:0] write_column
 );
 
-  logic [67:0] rows [8];
-  logic [67:0] columns [8];
-  logic [5:0]  corners [8];
-  logic [7:0]  rows_coded;
-  logic [7:0]  columns_coded;
+  // The entries are packed so that synthesis keeps them as flip-flops. As arrays they became memories
+  // whose read ports absorbed the subblock position register, which put the template write and the
+  // next step of the current bin in front of every template read.
+  logic [7:0][67:0] rows;
+  logic [7:0][67:0] columns;
+  logic [7:0][5:0]  corners;
+  logic [7:0]       rows_coded;
+  logic [7:0]       columns_coded;
 
   assign row_entry = rows[sb_y];
   assign column_entry = columns[sb_x];
   assign corner = (sb_y == 3'd7) ? 6'd0 : corners[sb_y + 3'd1];
   assign next_row_coded = rows_coded[next_y];
   assign next_column_coded = columns_coded[next_x];
+  assign next_row_entry = rows[next_y];
+  assign next_column_entry = columns[next_x];
+  assign next_corner = (next_y == 3'd7) ? 6'd0 : corners[next_y + 3'd1];
 
   // The corner of a row keeps position 0 of the subblock that the row entry held before, which is
   // the lower right neighbour of the subblock decoded next on the row above.
   always_ff @(posedge clk) begin
     if (clear) begin
-      for (int k = 0; k < 8; k++) begin
-        rows[k] <= 68'd0;
-        columns[k] <= 68'd0;
-        corners[k] <= 6'd0;
-      end
+      rows <= '0;
+      columns <= '0;
+      corners <= '0;
       rows_coded <= 8'd0;
       columns_coded <= 8'd0;
     end else if (write) begin
-      rows[sb_y] <= write_row;
-      columns[sb_x] <= write_column;
-      corners[sb_y] <= rows[sb_y][5:0];
-      rows_coded[sb_y] <= write_coded;
-      columns_coded[sb_x] <= write_coded;
+      for (int k = 0; k < 8; k++) begin
+        if (sb_y == 3'(k)) begin
+          rows[k] <= write_row;
+          corners[k] <= row_entry[5:0];
+          rows_coded[k] <= write_coded;
+        end
+        if (sb_x == 3'(k)) begin
+          columns[k] <= write_column;
+          columns_coded[k] <= write_coded;
+        end
+      end
     end
   end
 

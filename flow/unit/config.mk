@@ -1,7 +1,7 @@
 # ORFS SETTINGS OF THE UNIT TIMING RUNS
 # UNIT (entropy or binloop), RDEC_ROOT and PLATFORM_DIR come from flow/unit/Makefile.
 export PLATFORM = asap7
-RTL = $(RDEC_ROOT)/rtl
+RTL ?= $(RDEC_ROOT)/rtl
 BIN_LOOP_RTL = arith_decoder context_store context_table regfile_64x64 sram_128x64
 ENTROPY_RTL = regfile_64x64 sram_128x64 context_table context_store context_select arith_decoder bitstream \
               entropy_skid template level_assembly residual_control entropy
@@ -25,7 +25,9 @@ export PLACE_DENSITY = 0.60
 endif
 
 # SYNTHESIS
+# Same settings as the top-level synthesis, so the unit figures predict the top-level run.
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -noabc
 export SYNTH_MEMORY_MAX_BITS = 8192
 export ADDER_MAP_FILE =
 

@@ -18,6 +18,10 @@ from model.dequant import scaling_qp  # noqa: E402
 from model.gen_cases import build_case  # noqa: E402
 from model.residual import diag_scan  # noqa: E402
 
+import entropy_cases  # noqa: E402
+
+entropy_cases.register()
+
 
 def subblocks(block):
     levels = block.result.level

@@ -2,15 +2,17 @@
 # Builds the entropy decoder bench and runs it on every case of tests/cases against the reference model.
 set -u
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
-BUILD=$ROOT/build/entropy/unit
+BUILD=${BUILD:-$ROOT/build/entropy/unit}
 STALL=${STALL:-0}
 SEED=${SEED:-1}
 mkdir -p "$BUILD"
 
+# RTL_DIR runs the bench on another copy of the sources
+RTL_DIR=${RTL_DIR:-$ROOT/rtl}
 SOURCES="$ROOT/tb/macros/fakeregfile_64x64.sv $ROOT/tb/macros/fakeram7_128x64.sv"
 for module in regfile_64x64 sram_128x64 context_table context_store context_select arith_decoder bitstream \
               entropy_skid template level_assembly residual_control entropy; do
-  SOURCES="$SOURCES $ROOT/rtl/rdec_$module.sv"
+  SOURCES="$SOURCES $RTL_DIR/rdec_$module.sv"
 done
 SOURCES="$SOURCES $ROOT/tests/unit/rdec_entropy_tb.sv"
 
