@@ -28,9 +28,45 @@ early: $(PLACE_ODB)
 # CI: every step runs, and the last line counts them
 ci:
 	@passed=0; failed=0; \
-	for step in model-test function place check-floorplan early; do \
+	for step in model-test function place check-place check-floorplan early; do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# PLACEMENT GATE
+# The placed database must have no unconstrained endpoint, no constraint that matches nothing,
+# no illegal macro and no unconnected supply pin, in each mode.
+CHECK_PLACE_ODB ?= build/flow/4_place.odb
+CHECK_PLACE_ENV = RDEC_ROOT=$(CURDIR) PLATFORM_DIR=$(CURDIR)/build/platform/asap7
+CHECK_PLACE_TCL = openroad -no_init -no_splash -exit -threads 4 scripts/place_gate/check_place.tcl
+
+.PHONY: check-place check-place-cases
+
+check-place:
+	@test -f $(CHECK_PLACE_ODB) || { echo "check_place: FAIL, no database $(CHECK_PLACE_ODB)"; exit 1; }
+	@mkdir -p build/place_gate
+	@for mode in func shift; do \
+	  $(CHECK_PLACE_ENV) CHECK_ODB=$(CHECK_PLACE_ODB) CHECK_SDC=constraints/rdec_$$mode.sdc CHECK_LOG=build/place_gate/$$mode.log \
+	    timeout 1200 $(CHECK_PLACE_TCL) > build/place_gate/$$mode.log 2>&1; \
+	  status=$$?; \
+	  grep '^check_place' build/place_gate/$$mode.log | sed "s/^/$$mode: /"; \
+	  if [ $$status -ne 0 ] || ! grep -qx 'check_place: PASS' build/place_gate/$$mode.log; then exit 1; fi; \
+	done
+
+# Each bad input must fail for its own reason.
+check-place-cases:
+	@test -f $(CHECK_PLACE_ODB) || { echo "check_place: FAIL, no database $(CHECK_PLACE_ODB)"; exit 1; }
+	@mkdir -p build/place_gate/cases
+	@sed -f tests/cases/place_gate/faults.sed constraints/rdec_func.sdc > build/place_gate/cases/faults.sdc
+	@$(CHECK_PLACE_ENV) CHECK_ODB=$(CHECK_PLACE_ODB) FAULT_ODB=build/place_gate/cases/faults.odb \
+	  timeout 1200 openroad -no_init -no_splash -exit -threads 4 tests/cases/place_gate/faults.tcl > build/place_gate/cases/write.log 2>&1
+	@$(CHECK_PLACE_ENV) CHECK_ODB=build/place_gate/cases/faults.odb CHECK_SDC=build/place_gate/cases/faults.sdc \
+	  CHECK_LOG=build/place_gate/cases/check.log timeout 1200 $(CHECK_PLACE_TCL) > build/place_gate/cases/check.log 2>&1; \
+	  status=$$?; \
+	  for reason in 'constraint matches nothing' 'unconstrained endpoints' 'has orientation R180' 'is unconnected'; do \
+	    if grep -q "$$reason" build/place_gate/cases/check.log; then echo "check_place case: caught '$$reason'"; \
+	    else echo "check_place case: MISSED '$$reason'"; exit 1; fi; \
+	  done; \
+	  test $$status -ne 0

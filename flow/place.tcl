@@ -22,6 +22,14 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $scan_enable \
     -buffer_name scan_en_port_buffer -net_name scan_en_buffered
 estimate_parasitics -placement
 repair_design
+puts "place: before setup repair [format %.0f [worst_slack -max]] ps worst, [format %.0f [total_negative_slack -max]] ps total"
+
+# SETUP REPAIR
+# Repair runs on the global placement with all three flavours free, against SS with ideal
+# clocks. The 20 ps margin covers what legalization and the clock tree usually take back.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 70
+estimate_parasitics -placement
+puts "place: after setup repair [format %.0f [worst_slack -max]] ps worst, [format %.0f [total_negative_slack -max]] ps total"
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -58,7 +66,46 @@ dict for {unit slacks} $by_unit {
 close $summary
 puts [exec cat $flow_build/place_units.txt]
 
+# CELLS, FLAVOURS AND AREA
+set flavours {L 0 R 0 SL 0}
+set cell_count 0
+set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match TAPCELL* [$master getName]]} {
+        set tap_area [expr {$tap_area + $area}]
+    } else {
+        incr cell_count
+        set cell_area [expr {$cell_area + $area}]
+        if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavour]} { dict incr flavours $flavour }
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+set slvt_share [expr {100.0 * [dict get $flavours SL] / $cell_count}]
+set summary [open $flow_build/place_summary.txt w]
+puts $summary [format "worst_slack_ps %.1f" [worst_slack -max]]
+puts $summary [format "tns_ps %.1f" [total_negative_slack -max]]
+puts $summary [format "worst_hold_slack_ps %.1f" [worst_slack -min]]
+puts $summary "cells $cell_count"
+puts $summary "cells_by_flavour LVT [dict get $flavours L] RVT [dict get $flavours R] SLVT [dict get $flavours SL]"
+puts $summary [format "slvt_pct %.1f" $slvt_share]
+puts $summary [format "cell_area_um2 %.1f" $cell_area]
+puts $summary [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+close $summary
+puts [exec cat $flow_build/place_summary.txt]
+if {$slvt_share > 32.0} {
+    error [format "place: SLVT share %.1f%% is over 32%%" $slvt_share]
+}
+
 # STATIC DROP WITH THE PLACED CELLS
+# Buffers and resized cells from the repairs join the supply nets here.
+global_connect
 analyze_drop place
 
 # PICTURE
@@ -67,3 +114,4 @@ save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/
 
 write_db $flow_build/4_place.odb
 write_def $flow_build/4_place.def
+
