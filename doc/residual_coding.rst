@@ -289,7 +289,7 @@ The model then plays the parser's part. It decodes the parser bins, hands each u
    * - ``workload``
      - 17
      - 16
-     - 78
+     - 77
      - 5888
      - 6144
      - the sustained workload below
@@ -301,12 +301,12 @@ The model then plays the parser's part. It decodes the parser bins, hands each u
      - 2311
      - every luma size from 4 to 64 in each direction, with and without chroma, coded flags cycled
    * - ``tools``
-     - 26
-     - 25
-     - 305
-     - 667
-     - 851
-     - transform skip on every component with and without ``ts_rc_off``, joint Cb-Cr in every mode and sign, dependent quantization, sign data hiding, LFNST and MTS flags cleared and kept, escape codes including the 17-one prefix
+     - 32
+     - 31
+     - 327
+     - 715
+     - 899
+     - transform skip on every component with and without ``ts_rc_off``, joint Cb-Cr in every mode and sign, dependent quantization, sign data hiding, LFNST and MTS flags cleared and kept, escape codes including the 17-one prefix, and six dependent-quantization luma blocks with two odd levels far from DC
    * - ``wavefront``
      - 21
      - 13
@@ -343,7 +343,8 @@ The model then plays the parser's part. It decodes the parser bins, hands each u
      - 19
      - three small units for reset and back-pressure runs
 
-All cases together hold 19,774 expected output words.
+These cases together hold 19,870 expected output words.
+The ``narrow`` case of the entropy decoder's unit bench is written by ``tests/unit/entropy_cases.py`` from the same model.
 
 Sustained workload
 ~~~~~~~~~~~~~~~~~~

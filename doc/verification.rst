@@ -48,10 +48,11 @@ Each run prints how many words past the units were taken.
 The transform stand-in returns each coefficient word as the residual word with the same info, in order, 8 cycles after taking it.
 It takes no word while 16 are queued.
 
-The reconstruction sink has three modes.
+The reconstruction sink has four modes.
 The workload measurement keeps ``rec_ready`` high.
 The back-pressure run gives random ready.
 Every other pass holds ``rec_ready`` low until no residual has been taken for 48 cycles, then drains the FIFO, so words go through the FIFO macros.
+The ``registers`` run also takes every word of a case at once except the last, which waits at the port until the bench lets it go.
 
 Checks
 ------
@@ -181,6 +182,7 @@ The ``registers`` run checks:
 * ``axi_irq`` for each enable in ``CONTROL``, and write-one-to-clear of each ``ERROR`` bit and of ``EVENT``, with writes of zeros and without strobes changing nothing,
 * the AXI clock stopped for ten cycles and started again, with a read offered on the SoC's first edge and taken on the second, the first edge of the block's ``axi_clk``,
 * ``STATUS`` polled through ``wavefront`` under the FIFO-filling sink, where bits 1 to 4 must each be seen set and bit 0 never,
+* ``STATUS`` bit 4 while the last word of ``small`` waits at the port with ``rec_ready`` low. The FIFO then holds data only in its output register, with the store, the spare and the hold register empty. Bit 4 must read 0 again once the word has left,
 * the counters after ``malformed`` with random stalls and after ``small``.
 
 Checking the bench
@@ -225,6 +227,36 @@ Each fault must make its run fail.
 
 The unit-cycle bound, the reset checks, the scoreboards and the watchdog were also seen to fail on the design as it stood during development.
 
+Two checks were seen to fail on altered copies of an RTL file, built into the bench in place of the original:
+
+* The ``STATUS`` bit 4 read of the ``registers`` run read 0 when the FIFO's ``nonempty`` looked only at the count of stored words.
+* The last six units of ``tools`` made ``tools`` and both ``backpressure`` runs fail at return 25 when bit 0 of the shift index of ``sig_coeff_flag`` ctxInc 28 was inverted on the first candidate's read port of the context table.
+
+Mutation check
+--------------
+
+The sign-off draws 30 mutants over all modules and needs 26 caught.
+Where a survivor showed a gap in the stimulus, we added traffic for it:
+
+* The FIFO's ``nonempty`` is tested through ``STATUS`` bit 4 with the last word held at the port (``registers``).
+* The ``sig_coeff_flag`` contexts of ``QState`` 3 (ctxInc 24 to 35 for luma) are used only a few times in the other cases. The last six units of ``tools`` are luma blocks of 8x8 to 16x16 under dependent quantization, each with two odd levels on diagonals 7 and above and at most a DC level below. The two odd levels take ``QState`` to 3 and the zeros keep it there, so the empty low-frequency region decodes 43 ``sig_coeff_flag`` bins of ctxInc 28 in the six units, against 2 in the rest of the case.
+
+These survivors of the present draw cannot be caught by any stimulus:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason
+   * - upper half of the ``BIN_COUNT`` counter
+     - shows only after 65,536 context-coded bins, far beyond a run
+   * - test enable of a clock gate in the dequantizer
+     - acts only with ``scan_en`` high
+   * - bit 15 of the sign vector in the left-neighbour select of the transform-skip neighbours (current position)
+     - the select index is 15 only for column 0, where the left neighbour comes from the row entry and the selected bit is dropped
+   * - phase-0 arm of the FIFO head's first macro (``head_offset``)
+     - the head's macro rows are used only by a read issued in a rewind cycle. A rewind follows an offer that the output stage refused, which leaves the spare full and ``ready_q`` low, and a read needs one of them clear. A k-induction run on the FIFO alone, with its macro outputs free, found no state with both.
+
 Design-review coverage
 ----------------------
 
@@ -268,6 +300,6 @@ Not covered
 * Scan shift and ``scan_out`` are not exercised. ``scan_en`` is held at 0.
 * The bench is two-state under Verilator, so the unknown-value checks act only in a four-state simulation.
 * ``BIN_COUNT`` is checked against a known value only in the ``dense`` run, and ``BUBBLE_COUNT`` only at reset and against writes.
-* ``STATUS`` bits 1 to 4 are checked as seen set during traffic and clear when idle, not cycle by cycle.
+* ``STATUS`` bits 1 to 3 are checked as seen set during traffic and clear when idle, not cycle by cycle. Bit 4 is checked in the same way and once more with only the FIFO's output register holding data.
 * In ``isp`` the design returns a group's last unit before its first coefficient word leaves, so the transform's wait never stalls the port. The deadlock case is therefore not reached with the present design.
 * The reconstruction FIFO's cut-through path and its macros are not told apart from outside, so the rewrite of every FIFO word rests on the traffic volume and not on an observation.

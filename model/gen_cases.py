@@ -144,6 +144,24 @@ def case_tools():
     for dep_quant in (0, 1):
         fields = unit_fields(4, 4, dep_quant=dep_quant, sign_hiding=1 - dep_quant, qp_y=4, qp_cb=4, qp_cr=4)
         add_unit(builder, rng, fields, uniform(0.3, large=0.4, escape=0.15))
+
+    # Two odd levels far from the DC take QState to 3, and the zeros below keep it there, so the
+    # sig_coeff_flag contexts of QState 3 adapt over many bins of an empty low-frequency region.
+    def quiet_low(r, comp, log2w, log2h):
+        width = 1 << log2w
+        height = 1 << log2h
+        abs_level, sign = uniform_levels(r, log2w, log2h, 0.0)
+        for row in abs_level:
+            row[:] = [0] * len(row)
+        far = [(x, y) for y in range(height) for x in range(width) if x + y >= 7]
+        for x, y in r.sample(far, 2):
+            abs_level[y][x] = r.choice((1, 1, 3))
+        abs_level[0][0] = r.randrange(4)
+        return abs_level, sign
+
+    for k in range(6):
+        fields = unit_fields(3 + (k & 1), 3 + (k >> 2), chroma=False, dep_quant=1, qp_y=rng.randint(20, 40))
+        add_unit(builder, rng, fields, quiet_low)
     return builder, 0
 
 

@@ -365,11 +365,12 @@ module rdec_tb;
   end
 
   // RECONSTRUCTION SINK
-  typedef enum {SINK_READY, SINK_RANDOM, SINK_FILL} sink_mode_t;
+  typedef enum {SINK_READY, SINK_RANDOM, SINK_FILL, SINK_HOLD_LAST} sink_mode_t;
   sink_mode_t sink_mode = SINK_READY;
   int unsigned sink_random = 11;
   bit sink_draining = 1'b0;
   int sink_idle = 0;
+  bit sink_release = 1'b0;    // lets the last word of the case go in SINK_HOLD_LAST
 
   initial forever begin
     @(posedge clk);
@@ -392,6 +393,8 @@ module rdec_tb;
         rec_ready = random_next(sink_random) % 100 < 55;
       SINK_FILL:
         rec_ready = sink_draining;
+      SINK_HOLD_LAST:
+        rec_ready = sink_release || rec_board.index + 1 < rec_board.count;
     endcase
   end
 
@@ -1021,6 +1024,12 @@ module rdec_tb;
       fail($sformatf("STATUS bits seen during the case %b, expected 11110", status_seen[4:0]));
     check_registers_after_case(case_units);
 
+    // STATUS bit 4 while the FIFO holds only the word waiting at the port
+    core_reset_pulse(8);
+    clear_events();
+    hold_last_word("small");
+    check_registers_after_case(case_units);
+
     // counters against a second small case, with the unit interrupt on
     core_reset_pulse(8);
     axi.expect_write(CONTROL, 32'h0000_0002, 4'hf, "CONTROL unit interrupt");
@@ -1032,6 +1041,34 @@ module rdec_tb;
     axi.expect_write(CONTROL, 32'h0000_0000, 4'hf, "CONTROL");
     rewrite_pass();
     print_read_latency();
+  endtask
+
+  // Every word but the last is taken at once, so the FIFO drains to its output register and the last word
+  // waits there with the store, the spare and the hold register empty.
+  task automatic hold_last_word(string name);
+    logic [31:0] data;
+    logic [1:0] response;
+    int waited;
+    load_case(name);
+    sink_release = 1'b0;
+    sink_mode = SINK_HOLD_LAST;
+    parser.start();
+    waited = 0;
+    while (!(parser.done() && rec_board.index + 1 == rec_board.count && rec_valid && !rec_ready) && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 20000)
+      fail($sformatf("last word of %s never waited at the port: %s", name, progress()));
+    repeat (8) @(posedge clk);
+    axi.read(STATUS, data, response);
+    $display("case %s: STATUS %h with the last word waiting at the port", name, data);
+    if (!data[4])
+      fail($sformatf("STATUS %h with the last word waiting at the port, expected bit 4 set", data));
+    if (!rec_valid || rec_ready)
+      fail("last word left the port before STATUS was read");
+    sink_release = 1'b1;
+    wait_case(1000);
   endtask
 
   task automatic wait_irq(bit expected, string what);
