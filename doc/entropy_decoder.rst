@@ -205,6 +205,25 @@ The value added is the one of the branch being formed, so it does not wait for t
 A new subblock loads the template of position 14 in its ``sb_coded_flag`` cycle, and the last subblock of a block starts from zero because nothing around it is decoded.
 The template of position 15, which the first significance context of a subblock needs, is registered in the step that leaves for the subblock (``SB_END`` or a skipped ``sb_coded_flag``).
 It is formed from the entries of the next subblock, and the template write of that same step is taken in directly where it changes what the next subblock reads (its row entry, its column entry or the corner below its row).
+It is loaded only when the step advances, so a step that waits for bits keeps the template of its own subblock.
+
+The next subblock and the transform-skip neighbours of the current one are not formed from the subblock position in the cycle that needs them.
+These registers are loaded on every advance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Contents
+   * - ``next_x``, ``next_y``, ``next_last``, ``next_right_edge``, ``next_bottom_edge``
+     - the next subblock in coding order, whether it is the last one, and whether it lies on the right or bottom edge of the coded region
+   * - ``at_end``
+     - the current subblock is the last one of transform-skip coding
+   * - ``row_nonzero``, ``row_negative``, ``column_nonzero``, ``column_negative``
+     - transform-skip left and above neighbours of the subblock (nonzero and sign of the four entries)
+
+``SB_END`` is never entered with a new position, so the next-subblock and neighbour registers there follow the current subblock.
+``SB_FLAG`` always is, so a step that leaves ``SB_END`` or ``SB_FLAG`` loads them from the registered next subblock instead, with the template write of the step taken in as for the template of position 15.
 
 Where both candidates fall in different words of one regfile, the candidate of the current context's MPS is read.
 A bubble cycle (``evt_bubble``) follows only when the bin is the LPS, and then the other candidate is read.
@@ -356,11 +375,11 @@ None of the other cases reaches that bypass: with any one of its three terms (ro
      - 0
      - 123
    * - tools
-     - 25
-     - 562
-     - 15,302
+     - 31
+     - 586
+     - 15,659
      - 5
-     - 26,343
+     - 26,836
    * - wavefront
      - 13
      - 61
@@ -443,74 +462,116 @@ Whole decoder
      - 30,651
      - -367.8 ps
      - step register ``s.ys`` through the template gather and the same merged logic into the read addresses and the forward matches
-   * - present RTL, top-level settings
+   * - previous RTL, top-level settings, template of position 15 registered
      - 31,990
      - -253.4 ps
      - step register ``s.xs`` through the next step and the context map into the window-size registers (-253.4 ps), ``pick_zero`` (-248.6 ps) and the read addresses (-244.4 ps)
+   * - next subblock registered
+     - 31,989
+     - -294.8 ps
+     - ``s.ys`` and ``s.xs`` through the template entries of the current subblock and the transform-skip neighbours into the window-size registers, ``pick_zero`` and the read addresses
+   * - present RTL: transform-skip neighbour flags registered as well
+     - 32,737
+     - -134.7 ps
+     - level register ``level[6]`` into the read address (-134.7 ps); block index ``s.block`` into the window-size registers (-134.5 ps); ``s.xs`` into the step register (-121.6 ps)
+   * - block size and level nonzero flags registered as well (not kept)
+     - 32,845
+     - -158.0 ps
+     - scan position ``s.n`` into the window-size registers, ``pick_zero`` and the read addresses
 
-The regfile-to-address and ``dq_ready`` paths of the previous RTL were traced in the netlists of its two runs.
+The regfile-to-address and ``dq_ready`` paths of the runs at -324.7 ps and -367.8 ps were traced in their netlists.
 Both entered the candidate logic itself, long before the final read-address select, for two reasons:
 
 * The template entries of ``rdec_template`` were arrays. Synthesis inferred memories from them and merged the subblock position register (``s.xs``, ``s.ys``) into their read ports, which made the reads transparent to the template write of the same cycle. The write enable (the advance and the decided bin) and the next position after the decision then stood in front of every template read, so ``dq_ready`` and the regfile data reached the candidate addresses. The entries are now packed vectors and stay flip-flops.
 * Resource sharing merged seven ``16'd1 << n`` shifters of different steps (pending item, sign picks, greater-than-3 flags, sign hiding, sign writes) into one, with the step, the decided bin, the advance and ``item_complete`` selecting its input. The merged shifter fed the next step of both candidates. The position masks are now built from comparisons, and a yosys run of the present RTL with the same options shares no cell.
 
 A cone check on the gate netlist of that yosys run finds no combinational path from ``dq_ready`` to the regfile read addresses.
-The other changes since the previous run:
+The other changes of the run at -253.4 ps:
 
 * The read addresses, ``context_go``, ``bypass_go`` and the bin event use the advance condition without the beat stall (``go_step``), see the read-ahead above.
 * The window sizes of both candidates are registered with them (bin loop above).
 * The template of position 15 of the next subblock is registered (read-ahead above), so the first significance context of a subblock no longer needs the gather behind the step register.
 * The first value stage registers the item's pass-1 level and its larger neighbour, which took the level multiplexers and one comparison out of the transform-skip mapping.
 
-The worst endpoints of each group after placement of the present RTL:
+The worst endpoints of each group after placement:
 
 .. list-table::
    :header-rows: 1
 
    * - Paths
      - Previous RTL (ABC)
+     - Previous RTL (top-level settings)
      - Present RTL
    * - ``dq_ready`` to any register
      - -324.7 ps
      - +143.3 ps
+     - +144.2 ps
    * - regfile data to the read addresses
      - -302.4 ps
      - +238.1 ps
+     - +290.0 ps
    * - regfile data to the forward matches
      - -311.7 ps
      - +229.6 ps
+     - +312.1 ps
    * - step register to the window-size registers, forward matches and read addresses
      - not reported
      - -253.4 ps
+     - -134.5 ps
+   * - level registers to the read addresses
+     - not reported
+     - -170.8 ps
+     - -134.7 ps
    * - step register to ``entry_template``
      - none
      - -165.4 ps
+     - -78.4 ps
    * - step register to the step register
      - not reported
      - -145.4 ps
+     - -121.6 ps
    * - ``range`` to the level registers (pass-1 decision)
      - -271 ps (from a control register)
      - -109.6 ps
-   * - ``range`` to ``offset`` (bin loop)
+     - -83.1 ps
+   * - any register to ``offset`` (bin loop)
      - not reported
      - -90.5 ps
-   * - regfile data to ``update_value``
+     - -83.1 ps (from ``bypass_used_q``)
+   * - regfile data or ``select`` to ``update_value``
      - not reported
      - -44.0 ps
+     - -23.8 ps
+
+The previous run was limited by the subblock order.
+``s.xs`` and ``s.ys`` formed the next subblock (forward or reverse diagonal, clipped to the coded region), which then chose the step after ``SB_END``, indexed the coded flags of the template and gave the ``sb_coded_flag`` context, all ahead of the context map.
+Registering the next subblock (first row of the changes below) removed that chain but left a second one at the same depth, so that run alone came out worse (-294.8 ps).
+Its worst path, traced through the fan-in of each gate, read the template entries of the current subblock at ``s.xs`` and ``s.ys``, reduced them to the nonzero flags of the transform-skip neighbours and went on through the sign or significance context into the context map.
+With those flags registered as well the worst slack is -134.7 ps.
+The changes of the present RTL:
+
+* The next subblock, its last-subblock and edge flags, and ``at_end`` are registered (see the read-ahead above).
+* The transform-skip neighbour flags of the subblock (nonzero and sign of the row and column entries) are registered in the same way.
+* ``entry_template`` is loaded only when the step advances. Before, a ``sb_coded_flag`` step that waited for bits reloaded it with the template of the subblock after the next one. None of the cases stalls there, so no test showed this.
+
+A third run also registered the block size and coding (``luma``, ``ts_coding``, the sizes and subblock counts, loaded for the block of the next state) and the nonzero flags of the levels.
+It came out at -158.0 ps with a total negative slack of -105.7 ns against -81.4 ns and was not kept.
+Its worst path starts at the scan position ``s.n``, meets the block sizes in its first gates (the last-prefix comparisons) and then the last position and the bypass bins, so it runs through the select of the next step over all steps.
+In the run kept, no path from ``s.n`` was among the 40 worst endpoints (all below -94 ps). Each variant was run once, so we cannot tell how much of the difference comes from the change and how much from synthesis and placement.
 
 The goal of -56 ps is not met.
-What is left is the depth of the read-ahead itself, about 1,250 ps after placement.
-The deepest chain in a generic gate netlist of the present RTL (71 gates) starts at ``s.xs``, forms the forward subblock position of transform-skip coding, compares it for the last subblock in ``SB_END``, picks the next step, selects the candidate by that step, maps it to its slot and runs the same-regfile check into the read slot.
-The next cuts we see, none of them tried yet:
+The remaining paths all end in the read addresses or the registers beside them, and start at the block index, the level registers and the scan position.
+The next cuts we see, none of them tried:
 
-* Register the next subblock positions (forward and reverse), ``at_end``, ``at_origin`` and the last-subblock compare from the step register. The position never changes on the edge into ``SB_END``, so that step can use the registered values. The back-to-back ``sb_coded_flag`` steps of skipped subblocks cannot, and need the positions after next instead.
-* Move the same-regfile check onto the raw candidates of the cycle before, or compare only the regfile and word bits of the two kinds that can meet.
-* The bin loop is slower inside the whole decoder (-90.5 ps at ``offset``) than in its harness (+30.9 ps), so its placement needs a look as well.
+* Register the block size and coding again, and split the next-step select so that the steps of pass 1 do not share their gates with the last-prefix and last-position steps.
+* Look the window sizes up and run the forward matches for each raw candidate in parallel with the same-regfile check, and select the results with it. The window-size and ``pick_`` registers are the worst endpoints by 5 to 20 ps over the read addresses.
+* The bin loop is slower inside the whole decoder (-83.1 ps at ``offset``) than in its harness (+30.9 ps), so its placement needs a look as well.
 
 Open items
 ----------
 
-* ``rdec_entropy`` misses the period by 253.4 ps after placement with the top-level synthesis settings (see the timing above).
+* ``rdec_entropy`` misses the period by 134.7 ps after placement with the top-level synthesis settings (see the timing above).
+* The bin loop harness was not run again. None of its sources changed.
 * The dense bin rate is bound by the bypass items, which now cost one cycle more each (see the bin rate above).
 * Only the first bubble case of the table is known to occur in the cases; the other two were found by going through the step pairs and have no aimed test.
 * A decode error is raised only for a level above 32,767; the reference model stops on such a level instead of returning.

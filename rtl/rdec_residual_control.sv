@@ -372,40 +372,52 @@ module rdec_residual_control (
 
   // SUBBLOCK ORDER
   // Regular coding walks the diagonal scan backwards, transform skip forwards.
-  logic [2:0] reverse_x;
-  logic [2:0] reverse_y;
-  logic [2:0] forward_x;
-  logic [2:0] forward_y;
-  logic       at_origin;
-  logic       at_end;
-
-  always_comb begin
+  function automatic logic [5:0] follow(input logic [2:0] x, input logic [2:0] y, input logic forward,
+                                        input logic [3:0] columns, input logic [3:0] rows);
     logic [3:0] diagonal;
     logic [3:0] column;
     logic [3:0] row;
-    diagonal = {1'b0, s.xs} + {1'b0, s.ys};
-    column = (diagonal - 4'd1 < sb_columns - 4'd1) ? diagonal - 4'd1 : sb_columns - 4'd1;
-    row = (diagonal + 4'd1 < sb_rows - 4'd1) ? diagonal + 4'd1 : sb_rows - 4'd1;
-    if ((s.xs != 3'd0) && ({1'b0, s.ys} + 4'd1 < sb_rows)) begin
-      reverse_x = s.xs - 3'd1;
-      reverse_y = s.ys + 3'd1;
+    diagonal = {1'b0, x} + {1'b0, y};
+    column = (diagonal - 4'd1 < columns - 4'd1) ? diagonal - 4'd1 : columns - 4'd1;
+    row = (diagonal + 4'd1 < rows - 4'd1) ? diagonal + 4'd1 : rows - 4'd1;
+    if (forward) begin
+      if ((y != 3'd0) && ({1'b0, x} + 4'd1 < columns)) follow = {x + 3'd1, y - 3'd1};
+      else follow = {3'(diagonal + 4'd1 - row), row[2:0]};
     end else begin
-      reverse_x = column[2:0];
-      reverse_y = 3'(diagonal - 4'd1 - column);
+      if ((x != 3'd0) && ({1'b0, y} + 4'd1 < rows)) follow = {x - 3'd1, y + 3'd1};
+      else follow = {column[2:0], 3'(diagonal - 4'd1 - column)};
     end
-    if ((s.ys != 3'd0) && ({1'b0, s.xs} + 4'd1 < sb_columns)) begin
-      forward_x = s.xs + 3'd1;
-      forward_y = s.ys - 3'd1;
-    end else begin
-      forward_y = row[2:0];
-      forward_x = 3'(diagonal + 4'd1 - row);
+  endfunction
+
+  // The next subblock and its edge flags are registered on every advance, so that SB_END and SB_FLAG
+  // find them ready. SB_END is never entered with a new position, so there they follow the current
+  // subblock. SB_FLAG always is, so when a step leaves SB_END or SB_FLAG they follow the registered
+  // next subblock instead, the one the step moves to.
+  logic       moving;
+  logic [5:0] following;
+  logic       next_last;
+  logic       next_right_edge;
+  logic       next_bottom_edge;
+  logic       at_origin;
+  logic       at_end;
+
+  assign moving = (s.step == SB_END) || (s.step == SB_FLAG);
+  assign following = moving ? follow(next_x, next_y, ts_coding, sb_columns, sb_rows)
+                            : follow(s.xs, s.ys, ts_coding, sb_columns, sb_rows);
+
+  always_ff @(posedge clk) begin
+    if (go) begin
+      next_x <= following[5:3];
+      next_y <= following[2:0];
+      next_last <= ({1'b0, following[5:3]} == sb_columns - 4'd1) && ({1'b0, following[2:0]} == sb_rows - 4'd1);
+      next_right_edge <= ({1'b0, following[5:3]} + 4'd1 >= sb_columns);
+      next_bottom_edge <= ({1'b0, following[2:0]} + 4'd1 >= sb_rows);
+      at_end <= moving ? next_last
+                       : ({1'b0, s.xs} == sb_columns - 4'd1) && ({1'b0, s.ys} == sb_rows - 4'd1);
     end
   end
 
   assign at_origin = (s.xs == 3'd0) && (s.ys == 3'd0);
-  assign at_end = ({1'b0, s.xs} == sb_columns - 4'd1) && ({1'b0, s.ys} == sb_rows - 4'd1);
-  assign next_x = ts_coding ? forward_x : reverse_x;
-  assign next_y = ts_coding ? forward_y : reverse_y;
 
   // Coded flags of the next subblock's neighbours; the current one is written only at this edge.
   logic right_of_next_is_current;
@@ -422,17 +434,15 @@ module rdec_residual_control (
   // Levels clipped to 6 bits and nonzero flags, raster order
   logic [95:0] levels6;
   logic [15:0] level_nonzero;
-  logic [3:0]  row_nonzero;
+  logic [3:0]  row_nonzero;                 // transform-skip neighbours of the subblock, registered
+  logic [3:0]  row_negative;
   logic [3:0]  column_nonzero;
+  logic [3:0]  column_negative;
 
   always_comb begin
     for (int r = 0; r < 16; r++) begin
       levels6[6 * r +: 6] = clip6(level[r]);
       level_nonzero[r] = (level[r] != 16'd0);
-    end
-    for (int k = 0; k < 4; k++) begin
-      row_nonzero[k] = (row_entry[17 * k +: 16] != 16'd0);
-      column_nonzero[k] = (column_entry[17 * k +: 16] != 16'd0);
     end
   end
 
@@ -560,7 +570,7 @@ module rdec_residual_control (
   end
 
   always_ff @(posedge clk) begin
-    entry_template <= template_of(4'd15, 96'd0, entry_row, entry_column, entry_corner);
+    if (go) entry_template <= template_of(4'd15, 96'd0, entry_row, entry_column, entry_corner);
   end
 
   assign entry_diagonal = diagonal_of(s.xs, s.ys, 4'd15);
@@ -587,8 +597,8 @@ module rdec_residual_control (
   // Transform-skip neighbours, left and above
   function automatic logic [3:0] ts_neighbours(input logic [3:0] position, input logic [15:0] nonzero,
                                                input logic [15:0] signs, input logic [3:0] row_flags,
-                                               input logic [3:0] column_flags, input logic [67:0] row,
-                                               input logic [67:0] column);
+                                               input logic [3:0] row_signs, input logic [3:0] column_flags,
+                                               input logic [3:0] column_signs);
     logic [3:0] raster;
     logic [1:0] x;
     logic [1:0] y;
@@ -604,14 +614,14 @@ module rdec_residual_control (
       left_negative = signs[{y, x - 2'd1}];
     end else begin
       left_nonzero = row_flags[y];
-      left_negative = row[17 * y + 16];
+      left_negative = row_signs[y];
     end
     if (y != 2'd0) begin
       above_nonzero = nonzero[{y - 2'd1, x}];
       above_negative = signs[{y - 2'd1, x}];
     end else begin
       above_nonzero = column_flags[x];
-      above_negative = column[17 * x + 16];
+      above_negative = column_signs[x];
     end
     ts_neighbours = {left_nonzero, left_negative, above_nonzero, above_negative};
   endfunction
@@ -622,9 +632,29 @@ module rdec_residual_control (
 
   assign ts_pass1 = (s.step == TS_SIG_FLAG) || (s.step == TS_SIGN_FLAG) || (s.step == TS_GT1_FLAG) || (s.step == TS_PAR_FLAG);
   assign ts_next_neighbours = ts_neighbours(ts_pass1 ? s.n + 4'd1 : 4'd0, level_nonzero, sign, row_nonzero,
-                                            column_nonzero, row_entry, column_entry);
-  assign ts_current_neighbours = ts_neighbours(s.n, level_nonzero, sign, row_nonzero, column_nonzero, row_entry,
-                                               column_entry);
+                                            row_negative, column_nonzero, column_negative);
+  assign ts_current_neighbours = ts_neighbours(s.n, level_nonzero, sign, row_nonzero, row_negative, column_nonzero,
+                                               column_negative);
+
+  // The flags follow the subblock like the next position above, from the next subblock's entries with
+  // the template write taken in when the step moves on, which keeps the template read off the read-ahead.
+  always_ff @(posedge clk) begin
+    if (go) begin
+      for (int k = 0; k < 4; k++) begin
+        if (moving) begin
+          row_nonzero[k] <= (entry_row[17 * k +: 16] != 16'd0);
+          row_negative[k] <= entry_row[17 * k + 16];
+          column_nonzero[k] <= (entry_column[17 * k +: 16] != 16'd0);
+          column_negative[k] <= entry_column[17 * k + 16];
+        end else begin
+          row_nonzero[k] <= (row_entry[17 * k +: 16] != 16'd0);
+          row_negative[k] <= row_entry[17 * k + 16];
+          column_nonzero[k] <= (column_entry[17 * k +: 16] != 16'd0);
+          column_negative[k] <= column_entry[17 * k + 16];
+        end
+      end
+    end
+  end
 
   // Transform-skip levels left and above the item in the first value stage, for the level mapping
   logic [15:0] left_level;
@@ -1031,9 +1061,9 @@ module rdec_residual_control (
           if ((s.step == SB_FLAG) && !b[0]) begin
             template_write[b] = 1'b1;
             template_coded[b] = 1'b0;
-            f.xs = reverse_x;
-            f.ys = reverse_y;
-            if ((reverse_x == 3'd0) && (reverse_y == 3'd0)) begin
+            f.xs = next_x;
+            f.ys = next_y;
+            if ((next_x == 3'd0) && (next_y == 3'd0)) begin
               f.step = SB_START;
             end else begin
               f.step = SB_FLAG;
@@ -1153,9 +1183,9 @@ module rdec_residual_control (
               f.step = BLOCK;
               f.block = s.block + 2'd1;
             end else begin
-              f.xs = forward_x;
-              f.ys = forward_y;
-              f.last_sb = ({1'b0, forward_x} == sb_columns - 4'd1) && ({1'b0, forward_y} == sb_rows - 4'd1);
+              f.xs = next_x;
+              f.ys = next_y;
+              f.last_sb = next_last;
               if (f.last_sb && s.infer_sb) f.step = TS_SB_START;
               else f.step = TS_SB_FLAG;
             end
@@ -1164,9 +1194,9 @@ module rdec_residual_control (
               f.step = BLOCK;
               f.block = s.block + 2'd1;
             end else begin
-              f.xs = reverse_x;
-              f.ys = reverse_y;
-              if ((reverse_x == 3'd0) && (reverse_y == 3'd0)) f.step = SB_START;
+              f.xs = next_x;
+              f.ys = next_y;
+              if ((next_x == 3'd0) && (next_y == 3'd0)) f.step = SB_START;
               else f.step = SB_FLAG;
             end
           end
@@ -1508,8 +1538,8 @@ module rdec_residual_control (
         SB_FLAG: begin
           right = right_of_next_is_current ? ((s.step == SB_END) && s.coded) : next_row_coded;
           below = below_of_next_is_current ? ((s.step == SB_END) && s.coded) : next_column_coded;
-          if ({1'b0, next_x} + 4'd1 >= sb_columns) right = 1'b0;
-          if ({1'b0, next_y} + 4'd1 >= sb_rows) below = 1'b0;
+          if (next_right_edge) right = 1'b0;
+          if (next_bottom_edge) below = 1'b0;
           c.kind = CODED;
           c.increment = {6'd0, right || below} + (luma ? 7'd0 : 7'd2);
         end
