@@ -147,17 +147,25 @@ The FIFO offers at most one word a cycle to this buffer, chosen in this order:
 A word from the macros that finds the buffer full is read again, as in the coefficient buffer.
 A cut-through word never finds it full, because it is only offered while the spare is free.
 
+The read pointer moves back to the head in the cycle after such a refusal (a rewind), and the word is read again from there in a later cycle.
+A read is never issued in the rewind cycle itself.
+The refusal leaves the spare full and ``ready_q`` low, while a read needs one of them clear.
+This was proved by k-induction on the FIFO alone.
+The read address therefore always comes from the read pointer, and the FIFO has no address path from the head to the macros.
+
 Words go into the macros only while the spare is full, that is while reconstruction holds back.
 Reads have priority, and the return stalls (and ``xfm_res_ready`` falls) in any cycle in which a word can neither cut through nor be written.
 Once reconstruction takes words again the macros drain and cut-through resumes.
 Writing whenever no read is pending would leave the FIFO alternating reads and writes at half rate for the rest of the stream.
 
 The FIFO's control runs on flags rather than on the count after the current commit.
-The count register is decoded for empty, one word and full, the head is kept together with its successor, and each bank's row and part are decoded from the head, the read pointer and the tail in parallel.
-The late read decision then only selects among them.
+The count register is decoded for empty, one word and full, and the head is kept together with its successor.
+The read pointer and the read index are compared with both the head and its successor, and the late commit only selects between the two results.
+Each bank's row and part are decoded from the read pointer and the tail in parallel, and the late read decision only selects between them.
 
 The macros carry no word info.
 A queue of up to eight runs keeps the info of the next word of each stored stretch of one block, and stepping that info in raster order gives the info of the following words.
+The head run is held in its own register, which steps in place, so the end-of-block flag of the head needs no 8-to-1 mux and the queue entries are written only when a run is opened.
 
 Joint Cb-Cr rule
 ~~~~~~~~~~~~~~~~
@@ -256,6 +264,39 @@ We therefore took the chains out of the late-arriving and deep cycles rather tha
 
 The 14 unnamed flip-flops at -769 ps are taken to be entropy-decoder registers that lost their names in synthesis.
 Two of them share their D net with ``entropy.control.s[53]`` and ``s[57]``, and their worst path starts at ``entropy.control.skip_flags``.
+
+The next placement (with ``repair_timing``) left the datapath with the chain behind the reconstruction FIFO's registered ready and a few paths at the ends of other stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Worst slack
+     - Cause
+     - Change
+   * - reconstruction FIFO
+     - -195.7 ps
+     - ``run_head`` (fanout 181) selected the head run through an 8-to-1 mux, whose end-of-block flag entered ``run_pop`` and the info stepping, and from there ``in_ready`` and ``rec_info``
+     - the head run is a register of its own, and ``run_head`` only selects the next run for a pop
+   * - reconstruction FIFO
+     - -91 ps
+     - ``read_here`` and ``read_at_head`` compared the read index and the read pointer with a head chosen by the late commit, and ``read_here`` then selected 280 bits of candidate
+     - both compares are made from registers and the commit selects one result, and the head's rewind arm of the read address went (above)
+   * - residual return
+     - -98.1 ps
+     - the transform-skip shift and rounding constant were decoded from the block size in front of the 256-bit rounding adders
+     - both are decoded when the block is loaded and kept in registers
+   * - residual return, coefficient buffer
+     - -63 ps, -93.3 ps
+     - the FIFO's ``in_ready`` reaches ``take``, the walk registers, the unit queue and, through ``res_taken``, the buffer's outstanding count, so the head mux above was part of these paths too
+     - shortened by the FIFO changes
+   * - coefficient buffer
+     - -81.5 ps
+     - the launch condition and ``slice_expected`` compared serial numbers with ``commit_serial + took``
+     - each is compared with ``commit_serial`` and its successor from registers, and ``took`` selects the result
+
+Eight of the nine unnamed flip-flops that fail (worst -128.8 ps) start at the entropy decoder's context register files and drive only ``entropy.control`` and ``entropy.contexts``.
+The ninth (-18.4 ps) loads the residual return's walk registers and lies on the FIFO ready chain above.
 
 The pipeline figures after these changes:
 

@@ -231,6 +231,8 @@ module rdec_coef_buffer (
   // Launch conditions
   logic [3:0] commit_serial;
   logic [3:0] commit_next;
+  logic [3:0] commit_up;
+  logic       took;
   logic       last_launch_ts;
   logic [9:0] outstanding;
   logic       drained;
@@ -247,7 +249,14 @@ module rdec_coef_buffer (
 
   // Only a launch that announces its unit needs room in the return's unit queue
   assign unit_start = word_first & block_unit_first & (position_ordinal == announce_ordinal);
-  assign drained = position_serial == commit_next;
+  // Both compares come from registers, and the late take only selects one
+  logic serial_at_commit;
+  logic serial_past_commit;
+
+  assign serial_at_commit = position_serial == commit_serial;
+  assign commit_up = commit_serial + 4'd1;
+  assign serial_past_commit = position_serial == commit_up;
+  assign drained = took ? serial_past_commit : serial_at_commit;
   assign launch_wait = ((block_ts != last_launch_ts) & ~drained)
                      | (block_ts & (outstanding != 10'd0))
                      | (unit_start & ~unit_space);
@@ -535,7 +544,12 @@ module rdec_coef_buffer (
   logic slice_expected;
   logic port_valid;
 
-  assign slice_expected = slice_valid & (slice_serial == commit_next);
+  logic slice_at_commit;
+  logic slice_past_commit;
+
+  assign slice_at_commit = slice_serial == commit_serial;
+  assign slice_past_commit = slice_serial == commit_up;
+  assign slice_expected = slice_valid & (took ? slice_past_commit : slice_at_commit);
   assign ts_valid = slice_expected & slice_ts;
   assign ts_data = slice_data;
   assign ts_info = slice_info;
@@ -565,7 +579,6 @@ module rdec_coef_buffer (
   logic        expected_q;
   logic        expected_ts_q;
   logic [25:0] expected_position;
-  logic        took;
 
   always_ff @(posedge clk) begin
     ready_q <= xfm_coef_ready;
@@ -585,7 +598,7 @@ module rdec_coef_buffer (
 
   assign took = expected_q & (expected_ts_q ? ts_ready_q : (ready_q | ~port_valid_q));
   assign rewind = expected_q & ~took;
-  assign commit_next = commit_serial + 4'(took);
+  assign commit_next = took ? commit_up : commit_serial;
   assign commit_release = took & expected_position[21];
   assign commit_half = expected_position[0];
   assign coef_stall = port_valid_q & ~ready_q;

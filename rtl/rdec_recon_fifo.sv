@@ -151,11 +151,13 @@ module rdec_recon_fifo (
   // and later words of the block follow in raster order.
   logic [24:0] runs [8];    // last block of unit, info
   logic [2:0]  run_head;
+  logic [2:0]  run_head_up;  // run_head + 1
   logic [2:0]  run_tail;
   logic [3:0]  run_count;
   logic        tail_open;
 
-  logic [24:0] head_run;
+  logic [24:0] head_run;     // copy of runs[run_head]
+  logic [24:0] next_run;
   logic [23:0] head_info;
   logic        head_block_end;
   logic [3:0]  head_xs_last;
@@ -167,7 +169,6 @@ module rdec_recon_fifo (
   logic        run_pop;
   logic        run_step;
 
-  assign head_run = runs[run_head];
   assign head_info = head_run[23:0];
   assign head_block_end = head_info[17];
   assign head_xs_last = 4'((5'd1 << (head_info[12:10] - 3'd2)) - 5'd1);
@@ -177,6 +178,7 @@ module rdec_recon_fifo (
   assign stepped_end = (stepped_xs == head_xs_last) & (stepped_ys == head_ys_last);
   assign stepped_info = {head_info[23:19], stepped_end & head_run[24], stepped_end, 1'b0,
                          head_info[15:10], stepped_ys, stepped_xs, head_info[1:0]};
+  assign next_run = runs[run_head_up];
   assign run_pop = commit_read & (head_block_end | count_empty_now);
   assign run_step = commit_read & ~run_pop;
 
@@ -206,17 +208,18 @@ module rdec_recon_fifo (
     end
   end
 
-  logic [18:0] read_from;
-  logic        unread;
-
-  // A rewind only happens without a commit, so it restarts from the head itself.
+  // A rewind follows a refused offer, which leaves the spare full and ready_q low, so no read is
+  // issued in a rewind cycle and the read always starts from the read pointer.
+  logic unread;
   logic read_at_tail;
   logic read_at_head;
+  logic pointer_at_head;
+  logic pointer_at_step;
 
-  assign read_from = rewind ? head : read_pointer;
-  assign read_at_tail = rewind ? (head[18:10] == tail[18:10]) : (read_pointer[18:10] == tail[18:10]);
-  assign read_at_head = rewind | (commit_read ? (read_pointer[18:10] == head_step[18:10])
-                                              : (read_pointer[18:10] == head[18:10]));
+  assign pointer_at_head = read_pointer[18:10] == head[18:10];
+  assign pointer_at_step = read_pointer[18:10] == head_step[18:10];
+  assign read_at_tail = read_pointer[18:10] == tail[18:10];
+  assign read_at_head = commit_read ? pointer_at_step : pointer_at_head;
   assign unread = ~read_at_tail | (count_full_now & read_at_head);
   assign read = ~joint_fill & unread & ~count_empty_now & (~spare_valid | ready_q);
   assign write_new_run = ~tail_open_now | run_none_now;
@@ -247,7 +250,13 @@ module rdec_recon_fifo (
     end
   end
 
-  assign read_here = read_pending & (commit_read ? (read_index_q == head_step[18:10]) : (read_index_q == head[18:10]));
+  // Both compares come from registers and the late commit only selects one
+  logic index_at_head;
+  logic index_at_step;
+
+  assign index_at_head = read_index_q == head[18:10];
+  assign index_at_step = read_index_q == head_step[18:10];
+  assign read_here = read_pending & (commit_read ? index_at_step : index_at_head);
 
   logic [1:0] offer;
 
@@ -259,7 +268,7 @@ module rdec_recon_fifo (
     end else if (read_here && !joint_fill) begin
       offer = OFFER_READ;
       candidate_data = read_word;
-      candidate_info = run_step ? stepped_info : (run_pop ? runs[run_head + 3'd1][23:0] : head_info);
+      candidate_info = run_step ? stepped_info : (run_pop ? next_run[23:0] : head_info);
     end else if (cut) begin
       offer = OFFER_CUT;
       candidate_data = in_data;
@@ -295,6 +304,7 @@ module rdec_recon_fifo (
       hold_valid <= 1'b0;
       joint_fill <= 1'b0;
       run_head <= 3'd0;
+      run_head_up <= 3'd1;
       run_tail <= 3'd0;
       run_count <= 4'd0;
       tail_open <= 1'b0;
@@ -312,7 +322,7 @@ module rdec_recon_fifo (
         count <= count_down;
       end
       if (read) begin
-        read_pointer <= rewind ? head_step : read_step;
+        read_pointer <= read_step;
       end else if (rewind) begin
         read_pointer <= head;
       end
@@ -327,7 +337,10 @@ module rdec_recon_fifo (
       if (cut && in_joint) begin
         joint_fill <= ~in_info[17];
       end
-      run_head <= run_head + 3'(run_pop);
+      if (run_pop) begin
+        run_head <= run_head_up;
+        run_head_up <= run_head_up + 3'd1;
+      end
       run_count <= run_count_now + {3'd0, (write | write_second) & write_new_run};
       if (write || write_second) begin
         run_tail <= run_tail + 3'(write_new_run);
@@ -338,12 +351,24 @@ module rdec_recon_fifo (
     end
   end
 
+  // The head run is kept apart from the queue, and a step only changes the copy
+  logic [24:0] new_run;
+
+  assign new_run = write ? {in_last_block, in_info} : {1'b1, in_second_info};
+
   always_ff @(posedge clk) begin
-    if (run_step) begin
-      runs[run_head] <= {head_run[24], stepped_info};
-    end
     if ((write || write_second) && write_new_run) begin
-      runs[run_tail] <= write ? {in_last_block, in_info} : {1'b1, in_second_info};
+      runs[run_tail] <= new_run;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((write || write_second) && run_none_now) begin
+      head_run <= new_run;
+    end else if (run_pop) begin
+      head_run <= next_run;
+    end else if (run_step) begin
+      head_run <= {head_run[24], stepped_info};
     end
   end
 
@@ -368,20 +393,16 @@ module rdec_recon_fifo (
   logic [8:0]   access_index;
   logic [1:0]   access_phase;
   logic [255:0] write_word;
-  logic [2:0]   head_offset;
   logic [2:0]   pointer_offset;
   logic [2:0]   tail_offset;
-  logic [7:0]   head_row_up;
   logic [7:0]   pointer_row_up;
   logic [7:0]   tail_row_up;
 
-  assign access_index = read ? read_from[18:10] : tail[18:10];
-  assign access_phase = read ? read_from[1:0] : tail[1:0];
+  assign access_index = read ? read_pointer[18:10] : tail[18:10];
+  assign access_phase = read ? read_pointer[1:0] : tail[1:0];
   assign write_word = in_joint ? in_second_data : in_data;
-  assign head_offset = phase_offset(head[1:0]);
   assign pointer_offset = phase_offset(read_pointer[1:0]);
   assign tail_offset = phase_offset(tail[1:0]);
-  assign head_row_up = head[9:2] + 8'd1;
   assign pointer_row_up = read_pointer[9:2] + 8'd1;
   assign tail_row_up = tail[9:2] + 8'd1;
 
@@ -391,20 +412,16 @@ module rdec_recon_fifo (
   end
 
   for (genvar m = 0; m < 6; m++) begin : bank
-    logic [2:0]  head_part;
     logic [2:0]  pointer_part;
     logic [2:0]  tail_part;
-    logic [7:0]  head_row;
     logic [7:0]  pointer_row;
     logic [7:0]  tail_row;
     logic        used;
     logic [7:0]  row;
     logic [63:0] write_part;
 
-    assign head_part = 3'((m + 6 - 32'(head_offset)) % 6);
     assign pointer_part = 3'((m + 6 - 32'(pointer_offset)) % 6);
     assign tail_part = 3'((m + 6 - 32'(tail_offset)) % 6);
-    assign head_row = (3'(m) < head_offset) ? head_row_up : head[9:2];
     assign pointer_row = (3'(m) < pointer_offset) ? pointer_row_up : read_pointer[9:2];
     assign tail_row = (3'(m) < tail_offset) ? tail_row_up : tail[9:2];
 
@@ -412,9 +429,6 @@ module rdec_recon_fifo (
       if (!read) begin
         used = tail_part < 3'd4;
         row = tail_row;
-      end else if (rewind) begin
-        used = head_part < 3'd4;
-        row = head_row;
       end else begin
         used = pointer_part < 3'd4;
         row = pointer_row;

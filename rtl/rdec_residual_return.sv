@@ -158,6 +158,8 @@ module rdec_residual_return (
   logic        walk_ts;
   logic        walk_block_last;
   logic        walk_later_ts;     // every later block of the unit is transform-skipped
+  logic [2:0]  walk_ts_half;
+  logic [2:0]  walk_ts_round;
 
   logic        row_end;
   logic        block_end;
@@ -210,6 +212,21 @@ module rdec_residual_return (
   assign next_log2w = (next_comp == 2'd0) ? next_record[2:0] : next_record[2:0] - 3'd1;
   assign next_log2h = (next_comp == 2'd0) ? next_record[5:3] : next_record[5:3] - 3'd1;
 
+  // Transform-skip shift and rounding of the next block
+  logic [2:0] next_ts_half;
+  logic [2:0] next_ts_round;
+
+  assign next_ts_half = 3'((4'(next_log2w) + 4'(next_log2h)) >> 1);
+
+  always_comb begin
+    case (next_ts_half)
+      3'd2:    next_ts_round = 3'd4;
+      3'd3:    next_ts_round = 3'd2;
+      3'd4:    next_ts_round = 3'd1;
+      default: next_ts_round = 3'd0;
+    endcase
+  end
+
   // STAGE CONTROL
   logic advance;
   logic stage_valid;
@@ -249,6 +266,8 @@ module rdec_residual_return (
       walk_ts <= next_record[5'd8 + 5'(next_comp)];
       walk_block_last <= (next_comp == 2'd0) ? ~next_record[7] : (next_record[11] | (next_comp == 2'd2));
       walk_later_ts <= next_later_ts;
+      walk_ts_half <= next_ts_half;
+      walk_ts_round <= next_ts_round;
     end else if (take) begin
       walk_xs <= row_end ? 4'd0 : walk_xs + 4'd1;
       walk_ys <= row_end ? walk_ys + 4'd1 : walk_ys;
@@ -259,20 +278,8 @@ module rdec_residual_return (
   // A bypass word is scaled on its way from the coefficient buffer, which leaves the output stage
   // only the joint Cb-Cr expansion. tsShift is 5 + half the size sum (2 to 6), and
   // ((d << tsShift) + 512) >> 10 is a rounded right shift by 3 to 1, no shift or a left shift by 1.
-  logic [2:0]   ts_half;
-  logic [2:0]   ts_round;
+  // The shift and the rounding constant are decoded when the block is loaded.
   logic [255:0] ts_scaled;
-
-  assign ts_half = 3'((4'(walk_log2w) + 4'(walk_log2h)) >> 1);
-
-  always_comb begin
-    case (ts_half)
-      3'd2:    ts_round = 3'd4;
-      3'd3:    ts_round = 3'd2;
-      3'd4:    ts_round = 3'd1;
-      default: ts_round = 3'd0;
-    endcase
-  end
 
   for (genvar k = 0; k < 16; k++) begin : ts_sample
     logic signed [15:0] coefficient;
@@ -280,10 +287,10 @@ module rdec_residual_return (
     logic signed [16:0] residual;
 
     assign coefficient = ts_data[16 * k +: 16];
-    assign rounded = 17'(coefficient) + 17'(ts_round);
+    assign rounded = 17'(coefficient) + 17'(walk_ts_round);
 
     always_comb begin
-      case (ts_half)
+      case (walk_ts_half)
         3'd2:    residual = rounded >>> 3;
         3'd3:    residual = rounded >>> 2;
         3'd4:    residual = rounded >>> 1;
