@@ -140,8 +140,13 @@ Each state takes half of a regfile word and is written with the mask.
    * - 31:30
      - zero
 
-The window sizes (``shiftIdx``) of both candidates are looked up in ``rdec_context_table`` from their read addresses and registered next to the slots.
+The window sizes (``shiftIdx``) of both candidates are looked up in ``rdec_context_table`` and registered next to the slots.
 The decided bin then picks one of two registered sizes, as it picks the source of the state, and the table is off the bin loop.
+The residual control hands the store both raw candidates of the context map, the selects of the same-regfile check and the held slots of a bubble or a waiting step.
+The window sizes and the forward matches are formed for all four slots at once, and only the selects come after the check, so the table and the slot comparisons do not wait for it.
+The read address of each regfile is taken from the raw candidates without the word comparison.
+Where both fall in one regfile, the first candidate is read unless the second is context-coded and either the first is not or the MPS predicts it.
+If the two share a word, either address reads it, and if they do not, this is the candidate of the conflict rule below.
 A state is written one cycle after its bin from the update register.
 The next bin of the same context takes it from the update register, and the bin after that from the write register, because a read on the edge of the write returns the old word.
 The source of the state (four regfile halves and the two registers) is decided on the edge that presents the addresses and kept one-hot in registers, so the regfile data meets a single AND-OR.
@@ -470,7 +475,7 @@ Whole decoder
      - 31,989
      - -294.8 ps
      - ``s.ys`` and ``s.xs`` through the template entries of the current subblock and the transform-skip neighbours into the window-size registers, ``pick_zero`` and the read addresses
-   * - present RTL: transform-skip neighbour flags registered as well
+   * - transform-skip neighbour flags registered as well
      - 32,737
      - -134.7 ps
      - level register ``level[6]`` into the read address (-134.7 ps); block index ``s.block`` into the window-size registers (-134.5 ps); ``s.xs`` into the step register (-121.6 ps)
@@ -478,6 +483,14 @@ Whole decoder
      - 32,845
      - -158.0 ps
      - scan position ``s.n`` into the window-size registers, ``pick_zero`` and the read addresses
+   * - RTL at -134.7 ps with the candidate lookups before the same-regfile check
+     - 33,300
+     - -147.3 ps
+     - level registers through the item mask, the priority encoder and the level select into ``item_remainder_q`` (-147.3 ps); block index into the window-size registers (-109.6 ps)
+   * - present RTL: remainder condition formed at every position as well
+     - 33,562
+     - -94.5 ps
+     - regfile data through the pass-1 decision into the level registers (-94.5 ps); block index ``s.block`` into the window-size registers (-89.7 ps) and ``pick_zero`` (-87.7 ps)
 
 The regfile-to-address and ``dq_ready`` paths of the runs at -324.7 ps and -367.8 ps were traced in their netlists.
 Both entered the candidate logic itself, long before the final read-address select, for two reasons:
@@ -501,7 +514,7 @@ The worst endpoints of each group after placement:
    * - Paths
      - Previous RTL (ABC)
      - Previous RTL (top-level settings)
-     - Present RTL
+     - RTL at -134.7 ps
    * - ``dq_ready`` to any register
      - -324.7 ps
      - +143.3 ps
@@ -548,7 +561,7 @@ The previous run was limited by the subblock order.
 Registering the next subblock (first row of the changes below) removed that chain but left a second one at the same depth, so that run alone came out worse (-294.8 ps).
 Its worst path, traced through the fan-in of each gate, read the template entries of the current subblock at ``s.xs`` and ``s.ys``, reduced them to the nonzero flags of the transform-skip neighbours and went on through the sign or significance context into the context map.
 With those flags registered as well the worst slack is -134.7 ps.
-The changes of the present RTL:
+The changes of the RTL at -134.7 ps:
 
 * The next subblock, its last-subblock and edge flags, and ``at_end`` are registered (see the read-ahead above).
 * The transform-skip neighbour flags of the subblock (nonzero and sign of the row and column entries) are registered in the same way.
@@ -559,19 +572,88 @@ It came out at -158.0 ps with a total negative slack of -105.7 ns against -81.4 
 Its worst path starts at the scan position ``s.n``, meets the block sizes in its first gates (the last-prefix comparisons) and then the last position and the bypass bins, so it runs through the select of the next step over all steps.
 In the run kept, no path from ``s.n`` was among the 40 worst endpoints (all below -94 ps). Each variant was run once, so we cannot tell how much of the difference comes from the change and how much from synthesis and placement.
 
-The goal of -56 ps is not met.
-The remaining paths all end in the read addresses or the registers beside them, and start at the block index, the level registers and the scan position.
+Candidate lookups and remainder condition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run at -134.7 ps ended in the read addresses, the window-size registers and the ``pick_`` registers, all behind the slot select of the same-regfile check.
+The check compares the words of both candidates, and the select, the table lookup (or the forward match) and the regfile select of the address then came in series after it.
+We moved the lookups and matches in front of the select and formed the regfile addresses from the raw candidates (see the context store above).
+The slot registers and ``presented_*`` still take the selected slot, but they are not read in the same cycle.
+That run came out at -147.3 ps, but the read-address, window-size and ``pick_`` groups had all moved by 19 to 31 ps, and the step register group by 42 ps.
+Its new worst path was the first cycle of the bypass items, where the level nonzero flags form the item mask, the priority encoder picks the first item, and the level at that position is selected and compared against 2 or 10.
+The same endpoint was at -105.6 ps before, so most of that loss is placement noise on a path that was already long.
+The remainder condition is now formed for every position in parallel and only picked by the first item, which takes the level select and the comparisons off the encoder.
+
+Worst slack of each group after placement, reported from the placed databases by ``flow/unit/groups.tcl`` (run with the settings of ``timing.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - RTL at -134.7 ps
+     - Candidate lookups
+     - Present RTL
+   * - regfile read addresses
+     - -134.7 ps
+     - -103.3 ps
+     - -71.7 ps
+   * - window-size registers
+     - -134.5 ps
+     - -109.6 ps
+     - -89.7 ps
+   * - ``pick_`` registers
+     - -126.8 ps
+     - -108.5 ps
+     - -87.7 ps
+   * - step register
+     - -121.6 ps
+     - -79.5 ps
+     - -64.8 ps
+   * - ``item_remainder_q``
+     - -105.6 ps
+     - -147.3 ps
+     - -47.9 ps
+   * - ``rice_q``
+     - -85.2 ps
+     - -102.2 ps
+     - -74.0 ps
+   * - level registers
+     - -94.3 ps
+     - -74.7 ps
+     - -94.5 ps
+   * - ``offset``
+     - -83.1 ps
+     - -70.4 ps
+     - -80.1 ps
+   * - ``entry_template``
+     - -78.4 ps
+     - -46.7 ps
+     - -35.4 ps
+   * - ``update_value``
+     - -23.8 ps
+     - -28.4 ps
+     - -50.2 ps
+   * - total negative slack
+     - -81.4 ns
+     - -68.4 ns
+     - -64.1 ns
+
+Each run was made once.
+The groups the changes aimed at (read addresses, window sizes, ``pick_``, ``item_remainder_q``) improved in both steps, while the level registers, ``offset`` and ``update_value`` moved by up to 26 ps with no change to their logic.
+The bin rate and the bubble counts of every case are unchanged.
+
+The goal of -56 ps is not met, and the present RTL misses it by 38.5 ps.
+The worst paths now start at the regfile data (pass-1 decision into the level registers and ``offset``) and at the block index ``s.block`` (window sizes, forward matches, read addresses).
 The next cuts we see, none of them tried:
 
-* Register the block size and coding again, and split the next-step select so that the steps of pass 1 do not share their gates with the last-prefix and last-position steps.
-* Look the window sizes up and run the forward matches for each raw candidate in parallel with the same-regfile check, and select the results with it. The window-size and ``pick_`` registers are the worst endpoints by 5 to 20 ps over the read addresses.
-* The bin loop is slower inside the whole decoder (-83.1 ps at ``offset``) than in its harness (+30.9 ps), so its placement needs a look as well.
+* Register the block size and coding again, and split the next-step select so that the steps of pass 1 do not share their gates with the last-prefix and last-position steps. The block index is now the start of the worst read-ahead paths.
+* The bin loop is slower inside the whole decoder (-80.1 ps at ``offset``, -94.5 ps at the level registers) than in its harness (+30.9 ps), so its placement needs a look as well.
 
 Open items
 ----------
 
-* ``rdec_entropy`` misses the period by 134.7 ps after placement with the top-level synthesis settings (see the timing above).
-* The bin loop harness was not run again. None of its sources changed.
+* ``rdec_entropy`` misses the period by 94.5 ps after placement with the top-level synthesis settings (see the timing above), so the goal of -56 ps is not met.
+* The bin loop harness was not run again. The context store ports changed, so the harness now drives the new candidate and select ports from its slot registers; it was only compiled (Icarus).
 * The dense bin rate is bound by the bypass items, which now cost one cycle more each (see the bin rate above).
 * Only the first bubble case of the table is known to occur in the cases; the other two were found by going through the step pairs and have no aimed test.
 * A decode error is raised only for a level above 32,767; the reference model stops on such a level instead of returning.

@@ -11,7 +11,12 @@ module rdec_context_select (
   output logic [7:0] slot_one,
   output logic [7:0] raw_zero,
   output logic [7:0] raw_one,
-  output logic       conflict
+  output logic       conflict,
+  output logic [7:0] candidate_zero,
+  output logic [7:0] candidate_one,
+  output logic       zero_from_one,         // slot_zero is candidate_one
+  output logic       one_from_zero,         // slot_one is candidate_zero
+  output logic       prefer_one             // candidate_one wins a regfile both fall in
 );
 
   // Syntax element kinds
@@ -49,9 +54,6 @@ module rdec_context_select (
   endfunction
 
   // READ-AHEAD
-  logic [7:0] candidate_zero;
-  logic [7:0] candidate_one;
-
   assign candidate_zero = slot_of(kind_zero, increment_zero);
   assign candidate_one = slot_of(kind_one, increment_one);
   assign raw_zero = coded_zero ? candidate_zero : candidate_one;
@@ -59,13 +61,13 @@ module rdec_context_select (
   assign conflict = coded_zero && coded_one && (candidate_zero[7] == candidate_one[7])
                     && (candidate_zero[6:1] != candidate_one[6:1]);
 
-  always_comb begin
-    slot_zero = raw_zero;
-    slot_one = raw_one;
-    if (conflict) begin
-      slot_zero = predict ? raw_one : raw_zero;
-      slot_one = slot_zero;
-    end
-  end
+  // The selects are also given apart, so the context store can look up both candidates before
+  // the same-regfile check settles. prefer_one needs no word comparison because a read of the same
+  // word returns both candidates.
+  assign zero_from_one = !coded_zero || (conflict && predict);
+  assign one_from_zero = !coded_one || (conflict && !predict);
+  assign prefer_one = coded_one && (!coded_zero || predict);
+  assign slot_zero = zero_from_one ? candidate_one : candidate_zero;
+  assign slot_one = one_from_zero ? candidate_zero : candidate_one;
 
 endmodule

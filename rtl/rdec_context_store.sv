@@ -5,8 +5,14 @@ module rdec_context_store (
 
   // READ-AHEAD
   input  logic        read_valid,
-  input  logic [7:0]  read_slot_zero,       // candidate for a bin of 0
-  input  logic [7:0]  read_slot_one,        // candidate for a bin of 1
+  input  logic        read_fresh,           // read the candidates, not the held slots
+  input  logic [7:0]  candidate_zero,
+  input  logic [7:0]  candidate_one,
+  input  logic        zero_from_one,        // the slot for a bin of 0 is candidate_one
+  input  logic        one_from_zero,        // the slot for a bin of 1 is candidate_zero
+  input  logic        prefer_one,           // candidate_one wins a regfile both fall in
+  input  logic [7:0]  held_zero,
+  input  logic [7:0]  held_one,
   input  logic        select,               // decided bin, registered
   output logic [31:0] state,
   output logic [3:0]  shift_index,
@@ -66,18 +72,24 @@ module rdec_context_store (
   logic [31:0] init_state [4];
   logic signed [7:0] qp_term;
 
-  // The window sizes of both candidates are looked up with their addresses and registered
-  logic [3:0] shift_zero_next;
-  logic [3:0] shift_one_next;
+  // Window sizes of every slot that can be presented, selected like the slots
+  logic [3:0] shift_candidate_zero;
+  logic [3:0] shift_candidate_one;
+  logic [3:0] shift_held_zero;
+  logic [3:0] shift_held_one;
 
   rdec_context_table context_table (
-    .init_type   (table_type),
-    .init_word   (step[5:0]),
-    .init_values (init_values),
-    .slot_zero   (read_slot_zero),
-    .slot_one    (read_slot_one),
-    .shift_zero  (shift_zero_next),
-    .shift_one   (shift_one_next)
+    .init_type            (table_type),
+    .init_word            (step[5:0]),
+    .init_values          (init_values),
+    .slot_candidate_zero  (candidate_zero),
+    .slot_candidate_one   (candidate_one),
+    .slot_held_zero       (held_zero),
+    .slot_held_one        (held_one),
+    .shift_candidate_zero (shift_candidate_zero),
+    .shift_candidate_one  (shift_candidate_one),
+    .shift_held_zero      (shift_held_zero),
+    .shift_held_one       (shift_held_one)
   );
 
   assign qp_term = $signed({2'b0, qp}) - 8'sd16;
@@ -134,10 +146,32 @@ module rdec_context_store (
   logic [31:0] update_value;
   logic [31:0] written_value;
 
+  // READ SLOTS
+  logic [7:0] read_slot_zero;
+  logic [7:0] read_slot_one;
+  logic [5:0] fresh_address [2];
+  logic [5:0] held_address [2];
+
+  assign read_slot_zero = read_fresh ? (zero_from_one ? candidate_one : candidate_zero) : held_zero;
+  assign read_slot_one = read_fresh ? (one_from_zero ? candidate_zero : candidate_one) : held_one;
+
+  // The fresh addresses skip the word comparison of the same-regfile check. Where both candidates
+  // fall in one regfile, a read of either word serves a single word, and the predicted one a conflict.
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      if ((candidate_zero[7] == b[0]) && !((candidate_one[7] == b[0]) && prefer_one)) begin
+        fresh_address[b] = candidate_zero[6:1];
+      end else begin
+        fresh_address[b] = candidate_one[6:1];
+      end
+      held_address[b] = (held_zero[7] == b[0]) ? held_zero[6:1] : held_one[6:1];
+    end
+  end
+
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       bank_read_enable[b] = read_valid;
-      bank_read_address[b] = (read_slot_zero[7] == b[0]) ? read_slot_zero[6:1] : read_slot_one[6:1];
+      bank_read_address[b] = read_fresh ? fresh_address[b] : held_address[b];
       bank_write_enable[b] = update_pending && (update_slot[7] == b[0]);
       bank_write_address[b] = update_slot[6:1];
       bank_write_mask[b] = update_slot[0] ? {32'hffffffff, 32'h0} : {32'h0, 32'hffffffff};
@@ -206,16 +240,26 @@ module rdec_context_store (
   always_ff @(posedge clk) begin
     slot_zero <= read_slot_zero;
     slot_one <= read_slot_one;
-    shift_zero <= shift_zero_next;
-    shift_one <= shift_one_next;
+    if (!read_fresh) begin
+      shift_zero <= shift_held_zero;
+      shift_one <= shift_held_one;
+    end else begin
+      shift_zero <= zero_from_one ? shift_candidate_one : shift_candidate_zero;
+      shift_one <= one_from_zero ? shift_candidate_zero : shift_candidate_one;
+    end
   end
 
   // The six sources are picked one-hot from registers, so the regfile data meets only an AND-OR.
   // The forward matches are found while the addresses are presented: the state decoded now is
   // the update of the next cycle and the update now is the written word of the next cycle.
+  // They are formed for every slot that can be presented and selected like the slots.
   logic [5:0] pick_zero;
   logic [5:0] pick_one;
   logic [5:0] pick;
+  logic [5:0] pick_candidate_zero;
+  logic [5:0] pick_candidate_one;
+  logic [5:0] pick_held_zero;
+  logic [5:0] pick_held_one;
 
   function automatic logic [5:0] pick_of(input logic [7:0] slot, input logic update, input logic written);
     logic stored;
@@ -224,11 +268,23 @@ module rdec_context_store (
             stored && !slot[7] && slot[0], stored && !slot[7] && !slot[0]};
   endfunction
 
+  assign pick_candidate_zero = pick_of(candidate_zero, update_valid && (state_slot == candidate_zero),
+                                       update_pending && (update_slot == candidate_zero));
+  assign pick_candidate_one = pick_of(candidate_one, update_valid && (state_slot == candidate_one),
+                                      update_pending && (update_slot == candidate_one));
+  assign pick_held_zero = pick_of(held_zero, update_valid && (state_slot == held_zero),
+                                  update_pending && (update_slot == held_zero));
+  assign pick_held_one = pick_of(held_one, update_valid && (state_slot == held_one),
+                                 update_pending && (update_slot == held_one));
+
   always_ff @(posedge clk) begin
-    pick_zero <= pick_of(read_slot_zero, update_valid && (state_slot == read_slot_zero),
-                         update_pending && (update_slot == read_slot_zero));
-    pick_one <= pick_of(read_slot_one, update_valid && (state_slot == read_slot_one),
-                        update_pending && (update_slot == read_slot_one));
+    if (!read_fresh) begin
+      pick_zero <= pick_held_zero;
+      pick_one <= pick_held_one;
+    end else begin
+      pick_zero <= zero_from_one ? pick_candidate_one : pick_candidate_zero;
+      pick_one <= one_from_zero ? pick_candidate_zero : pick_candidate_one;
+    end
   end
 
   assign state_slot = select ? slot_one : slot_zero;

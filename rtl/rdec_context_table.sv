@@ -3,10 +3,14 @@ module rdec_context_table (
   input  logic [1:0]  init_type,
   input  logic [5:0]  init_word,
   output logic [23:0] init_values,       // slots {1, word, 1}, {1, word, 0}, {0, word, 1}, {0, word, 0}
-  input  logic [7:0]  slot_zero,
-  input  logic [7:0]  slot_one,
-  output logic [3:0]  shift_zero,
-  output logic [3:0]  shift_one
+  input  logic [7:0]  slot_candidate_zero,
+  input  logic [7:0]  slot_candidate_one,
+  input  logic [7:0]  slot_held_zero,
+  input  logic [7:0]  slot_held_one,
+  output logic [3:0]  shift_candidate_zero,
+  output logic [3:0]  shift_candidate_one,
+  output logic [3:0]  shift_held_zero,
+  output logic [3:0]  shift_held_one
 );
 
   // INITIALIZATION VALUES
@@ -211,7 +215,9 @@ module rdec_context_table (
   // WINDOW SIZES
   localparam logic [1023:0] SHIFT_INDEX = 1024'h0000000000000000000000000001114415560004100145045545585888585586dddddddccc8ddddadddddddddadddc9898896698851aa986999999aa9569995100111241aa9a999a958daa98daaa9ddda9adda5904450001000014014544545808dd0004888800048cc89854d9cc0000440888880008588888d9a888a999a99c;
 
-  assign shift_zero = SHIFT_INDEX[4 * slot_zero +: 4];
-  assign shift_one = SHIFT_INDEX[4 * slot_one +: 4];
+  assign shift_candidate_zero = SHIFT_INDEX[4 * slot_candidate_zero +: 4];
+  assign shift_candidate_one = SHIFT_INDEX[4 * slot_candidate_one +: 4];
+  assign shift_held_zero = SHIFT_INDEX[4 * slot_held_zero +: 4];
+  assign shift_held_one = SHIFT_INDEX[4 * slot_held_one +: 4];
 
 endmodule

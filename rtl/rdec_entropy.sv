@@ -210,8 +210,14 @@ module rdec_entropy (
   logic [3:0]  shift_index;
   logic [31:0] updated_state;
   logic        read_valid;
-  logic [7:0]  read_slot_zero;
-  logic [7:0]  read_slot_one;
+  logic        read_fresh;
+  logic [7:0]  candidate_zero;
+  logic [7:0]  candidate_one;
+  logic        zero_from_one;
+  logic        one_from_zero;
+  logic        prefer_one;
+  logic [7:0]  held_zero;
+  logic [7:0]  held_one;
   logic        select;
 
   rdec_arith_decoder arith (
@@ -247,8 +253,14 @@ module rdec_entropy (
     .clk            (clk),
     .rst            (rst),
     .read_valid     (read_valid),
-    .read_slot_zero (read_slot_zero),
-    .read_slot_one  (read_slot_one),
+    .read_fresh     (read_fresh),
+    .candidate_zero (candidate_zero),
+    .candidate_one  (candidate_one),
+    .zero_from_one  (zero_from_one),
+    .one_from_zero  (one_from_zero),
+    .prefer_one     (prefer_one),
+    .held_zero      (held_zero),
+    .held_one       (held_one),
     .select         (select),
     .state          (state),
     .shift_index    (shift_index),
@@ -288,8 +300,14 @@ module rdec_entropy (
     .bypass_count   (bypass_count),
     .bypass_prefix  (bypass_prefix),
     .read_valid     (read_valid),
-    .read_slot_zero (read_slot_zero),
-    .read_slot_one  (read_slot_one),
+    .read_fresh     (read_fresh),
+    .candidate_zero (candidate_zero),
+    .candidate_one  (candidate_one),
+    .zero_from_one  (zero_from_one),
+    .one_from_zero  (one_from_zero),
+    .prefer_one     (prefer_one),
+    .held_zero      (held_zero),
+    .held_one       (held_one),
     .select         (select),
     .bin_event      (bin_event),
     .bubble_event   (bubble_event),

@@ -25,8 +25,14 @@ module rdec_residual_control (
 
   // CONTEXT STORE
   output logic         read_valid,
-  output logic [7:0]   read_slot_zero,
-  output logic [7:0]   read_slot_one,
+  output logic         read_fresh,          // the addresses come from the candidates below
+  output logic [7:0]   candidate_zero,
+  output logic [7:0]   candidate_one,
+  output logic         zero_from_one,
+  output logic         one_from_zero,
+  output logic         prefer_one,
+  output logic [7:0]   held_zero,           // addresses of a bubble or a held step
+  output logic [7:0]   held_one,
   output logic         select,
 
   // EVENTS
@@ -490,12 +496,20 @@ module rdec_residual_control (
     else remainder_needed = 1'b1;
   endfunction
 
+  // The remainder condition is formed at every position and only picked by the first item, so the
+  // level select and its comparisons stay off the priority encoder.
+  logic [15:0] remainder_at;
+
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      remainder_at[k] = remainder_needed(ts_coding, 4'(k), level[raster_of(4'(k))], s.pass1_end, s.pass2_end);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    logic [3:0] raster;
-    raster = raster_of(item_first);
     item_q <= item_first;
     item_any_q <= item_any;
-    item_remainder_q <= remainder_needed(ts_coding, item_first, level[raster], s.pass1_end, s.pass2_end);
+    item_remainder_q <= remainder_at[item_first];
   end
 
   // TEMPLATE GATHER
@@ -1626,7 +1640,12 @@ module rdec_residual_control (
     .slot_one       (slot_one),
     .raw_zero       (raw_zero),
     .raw_one        (raw_one),
-    .conflict       (conflict)
+    .conflict       (conflict),
+    .candidate_zero (candidate_zero),
+    .candidate_one  (candidate_one),
+    .zero_from_one  (zero_from_one),
+    .one_from_zero  (one_from_zero),
+    .prefer_one     (prefer_one)
   );
 
   assign read_valid = 1'b1;
@@ -1634,16 +1653,20 @@ module rdec_residual_control (
 
   always_comb begin
     if (bubble) begin
-      read_slot_zero = selected ? raw_one_q : raw_zero_q;
-      read_slot_one = read_slot_zero;
-    end else if (!go_step) begin
-      read_slot_zero = presented_zero;
-      read_slot_one = presented_one;
+      held_zero = selected ? raw_one_q : raw_zero_q;
+      held_one = held_zero;
     end else begin
-      read_slot_zero = slot_zero;
-      read_slot_one = slot_one;
+      held_zero = presented_zero;
+      held_one = presented_one;
     end
   end
+
+  logic [7:0] read_slot_zero;
+  logic [7:0] read_slot_one;
+
+  assign read_fresh = go_step;
+  assign read_slot_zero = read_fresh ? slot_zero : held_zero;
+  assign read_slot_one = read_fresh ? slot_one : held_one;
 
   // STATE REGISTERS
   fsm_t chosen;

@@ -71,10 +71,12 @@ def emit(path):
     lines.append("  input  logic [1:0]  init_type,")
     lines.append("  input  logic [5:0]  init_word,")
     lines.append("  output logic [23:0] init_values,       // slots {1, word, 1}, {1, word, 0}, {0, word, 1}, {0, word, 0}")
-    lines.append("  input  logic [7:0]  slot_zero,")
-    lines.append("  input  logic [7:0]  slot_one,")
-    lines.append("  output logic [3:0]  shift_zero,")
-    lines.append("  output logic [3:0]  shift_one")
+    lookups = ["candidate_zero", "candidate_one", "held_zero", "held_one"]
+    for name in lookups:
+        lines.append(f"  input  logic [7:0]  slot_{name},")
+    for name in lookups:
+        comma = "," if name != lookups[-1] else ""
+        lines.append(f"  output logic [3:0]  shift_{name}{comma}")
     lines.append(");")
     lines.append("")
     lines.append("  // INITIALIZATION VALUES")
@@ -98,8 +100,8 @@ def emit(path):
         packed |= shift[slot] << (4 * slot)
     lines.append(f"  localparam logic [1023:0] SHIFT_INDEX = 1024'h{packed:0256x};")
     lines.append("")
-    lines.append("  assign shift_zero = SHIFT_INDEX[4 * slot_zero +: 4];")
-    lines.append("  assign shift_one = SHIFT_INDEX[4 * slot_one +: 4];")
+    for name in lookups:
+        lines.append(f"  assign shift_{name} = SHIFT_INDEX[4 * slot_{name} +: 4];")
     lines.append("")
     lines.append("endmodule")
     with open(path, "w") as handle:
