@@ -146,7 +146,7 @@ Power grid
      - over each macro and its 2 um halo
    * - M8
      - east-west
-     - 1.6 / 10
+     - 1.6 / 10.8, in the gaps between M6 pairs
      - everywhere
    * - M9
      - north-south
@@ -154,7 +154,10 @@ Power grid
      - everywhere, fed from the bumps
 
 M6 and M8 both run east-west, so the M8/M9 mesh reaches the standard-cell grid through stacked vias from M8 down to the M5 straps.
-M5 runs at a third of the kit's 5.4 um pitch, because the stacked vias from the rails and down from M8 set most of the drop under the cells (see the results).
+pdngen drops such a stack wherever it would cross an M6 strap of the other net.
+M8 therefore runs at twice the M6 pitch, each strap centred in the 4.7 um gap between two M6 pairs, so every crossing of M8 and an M5 strap of the same net gets its stack.
+At the former 10 um pitch the two grids beat with a period of 67.5 um, and in bands 30 um high only the stacks over the macros were left (about 20 per M8 strap instead of 120).
+M5 runs at a third of the kit's 5.4 um pitch, because the stacked vias from the rails and down from M8 set most of the drop under the cells (see Results).
 Away from the macros no M7 is drawn, which leaves M7 to signal routing.
 Via arrays between M5 and M8 and between M8 and M9 take a cut pitch of 0.114 um, and those between M6, M7 and M8 one of 0.078 um, because the default arrays break the cut spacing above M6.
 Nothing below M6 is drawn in the keep-out.
@@ -166,11 +169,20 @@ The specification allows 3% of static drop on each rail at the typical corner (2
 The macros alone draw 65 mW over 0.041 mm2, 1.6 W/mm2 on average and about 4 W/mm2 over the macro groups, which is why M7 straps stand over the macros.
 
 The drop is analysed with OpenROAD's ``analyze_power_grid`` at TT, at the pdn stage with the macros alone (cells are not placed yet) and again after placement with the cells.
-Bumps sit on M9 in a 50 um grid for each rail, VSS offset from VDD by 25 um in both directions.
+Bumps sit on M9 in a 50 um grid for each rail.
+VSS stands 25 um north of VDD in the same columns, so on this die each rail gets 5 columns of 3 bumps, and both rails have a column 10.6 um from the west edge, next to the entropy decoder.
+The pattern is centred on the die with every 20 um pad on it (VDD rows at 29.84, 79.84 and 129.84 um, VSS rows 25 um higher, columns from 10.59 um every 50 um).
+A stagger in both directions, as used before, left VSS 12 bumps against 20 for VDD, and one along x gives 4 columns of 4 to each rail but leaves VSS 48 um from the west edge.
 Each bump is modelled by source points every 2.5 um along every M9 strap of its net under its 20 um pad.
+The pdn stage writes these points for the drop analysis (``VDD.vsrc``, ``VSS.vsrc``) and in the form of the sign-off configuration's ``[power]`` sources (``build/flow/power_sources.toml``), so that sign-off judges the same feed.
+
 Each ``fakeram_256x64`` draws 4 mW and every other macro 3 mW, added to the cells' typical power from the timer at its default activity.
 M8 and M9 are given 8.4e-3 and 8.9e-3 ohm per square, the extraction rules' values, since the platform leaves them without resistance.
 The typical-only SRAM views make the figure an estimate.
+
+The default activity is propagated from 0.1 at the inputs, and through the XOR chains of the arithmetic decoder it grows to tens of transitions per cycle (6.97e10 per second on one net, 77 per cycle).
+Cells there draw about 9 mW in 80 um2, which sets the worst drop of both rails after placement.
+The flow keeps the default, since sign-off replaces it with the workload's activity, and we read the drop map beside the figure.
 
 Constraints
 -----------
@@ -267,7 +279,7 @@ There are no disabled arcs, clock groups or multicycle paths.
 In functional mode the scan ports carry no data, but the flip-flops' scan-input checks do not depend on ``scan_en``.
 They get half a period each way, so no path is left unconstrained.
 False paths in their place match no path at sign-off, and missing delays leave the ports unconstrained there, so a delay is the only form that passes.
-The specification gives these ports no budget in functional mode, so the sign-off configuration needs a ``[[timing.port]]`` entry for them (see the results).
+The specification gives these ports no budget in functional mode, so the sign-off configuration holds a ``[[timing.port]]`` entry for them.
 
 Scan
 ----
@@ -306,8 +318,8 @@ Runs on the whole design use 8 threads (``NUM_CORES``), experiments 4.
      - ``build/platform/asap7``
    * - ``make synth``
      - ORFS ``synth`` with ``flow/config.mk``
-     - ``rtl/*.sv``, ``constraints/rdec_func.sdc``
-     - ``build/flow/rdec_synth.v``, ``1_synth.odb``, ``synth_cells.txt``
+     - ``rtl/*.sv`` (or the commit ``RTL_COMMIT``), ``constraints/rdec_func.sdc``
+     - ``build/flow/rdec_synth.v``, ``1_synth.odb``, ``synth_cells.txt``, ``run_info.txt``
    * - ``make floorplan``
      - ``flow/floorplan.tcl``, ``flow/scan_replace.tcl``
      - ``1_synth.odb``
@@ -315,11 +327,15 @@ Runs on the whole design use 8 threads (``NUM_CORES``), experiments 4.
    * - ``make pdn``
      - ``flow/pdn.tcl``
      - ``2_floorplan.odb``
-     - ``3_pdn.odb``, drop report in ``logs/pdn.log``
+     - ``3_pdn.odb``, ``VDD.vsrc``, ``VSS.vsrc``, ``power_sources.toml``, drop report in ``logs/pdn.log``
    * - ``make place``
      - ``flow/place.tcl``, ``flow/scan_stitch.tcl``
      - ``3_pdn.odb``
-     - ``4_place.odb``, ``4_place.def``, ``scan_chains.txt``, ``place_timing.txt``, ``place.png``
+     - ``4_place.odb``, ``4_place.def``, ``scan_chains.txt``, ``place_timing.txt``, ``place_units.txt``, ``place_summary.txt``, ``place.png``
+   * - ``make congestion``
+     - ``flow/congestion.tcl``
+     - ``4_place.odb``
+     - ``place_congestion.txt``, overflow in ``logs/congestion.log``
    * - ``make check-floorplan``
      - ``scripts/check_floorplan.tcl``
      - ``4_place.odb`` (or ``CHECK_INPUT``) and ``2_floorplan.odb``
@@ -333,12 +349,22 @@ The stock ``fakeram.cfg`` and ``ram/cva6.cfg`` do not list that shape, so no lis
 Synthesis uses the slang front end, the slow corner (``CORNER = WC``), LVT, RVT and SLVT cells (LVT first, which gives the flip-flops and clock buffers), no adder map and ``SYNTH_ARGS = -noabc``.
 ``DFFHQx4`` is added to the don't-use list on make's command line, because the platform's own list would replace it from the configuration file, so every flip-flop is a ``DFFHQN`` with a scan twin.
 ``flow/cell_count.py`` counts the cells by threshold flavour and fails above 32% SLVT.
+The RTL moves while the flow runs, so synthesis reads a copy in ``build/flow/rtl``.
+``run_info.txt`` records the commit, ``git status --short rtl`` and the hash of every file read.
+When the checkout holds half-edited RTL, ``make place RTL_COMMIT=<commit>`` synthesizes that commit instead, and the stamp then follows the commit rather than the files.
 The context initialization table is a 256 x 24 ROM, so ``SYNTH_MEMORY_MAX_BITS`` is raised to 8,192 to let the memory check pass it.
 
 Placement is timing-driven and routability-driven at a target density of 0.60.
 Ports are buffered after the chains are stitched.
 ``buffer_ports`` skips ``scan_en``, which the functional SDC holds at 0, so its buffer is inserted by hand.
+After ``repair_design``, ``repair_timing -setup`` works on the global placement with a margin of 20 ps and all failing endpoints in scope (``-repair_tns 100``), with all three threshold flavours free.
+The margin covers what legalization and the clock tree usually take back.
+Setup is judged at SS; the TT corner is loaded for the drop analysis and never binds.
+Hold is not repaired here, because the clocks are still ideal.
+Detailed placement follows the repair.
 The stage reports the slow corner's worst paths with scan flip-flops, clock gates, derates and uncertainty in, and clocks still ideal.
+``place_summary.txt`` holds the worst setup and hold slack, the total negative slack, the cell count by flavour, the cell area and the utilization, and the stage stops if SLVT exceeds 32% of the standard cells.
+``make congestion`` routes the placed design globally, without writing it back, for its overflow and its slack with routed wires.
 
 ``flow/post_cts.tcl`` is ready for the clock tree stage: it sets ``::clock_tree_built``, reads the SDC again from ``RDEC_SDC`` and repairs timing, as ORFS's ``POST_CTS_TCL`` with ``SKIP_CTS_REPAIR_TIMING = 1``.
 
@@ -361,9 +387,10 @@ Signal wires in the keep-out are not judged yet, because the placed design has n
 Results
 -------
 
-One run of the whole flow (``make place`` with 8 threads) gave the figures below.
-Two RTL files changed after its synthesis started, so the run is one step behind the present RTL.
-Synthesis took 10 minutes, the floorplan 20 s, the power grid with its drop analysis 3 minutes and placement 21 minutes.
+The runs are listed in the run records (Runs of the top-level flow), one page for each run that decided something.
+The latest complete run (``make place`` with 8 threads on commit 8a4262b) gave the figures below.
+Synthesis took 7 minutes, the floorplan 20 s, the power grid with its drop analysis 3 minutes and placement 26 minutes.
+A later run on commit 1bc7500 reached -304 ps and -275 ns, with a drop of 25.7 mV (VDD) and 25.8 mV (VSS) at a peak that has not been analysed yet; its figures are in its run record.
 
 .. list-table::
    :header-rows: 1
@@ -372,37 +399,40 @@ Synthesis took 10 minutes, the floorplan 20 s, the power grid with its drop anal
      - Value
      - Where
    * - Cells after synthesis
-     - 81,564 with 17 macros and 9,160 flip-flops (6,600 of them ``BUFx2``), ``LANES`` = 16
+     - 77,640 with 17 macros and 9,626 flip-flops, ``LANES`` = 16
      - ``build/flow/synth_cells.txt``
    * - SLVT share
-     - 10.0% after synthesis, 3.4% of 93,117 placed cells
-     - ``flow/cell_count.py``, placed database
-   * - Utilization at the floorplan
-     - 52.84%
-     - ``build/flow/floorplan_report.txt``
+     - 11.1% after synthesis, 6.3% of 82,118 placed cells
+     - ``flow/cell_count.py``, ``build/flow/place_summary.txt``
+   * - Utilization
+     - 52.89% at the floorplan, 54.22% after placement
+     - ``build/flow/floorplan_report.txt``, ``build/flow/place_summary.txt``
    * - Outline
-     - 221.18 x 184.68 um, 1.198:1
+     - 220.21 x 183.87 um, 1.198:1
      - ``make check-floorplan``
    * - Scan
-     - 9,156 scan flip-flops on 16 chains of 572 and 573, 4 synchronizer flip-flops left out
+     - 9,622 scan flip-flops on 16 chains of 601 and 602, 4 synchronizer flip-flops left out
      - ``build/flow/scan_chains.txt``
    * - Setup at SS after placement, ideal clocks
-     - WNS -1,268 ps, TNS -2,338 ns, 4,444 failing endpoints
+     - WNS -417 ps, TNS -188 ns (-572 ps and -370 ns before setup repair)
      - ``build/flow/place_timing.txt``
+   * - Hold after placement, ideal clocks
+     - +11.8 ps
+     - ``build/flow/place_summary.txt``
    * - Static drop at the floorplan, macros only
-     - VDD 1.45%, VSS 1.43%
+     - VDD 1.33%, VSS 1.47%
      - ``build/flow/logs/pdn.log``
-   * - Static drop after placement, 174 mW
-     - VDD 4.80%, VSS 7.68%
+   * - Static drop after placement, default activity
+     - VDD 23.7 mV (3.39%), VSS 20.3 mV (2.9% of 0.70 V)
      - ``build/flow/logs/place.log``
    * - Floorplan check
      - every rule passes on the placed design
      - ``make check-floorplan``
    * - Early sign-off on the placed database
-     - lock, placement (taps), exceptions and constrained pass; sdc fails only on the functional delays of ``scan_in`` and ``scan_out``, for which the limits give no budget
+     - lock, placement (taps), exceptions, constrained and sdc pass
      - ``build/signoff-early``
 
-The cell count is 63% over the plan's 50,000, but under the specification's ceiling of 100,000.
+The cell count is 55% over the plan's 50,000, but under the specification's ceiling of 100,000.
 
 Failing endpoints by unit after placement:
 
@@ -413,36 +443,29 @@ Failing endpoints by unit after placement:
      - Failing endpoints
      - Worst slack (ps)
    * - ``entropy``
-     - 2,340
-     - -1,268
-   * - flip-flops that synthesis left unnamed
-     - 14
-     - -769
-   * - ``dequant``
-     - 171
-     - -554
-   * - ``residual_return``
-     - 847
-     - -414
+     - 1,663
+     - -417
    * - ``recon_fifo``
-     - 1,040
-     - -321
+     - 201
+     - -196
+   * - flip-flops that synthesis left unnamed
+     - 9
+     - -129
+   * - ``residual_return``
+     - 245
+     - -98
    * - ``coef_buffer``
-     - 15
-     - -237
-   * - ``axi_regs``
-     - 17
-     - -173
+     - 31
+     - -93
 
-The worst path runs from the residual syntax state (``entropy.control``) through the context selection into the context table's shift registers and the regfiles' read addresses (``entropy.contexts``), about 2,300 ps of logic in one cycle.
-At some 80 gates it is far beyond the 20 to 25 levels that the period allows, so it has to be pipelined in the RTL; placement cannot recover it.
-The ``prs_ret_`` registers in ``entropy`` fail by 870 ps on a similar depth.
-No repair of setup timing runs yet, so the other units' figures are upper bounds.
+The worst path is the entropy decoder's bin loop, from the read data of a context regfile through 35 levels back to its read address.
+Setup repair swaps thresholds and sizes, but stops (RSZ-0062) once the worst endpoints stop improving, and leaves RVT cells on some of the other units' failing paths.
 
-The drop after placement is over the 3% budget.
-The cells' 109 mW come from the timer's default activity, which the sign-off workload will replace.
-VSS is worse than VDD because the 25 um offset leaves VSS 12 bumps on this die against 20 for VDD.
-We measured these grid variants on the first placed trial (VDD, 174 mW):
+The drop after placement is over the 3% budget on VDD only at the arithmetic decoder, where the default activity propagates to tens of transitions per cycle (see Drop budget).
+With a uniform activity of 0.1 transitions per cycle on every net, run 01's placement dropped 1.68% (VDD) and 1.56% (VSS).
+The next area on VDD is the band below the FIFO banks (17.7 mV), which has no VDD M8 strap of its own.
+
+Before the M8 pitch was moved, these grid variants were measured on the first placed trial (VDD, 174 mW):
 
 .. list-table::
    :header-rows: 1
@@ -469,14 +492,13 @@ We measured these grid variants on the first placed trial (VDD, 174 mW):
      - none
      - 4.1%
 
-The denser M5 gives most of the gain, and M7 straps in the core add only 0.3 to 0.5 points for up to a fifth of M7's tracks, so M7 stays over the macros.
-The grid still has to come down under 3%, and the bump pattern has to give VSS as many bumps as VDD.
+At the time most stacks from M5 to M8 were missing (see Power grid), so these figures overstate what the denser M5 and the core M7 straps buy.
+They have not been measured again.
 
-The floorplan check was seen to fail on both broken copies of this run: ``macro_orientation`` on the R180 macro and ``pin_sides`` on the moved pin, each alone.
+The floorplan check was seen to fail on both broken copies of run 01: ``macro_orientation`` on the R180 macro and ``pin_sides`` on the moved pin, each alone.
 ``scripts/check_no_withdrawn_macro.py`` passed the synthesized netlist and failed on ``tests/cases/withdrawn_macro.v``.
 ``flow/cell_count.py`` failed the same netlist when given a limit of 5%.
 
-With a copy of the sign-off configuration that adds functional budgets of 0 to 0.555 ns for ``scan_in*`` and ``scan_out*``, the early run passed every check it judges (SIGNOFF PARTIAL).
-An earlier early run also caught 3 fF loads on the ``prs_`` outputs in shift mode, where the specification asks for at least 4 fF, and the shift SDC now gives them 4 fF.
+An earlier early run caught 3 fF loads on the ``prs_`` outputs in shift mode, where the specification asks for at least 4 fF, and the shift SDC now gives them 4 fF.
 
 Not run yet: clock tree, routing, hold repair, and the drop with the sign-off workload's activity.

@@ -22,7 +22,7 @@ PLACE_ODB := $(FLOW_BUILD)/4_place.odb
 FLOW_ENV := RDEC_ROOT=$(RDEC_ROOT) FLOW_BUILD=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_COPY) NUM_CORES=$(NUM_CORES)
 FLOW_OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: platform synth floorplan pdn place check-floorplan check-floorplan-cases flow-force
+.PHONY: platform synth floorplan pdn place congestion check-floorplan check-floorplan-cases flow-force
 
 # STAMPS
 # A stage restarts only when the hash of its inputs' content and settings changes, so a new
@@ -49,17 +49,39 @@ $(PLATFORM_COPY)/config.mk: $(FLOW_STAMPS)/platform.hash
 # SYNTHESIS
 synth: $(SYNTH_ODB)
 
+# RTL_COMMIT names a commit to synthesize in place of the working tree, for when the RTL in
+# the checkout is half edited.
+RTL_COMMIT ?=
+RTL_REVISION := $(if $(RTL_COMMIT),$(shell git -C $(RDEC_ROOT) rev-parse --verify $(RTL_COMMIT)))
+RTL_STAMPED := $(if $(RTL_COMMIT),,$(RDEC_RTL))
+
 $(FLOW_STAMPS)/synth.hash: flow-force $(PLATFORM_COPY)/config.mk
-	$(call content_stamp,$(RDEC_RTL) $(FLOW_STAMPS)/platform.hash $(RDEC_ROOT)/flow/config.mk \
-	  $(RDEC_ROOT)/constraints/rdec_func.sdc $(RDEC_ROOT)/flow/cell_count.py,$(LANES) $(RDEC_DONT_USE))
+	@test -z "$(RTL_COMMIT)" -o -n "$(RTL_REVISION)" || { echo "flow: no commit $(RTL_COMMIT)"; exit 1; }
+	$(call content_stamp,$(RTL_STAMPED) $(FLOW_STAMPS)/platform.hash $(RDEC_ROOT)/flow/config.mk \
+	  $(RDEC_ROOT)/constraints/rdec_func.sdc $(RDEC_ROOT)/flow/cell_count.py,$(LANES) $(RDEC_DONT_USE) $(RTL_REVISION))
+
+# The RTL keeps moving during a run, so synthesis reads a copy, and run_info.txt records the
+# commit, the changed files and the hash of every file that went in.
+RTL_COPY := $(FLOW_BUILD)/rtl
+RUN_INFO := $(FLOW_BUILD)/run_info.txt
 
 $(SYNTH_ODB): $(FLOW_STAMPS)/synth.hash
 	@test -n "$(RDEC_RTL)" || { echo "flow: no RTL in rtl/"; exit 1; }
-	rm -rf $(ORFS_WORK)
-	mkdir -p $(FLOW_LOGS)
+	rm -rf $(ORFS_WORK) $(RTL_COPY)
+	mkdir -p $(FLOW_LOGS) $(RTL_COPY)
+ifeq ($(RTL_COMMIT),)
+	cp $(RDEC_RTL) $(RTL_COPY)/
+else
+	git -C $(RDEC_ROOT) archive $(RTL_REVISION) rtl | tar -x -C $(RTL_COPY) --strip-components=1 --wildcards 'rtl/*.sv'
+endif
+	{ echo "synthesis started $$(date -u '+%Y-%m-%d %H:%M:%S UTC')"; \
+	  echo "commit $$(git -C $(RDEC_ROOT) rev-parse HEAD)"; \
+	  echo "RTL read from $(if $(RTL_COMMIT),commit $(RTL_REVISION),the working tree)"; \
+	  echo "git status --short rtl:"; git -C $(RDEC_ROOT) status --short rtl; \
+	  echo "sha256 of the RTL read:"; cd $(RTL_COPY) && sha256sum *.sv; } > $(RUN_INFO)
 	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	  DESIGN_CONFIG=$(RDEC_ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) PLATFORM_DIR=$(PLATFORM_COPY) \
-	  RDEC_ROOT=$(RDEC_ROOT) RDEC_RTL="$(RDEC_RTL)" LANES=$(LANES) NUM_CORES=$(NUM_CORES) \
+	  RDEC_ROOT=$(RDEC_ROOT) RDEC_RTL="$$(echo $(RTL_COPY)/*.sv)" LANES=$(LANES) NUM_CORES=$(NUM_CORES) \
 	  DONT_USE_CELLS="$(RDEC_DONT_USE)" synth > $(FLOW_LOGS)/synth.log 2>&1 \
 	  || { tail -30 $(FLOW_LOGS)/synth.log; exit 1; }
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(SYNTH_NETLIST)
@@ -106,6 +128,14 @@ $(PLACE_ODB): $(FLOW_STAMPS)/place.hash
 	$(FLOW_ENV) $(FLOW_OPENROAD) $(RDEC_ROOT)/flow/place.tcl > $(FLOW_LOGS)/place.log 2>&1 \
 	  || { tail -40 $(FLOW_LOGS)/place.log; exit 1; }
 	test -f $@
+
+# CONGESTION OF THE PLACED DESIGN
+# A global route of 4_place.odb for its overflow; the database is left as it is.
+congestion: $(PLACE_ODB)
+	$(FLOW_ENV) $(FLOW_OPENROAD) $(RDEC_ROOT)/flow/congestion.tcl > $(FLOW_LOGS)/congestion.log 2>&1 \
+	  || { tail -40 $(FLOW_LOGS)/congestion.log; exit 1; }
+	grep -A12 "Final congestion report" $(FLOW_LOGS)/congestion.log
+	cat $(FLOW_BUILD)/place_congestion.txt
 
 # CHECKS
 # CHECK_INPUT may name another database or DEF, such as a broken case from tests/cases.

@@ -1,0 +1,67 @@
+Runs of the top-level flow
+==========================
+
+Each row is one ``make place NUM_CORES=8`` of the whole block.
+Slack is at SS with ideal clocks after placement, overflow comes from ``make congestion``, and the drop is the worst static drop at TT with the timer's default activity, in mV and as a share of 0.70 V.
+No run has reached routing yet, so there is no DRC count.
+Run 00 is the last run before these records, with the figures kept in the physical design notes.
+The placement picture of the best run so far by worst slack (run 03), scaled down by ``flow/shrink_picture.py``, is ``runs/place.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Utilization
+     - Drop VDD / VSS
+   * - 00
+     - not recorded
+     - placement, no setup repair
+     - -1,268
+     - -2,338
+     - not reported
+     - not run
+     - not routed
+     - not reported
+     - 52.84% at the floorplan
+     - 33.6 / 48.4 mV (4.8% / 6.9%)
+   * - 01, Placement with setup repair, and the supply mesh
+     - 4661166
+     - placement with setup repair
+     - -1,043
+     - -2,041
+     - +12.9
+     - 0
+     - not routed
+     - 11,388
+     - 55.65%
+     - 31.9 / 28.9 mV (4.6% / 4.1%)
+   * - 02, Placement after the first RTL cuts
+     - 8a4262b
+     - placement with setup repair
+     - -417
+     - -188
+     - +11.8
+     - 0
+     - not routed
+     - 10,626
+     - 54.22%
+     - 23.7 / 20.3 mV (3.4% / 2.9%)
+   * - 03, Placement after the entropy decoder's second cut
+     - 1bc7500
+     - placement with setup repair
+     - -304
+     - -275
+     - +12.9
+     - not run
+     - not routed
+     - 10,627
+     - 54.07%
+     - 25.7 / 25.8 mV (3.7% / 3.7%)
