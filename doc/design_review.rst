@@ -60,17 +60,17 @@ A row whose covering run has not passed yet says so in its last column.
      - 65 mW of macros over 0.036 mm2 is 1.8 W/mm2, about 4 W/mm2 over the macro groups, which scales to 3% drop or more before any cell power.
      - high
      - Bumps modelled over their 20 um pads, M7 straps allowed over the macro groups, M8 and M9 given their resistances, and the drop analysed from the floorplan on.
-     - IR analysis at the floorplan stage, then the sign-off ``ir`` check (open until the first full sign-off run)
+     - IR analysis at the grid and placement stages (runs 01 to 03; still just over 3% with the flow's default activity, an estimate on typical-only SRAM views), then the sign-off ``ir`` check, open until the first whole sign-off run
    * - DR10
      - At the slow corner a 10-bit adder in front of the LPS table left about 810 ps of logic after the 240 ps regfile read, against about 780 ps.
      - medium
      - The write-back stores the LPS table index and the most probable symbol with each state, and window sizes come from the table.
-     - the bin loop synthesized and placed alone at the slow corner, then placed top-level timing within 5% of the period
+     - the bin loop placed alone at the slow corner (``flow/unit``, +31 ps); placed top-level timing within 5% of the period is still open (runs index)
    * - DR11
      - The stock power grid draws M1 and M2 rails and M5 straps across the north-east keep-out, where nothing below M6 may be routed.
      - medium
      - The grid script cuts every shape below M6 out of the keep-out.
-     - the floorplan check on the placed design
+     - the floorplan check on the placed design (passes; wires are judged once the design is routed)
    * - DR12
      - The kit's ``fakeram_256x64`` model ORs a write into the old word, so a rewritten buffer or FIFO word reads back wrong, and the 128x64 and regfile models are unusable.
      - medium

@@ -367,6 +367,34 @@ Every unit leaves in full: luma, Cb and Cr blocks in that order, each in raster 
 A joint Cb-Cr unit leaves both chroma blocks, expanded from the returned one, both with the joint bit set and the transform-skip bit of the coded block.
 The unit sequence number starts at 0 after the core reset and counts well-formed units only.
 
+Ordering where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A snapshot save or restore, or a context initialization, with a unit descriptor behind it
+     - Commands run in descriptor order. The unit waits until the command has finished (about 130 cycles for a save or restore, 65 for an initialization), and its ``prs_ad`` transfer is not taken before.
+   * - A command behind a unit that is still decoding
+     - The command waits until the unit's state has been returned.
+   * - A bitstream word offered on the same edge as a ``prs_ad`` transfer
+     - The word is discarded as part of the previous unit's tail. The parser sends a unit's words only after its ``prs_ad`` transfer.
+   * - A residual word that could cut through while earlier words wait in the FIFO macros
+     - The stored words leave first. A word cuts through only while the FIFO is empty and ``rec_ready`` is high, so the output keeps unit order.
+   * - A joint Cb-Cr word while earlier FIFO contents have not drained
+     - ``xfm_res_ready`` stays low until they have, so every Cb word of the block leaves before its first Cr word.
+   * - An AXI read and write of one register in the same ``axi_clk`` cycle
+     - Both are taken, and the read returns the value from before the write.
+   * - An event from the core and a write-one-to-clear of its bit in the same ``axi_clk`` cycle
+     - The event wins, and the bit reads 1 afterwards.
+   * - A transfer offered on the first edge after a reset ends
+     - Not taken. The core ports take their first transfer on the fourth ``clk`` edge after ``rst_n`` rises, and the AXI ports on the third ``axi_clk`` edge after ``axi_aresetn`` rises.
+   * - A transfer offered while a reset input falls
+     - Taken on the next two edges of that domain's clock if ready and valid are high, by logic that is still running; from the third edge no port of the domain takes or offers a transfer.
+
+
 Register interface (north)
 --------------------------
 

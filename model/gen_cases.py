@@ -232,6 +232,7 @@ def case_malformed():
         good()
     for code in (6, 7):
         builder.command(pack_command(code))
+    builder.command(pack_command(CMD_INIT, 40, 3))   # reserved initialization type
     good()
     return builder, 1
 

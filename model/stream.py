@@ -49,6 +49,9 @@ class StreamBuilder:
         if code == CMD_INIT:
             slice_qp = (word >> 3) & 63
             init_type = (word >> 9) & 3
+            if init_type > 2:
+                self.items.append(("command", word))
+                return
             for k, context in enumerate(self.contexts):
                 context.load(Context.from_init(INIT_VALUE[init_type][k], SHIFT_IDX[k], slice_qp).state())
         elif code == CMD_SAVE:

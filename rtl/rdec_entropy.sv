@@ -94,6 +94,7 @@ module rdec_entropy (
   logic [2:0]  sequence_number;
   logic        store_busy;
   logic        init_start;
+  logic        init_reserved;
   logic        save_start;
   logic        restore_start;
   logic        unit_start;
@@ -126,7 +127,9 @@ module rdec_entropy (
   endfunction
 
   assign descriptor_take = (phase == WAIT) && descriptor_valid && !store_busy;
-  assign init_start = descriptor_take && (descriptor_head[2:0] == 3'd1);
+  // Initialization type 3 is reserved, so that command is dropped like a reserved code.
+  assign init_reserved = (descriptor_head[2:0] == 3'd1) && (descriptor_head[10:9] == 2'd3);
+  assign init_start = descriptor_take && (descriptor_head[2:0] == 3'd1) && !init_reserved;
   assign save_start = descriptor_take && (descriptor_head[2:0] == 3'd2);
   assign restore_start = descriptor_take && (descriptor_head[2:0] == 3'd3);
   assign unit_start = (phase == START) && !malformed;
@@ -380,7 +383,7 @@ module rdec_entropy (
       evt_bubble <= bubble_event;
       busy <= control_busy || (phase == DECODE);
       evt_unit <= return_valid && prs_ret_ready;
-      evt_opcode <= descriptor_take && descriptor_head[2];
+      evt_opcode <= descriptor_take && (descriptor_head[2] || init_reserved);
       evt_bad_unit <= return_load && malformed;
       evt_decode <= return_load && !malformed && decode_error;
     end

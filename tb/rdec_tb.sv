@@ -543,12 +543,13 @@ module rdec_tb;
   endtask
 
   // EXPECTED ERROR
-  // Reserved commands set ERROR.opcode. The cases hold no decode error, so return flag 7 marks a malformed unit.
+  // Reserved commands and the reserved initialization type set ERROR.opcode. The cases hold no decode error,
+  // so return flag 7 marks a malformed unit.
   function automatic logic [31:0] expected_error();
     logic [31:0] error;
     error = '0;
     for (int i = 0; i < parser.command_count; i++)
-      if (parser.commands[i][2:0] >= 3'd4)
+      if ((parser.commands[i][2:0] >= 3'd4) || ((parser.commands[i][2:0] == 3'd1) && (parser.commands[i][10:9] == 2'd3)))
         error[0] = 1'b1;
     for (int i = 0; i < ret_board.count; i++)
       if (ret_board.expected[i][45])
