@@ -48,7 +48,9 @@ check-place:
 	@test -f $(CHECK_PLACE_ODB) || { echo "check_place: FAIL, no database $(CHECK_PLACE_ODB)"; exit 1; }
 	@mkdir -p build/place_gate
 	@for mode in func shift; do \
+	  unconstrained=$$([ $$mode = func ] && echo 1 || echo 0); \
 	  $(CHECK_PLACE_ENV) CHECK_ODB=$(CHECK_PLACE_ODB) CHECK_SDC=constraints/rdec_$$mode.sdc CHECK_LOG=build/place_gate/$$mode.log \
+	    CHECK_UNCONSTRAINED=$$unconstrained \
 	    timeout 1200 $(CHECK_PLACE_TCL) > build/place_gate/$$mode.log 2>&1; \
 	  status=$$?; \
 	  grep '^check_place' build/place_gate/$$mode.log | sed "s/^/$$mode: /"; \
@@ -63,7 +65,7 @@ check-place-cases:
 	@$(CHECK_PLACE_ENV) CHECK_ODB=$(CHECK_PLACE_ODB) FAULT_ODB=build/place_gate/cases/faults.odb \
 	  timeout 1200 openroad -no_init -no_splash -exit -threads 4 tests/cases/place_gate/faults.tcl > build/place_gate/cases/write.log 2>&1
 	@$(CHECK_PLACE_ENV) CHECK_ODB=build/place_gate/cases/faults.odb CHECK_SDC=build/place_gate/cases/faults.sdc \
-	  CHECK_LOG=build/place_gate/cases/check.log timeout 1200 $(CHECK_PLACE_TCL) > build/place_gate/cases/check.log 2>&1; \
+	  CHECK_LOG=build/place_gate/cases/check.log CHECK_UNCONSTRAINED=1 timeout 1200 $(CHECK_PLACE_TCL) > build/place_gate/cases/check.log 2>&1; \
 	  status=$$?; \
 	  for reason in 'constraint matches nothing' 'unconstrained endpoints' 'has orientation R180' 'is unconnected'; do \
 	    if grep -q "$$reason" build/place_gate/cases/check.log; then echo "check_place case: caught '$$reason'"; \

@@ -33,13 +33,18 @@ foreach line [split $sdc_text "\n"] {
 }
 
 # UNCONSTRAINED ENDPOINTS
-sta::redirect_file_begin [file rootname $::env(CHECK_LOG)]_setup.log
-check_setup -verbose -unconstrained_endpoints
-sta::redirect_file_end
-set setup_text [read [set handle [open [file rootname $::env(CHECK_LOG)]_setup.log]]]
-close $handle
-if {[regexp {unconstrained endpoints} $setup_text]} {
-    lappend problems "unconstrained endpoints: [lindex [split [string trim $setup_text] "\n"] 0]"
+# In shift mode the timer passes no clock edge through a clock gate whose test enable is held at 1,
+# so the registers behind the gates show as unconstrained there. The shift run skips this test;
+# the sign-off command's early run times those registers and judges both modes.
+if {$::env(CHECK_UNCONSTRAINED)} {
+    sta::redirect_file_begin [file rootname $::env(CHECK_LOG)]_setup.log
+    check_setup -verbose -unconstrained_endpoints
+    sta::redirect_file_end
+    set setup_text [read [set handle [open [file rootname $::env(CHECK_LOG)]_setup.log]]]
+    close $handle
+    if {[regexp {unconstrained endpoints} $setup_text]} {
+        lappend problems "unconstrained endpoints: [lindex [split [string trim $setup_text] "\n"] 0]"
+    }
 }
 
 # MACROS
