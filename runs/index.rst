@@ -65,3 +65,14 @@ The placement picture of the best run so far by worst slack (run 03), scaled dow
      - 10,627
      - 54.07%
      - 25.7 / 25.8 mV (3.7% / 3.7%)
+   * - :doc:`04 <04_clean_checkout>`
+     - 77acfda
+     - placement with setup repair, in a clean checkout through .ci/run
+     - -141
+     - -85
+     - +9.9
+     - not run
+     - not routed
+     - 10,651
+     - 53.65%
+     - 50.0 / 39.2 mV (7.1% / 5.6%), run 01's grid
