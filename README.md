@@ -30,7 +30,7 @@ Figures from the flow come from run 04, a clean-checkout CI run on commit 77acfd
 | Unit rate | 384 cycles per 64x64 unit | 384 | bench run `workload` |
 | Buffer read to transform port | 4 cycles at most | 3 in every run | every bench run |
 | Bench runs | all pass | 12 of 12 | `signoff run --only bench` |
-| Mutants | 26 of 30, and 14 of 20 in control | 26 of 30, 20 of 20 | `signoff run --only mutants` |
+| Mutants | 26 of 30, and 14 of 20 in control | 25 of 30 on commit 1c49101 (26 of 30 on 77acfda), pending | `signoff run --only mutants` |
 | Coverage | 90% of lines and branches | 99.1% lines, 98.5% branches | `signoff run --only coverage` |
 | Sign-off | SIGNOFF PASS in both modes | not run | |
 
@@ -42,13 +42,14 @@ Closed at commit 1c49101:
 - the Python reference model with its encoder, 44 tests, and the generated bench vectors;
 - the whole RTL at full size with `LANES` = 16, and the project's models of the three macros;
 - the top-level bench, twelve runs that pass on the RTL, with `unit_cycles` 384 and `read_latency` 3;
-- the sign-off command's `lock`, `design`, `bench`, `mutants` (26 of 30) and `coverage` checks;
+- the sign-off command's `lock`, `design`, `bench` and `coverage` checks;
 - the flow through placement with scan swap and stitching, the supply grid with its drop analysis, the floorplan and placement gates, and `signoff run --early` on the placed database.
 
 Open:
 
 - placed setup timing: worst slack -141 ps at SS (run 04) against -56 ps, in the entropy decoder's context selection and the datapath's ready chain (runs index);
 - the static drop estimate of 3.7% a rail with the flow's default activity (run 03), against 3%;
+- mutants: 25 of 30 since the entropy decoder's four-slot lookup, one short of the bar; the three new survivors sit in the held-slot path of a bubble, which no vector reaches yet;
 - clock tree, routing, GDS, the hand-off views and a whole sign-off run; every check that needs them stands in `signoff/pending`;
 - the cell count, 78,000 to 82,000 against the plan's estimate of about 50,000 (see `runs/synthesis_lanes.rst`);
 - CI takes about 50 minutes against the aim of 20, most of it synthesis and placement.
