@@ -76,3 +76,14 @@ The placement picture of the best run so far by worst slack (run 03), scaled dow
      - 10,651
      - 53.65%
      - 50.0 / 39.2 mV (7.1% / 5.6%), run 01's grid
+   * - :doc:`05 <05_entropy_four_slot>`
+     - 08dd9bc (RTL of c41152b)
+     - placement with setup repair
+     - -41
+     - -2.6
+     - +13.1
+     - not run
+     - not routed
+     - 10,701
+     - 53.62%
+     - 25.7 / 22.0 mV (3.7% / 3.1%)

@@ -6,27 +6,27 @@ It is one flat level, `rdec`, on ASAP7 at 900 MHz, with 17 SRAM macros.
 
 ![Placed layout](runs/place.png)
 
-The picture is the placement of run 03 (cells grey, macros green, the north-east keep-out brown).
+The picture is the placement of run 05 (cells grey, macros green, the north-east keep-out brown).
 
 ## Targets and results
 
 The design is **not signed off**.
-The flow ends at placement: clock tree, routing, GDS and a whole `signoff run` have not been made, and placed setup timing misses the plan's margin.
-Figures from the flow come from run 04, a clean-checkout CI run on commit 77acfda, unless a row names another run; bench figures come from commit 1c49101.
+The flow ends at placement: clock tree, routing, GDS and a whole `signoff run` have not been made.
+Figures from the flow come from run 05, on the RTL of commit c41152b; bench figures come from commit 1c49101, whose RTL adds only the reserved initialization type's handling.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 900 MHz, no negative slack at sign-off; placed WNS -56 ps or better | placed WNS -141 ps, TNS -85 ns, ideal clocks | run 04 |
-| Hold at placement | no negative slack | +9.9 ps | run 04 |
+| Clock at SS, 0.63 V, 100 C | 900 MHz, no negative slack at sign-off; placed WNS -56 ps or better | placed WNS -41 ps, TNS -2.6 ns, ideal clocks | run 05 |
+| Hold at placement | no negative slack | +13.1 ps | run 05 |
 | Uncertainty, derates | 33 ps setup, 8 ps hold, 5% OCV, 10% on typical-only macros | in both modes' SDC | `signoff run --early`, sdc passes |
 | Port budgets | parser 440 ps, transform 560, reconstruction 500, AXI 890 | in the SDC from the mean clock arrival | `signoff run --early`, sdc passes |
-| Cells | about 50,000 (estimate); ceiling 100,000 | 80,122 after synthesis, 82,117 placed | run 04 |
-| SLVT share | at most 32% of cells | 7.0% placed | run 04 |
-| Utilization | 53% at the start | 52.83% at the floorplan, 53.65% placed | run 04 |
-| Outline | 1.2:1 | 221.51 x 184.95 um die, 1.198:1 | run 04 |
-| North-east keep-out | 24 x 24 um, nothing below M6 | no cell, pin or supply shape below M6 (no signal wires yet) | `make check-floorplan`, run 04 |
-| Withdrawn 256x256 macro | none in the netlist | none | flow's synthesis check, run 04 |
-| Static IR drop | 3% per rail | 25.7 mV on VDD and 25.8 mV on VSS (3.7% of 0.70 V each), an estimate: default activity, typical-only SRAM views | run 03, on the present grid |
+| Cells | about 50,000 (estimate); ceiling 100,000 | 80,708 after synthesis, 82,341 placed | run 05 |
+| SLVT share | at most 32% of cells | 7.4% placed (11.7% after synthesis) | run 05 |
+| Utilization | 53% at the start | 52.82% at the floorplan, 53.62% placed | run 05 |
+| Outline | 1.2:1 | 221.83 x 185.22 um die, 1.198:1 | run 05 |
+| North-east keep-out | 24 x 24 um, nothing below M6 | no cell, pin or supply shape below M6 (no signal wires yet) | `make check-floorplan` on run 05 |
+| Withdrawn 256x256 macro | none in the netlist | none | flow's synthesis check, run 05 |
+| Static IR drop | 3% per rail | 25.7 mV on VDD and 22.0 mV on VSS (3.7% and 3.1% of 0.70 V), an estimate: default activity, typical-only SRAM views | run 05 |
 | Unit rate | 384 cycles per 64x64 unit | 384 | bench run `workload` |
 | Buffer read to transform port | 4 cycles at most | 3 in every run | every bench run |
 | Bench runs | all pass | 12 of 12 | `signoff run --only bench` |
@@ -47,8 +47,8 @@ Closed at commit 1c49101:
 
 Open:
 
-- placed setup timing: worst slack -141 ps at SS (run 04) against -56 ps, in the entropy decoder's context selection and the datapath's ready chain (runs index);
-- the static drop estimate of 3.7% a rail with the flow's default activity (run 03), against 3%;
+- setup timing after the clock tree and routing; placed worst slack is -41 ps at SS with ideal clocks (run 05), within the plan's -56 ps, every failing endpoint in the entropy decoder;
+- the static drop estimate of 3.7% (VDD) and 3.1% (VSS) with the flow's default activity (run 05), against 3%;
 - mutants: 25 of 30 since the entropy decoder's four-slot lookup, one short of the bar; the three new survivors sit in the held-slot path of a bubble, which no vector reaches yet;
 - clock tree, routing, GDS, the hand-off views and a whole sign-off run; every check that needs them stands in `signoff/pending`;
 - the cell count, 78,000 to 82,000 against the plan's estimate of about 50,000 (see `runs/synthesis_lanes.rst`);
