@@ -255,6 +255,7 @@ A bubble cycle (``evt_bubble``) follows only when the bin is the LPS, and then t
 The second and third rows were found by going through every pair of next steps, not by a test that aims at them.
 A step that does not decode a context-coded bin (bypass bins, subblock bookkeeping) presents the context of the step after it, so no cycle is lost between them.
 A step that waits for the beat register decodes no bin and presents the same candidates in every cycle.
+A context-coded step that waits for bits reads the slots it presented again, so the held slots keep the candidate of the decided bin and, after a conflict, the word that was read.
 The read addresses, the decoder enables and the bin event therefore follow every advance condition except the beat stall, and ``dq_ready`` only holds the step.
 
 Residual syntax
@@ -656,6 +657,7 @@ Open items
 * The bin loop harness was not run again. The context store ports changed, so the harness now drives the new candidate and select ports from its slot registers; it was only compiled (Icarus).
 * The dense bin rate is bound by the bypass items, which now cost one cycle more each (see the bin rate above).
 * Only the first bubble case of the table is known to occur in the cases; the other two were found by going through the step pairs and have no aimed test.
+* The held slots (a step waiting for bits after a decided bin, or after a conflict that read the predicted candidate) are reached only by the ``held`` case of the top-level testbench, whose parser holds back one word of a unit. The unit bench never lets the decoder run dry inside a unit.
 * A decode error is raised only for a level above 32,767; the reference model stops on such a level instead of returning.
 * The template store covers a 32x32 region, so a transform-skip block 64 samples wide, which the descriptor does not forbid, is not decoded correctly.
 * The ``dq_`` data fields are not reset. They are qualified by ``dq_valid``, and the Icarus run of the unit bench checks that they are known whenever it is high.

@@ -45,6 +45,11 @@ After the state transfer it streams the unit's words from ``bs.hex``, and past t
 The block must discard every word past the unit's end, so a word that waits at the end of a unit is exercised in every run.
 Each run prints how many words past the units were taken.
 
+A unit can name one of its words for the parser to hold back (``ad.hex`` bits 31 to 25, counted from the unit's first word, 0 for none).
+That word is offered 256 cycles after the transfer of the word before it.
+The generator places such a unit in the stream so that the last bin the earlier words cover ends six bits before the word boundary.
+The decoder then has fewer than six bits in its window after that bin, and the next step waits for bits with its read slots held until the word arrives.
+
 The transform stand-in returns each coefficient word as the residual word with the same info, in order, 8 cycles after taking it.
 It takes no word while 16 are queued.
 
@@ -90,7 +95,7 @@ Its 16 units write both coefficient halves eight times, and its 6,144 reconstruc
      -
      - ``read_latency``
    * - ``tools``
-     - ``tools``
+     - ``tools``, a core reset, then ``held``
      -
      - ``read_latency``
    * - ``wavefront``
@@ -240,6 +245,17 @@ Where a survivor showed a gap in the stimulus, we added traffic for it:
 
 * The FIFO's ``nonempty`` is tested through ``STATUS`` bit 4 with the last word held at the port (``registers``).
 * The ``sig_coeff_flag`` contexts of ``QState`` 3 (ctxInc 24 to 35 for luma) are used only a few times in the other cases. The last six units of ``tools`` are luma blocks of 8x8 to 16x16 under dependent quantization, each with two odd levels on diagonals 7 and above and at most a DC level below. The two odd levels take ``QState`` to 3 and the zeros keep it there, so the empty low-frequency region decodes 43 ``sig_coeff_flag`` bins of ctxInc 28 in the six units, against 2 in the rest of the case.
+
+* The held slots of a step that waits for bits were reached by no case, because the parser never let the decoder run dry inside a unit. The ``held`` case (run ``tools``) has 32 luma 4x4 units under dependent quantization, 19 of them with a held word, and each held word stops the decoder on a context-coded step that follows a decided bin of 1:
+
+  * Odd levels of at least 4 at scan positions 15 and 14 take ``QState`` to 3, so the greater-than-3 flag of position 14 is followed by ``sig_coeff_flag`` ctxInc 27 (an odd slot) at position 13. The step waits there in 16 units.
+  * A last level with pass-1 value 4 at scan position 15 makes its greater-than-3 flag the first bubble case (ctxInc 1 against 2). Every unit of the case trains that context towards 1, and from the 28th unit on, where it predicts 1, a decided 1 reads ctxInc 2 without a bubble, and the step waits there in 3 units.
+
+With ``held`` the ``shift_held_one`` mutant (bit 1 of the window size of ctxInc 27) is caught by ``tools``.
+Two held-slot mutants still survive:
+
+* ``slot_one`` bit 0 stuck at 0 in the context select. Every held step on ctxInc 27 then reads and updates ctxInc 26, which starts from the same initialization value and is used nowhere else in ``held``, so the two contexts only swap names. A unit that reads ctxInc 27 without a held word after a held one should expose it, and has not been added.
+* ``bubble`` stuck at 1 in the held-slot select. It changes the state read in the three held units at scan position 14, and a model run with ctxInc 0 read in their place gives other levels, but the mutant still passes every run. We have not found why.
 
 These survivors of the present draw cannot be caught by any stimulus:
 

@@ -661,6 +661,19 @@ module rdec_tb;
     print_read_latency();
   endtask
 
+  // The held case follows tools from a core reset, so both are checked against their own counts.
+  task automatic run_tools();
+    sink_mode = SINK_FILL;
+    run_case("tools");
+    check_registers_after_case(case_units);
+    core_reset_pulse(8);
+    clear_events();
+    run_case("held");
+    check_registers_after_case(case_units);
+    rewrite_pass();
+    print_read_latency();
+  endtask
+
   // Both dense units decode 1,871 context-coded bins each.
   task automatic run_dense();
     int longest;
@@ -1123,7 +1136,8 @@ module rdec_tb;
 
     case (test)
       "workload": run_workload();
-      "sizes", "tools", "wavefront", "malformed": run_cases(test);
+      "sizes", "wavefront", "malformed": run_cases(test);
+      "tools": run_tools();
       "dense": run_dense();
       "isp": run_isp();
       "backpressure": run_backpressure();

@@ -37,6 +37,7 @@ module rdec_tb_parser (
   // SETTINGS
   real skew_ns = 0.2;
   bit random_mode = 1'b0;     // valid gaps and random prs_ret_ready
+  int hold_cycles = 256;      // wait before a held word
   bit offer_in_reset = 1'b0;  // keep every input channel offered while the core is in reset
   int unsigned random_state = 3;
 
@@ -48,6 +49,8 @@ module rdec_tb_parser (
   int returned = 0;           // prs_ret transfers
   int next_word = 0;          // next bitstream word of the current unit
   int last_word = 0;          // end of the current unit's words
+  int hold_word = -1;         // word of the current unit held back, -1 for none
+  int hold_left = 0;
   bit streaming = 1'b0;
   bit stale = 1'b0;           // the word on prs_bs belongs to a finished unit
   int stale_discarded = 0;
@@ -70,7 +73,7 @@ module rdec_tb_parser (
   end
 
   // VECTOR LAYOUT
-  // ad.hex: range [8:0], offset [17:9], bit position [24:18], words sent [47:32]
+  // ad.hex: range [8:0], offset [17:9], bit position [24:18], held word [31:25], words sent [47:32]
   function automatic logic [8:0] state_range(int unit);
     return states[unit][8:0];
   endfunction
@@ -81,6 +84,11 @@ module rdec_tb_parser (
 
   function automatic logic [6:0] state_bitpos(int unit);
     return states[unit][24:18];
+  endfunction
+
+  // The held word is counted from the unit's first word, and 0 holds none.
+  function automatic int state_hold(int unit);
+    return int'(states[unit][31:25]);
   endfunction
 
   function automatic int state_words(int unit);
@@ -119,6 +127,9 @@ module rdec_tb_parser (
     first_word[0] = 0;
     for (int i = 0; i < unit_count; i++)
       first_word[i + 1] = first_word[i] + state_words(i);
+    for (int i = 0; i < unit_count; i++)
+      if (state_hold(i) >= state_words(i))
+        fail($sformatf("parser: unit %0d of %s holds word %0d of its %0d", i, directory, state_hold(i), state_words(i)));
     if (first_word[unit_count] != word_count)
       fail($sformatf("parser: units of %s claim %0d words, bs.hex holds %0d", directory, first_word[unit_count], word_count));
 
@@ -147,6 +158,7 @@ module rdec_tb_parser (
     started = 0;
     returned = 0;
     next_word = 0;
+    hold_word = -1;
     streaming = 1'b0;
     stale = prs_bs_valid;
     stale_discarded = 0;
@@ -208,6 +220,8 @@ module rdec_tb_parser (
         start_time[started] = $realtime;
         next_word = first_word[started];
         last_word = first_word[started + 1];
+        hold_word = state_hold(started) == 0 ? -1 : first_word[started] + state_hold(started);
+        hold_left = hold_cycles;
         started++;
         streaming = 1'b1;
       end
@@ -255,9 +269,13 @@ module rdec_tb_parser (
       end
 
       // bitstream words of the current unit
+      // A held word waits until the block has used every bit before it and stopped at the step the
+      // vectors aim at. The wait counts from the transfer of the word before.
       if (!prs_bs_valid || bs_taken) begin
         prs_bs_valid = 1'b0;
-        if (streaming && !gap(20)) begin
+        if (streaming && next_word == hold_word && hold_left > 0) begin
+          hold_left--;
+        end else if (streaming && !gap(20)) begin
           prs_bs_valid = 1'b1;
           prs_bs_data = next_word < last_word ? words[next_word][127:0] : {4{random_next(filler_state)}};
         end
