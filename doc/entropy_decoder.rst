@@ -658,6 +658,7 @@ Open items
 * The dense bin rate is bound by the bypass items, which now cost one cycle more each (see the bin rate above).
 * Only the first bubble case of the table is known to occur in the cases; the other two were found by going through the step pairs and have no aimed test.
 * The held slots (a step waiting for bits after a decided bin, or after a conflict that read the predicted candidate) are reached only by the ``held`` case of the top-level testbench, whose parser holds back one word of a unit. The unit bench never lets the decoder run dry inside a unit.
+* Outside a bubble, the first held slot could equally be the raw slot of the decided candidate. The two differ only in the read address of the regfile that the held step does not use, so no test can tell them apart.
 * A decode error is raised only for a level above 32,767; the reference model stops on such a level instead of returning.
 * The template store covers a 32x32 region, so a transform-skip block 64 samples wide, which the descriptor does not forbid, is not decoded correctly.
 * The ``dq_`` data fields are not reset. They are qualified by ``dq_valid``, and the Icarus run of the unit bench checks that they are known whenever it is high.

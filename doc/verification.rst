@@ -246,18 +246,27 @@ Where a survivor showed a gap in the stimulus, we added traffic for it:
 * The FIFO's ``nonempty`` is tested through ``STATUS`` bit 4 with the last word held at the port (``registers``).
 * The ``sig_coeff_flag`` contexts of ``QState`` 3 (ctxInc 24 to 35 for luma) are used only a few times in the other cases. The last six units of ``tools`` are luma blocks of 8x8 to 16x16 under dependent quantization, each with two odd levels on diagonals 7 and above and at most a DC level below. The two odd levels take ``QState`` to 3 and the zeros keep it there, so the empty low-frequency region decodes 43 ``sig_coeff_flag`` bins of ctxInc 28 in the six units, against 2 in the rest of the case.
 
-* The held slots of a step that waits for bits were reached by no case, because the parser never let the decoder run dry inside a unit. The ``held`` case (run ``tools``) has 32 luma 4x4 units under dependent quantization, 19 of them with a held word, and each held word stops the decoder on a context-coded step that follows a decided bin of 1:
+* The held slots of a step that waits for bits were reached by no case, because the parser never let the decoder run dry inside a unit. The ``held`` case (run ``tools``) has 36 luma 4x4 units under dependent quantization, 15 of them with a held word, and each held word stops the decoder on a context-coded step that follows a decided bin of 1:
 
-  * Odd levels of at least 4 at scan positions 15 and 14 take ``QState`` to 3, so the greater-than-3 flag of position 14 is followed by ``sig_coeff_flag`` ctxInc 27 (an odd slot) at position 13. The step waits there in 16 units.
+  * Odd levels of at least 4 at scan positions 15 and 14 take ``QState`` to 3, so the greater-than-3 flag of position 14 is followed by ``sig_coeff_flag`` ctxInc 27 (an odd slot) at position 13. Only every other unit of this kind has a held word (8 of 16), so the unit after a held one reads ctxInc 27 from a fresh candidate and decodes with whatever the held step left in it.
   * A last level with pass-1 value 4 at scan position 15 makes its greater-than-3 flag the first bubble case (ctxInc 1 against 2). Every unit of the case trains that context towards 1, and from the 28th unit on, where it predicts 1, a decided 1 reads ctxInc 2 without a bubble, and the step waits there in 3 units.
+  * The last 4 units wait on a greater-than-1 flag after a ``sig_coeff_flag`` of 1. The greater-than-1 context is in the second regfile and the significance context of the other candidate in the first, so the two regfiles read different words while the step waits. In the other two kinds both held slots name the same word.
 
 With ``held`` the ``shift_held_one`` mutant (bit 1 of the window size of ctxInc 27) is caught by ``tools``.
-Two held-slot mutants still survive:
+Bit 0 of ``slot_one`` stuck at 0 in the context select makes every held ctxInc 27 step read and update ctxInc 26 instead. When all ctxInc 27 steps were held, the two contexts only swapped names and the mutant survived. With the unheld units in between, a copy of the RTL with this mutant built into the bench fails ``tools`` at return 6 of ``held``, the second unheld unit of that kind.
 
-* ``slot_one`` bit 0 stuck at 0 in the context select. Every held step on ctxInc 27 then reads and updates ctxInc 26, which starts from the same initialization value and is used nowhere else in ``held``, so the two contexts only swap names. A unit that reads ctxInc 27 without a held word after a held one should expose it, and has not been added.
-* ``bubble`` stuck at 1 in the held-slot select. It changes the state read in the three held units at scan position 14, and a model run with ctxInc 0 read in their place gives other levels, but the mutant still passes every run. We have not found why.
+``bubble`` stuck at 1 in the select of the first held slot cannot be caught.
+Outside a bubble it makes the first held slot the raw slot of the decided candidate, while the second is unchanged.
+A held step takes its state, window size and update slot from the decided candidate's side, and that side's regfile reads the same word in both cases.
+After a decided 1 the presented first slot is either in the other regfile or in the word of candidate 1, because a conflict with a predicted 1 presents candidate 1 on both sides and a conflict with a predicted 0 is a bubble.
+After a decided 0 the raw slot and the presented slot differ only after a conflict with a predicted 1, which is a bubble that loads the raw slot into both.
+The mutant therefore changes only the read address of the regfile whose data the step does not use.
+We ran a copy of the RTL with the mutant and a probe on ``tools``.
+The three held steps on ctxInc 2 present ctxInc 2 on both sides, so the mutant reads the same slot there (a model run that read ctxInc 0 in their place did not match the RTL).
+In the four held steps on a greater-than-1 flag the first regfile reads another word for about 245 cycles each, and the run still passes.
 
-These survivors of the present draw cannot be caught by any stimulus:
+In the present draw (``--only bench,mutants``, default seed) 27 of the 30 mutants are caught, and 19 of the 20 in control logic.
+The four survivors cannot be caught by any stimulus:
 
 .. list-table::
    :header-rows: 1
@@ -270,8 +279,13 @@ These survivors of the present draw cannot be caught by any stimulus:
      - acts only with ``scan_en`` high
    * - bit 15 of the sign vector in the left-neighbour select of the transform-skip neighbours (current position)
      - the select index is 15 only for column 0, where the left neighbour comes from the row entry and the selected bit is dropped
-   * - phase-0 arm of the FIFO head's first macro (``head_offset``)
-     - the head's macro rows are used only by a read issued in a rewind cycle. A rewind follows an offer that the output stage refused, which leaves the spare full and ``ready_q`` low, and a read needs one of them clear. A k-induction run on the FIFO alone, with its macro outputs free, found no state with both.
+   * - ``bubble`` stuck at 1 in the select of the first held slot of the residual control
+     - changes only the read address of the regfile that the held step does not use (see above)
+
+The phase-0 arm of the FIFO head's first macro (``head_offset``) survived an earlier draw and is not in the present one.
+The head's macro rows are used only by a read issued in a rewind cycle.
+A rewind follows an offer that the output stage refused, which leaves the spare full and ``ready_q`` low, and a read needs one of them clear.
+A k-induction run on the FIFO alone, with its macro outputs free, found no state with both.
 
 Design-review coverage
 ----------------------

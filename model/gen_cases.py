@@ -402,12 +402,27 @@ def case_held():
     after_even_last = lambda trace: next_pair(trace, lambda a: a.index == gtx + 32 and a.value and a.mps,
                                               lambda b: b.index == sig + 2)
 
-    for kind in ("odd", "even") * 16:
+    # Only every other odd unit is held. A held step reads ctxInc 27 from its held slot, and the odd unit
+    # after it reads the same context from a fresh candidate, so a held slot that names another context
+    # leaves a state behind that the next unit decodes with.
+    for k, kind in enumerate(("odd", "even") * 16):
         word = pack_unit(**unit_fields(2, 2, chroma=False, dep_quant=1))
-        if kind == "odd":
+        if kind == "odd" and k % 4 == 2:
+            builder.unit(word, unit_targets(rng, unpack_unit(word), odd_pair, None))
+        elif kind == "odd":
             builder.held_unit(word, unit_targets(rng, unpack_unit(word), odd_pair, None), after_odd_pair)
         else:
             builder.held_unit(word, unit_targets(rng, unpack_unit(word), even_last, None), after_even_last)
+
+    # A significance flag of 1 is followed by a greater-than-1 flag, whose context is in the second
+    # regfile while the significance context of the next position is in the first. The held step then
+    # reads a different word in each regfile.
+    any_levels = corner({(3, 3): (1, 2, 3)})
+    after_significant = lambda trace: next_pair(trace, lambda a: sig <= a.index < BASE["par_level_flag"] and a.value,
+                                                lambda b: gtx <= b.index < gtx + 32)
+    for _ in range(4):
+        word = pack_unit(**unit_fields(2, 2, chroma=False, dep_quant=1))
+        builder.held_unit(word, unit_targets(rng, unpack_unit(word), any_levels, None), after_significant)
     return builder, 0
 
 
