@@ -586,3 +586,32 @@ sources.VSS = [
     ["M9", 213.080, 162.610],
     ["M9", 213.080, 165.110],
 ]
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp", "axi_rresp"]
+reason = "every AXI access is answered with OKAY, unmapped reads included"
+
+[[allow]]
+what = "constant_output"
+names = ["xfm_coef_info[19]"]
+reason = "the transform-skip flag of the info word is carried on rec_info only and reads 0 on the transform port"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "the registers are 32-bit words, so the byte offset within a word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["prs_tu_data[54]", "prs_tu_data[55]", "prs_tu_data[56]", "prs_tu_data[57]", "prs_tu_data[58]",
+         "prs_tu_data[59]", "prs_tu_data[60]", "prs_tu_data[61]", "prs_tu_data[62]", "prs_tu_data[63]"]
+reason = "bits 63:54 of the unit descriptor are reserved"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_aresetn"]
+modes = ["func"]
+reason = "each reset is asynchronous to its domain's clock and enters its own two-flop synchronizer"
