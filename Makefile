@@ -8,6 +8,7 @@ SIGNOFF_CONFIG := signoff/rdec.toml
 -include tb/bench.mk
 -include flow/flow.mk
 -include scripts/checks.mk
+-include flow/views.mk
 
 .PHONY: ci model-test cases function early signoff
 

@@ -384,6 +384,129 @@ The floorplan check
 Signal wires in the keep-out are not judged yet, because the placed design has none.
 ``make check-floorplan-cases`` writes two broken copies of the placed design (``tests/cases/floorplan_bad_cases.tcl``), one with a coefficient macro turned R180 and one with ``prs_tu_valid`` moved to the south edge, and passes only if the check fails each on the expected rule.
 
+Hand-off views
+--------------
+
+``make views`` (``flow/views.mk``) writes the views that the SoC integrates into ``build/views``, from ``build/flow/6_final.odb`` and ``6_final.gds``.
+It never starts the flow, so a missing database, stream or SDC stops the view that needs it.
+As in the flow, each view is rebuilt only when the hash of its inputs' content changes (``build/views/stamps``).
+Each OpenROAD session uses 4 threads and writes its log to ``build/views/logs``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - How it is made
+     - What was run to check it
+   * - Layout
+     - ``rdec.gds``
+     - copy of ``build/flow/6_final.gds``
+     - nothing yet, there is no GDS
+   * - Netlist
+     - ``rdec.v``
+     - ``write_verilog`` without taps, fill and decaps (``flow/views/netlist.tcl``)
+     - ports compared with the abstract and the timing views
+   * - Abstract
+     - ``rdec.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``, with the keep-out cut out of every obstruction below M6 (``flow/views/abstract.tcl``)
+     - 1,261 signal pins and the supply pins, compared with the netlist; obstructions read by eye
+   * - Constraints
+     - ``rdec.sdc``
+     - copy of ``constraints/rdec_func.sdc``
+     - byte for byte equal to the source
+   * - Parasitics
+     - ``rdec.spef``
+     - ``extract_parasitics`` with ``$FLOW_HOME/platforms/asap7/rcx_patterns.rules`` (``flow/views/extract.tcl``)
+     - stops, as it must, on a database without routed wires
+   * - Timing
+     - ``rdec_SS.lib``, ``rdec_TT.lib``, ``rdec_FF.lib``
+     - ``write_timing_model``, one OpenROAD session for each corner (``flow/views/timing_model.tcl``)
+     - pins and the order of the corners, by ``flow/views/check_views.py``
+
+Each timing view is written in a session with only its own corner's Liberty loaded.
+With several corners loaded, the fast view gets the slow corner's clock-to-output, which would hide hold misses at the top.
+The session reads ``rdec.spef`` and then ``build/views/rdec_timing.sdc`` with ``::clock_tree_built`` set to 1, so the clocks are propagated and the views include the tree's insertion delay.
+``rdec_timing.sdc`` is generated from the functional SDC without its ``set_driving_cell`` lines, because ``write_timing_model`` would add the clock port's driving cell to every arc.
+The make rule fails if a driver is left in it, for example one that follows a semicolon.
+
+ASAP7 has one extraction rule set, so a single ``rdec.spef`` serves the SS, TT and FF views, which differ only in their cell libraries.
+
+``rdec.sdc`` is the committed functional SDC, not one written by ``write_sdc``.
+We tried ``write_sdc`` on a placed database, after reading the SDC with ``::clock_tree_built`` set to 1.
+It dropped the comments that the sign-off's exception check asks for, repeated the macro derates once for each loaded corner, and froze the reference pin of every port budget to the register chosen in that session.
+The committed file chooses that register from the reader's own layout and corners.
+A reader must set ``::clock_tree_built`` to 1 before reading it, and it sources ``/opt/signoff/sdc.tcl``.
+
+The bloated abstract covers the whole block on every layer.
+The north-east keep-out is reserved for the SoC's monitor below M6, so ``abstract.tcl`` replaces the full-block rectangle on the implant layers and M1 to M5 with rectangles around the keep-out, taken from the database's routing obstructions.
+It stops if the database has no such obstruction, or if an obstruction below M6 is not the full block.
+
+``check_views.py`` runs at the end of ``make views``.
+It fails when the pins of the abstract, the netlist and any timing view differ, or when a corner's clock-to-output on any output is not above the faster corner's (FF, TT, SS).
+It prints the pins that have no timing arc as a note.
+
+``VIEWS_ODB``, ``VIEWS_GDS`` and ``VIEWS_SPEF`` may name another database, stream and parasitics, which is how the scripts were tried before routing.
+
+Trial on the clock-tree database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before routing we tried the scripts on the clock-tree database of an earlier netlist, taken before its timing repair, with 85,527 nets and 9,727 scan flip-flops.
+The timing views read a placement estimate of its parasitics, written by ``estimate_parasitics -placement -spef_file``, in place of ``rdec.spef``.
+
+* ``rdec.v``, ``rdec.lef``, ``rdec.sdc`` and the three timing views were written. Each timing session took about 50 s and 2.3 GB.
+* The extraction stopped with ``no parasitics written`` after RCX-0107 (nothing extracted), as it must on a database without routed wires, and the GDS copy stopped on the missing stream.
+* ``check_views.py`` passed with 1,261 signal pins in every view. The longest clock-to-output was 739 ps at FF, 917 ps at TT and 1,224 ps at SS, tree insertion included.
+* With the SS view copied in as the FF view, it failed (FF not below TT on 626 outputs).
+* An FF view written in one session with SS and FF loaded failed the same way, with a longest clock-to-output of 1,054 ps against 739 ps from a session of its own.
+* An SDC with ``set_driving_cell`` after a semicolon failed the timing SDC rule, and a ``set_driving_cell`` continued on a second line was removed whole.
+
+125 ports have no timing arc in any view.
+Every port timed on ``axi_clk`` is among them: the 108 ``axi_`` ports other than ``axi_clk_en``, and ``scan_in[3:1]``, ``scan_out[3]`` and ``scan_out[1]``, whose chains start or end on flip-flops of the register block.
+``write_timing_model`` writes no arc for paths of ``axi_clk``, the generated clock at the AXI clock gate's output, so the timing views do not carry the AXI interface yet.
+This is open.
+The others are ``scan_en``, held by case analysis, ten ``prs_tu_data`` bits that nothing reads and ``xfm_coef_info[19]``, which is tied.
+
+Whole sign-off run
+~~~~~~~~~~~~~~~~~~
+
+``make signoff`` runs these steps in order, each as its own make call, and every step runs even after one has failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it runs
+     - Passes when
+   * - ``gds``
+     - the flow from synthesis to ``build/flow/6_final.gds``
+     - every stage ends
+   * - ``views``
+     - ``make views``
+     - every view is written and ``check_views.py`` passes
+   * - ``signoff-run``
+     - ``signoff run signoff/rdec.toml --out build/signoff``
+     - the verdict is SIGNOFF PASS or SIGNOFF OPEN, with exit 0
+   * - ``xcheck``
+     - ``make xcheck``
+     - ``XCHECK PASS``
+   * - ``final-scan-shift``
+     - ``make scan-shift CHECKS_ODB=build/flow/6_final.odb``
+     - ``SCAN PASS``
+   * - ``final-check-slvt``
+     - ``make check-slvt CHECKS_ODB=build/flow/6_final.odb``
+     - SLVT at most 32%
+   * - ``final-check-floorplan``
+     - ``scripts/check_floorplan.tcl`` on ``build/flow/6_final.odb``, without the placed database as a prerequisite
+     - ``check_floorplan: PASS``
+   * - ``final-withdrawn-macro``
+     - ``scripts/check_no_withdrawn_macro.py build/flow/6_final.v``
+     - no withdrawn macro
+
+The sign-off step prints its verdict line, and the target ends with one line for each step and the count of steps that passed and failed.
+SIGNOFF OPEN counts as passed because its open items stand in ``signoff/pending``.
+``SIGNOFF_ODB`` and ``SIGNOFF_NETLIST`` name another database and netlist for the own checks.
+
 Results
 -------
 

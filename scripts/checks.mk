@@ -30,7 +30,8 @@ xcheck:
 	  fi
 
 # NETLIST FROM THE PLACED DATABASE
-# CHECKS_NETLIST may name a Verilog netlist instead, such as a broken case.
+# CHECKS_NETLIST may name a Verilog netlist instead, such as a broken case. The netlist is
+# written again whenever the database's content differs from the one it was written from.
 CHECKS_ODB ?= $(CHECKS_ROOT)/build/flow/4_place.odb
 CHECKS_ODB_NETLIST := $(CHECKS_BUILD)/$(basename $(notdir $(CHECKS_ODB))).v
 CHECKS_NETLIST ?= $(CHECKS_ODB_NETLIST)
@@ -38,10 +39,13 @@ CHECKS_NETLIST ?= $(CHECKS_ODB_NETLIST)
 $(CHECKS_ODB_NETLIST): checks-force
 	@test -f $(CHECKS_ODB) || { echo "checks: FAIL, no database $(CHECKS_ODB)"; exit 1; }
 	@mkdir -p $(@D)
-	@if [ ! -f $@ ] || [ $(CHECKS_ODB) -nt $@ ]; then \
+	@hash=$$(sha256sum < $(CHECKS_ODB)); \
+	if [ ! -f $@ ] || [ "$$hash" != "$$(cat $@.source 2>/dev/null)" ]; then \
+	  rm -f $@.source; \
 	  CHECKS_ODB=$(CHECKS_ODB) CHECKS_NETLIST=$@ timeout 600 openroad -no_init -no_splash -exit -threads $(CHECKS_THREADS) \
 	    $(CHECKS_ROOT)/scripts/scan_shift/write_netlist.tcl > $(CHECKS_BUILD)/netlist.log 2>&1 \
 	    || { tail -n 20 $(CHECKS_BUILD)/netlist.log; rm -f $@; echo "checks: FAIL, no netlist from $(CHECKS_ODB)"; exit 1; }; \
+	  echo "$$hash" > $@.source; \
 	fi
 
 checks-force:
