@@ -54,60 +54,15 @@ The first X or Z on each is printed with its cycle.
 
 ``XCHECK_SOURCES`` replaces the source list, for example with a copy of the RTL in which one file is changed.
 
-Icarus 13 does not compile the present RTL.
-The constructs that it rejects are:
+Icarus 13 compiles the present RTL, and ``make xcheck`` passes on it (``XCHECK: 200 cycles, reset released at cycle 16, 0 unknown samples``).
+Icarus only warns that ``always_comb`` blocks with constant selects are made sensitive to the whole vector, which costs time.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Construct
-     - File
-     - Icarus message
-   * - package-scoped call of a void function as a statement (``rdec_probe_pkg::note_coef_read(...)``)
-     - ``tb/macros/fakeram_256x64.sv``
-     - syntax error
-   * - part-select of a function's result (``raster_of(...)[1:0]``)
-     - ``rtl/rdec_residual_control.sv``
-     - syntax error
-   * - function argument with an unpacked dimension (``levels [16]`` of ``window``)
-     - ``rtl/rdec_residual_control.sv``
-     - not yet supported
-   * - variable bit-select of a packed-struct member (``s.greater[k]``, and ``f.greater[s.n]`` as a target)
-     - ``rtl/rdec_residual_control.sv``
-     - not a constant expression, and the compiler crashes on the target
-   * - function call inside a loop index (``level[raster_of(4'(k))]``)
-     - ``rtl/rdec_residual_control.sv``
-     - not a constant expression
-   * - enum-typed struct member assigned a ``?:`` of enum literals (``f.step = ... ? SIGNS : SB_END``)
-     - ``rtl/rdec_residual_control.sv``
-     - explicit cast required
-   * - member write into an element of an unpacked array of structs (``candidate[b].uses_context``)
-     - ``rtl/rdec_residual_control.sv``
-     - compiler assertion
-   * - one word of an unpacked array driven by ``assign`` and the others by ``always_comb`` (``bypass_offset``)
-     - ``rtl/rdec_arith_decoder.sv``
-     - procedural and continuous assignment to one array
-
-Icarus also warns that ``always_comb`` blocks with constant selects are made sensitive to the whole vector.
-That costs time only.
-
-To see the check at work we rewrote exactly these constructs in a copy of the RTL under ``build/checks``, with the same function.
-On that copy the check fails on ``prs_ret_flags``, which is loaded only with a returned unit and has no reset:
+To see the check fail we took away the reset of ``return_valid`` in a copy of the RTL under ``build/checks/xbad`` and passed it in ``XCHECK_SOURCES``:
 
 .. code-block:: text
 
-   XCHECK: prs_ret_flags is xxxxxxxx at cycle 8, in reset
-   XCHECK: 200 cycles, reset released at cycle 16, 192 unknown samples
-   XCHECK FAIL
-
-With a reset added to ``prs_ret_flags`` in a further copy, the check passes with 0 unknown samples.
-As a bad input we then removed the reset of ``return_valid`` in the copy of ``rdec_entropy.sv``, and the check fails on the parser's return channel two cycles after the release:
-
-.. code-block:: text
-
-   XCHECK: prs_ret_flags is xxxxxxxx at cycle 8, in reset
    XCHECK: prs_ret_valid is x at cycle 18, after the release
-   XCHECK: 200 cycles, reset released at cycle 16, 374 unknown samples
+   XCHECK: 200 cycles, reset released at cycle 16, 182 unknown samples
    XCHECK FAIL
 
 Scan shift
@@ -202,6 +157,5 @@ Not covered
 ~~~~~~~~~~~
 
 * ``xcheck`` drives idle inputs only, so an X that needs traffic to reach a control output is not seen. An ``if`` on an X condition takes its ``else`` branch in RTL simulation, which can hide an X. Data outputs are not checked.
-* ``xcheck`` does not run on the present RTL until the constructs above are changed, or Icarus supports them.
 * ``scan-shift`` tests the shift path only, with no delays, so neither capture nor shift timing is checked. It relies on the chain list for lengths and polarity, and it rejects a lockup latch in the list.
 * Only ``ICGx1_ASAP7_75t_R`` has a clock-gate model. A netlist with another clock-gate size fails to build.
