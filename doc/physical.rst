@@ -366,7 +366,31 @@ The stage reports the slow corner's worst paths with scan flip-flops, clock gate
 ``place_summary.txt`` holds the worst setup and hold slack, the total negative slack, the cell count by flavour, the cell area and the utilization, and the stage stops if SLVT exceeds 32% of the standard cells.
 ``make congestion`` routes the placed design globally, without writing it back, for its overflow and its slack with routed wires.
 
-``flow/post_cts.tcl`` is ready for the clock tree stage: it sets ``::clock_tree_built``, reads the SDC again from ``RDEC_SDC`` and repairs timing, as ORFS's ``POST_CTS_TCL`` with ``SKIP_CTS_REPAIR_TIMING = 1``.
+Clock tree
+~~~~~~~~~~
+
+``make cts`` (``flow/cts.tcl``) builds the tree on the placed database with the stock tree builder, and then corrects what it does with this design.
+
+* The tree's wires are estimated on M5 (``set_wire_rc -clock -layer M5``), the middle of its routing layers M4 to M7, instead of the platform's clock default, which is about three times as resistive.
+* Buffers are ``BUFx4``, ``BUFx8`` and ``BUFx12`` in LVT, with sink clustering and level balancing, and without non-default rules or dummy loads (the builder found no layout for its dummy ``INVx3``).
+* The 17 macro clock pins are taken off ``clk`` before the tree is built, since the builder would give them a tree of their own, clocked apart from the flip-flops around them. Afterwards each joins the ungated leaf net of ``clk`` whose driver is nearest.
+* The builder times the AXI clock gate as a plain sink of ``clk``, because ``axi_clk`` is built as a clock of its own, and puts a chain of 17 delay buffers in front of it. That clocked the AXI registers about 330 ps after the core registers, so every delay chain in front of a clock gate is removed.
+* Each gated branch whose registers are then more than 15 ps early against the ungated registers' mean gets delay buffers (``BUFx12``, about 21 ps each at SS) in front of its gate. ``build/flow/cts_arrivals.txt`` lists the arrival at every register, gate and macro pin, grouped by the gate in front of it.
+* The SDC is read again with ``::clock_tree_built`` set, so the clocks are propagated and the port budgets count from the tree's mean arrival.
+
+Setup and hold are then repaired at SS, setup for at most 400 iterations on the worst fifth of the failing endpoints, because beyond that the repair only traded the worst paths among themselves here.
+Each stage loads one corner in a session.
+With SS and FF loaded together, ``axi_clk`` took the other corner's latency up to its gate, and hold repair chased 2,709 misses between ``clk`` and ``axi_clk`` that exist at neither corner.
+
+Routing
+~~~~~~~
+
+``make grt`` routes globally on M2 to M7 (clock nets on M4 to M7) with an adjustment of 0.25, repairs design rules and timing with the routed wires at SS, and legalizes the changed cells with an incremental route (``flow/grt.tcl``).
+A second session loads only FF and repairs hold, keeping 20 ps of setup margin at FF (``flow/grt_fast.tcl``).
+``make route`` runs the detailed router on M2 to M7, checks antennas and repairs them with jumpers where needed, since the kit has no diode cell (``flow/drt.tcl``).
+``make final`` fills the rows with decaps and fillers and writes ``6_final.odb``, ``6_final.v`` and ``6_final.def`` (``flow/final.tcl``), and ``make gds`` streams the DEF with the flow's klayout merge and the platform's layer map.
+The macros have no layout in the kit and stay empty cells in the GDS.
+The keep-out's routing obstructions stay in ``6_final.odb`` but leave the DEF that the GDS is streamed from.
 
 The floorplan check
 ~~~~~~~~~~~~~~~~~~~

@@ -18,11 +18,16 @@ SYNTH_ODB := $(FLOW_BUILD)/1_synth.odb
 FLOORPLAN_ODB := $(FLOW_BUILD)/2_floorplan.odb
 PDN_ODB := $(FLOW_BUILD)/3_pdn.odb
 PLACE_ODB := $(FLOW_BUILD)/4_place.odb
+CTS_ODB := $(FLOW_BUILD)/5_cts.odb
+GRT_ODB := $(FLOW_BUILD)/5_grt.odb
+ROUTE_ODB := $(FLOW_BUILD)/5_route.odb
+FINAL_ODB := $(FLOW_BUILD)/6_final.odb
+FINAL_GDS := $(FLOW_BUILD)/6_final.gds
 
 FLOW_ENV := RDEC_ROOT=$(RDEC_ROOT) FLOW_BUILD=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_COPY) NUM_CORES=$(NUM_CORES)
 FLOW_OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: platform synth floorplan pdn place congestion check-floorplan check-floorplan-cases flow-force
+.PHONY: platform synth floorplan pdn place cts grt route final gds congestion check-floorplan check-floorplan-cases flow-force
 
 # STAMPS
 # A stage restarts only when the hash of its inputs' content and settings changes, so a new
@@ -34,6 +39,13 @@ define content_stamp
 	@echo '$(2)' >> $@.list
 	@sha256sum < $@.list > $@.new && rm -f $@.list
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "flow: $(notdir $(basename $@)) inputs changed"; fi
+endef
+
+# One of the own Tcl stages, with its log in logs/.
+define flow_stage
+	mkdir -p $(FLOW_LOGS)
+	$(FLOW_ENV) $(FLOW_OPENROAD) $(RDEC_ROOT)/flow/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 \
+	  || { tail -40 $(FLOW_LOGS)/$(1).log; exit 1; }
 endef
 
 # PLATFORM
@@ -128,6 +140,59 @@ $(PLACE_ODB): $(FLOW_STAMPS)/place.hash
 	$(FLOW_ENV) $(FLOW_OPENROAD) $(RDEC_ROOT)/flow/place.tcl > $(FLOW_LOGS)/place.log 2>&1 \
 	  || { tail -40 $(FLOW_LOGS)/place.log; exit 1; }
 	test -f $@
+
+# CLOCK TREE, ROUTING AND FILL
+# Each stage reads the database of the one before and restarts only when its inputs change.
+cts: $(CTS_ODB)
+grt: $(GRT_ODB)
+route: $(ROUTE_ODB)
+final: $(FINAL_ODB)
+
+$(FLOW_STAMPS)/cts.hash: flow-force $(PLACE_ODB)
+	$(call content_stamp,$(PLACE_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl cts.tcl) $(RDEC_ROOT)/constraints/rdec_func.sdc,$(RDEC_DONT_USE))
+
+$(FLOW_STAMPS)/grt.hash: flow-force $(CTS_ODB)
+	$(call content_stamp,$(CTS_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl grt.tcl grt_fast.tcl) $(RDEC_ROOT)/constraints/rdec_func.sdc,$(RDEC_DONT_USE))
+
+$(FLOW_STAMPS)/route.hash: flow-force $(GRT_ODB)
+	$(call content_stamp,$(GRT_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl drt.tcl),)
+
+$(FLOW_STAMPS)/final.hash: flow-force $(ROUTE_ODB)
+	$(call content_stamp,$(ROUTE_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl final.tcl),)
+
+$(CTS_ODB): $(FLOW_STAMPS)/cts.hash
+	$(call flow_stage,cts)
+	test -f $@
+
+# Global routing with repair at SS, then hold repair at FF in a session of its own.
+$(GRT_ODB): $(FLOW_STAMPS)/grt.hash
+	rm -f $(FLOW_BUILD)/5_grt_slow.odb
+	$(call flow_stage,grt)
+	$(call flow_stage,grt_fast)
+	test -f $@
+
+$(ROUTE_ODB): $(FLOW_STAMPS)/route.hash
+	$(call flow_stage,drt)
+	test -f $@
+
+$(FINAL_ODB): $(FLOW_STAMPS)/final.hash
+	$(call flow_stage,final)
+	test -f $@
+
+# GDS
+# The stock klayout merge of the flow streams 6_final.def with the cells' GDS and the platform's
+# layer map. The macros have no layout and stay empty cells.
+gds: $(FINAL_GDS)
+
+$(FINAL_GDS): $(FINAL_ODB)
+	mkdir -p $(ORFS_RESULTS)
+	cp $(FLOW_BUILD)/6_final.def $(ORFS_RESULTS)/6_final.def
+	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	  DESIGN_CONFIG=$(RDEC_ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) PLATFORM_DIR=$(PLATFORM_COPY) \
+	  RDEC_ROOT=$(RDEC_ROOT) RDEC_RTL="$(RDEC_RTL)" NUM_CORES=$(NUM_CORES) \
+	  do-klayout_tech do-klayout do-gds-merged > $(FLOW_LOGS)/gds.log 2>&1 \
+	  || { tail -30 $(FLOW_LOGS)/gds.log; exit 1; }
+	cp $(ORFS_RESULTS)/6_1_merged.gds $@
 
 # CONGESTION OF THE PLACED DESIGN
 # A global route of 4_place.odb for its overflow; the database is left as it is.

@@ -87,3 +87,14 @@ The placement picture of the best run so far by worst slack (run 03), scaled dow
      - 10,701
      - 53.62%
      - 25.7 / 22.0 mV (3.7% / 3.1%)
+   * - :doc:`06 <06_placement_frozen_rtl>`
+     - a3d010d (RTL of 1c49101)
+     - placement with setup repair
+     - -23
+     - -14.7
+     - +12.9
+     - not run
+     - not routed
+     - 10,669
+     - 53.38%
+     - 19.9 / 18.7 mV (2.84% / 2.96%)

@@ -1,0 +1,29 @@
+source $::env(RDEC_ROOT)/flow/setup.tcl
+
+read_db $flow_build/5_grt.odb
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# DETAILED ROUTE
+# The guides are read from the file that the global route stage wrote beside its database.
+if {![grt::have_routes]} {
+    read_guides $flow_build/route.guide
+}
+detailed_route -output_drc $flow_build/route_drc.rpt -output_maze $flow_build/route_maze.log \
+    -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+
+# ANTENNAS
+# The kit has no diode cell, so violations are repaired by jumpers to a higher layer.
+# A failed repair leaves the violations to the report and the sign-off antenna check.
+if {[check_antennas -report_file $flow_build/route_antennas.txt] && ![catch {repair_antennas -jumper_only} message]} {
+    detailed_route -output_drc $flow_build/route_drc.rpt -output_maze $flow_build/route_maze.log \
+        -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 -verbose 1
+    check_antennas -report_file $flow_build/route_antennas.txt
+} elseif {[info exists message]} {
+    puts "drt: antenna repair failed: $message"
+}
+
+if {![design_is_routed]} {
+    error "drt: the design has unrouted nets"
+}
+write_db $flow_build/5_route.odb

@@ -1,0 +1,50 @@
+source $::env(RDEC_ROOT)/flow/setup.tcl
+
+read_db $flow_build/5_cts.odb
+read_corners {SS}
+set_flow_rc
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_sdc $rdec_root/constraints/rdec_func.sdc
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+
+# GLOBAL ROUTE
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $flow_build/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts [format "grt: after routing %.0f ps setup, %.0f ps hold" [worst_slack -max] [worst_slack -min]]
+
+# REPAIR WITH ROUTED WIRES
+# Setup and hold at SS; hold at FF follows in grt_fast.tcl, a session of its own.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_build/grt_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 20 -max_iterations 400 -max_utilization 70
+repair_timing -hold -hold_margin 5 -max_utilization 70
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_build/grt_congestion_timing.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# REPORTS
+set report $flow_build/grt_timing.txt
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+set summary [open $flow_build/grt_summary.txt w]
+puts $summary [format "worst_slack_ps %.1f" [worst_slack -max]]
+puts $summary [format "tns_ps %.1f" [total_negative_slack -max]]
+puts $summary [format "worst_hold_slack_ps %.1f" [worst_slack -min]]
+close $summary
+puts [exec cat $flow_build/grt_summary.txt]
+
+write_db $flow_build/5_grt_slow.odb
