@@ -26,6 +26,7 @@ module rdec_tb;
   bit axi_running = 1'b1;     // the SoC's AXI clock toggles
   bit axi_phase = 1'b0;       // the SoC's AXI clock, divided from clk
   realtime last_edge = 0;
+  realtime clock_rise = 0;
   realtime last_axi_edge = 0;
   longint cycle = 0;
 
@@ -190,6 +191,8 @@ module rdec_tb;
 
   rdec_tb_axi axi (
     .clk         (clk),
+    .clock_rise_ns (clock_rise),
+    .period_ns   (period_ns),
     .axi_clk_en  (axi_clk_en),
     .axi_reset   (axi_reset),
     .axi_awvalid (axi_awvalid),
@@ -313,6 +316,7 @@ module rdec_tb;
     low_ns = real'(period_ps - period_ps / 2) / 1000.0;
     forever begin
       #(low_ns);
+      clock_rise = $realtime;
       clk = 1'b1;
       #(high_ns);
       clk = 1'b0;

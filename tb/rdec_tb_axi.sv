@@ -2,6 +2,8 @@
 
 module rdec_tb_axi (
   input logic clk,
+  input realtime clock_rise_ns,
+  input real period_ns,
   input logic axi_clk_en,
   input logic axi_reset,
   output logic axi_awvalid,
@@ -48,19 +50,22 @@ module rdec_tb_axi (
     axi_rready = 1'b1;
   end
 
-  realtime last_edge_time = 0;
-
   // axi_clk_en is high in the clk cycle that ends with an edge of the SoC's AXI clock.
   always @(posedge clk) begin
-    last_edge_time = $realtime;
     if (axi_clk_en)
       edges++;
   end
 
-  // Requests never change at an edge, where the block samples them.
+  // Requests never change at an edge, where the block samples them. The rise time comes from the
+  // clock generator, because a process woken by the same edge may run before or after this one.
+  // A full period since the last rise means that this time step's rise is not generated yet.
   task automatic align();
-    if ($realtime - last_edge_time < skew_ns)
-      #(skew_ns - ($realtime - last_edge_time));
+    realtime since;
+    since = $realtime - clock_rise_ns;
+    if (since > period_ns - 0.001)
+      since = 0.0;
+    if (since < skew_ns)
+      #(skew_ns - since);
   endtask
 
   task automatic edge_wait();
