@@ -2,6 +2,7 @@ Boulder-RDEC physical design
 ============================
 
 The block is closed flat on ASAP7 as one level, ``rdec``, at 900 MHz.
+It has no partitions and no hardened sub-blocks, so there is no hierarchy whose views would have to be timed flat against the top: every timing run, the flow's and the sign-off's, already sees every cell and wire of the block.
 Data enters from the parser on the west edge, passes the entropy decoder and dequantization, is buffered in front of the transform on the east edge, comes back from the transform on the lower east edge and leaves for reconstruction on the south edge.
 The floorplan follows that path: the entropy decoder in the west third, dequantization in the middle, the coefficient buffer east of centre, and the reconstruction FIFO along the south edge.
 The register interface runs along the north edge.
