@@ -155,7 +155,7 @@ $(FLOW_STAMPS)/grt.hash: flow-force $(CTS_ODB)
 	$(call content_stamp,$(CTS_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl grt.tcl grt_fast.tcl) $(RDEC_ROOT)/constraints/rdec_func.sdc,$(RDEC_DONT_USE))
 
 $(FLOW_STAMPS)/route.hash: flow-force $(GRT_ODB)
-	$(call content_stamp,$(GRT_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl drt.tcl),)
+	$(call content_stamp,$(GRT_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl drt.tcl scan_enable_tree.tcl),)
 
 $(FLOW_STAMPS)/final.hash: flow-force $(ROUTE_ODB)
 	$(call content_stamp,$(ROUTE_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl final.tcl),)
