@@ -297,6 +297,8 @@ The next placement (with ``repair_timing``) left the datapath with the chain beh
 
 Eight of the nine unnamed flip-flops that fail (worst -128.8 ps) start at the entropy decoder's context register files and drive only ``entropy.control`` and ``entropy.contexts``.
 The ninth (-18.4 ps) loads the residual return's walk registers and lies on the FIFO ready chain above.
+In the later placements the datapath no longer limits timing.
+Run 05 has no failing datapath endpoint, and all but five of the 1,280 failing endpoints of run 06 are in the entropy decoder.
 
 The pipeline figures after these changes:
 
@@ -369,7 +371,7 @@ Every word at the transform port was read exactly 3 cycles before, in every case
 Each check was seen to fail once: a corrupted returned info fails the datapath bench through ``evt_order``, an altered vector or a missing vector file fails the dequantization bench, and a register block that drops its pending events fails the register bench.
 
 The integrated top level was linted with Verilator and elaborated by yosys with ``read_slang``, with the entropy decoder in place.
-It has not been simulated as a whole here.
+The whole block is simulated by the top-level testbench of the verification document.
 
 Cell count
 ----------
@@ -410,3 +412,4 @@ The reconstruction FIFO gained 19 flip-flops for the stepped head, the register 
 
 Each count includes the macros and clock gates as one cell each (17 macros and 13 clock gates in the top level).
 The top level is above the planned 50,000 cells, mostly in dequantization, and 8 lanes would save about 6,500 cells.
+The flow's synthesis of the frozen RTL gives 81,611 cells (run 06).

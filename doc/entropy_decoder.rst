@@ -77,7 +77,7 @@ Descriptors are executed in order, one at a time, and a command waits until the 
    * - snapshot restore
      - 129
      - SRAM word k is read in step k and written to its regfile in step k + 1
-   * - reserved
+   * - reserved (codes 4 to 7, and an initialization of type 3)
      - 1
      - consumed, ``evt_opcode``
 
@@ -400,6 +400,9 @@ None of the other cases reaches that bypass: with any one of its three terms (ro
      - 3,423
 
 Every case passes in Verilator with no stalls, with ``STALL=30`` and with ``STALL=70`` (seed 7), and in Icarus with no stalls.
+These runs predate the ``held`` case.
+``run_entropy.sh`` takes every case folder, so its next run includes ``held``, which has not been run in the unit bench.
+That bench offers every word of a unit without holding one back, so ``held`` does not reach the held slots there.
 
 Bin rate
 ~~~~~~~~
@@ -653,7 +656,7 @@ The next cuts we see, none of them tried:
 Open items
 ----------
 
-* ``rdec_entropy`` misses the period by 94.5 ps after placement with the top-level synthesis settings (see the timing above), so the goal of -56 ps is not met.
+* ``rdec_entropy`` misses the period by 94.5 ps when placed alone with the top-level synthesis settings (see the timing above), so the goal of -56 ps is not met there. In the whole block, placed with ideal clocks, the worst slack is -41 ps (run 05) and -23 ps (run 06), with nearly every failing endpoint in this decoder. Timing after the clock tree and routing is open until the first whole sign-off run.
 * The bin loop harness was not run again. The context store ports changed, so the harness now drives the new candidate and select ports from its slot registers; it was only compiled (Icarus).
 * The dense bin rate is bound by the bypass items, which now cost one cycle more each (see the bin rate above).
 * Only the first bubble case of the table is known to occur in the cases; the other two were found by going through the step pairs and have no aimed test.

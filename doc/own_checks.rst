@@ -148,7 +148,7 @@ On the final design
 * ``check-slvt`` runs on the netlist of ``build/flow/6_final.odb``, whose fill and decaps are not counted.
 * The floorplan check runs on ``build/flow/6_final.odb``, and the withdrawn-macro check on ``build/flow/6_final.v``.
 
-There is no final database yet.
+The flow now writes ``6_final.odb`` after the clock tree, routing and fill, but no whole sign-off run had finished when this was written, so these checks have not run on a final database.
 On the clock-tree database of an earlier netlist, before its timing repair, ``scan-shift`` passed with 9,727 flip-flops on chains of 607 and 608 (672 or 673 bits compared on each), ``check-slvt`` printed ``6075 SLVT of 83849 standard cells, 7.2%``, the floorplan check passed every rule, and the withdrawn-macro check passed its netlist.
 The floorplan check still failed the R180 case of its broken inputs when called this way.
 The netlist for ``scan-shift`` and ``check-slvt`` is named after the database's file (``build/checks/6_final.v``) and is written again whenever the database's content differs from the one it was written from, so a database copied in with an old date is not checked through the netlist of the one before.

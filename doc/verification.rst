@@ -34,6 +34,9 @@ The clock runs at ``+period_ns`` (1.111 ns).
 The SoC's AXI clock is modelled as ``clk`` divided by two, and ``axi_clk_en`` is high in the ``clk`` cycle that ends with each of its rising edges.
 Every input is driven 0.2 ns after the edge that it follows, so a path from an input to an output shows as an output change between edges.
 The bench uses its own xorshift generator, seeded from ``+seed``, so a run repeats exactly on every simulator and netlist.
+The AXI master takes the time of each ``clk`` rise and the period from the clock generator, and a request made in the time step of an edge waits for the 0.2 ns skew.
+It used to note the edge time in a process of its own, which can run after a request made at that edge.
+In a zero-delay simulation of the synthesized netlist the AXI inputs then changed at the sampling edge, and in four runs the block took one read twice and returned the previous register's data.
 Both resets are held for the first 16 cycles, and no output is judged before the twelfth edge, when the AXI side has taken its reset too.
 
 Stimulus
@@ -328,6 +331,7 @@ Not covered
 -----------
 
 * Scan shift and ``scan_out`` are not exercised. ``scan_en`` is held at 0.
+* The runs pass on the RTL. The sign-off's gate-level check runs the same bench on the synthesized and the final netlist, and it is open until the first whole sign-off run.
 * The bench is two-state under Verilator, so the unknown-value checks act only in a four-state simulation.
 * ``BIN_COUNT`` is checked against a known value only in the ``dense`` run, and ``BUBBLE_COUNT`` only at reset and against writes.
 * ``STATUS`` bits 1 to 3 are checked as seen set during traffic and clear when idle, not cycle by cycle. Bit 4 is checked in the same way and once more with only the FIFO's output register holding data.
