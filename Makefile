@@ -21,7 +21,7 @@ cases:
 
 # SIGN-OFF GROUPS RUN BY CI
 function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff-function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 early: $(PLACE_ODB)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_ODB) --out build/signoff-early

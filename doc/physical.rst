@@ -23,20 +23,20 @@ A 1.08 um margin (four rows) separates core and die on every side.
      - 14 x 16.72 x 42 + 2 x 8.36 x 28 + 16.72 x 21.6 um2
      - 10,661 um2
    * - Standard cells
-     - measured on the scan netlist of the run below
-     - 10,262 um2
+     - measured on the scan netlist of the frozen RTL (run 06)
+     - 10,480 um2
    * - Taps and end caps
      - one per 25 um of row plus two, estimated before insertion
      - about 200 um2
    * - Core
      - (cells + taps + macros) / 0.53, at 1.2:1
-     - 219.02 x 182.52 um
+     - 220.00 x 183.33 um
    * - Die
      - core + 2 x 1.08 um
-     - 221.18 x 184.68 um
+     - 222.16 x 185.49 um, 41,208 um2
 
 The plan's first estimate was 208 x 174 um from 8,500 um2 of cells.
-The netlist came out 21% larger, so the die grew by 6% in each direction.
+The netlist came out 23% larger, so the die grew by about 7% in each direction.
 Every macro position below is measured from the die edges, so the floorplan follows the outline when the cell area moves.
 
 Macros
@@ -337,6 +337,22 @@ Runs on the whole design use 8 threads (``NUM_CORES``), experiments 4.
      - ``flow/congestion.tcl``
      - ``4_place.odb``
      - ``place_congestion.txt``, overflow in ``logs/congestion.log``
+   * - ``make cts``
+     - ``flow/cts.tcl``
+     - ``4_place.odb``
+     - ``5_cts.odb``, ``cts_arrivals.txt``, ``cts_clock.txt``, ``cts_timing.txt``, ``cts_summary.txt``
+   * - ``make grt``
+     - ``flow/grt.tcl``, ``flow/grt_fast.tcl``
+     - ``5_cts.odb``
+     - ``5_grt.odb``, ``route.guide``, ``grt_timing.txt``, ``grt_fast_timing.txt``, ``grt_summary.txt``
+   * - ``make route``
+     - ``flow/drt.tcl``, ``flow/scan_enable_tree.tcl``
+     - ``5_grt.odb``
+     - ``5_route.odb``, ``route_drc.rpt``, ``route_antennas.txt``
+   * - ``make final``, ``make gds``
+     - ``flow/final.tcl``, the flow's klayout merge
+     - ``5_route.odb``
+     - ``6_final.odb``, ``6_final.v``, ``6_final.def``, ``final.png``, ``6_final.gds``
    * - ``make check-floorplan``
      - ``scripts/check_floorplan.tcl``
      - ``4_place.odb`` (or ``CHECK_INPUT``) and ``2_floorplan.odb``
@@ -388,7 +404,10 @@ Routing
 
 ``make grt`` routes globally on M2 to M7 (clock nets on M4 to M7) with an adjustment of 0.25, repairs design rules and timing with the routed wires at SS, and legalizes the changed cells with an incremental route (``flow/grt.tcl``).
 A second session loads only FF and repairs hold, keeping 20 ps of setup margin at FF (``flow/grt_fast.tcl``).
-``make route`` runs the detailed router on M2 to M7, checks antennas and repairs them with jumpers where needed, since the kit has no diode cell (``flow/drt.tcl``).
+``make route`` first builds the scan enable tree (``flow/scan_enable_tree.tcl``).
+Both modes hold ``scan_en`` by case analysis, so no repair sees its net, and the port buffer drove all 9,727 scan flip-flops.
+With the case lifted, ``repair_design`` ran for over seven minutes on that net without a result, so the script builds the tree itself: a ``BUFx4`` for each bin of about 11 x 11 um, a ``BUFx12`` for each group of 4 x 4 bins, and a ``BUFx16f`` as the port buffer.
+It then runs the detailed router on M2 to M7, checks antennas and repairs them with jumpers where needed, since the kit has no diode cell (``flow/drt.tcl``).
 ``make final`` fills the rows with decaps and fillers and writes ``6_final.odb``, ``6_final.v`` and ``6_final.def`` (``flow/final.tcl``), and ``make gds`` streams the DEF with the flow's klayout merge and the platform's layer map.
 The macros have no layout in the kit and stay empty cells in the GDS.
 The keep-out's routing obstructions stay in ``6_final.odb`` but leave the DEF that the GDS is streamed from.

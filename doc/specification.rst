@@ -228,3 +228,31 @@ When a reset input falls between two edges of its domain's clock, transfers can 
 From the third edge on the ports are closed, and the logic is reset on that edge.
 After the reset input rises, the core ports take their first transfer on the fourth ``clk`` edge (the synchronizer's two stages and the pin registers' first load), and the AXI ports on the third ``axi_clk`` edge.
 What the other domain sees during and after a reset of one domain alone is given in the datapath document.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1c49101, the last commit that changed ``rtl/``.
+The clock tree and routing runs on it called for no RTL change.
+The one failure found in simulation after it, in the zero-delay simulation of the synthesized netlist, was a race in the testbench's AXI agent, which was fixed in the testbench.
+From the freeze on, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+The outline follows from the frozen netlist after scan replacement (run 06), at 53% utilization and 1.2:1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard-cell area at the floorplan
+     - 10,480 um2
+   * - Tap cells
+     - 199 um2
+   * - Macros
+     - 10,661 um2
+   * - Core
+     - 220.00 x 183.33 um, 40,332 um2
+   * - Die
+     - 222.16 x 185.49 um, 41,208 um2
+   * - Utilization at the floorplan
+     - 52.91%
