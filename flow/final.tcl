@@ -4,11 +4,29 @@ read_db $flow_build/5_route.odb
 set block [ord::get_db_block]
 
 # FILL
-# Decaps first, then plain fillers for the gaps that remain.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Decaps first, then plain fillers for the gaps that remain, in each threshold flavour, since
+# a gap takes the implant of the cells beside it.
+set fillers {}
+foreach flavour {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fillers
 check_placement -verbose
 global_connect
+
+# NET NAMES
+# A net named like an instance (the scan enable tree names both after its buffer) stops Yosys
+# from reading the netlist, so such nets are renamed.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "final: $renamed nets renamed"
 
 write_db $flow_build/6_final.odb
 
