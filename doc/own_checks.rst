@@ -147,10 +147,28 @@ On the final design
 * ``scan-shift`` runs on the netlist of ``build/flow/6_final.odb`` (``CHECKS_ODB``), with the flow's chain list.
 * ``check-slvt`` runs on the netlist of ``build/flow/6_final.odb``, whose fill and decaps are not counted.
 * The floorplan check runs on ``build/flow/6_final.odb``, and the withdrawn-macro check on ``build/flow/6_final.v``.
+* ``scripts/check_keepout_wires.py`` reads ``build/flow/6_final.def`` and fails on any routed signal wire or via on M1 to M5 that enters the 24 x 24 um keep-out. The floorplan check judges cells, pins and supply shapes there, and leaves signal wires to this script.
 
-The flow now writes ``6_final.odb`` after the clock tree, routing and fill, but no whole sign-off run had finished when this was written, so these checks have not run on a final database.
-On the clock-tree database of an earlier netlist, before its timing repair, ``scan-shift`` passed with 9,727 flip-flops on chains of 607 and 608 (672 or 673 bits compared on each), ``check-slvt`` printed ``6075 SLVT of 83849 standard cells, 7.2%``, the floorplan check passed every rule, and the withdrawn-macro check passed its netlist.
-The floorplan check still failed the R180 case of its broken inputs when called this way.
+On run 07's final design (commit 4525e42) the checks gave:
+
+.. code-block:: text
+
+   check_slvt: 7003 SLVT of 89929 standard cells, 7.8% (limit 32%, without macros, taps and fill)
+   PASS: no withdrawn macro in 1 netlist(s)
+   check_floorplan: PASS
+   check_keepout_wires: 1864175 routed pieces read, keep-out from (198.156, 161.490) um
+   check_keepout_wires: PASS
+   SCAN: chain 0, 607 flops, 673 bits compared, 0 differ
+   (chains 1 to 15 alike, 608 flops and 672 bits each)
+   SCAN PASS
+
+``make final-keepout-wires-cases`` adds one M3 segment inside the keep-out to a copy of the DEF (``tests/cases/keepout/wire_in_keepout.sed``), and the script fails on it:
+
+.. code-block:: text
+
+   check_keepout_wires: _000000_ on M3 at (210.000, 170.000) um
+   check_keepout_wires: FAIL, 1 pieces below M6 in the keep-out
+
 The netlist for ``scan-shift`` and ``check-slvt`` is named after the database's file (``build/checks/6_final.v``) and is written again whenever the database's content differs from the one it was written from, so a database copied in with an old date is not checked through the netlist of the one before.
 
 Not covered

@@ -446,7 +446,7 @@ Each OpenROAD session uses 4 threads and writes its log to ``build/views/logs``.
    * - Layout
      - ``rdec.gds``
      - copy of ``build/flow/6_final.gds``
-     - nothing yet, there is no GDS
+     - copied from run 07; checked by the sign-off run's ``drc`` and ``lvs`` on the flow's stream, not on this copy
    * - Netlist
      - ``rdec.v``
      - ``write_verilog`` without taps, fill and decaps (``flow/views/netlist.tcl``)
@@ -462,7 +462,7 @@ Each OpenROAD session uses 4 threads and writes its log to ``build/views/logs``.
    * - Parasitics
      - ``rdec.spef``
      - ``extract_parasitics`` with ``$FLOW_HOME/platforms/asap7/rcx_patterns.rules`` (``flow/views/extract.tcl``)
-     - stops, as it must, on a database without routed wires
+     - stops, as it must, on a database without routed wires; written from run 07's routed database
    * - Timing
      - ``rdec_SS.lib``, ``rdec_TT.lib``, ``rdec_FF.lib``
      - ``write_timing_model``, one OpenROAD session for each corner (``flow/views/timing_model.tcl``)
@@ -491,6 +491,9 @@ It fails when the pins of the abstract, the netlist and any timing view differ, 
 It prints the pins that have no timing arc as a note.
 
 ``VIEWS_ODB``, ``VIEWS_GDS`` and ``VIEWS_SPEF`` may name another database, stream and parasitics, which is how the scripts were tried before routing.
+
+On run 07's final database ``make views`` wrote every view, and ``check_views.py`` passed with 1,261 signal pins in each and a longest clock-to-output of 624 ps at FF, 801 ps at TT and 1,132 ps at SS.
+The 124 pins without a timing arc are the same as on the trial below, every port timed on ``axi_clk`` among them.
 
 Trial on the clock-tree database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -555,8 +558,53 @@ Results
 -------
 
 The runs are listed in the run records (Runs of the top-level flow), one page for each run that decided something.
-The latest complete run (``make place`` with 8 threads on commit 8a4262b) gave the figures below.
-Synthesis took 7 minutes, the floorplan 20 s, the power grid with its drop analysis 3 minutes and placement 26 minutes.
+Run 07 is the latest and the first to reach a GDS: run 06's placement of the frozen RTL, taken through the clock tree, routing, fill and stream, and then through the whole sign-off run.
+Placement took 32 minutes, the clock tree 22, global routing with both repair sessions 30, detailed routing 63 and the final stage and stream 3, with 8 threads (6 for detailed routing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 07)
+     - Value
+     - Where
+   * - Setup at SS, func, extracted
+     - WNS -93.8 ps, TNS -93.7 ns over 1,768 of 20,864 endpoints
+     - sign-off ``slack``
+   * - Hold, func
+     - -11.0 ps at FF (133 endpoints), -1.3 ps at TT (1)
+     - sign-off ``slack``
+   * - Hold, shift
+     - -23.8 ps at FF (159 endpoints), on ``rst_n`` and AXI inputs
+     - sign-off ``slack``
+   * - Clock arrival, mean at SS
+     - 366 ps (``clk``), 375 ps (``axi_clk``), port registers within 48 ps of the mean
+     - sign-off ``clocks``
+   * - Cells after the tree
+     - 84,904, with 1,470 clock buffers
+     - ``build/flow/cts_summary.txt``
+   * - Cell area, final
+     - 11,445 um2
+     - sign-off figures
+   * - SLVT share, final
+     - 7.8% of 89,929 standard cells
+     - ``make final-check-slvt``
+   * - Global route
+     - no overflow, 22.6% of the resources on M2 to M7
+     - ``build/flow/logs/grt.log``
+   * - Detailed route
+     - 2,022 violations after 12 iterations, 2,016 of them Rect Only at port pins
+     - ``build/flow/route_drc.rpt``
+   * - Wire length
+     - 628,082 um
+     - sign-off figures
+   * - Power at TT, workload run
+     - 131.1 mW (estimate, typical-only SRAM views)
+     - sign-off ``power``
+   * - Static drop, workload activity
+     - 1.41% on VDD, 1.59% on VSS (estimate)
+     - sign-off ``ir``
+
+The placement figures of run 02 follow as the record of the first placed netlist.
 A later run on commit 1bc7500 reached -304 ps and -275 ns, with a drop of 25.7 mV (VDD) and 25.8 mV (VSS) at a peak that has not been analysed yet; its figures are in its run record.
 
 .. list-table::
@@ -668,4 +716,4 @@ The floorplan check was seen to fail on both broken copies of run 01: ``macro_or
 
 An earlier early run caught 3 fF loads on the ``prs_`` outputs in shift mode, where the specification asks for at least 4 fF, and the shift SDC now gives them 4 fF.
 
-Not run yet: clock tree, routing, hold repair, and the drop with the sign-off workload's activity.
+Not run yet: a timing ECO on the routed database, and hold repair in shift mode.

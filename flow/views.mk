@@ -121,9 +121,11 @@ $(VIEW_LIBS): $(VIEWS_DIR)/rdec_%.lib: $(VIEWS_STAMPS)/lib_%.hash
 SIGNOFF_ODB ?= $(VIEWS_ROOT)/build/flow/6_final.odb
 SIGNOFF_NETLIST ?= $(VIEWS_ROOT)/build/flow/6_final.v
 SIGNOFF_OUT := build/signoff
-SIGNOFF_STEPS := gds views signoff-run xcheck final-scan-shift final-check-slvt final-check-floorplan final-withdrawn-macro
+SIGNOFF_STEPS := gds views signoff-run xcheck final-scan-shift final-check-slvt final-check-floorplan final-keepout-wires \
+  final-withdrawn-macro
 
-.PHONY: signoff signoff-run final-scan-shift final-check-slvt final-check-floorplan final-withdrawn-macro
+.PHONY: signoff signoff-run final-scan-shift final-check-slvt final-check-floorplan final-keepout-wires \
+  final-keepout-wires-cases final-withdrawn-macro
 
 signoff:
 	@passed=0; failed=0; results=""; \
@@ -162,6 +164,20 @@ final-check-floorplan:
 	  grep -e '^PASS' -e '^FAIL' -e '^check_floorplan' $(VIEWS_LOGS)/check_floorplan.log; \
 	  if [ $$status -ne 0 ] || ! grep -qx 'check_floorplan: PASS' $(VIEWS_LOGS)/check_floorplan.log; then \
 	    tail -n 5 $(VIEWS_LOGS)/check_floorplan.log; echo "check_floorplan: FAIL (exit $$status)"; exit 1; fi
+
+# Signal wires and vias below M6 in the keep-out, read from the routed DEF. The broken case adds
+# one M3 segment inside it and must fail.
+SIGNOFF_DEF ?= $(VIEWS_ROOT)/build/flow/6_final.def
+
+final-keepout-wires:
+	python3 $(VIEWS_ROOT)/scripts/check_keepout_wires.py $(SIGNOFF_DEF)
+
+final-keepout-wires-cases:
+	@mkdir -p $(VIEWS_DIR)/cases
+	sed -f $(VIEWS_ROOT)/tests/cases/keepout/wire_in_keepout.sed $(SIGNOFF_DEF) > $(VIEWS_DIR)/cases/wire_in_keepout.def
+	@if python3 $(VIEWS_ROOT)/scripts/check_keepout_wires.py $(VIEWS_DIR)/cases/wire_in_keepout.def; then \
+	  echo "final-keepout-wires-cases: the broken DEF passed, it must fail"; exit 1; fi
+	@echo "final-keepout-wires-cases: the broken DEF failed as it must"
 
 final-withdrawn-macro:
 	python3 $(VIEWS_ROOT)/scripts/check_no_withdrawn_macro.py $(SIGNOFF_NETLIST)

@@ -1,11 +1,12 @@
 Runs of the top-level flow
 ==========================
 
-Each row is one ``make place NUM_CORES=8`` of the whole block.
-Slack is at SS with ideal clocks after placement, overflow comes from ``make congestion``, and the drop is the worst static drop at TT with the timer's default activity, in mV and as a share of 0.70 V.
-No run has reached routing yet, so there is no DRC count.
+Each row is one run of the whole block with 8 threads, ``make place`` up to run 06 and ``make gds`` from run 07.
+Up to run 06, slack is at SS with ideal clocks after placement, overflow comes from ``make congestion``, and the drop is the worst static drop at TT with the timer's default activity, in mV and as a share of 0.70 V.
+For run 07 the slack, the hold and the drop are the sign-off run's, with extracted wires and the workload's activity, and the DRC column is the detailed router's count.
 Run 00 is the last run before these records, with the figures kept in the physical design notes.
-The placement picture of the best run so far by worst slack (run 03), scaled down by ``flow/shrink_picture.py``, is ``runs/place.png``.
+``runs/place.png`` is the placement picture of run 05 and ``runs/final.png`` the routed layout of run 07, both scaled down by ``flow/shrink_picture.py``.
+``runs/signoff.csv`` holds the figures of run 07's recorded sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -98,3 +99,14 @@ The placement picture of the best run so far by worst slack (run 03), scaled dow
      - 10,669
      - 53.38%
      - 19.9 / 18.7 mV (2.84% / 2.96%)
+   * - :doc:`07 <07_first_route>`
+     - 4525e42 (RTL of 1c49101, placement of run 06)
+     - routed, filled and streamed; whole sign-off run
+     - -93.8
+     - -93.7
+     - -11.0 (FF)
+     - 0
+     - 2,022
+     - 11,445
+     - 53.38% placed
+     - 9.85 / 11.1 mV (1.41% / 1.59%)
