@@ -656,7 +656,7 @@ The next cuts we see, none of them tried:
 Open items
 ----------
 
-* ``rdec_entropy`` misses the period by 94.5 ps when placed alone with the top-level synthesis settings (see the timing above), so the goal of -56 ps is not met there. In the whole block, placed with ideal clocks, the worst slack is -41 ps (run 05) and -23 ps (run 06), with nearly every failing endpoint in this decoder. Timing after the clock tree and routing is open until the first whole sign-off run.
+* ``rdec_entropy`` misses the period by 94.5 ps when placed alone with the top-level synthesis settings (see the timing above), so the goal of -56 ps is not met there. In the whole block, placed with ideal clocks, the worst slack is -41 ps (run 05) and -23 ps (run 06), with nearly every failing endpoint in this decoder. After routing (run 07) the whole block misses setup by 93.8 ps at SS, worst from a context regfile's read data into the level registers.
 * The bin loop harness was not run again. The context store ports changed, so the harness now drives the new candidate and select ports from its slot registers; it was only compiled (Icarus).
 * The dense bin rate is bound by the bypass items, which now cost one cycle more each (see the bin rate above).
 * Only the first bubble case of the table is known to occur in the cases; the other two were found by going through the step pairs and have no aimed test.

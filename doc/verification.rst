@@ -331,7 +331,7 @@ Not covered
 -----------
 
 * Scan shift and ``scan_out`` are not exercised. ``scan_en`` is held at 0.
-* The runs pass on the RTL. The sign-off's gate-level check runs the same bench on the synthesized and the final netlist, and it is open until the first whole sign-off run.
+* The sign-off's gate-level check runs the same bench, without delays, on the synthesized and the final netlist of run 07, and every run passes from each start. No simulation with delays has been run.
 * The bench is two-state under Verilator, so the unknown-value checks act only in a four-state simulation.
 * ``BIN_COUNT`` is checked against a known value only in the ``dense`` run, and ``BUBBLE_COUNT`` only at reset and against writes.
 * ``STATUS`` bits 1 to 3 are checked as seen set during traffic and clear when idle, not cycle by cycle. Bit 4 is checked in the same way and once more with only the FIFO's output register holding data.
