@@ -85,3 +85,9 @@ max = 384
 [[goal]]
 figure = "bench_max_read_latency"   # FIGURE read_latency, buffer read address to transform port, every run
 max = 4
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"         # 222.16 x 185.49 um die: 53% utilization at 1.2:1 on the frozen netlist
+min = 41200
+max = 41215
