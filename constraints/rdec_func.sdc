@@ -86,3 +86,9 @@ set_input_delay {*}$core_edge 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
 # The synchronizer's first stage may sample rst_n in any phase, so its hold check carries no meaning.
 set_false_path -hold -from [get_ports rst_n]
+
+# axi_aresetn enters its own two-flop synchronizer on axi_clk, also without asynchronous clear.
+# Its setup stays timed within the AXI budget above, so the first stage takes a reset that
+# meets the budget on the intended axi_clk edge. The first stage may sample it in any phase,
+# so, as for rst_n, its hold check carries no meaning.
+set_false_path -hold -from [get_ports axi_aresetn]

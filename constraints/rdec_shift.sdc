@@ -37,3 +37,10 @@ set_input_delay {*}$shift_edge -max 5000 $shift_inputs
 set_input_delay {*}$shift_edge -min 0 $shift_inputs
 set_output_delay {*}$shift_edge -max 5000 [all_outputs]
 set_output_delay {*}$shift_edge -min 0 [all_outputs]
+
+# RESETS
+# Both resets are held inactive through shift (specification, Clocks and modes), so the two
+# non-scan stages of each reset synchronizer hold 1 and sample no edge in this mode. The setup
+# of rst_n and axi_aresetn stays timed within the shift budget above; their hold checks carry
+# no meaning while the input does not move.
+set_false_path -hold -from [get_ports {rst_n axi_aresetn}]

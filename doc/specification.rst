@@ -229,6 +229,12 @@ From the third edge on the ports are closed, and the logic is reset on that edge
 After the reset input rises, the core ports take their first transfer on the fourth ``clk`` edge (the synchronizer's two stages and the pin registers' first load), and the AXI ports on the third ``axi_clk`` edge.
 What the other domain sees during and after a reset of one domain alone is given in the datapath document.
 
+In ``shift`` mode the tester holds both ``rst_n`` and ``axi_aresetn`` at 1.
+The four synchronizer flip-flops are not on the chains and keep 1 through shift, so neither domain is reset by shifting and the port gating stays open.
+A reset input driven low during shift is outside the mode: its synchronizer takes it two clock edges later, the domain's ports close, and the next capture resets the domain's registers.
+The shift constraints therefore time both reset inputs for setup within the shift budget and carry no hold check from them, since an input that does not move has no hold window.
+In ``func`` mode each reset input keeps its setup check to the synchronizer's first stage, ``rst_n`` within one ``clk`` period and ``axi_aresetn`` within the AXI port budget, and neither has a hold check: the first stage may sample either in any phase.
+
 RTL freeze
 ----------
 
