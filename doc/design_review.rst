@@ -55,7 +55,7 @@ A row whose covering run has not passed yet says so in its last column.
      - After a greater-than-3 flag both candidates for the next significance flag are significance contexts. With the whole flag in one single-port macro the engine decodes with the wrong probability, and two bins in a row on one context read a state that is still being written.
      - high
      - Every significance context sits in one regfile, with increments 0 and 1, and 2 and 3, sharing one 64-bit word, so one read brings both candidates. The plan's split by parity was not taken, because it paired a significance candidate with a greater-than-1 or parity candidate in one regfile at almost every coefficient. The one remaining significance pair in two words (increments 1 and 2 after a greater-than-3 flag) reads the candidate of the current bin's MPS and costs one bubble when the bin is the LPS. A forward path covers the two following bins of a context.
-     - ``dense`` run and the ``held`` case (run ``tools``), which reach the first bubble case of the entropy decoder document; its other two cases have no aimed test
+     - ``dense`` run and the ``held`` case (run ``tools``) for the first bubble case of the entropy decoder document, and the ``inferred_dc`` and ``inferred_ts_last`` cases (run ``tools``) for the second and third, where ``BUBBLE_COUNT`` must equal the reference model's count; the model shows that the second and third cases never place their candidates in two words
    * - DR9
      - 65 mW of macros over 0.036 mm2 is 1.8 W/mm2, about 4 W/mm2 over the macro groups, which scales to 3% drop or more before any cell power.
      - high

@@ -252,7 +252,16 @@ A bubble cycle (``evt_bubble``) follows only when the bin is the LPS, and then t
      - different regfiles, one word, or not both context-coded
      - never
 
-The second and third rows were found by going through every pair of next steps, not by a test that aims at them.
+The second and third rows were found by going through every pair of next steps.
+The reference model counts the pairs of all three rows, and two cases aim at the second and third (see the verification document).
+Neither row can cost a bubble, because its two candidates always name one context:
+
+* With the DC inferable, positions 2 to 15 of the subblock are zero, and position 1 is zero on the branch that infers the DC, so the templates of position 1 and of the DC hold no level. Such a subblock never sits at the block's origin, so its DC lies on diagonal 4, 8 or beyond and position 1 on the next diagonal, in the same class of the greater-than-1 context.
+* With position 15 inferable, positions 0 to 13 are zero, so the sign context of position 14 is 0. The neighbours of position 15 are positions 13 and 14, and position 14 is zero on the branch that infers position 15, so its sign context is 0 as well.
+
+In ``inferred_dc`` the model meets the second row 501 times, 205 of them with the LPS, and in ``inferred_ts_last`` the third row 454 times, 215 with the LPS, with both candidates in one word every time.
+The ``tools`` run of the top-level testbench and the unit bench both count the model's bubbles on these cases, 57 and 1, all from the first row.
+
 A step that does not decode a context-coded bin (bypass bins, subblock bookkeeping) presents the context of the step after it, so no cycle is lost between them.
 A step that waits for the beat register decodes no bin and presents the same candidates in every cycle.
 A context-coded step that waits for bits reads the slots it presented again, so the held slots keep the candidate of the decided bin and, after a conflict, the word that was read.
@@ -398,10 +407,27 @@ None of the other cases reaches that bypass: with any one of its three terms (ro
      - 2,492
      - 3
      - 3,423
+   * - held
+     - 36
+     - 72
+     - 1,136
+     - 13
+     - 2,778
+   * - inferred_dc
+     - 16
+     - 676
+     - 12,788
+     - 57
+     - 16,441
+   * - inferred_ts_last
+     - 16
+     - 624
+     - 12,422
+     - 1
+     - 15,840
 
 Every case passes in Verilator with no stalls, with ``STALL=30`` and with ``STALL=70`` (seed 7), and in Icarus with no stalls.
-These runs predate the ``held`` case.
-``run_entropy.sh`` takes every case folder, so its next run includes ``held``, which has not been run in the unit bench.
+The last three cases were run later in the same four ways, alone (``CASES="held inferred_dc inferred_ts_last"``), with the bubble counts above in each.
 That bench offers every word of a unit without holding one back, so ``held`` does not reach the held slots there.
 
 Bin rate
@@ -659,7 +685,7 @@ Open items
 * ``rdec_entropy`` misses the period by 94.5 ps when placed alone with the top-level synthesis settings (see the timing above), so the goal of -56 ps is not met there. In the whole block, placed with ideal clocks, the worst slack is -41 ps (run 05) and -23 ps (run 06), with nearly every failing endpoint in this decoder. After routing (run 07) the whole block misses setup by 93.8 ps at SS, worst from a context regfile's read data into the level registers.
 * The bin loop harness was not run again. The context store ports changed, so the harness now drives the new candidate and select ports from its slot registers; it was only compiled (Icarus).
 * The dense bin rate is bound by the bypass items, which now cost one cycle more each (see the bin rate above).
-* Only the first bubble case of the table is known to occur in the cases; the other two were found by going through the step pairs and have no aimed test.
+* The second and third rows of the bubble table never cost a bubble in any stream (see the read-ahead above), so every bubble comes from the first row. The ``inferred_dc`` and ``inferred_ts_last`` cases aim at the steps of the other two, and the top-level testbench checks ``BUBBLE_COUNT`` after each against the model.
 * The held slots (a step waiting for bits after a decided bin, or after a conflict that read the predicted candidate) are reached only by the ``held`` case of the top-level testbench, whose parser holds back one word of a unit. The unit bench never lets the decoder run dry inside a unit.
 * Outside a bubble, the first held slot could equally be the raw slot of the decided candidate. The two differ only in the read address of the regfile that the held step does not use, so no test can tell them apart.
 * A decode error is raised only for a level above 32,767; the reference model stops on such a level instead of returning.

@@ -98,8 +98,8 @@ Its 16 units write both coefficient halves eight times, and its 6,144 reconstruc
      -
      - ``read_latency``
    * - ``tools``
-     - ``tools``, a core reset, then ``held``
-     -
+     - ``tools``, then ``held``, ``inferred_dc`` and ``inferred_ts_last``, each after a core reset
+     - ``BUBBLE_COUNT`` after ``inferred_dc`` and ``inferred_ts_last`` (see below)
      - ``read_latency``
    * - ``wavefront``
      - ``wavefront``
@@ -193,6 +193,53 @@ The ``registers`` run checks:
 * ``STATUS`` bit 4 while the last word of ``small`` waits at the port with ``rec_ready`` low. The FIFO then holds data only in its output register, with the store, the spare and the hold register empty. Bit 4 must read 0 again once the word has left,
 * the counters after ``malformed`` with random stalls and after ``small``.
 
+Read-ahead bubbles
+------------------
+
+The reference model counts the read-ahead pairs of the three rows of the bubble table (entropy decoder document, read-ahead and bubbles).
+At each step of a row it forms the candidate of the next step for a bin of 0 and for a bin of 1, maps both to their regfile slots, and counts a bubble when they sit in different words of one regfile and the bin is the LPS.
+Its slot map is compared with the one the context table is generated from.
+For every case of the unit bench's case table the model's count equals the bubble column.
+A copy of this testbench that read ``BUBBLE_COUNT`` after every case found the model's count for each of the eleven cases (``held`` has 13). Its read after ``wavefront`` in the ``registers`` run overlapped that run's ``STATUS`` polling on the AXI port and is left out.
+
+Two cases aim at the second and third rows:
+
+* ``inferred_dc`` has 16 units from 8x8 to 32x32 with both chroma blocks, half of them under dependent quantization. Most subblocks between the last and the first hold levels only at the DC or at scan position 1, so ``sig_coeff_flag`` of position 1 is decoded with the DC inferable.
+* ``inferred_ts_last`` has 16 transform-skip units, half of them with the chroma blocks transform-skipped as well. Most subblocks hold levels only at scan positions 14 and 15, so the transform-skip ``sig_coeff_flag`` of position 14 is decoded with position 15 inferable.
+
+The step and bubble counts come from the model, and the last column from the ``tools`` run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Steps of the aimed row
+     - With the LPS
+     - Candidates in two words
+     - Bubbles (model)
+     - ``BUBBLE_COUNT`` (run ``tools``)
+   * - ``inferred_dc``
+     - 501
+     - 205
+     - 0
+     - 57, all of the first row
+     - 57
+   * - ``inferred_ts_last``
+     - 454
+     - 215
+     - 0
+     - 1, of the first row
+     - 1
+
+Neither row ever places its candidates in two words, for the reasons given in the entropy decoder document, so the two cases check that the block takes no bubble at these steps while it still takes those of the first row.
+The model tests assert that each case reaches its row with the LPS at least 150 times, and that the candidates share a word every time.
+The ``tools`` run reads ``BUBBLE_COUNT`` after each of the two cases and fails unless it equals the count in the case's ``bubbles.hex``, which the generator writes from the model.
+A missing ``bubbles.hex``, or one without a count, fails the run as well.
+
+With the two cases the sign-off coverage (``--only coverage,mutants``) reaches 99.3% of lines and 98.9% of branches, against the 99.1% and 98.5% recorded before them.
+Six points that no case reached before are now covered, among them the transform-skip inference of position 15 and of the last subblock.
+The mutants of the same run are unchanged, 27 of 30 and 19 of 20 in control logic, with the four survivors listed below.
+
 Checking the bench
 ------------------
 
@@ -234,6 +281,25 @@ Each fault must make its run fail.
      - ``axi_irq`` is 0, expected 1
 
 The unit-cycle bound, the reset checks, the scoreboards and the watchdog were also seen to fail on the design as it stood during development.
+
+``make bench-bad-cases`` runs ``tools`` on two copies of the cases and passes only if each copy fails on both counted cases.
+In the first copy ``tests/cases/bubble_miscount.sed`` flips bit 0 of each count, and in the second both ``bubbles.hex`` files are removed.
+The first errors of each copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - ``inferred_dc``
+     - ``inferred_ts_last``
+   * - counts off by one
+     - ``BUBBLE_COUNT`` reads 57, the model gives 56
+     - ``BUBBLE_COUNT`` reads 1, the model gives 0
+   * - no ``bubbles.hex``
+     - no ``.../inferred_dc/bubbles.hex``
+     - no ``.../inferred_ts_last/bubbles.hex``
+
+The model's check that a case reaches a row fails on ``small``, which reaches neither step, and a model test expects that failure.
 
 Two checks were seen to fail on altered copies of an RTL file, built into the bench in place of the original:
 
@@ -313,7 +379,7 @@ Design-review coverage
    * - DR7, read latency in every run that reads the buffer
      - every run, ``backpressure`` included
    * - DR8, dense unit and every same-macro transition
-     - ``dense``, with ``FIGURE dense_cycles`` and ``BIN_COUNT``
+     - ``dense``, with ``FIGURE dense_cycles`` and ``BIN_COUNT``; ``held``, ``inferred_dc`` and ``inferred_ts_last`` in ``tools``, with ``BUBBLE_COUNT`` against the model after the last two
    * - DR12, both buffer halves and every FIFO word rewritten
      - the rewrite pass of every run, and the random sink of ``backpressure``
    * - Second review 1, transform waiting for the group's last return
@@ -333,7 +399,7 @@ Not covered
 * Scan shift and ``scan_out`` are not exercised. ``scan_en`` is held at 0.
 * The sign-off's gate-level check runs the same bench, without delays, on the synthesized and the final netlist of run 07, and every run passes from each start. No simulation with delays has been run.
 * The bench is two-state under Verilator, so the unknown-value checks act only in a four-state simulation.
-* ``BIN_COUNT`` is checked against a known value only in the ``dense`` run, and ``BUBBLE_COUNT`` only at reset and against writes.
+* ``BIN_COUNT`` is checked against a known value only in the ``dense`` run, and ``BUBBLE_COUNT`` against the model only after ``inferred_dc`` and ``inferred_ts_last``.
 * ``STATUS`` bits 1 to 3 are checked as seen set during traffic and clear when idle, not cycle by cycle. Bit 4 is checked in the same way and once more with only the FIFO's output register holding data.
 * In ``isp`` the design returns a group's last unit before its first coefficient word leaves, so the transform's wait never stalls the port. The deadlock case is therefore not reached with the present design.
 * The reconstruction FIFO's cut-through path and its macros are not told apart from outside, so the rewrite of every FIFO word rests on the traffic volume and not on an observation.

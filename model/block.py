@@ -1,3 +1,4 @@
+from .bubbles import BubbleCount
 from .cabac import ArithmeticDecoder, Context
 from .context_tables import INIT_VALUE, NUM_CONTEXTS, SHIFT_IDX
 from .dequant import dequantize, joint_expand, scaling_qp, ts_residual
@@ -118,6 +119,7 @@ class UnitOutput:
         self.rec_words = []
         self.ctx_bins = 0
         self.bypass_bins = 0
+        self.bubbles = BubbleCount()
 
 
 def block_words(samples, comp, log2w, log2h, ts, joint, sequence):
@@ -237,6 +239,7 @@ class Block:
         out.bitpos = decoder.pos - pos
         out.ctx_bins = io.ctx_bins
         out.bypass_bins = io.bypass_bins
+        out.bubbles = io.bubbles
 
         # dequantization
         for block in out.blocks:

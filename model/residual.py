@@ -1,5 +1,6 @@
 from functools import lru_cache
 
+from .bubbles import BubbleCount
 from .context_tables import BASE
 
 # CONSTANTS
@@ -58,10 +59,17 @@ class DecodeIO:
         self.contexts = contexts
         self.ctx_bins = 0
         self.bypass_bins = 0
+        self.mps = 0
+        self.bubbles = BubbleCount()
 
     def bin(self, index, value=None):
         self.ctx_bins += 1
+        self.mps = self.contexts[index].lps_range(self.coder.range)[0]
         return self.coder.decode_bin(self.contexts[index])
+
+    def pair(self, kind, zero_index, one_index, value):
+        """Candidates of the step after the last bin, for a bin of 0 and of 1."""
+        self.bubbles.pair(kind, zero_index, one_index, value, self.mps)
 
     def bypass(self, value=None):
         self.bypass_bins += 1
@@ -76,12 +84,18 @@ class EncodeIO:
         self.contexts = contexts
         self.ctx_bins = 0
         self.bypass_bins = 0
+        self.mps = 0
+        self.bubbles = BubbleCount()
 
     def bin(self, index, value=None):
         value = int(bool(value))
         self.ctx_bins += 1
+        self.mps = self.contexts[index].lps_range(self.coder.range)[0]
         self.coder.encode_bin(self.contexts[index], value)
         return value
+
+    def pair(self, kind, zero_index, one_index, value):
+        self.bubbles.pair(kind, zero_index, one_index, value, self.mps)
 
     def bypass(self, value=None):
         value = int(bool(value))
@@ -236,6 +250,14 @@ def _gtx_offset(is_last, sum_minus_count, diag, luma):
     return 22 + offset + (5 if diag == 0 else 0)
 
 
+def _sig_index(total, diag, qstate, luma):
+    if luma:
+        ctx_inc = 12 * max(0, qstate - 1) + min((total + 1) >> 1, 3) + (8 if diag < 2 else 4 if diag < 5 else 0)
+    else:
+        ctx_inc = 36 + 8 * max(0, qstate - 1) + min((total + 1) >> 1, 3) + (4 if diag < 2 else 0)
+    return CTX_SIG + ctx_inc
+
+
 def _rice(abs_level, x, y, width, height, base_level):
     total, _ = _template(abs_level, x, y, width, height)
     return RICE_FROM_SUM[min(max(total - 5 * base_level, 0), 31)]
@@ -333,14 +355,17 @@ def residual_coding(io, params, flags, target=None):
             total, count = _template(pass1, x, y, width, height)
             diag = x + y
             if coded and (n > 0 or not infer_dc) and not is_last:
-                if luma:
-                    ctx_inc = 12 * max(0, qstate - 1) + min((total + 1) >> 1, 3) + (8 if diag < 2 else 4 if diag < 5 else 0)
-                else:
-                    ctx_inc = 36 + 8 * max(0, qstate - 1) + min((total + 1) >> 1, 3) + (4 if diag < 2 else 0)
-                sig = io.bin(CTX_SIG + ctx_inc, want_abs != 0)
+                dc_inferable = infer_dc and n == 1
+                sig = io.bin(_sig_index(total, diag, qstate, luma), want_abs != 0)
                 rem_bins -= 1
                 if sig:
                     infer_dc = False
+
+                # candidates after this flag, greater-than-1 here or at the inferred DC
+                if dc_inferable and rem_bins >= 4:
+                    dc_total, dc_count = _template(pass1, x0, y0, width, height)
+                    io.pair(2, CTX_GTX + _gtx_offset(False, dc_total - dc_count, x0 + y0, luma),
+                            CTX_GTX + _gtx_offset(False, total - count, diag, luma), sig)
             else:
                 sig = 1 if is_last or (infer_dc and n == 0 and coded) else 0
                 if io.encoding and sig != (want_abs != 0):
@@ -356,6 +381,19 @@ def residual_coding(io, params, flags, target=None):
                     rem_bins -= 1
                     gt3[n] = io.bin(CTX_GTX + 32 + offset, want_abs >= 4)
                     rem_bins -= 1
+
+                    # candidates after this flag, significance of the next position
+                    if n > 0 and rem_bins >= 4:
+                        next_x = x0 + pos_scan[n - 1][0]
+                        next_y = y0 + pos_scan[n - 1][1]
+                        next_qstate = QSTATE_NEXT[qstate][(1 + par + gt1) & 1] if dep_quant else qstate
+                        candidates = []
+                        for flag in (0, 1):
+                            pass1[y][x] = 1 + par + gt1 + 2 * flag
+                            next_total, _ = _template(pass1, next_x, next_y, width, height)
+                            candidates.append(_sig_index(next_total, next_x + next_y, next_qstate, luma))
+                        pass1[y][x] = 0
+                        io.pair(1, candidates[0], candidates[1], gt3[n])
                 value = 1 + par + gt1 + 2 * gt3[n]
                 if last_sig == -1:
                     last_sig = n
@@ -470,6 +508,16 @@ def _ts_unmap(level, pred):
     return level
 
 
+def _ts_sign_inc(sign_level, x, y):
+    left_sign = sign_level[y][x - 1] if x > 0 else 0
+    above_sign = sign_level[y - 1][x] if y > 0 else 0
+    if (left_sign == 0 and above_sign == 0) or left_sign * above_sign < 0:
+        return 0
+    if left_sign >= 0 and above_sign >= 0:
+        return 1
+    return 2
+
+
 def residual_ts_coding(io, params, target=None):
     log2w, log2h = params.log2w, params.log2h
     width = 1 << log2w
@@ -526,10 +574,16 @@ def residual_ts_coding(io, params, target=None):
             left_sig = sig[y][x - 1] if x > 0 else 0
             above_sig = sig[y - 1][x] if y > 0 else 0
             if coded and (n != 15 or not infer_sig):
+                last_inferable = infer_sig and n == 14
                 s = io.bin(CTX_SIG + 60 + left_sig + above_sig, want != 0)
                 rem_bins -= 1
                 if s:
                     infer_sig = False
+
+                # candidates after this flag, sign here or at the inferred position 15
+                if last_inferable and rem_bins >= 4:
+                    io.pair(3, CTX_SIGN + _ts_sign_inc(sign_level, x0 + 3, y0 + 3),
+                            CTX_SIGN + _ts_sign_inc(sign_level, x, y), s)
             else:
                 s = 1 if (coded and n == 15 and infer_sig) else 0
                 if io.encoding and s != (want != 0):
@@ -537,15 +591,7 @@ def residual_ts_coding(io, params, target=None):
             sig[y][x] = s
             par = 0
             if s:
-                left_sign = sign_level[y][x - 1] if x > 0 else 0
-                above_sign = sign_level[y - 1][x] if y > 0 else 0
-                if (left_sign == 0 and above_sign == 0) or left_sign * above_sign < 0:
-                    ctx_inc = 0
-                elif left_sign >= 0 and above_sign >= 0:
-                    ctx_inc = 1
-                else:
-                    ctx_inc = 2
-                sign_bin = io.bin(CTX_SIGN + ctx_inc, target_sign[y][x] if io.encoding else None)
+                sign_bin = io.bin(CTX_SIGN + _ts_sign_inc(sign_level, x, y), target_sign[y][x] if io.encoding else None)
                 rem_bins -= 1
                 result.sign[y][x] = sign_bin
                 sign_level[y][x] = -1 if sign_bin else 1

@@ -74,3 +74,38 @@ bench-faults: $(BENCH_FAULT_BINARY)
 	  fi; \
 	done; \
 	test $$missed -eq 0
+
+# BAD CASES
+# A copy of the cases with each bubbles.hex off by one, then one without them. The tools run must
+# report every counted case in each copy.
+BENCH_BAD_DIR := $(BENCH_DIR)/bad_cases
+BENCH_COUNTED ?= $(patsubst tests/cases/%/bubbles.hex,%,$(wildcard tests/cases/*/bubbles.hex))
+
+.PHONY: bench-bad-cases
+
+bench-bad-cases: $(BENCH_BINARY)
+	@test -n "$(BENCH_COUNTED)" || { echo "no case under tests/cases has a bubbles.hex"; exit 1; }
+	@missed=0; \
+	for variant in miscount missing; do \
+	  rm -rf $(BENCH_BAD_DIR)/$$variant; mkdir -p $(BENCH_BAD_DIR)/$$variant; cp -r tests/cases/. $(BENCH_BAD_DIR)/$$variant/; \
+	  for name in $(BENCH_COUNTED); do \
+	    if [ $$variant = miscount ]; then \
+	      sed -i -f tests/cases/bubble_miscount.sed $(BENCH_BAD_DIR)/$$variant/$$name/bubbles.hex; \
+	    else \
+	      rm -f $(BENCH_BAD_DIR)/$$variant/$$name/bubbles.hex; \
+	    fi; \
+	  done; \
+	  timeout 120 $(BENCH_BINARY) +test=tools +cases=$(BENCH_BAD_DIR)/$$variant/ +period_ns=$(BENCH_PERIOD_NS) \
+	    > $(BENCH_BAD_DIR)/$$variant.log 2>&1; \
+	  for name in $(BENCH_COUNTED); do \
+	    if grep -q "ERROR case $$name: \(BUBBLE_COUNT reads\|no .*bubbles.hex\)" $(BENCH_BAD_DIR)/$$variant.log; then \
+	      echo "CAUGHT $$variant on $$name: $$(grep -m 1 "ERROR case $$name" $(BENCH_BAD_DIR)/$$variant.log | cut -c1-150)"; \
+	    else \
+	      echo "MISSED $$variant on $$name"; missed=$$((missed + 1)); \
+	    fi; \
+	  done; \
+	  if [ "$$(grep -v '^- ' $(BENCH_BAD_DIR)/$$variant.log | tail -n 1)" = "BENCH PASS" ]; then \
+	    echo "MISSED $$variant: the run passed"; missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	test $$missed -eq 0

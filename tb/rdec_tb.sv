@@ -14,6 +14,7 @@ module rdec_tb;
   int watchdog_us = 200;
   int reset_edges = 2;        // edges after a mid-cycle reset before every port is closed
   int release_edges = 3;      // edges from a reset release to the first transfer it allows
+  string cases_dir = "tests/cases/";
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
@@ -309,6 +310,7 @@ module rdec_tb;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     void'($value$plusargs("reset_edges=%d", reset_edges));
     void'($value$plusargs("release_edges=%d", release_edges));
+    void'($value$plusargs("cases=%s", cases_dir));
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.111;
     period_ps = int'(period_ns * 1000.0);
@@ -491,7 +493,7 @@ module rdec_tb;
 
   task automatic load_case(string name);
     string directory;
-    directory = {"tests/cases/", name, "/"};
+    directory = {cases_dir, name, "/"};
     case_name = name;
     parser.load(directory);
     coef_board.load({directory, "coef.hex"});
@@ -584,6 +586,32 @@ module rdec_tb;
     axi.expect_read(STATUS, 32'd0, 32'h0000_001f, "STATUS when idle");
   endtask
 
+  // BUBBLE_COUNT against the model's count in bubbles.hex, for a case run from a core reset.
+  task automatic check_bubbles(string name);
+    logic [32:0] expected [1];
+    logic [31:0] data;
+    logic [1:0] response;
+    string path;
+    int file;
+    path = {cases_dir, name, "/bubbles.hex"};
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("case %s: no %s", name, path));
+      return;
+    end
+    $fclose(file);
+    expected[0] = {1'b1, 32'd0};
+    $readmemh(path, expected);
+    if (expected[0][32]) begin
+      fail($sformatf("case %s: no count in %s", name, path));
+      return;
+    end
+    axi.read(BUBBLE_COUNT, data, response);
+    $display("case %s: BUBBLE_COUNT %0d, the model gives %0d", name, data, expected[0][31:0]);
+    if (response != 2'b00 || data !== expected[0][31:0])
+      fail($sformatf("case %s: BUBBLE_COUNT reads %0d (response %b), the model gives %0d", name, data, response, expected[0][31:0]));
+  endtask
+
   task automatic clear_events();
     axi.expect_write(ERROR, 32'h0000_000f, 4'hf, "ERROR clear");
     axi.expect_write(EVENT, 32'h0000_0001, 4'hf, "EVENT clear");
@@ -665,7 +693,10 @@ module rdec_tb;
     print_read_latency();
   endtask
 
-  // The held case follows tools from a core reset, so both are checked against their own counts.
+  localparam string COUNTED_CASES [2] = '{"inferred_dc", "inferred_ts_last"};
+
+  // Each case after tools starts from a core reset, so all are checked against their own counts.
+  // The inferred cases aim at the read-ahead steps where a bin can make an inferred level significant.
   task automatic run_tools();
     sink_mode = SINK_FILL;
     run_case("tools");
@@ -674,6 +705,13 @@ module rdec_tb;
     clear_events();
     run_case("held");
     check_registers_after_case(case_units);
+    foreach (COUNTED_CASES[i]) begin
+      core_reset_pulse(8);
+      clear_events();
+      run_case(COUNTED_CASES[i]);
+      check_registers_after_case(case_units);
+      check_bubbles(COUNTED_CASES[i]);
+    end
     rewrite_pass();
     print_read_latency();
   endtask

@@ -2,7 +2,7 @@ import os
 
 import pytest
 
-from model.gen_cases import CASES, CASES_DIR, HEADER, generate, unit_statistics, build_case
+from model.gen_cases import CASES, CASES_DIR, COUNTED, HEADER, generate, unit_statistics, build_case
 
 
 def test_committed_vectors_match_a_fresh_generation(tmp_path):
@@ -17,7 +17,10 @@ def test_committed_vectors_match_a_fresh_generation(tmp_path):
 
 def test_every_file_has_the_header():
     for name in CASES:
-        for file_name in ("meta.hex", "tu.hex", "ad.hex", "bs.hex", "ret.hex", "coef.hex", "rec.hex"):
+        names = ["meta.hex", "tu.hex", "ad.hex", "bs.hex", "ret.hex", "coef.hex", "rec.hex"]
+        if name in COUNTED:
+            names.append("bubbles.hex")
+        for file_name in names:
             with open(os.path.join(CASES_DIR, name, file_name)) as handle:
                 assert handle.readline().rstrip("\n") == HEADER
 
