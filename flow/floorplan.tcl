@@ -180,6 +180,20 @@ proc ports_in_bit_order {pattern} {
     }
     return [lsort -dictionary $names]
 }
+# A pin is drawn at its layer's minimum width along the layer's own direction, 0.4 um deep,
+# since any other width or a shape across the tracks leaves the router a jog at the pin.
+proc pin_size {layer_name side} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set width [expr {[$layer getWidth] / 1000.0}]
+    set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+    if {$horizontal != ($side in {west east})} {
+        error "floorplan: $layer_name does not run across the $side edge"
+    }
+    if {$horizontal} {
+        return [list 0.4 $width]
+    }
+    return [list $width 0.4]
+}
 proc place_edge {names side layers first last} {
     global die_width die_height
     set step [expr {($last - $first) / [llength $names]}]
@@ -193,7 +207,7 @@ proc place_edge {names side layers first last} {
             south { set location [list $along 0.0] }
             north { set location [list $along $die_height] }
         }
-        place_pin -pin_name $name -layer $layer -location $location -pin_size {0.048 0.4} -force_to_die_boundary
+        place_pin -pin_name $name -layer $layer -location $location -pin_size [pin_size $layer $side] -force_to_die_boundary
         incr index
     }
 }
