@@ -13,24 +13,25 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# M1 and M2 rails, M6 straps as in the kit, M5 straps at a third of the kit's pitch, and an
-# M8/M9 mesh for the bumps. M6 and M8 both run east-west, so the mesh comes down to the M5
-# straps through stacked vias. The denser M5 is needed for the drop under the placed cells.
+# M1 and M2 rails, M6 straps as in the kit, M5 straps at a third of the kit's pitch, M7 straps,
+# and an M8/M9 mesh for the bumps. The denser M5 is needed for the drop under the placed cells.
 # The keep-out's obstructions on M1 to M5 stop every rail, strap and via below M6 there.
+# Every layer steps to the next one up. A stack from M5 straight to M8 leaves an M6 landing as
+# tall as the M8 strap (1.6 um), against the deck's 640 nm limit for M6 across its run.
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.8 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# A stack from M5 to M8 is dropped wherever it would cross an M6 strap of the other net, so
-# M8 runs at twice the M6 pitch, every strap in the gap between two M6 pairs.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 5.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.75
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Default via arrays above M6 break the cut spacing of V6 to V8.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
