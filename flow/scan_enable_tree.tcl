@@ -1,30 +1,37 @@
 # SCAN ENABLE TREE
 # Both modes hold scan_en by case analysis, so no repair sees its net, and the port buffer drives
-# every scan flip-flop. With the case lifted, repair_design took over seven minutes on that one
-# net without a result, so the tree is built here: a BUFx4 for each bin of about 11 x 11 um, a
-# BUFx12 for each group of 4 x 4 bins, and a BUFx16f as the port buffer.
+# every scan flip-flop and clock gate. With the case lifted, repair_design took over seven
+# minutes on that one net without a result, so the tree is built here, from the leaves up, by
+# cutting the loads into compact groups. The port buffer at the pin drives its top.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
-set bin_columns 20
-set bin_rows 16
-set bin_width [expr {[$core dx] / $bin_columns}]
-set bin_height [expr {[$core dy] / $bin_rows}]
 
-set root ""
-set bins {}
-foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set enable [$inst findITerm SE]
-    if {$root eq ""} { set root [$enable getNet] }
-    if {[$enable getNet] ne $root} {
-        error "scan_enable_tree: [$inst getName] has its scan enable on [[$enable getNet] getName]"
+set root [[$block findBTerm scan_en] getNet]
+set port_buffer [[lindex [$root getITerms] 0] getInst]
+if {[llength [$root getITerms]] != 1 || ![string match scan_en_port_buffer* [$port_buffer getName]]} {
+    error "scan_enable_tree: scan_en must drive only scan_en_port_buffer"
+}
+set enable_net [[$port_buffer findITerm Y] getNet]
+
+# Points are {iterm x y}. A group larger than the limit is cut in two at the median across its
+# longer side, again and again, so every group is a compact patch of the die.
+proc split_in_two {points} {
+    set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $points]
+    set middle [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
+}
+proc cluster {points limit} {
+    if {[llength $points] <= $limit} { return [list $points] }
+    set groups {}
+    foreach part [split_in_two $points] {
+        lappend groups {*}[cluster $part $limit]
     }
-    lassign [$inst getLocation] x y
-    set column [expr {min($bin_columns - 1, max(0, ($x - [$core xMin]) / $bin_width))}]
-    set row [expr {min($bin_rows - 1, max(0, ($y - [$core yMin]) / $bin_height))}]
-    dict lappend bins [list $column $row] [list $enable $x $y]
+    return $groups
 }
 
 proc centroid {points} {
@@ -37,39 +44,60 @@ proc centroid {points} {
     return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
 
-proc add_buffer {name master location} {
+proc add_buffer {name master loads} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $buffer setLocation {*}$location
+    $buffer setLocation {*}[centroid $loads]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm Y] connect $net
-    return [list $buffer $net]
-}
-
-set groups {}
-foreach bin [dict keys $bins] {
-    lassign $bin column row
-    set loads [dict get $bins $bin]
-    lassign [add_buffer scan_en_leaf_${column}_$row BUFx4_ASAP7_75t_R [centroid $loads]] leaf net
     foreach load $loads {
-        set enable [lindex $load 0]
-        $enable disconnect
-        $enable connect $net
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $net
     }
-    lassign [$leaf getLocation] x y
-    dict lappend groups [list [expr {$column / 4}] [expr {$row / 4}]] [list [$leaf findITerm A] $x $y]
+    lassign [$buffer getLocation] x y
+    return [list [$buffer findITerm A] $x $y]
 }
 
-foreach group [dict keys $groups] {
-    lassign $group column row
-    set leaves [dict get $groups $group]
-    lassign [add_buffer scan_en_branch_${column}_$row BUFx12_ASAP7_75t_R [centroid $leaves]] branch net
-    foreach leaf $leaves {
-        [lindex $leaf 0] connect $net
-    }
-    [$branch findITerm A] connect $root
+# LEAVES
+# A BUFx4 drives 12 to 24 scan enable pins.
+set loads {}
+foreach iterm [$enable_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm $x $y]
 }
-set port_buffer [[$root getFirstOutput] getInst]
+set inputs {}
+set index 0
+foreach group [cluster $loads 24] {
+    lappend inputs [add_buffer scan_en_leaf_$index BUFx4_ASAP7_75t_R $group]
+    incr index
+}
+set leaf_count [llength $inputs]
+
+# UPPER LEVELS
+# Every buffer above the leaves drives three or four, BUFx12 at the first two levels and BUFx16f
+# above, until one is left.
+set level 0
+while {[llength $inputs] > 1} {
+    incr level
+    set master [expr {$level <= 2 ? "BUFx12_ASAP7_75t_R" : "BUFx16f_ASAP7_75t_R"}]
+    set groups [cluster $inputs 4]
+    set inputs {}
+    set index 0
+    foreach group $groups {
+        lappend inputs [add_buffer scan_en_level${level}_$index $master $group]
+        incr index
+    }
+    puts "scan_enable_tree: level $level has [llength $inputs] buffers"
+}
+[lindex $inputs 0 0] connect $enable_net
+
+# PORT BUFFER AT THE PIN
+set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 $port_buffer swapMaster [$db findMaster BUFx16f_ASAP7_75t_R]
-puts "scan_enable_tree: [dict size $bins] leaf buffers in [dict size $groups] groups under [$root getName]"
+$port_buffer setLocation $pin_x [expr {[$core yMax] - 2 * [[$port_buffer getMaster] getHeight]}]
+$port_buffer setPlacementStatus PLACED
+puts "scan_enable_tree: $leaf_count leaf buffers and $level levels above them under [$port_buffer getName]"
