@@ -64,9 +64,41 @@ foreach inst [$block getInsts] {
     }
 }
 
-# MACROS ON THE REGISTER TREE
-# Each macro clock pin joins the leaf net of clk, not behind a clock gate, whose driver is
-# nearest to it.
+# LEAF BUFFERS TO THEIR SINKS
+# The tree builder left some leaf buffers 30 um or more from the registers they drive (run 07:
+# 90 ps of clock slew at TT behind the coefficient buffer's macro gate). Each leaf buffer is
+# moved to the centre of its sinks and legalized.
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[string match clkbuf_* [[$iterm getInst] getName]]} { set sinks {}; break }
+        lappend sinks [$iterm getAvgXY]
+    }
+    if {[llength $sinks] == 0} continue
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        incr sum_x [lindex $sink 1]
+        incr sum_y [lindex $sink 2]
+    }
+    set x [expr {$sum_x / [llength $sinks]}]
+    set y [expr {$sum_y / [llength $sinks]}]
+    lassign [$inst getLocation] old_x old_y
+    if {abs($x - $old_x) + abs($y - $old_y) < 5000} continue
+    $inst setLocation $x $y
+    incr moved
+}
+detailed_placement
+puts "cts: $moved leaf buffers moved to their sinks"
+
+# MACRO CLOCK BUFFERS
+# Each macro gets a BUFx8 of its own beside its clock pins, fed from the input of the nearest
+# ungated leaf buffer, so it starts at about the registers' arrival and loads no leaf. Its
+# arrival is set below from the slack on both sides of the macro.
 proc ungated_leaf {net} {
     set driver [$net getFirstOutput]
     while {$driver ne "NULL"} {
@@ -93,28 +125,46 @@ foreach net [$block getNets] {
     }
     if {$flop_sinks == 0 || ![ungated_leaf $net]} continue
     lassign [[$driver getInst] getLocation] x y
-    lappend leaves [list $net $x $y]
+    lappend leaves [list [$driver getInst] $x $y]
 }
-puts "cts: [llength $leaves] ungated leaf nets of clk"
+puts "cts: [llength $leaves] ungated leaf buffers of clk"
 if {[llength $leaves] == 0} {
     error "cts: no leaf net of clk to hang the macros on"
 }
+
+set macro_buffers {}
+set pins_by_macro {}
 foreach iterm $macro_clock_pins {
-    lassign [$iterm getAvgXY] found pin_x pin_y
+    dict lappend pins_by_macro [[$iterm getInst] getName] $iterm
+}
+set index 0
+foreach macro [lsort [dict keys $pins_by_macro]] {
+    set pins [dict get $pins_by_macro $macro]
+    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
     set best ""
     set best_distance 0
     foreach leaf $leaves {
-        lassign $leaf net x y
+        lassign $leaf leaf_buffer x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $net
+            set best $leaf_buffer
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts [format "cts: %s/%s on %s, driver %.1f um away" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+    set tap [[$best findITerm A] getNet]
+    set name macro_clock_$index
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $tap
+    set net [odb::dbNet_create $block ${name}_clk]
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins { $pin connect $net }
+    dict set macro_buffers $macro $buffer
+    incr index
 }
+detailed_placement
+puts "cts: [dict size $macro_buffers] macros on clock buffers of their own"
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets count from the mean clock arrival, so the SDC is read again now that the
@@ -127,6 +177,67 @@ estimate_parasitics -placement
 set report $flow_build/cts_clock.txt
 report_clock_skew > $report
 report_clock_latency >> $report
+
+# MACRO CLOCK ARRIVAL
+# A macro clocked d later gains d of setup on the paths into it and loses d on the paths out
+# of it, and the reverse for hold. Each macro is moved by half the difference of its worst
+# setup slacks out and in, in steps of one BUFx12 delay buffer (about 21 ps at SS) later or
+# one tree level (about 33 ps) earlier, and never later than leaves 25 ps of hold at SS on its
+# inputs, since the fast corner, not loaded here, has less.
+proc worst_pin_slack {inst direction property} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects [get_cells $inst] -filter "direction == $direction"] {
+        if {[regexp {/(clk|rclk|wclk)$} [get_full_name $pin]]} continue
+        set value [get_property $pin $property]
+        if {$value ne "" && $value < $worst} { set worst $value }
+    }
+    return $worst
+}
+set table [open $flow_build/cts_macros.txt w]
+puts $table [format "%-44s %8s %8s %8s %8s %8s %6s %8s" macro arrival setup_in setup_out hold_in hold_out shift target]
+set plans {}
+foreach macro [lsort [dict keys $macro_buffers]] {
+    set buffer [dict get $macro_buffers $macro]
+    set clock_pin [lindex [dict get $pins_by_macro $macro] 0]
+    set arrival [get_property [get_pins $macro/[[$clock_pin getMTerm] getName]] arrival_max_rise]
+    set setup_in [worst_pin_slack $macro input slack_max]
+    set setup_out [worst_pin_slack $macro output slack_max]
+    set hold_in [worst_pin_slack $macro input slack_min]
+    set hold_out [worst_pin_slack $macro output slack_min]
+    set shift 0.0
+    if {$setup_in < 1e29 && $setup_out < 1e29} {
+        set shift [expr {($setup_out - $setup_in) / 2.0}]
+        if {$hold_in < 1e29} { set shift [expr {min($shift, $hold_in - 25.0)}] }
+    }
+    set steps [expr {$shift > 0 ? round($shift / 21.0) : -round(-$shift / 33.0)}]
+    set steps [expr {max(-2, min(4, $steps))}]
+    dict set plans $macro $steps
+    puts $table [format "%-44s %8.1f %8.1f %8.1f %8.1f %8.1f %6d %8.1f" $macro $arrival $setup_in $setup_out \
+        $hold_in $hold_out $steps [expr {$arrival + ($steps > 0 ? 21.0 * $steps : 33.0 * $steps)}]]
+}
+close $table
+dict for {macro steps} $plans {
+    set input [[dict get $macro_buffers $macro] findITerm A]
+    for {set level 0} {$level < -$steps} {incr level} {
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set upstream [[[$driver getInst] findITerm A] getNet]
+        $input disconnect
+        $input connect $upstream
+    }
+}
+estimate_parasitics -placement
+dict for {macro steps} $plans {
+    set buffer [dict get $macro_buffers $macro]
+    for {set index 0} {$index < $steps} {incr index} {
+        set load [get_pins [$buffer getName]/A]
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets -of_objects $load] -load_pins $load \
+            -buffer_name [$buffer getName]_delay_$index
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+puts [exec cat $flow_build/cts_macros.txt]
 
 # ARRIVALS BY CLOCK GATE
 # Clock arrival at SS at every register, clock gate and macro pin, grouped by the gate ahead of it.
@@ -175,6 +286,17 @@ proc clock_arrivals {} {
     return $means
 }
 
+proc write_arrivals {file_name} {
+    set table [open $file_name w]
+    puts $table [format "%-10s %-42s %6s %8s %8s %8s" sinks behind count min mean max]
+    set arrivals [clock_arrivals]
+    foreach group [lsort [dict keys $arrivals]] {
+        puts $table [format "%-10s %-42s %6d %8.1f %8.1f %8.1f" {*}$group {*}[dict get $arrivals $group]]
+    }
+    close $table
+}
+write_arrivals $flow_build/cts_arrivals_unbalanced.txt
+
 # GATED BRANCHES
 # A gated branch whose registers are clocked more than 15 ps before the ungated ones gets delay
 # buffers ahead of its gate, about 21 ps each at SS.
@@ -196,57 +318,55 @@ foreach group [dict keys $arrivals] {
 }
 estimate_parasitics -placement
 
-set table [open $flow_build/cts_arrivals.txt w]
-puts $table [format "%-10s %-42s %6s %8s %8s %8s" sinks behind count min mean max]
-set arrivals [clock_arrivals]
-foreach group [lsort [dict keys $arrivals]] {
-    puts $table [format "%-10s %-42s %6d %8.1f %8.1f %8.1f" {*}$group {*}[dict get $arrivals $group]]
+# UNGATED LEAVES
+# A leaf of clk whose registers arrive more than 15 ps before their mean gets delay buffers
+# ahead of it, and one more than 15 ps after the mean is fed from one level higher in the tree.
+# Sizing the late leaves up instead raised the load on their parents, and moving them up two or
+# three levels loaded the upper nets; both made the spread wider.
+set early_leaves {}
+set late_leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {![ungated_leaf $net]} continue
+    set total 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || ![string match *DF* [[[$iterm getInst] getMaster] getName]]} continue
+        set total [expr {$total + [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise]}]
+        incr count
+    }
+    if {$count == 0} continue
+    set offset [expr {$total / $count - $core_mean}]
+    if {$offset > 15.0} {
+        lappend late_leaves $inst
+    } elseif {$offset < -15.0} {
+        lappend early_leaves [list $inst [expr {round(-$offset / 21.0)}]]
+    }
 }
-close $table
+foreach leaf $early_leaves {
+    lassign $leaf inst count
+    set leaf_input [get_pins [$inst getName]/A]
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets -of_objects $leaf_input] -load_pins $leaf_input \
+            -buffer_name [$inst getName]_delay_$index
+    }
+}
+foreach inst $late_leaves {
+    set input [$inst findITerm A]
+    set parent [[$input getNet] getFirstOutput]
+    if {$parent eq "NULL" || ![string match clkbuf_* [[$parent getInst] getName]]} continue
+    set upstream [[[$parent getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $upstream
+}
+detailed_placement
+estimate_parasitics -placement
+puts "cts: [llength $early_leaves] early leaves delayed, [llength $late_leaves] late leaves moved up a level"
+
+write_arrivals $flow_build/cts_arrivals.txt
+puts [exec cat $flow_build/cts_arrivals_unbalanced.txt]
 puts [exec cat $flow_build/cts_arrivals.txt]
 puts [format "cts: before repair %.0f ps setup, %.0f ps hold" [worst_slack -max] [worst_slack -min]]
 
 write_db $flow_build/5_cts_tree.odb
-
-# SETUP AND HOLD REPAIR
-# Setup and hold are repaired at SS here, and hold at FF after global routing. Setup repair
-# stops after 400 iterations, since beyond that it only traded the worst paths among
-# themselves on this design.
-repair_design
-repair_timing -setup -setup_margin 10 -repair_tns 20 -max_iterations 400 -max_utilization 70
-repair_timing -hold -hold_margin 5 -max_utilization 70
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-estimate_parasitics -placement
-
-# REPORTS
-set report $flow_build/cts_timing.txt
-report_worst_slack -max > $report
-report_worst_slack -min >> $report
-report_tns >> $report
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end >> $report
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $report
-report_checks -path_delay max -group_path_count 2 -fields {slew cap fanout} -digits 1 >> $report
-report_checks -path_delay min -group_path_count 2 -fields {slew cap fanout} -digits 1 >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-report_clock_skew >> $report
-
-set summary [open $flow_build/cts_summary.txt w]
-puts $summary [format "worst_slack_ps %.1f" [worst_slack -max]]
-puts $summary [format "tns_ps %.1f" [total_negative_slack -max]]
-puts $summary [format "worst_hold_slack_ps %.1f" [worst_slack -min]]
-set clock_buffers 0
-set cells 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
-    incr cells
-    if {[string match clkbuf* [$inst getName]]} { incr clock_buffers }
-}
-puts $summary "cells $cells"
-puts $summary "clock_buffers $clock_buffers"
-close $summary
-puts [exec cat $flow_build/cts_summary.txt]
-
-write_db $flow_build/5_cts.odb
