@@ -26,5 +26,4 @@ report_worst_slack -min > $report
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end >> $report
 puts [exec cat $report]
 
-write_guides $flow_build/route.guide
-write_db $flow_build/5_grt.odb
+write_db $flow_build/5_grt_fast.odb
