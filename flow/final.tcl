@@ -1,6 +1,6 @@
 source $::env(RDEC_ROOT)/flow/setup.tcl
 
-read_db $flow_build/5_route.odb
+read_db $flow_build/5_eco.odb
 set block [ord::get_db_block]
 
 # FILL
@@ -17,8 +17,8 @@ check_placement -verbose
 global_connect
 
 # NET NAMES
-# A net named like an instance (the scan enable tree names both after its buffer) stops Yosys
-# from reading the netlist, so such nets are renamed.
+# A net named like an instance stops Yosys from reading the netlist, so any such net that the
+# repairs made is renamed.
 set renamed 0
 foreach net [$block getNets] {
     if {[$block findInst [$net getName]] ne "NULL"} {

@@ -21,13 +21,14 @@ PLACE_ODB := $(FLOW_BUILD)/4_place.odb
 CTS_ODB := $(FLOW_BUILD)/5_cts.odb
 GRT_ODB := $(FLOW_BUILD)/5_grt.odb
 ROUTE_ODB := $(FLOW_BUILD)/5_route.odb
+ECO_ODB := $(FLOW_BUILD)/5_eco.odb
 FINAL_ODB := $(FLOW_BUILD)/6_final.odb
 FINAL_GDS := $(FLOW_BUILD)/6_final.gds
 
 FLOW_ENV := RDEC_ROOT=$(RDEC_ROOT) FLOW_BUILD=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_COPY) NUM_CORES=$(NUM_CORES)
 FLOW_OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 
-.PHONY: platform synth floorplan pdn place cts grt route final gds congestion check-floorplan check-floorplan-cases flow-force
+.PHONY: platform synth floorplan pdn place cts grt route eco final gds congestion check-floorplan check-floorplan-cases flow-force
 
 # STAMPS
 # A stage restarts only when the hash of its inputs' content and settings changes, so a new
@@ -146,33 +147,48 @@ $(PLACE_ODB): $(FLOW_STAMPS)/place.hash
 cts: $(CTS_ODB)
 grt: $(GRT_ODB)
 route: $(ROUTE_ODB)
+eco: $(ECO_ODB)
 final: $(FINAL_ODB)
 
 $(FLOW_STAMPS)/cts.hash: flow-force $(PLACE_ODB)
-	$(call content_stamp,$(PLACE_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl cts.tcl) $(RDEC_ROOT)/constraints/rdec_func.sdc,$(RDEC_DONT_USE))
+	$(call content_stamp,$(PLACE_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl cts.tcl cts_repair.tcl) $(RDEC_ROOT)/constraints/rdec_func.sdc,$(RDEC_DONT_USE))
 
 $(FLOW_STAMPS)/grt.hash: flow-force $(CTS_ODB)
-	$(call content_stamp,$(CTS_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl grt.tcl grt_fast.tcl) $(RDEC_ROOT)/constraints/rdec_func.sdc,$(RDEC_DONT_USE))
+	$(call content_stamp,$(CTS_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl grt.tcl grt_fast.tcl grt_shift.tcl) \
+	  $(RDEC_ROOT)/constraints/rdec_func.sdc $(RDEC_ROOT)/constraints/rdec_shift.sdc,$(RDEC_DONT_USE))
 
 $(FLOW_STAMPS)/route.hash: flow-force $(GRT_ODB)
 	$(call content_stamp,$(GRT_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl drt.tcl scan_enable_tree.tcl),)
 
-$(FLOW_STAMPS)/final.hash: flow-force $(ROUTE_ODB)
-	$(call content_stamp,$(ROUTE_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl final.tcl),)
+$(FLOW_STAMPS)/eco.hash: flow-force $(ROUTE_ODB)
+	$(call content_stamp,$(ROUTE_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl eco.tcl) $(RDEC_ROOT)/constraints/rdec_func.sdc,$(RDEC_DONT_USE))
 
+$(FLOW_STAMPS)/final.hash: flow-force $(ECO_ODB)
+	$(call content_stamp,$(ECO_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl final.tcl),)
+
+# The tree is built and shaped in one session and repaired in another.
 $(CTS_ODB): $(FLOW_STAMPS)/cts.hash
+	rm -f $(FLOW_BUILD)/5_cts_tree.odb
 	$(call flow_stage,cts)
+	$(call flow_stage,cts_repair)
 	test -f $@
 
-# Global routing with repair at SS, then hold repair at FF in a session of its own.
+# Global routing with repair at SS, then hold repair at FF in sessions of their own, one for
+# each mode.
 $(GRT_ODB): $(FLOW_STAMPS)/grt.hash
-	rm -f $(FLOW_BUILD)/5_grt_slow.odb
+	rm -f $(FLOW_BUILD)/5_grt_slow.odb $(FLOW_BUILD)/5_grt_fast.odb
 	$(call flow_stage,grt)
 	$(call flow_stage,grt_fast)
+	$(call flow_stage,grt_shift)
 	test -f $@
 
 $(ROUTE_ODB): $(FLOW_STAMPS)/route.hash
 	$(call flow_stage,drt)
+	test -f $@
+
+# Setup repair at SS on the extracted wires of the routed design, and an incremental route.
+$(ECO_ODB): $(FLOW_STAMPS)/eco.hash
+	$(call flow_stage,eco)
 	test -f $@
 
 $(FINAL_ODB): $(FLOW_STAMPS)/final.hash
