@@ -20,19 +20,28 @@ cases:
 	$(PYTHON) -m model.gen_cases
 
 # SIGN-OFF GROUPS RUN BY CI
+SIGNOFF_JOBS ?= 6
+
 function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 early: $(PLACE_ODB)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_ODB) --out build/signoff-early
 
-# CI: every step runs, and the last line counts them
+# CI: every step runs, and the last line counts them. The sign-off function group runs beside
+# the flow, which it does not read, and its log is printed when both are done.
 ci:
+	@mkdir -p build/ci
 	@passed=0; failed=0; \
-	for step in model-test function place check-place check-floorplan early; do \
+	( $(MAKE) --no-print-directory function > build/ci/function.log 2>&1; echo $$? > build/ci/function.status ) & \
+	function_job=$$!; \
+	for step in model-test place check-place check-floorplan early; do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
+	wait $$function_job; \
+	echo "=== function"; cat build/ci/function.log; \
+	if [ "$$(cat build/ci/function.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: function failed"; fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -138,10 +138,13 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# SIGNOFF OPEN counts as passed here, since its open items stand in signoff/pending.
+# SIGNOFF OPEN counts as passed here, since its open items stand in signoff/pending. The run
+# records its figures in runs/signoff.csv.
+SIGNOFF_RUN_JOBS ?= 12
+
 signoff-run:
 	@mkdir -p $(VIEWS_LOGS)
-	@set -o pipefail; $(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) 2>&1 | tee $(VIEWS_LOGS)/signoff_run.log; \
+	@set -o pipefail; $(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_RUN_JOBS) --record --out $(SIGNOFF_OUT) 2>&1 | tee $(VIEWS_LOGS)/signoff_run.log; \
 	  status=$$?; \
 	  verdict=$$(grep '^SIGNOFF ' $(VIEWS_LOGS)/signoff_run.log | tail -n 1); \
 	  echo "signoff-run: $${verdict:-no verdict}, exit $$status"; \
