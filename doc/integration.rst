@@ -1,0 +1,402 @@
+Boulder-RDEC integration notes
+==============================
+
+``rdec`` is handed to the SoC as a hard macro of 222.16 x 185.49 um on ASAP7, closed flat at 900 MHz with 17 SRAM macros inside.
+The parser abuts it on the west edge, the inverse transform faces it across a channel on the east edge, reconstruction sits on the south edge, and the AXI4-Lite registers, clock, resets and scan pins are on the north edge.
+The block is not signed off.
+Run 07 (commit 4525e42, RTL of 1c49101) is the latest flow run, and its whole sign-off run ended SIGNOFF OPEN.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+     - Clocks
+   * - ``clk``
+     - port ``clk``
+     - 1,111 ps (900 MHz)
+     - ``func``
+     - the core domain and the 17 macros
+   * - ``axi_clk``
+     - output of the clock gate on ``clk`` that ``axi_clk_en`` enables
+     - 2,222 ps
+     - ``func``
+     - the register block
+   * - ``scan_clk``
+     - port ``clk``
+     - 10,000 ps (100 MHz)
+     - ``shift``
+     - every scan flip-flop
+
+The SoC's AXI clock must be ``clk`` divided by two, with its rising edges on rising edges of ``clk``, because the constraints build ``axi_clk`` from edges 1, 2 and 5 of ``clk`` and the bench drives it that way.
+``axi_clk_en`` gives its phase.
+It is high in the ``clk`` cycle that ends with each rising edge of the AXI clock, so it toggles every cycle.
+Inside, ``axi_clk_en`` passes two registers without reset, the first at the pin, into the enable of the clock gate.
+The gated clock therefore rises on the SoC's own AXI edges, one AXI period after the phase that opened the gate, and the first rising edge after ``axi_clk_en`` starts toggling is skipped.
+Neither register has a reset, so a core reset never stops ``axi_clk``.
+``axi_clk`` and ``clk`` share one tree and are timed as synchronous, with no synchronizer between them (Boulder-RDEC specification, Clocks and modes).
+
+Every clock has 33 ps of setup and 8 ps of hold uncertainty.
+Cells and nets take 5% early and late derates, and the macros take 10% because their views are typical-only.
+
+The block's own tree delays the clock to its registers.
+The mean arrival of the registers in run 07, from the sign-off ``clocks`` check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (run 07)
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 365.8
+     - 272.8
+     - 221.7
+   * - ``axi_clk``
+     - 374.5
+     - 277.4
+     - 224.2
+   * - ``scan_clk``
+     - 366.0
+     - 272.9
+     - 221.7
+
+Every port register lies within 48.1 ps of the mean at SS (run 07).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Domain
+     - Synchronized on
+     - First transfer after release
+   * - ``rst_n``
+     - core
+     - ``clk``
+     - fourth ``clk`` edge
+   * - ``axi_aresetn``
+     - registers
+     - ``axi_clk``
+     - third ``axi_clk`` edge
+
+Both resets are active low and asynchronous at the pin.
+Each enters its own two-flop synchronizer, whose flip-flops have no asynchronous clear, so assertion and release both wait for edges of the domain's clock.
+Every functional flip-flop that needs a reset takes it synchronously from the synchronizer, and every ready and valid output of the domain is ANDed with the synchronizer output after its pin register.
+When a reset falls between two edges, transfers can still complete on the next two edges.
+From the third edge no port of the domain takes or offers a transfer, and the domain's logic is reset on that edge.
+After release the ports open on the edges in the table (Boulder-RDEC specification, Resets).
+
+Because both directions need clock edges, ``clk`` must run while either reset is low, and ``axi_clk_en`` must toggle while ``axi_aresetn`` is low.
+No order is required between the two resets.
+Either can be asserted and released alone while the other domain runs on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What the other domain sees
+   * - core (``rst_n``)
+     - ``STATUS`` bit 0 reads 1 and its other bits 0, the counters read 0 and no events arrive. ``CONTROL``, ``ERROR``, ``EVENT`` and ``SCRATCH`` keep their values, and the AXI port keeps working.
+   * - registers (``axi_aresetn``)
+     - The AXI handshakes are low and the registers return to their reset values. The core runs on, its counters keep counting, and events in the meantime are lost.
+
+The sequence that was verified at power-up holds both resets low for the first 16 ``clk`` cycles with ``clk`` and ``axi_clk_en`` running, and judges no output before the twelfth edge, when the AXI side has taken its reset too (Boulder-RDEC verification, Bench structure).
+
+In ``shift`` mode the tester holds both ``rst_n`` and ``axi_aresetn`` at 1.
+The four synchronizer flip-flops are not on the chains and keep 1 through shift, so shifting resets neither domain and the port gating stays open.
+A reset driven low during shift is outside the mode.
+Its synchronizer takes it two clock edges later, the domain's ports close, and the next capture resets the domain's registers.
+
+The constraints give the resets these checks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - ``func``
+     - ``shift``
+   * - ``rst_n``
+     - bounded to one ``clk`` period (1,111 ps) into the synchronizer's first stage, no hold check
+     - setup within the shift budget (5,000 ps), no hold check
+   * - ``axi_aresetn``
+     - setup into the first stage within the AXI budget (890 ps on ``axi_clk``), no hold check
+     - setup within the shift budget (5,000 ps), no hold check
+
+No hold check is kept because the first stage may sample a reset in any phase, and a reset that does not move in shift has no hold window.
+Run 07 was timed with hold checks on ``axi_aresetn`` in ``func`` mode and on both resets in ``shift`` mode, so its shift hold figure below still includes ``rst_n``.
+
+Port budgets
+------------
+
+Every ``prs_``, ``xfm_`` and ``rec_`` signal is registered at its pin, and a ready input feeds only its pin register's hold multiplexer and a registered copy.
+The budget is the time the SoC may spend outside the block, as maximum input and output delay.
+The minimum delay is 0 on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Outside (ps)
+     - Left inside (ps)
+     - Output load (fF)
+   * - Parser, west
+     - ``prs_*``
+     - ``clk``
+     - 440
+     - 638
+     - 3
+   * - Transform, east
+     - ``xfm_*``
+     - ``clk``
+     - 560
+     - 518
+     - 8
+   * - Reconstruction, south
+     - ``rec_*``
+     - ``clk``
+     - 500
+     - 578
+     - 4
+   * - Registers, north
+     - ``axi_*`` but ``axi_clk_en``
+     - ``axi_clk``
+     - 890
+     - 1,299
+     - 4
+   * - AXI phase
+     - ``axi_clk_en``
+     - ``clk``
+     - 890
+     - 188
+     - input only
+   * - Scan, ``func`` mode
+     - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 555
+     - not set
+     - 4
+   * - ``shift`` mode
+     - every port but ``clk`` and ``scan_en``
+     - ``scan_clk``
+     - 5,000
+     - not set
+     - 4, ``xfm_*`` 8
+
+Inputs are driven by ``BUFx2_ASAP7_75t_R`` and ``clk`` by ``BUFx4_ASAP7_75t_R``.
+The scan ports carry no data in ``func`` mode, but the scan inputs of the flip-flops are timed whatever ``scan_en`` is, so they get half a period each way and no path is left unconstrained.
+
+Reference of the budgets
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A budget counts from the clock edge as it reaches the block's registers, not from the ``clk`` pin.
+Both SDC files take their port delays from ``at_mean_arrival``, a procedure that the sign-off supplies for SDC files.
+Before the clock tree it returns only the clock, and the budgets count from the ideal edge.
+Once ``::clock_tree_built`` is 1, it measures the propagated arrival at the clock pin of every register of the clock (clock gates and macros are left out), takes their mean at each loaded corner, and returns the register whose arrival lies nearest that mean at every corner.
+Every ``set_input_delay`` and ``set_output_delay`` is then given with ``-reference_pin`` on that register's clock pin, so the external delay starts at the block's mean register arrival.
+In run 07 the references were ``entropy.control.levels.level[101]`` for ``clk`` and ``axi_regs.axi_rdata[1]`` for ``axi_clk``.
+The choice is made again in every session that reads the SDC, from that session's layout and corners.
+
+For the SoC this means the neighbour's registers must take the clock at the time ``rdec``'s registers take it on average.
+The SoC's tree should treat the ``clk`` pin of ``rdec`` as a sink with the insertion delay in the table above (365.8 ps at SS in run 07).
+The timing views were written with propagated clocks, so their arcs include that insertion delay.
+
+Scan
+----
+
+Scan is full.
+Every flip-flop except the two stages of each reset synchronizer is a scan flip-flop on one of 16 chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``.
+The flow stitches the chains by location after placement.
+Each chain runs south along the western half of its strip and back north along the eastern half, so both ends lie near the scan pins on the north edge.
+In run 07 the chains hold 9,727 flip-flops, 607 on chain 0 and 608 on each of chains 1 to 15.
+ASAP7's scan flip-flop has only QN, and each flip-flop's scan input takes QN of the one before, so every stage inverts and a chain of odd length returns its pattern inverted.
+The chain order is in the flow's chain list (``build/flow/scan_chains.txt``), and no scan description is among the views.
+
+Shift runs at 100 MHz on ``clk`` (``scan_clk``) with ``scan_en`` at 1 and both resets at 1.
+Every clock gate then passes ``clk`` through its test enable.
+In ``func`` mode ``scan_en`` must be 0.
+Both modes hold ``scan_en`` by case analysis, so no constraint times it, and it must settle before the first shift edge and before capture.
+Only ``func`` and ``shift`` are constrained, and capture has no mode of its own.
+
+The shift path of run 07's final netlist was simulated through all 16 chains, without delays, with ``axi_clk_en`` held at 0, and every ``scan_out`` bit returned its chain's pattern (Checks outside sign-off, On the final design).
+In run 07 the shift mode has 4,404.8 ps of setup slack at SS and misses hold at FF (see Open items).
+
+Supplies
+--------
+
+The block has one supply domain, ``VDD`` and ``VSS``.
+The timing views are written at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+Run 07's abstract gives each supply as its 23 M9 straps (1.6 um wide, north to south, the two nets alternating every 5 um).
+In run 07 the grid below them has M8 straps east to west at 10.8 um pitch, M7 straps over the macros only, M6 straps at 5.4 um, M5 straps at 1.8 um and the M1 and M2 rails on the rows.
+
+The static drop analysis assumes this feed:
+
+* The drop is judged at TT against 3% of 0.70 V (21 mV) on each rail.
+* Bumps sit on M9 in a 50 um grid for each rail, with ``VSS`` 25 um north of ``VDD`` in the same columns, centred on the die with every 20 um pad on it.
+* On run 07's outline each rail gets 5 columns of 3 bumps. The columns stand at x = 11.08, 61.08, 111.08, 161.08 and 211.08 um, the ``VDD`` rows at y = 30.25, 80.25 and 130.25 um, and the ``VSS`` rows at y = 55.25, 105.25 and 155.25 um.
+* Each bump feeds the M9 straps of its net under its pad, modelled as source points every 2.5 um along each such strap (two straps and 18 points a bump, 270 points a rail).
+* Each ``fakeram_256x64`` draws 4 mW and each other macro 3 mW (65 mW in all), added to the cells' power at TT. The sign-off takes the cells' activity from the workload run.
+* M8 and M9 have 8.4e-3 and 8.9e-3 ohm per square, the extraction rules' values.
+
+The bump positions move with the outline, since the pattern is centred on the die.
+The SoC's bump map should feed the block's M9 straps at least this densely, or the figures below do not hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 07 sign-off, estimate)
+     - Value
+   * - Static drop, ``VDD``
+     - 9.85 mV (1.41%)
+   * - Static drop, ``VSS``
+     - 11.1 mV (1.59%)
+   * - Power at TT, workload run
+     - 131.1 mW
+
+All three rest on the typical-only SRAM views and the specification's macro power, so they are estimates.
+
+Keep-out
+--------
+
+The north-east corner, 24 x 24 um, is reserved for the SoC's process and temperature monitor.
+On run 07's outline it runs from x = 198.16 um and y = 161.49 um to the die corner.
+The block holds a hard placement blockage and routing obstructions on M1 to M5 there, the rows stop 1 um short of it, and the supply grid draws nothing below M6 in it.
+The abstract cuts the keep-out out of every obstruction on the implant layers and M1 to M5, so the SoC can place the monitor and route to it there.
+No pin lies beside it, because the north pins end 2 um west of it and the east pins 2 um below it.
+
+On run 07's final design the floorplan check and the keep-out wire check found no cell, pin, supply shape or signal wire below M6 in the keep-out.
+In run 07's routed DEF no signal wire on any layer enters it, and only the M8 and M9 supply mesh crosses it.
+
+Views
+-----
+
+``make views`` writes the hand-off views into ``build/views`` from the final database and stream.
+On run 07 it wrote every view, and its view check passed with 1,261 signal pins in the abstract, the netlist and each timing view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Corner or mode
+     - Contents
+   * - Layout
+     - ``rdec.gds``
+     - 
+     - the flow's stream, in which the SRAM macros are empty cells because the kit has no layout for them
+   * - Abstract
+     - ``rdec.lef``
+     - 
+     - 222.156 x 185.49 um, bloated obstructions with the keep-out cut out below M6, 1,261 signal pins and the two supplies on M9
+   * - Netlist
+     - ``rdec.v``
+     - 
+     - the final netlist without taps, fill and decaps
+   * - Parasitics
+     - ``rdec.spef``
+     - one file for SS, TT and FF
+     - extracted from the routed database with ASAP7's one extraction rule set, so the corners differ only in their cell libraries
+   * - Constraints
+     - ``rdec.sdc``
+     - ``func``
+     - the functional SDC as committed
+   * - Timing
+     - ``rdec_SS.lib``, ``rdec_TT.lib``, ``rdec_FF.lib``
+     - SS, TT and FF
+     - ``write_timing_model``, one session a corner with only that corner's Liberty loaded, clocks propagated
+
+The views hold one SDC, for ``func`` mode.
+The ``shift`` constraints stay with the project's constraints and are not written into the views.
+
+A reader of ``rdec.sdc`` must set ``::clock_tree_built`` to 1 before reading it, and the file sources the sign-off's SDC procedures (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``.
+
+The Liberty models time the AXI ports from clk at the edges on which axi_clk rises.
+
+The longest clock-to-output arc of run 07's timing views, tree insertion included, is 624.1 ps at FF, 801.3 ps at TT and 1,131.8 ps at SS.
+
+Pin order
+---------
+
+Each interface is placed on its own edge in the order of its data bits, spread evenly over the edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Count
+     - Layers
+   * - West
+     - ``prs_*``
+     - 271
+     - M4
+   * - East, below the keep-out
+     - ``xfm_*``
+     - 564
+     - M4 and M6, alternating
+   * - South
+     - ``rec_*``
+     - 282
+     - M5
+   * - North, west of the keep-out
+     - ``axi_*``, ``clk``, ``rst_n``, ``scan_*``
+     - 144
+     - M5
+
+The pin order of every port is in ``build/views/rdec_pins.csv``, which ``make views`` writes.
+The table of that file will be added to this section.
+
+Open items
+----------
+
+Every figure below is from run 07 and its whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure (run 07)
+     - What it means for the SoC
+   * - Setup in ``func`` mode
+     - WNS -93.8 ps at SS and TNS -93.7 ns over 1,768 endpoints. The worst path runs from a context regfile's read data into the level registers, whose clock pin sits on a leaf 40 ps later than the registers' mean. Among the endpoints, 49 transform port registers miss by up to 34.8 ps from ``xfm_coef_ready``.
+     - The block does not meet 900 MHz at SS, and the ``xfm_coef_ready`` budget of 560 ps is not met there. No timing ECO has been run on the routed database.
+   * - Hold in ``func`` mode
+     - -11.0 ps at FF on 133 endpoints, into coefficient-buffer macro inputs, and -1.3 ps at TT on 1 endpoint.
+     - The misses lie inside the block, not at its ports.
+   * - Hold in ``shift`` mode
+     - -23.8 ps at FF on 159 endpoints, among them ``rst_n`` into its synchronizer, AXI address inputs and the same coefficient-buffer macro inputs. The flow never repairs hold in this mode.
+     - Shift at 100 MHz is not clean at FF.
+   * - Reset constraints
+     - ``axi_aresetn`` is listed as an asynchronous reset crossing, but run 07 timed it as a synchronous AXI input with a hold check, and ``rst_n`` with a hold check in ``shift`` mode. No run has been timed with the reset checks given under Resets.
+     - The reset figures of run 07 may change.
+   * - Routing
+     - 2,022 detailed-route violations after 12 iterations. Of these, 1,170 on M4 (west and east edges) and 846 on M6 (east edge) are Rect Only at the port pins, 5 are Metal Spacing on M4 at ``xfm_res_data`` pins, and 1 is on M3 at a clock leaf beside an obstruction.
+     - The router leaves an L-shaped jog on each edge pin, so the pin shapes, and with them the abstract's pins, need changing.
+   * - DRC
+     - 1,325 markers on 88 of the die's 437 windows. The deck finds 226 M4.AUX.3 and 104 M6.AUX.3 bends at the east-edge pins, 148 M5.W.3 widths at the north-edge pins, and 847 M6.W.2 on the grid's M6 straps, which are wider than 640 nm across their run.
+     - The stream is not clean.
+   * - Clock-pin slew
+     - 90 ps at TT against 60 ps on the 45 registers behind the coefficient buffer's macro gate, in both modes.
+     - The miss lies inside the block.
+   * - Slew on the scan enable tree
+     - 3,393 pins over 0.32 ns at SS (23 at TT, 34 at FF) in both modes, nearly all of them scan-enable pins. The tree's root net reaches its 20 branch buffers with 0.66 ns.
+     - ``scan_en`` settles slowly inside the block.
+   * - Timing views
+     - 124 pins without a timing arc in run 07's views, the 108 AXI ports timed on ``axi_clk`` among them.
+     - The views written from run 07 cannot time the AXI interface at the SoC.
+   * - Cell count
+     - 81,594 cells after synthesis and 84,904 after the clock tree, against the plan's estimate of 50,000 and the ceiling of 100,000.
+     - None, since the outline already holds them.
+   * - CI time
+     - About 40 minutes against the aim of 20.
+     - None.
