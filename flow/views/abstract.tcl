@@ -48,8 +48,13 @@ set output [open $lef w]
 set in_obstruction 0
 set cut_layer 0
 set cuts 0
+set stated [format "  # keep-out %g %g %g %g um, no obstruction below M6, reserved for the SoC's monitor" \
+    $keep_x0 $keep_y0 $keep_x1 $keep_y1]
 while {[gets $input line] >= 0} {
-    if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
+    if {[regexp {^\s*OBS\s*$} $line]} {
+        set in_obstruction 1
+        puts $output $stated
+    }
     if {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> name]} {
         set layer [$tech findLayer $name]
         set cut_layer [expr {$layer ne "NULL" && [$layer getRoutingLevel] < 6}]
