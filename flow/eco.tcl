@@ -1,6 +1,6 @@
 source $::env(RDEC_ROOT)/flow/setup.tcl
 
-read_db $flow_build/5_route.odb
+read_db $flow_build/5_eco_input.odb
 read_corners {SS}
 set_flow_rc
 set ::clock_tree_built 1
@@ -8,21 +8,8 @@ read_sdc $rdec_root/constraints/rdec_func.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# NET NAMES
-# A net named like an instance confuses the SPEF reader, which then drops the net's nodes.
-set renamed 0
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        $net rename "[$net getName]_net"
-        incr renamed
-    }
-}
-puts "eco: $renamed nets renamed"
-
 # ROUTED PARASITICS
-define_process_corner -ext_model_index 0 SS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_build/eco_SS.spef
+# Written by eco_extract.tcl from the same wires, which this stage does not move.
 read_spef $flow_build/eco_SS.spef
 set before_setup [worst_slack -max]
 set before_tns [total_negative_slack -max]
@@ -55,7 +42,7 @@ proc slvt_count {} {
 
 set swapped {}
 lassign [slvt_count] slvt cells
-for {set round 1} {$round <= 8} {incr round} {
+for {set round 1} {$round <= 20} {incr round} {
     if {[worst_slack -max] >= 0} break
     set candidates {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 3000 -endpoint_path_count 1 -slack_max 0] {
@@ -66,8 +53,13 @@ for {set round 1} {$round <= 8} {incr round} {
             set inst [$block findInst [string range $pin_name 0 [expr {$cut - 1}]]]
             if {$inst eq "NULL" || [dict exists $candidates [$inst getName]]} continue
             set name [$inst getName]
-            if {[regexp {^(clkbuf|macro_clock|hold|scan_en)} $name] || [string match *_delay_* $name]} continue
+            if {[regexp {^(clkbuf|delaybuf|macro_clock|hold|scan_en)} $name] || [string match *_delay_* $name]} continue
             if {[regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} continue
+            set clock_cell 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_cell 1 }
+            }
+            if {$clock_cell} continue
             set twin [slvt_twin [[$inst getMaster] getName]]
             if {$twin ne ""} { dict set candidates $name [list $inst $twin] }
         }

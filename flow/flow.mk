@@ -161,7 +161,7 @@ $(FLOW_STAMPS)/route.hash: flow-force $(GRT_ODB)
 	$(call content_stamp,$(GRT_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl drt.tcl scan_enable_tree.tcl),)
 
 $(FLOW_STAMPS)/eco.hash: flow-force $(ROUTE_ODB)
-	$(call content_stamp,$(ROUTE_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl eco.tcl) $(RDEC_ROOT)/constraints/rdec_func.sdc,$(RDEC_DONT_USE))
+	$(call content_stamp,$(ROUTE_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl eco_extract.tcl eco.tcl) $(RDEC_ROOT)/constraints/rdec_func.sdc,$(RDEC_DONT_USE))
 
 $(FLOW_STAMPS)/final.hash: flow-force $(ECO_ODB)
 	$(call content_stamp,$(ECO_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl final.tcl),)
@@ -188,6 +188,7 @@ $(ROUTE_ODB): $(FLOW_STAMPS)/route.hash
 
 # Setup repair at SS on the extracted wires of the routed design, and an incremental route.
 $(ECO_ODB): $(FLOW_STAMPS)/eco.hash
+	$(call flow_stage,eco_extract)
 	$(call flow_stage,eco)
 	test -f $@
 
@@ -197,12 +198,13 @@ $(FINAL_ODB): $(FLOW_STAMPS)/final.hash
 
 # GDS
 # The stock klayout merge of the flow streams 6_final.def with the cells' GDS and the platform's
-# layer map. The macros have no layout and stay empty cells.
+# layer map. The macros have no layout and stay empty cells. stream_def.py first drops the
+# router's zero-extension stubs, which a DEF reader would draw shorter than the database holds.
 gds: $(FINAL_GDS)
 
-$(FINAL_GDS): $(FINAL_ODB)
+$(FINAL_GDS): $(FINAL_ODB) $(RDEC_ROOT)/flow/stream_def.py
 	mkdir -p $(ORFS_RESULTS)
-	cp $(FLOW_BUILD)/6_final.def $(ORFS_RESULTS)/6_final.def
+	python3 $(RDEC_ROOT)/flow/stream_def.py $(FLOW_BUILD)/6_final.def $(ORFS_RESULTS)/6_final.def
 	env -u MAKEFLAGS -u MAKELEVEL -u MFLAGS $(MAKE) -C $(FLOW_HOME) --no-print-directory \
 	  DESIGN_CONFIG=$(RDEC_ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) PLATFORM_DIR=$(PLATFORM_COPY) \
 	  RDEC_ROOT=$(RDEC_ROOT) RDEC_RTL="$(RDEC_RTL)" NUM_CORES=$(NUM_CORES) \

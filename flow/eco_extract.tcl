@@ -1,0 +1,24 @@
+source $::env(RDEC_ROOT)/flow/setup.tcl
+
+read_db $flow_build/5_route.odb
+set block [ord::get_db_block]
+
+# NET NAMES
+# A net named like an instance confuses the SPEF reader, which then drops the net's nodes.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "eco: $renamed nets renamed"
+
+write_db $flow_build/5_eco_input.odb
+
+# ROUTED PARASITICS
+# The extraction rewrites the wires it reads (it dropped about 144,000 of the router's patches in
+# run 08), so this session writes its database before extracting and never after.
+define_process_corner -ext_model_index 0 SS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_build/eco_SS.spef
