@@ -318,6 +318,55 @@ foreach group [dict keys $arrivals] {
 }
 estimate_parasitics -placement
 
+# LATE SUBTREES
+# The builder left whole regions late, such as the south-east corner under the reconstruction
+# port registers (run 08: 59 ps after the mean at sign-off, against the port skew limit of 56).
+# The highest buffer of clk whose registers, 30 or more, arrive more than 20 ps after the
+# ungated mean on average is fed from one level higher, which moves its whole region.
+proc subtree_arrivals {inst} {
+    set arrivals {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set sink [$iterm getInst]
+        set master [[$sink getMaster] getName]
+        if {[string match *DF* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend arrivals [get_property [get_pins [$sink getName]/CLK] arrival_max_rise]
+        } elseif {[string match clkbuf_* [$sink getName]]} {
+            lappend arrivals {*}[subtree_arrivals $sink]
+        }
+    }
+    return $arrivals
+}
+proc late_subtrees {inst mean} {
+    set arrivals [subtree_arrivals $inst]
+    if {[llength $arrivals] >= 30 && [tcl::mathop::+ 0.0 {*}$arrivals] / [llength $arrivals] - $mean > 20.0} {
+        return [list $inst]
+    }
+    set late {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+            lappend late {*}[late_subtrees [$iterm getInst] $mean]
+        }
+    }
+    return $late
+}
+set late_roots {}
+foreach iterm [[$block findNet clk] getITerms] {
+    if {[$iterm isInputSignal] && [string match *buf* [[$iterm getInst] getName]]} {
+        lappend late_roots {*}[late_subtrees [$iterm getInst] $core_mean]
+    }
+}
+foreach inst $late_roots {
+    set input [$inst findITerm A]
+    set parent [[$input getNet] getFirstOutput]
+    if {$parent eq "NULL" || ![string match *buf* [[$parent getInst] getName]]} continue
+    set upstream [[[$parent getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $upstream
+    puts "cts: [$inst getName] fed one level higher"
+}
+estimate_parasitics -placement
+
 # UNGATED LEAVES
 # A leaf of clk whose registers arrive more than 15 ps before their mean gets delay buffers
 # ahead of it, and one more than 15 ps after the mean is fed from one level higher in the tree.

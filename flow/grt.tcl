@@ -18,13 +18,18 @@ puts [format "grt: after routing %.0f ps setup, %.0f ps hold" [worst_slack -max]
 
 # REPAIR WITH ROUTED WIRES
 # Setup and hold at SS; hold at FF follows in grt_fast.tcl, a session of its own.
-repair_design
+# The margins cover the gap to the extracted wires: with none, run 08 ended 20 ps over the
+# 320 ps slew limit at SS on six pins.
+repair_design -slew_margin 20 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/grt_congestion_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 20 -max_iterations 400 -max_utilization 70
-repair_timing -hold -hold_margin 5 -max_utilization 70
+# The hold margins here and at FF cover the gap between the global route's estimate and the
+# extracted wires, which left hold misses of up to 6 ps at SS, 7 ps at FF and, in shift mode,
+# 15 ps at FF in run 08.
+repair_timing -hold -hold_margin 15 -max_utilization 70
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/grt_congestion_timing.rpt

@@ -14,7 +14,7 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 # only; the sign-off run shows what they cost at SS.
 estimate_parasitics -global_routing
 puts [format "grt_fast: before repair %.0f ps hold" [worst_slack -min]]
-repair_timing -hold -hold_margin 5 -setup_margin 20 -max_utilization 70
+repair_timing -hold -hold_margin 20 -setup_margin 20 -max_utilization 70
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/grt_congestion_hold.rpt

@@ -17,7 +17,9 @@ estimate_parasitics -global_routing
 puts [format "grt_shift: before repair %.0f ps hold" [worst_slack -min]]
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 5 -setup_margin 20 -max_utilization 70
+# Run 08 read 3 ps of hold here before repair, and the extracted wires then missed by 15 ps on
+# the AXI address inputs, so the margin is 25 ps.
+repair_timing -hold -hold_margin 25 -setup_margin 20 -max_utilization 70
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/grt_congestion_shift.rpt
