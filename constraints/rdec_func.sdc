@@ -88,7 +88,8 @@ set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # axi_aresetn enters its own two-flop synchronizer on axi_clk, also without asynchronous clear.
-# Its setup stays timed within the AXI budget above, so the first stage takes a reset that
-# meets the budget on the intended axi_clk edge. The first stage may sample it in any phase,
-# so, as for rst_n, its hold check carries no meaning.
+# It keeps the AXI input delay above and is bounded to one AXI period, so 1,332 ps are left
+# inside the block as for any AXI input. The first stage may sample it in any phase, so, as for
+# rst_n, its hold check carries no meaning.
+set_max_delay -ignore_clock_latency 2222 -from [get_ports axi_aresetn]
 set_false_path -hold -from [get_ports axi_aresetn]

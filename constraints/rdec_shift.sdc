@@ -39,8 +39,9 @@ set_output_delay {*}$shift_edge -max 5000 [all_outputs]
 set_output_delay {*}$shift_edge -min 0 [all_outputs]
 
 # RESETS
-# Both resets are held inactive through shift (specification, Clocks and modes), so the two
-# non-scan stages of each reset synchronizer hold 1 and sample no edge in this mode. The setup
-# of rst_n and axi_aresetn stays timed within the shift budget above; their hold checks carry
-# no meaning while the input does not move.
+# Both resets are held inactive through shift (specification, Resets), so the two non-scan
+# stages of each reset synchronizer hold 1 and sample no edge in this mode. Each reset keeps
+# the shift budget above and is bounded to one shift period; their hold checks carry no
+# meaning while the input does not move.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n axi_aresetn}]
 set_false_path -hold -from [get_ports {rst_n axi_aresetn}]

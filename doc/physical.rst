@@ -94,6 +94,8 @@ Pins
 ~~~~
 
 Each interface is placed on its edge in the order of its data bits (names sorted with their bit indices), spread evenly over the edge.
+Every pin is drawn at its layer's minimum width (24 nm on M4 and M5, 32 nm on M6) along the layer's own direction, 0.4 um deep from the die edge, and centred on a routing track.
+Run 07 drew them 48 nm wide and across the track direction on M4 and M6, which is not a width those layers allow, and the router left an L-shaped jog at each (2,016 Rect Only violations and the deck's M4.AUX.3, M6.AUX.3 and M5.W.3).
 
 .. list-table::
    :header-rows: 1
@@ -143,24 +145,25 @@ Power grid
      - everywhere
    * - M7
      - north-south
-     - 0.544 / 4.0
-     - over each macro and its 2 um halo
+     - 0.544 / 10.8, and 0.544 / 4.0 over each macro and its 2 um halo
+     - everywhere
    * - M8
      - east-west
-     - 1.6 / 10.8, in the gaps between M6 pairs
+     - 1.6 / 10.8
      - everywhere
    * - M9
      - north-south
      - 1.6 / 10
      - everywhere, fed from the bumps
 
-M6 and M8 both run east-west, so the M8/M9 mesh reaches the standard-cell grid through stacked vias from M8 down to the M5 straps.
-pdngen drops such a stack wherever it would cross an M6 strap of the other net.
-M8 therefore runs at twice the M6 pitch, each strap centred in the 4.7 um gap between two M6 pairs, so every crossing of M8 and an M5 strap of the same net gets its stack.
-At the former 10 um pitch the two grids beat with a period of 67.5 um, and in bands 30 um high only the stacks over the macros were left (about 20 per M8 strap instead of 120).
-M5 runs at a third of the kit's 5.4 um pitch, because the stacked vias from the rails and down from M8 set most of the drop under the cells (see Results).
-Away from the macros no M7 is drawn, which leaves M7 to signal routing.
-Via arrays between M5 and M8 and between M8 and M9 take a cut pitch of 0.114 um, and those between M6, M7 and M8 one of 0.078 um, because the default arrays break the cut spacing above M6.
+Every layer connects to the next one up, so the current from the bumps steps down M9, M8, M7, M6 and M5 to the rails.
+Up to run 07 the M8/M9 mesh reached the M5 straps through stacked vias from M8, without M7 in the core.
+Each such stack left an M6 landing 54 nm wide and as tall as the M8 strap (1.54 um), against the deck's limit of 640 nm for M6 across its run, and sign-off found 847 of them (M6.W.2).
+The core M7 straps (0.544 um, the widest M7 in the width table, on a 10.8 um pitch) replace the stacks and take about 12% of the M7 tracks.
+On run 07's placement the static drop with the flow's default activity came to 2.7% on VDD and VSS alike with the new grid (a trial on the placed database, an estimate on typical-only SRAM views), against the 2.84% and 2.96% of run 06 with the stacks.
+M5 runs at a third of the kit's 5.4 um pitch, because the vias from the rails set most of the drop under the cells (see Results).
+Every strap width is taken from its layer's width table (0.12 um on M5, 0.288 um on M6, 0.544 um on M7).
+Via arrays between M8 and M9 take a cut pitch of 0.114 um, and those between M6, M7 and M8 one of 0.078 um, because the default arrays break the cut spacing above M6.
 Nothing below M6 is drawn in the keep-out.
 
 Drop budget
@@ -272,8 +275,16 @@ Exceptions
 * ``scan_en`` is held at 0 in functional mode and at 1 in shift mode by case analysis.
 * ``rst_n`` enters a two-flop synchronizer without asynchronous clear.
   It has an input delay of 0 only to give it a clock, a ``set_max_delay -ignore_clock_latency`` of one period into the first stage, and no hold check (``set_false_path -hold``), because the synchronizer resolves any arrival.
-* ``axi_aresetn`` is an ``axi_*`` port with the AXI budget, so it is timed as an input on ``axi_clk`` into its synchronizer and keeps its hold check.
-* In shift mode both resets are ordinary inputs with the 5 ns budget.
+* ``axi_aresetn`` enters the same kind of synchronizer on ``axi_clk``. It keeps the AXI input delay of 890 ps, a ``set_max_delay -ignore_clock_latency`` of one AXI period (2,222 ps) into the first stage, which leaves the block the same 1,332 ps as any AXI input, and no hold check (``set_false_path -hold``) for the same reason as ``rst_n``.
+* In shift mode both resets are held at 1 (specification, Resets). Each keeps the 5 ns input delay, gets a ``set_max_delay -ignore_clock_latency`` of one shift period, and has no hold check, since an input that does not move has no hold window.
+* Sign-off asks every input whose hold check is cut to carry a ``set_max_delay``; run 08 failed its ``constrained`` check on ``axi_aresetn`` and, in shift mode, ``rst_n`` before the bounds were added.
+
+The hold exceptions on the resets lie inside one clock, so each rests on the following argument.
+A reset input that changes inside the hold window of edge k is taken by the first stage either as the old value or as the new one at edge k, or the stage goes metastable and settles before edge k + 1, where the second stage takes it.
+Taking the new value at edge k is what the first stage does when the input changes just before edge k, which the setup check allows, and taking the old value is what it does when the input changes just after the window.
+Each outcome of a hold miss is therefore an outcome of a legal arrival, the block sees the reset one edge earlier or at the edge the setup check gives, and the specification's edge counts (Resets) hold from the edge at which the second stage changes.
+The ``core_reset`` and ``axi_reset`` runs of the testbench check those counts for an arrival 0.6 ns after an edge.
+In shift mode the argument is shorter: the specification requires both resets held at 1 through shift, so their inputs have no transition and no hold window, and the scan shift check's harness holds them at 1.
 
 There are no disabled arcs, clock groups or multicycle paths.
 
@@ -390,10 +401,57 @@ Clock tree
 
 * The tree's wires are estimated on M5 (``set_wire_rc -clock -layer M5``), the middle of its routing layers M4 to M7, instead of the platform's clock default, which is about three times as resistive.
 * Buffers are ``BUFx4``, ``BUFx8`` and ``BUFx12`` in LVT, with sink clustering and level balancing, and without non-default rules or dummy loads (the builder found no layout for its dummy ``INVx3``).
-* The 17 macro clock pins are taken off ``clk`` before the tree is built, since the builder would give them a tree of their own, clocked apart from the flip-flops around them. Afterwards each joins the ungated leaf net of ``clk`` whose driver is nearest.
+* The 17 macros' clock pins are taken off ``clk`` before the tree is built, since the builder would give them a tree of their own, clocked apart from the flip-flops around them.
 * The builder times the AXI clock gate as a plain sink of ``clk``, because ``axi_clk`` is built as a clock of its own, and puts a chain of 17 delay buffers in front of it. That clocked the AXI registers about 330 ps after the core registers, so every delay chain in front of a clock gate is removed.
-* Each gated branch whose registers are then more than 15 ps early against the ungated registers' mean gets delay buffers (``BUFx12``, about 21 ps each at SS) in front of its gate. ``build/flow/cts_arrivals.txt`` lists the arrival at every register, gate and macro pin, grouped by the gate in front of it.
+* Every leaf buffer more than 5 um from the centre of its sinks is moved there. In run 07 the builder left the leaves behind the coefficient buffer's macro gate up to 40 um from their registers, which gave those 45 registers 90 ps of clock slew at TT against the limit of 60.
+* Each macro gets a ``BUFx8`` of its own beside its clock pins, fed from the input net of the nearest ungated leaf buffer. In run 07 the macros hung on the nearest leaf net, whose load they raised, and a context regfile's ``rclk`` arrived 93 ps after the register that took its read data.
 * The SDC is read again with ``::clock_tree_built`` set, so the clocks are propagated and the port budgets count from the tree's mean arrival.
+* Each macro's arrival is then chosen from the slack on both of its sides (see Macro clock arrival below).
+* Each gated branch whose registers are then more than 15 ps early against the ungated registers' mean gets delay buffers (``BUFx12``, about 21 ps each at SS) in front of its gate.
+* Each ungated leaf whose registers arrive more than 15 ps before the ungated mean gets such delay buffers in front of it, and each ``BUFx8`` leaf more than 12 ps after the mean becomes a ``BUFx12``.
+
+``build/flow/cts_arrivals_unbalanced.txt`` and ``build/flow/cts_arrivals.txt`` list the arrival at every register, gate and macro pin, grouped by the gate in front of it, before and after the last two steps.
+
+Macro clock arrival
+~~~~~~~~~~~~~~~~~~~
+
+A macro clocked ``d`` later gains ``d`` of setup on the paths into it and loses ``d`` on the paths out of it, and the reverse for hold.
+The tree stage reads, for each macro, the worst setup and hold slack at SS on its inputs and on its outputs, with the tree in place and the wires estimated from placement, and moves the macro by half the difference of the two setup slacks.
+The move is limited so that at least 25 ps of hold at SS stay on the macro's inputs, because the fast corner, which the session does not load, has less.
+A later arrival is made with ``BUFx12`` delay buffers in front of the macro's own buffer (about 21 ps each at SS, at most four), and an earlier one by feeding the macro's buffer from one or two levels higher in the tree (about 33 ps a level).
+``build/flow/cts_macros.txt`` lists each macro's slacks, its move and its target.
+The groups came out as follows on run 07's placement, in a trial of the stage before repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Worst setup in / out (ps)
+     - Worst hold in (ps)
+     - Move
+     - Reason
+   * - Context regfiles (2)
+     - -20 / -96
+     - -4
+     - one level earlier
+     - the read data into the bin loop's registers is the worst path of the block, and the address and write data into the regfile come next
+   * - Coefficient buffer slices (8)
+     - 259 / 526 or more
+     - -44 to -20
+     - one or two levels earlier
+     - setup is loose on both sides, and the write data from the dequantization lanes missed hold at FF in run 07
+   * - Context snapshot (1)
+     - 492 / 636
+     - 44
+     - one buffer later
+     - setup is loose on both sides, and the later clock gives the reads more room
+   * - Reconstruction FIFO banks (6)
+     - 131 to 216 / 248 to 342
+     - 15 to 40
+     - none or one buffer later
+     - setup is loose on both sides
+
+The same rule runs in every flow run on that run's own slacks, so the figures of each run are in its own ``cts_macros.txt``.
 
 Setup and hold are then repaired at SS, setup for at most 400 iterations on the worst fifth of the failing endpoints, because beyond that the repair only traded the worst paths among themselves here.
 Each stage loads one corner in a session.
@@ -403,11 +461,22 @@ Routing
 ~~~~~~~
 
 ``make grt`` routes globally on M2 to M7 (clock nets on M4 to M7) with an adjustment of 0.25, repairs design rules and timing with the routed wires at SS, and legalizes the changed cells with an incremental route (``flow/grt.tcl``).
-A second session loads only FF and repairs hold, keeping 20 ps of setup margin at FF (``flow/grt_fast.tcl``).
+A second session loads only FF and repairs hold in functional mode, keeping 20 ps of setup margin at FF (``flow/grt_fast.tcl``), and a third loads FF with the shift SDC and repairs hold in shift mode (``flow/grt_shift.tcl``).
+Up to run 07 the flow never repaired shift hold, and sign-off found 159 endpoints short at FF in that mode, the AXI address inputs among them.
+The shift hold buffers sit on input ports and scan inputs, whose functional setup has hundreds of picoseconds to spare, and the sign-off run reads what they cost.
 ``make route`` first builds the scan enable tree (``flow/scan_enable_tree.tcl``).
-Both modes hold ``scan_en`` by case analysis, so no repair sees its net, and the port buffer drove all 9,727 scan flip-flops.
-With the case lifted, ``repair_design`` ran for over seven minutes on that net without a result, so the script builds the tree itself: a ``BUFx4`` for each bin of about 11 x 11 um, a ``BUFx12`` for each group of 4 x 4 bins, and a ``BUFx16f`` as the port buffer.
+Both modes hold ``scan_en`` by case analysis, so no repair sees its net, and the port buffer drives all 9,727 scan flip-flops and the 13 clock gates' test enables.
+With the case lifted, ``repair_design`` ran for over seven minutes on that net without a result, so the script builds the tree itself from the leaves up.
+The loads are cut in two at the median across the longer side of their group until no group holds more than 24, and each group gets a ``BUFx4`` at its centre.
+The leaves are grouped the same way by at most four under ``BUFx12`` buffers, and those under ``BUFx16f`` buffers above the second level, until one is left, which the port buffer (``BUFx16f``, placed at the ``scan_en`` pin) drives.
+Run 07's tree had one ``BUFx16f`` driving 20 branch buffers across the die, and its root net reached them with 0.66 ns of slew against the limit of 0.32 ns.
+On run 07's routed placement the new tree has 512 leaves and five levels above them, and its worst input slew is 150 ps at SS with wires estimated from placement.
 It then runs the detailed router on M2 to M7, checks antennas and repairs them with jumpers where needed, since the kit has no diode cell (``flow/drt.tcl``).
+``make eco`` (``flow/eco.tcl``) takes the routed database, extracts its wires at SS with the platform's extraction rules (the same figures as sign-off's parasitics: -93.8 ps and -93.6 ns on run 07, against sign-off's -93.8 ps and -93.7 ns) and swaps the cells on failing setup paths to their SLVT twins, in up to eight rounds, while the SLVT share stays under 30%.
+The twins share the footprint and pins, so no wire moves and the database stays routed.
+Flip-flops, clock tree cells, hold buffers and macros keep their flavour, so no hold path gets faster.
+The resizer's own setup repair was tried first on run 07's routed database with the extracted parasitics, and it stopped with a segmentation fault at its first move in each of four tries (with and without an incremental global route, and without pin swaps), so it is not used after routing.
+On run 07's routed database the swap ECO took the worst setup slack from -93.8 to -91.4 ps and the total from -93.6 to -62.0 ns, with 3,556 cells swapped; the worst paths already ran on SLVT cells.
 ``make final`` fills the rows with decaps and fillers and writes ``6_final.odb``, ``6_final.v`` and ``6_final.def`` (``flow/final.tcl``), and ``make gds`` streams the DEF with the flow's klayout merge and the platform's layer map.
 The macros have no layout in the kit and stay empty cells in the GDS.
 The keep-out's routing obstructions stay in ``6_final.odb`` but leave the DEF that the GDS is streamed from.
