@@ -303,24 +303,76 @@ On run 07 it wrote every view, and its view check passed with 1,261 signal pins 
      - 
      - the final netlist without taps, fill and decaps
    * - Parasitics
-     - ``rdec.spef``
-     - one file for SS, TT and FF
-     - extracted from the routed database with ASAP7's one extraction rule set, so the corners differ only in their cell libraries
+     - ``rdec_SS.spef``, ``rdec_TT.spef``, ``rdec_FF.spef``
+     - SS, TT and FF
+     - extracted from the routed database with ASAP7's one extraction rule set, so the three files hold the same wires and the corners differ only in their cell libraries
    * - Constraints
-     - ``rdec.sdc``
-     - ``func``
-     - the functional SDC as committed
+     - ``rdec_func.sdc``, ``rdec_shift.sdc``
+     - ``func``, ``shift``
+     - each mode's SDC as committed
    * - Timing
      - ``rdec_SS.lib``, ``rdec_TT.lib``, ``rdec_FF.lib``
      - SS, TT and FF
-     - ``write_timing_model``, one session a corner with only that corner's Liberty loaded, clocks propagated
+     - one session a corner with only that corner's Liberty loaded, clocks propagated, no driving cell on the ports, every arc measured on the flat routed design
+   * - Pin order
+     - ``rdec_pins.csv``
+     - 
+     - every port by edge and order, with its layer, position and shape (see Pin order)
 
-The views hold one SDC, for ``func`` mode.
-The ``shift`` constraints stay with the project's constraints and are not written into the views.
+A reader of either SDC must set ``::clock_tree_built`` to 1 before reading it, and the files source the sign-off's SDC procedures (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``.
 
-A reader of ``rdec.sdc`` must set ``::clock_tree_built`` to 1 before reading it, and the file sources the sign-off's SDC procedures (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``.
+The timing views
+~~~~~~~~~~~~~~~~
 
-The Liberty models time the AXI ports from clk at the edges on which axi_clk rises.
+The AXI ports (every ``axi_*`` port but ``axi_clk_en``) are registered inside the block on ``axi_clk``, which the block's own clock gate makes from ``clk``.
+``write_timing_model`` drops the ports of a clock made inside the block, so the views are written from a model SDC without ``axi_clk`` (``flow/views/model_sdc.py``, generated from the functional SDC).
+``clk`` then reaches the AXI registers through the gate, and every AXI port gets ordinary arcs to ``clk``: setup and hold on the inputs and clock-to-output on the outputs, each including the gate and the AXI branch of the tree.
+The arcs carry no cycle relationship.
+The block takes and launches these ports only on the ``clk`` edges on which ``axi_clk`` rises, so the SoC must time them two ``clk`` periods apart (``set_multicycle_path -setup 2`` and ``-hold 1`` on the paths to the AXI inputs and from the AXI outputs) and drive ``axi_clk_en`` so that those edges are the SoC's own AXI edges.
+
+``write_timing_model``'s own arcs were not kept.
+Timed in a wrapper against the flat design, run 07's first views were optimistic by up to 39 ps in setup at the inputs and 356 ps in hold at the outputs at SS, because the model took the late capture latency for setup and wrote only the late clock-to-output.
+Each view session therefore measures every arc on the flat routed design and writes it into the pins that ``write_timing_model`` lays out:
+
+* derates and the tree's insertion delay are inside the arcs, so the SoC propagates its clock to the ``clk`` pin and leaves the ``rdec`` instance out of its own cell derates;
+* each output has two clock-to-output arcs, from the late and from the early paths, marked ``sdf_cond "late"`` and ``"early"`` because OpenSTA keeps only one of two otherwise equal arcs; a timer takes the larger for setup and the smaller for hold;
+* the setup arc of ``rst_n`` leaves out the clock latency, as its ``set_max_delay -ignore_clock_latency`` budget does, and is pessimistic by the insertion delay under a plain setup check.
+
+``make views-check`` times the block from each view in a one-instance wrapper with the same port constraints and compares every port's setup and hold slack with the flat run of that corner.
+A port passes if the wrapper's slack lies within 1 ps above the flat one and no further below than the flat run's clock reconvergence credit plus 1 ps, which a view cannot hold.
+On run 07's routed database (worst difference of each group, wrapper minus flat, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - SS setup / hold
+     - TT setup / hold
+     - FF setup / hold
+   * - ``axi_*`` inputs (62)
+     - -32.85 / -32.85
+     - -24.85 / -24.85
+     - -20.23 / -20.23
+   * - ``axi_*`` outputs (38)
+     - -0.51 / +0.42
+     - -0.34 / +0.31
+     - -0.23 / +0.22
+   * - ``rec_*`` outputs (281)
+     - -0.56 / +0.55
+     - -0.38 / +0.37
+     - -0.28 / +0.26
+   * - ``xfm_*`` outputs (281)
+     - -0.57 / +0.50
+     - -0.41 / +0.38
+     - -0.35 / +0.31
+   * - every other input (512)
+     - 0.00
+     - 0.00
+     - 0.00
+
+The AXI inputs' differences are the flat run's reconvergence credit, because their budgets count from a register inside the block.
+The input arcs are single values measured without an input transition, so the effect of the SoC's real input slew is not modelled.
+Twenty ports have no arc because the flat run has no path through them either: ``scan_en`` (held by case analysis), ``prs_tu_data[63:54]`` (read by nothing), ``axi_araddr[1:0]`` and ``axi_awaddr[1:0]`` (unconnected), and ``axi_bresp``, ``axi_rresp`` and ``xfm_coef_info[19]`` (tied).
 
 The longest clock-to-output arc of run 07's timing views, tree insertion included, is 624.1 ps at FF, 801.3 ps at TT and 1,131.8 ps at SS.
 
@@ -353,8 +405,9 @@ Each interface is placed on its own edge in the order of its data bits, spread e
      - 144
      - M5
 
-The pin order of every port is in ``build/views/rdec_pins.csv``, which ``make views`` writes.
-The table of that file will be added to this section.
+``make views`` writes the pin order as ``rdec_pins.csv`` (columns ``edge``, ``order``, ``port``, ``direction``, ``layer``, ``x_um``, ``y_um``, ``width_um``, ``height_um``), and the same table follows.
+
+.. include:: pin_table.rst
 
 Open items
 ----------
