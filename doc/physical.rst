@@ -525,63 +525,52 @@ Each OpenROAD session uses 4 threads and writes its log to ``build/views/logs``.
      - ``write_abstract_lef -bloat_occupied_layers``, with the keep-out cut out of every obstruction below M6 (``flow/views/abstract.tcl``)
      - 1,261 signal pins and the supply pins, compared with the netlist; obstructions read by eye
    * - Constraints
-     - ``rdec.sdc``
-     - copy of ``constraints/rdec_func.sdc``
-     - byte for byte equal to the source
+     - ``rdec_func.sdc``, ``rdec_shift.sdc``
+     - copies of the two modes' committed SDC
+     - byte for byte equal to the sources
    * - Parasitics
-     - ``rdec.spef``
-     - ``extract_parasitics`` with ``$FLOW_HOME/platforms/asap7/rcx_patterns.rules`` (``flow/views/extract.tcl``)
-     - stops, as it must, on a database without routed wires; written from run 07's routed database
+     - ``rdec_SS.spef``, ``rdec_TT.spef``, ``rdec_FF.spef``
+     - ``extract_parasitics`` with ``$FLOW_HOME/platforms/asap7/rcx_patterns.rules`` (``flow/views/extract.tcl``), one extraction copied for each corner
+     - stops, as it must, on a database without routed wires
    * - Timing
      - ``rdec_SS.lib``, ``rdec_TT.lib``, ``rdec_FF.lib``
-     - ``write_timing_model``, one OpenROAD session for each corner (``flow/views/timing_model.tcl``)
-     - pins and the order of the corners, by ``flow/views/check_views.py``
+     - one OpenROAD session for each corner (``flow/views/timing_model.tcl``): ``write_timing_model`` lays out the pins, and every arc is then measured on the flat design (``flow/views/liberty_arcs.py``)
+     - ``check_views.py`` for pins and the order of the corners, and ``make views-check`` against flat timing
+   * - Pin order
+     - ``rdec_pins.csv``, ``pin_table.rst``
+     - every port by edge and order with its layer, position and shape (``scripts/pin_order.tcl``)
+     - counted by edge against the database by ``check_views.py``
 
 Each timing view is written in a session with only its own corner's Liberty loaded.
 With several corners loaded, the fast view gets the slow corner's clock-to-output, which would hide hold misses at the top.
-The session reads ``rdec.spef`` and then ``build/views/rdec_timing.sdc`` with ``::clock_tree_built`` set to 1, so the clocks are propagated and the views include the tree's insertion delay.
-``rdec_timing.sdc`` is generated from the functional SDC without its ``set_driving_cell`` lines, because ``write_timing_model`` would add the clock port's driving cell to every arc.
-The make rule fails if a driver is left in it, for example one that follows a semicolon.
+The session reads the parasitics and a model SDC with ``::clock_tree_built`` set to 1, so the clocks are propagated and the arcs include the tree's insertion delay.
+The model SDC (``flow/views/model_sdc.py``) is the functional SDC without its ``set_driving_cell`` lines, because ``write_timing_model`` would add the clock port's driving cell to every arc, and without ``axi_clk``, because ``write_timing_model`` drops the ports of a clock made inside the block (124 pins had no arc in run 07's views).
+``clk`` then reaches the AXI registers through their gate, and the AXI ports get arcs to ``clk``, which the SoC times two ``clk`` periods apart (integration notes, The timing views).
+The make rule fails if a driver is left in either SDC, for example one that follows a semicolon.
 
-ASAP7 has one extraction rule set, so a single ``rdec.spef`` serves the SS, TT and FF views, which differ only in their cell libraries.
+``write_timing_model``'s own arcs were not kept: timed in a wrapper, run 07's first views were up to 39 ps optimistic in setup at the inputs and 356 ps in hold at the outputs at SS, because the model took the late capture latency for setup and wrote only the late clock-to-output.
+Each arc is measured on the flat routed design instead, with an early and a late clock-to-output for every output.
+``make views-check`` times the block from each view in a one-instance wrapper and compares every timed port's setup and hold slack with the flat run; a port passes within 1 ps above the flat slack and the flat run's clock reconvergence credit plus 1 ps below it.
+``make views-check-cases`` shows it failing on five broken copies of the views (a port without arcs, an optimistic arc, an obstructed keep-out, a pin on the wrong layer and a driver left in the SDC), kept as sed scripts in ``tests/cases/views/``.
 
-``rdec.sdc`` is the committed functional SDC, not one written by ``write_sdc``.
+ASAP7 has one extraction rule set, so the three SPEF files hold the same wires, and the views differ only in their cell libraries.
+
+The SDC views are the committed files, not ones written by ``write_sdc``.
 We tried ``write_sdc`` on a placed database, after reading the SDC with ``::clock_tree_built`` set to 1.
 It dropped the comments that the sign-off's exception check asks for, repeated the macro derates once for each loaded corner, and froze the reference pin of every port budget to the register chosen in that session.
-The committed file chooses that register from the reader's own layout and corners.
-A reader must set ``::clock_tree_built`` to 1 before reading it, and it sources ``/opt/signoff/sdc.tcl``.
+The committed files choose that register from the reader's own layout and corners.
+A reader must set ``::clock_tree_built`` to 1 before reading them, and they source ``/opt/signoff/sdc.tcl``.
 
 The bloated abstract covers the whole block on every layer.
-The north-east keep-out is reserved for the SoC's monitor below M6, so ``abstract.tcl`` replaces the full-block rectangle on the implant layers and M1 to M5 with rectangles around the keep-out, taken from the database's routing obstructions.
+The north-east keep-out is reserved for the SoC's monitor below M6, so ``abstract.tcl`` replaces the full-block rectangle on the implant layers and M1 to M5 with rectangles around the keep-out, taken from the database's routing obstructions, and states the keep-out in a comment line.
 It stops if the database has no such obstruction, or if an obstruction below M6 is not the full block.
 
 ``check_views.py`` runs at the end of ``make views``.
-It fails when the pins of the abstract, the netlist and any timing view differ, or when a corner's clock-to-output on any output is not above the faster corner's (FF, TT, SS).
+It fails when the pins of the abstract, the netlist, the pin-order file and any timing view differ, when a pin's layer or shape in the abstract differs from the database's, when M1 to M7 are not fully obstructed outside the keep-out, or when a corner's clock-to-output on any output is not above the faster corner's (FF, TT, SS).
 It prints the pins that have no timing arc as a note.
 
-``VIEWS_ODB``, ``VIEWS_GDS`` and ``VIEWS_SPEF`` may name another database, stream and parasitics, which is how the scripts were tried before routing.
-
-On run 07's final database ``make views`` wrote every view, and ``check_views.py`` passed with 1,261 signal pins in each and a longest clock-to-output of 624 ps at FF, 801 ps at TT and 1,132 ps at SS.
-The 124 pins without a timing arc are the same as on the trial below, every port timed on ``axi_clk`` among them.
-
-Trial on the clock-tree database
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Before routing we tried the scripts on the clock-tree database of an earlier netlist, taken before its timing repair, with 85,527 nets and 9,727 scan flip-flops.
-The timing views read a placement estimate of its parasitics, written by ``estimate_parasitics -placement -spef_file``, in place of ``rdec.spef``.
-
-* ``rdec.v``, ``rdec.lef``, ``rdec.sdc`` and the three timing views were written. Each timing session took about 50 s and 2.3 GB.
-* The extraction stopped with ``no parasitics written`` after RCX-0107 (nothing extracted), as it must on a database without routed wires, and the GDS copy stopped on the missing stream.
-* ``check_views.py`` passed with 1,261 signal pins in every view. The longest clock-to-output was 739 ps at FF, 917 ps at TT and 1,224 ps at SS, tree insertion included.
-* With the SS view copied in as the FF view, it failed (FF not below TT on 626 outputs).
-* An FF view written in one session with SS and FF loaded failed the same way, with a longest clock-to-output of 1,054 ps against 739 ps from a session of its own.
-* An SDC with ``set_driving_cell`` after a semicolon failed the timing SDC rule, and a ``set_driving_cell`` continued on a second line was removed whole.
-
-125 ports have no timing arc in any view.
-Every port timed on ``axi_clk`` is among them: the 108 ``axi_`` ports other than ``axi_clk_en``, and ``scan_in[3:1]``, ``scan_out[3]`` and ``scan_out[1]``, whose chains start or end on flip-flops of the register block.
-``write_timing_model`` writes no arc for paths of ``axi_clk``, the generated clock at the AXI clock gate's output, so the timing views do not carry the AXI interface yet.
-This is open.
-The others are ``scan_en``, held by case analysis, ten ``prs_tu_data`` bits that nothing reads and ``xfm_coef_info[19]``, which is tied.
+``VIEWS_DIR``, ``VIEWS_ODB``, ``VIEWS_GDS`` and ``VIEWS_SPEF`` may name another folder, database, stream and parasitics, which is how the scripts were tried before the release build.
+On run 07's final database the views passed ``check_views.py`` and ``make views-check`` (figures in the integration notes, The timing views); twenty ports have no arc because the flat run has no path through them either.
 
 Whole sign-off run
 ~~~~~~~~~~~~~~~~~~
@@ -600,9 +589,12 @@ Whole sign-off run
    * - ``views``
      - ``make views``
      - every view is written and ``check_views.py`` passes
+   * - ``views-check``
+     - ``make views-check``
+     - every timed port of each timing view agrees with flat timing within the bound
    * - ``signoff-run``
-     - ``signoff run signoff/rdec.toml --out build/signoff``
-     - the verdict is SIGNOFF PASS or SIGNOFF OPEN, with exit 0
+     - ``signoff run signoff/rdec.toml -j 12 --record --out build/signoff``
+     - the verdict is SIGNOFF PASS or SIGNOFF OPEN, with exit 0; the figures go to ``runs/signoff.csv``
    * - ``xcheck``
      - ``make xcheck``
      - ``XCHECK PASS``
@@ -615,6 +607,9 @@ Whole sign-off run
    * - ``final-check-floorplan``
      - ``scripts/check_floorplan.tcl`` on ``build/flow/6_final.odb``, without the placed database as a prerequisite
      - ``check_floorplan: PASS``
+   * - ``final-keepout-wires``
+     - ``scripts/check_keepout_wires.py`` on ``build/flow/6_final.def``
+     - no signal wire or via below M6 in the keep-out
    * - ``final-withdrawn-macro``
      - ``scripts/check_no_withdrawn_macro.py build/flow/6_final.v``
      - no withdrawn macro
