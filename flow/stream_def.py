@@ -5,7 +5,9 @@ The router ends some wires with a stub of a few nanometres and no end extension,
 ( 50409 28197 ) VIA12 ( 50730 * ) ( 50733 * 0 ). The database keeps the segment before the
 stub with its half-width extension, while a DEF reader draws the whole path with the stub's
 zero extension, so the stream lost up to 6 nm of metal at each such end. Dropping the stub
-ends the path at the vertex before it with the default extension, which covers the stub.
+ends the path at the vertex before it with the default extension, which covers the stub. A
+path that is nothing but such a stub is dropped by the reader altogether, so it is written as
+the rectangle that the database holds.
 """
 import re
 import sys
@@ -16,6 +18,12 @@ PATH_START = re.compile(r"\s*(?:\+ ROUTED|NEW)\s")
 SHORTEST_EXTENSION = 9
 
 
+def text_between(lines, before_line, before, last_line, last):
+    if before_line == last_line:
+        return lines[last_line][before.end():last.start()]
+    return lines[before_line][before.end():] + lines[last_line][:last.start()]
+
+
 def drop_stub(lines, tokens, counts):
     """tokens: (line index, match, x, y) of every point of one path, in order."""
     if len(tokens) < 2:
@@ -23,13 +31,31 @@ def drop_stub(lines, tokens, counts):
     (before_line, before, x0, y0), (last_line, last, x1, y1) = tokens[-2], tokens[-1]
     if last.group(3) != "0" or before.group(3) is not None or None in (x0, y0):
         return
+    if len(tokens) == 2 and before_line == last_line:
+        # The reader drops a whole path shorter than half a wire, such as
+        # ( 13110 183717 ) ( 13113 * 0 ), so it is written as the rectangle that the database holds.
+        dx, dy = int(x1) - int(x0), int(y1) - int(y0)
+        half = SHORTEST_EXTENSION
+        if abs(dx) + abs(dy) >= half or (dx and dy):
+            return
+        if text_between(lines, before_line, before, last_line, last).strip():
+            return
+        if dx > 0:
+            box = (-half, -half, dx, half)
+        elif dx < 0:
+            box = (dx, -half, half, half)
+        elif dy > 0:
+            box = (-half, -half, half, dy)
+        else:
+            box = (-half, dy, half, half)
+        text = lines[last_line]
+        rect = "RECT ( %d %d %d %d )" % box
+        lines[last_line] = text[:before.end()] + " " + rect + text[last.end():]
+        counts.append((x1, y1))
+        return
     if lines[last_line][last.end():].strip() not in ("", ";"):
         return
-    if before_line == last_line:
-        between = lines[last_line][before.end():last.start()]
-    else:
-        between = lines[before_line][before.end():] + lines[last_line][:last.start()]
-    if between.strip():
+    if text_between(lines, before_line, before, last_line, last).strip():
         return
     if abs(int(x1) - int(x0)) + abs(int(y1) - int(y0)) >= SHORTEST_EXTENSION:
         return
