@@ -1,12 +1,12 @@
 Runs of the top-level flow
 ==========================
 
-Each row is one run of the whole block with 8 threads, ``make place`` up to run 06 and ``make gds`` from run 07.
+Each row is one run of the whole block with 8 threads, ``make place`` up to run 06, ``make gds`` for run 07, stage by stage for run 08 and ``make signoff`` from a clean checkout for run 09.
 Up to run 06, slack is at SS with ideal clocks after placement, overflow comes from ``make congestion``, and the drop is the worst static drop at TT with the timer's default activity, in mV and as a share of 0.70 V.
-For run 07 the slack, the hold and the drop are the sign-off run's, with extracted wires and the workload's activity, and the DRC column is the detailed router's count.
+From run 07 on, the slack, the hold and the drop are the sign-off run's, with extracted wires and the workload's activity, and the DRC column is the detailed router's count.
 Run 00 is the last run before these records, with the figures kept in the physical design notes.
-``runs/place.png`` is the placement picture of run 05 and ``runs/final.png`` the routed layout of run 07, both scaled down by ``flow/shrink_picture.py``.
-``runs/signoff.csv`` holds the figures of run 07's recorded sign-off run.
+``runs/place.png`` is the placement picture of run 05 and ``runs/final.png`` the routed layout of run 09, both scaled down by ``flow/shrink_picture.py``.
+``runs/signoff.csv`` holds the figures of run 09's recorded sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +110,25 @@ Run 00 is the last run before these records, with the figures kept in the physic
      - 11,445
      - 53.38% placed
      - 9.85 / 11.1 mV (1.41% / 1.59%)
+   * - :doc:`08 <08_closure_trial>`
+     - a01f5ce to 90bb6b9, stage by stage (RTL of 1c49101)
+     - routed, ECO, filled and streamed; sign-off run in two parts
+     - -22.9
+     - -0.61
+     - -13.1 (FF, shift)
+     - 0
+     - 0
+     - 11,346
+     - 53.39% placed
+     - 9.73 / 11.2 mV (1.39% / 1.60%)
+   * - :doc:`09 <09_release_build>`
+     - 278ae18 (RTL of 1c49101), clean checkout
+     - ``make signoff``: routed, ECO, filled, streamed, views, whole sign-off run, own checks
+     - -84.3
+     - -7.96
+     - -1.5 (FF, shift)
+     - 0
+     - 0
+     - 12,098
+     - 53.39% placed
+     - 9.73 / 11.2 mV (1.39% / 1.60%)
