@@ -60,17 +60,17 @@ A row whose covering run has not passed yet says so in its last column.
      - 65 mW of macros over 0.036 mm2 is 1.8 W/mm2, about 4 W/mm2 over the macro groups, which scales to 3% drop or more before any cell power.
      - high
      - Bumps modelled over their 20 um pads, M7 straps allowed over the macro groups, M8 and M9 given their resistances, and the drop analysed from the floorplan on.
-     - IR analysis at the grid and placement stages (runs 01 to 06; run 06 is the first under 3% on both rails, 2.84% on VDD and 2.96% on VSS with the flow's default activity, an estimate on typical-only SRAM views), then the sign-off ``ir`` check, which passes in run 07 with the workload's activity (1.41% on VDD, 1.59% on VSS, an estimate)
+     - IR analysis at the grid and placement stages (runs 01 to 06; run 06 is the first under 3% on both rails, 2.84% on VDD and 2.96% on VSS with the flow's default activity, an estimate on typical-only SRAM views), then the sign-off ``ir`` check, which passes in run 07 with the workload's activity (1.41% on VDD, 1.59% on VSS, an estimate) and in the release build, run 09, with the grid's M7 straps (1.39% and 1.60%, an estimate)
    * - DR10
      - At the slow corner a 10-bit adder in front of the LPS table left about 810 ps of logic after the 240 ps regfile read, against about 780 ps.
      - medium
      - The write-back stores the LPS table index and the most probable symbol with each state, and window sizes come from the table.
-     - the bin loop placed alone at the slow corner (``flow/unit``, +31 ps), then placed top-level timing within 5% of the period (-41 ps in run 05 and -23 ps in run 06, ideal clocks); after routing (run 07) setup misses by 93.8 ps at SS, still open
+     - the bin loop placed alone at the slow corner (``flow/unit``, +31 ps), then placed top-level timing within 5% of the period (-41 ps in run 05 and -23 ps in run 06, ideal clocks); after routing setup missed by 93.8 ps at SS in run 07 and by 84.3 ps in the release build, run 09, where the worst path is the ``axi_clk_en`` input and the bin loop's paths miss by up to 33.8 ps; still open
    * - DR11
      - The stock power grid draws M1 and M2 rails and M5 straps across the north-east keep-out, where nothing below M6 may be routed.
      - medium
      - The grid script cuts every shape below M6 out of the keep-out.
-     - the floorplan check on the placed design (passes); on run 07's final design the floorplan check and ``scripts/check_keepout_wires.py`` find no cell, pin, supply shape or signal wire below M6 in the keep-out
+     - the floorplan check on the placed design (passes); on the final designs of run 07 and run 09 the floorplan check and ``scripts/check_keepout_wires.py`` find no cell, pin, supply shape or signal wire below M6 in the keep-out
    * - DR12
      - The kit's ``fakeram_256x64`` model ORs a write into the old word, so a rewritten buffer or FIFO word reads back wrong, and the 128x64 and regfile models are unusable.
      - medium
@@ -95,7 +95,7 @@ A row whose covering run has not passed yet says so in its last column.
      - An asynchronously asserted reset pulls ``xfm_res_ready`` and ``xfm_coef_valid`` low mid-cycle through the AND gates, inside the transform's setup window, with no timing arc to show it.
      - high
      - The synchronizer takes assertion as well as release through two flip-flops without asynchronous clear, and its output gates the ports and resets the logic on clock edges.
-     - ``core_reset`` run, which asserts the reset 600 ps after an edge and checks the outputs hold until the next edge; port timing from the synchronizer in sign-off, whose ``clocks`` check passes the port registers in run 07 (within 48 ps of the mean arrival at SS)
+     - ``core_reset`` run, which asserts the reset 600 ps after an edge and checks the outputs hold until the next edge; port timing from the synchronizer in sign-off, whose ``clocks`` check passes the port registers in run 07 (within 48 ps of the mean arrival at SS) and run 09 (within 30 ps)
    * - R5
      - Back-pressure on ``rec_ready`` during a joint Cb-Cr block queued later Cb words behind stored Cr words, so Cr words left before the block's last Cb words.
      - medium

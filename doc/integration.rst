@@ -4,7 +4,7 @@ Boulder-RDEC integration notes
 ``rdec`` is handed to the SoC as a hard macro of 222.16 x 185.49 um on ASAP7, closed flat at 900 MHz with 17 SRAM macros inside.
 The parser abuts it on the west edge, the inverse transform faces it across a channel on the east edge, reconstruction sits on the south edge, and the AXI4-Lite registers, clock, resets and scan pins are on the north edge.
 The block is not signed off.
-Run 07 (commit 4525e42, RTL of 1c49101) is the latest flow run, and its whole sign-off run ended SIGNOFF OPEN.
+Run 09 is the release build, made with ``make signoff`` from a clean checkout of commit 278ae18 (RTL of 1c49101), and its whole sign-off run ended SIGNOFF OPEN.
 
 Clocks
 ------
@@ -45,29 +45,30 @@ Every clock has 33 ps of setup and 8 ps of hold uncertainty.
 Cells and nets take 5% early and late derates, and the macros take 10% because their views are typical-only.
 
 The block's own tree delays the clock to its registers.
-The mean arrival of the registers in run 07, from the sign-off ``clocks`` check:
+Each macro clock pin is given its own arrival, up to two buffer steps earlier or four later than the tree's, chosen from the setup and hold slack at that macro's pins (``build/flow/cts_macros.txt``).
+The mean arrival of the registers in run 09, from the sign-off ``clocks`` check:
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock (run 07)
+   * - Clock (run 09)
      - SS (ps)
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 365.8
-     - 272.8
-     - 221.7
+     - 360.9
+     - 268.3
+     - 217.1
    * - ``axi_clk``
-     - 374.5
-     - 277.4
-     - 224.2
+     - 364.9
+     - 270.0
+     - 217.8
    * - ``scan_clk``
-     - 366.0
-     - 272.9
-     - 221.7
+     - 361.0
+     - 268.3
+     - 217.1
 
-Every port register lies within 48.1 ps of the mean at SS (run 07).
+Every port register lies within 30.4 ps of the mean at SS (run 09).
 
 Resets
 ------
@@ -126,13 +127,13 @@ The constraints give the resets these checks:
      - ``shift``
    * - ``rst_n``
      - bounded to one ``clk`` period (1,111 ps) into the synchronizer's first stage, no hold check
-     - setup within the shift budget (5,000 ps), no hold check
+     - the shift budget (5,000 ps) outside, bounded to one shift period (10,000 ps), no hold check
    * - ``axi_aresetn``
-     - setup into the first stage within the AXI budget (890 ps on ``axi_clk``), no hold check
-     - setup within the shift budget (5,000 ps), no hold check
+     - the AXI budget (890 ps on ``axi_clk``) outside, bounded to one ``axi_clk`` period (2,222 ps) into the first stage, no hold check
+     - the shift budget (5,000 ps) outside, bounded to one shift period (10,000 ps), no hold check
 
 No hold check is kept because the first stage may sample a reset in any phase, and a reset that does not move in shift has no hold window.
-Run 07 was timed with hold checks on ``axi_aresetn`` in ``func`` mode and on both resets in ``shift`` mode, so its shift hold figure below still includes ``rst_n``.
+Run 09 was timed with these checks.
 
 Port budgets
 ------------
@@ -204,11 +205,11 @@ Both SDC files take their port delays from ``at_mean_arrival``, a procedure that
 Before the clock tree it returns only the clock, and the budgets count from the ideal edge.
 Once ``::clock_tree_built`` is 1, it measures the propagated arrival at the clock pin of every register of the clock (clock gates and macros are left out), takes their mean at each loaded corner, and returns the register whose arrival lies nearest that mean at every corner.
 Every ``set_input_delay`` and ``set_output_delay`` is then given with ``-reference_pin`` on that register's clock pin, so the external delay starts at the block's mean register arrival.
-In run 07 the references were ``entropy.control.levels.level[101]`` for ``clk`` and ``axi_regs.axi_rdata[1]`` for ``axi_clk``.
+In run 09's sign-off session at SS the references were ``recon_fifo.rec_data[29]`` for ``clk`` and ``axi_regs.write_data[10]`` for ``axi_clk``.
 The choice is made again in every session that reads the SDC, from that session's layout and corners.
 
 For the SoC this means the neighbour's registers must take the clock at the time ``rdec``'s registers take it on average.
-The SoC's tree should treat the ``clk`` pin of ``rdec`` as a sink with the insertion delay in the table above (365.8 ps at SS in run 07).
+The SoC's tree should treat the ``clk`` pin of ``rdec`` as a sink with the insertion delay in the table above (360.9 ps at SS in run 09).
 The timing views were written with propagated clocks, so their arcs include that insertion delay.
 
 Scan
@@ -218,7 +219,7 @@ Scan is full.
 Every flip-flop except the two stages of each reset synchronizer is a scan flip-flop on one of 16 chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``.
 The flow stitches the chains by location after placement.
 Each chain runs south along the western half of its strip and back north along the eastern half, so both ends lie near the scan pins on the north edge.
-In run 07 the chains hold 9,727 flip-flops, 607 on chain 0 and 608 on each of chains 1 to 15.
+In run 09 the chains hold 9,727 flip-flops, 607 on chain 0 and 608 on each of chains 1 to 15.
 ASAP7's scan flip-flop has only QN, and each flip-flop's scan input takes QN of the one before, so every stage inverts and a chain of odd length returns its pattern inverted.
 The chain order is in the flow's chain list (``build/flow/scan_chains.txt``), and no scan description is among the views.
 
@@ -228,22 +229,22 @@ In ``func`` mode ``scan_en`` must be 0.
 Both modes hold ``scan_en`` by case analysis, so no constraint times it, and it must settle before the first shift edge and before capture.
 Only ``func`` and ``shift`` are constrained, and capture has no mode of its own.
 
-The shift path of run 07's final netlist was simulated through all 16 chains, without delays, with ``axi_clk_en`` held at 0, and every ``scan_out`` bit returned its chain's pattern (Checks outside sign-off, On the final design).
-In run 07 the shift mode has 4,404.8 ps of setup slack at SS and misses hold at FF (see Open items).
+The shift path of run 09's final netlist was simulated through all 16 chains, without delays, with ``axi_clk_en`` held at 0, and every ``scan_out`` bit returned its chain's pattern (Checks outside sign-off, On the final design).
+In run 09 the shift mode has 4,400.7 ps of setup slack at SS and misses hold at FF (see Open items).
 
 Supplies
 --------
 
 The block has one supply domain, ``VDD`` and ``VSS``.
 The timing views are written at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
-Run 07's abstract gives each supply as its 23 M9 straps (1.6 um wide, north to south, the two nets alternating every 5 um).
-In run 07 the grid below them has M8 straps east to west at 10.8 um pitch, M7 straps over the macros only, M6 straps at 5.4 um, M5 straps at 1.8 um and the M1 and M2 rails on the rows.
+Run 09's abstract gives each supply as its 23 M9 straps (1.6 um wide, north to south, the two nets alternating every 5 um).
+In run 09 the grid below them has M8 straps east to west at 10.8 um pitch, M7 straps north to south at 10.8 um over the core and 4.0 um over the macros, M6 straps at 5.4 um, M5 straps at 1.8 um and the M1 and M2 rails on the rows.
 
 The static drop analysis assumes this feed:
 
 * The drop is judged at TT against 3% of 0.70 V (21 mV) on each rail.
 * Bumps sit on M9 in a 50 um grid for each rail, with ``VSS`` 25 um north of ``VDD`` in the same columns, centred on the die with every 20 um pad on it.
-* On run 07's outline each rail gets 5 columns of 3 bumps. The columns stand at x = 11.08, 61.08, 111.08, 161.08 and 211.08 um, the ``VDD`` rows at y = 30.25, 80.25 and 130.25 um, and the ``VSS`` rows at y = 55.25, 105.25 and 155.25 um.
+* On run 09's outline each rail gets 5 columns of 3 bumps. The columns stand at x = 11.08, 61.08, 111.08, 161.08 and 211.08 um, the ``VDD`` rows at y = 30.25, 80.25 and 130.25 um, and the ``VSS`` rows at y = 55.25, 105.25 and 155.25 um.
 * Each bump feeds the M9 straps of its net under its pad, modelled as source points every 2.5 um along each such strap (two straps and 18 points a bump, 270 points a rail).
 * Each ``fakeram_256x64`` draws 4 mW and each other macro 3 mW (65 mW in all), added to the cells' power at TT. The sign-off takes the cells' activity from the workload run.
 * M8 and M9 have 8.4e-3 and 8.9e-3 ohm per square, the extraction rules' values.
@@ -254,14 +255,14 @@ The SoC's bump map should feed the block's M9 straps at least this densely, or t
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 07 sign-off, estimate)
+   * - Figure (run 09 sign-off, estimate)
      - Value
    * - Static drop, ``VDD``
-     - 9.85 mV (1.41%)
+     - 9.73 mV (1.39%)
    * - Static drop, ``VSS``
-     - 11.1 mV (1.59%)
+     - 11.2 mV (1.60%)
    * - Power at TT, workload run
-     - 131.1 mW
+     - 131.8 mW
 
 All three rest on the typical-only SRAM views and the specification's macro power, so they are estimates.
 
@@ -269,19 +270,19 @@ Keep-out
 --------
 
 The north-east corner, 24 x 24 um, is reserved for the SoC's process and temperature monitor.
-On run 07's outline it runs from x = 198.16 um and y = 161.49 um to the die corner.
+On run 09's outline it runs from x = 198.16 um and y = 161.49 um to the die corner.
 The block holds a hard placement blockage and routing obstructions on M1 to M5 there, the rows stop 1 um short of it, and the supply grid draws nothing below M6 in it.
 The abstract cuts the keep-out out of every obstruction on the implant layers and M1 to M5, so the SoC can place the monitor and route to it there.
 No pin lies beside it, because the north pins end 2 um west of it and the east pins 2 um below it.
 
-On run 07's final design the floorplan check and the keep-out wire check found no cell, pin, supply shape or signal wire below M6 in the keep-out.
-In run 07's routed DEF no signal wire on any layer enters it, and only the M8 and M9 supply mesh crosses it.
+On run 09's final design the floorplan check and the keep-out wire check found no cell, pin, supply shape or signal wire below M6 in the keep-out.
+In run 09's routed DEF no signal wire on any layer enters it, and only the supply straps on M6 to M9 cross it.
 
 Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views`` from the final database and stream.
-On run 07 it wrote every view, and its view check passed with 1,261 signal pins in the abstract, the netlist and each timing view.
+On run 09 it wrote every view, and its view check passed with 1,261 signal pins in the abstract, the netlist and each timing view.
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +332,7 @@ The arcs carry no cycle relationship.
 The block takes and launches these ports only on the ``clk`` edges on which ``axi_clk`` rises, so the SoC must time them two ``clk`` periods apart (``set_multicycle_path -setup 2`` and ``-hold 1`` on the paths to the AXI inputs and from the AXI outputs) and drive ``axi_clk_en`` so that those edges are the SoC's own AXI edges.
 
 ``write_timing_model``'s own arcs were not kept.
-Timed in a wrapper against the flat design, run 07's first views were optimistic by up to 39 ps in setup at the inputs and 356 ps in hold at the outputs at SS, because the model took the late capture latency for setup and wrote only the late clock-to-output.
+Timed in a wrapper against the flat design, the first views written from run 07 were optimistic by up to 39 ps in setup at the inputs and 356 ps in hold at the outputs at SS, because the model took the late capture latency for setup and wrote only the late clock-to-output.
 Each view session therefore measures every arc on the flat routed design and writes it into the pins that ``write_timing_model`` lays out:
 
 * derates and the tree's insertion delay are inside the arcs, so the SoC propagates its clock to the ``clk`` pin and leaves the ``rdec`` instance out of its own cell derates;
@@ -340,7 +341,7 @@ Each view session therefore measures every arc on the flat routed design and wri
 
 ``make views-check`` times the block from each view in a one-instance wrapper with the same port constraints and compares every port's setup and hold slack with the flat run of that corner.
 A port passes if the wrapper's slack lies within 1 ps above the flat one and no further below than the flat run's clock reconvergence credit plus 1 ps, which a view cannot hold.
-On run 07's routed database (worst difference of each group, wrapper minus flat, in ps):
+On run 09's routed database (worst difference of each group, wrapper minus flat, in ps):
 
 .. list-table::
    :header-rows: 1
@@ -350,21 +351,21 @@ On run 07's routed database (worst difference of each group, wrapper minus flat,
      - TT setup / hold
      - FF setup / hold
    * - ``axi_*`` inputs (62)
-     - -32.85 / -32.85
-     - -24.85 / -24.85
-     - -20.23 / -20.23
+     - -31.91 / -31.91
+     - -24.11 / -24.11
+     - -19.61 / -19.61
    * - ``axi_*`` outputs (38)
-     - -0.51 / +0.42
-     - -0.34 / +0.31
-     - -0.23 / +0.22
+     - -0.41 / +0.33
+     - -0.27 / +0.22
+     - -0.18 / +0.17
    * - ``rec_*`` outputs (281)
-     - -0.56 / +0.55
-     - -0.38 / +0.37
-     - -0.28 / +0.26
+     - -0.46 / +0.45
+     - -0.31 / +0.31
+     - -0.22 / +0.21
    * - ``xfm_*`` outputs (281)
-     - -0.57 / +0.50
-     - -0.41 / +0.38
-     - -0.35 / +0.31
+     - -0.76 / +0.61
+     - -0.47 / +0.45
+     - -0.33 / +0.30
    * - every other input (512)
      - 0.00
      - 0.00
@@ -374,12 +375,13 @@ The AXI inputs' differences are the flat run's reconvergence credit, because the
 The input arcs are single values measured without an input transition, so the effect of the SoC's real input slew is not modelled.
 Twenty ports have no arc because the flat run has no path through them either: ``scan_en`` (held by case analysis), ``prs_tu_data[63:54]`` (read by nothing), ``axi_araddr[1:0]`` and ``axi_awaddr[1:0]`` (unconnected), and ``axi_bresp``, ``axi_rresp`` and ``xfm_coef_info[19]`` (tied).
 
-The longest clock-to-output arc of run 07's timing views, tree insertion included, is 624.1 ps at FF, 801.3 ps at TT and 1,131.8 ps at SS.
+The longest clock-to-output arc of run 09's timing views, tree insertion included, is 653.4 ps at FF, 842.3 ps at TT and 1,176.8 ps at SS (``rec_valid`` at the largest load of its table).
 
 Pin order
 ---------
 
-Each interface is placed on its own edge in the order of its data bits, spread evenly over the edge:
+Each interface is placed on its own edge in the order of its data bits, spread evenly over the edge.
+In run 09 every pin lies on a routing track and reaches 0.4 um into the die, 24 nm wide on M4 and M5 and 32 nm wide on M6:
 
 .. list-table::
    :header-rows: 1
@@ -412,44 +414,17 @@ Each interface is placed on its own edge in the order of its data bits, spread e
 Open items
 ----------
 
-Every figure below is from run 07 and its whole sign-off run.
+Every figure below is from run 09 and its whole sign-off run, in which only the ``slack`` check is open.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (run 07)
+     - Figure (run 09)
      - What it means for the SoC
    * - Setup in ``func`` mode
-     - WNS -93.8 ps at SS and TNS -93.7 ns over 1,768 endpoints. The worst path runs from a context regfile's read data into the level registers, whose clock pin sits on a leaf 40 ps later than the registers' mean. Among the endpoints, 49 transform port registers miss by up to 34.8 ps from ``xfm_coef_ready``.
-     - The block does not meet 900 MHz at SS, and the ``xfm_coef_ready`` budget of 560 ps is not met there. No timing ECO has been run on the routed database.
-   * - Hold in ``func`` mode
-     - -11.0 ps at FF on 133 endpoints, into coefficient-buffer macro inputs, and -1.3 ps at TT on 1 endpoint.
-     - The misses lie inside the block, not at its ports.
+     - WNS -84.3 ps at SS and TNS -7.96 ns over 731 endpoints, after routing and the threshold-swap ECO. The worst path runs from ``axi_clk_en`` into its pin register, where the hold repair of both modes put six hold buffers (168 ps) on a path whose 890 ps budget leaves 221 ps inside the block. The entropy decoder's paths, which already run on SLVT cells, miss by up to 33.8 ps.
+     - The block does not meet 900 MHz at SS, and the ``axi_clk_en`` budget of 890 ps is not met there.
    * - Hold in ``shift`` mode
-     - -23.8 ps at FF on 159 endpoints, among them ``rst_n`` into its synchronizer, AXI address inputs and the same coefficient-buffer macro inputs. The flow never repairs hold in this mode.
+     - -1.5 ps at FF on 15 AXI address inputs.
      - Shift at 100 MHz is not clean at FF.
-   * - Reset constraints
-     - ``axi_aresetn`` is listed as an asynchronous reset crossing, but run 07 timed it as a synchronous AXI input with a hold check, and ``rst_n`` with a hold check in ``shift`` mode. No run has been timed with the reset checks given under Resets.
-     - The reset figures of run 07 may change.
-   * - Routing
-     - 2,022 detailed-route violations after 12 iterations. Of these, 1,170 on M4 (west and east edges) and 846 on M6 (east edge) are Rect Only at the port pins, 5 are Metal Spacing on M4 at ``xfm_res_data`` pins, and 1 is on M3 at a clock leaf beside an obstruction.
-     - The router leaves an L-shaped jog on each edge pin, so the pin shapes, and with them the abstract's pins, need changing.
-   * - DRC
-     - 1,325 markers on 88 of the die's 437 windows. The deck finds 226 M4.AUX.3 and 104 M6.AUX.3 bends at the east-edge pins, 148 M5.W.3 widths at the north-edge pins, and 847 M6.W.2 on the grid's M6 straps, which are wider than 640 nm across their run.
-     - The stream is not clean.
-   * - Clock-pin slew
-     - 90 ps at TT against 60 ps on the 45 registers behind the coefficient buffer's macro gate, in both modes.
-     - The miss lies inside the block.
-   * - Slew on the scan enable tree
-     - 3,393 pins over 0.32 ns at SS (23 at TT, 34 at FF) in both modes, nearly all of them scan-enable pins. The tree's root net reaches its 20 branch buffers with 0.66 ns.
-     - ``scan_en`` settles slowly inside the block.
-   * - Timing views
-     - 124 pins without a timing arc in run 07's views, the 108 AXI ports timed on ``axi_clk`` among them.
-     - The views written from run 07 cannot time the AXI interface at the SoC.
-   * - Cell count
-     - 81,594 cells after synthesis and 84,904 after the clock tree, against the plan's estimate of 50,000 and the ceiling of 100,000.
-     - None, since the outline already holds them.
-   * - CI time
-     - About 40 minutes against the aim of 20.
-     - None.

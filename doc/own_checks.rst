@@ -149,18 +149,22 @@ On the final design
 * The floorplan check runs on ``build/flow/6_final.odb``, and the withdrawn-macro check on ``build/flow/6_final.v``.
 * ``scripts/check_keepout_wires.py`` reads ``build/flow/6_final.def`` and fails on any routed signal wire or via on M1 to M5 that enters the 24 x 24 um keep-out. The floorplan check judges cells, pins and supply shapes there, and leaves signal wires to this script.
 
-On run 07's final design (commit 4525e42) the checks gave:
+On the final design of the release build, run 09 (``make signoff`` from a clean checkout of commit 278ae18), the checks gave:
 
 .. code-block:: text
 
-   check_slvt: 7003 SLVT of 89929 standard cells, 7.8% (limit 32%, without macros, taps and fill)
-   PASS: no withdrawn macro in 1 netlist(s)
-   check_floorplan: PASS
-   check_keepout_wires: 1864175 routed pieces read, keep-out from (198.156, 161.490) um
-   check_keepout_wires: PASS
+   XCHECK: 200 cycles, reset released at cycle 16, 0 unknown samples
+   XCHECK PASS
    SCAN: chain 0, 607 flops, 673 bits compared, 0 differ
    (chains 1 to 15 alike, 608 flops and 672 bits each)
    SCAN PASS
+   check_slvt: 10164 SLVT of 98166 standard cells, 10.4% (limit 32%, without macros, taps and fill)
+   check_floorplan: PASS
+   check_keepout_wires: 1932335 routed pieces read, keep-out from (198.156, 161.490) um
+   check_keepout_wires: PASS
+   PASS: no withdrawn macro in 1 netlist(s)
+
+On run 07's final design (commit 4525e42) they had given SLVT 7.8% of 89,929 cells and the same passes.
 
 ``make final-keepout-wires-cases`` adds one M3 segment inside the keep-out to a copy of the DEF (``tests/cases/keepout/wire_in_keepout.sed``), and the script fails on it:
 

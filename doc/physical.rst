@@ -622,50 +622,53 @@ Results
 -------
 
 The runs are listed in the run records (Runs of the top-level flow), one page for each run that decided something.
-Run 07 is the latest and the first to reach a GDS: run 06's placement of the frozen RTL, taken through the clock tree, routing, fill and stream, and then through the whole sign-off run.
-Placement took 32 minutes, the clock tree 22, global routing with both repair sessions 30, detailed routing 63 and the final stage and stream 3, with 8 threads (6 for detailed routing).
+Run 09 is the release build: ``make signoff`` from a clean checkout of commit 278ae18, with 8 threads, in 2 h 23 min from synthesis to the own checks.
+Run 08 was the trial that set its margins, and run 07 the first routed run.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 07)
+   * - Figure (run 09)
      - Value
      - Where
    * - Setup at SS, func, extracted
-     - WNS -93.8 ps, TNS -93.7 ns over 1,768 of 20,864 endpoints
+     - WNS -84.3 ps on ``axi_clk_en`` into ``axi_phase_pin``, TNS -7.96 ns over 731 of 20,864 endpoints
      - sign-off ``slack``
    * - Hold, func
-     - -11.0 ps at FF (133 endpoints), -1.3 ps at TT (1)
+     - +6.5 ps at FF, +14.7 ps at TT, +21.5 ps at SS
      - sign-off ``slack``
    * - Hold, shift
-     - -23.8 ps at FF (159 endpoints), on ``rst_n`` and AXI inputs
+     - -1.5 ps at FF (15 endpoints, AXI address inputs)
      - sign-off ``slack``
    * - Clock arrival, mean at SS
-     - 366 ps (``clk``), 375 ps (``axi_clk``), port registers within 48 ps of the mean
+     - 361 ps (``clk``), 365 ps (``axi_clk``), port registers within 30 ps of the mean
      - sign-off ``clocks``
-   * - Cells after the tree
-     - 84,904, with 1,470 clock buffers
-     - ``build/flow/cts_summary.txt``
+   * - Ungated registers at SS, before repair
+     - 382.6 to 446.9 ps (369.4 to 469.3 ps as the tree builder left them)
+     - ``build/flow/cts_arrivals.txt``, ``cts_arrivals_unbalanced.txt``
+   * - Cells
+     - 84,881 after the tree with 1,544 clock buffers, 98,166 at the end
+     - ``build/flow/cts_summary.txt``, sign-off figures
    * - Cell area, final
-     - 11,445 um2
+     - 12,098 um2, 56.9% of the core with taps and macros
      - sign-off figures
    * - SLVT share, final
-     - 7.8% of 89,929 standard cells
+     - 10.4% of 98,166 standard cells
      - ``make final-check-slvt``
    * - Global route
-     - no overflow, 22.6% of the resources on M2 to M7
+     - no overflow, 22.68% of the resources on M2 to M7
      - ``build/flow/logs/grt.log``
    * - Detailed route
-     - 2,022 violations after 12 iterations, 2,016 of them Rect Only at port pins
-     - ``build/flow/route_drc.rpt``
+     - 0 violations after 8 iterations
+     - ``build/flow/logs/drt.log``
    * - Wire length
-     - 628,082 um
+     - 634,449 um
      - sign-off figures
    * - Power at TT, workload run
-     - 131.1 mW (estimate, typical-only SRAM views)
+     - 131.8 mW (estimate, typical-only SRAM views)
      - sign-off ``power``
    * - Static drop, workload activity
-     - 1.41% on VDD, 1.59% on VSS (estimate)
+     - 1.39% on VDD, 1.60% on VSS (estimate)
      - sign-off ``ir``
 
 The placement figures of run 02 follow as the record of the first placed netlist.

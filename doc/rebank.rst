@@ -45,6 +45,8 @@ A zero-filled word (outside the coded region, or with its bitmap bit clear) read
 The split leaves the read path as it was, because the half select is a 2:1 choice on each bit either way.
 What it adds is fanout and clock load.
 Each of the ten address and control nets of a half drives four macro pins instead of one, and eight macro clock pins hang on the tree instead of two.
+The tree gives each of them its own arrival.
+In run 09 the clock of slices 0 and 2 of both halves comes two buffer steps early, that of slice 3 one step early and that of slice 1 at the tree's own arrival.
 
 Floorplan
 ---------
@@ -55,7 +57,7 @@ The four slices form a 2 x 2 array 20 um inside the east edge, just south of the
 The 20 um band east of the array is left for the transform port registers and the ready buffer tree of ``xfm_coef``.
 The gaps between the slices (4.12 um between columns, 1.97 um between rows) are narrower than 10 um and carry hard placement blockages (Boulder-RDEC physical design, Macros).
 
-Macro positions in run 07, in um from the die's lower-left corner:
+Macro positions in run 09, in um from the die's lower-left corner:
 
 .. list-table::
    :header-rows: 1
@@ -91,8 +93,8 @@ Its east edge stands 20.00 um inside the die edge (x = 222.16 um) and its top 25
 
 Placement did not keep the slice registers in the channels.
 The ``xfm_coef`` pins take the lower half of the east edge (y = 2.12 to 80.59 um), because the east pins are spread in name order from the south and ``xfm_coef`` sorts before ``xfm_res``.
-In run 07 the 256 port registers follow the pins (x = 212.2 to 220.3 um, y = 4.2 to 104.1 um), and the slice registers were pulled towards them.
-Of the 256 slice registers, 94 stand in the two channels, 87 in the band east of the array and 75 below the array.
+In run 09 the 256 port registers follow the pins (x = 210.3 to 219.6 um, y = 4.9 to 112.6 um), and the slice registers were pulled towards them.
+Of the 256 slice registers, 73 stand in the two channels, 101 in the band east of the array and 82 below the array.
 The word therefore runs south-east from the macros rather than straight east beside the keep-out.
 The timing below shows no cost, but nothing in the flow holds the slice registers in the channels.
 
@@ -121,10 +123,10 @@ The latency is counted from the edge that launches the read address to the edge 
      - the transform's 560 ps outside the block
 
 This gives 3 cycles against the limit of 4.
-The fourth cycle stays unused, since the path from the slice register to the port register has 679.5 ps of setup slack at SS in run 07 and needs no register of its own.
+The fourth cycle stays unused, since the path from the slice register to the port register has 643.0 ps of setup slack at SS in run 09 and needs no register of its own.
 When the transform stalls, the port register holds its word on the ready pin and the read side rewinds and reads the word again, so every word at the port was read exactly 3 cycles before and no skid buffer is needed (Boulder-RDEC datapath, Read side).
 
-Bench figures from run 07's whole sign-off run:
+Bench figures from run 09's whole sign-off run:
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +138,7 @@ Bench figures from run 07's whole sign-off run:
    * - RTL with the project's macro models
      - 12
      - 3 in every run
-     - 86 to 424 a run, 2,397 in all
+     - 86 to 906 a run, 2,879 in all
    * - synthesized netlist
      - 48 (the 12 runs, four times each)
      - 3 in every run
@@ -146,67 +148,68 @@ Bench figures from run 07's whole sign-off run:
      - 3 in every run
      - not summed
 
-The sign-off goal on ``bench_max_read_latency`` (at most 4) passed in run 07.
+The sign-off goal on ``bench_max_read_latency`` (at most 4) passed in run 09.
 The probe records reads of the slice 0 macros only, so a word is measured through its slice 0 data (Boulder-RDEC verification, Measurements).
 Slices 1 to 3 share that address register and enable, but no run measures them, and a word whose slice 0 data is zero is not measured.
 
 Timing after routing
 --------------------
 
-These figures come from run 07's routed database, timed in OpenROAD with the Liberty files, the extracted parasitics and the functional constraints of run 07's whole sign-off run, one corner in each session.
+These figures come from run 09's routed database, timed in OpenROAD with the Liberty files, the extracted parasitics and the functional constraints of run 09's whole sign-off run, one corner in each session.
 For the endpoints compared, the slacks equal the sign-off's own.
 Rows that start or end at a macro rest on the typical-only macro views (with their 10% derate) and are estimates.
 
 .. list-table::
    :header-rows: 1
 
-   * - Path (run 07, func)
+   * - Path (run 09, func)
      - SS setup / hold (ps)
      - TT setup / hold (ps)
      - FF setup / hold (ps)
    * - macro read data to slice register (estimate)
-     - 484.8 / 219.6
-     - 584.0 / 206.0
-     - 636.8 / 194.6
+     - 578.8 / 114.4
+     - 664.5 / 118.6
+     - 712.3 / 117.5
    * - slice register to port register
-     - 679.5 / 58.1
-     - 798.0 / 33.3
-     - 862.5 / 11.2
+     - 643.0 / 87.4
+     - 770.1 / 54.5
+     - 837.5 / 32.1
    * - ``xfm_coef_ready`` to port registers
-     - -34.8 / 146.2
-     - 125.1 / 94.0
-     - 209.5 / 62.5
+     - 23.6 / 117.7
+     - 156.6 / 78.1
+     - 227.7 / 54.2
    * - port register to ``xfm_coef_data``
-     - 234.6 / 115.5
-     - 325.2 / 76.8
-     - 376.7 / 54.9
+     - 222.9 / 109.0
+     - 322.4 / 71.2
+     - 377.1 / 49.5
    * - any path to an ``xfm_coef`` output
-     - 91.9 / 115.5
-     - 216.3 / 76.8
-     - 283.8 / 54.9
+     - 96.0 / 109.0
+     - 229.6 / 71.2
+     - 301.8 / 49.5
    * - into the macros, address (estimate)
-     - 197.2 / 82.6
-     - 448.3 / 31.8
-     - 582.6 / 1.2
+     - 272.5 / 119.0
+     - 505.6 / 56.3
+     - 624.1 / 20.1
    * - into the macros, chip and write enable (estimate)
-     - 352.9 / 90.1
-     - 570.0 / 37.7
-     - 691.7 / 1.1
+     - 428.3 / 107.4
+     - 599.1 / 53.4
+     - 696.3 / 22.4
    * - into the macros, write data (estimate)
-     - 541.7 / 56.3
-     - 722.9 / 16.3
-     - 825.5 / -11.0
+     - 638.2 / 75.6
+     - 767.1 / 37.1
+     - 838.6 / 7.8
 
 The word itself meets setup and hold at every corner.
-The least hold margin on it is 11.2 ps, on the path from the slice register to the port register at FF.
-The worst setup of an ``xfm_coef`` output (91.9 ps at SS) is ``xfm_coef_valid``, gated by the core reset synchronizer, not a data bit.
+The least hold margin on it is 32.1 ps, on the path from the slice register to the port register at FF.
+The worst setup of an ``xfm_coef`` output (96.0 ps at SS) is ``xfm_coef_valid``, gated by the core reset synchronizer, not a data bit.
 
-Two misses remain, and both stand among the open slack items of run 07:
+No path in the table misses in run 09.
+The two misses of run 07 are closed:
 
-* ``xfm_coef_ready`` reaches the hold multiplexers of the 279 data and info port registers through a buffer tree, after 560 ps of the period outside the block. At SS it misses setup on 49 of them (44 data bits and 5 info bits), worst -34.8 ps.
-* Hold into the macros misses at FF on 118 write-data pins of slices 1 and 3 in both halves, worst -11.0 ps (estimate). The write data comes from the last stage of the dequantization lanes, whose registers sit behind their own clock gate, while the macro clock pins hang on leaves of ``clk``. On the worst path the lane register takes the clock at 185.7 ps and the macro at 267.2 ps, and the macro view asks for 50 ps of hold, which six hold buffers on the path do not cover. The shift constraints give the same 118 pins at FF.
+* ``xfm_coef_ready`` reaches the hold multiplexers of the 279 data and info port registers through a buffer tree, after 560 ps of the period outside the block. At SS the tightest of them (``xfm_coef_data`` bit 6) now keeps 23.6 ps of setup slack.
+* Hold into the macros holds at FF with 7.8 ps on the write data of slice 3 (estimate), beyond the 50 ps of hold that the macro view asks for. The write data comes from the last stage of the dequantization lanes, whose registers sit behind their own clock gate. Run 09 gives each macro clock its own arrival and repairs hold after global routing with a margin for the extracted wires.
 
-No timing ECO has been run on the routed database.
+These figures include run 09's threshold-swap ECO after routing.
 
 Area and power against the withdrawn macro
 ------------------------------------------
@@ -230,13 +233,13 @@ The two macros have the same timing in their Liberty views (218 ps from clock to
      - 4 x 687.971 = 2,751.88 um2
      - 2,751.88 um2
    * - Macro area of the block
-     - 10,660.67 um2 (run 07)
+     - 10,660.67 um2 (run 09)
      - 10,628.75 um2, computed
    * - Leakage of the buffer, Liberty
      - 1.031 mW
      - 0.258 mW
    * - Power of the buffer macros at TT, workload activity
-     - 20.40 mW, 2.551 mW each (run 07 sign-off ``power``)
+     - 20.40 mW, 2.551 mW each (run 09 sign-off ``power``)
      - 5.10 mW, computed from the Liberty
    * - Macro power of the buffer in the drop budget
      - 8 x 4 mW = 32 mW
@@ -246,16 +249,16 @@ The two macros have the same timing in their Liberty views (218 ps from clock to
      - 2
 
 The macro area grows by 31.92 um2 (0.6%).
-The power of the buffer's macros grows by 15.3 mW at TT, since almost all of it is clock-pin energy (2.422 mW of each macro's 2.551 mW in run 07), which these views charge per macro whatever its width.
+The power of the buffer's macros grows by 15.3 mW at TT, since almost all of it is clock-pin energy (2.422 mW of each macro's 2.551 mW in run 09), which these views charge per macro whatever its width.
 No floorplan was drawn with the withdrawn macro, so the footprint of the array and its channels is not compared.
 
 Checks
 ------
 
-* The withdrawn-macro check fails on any netlist that instantiates ``fakeram7_256x256``. It runs on every synthesized netlist in the synthesis stage, and on the final netlist in ``make final-withdrawn-macro``. On run 07's final netlist it printed ``PASS: no withdrawn macro in 1 netlist(s)``. On ``tests/cases/withdrawn_macro.v``, which builds one half from the withdrawn macro, it prints the instance and ``FAIL: 1 instance(s) of withdrawn macros`` and exits with 1.
+* The withdrawn-macro check fails on any netlist that instantiates ``fakeram7_256x256``. It runs on every synthesized netlist in the synthesis stage, and on the final netlist in ``make final-withdrawn-macro``. On run 09's final netlist it printed ``PASS: no withdrawn macro in 1 netlist(s)``. On ``tests/cases/withdrawn_macro.v``, which builds one half from the withdrawn macro, it prints the instance and ``FAIL: 1 instance(s) of withdrawn macros`` and exits with 1.
 * The flow's platform copy leaves out every view of the withdrawn macro and stops if its name is left anywhere in the copy (Boulder-RDEC physical design, Flow).
 * Every bench run checks that each coefficient word was read at most 4 cycles before it reaches the port, prints ``FIGURE read_latency``, and the sign-off goal holds the maximum to 4.
-* The floorplan check counts 17 macros, each R0 or MY, and fails on a copy with a coefficient macro turned R180 (Boulder-RDEC physical design, The floorplan check). It passed on run 07's final database.
+* The floorplan check counts 17 macros, each R0 or MY, and fails on a copy with a coefficient macro turned R180 (Boulder-RDEC physical design, The floorplan check). It passed on run 09's final database.
 
 Not covered:
 

@@ -6,69 +6,73 @@ It is one flat level, `rdec`, on ASAP7 at 900 MHz, with 17 SRAM macros.
 
 ![Routed layout](runs/final.png)
 
-The picture is the routed layout of run 07 (cells grey, macros green, the north-east keep-out brown).
+The picture is the routed layout of run 09, the release build (cells grey, macros green, the north-east keep-out brown).
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. Its figures come from run 09 (`runs/09_release_build.rst`): `make signoff NUM_CORES=8` from a fresh clone of commit 278ae18 with an empty `build/`, which ran the flow from synthesis to the GDS, the views, the whole sign-off run and the own checks in one piece (2 h 23 min).
+That run's sign-off failed `drc` and `lvs` on one wire that the stream dropped; commit c79c2da fixed the stream, and `make signoff` was run again in the same build, where only the stream and the steps after it ran again (the database and every flow figure are the clean build's).
+Commits after 278ae18 change only `flow/stream_def.py`, `signoff/pending`, the documents and the run records.
+
+**The design is not signed off.** The release build's sign-off run ends SIGNOFF OPEN with one open check, `slack`: setup at SS misses by 84.3 ps (731 endpoints), and shift-mode hold at FF by 1.5 ps (15 endpoints). Every other check passes.
 
 ## Targets and results
 
-The design is **not signed off**: the first whole `signoff run` ends SIGNOFF OPEN, with every miss listed in `signoff/pending`.
 The RTL is frozen at commit 1c49101 (specification, RTL freeze): 10,480 um2 of standard cells after scan replacement and 10,661 um2 of macros give, at 53% utilization and 1.2:1, a core of 220.00 x 183.33 um and a die of 222.16 x 185.49 um (41,208 um2).
-From the freeze on, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
-Flow and sign-off figures come from run 07 (`make gds NUM_CORES=8` on commit 4525e42, RTL of 1c49101) and its whole sign-off run; bench figures come from the same commit.
+Flow and sign-off figures come from run 09 (commit 278ae18, RTL of 1c49101); bench figures from the same commit.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured (run 09) | Source |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 900 MHz, no negative slack at sign-off | setup WNS -93.8 ps, TNS -93.7 ns over 1,768 endpoints, open | sign-off `slack`, run 07 |
-| Hold | no negative slack in either mode | func -11.0 ps at FF (133 endpoints); shift -23.8 ps at FF (159), open | sign-off `slack`, run 07 |
-| Placed WNS at SS | -56 ps or better, ideal clocks | -23 ps | run 06 |
+| Clock at SS, 0.63 V, 100 C | 900 MHz, no negative slack at sign-off | setup WNS -84.3 ps on `axi_clk_en` into its first register, -33.8 ps or better on the rest; TNS -7.96 ns over 731 endpoints, open | sign-off `slack` |
+| Hold | no negative slack in either mode | func +6.5 ps at FF; shift -1.5 ps at FF on 15 AXI address inputs, open | sign-off `slack` |
 | Uncertainty, derates | 33 ps setup, 8 ps hold, 5% OCV, 10% on typical-only macros | in both modes' SDC | sign-off `sdc`, passes |
-| Port budgets | parser 440 ps, transform 560, reconstruction 500, AXI 890 | in the SDC from the mean clock arrival; port registers within 48 ps of the mean | sign-off `sdc`, `clocks` |
-| Clock tree | clock-pin slew at TT 60 ps at most | 90 ps on 45 registers behind one gate, open | sign-off `clocks`, run 07 |
-| Electrical | Liberty's slew limit | 3,393 pins over at SS, nearly all on the scan enable tree, open | sign-off `electrical`, run 07 |
-| Cells | about 50,000 (estimate); ceiling 100,000 | 81,594 after synthesis, 84,904 after the tree | sign-off `size`, run 07 |
-| SLVT share | at most 32% of cells | 7.8% of the final standard cells | `make final-check-slvt`, run 07 |
-| Utilization | 53% at the start | 52.91% at the floorplan, 53.38% placed | run 06 |
-| Outline | 1.2:1 | 222.16 x 185.49 um die (41,208 um2), 1.198:1 | sign-off `placement`, run 07 |
-| North-east keep-out | 24 x 24 um, nothing below M6 | no cell, pin, supply shape or signal wire below M6 | `make final-check-floorplan`, `final-keepout-wires`, run 07 |
-| Routing | M1 to M7, supply on M8 and M9, DRC clean | no global overflow; 2,022 detailed-route violations, 1,325 deck markers in 88 of 437 windows, open | sign-off `routing`, `drc`, run 07 |
-| Withdrawn 256x256 macro | none in the netlist | none | `make final-withdrawn-macro`, run 07 |
-| Static IR drop | 3% per rail | 1.41% on VDD, 1.59% on VSS, an estimate: typical-only SRAM views | sign-off `ir`, run 07 |
-| Power at TT | none set | 131.1 mW on the workload run, an estimate | sign-off `power`, run 07 |
+| Port budgets | parser 440 ps, transform 560, reconstruction 500, AXI 890 | in the SDC from the mean clock arrival; port registers within 30 ps of the mean at SS | sign-off `sdc`, `clocks`, pass |
+| Clock tree | clock-pin slew at TT 60 ps at most | 42.5 ps | sign-off `clocks`, passes |
+| Electrical | Liberty's slew and capacitance limits | no pin over | sign-off `electrical`, passes |
+| Cells | about 50,000 (estimate); ceiling 100,000 | 81,611 after synthesis, 98,166 placed at the end (73,268 logic cells, buffers and ties aside) | sign-off `size`, passes |
+| SLVT share | at most 32% of cells | 10.4% | `make final-check-slvt` |
+| Outline | 1.2:1, 41,200 to 41,215 um2 | 222.16 x 185.49 um die (41,208 um2), 1.198:1 | sign-off `placement`, `goals`, pass |
+| Utilization | 53% at the start | 52.91% at the floorplan, 56.9% at the end | run 09 |
+| North-east keep-out | 24 x 24 um, nothing below M6 | no cell, pin, supply shape or signal wire below M6 | `make final-check-floorplan`, `final-keepout-wires` |
+| Routing | M1 to M7, supply on M8 and M9, DRC clean | 0 detailed-route violations; no deck class beyond a stock block's on 88 of 437 windows | sign-off `routing`, `drc`, pass |
+| LVS | every database shape in the GDS, no short or open | passes (ASAP7 has no LVS deck; the GDS is traced to the cells' pins, macros as black boxes) | sign-off `lvs` |
+| Withdrawn 256x256 macro | none in the netlist | none | `make final-withdrawn-macro` |
+| Static IR drop | 3% per rail | 1.39% on VDD, 1.60% on VSS, an estimate: typical-only SRAM views | sign-off `ir`, passes |
+| Power at TT | none set | 131.8 mW on the workload run, an estimate | sign-off `power` |
 | Unit rate | 384 cycles per 64x64 unit | 384 | bench run `workload` |
 | Buffer read to transform port | 4 cycles at most | 3 in every run | every bench run |
 | Bench runs | all pass, on RTL and netlists | 12 of 12 on RTL, synthesized and final netlists | sign-off `bench`, `gatesim` |
 | Equivalence | final netlist against synthesis and RTL | both proved | sign-off `equiv`, `rtl` |
 | Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, and 19 of 20 | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 99.1% lines, 98.5% branches | sign-off `coverage` |
-| Sign-off | SIGNOFF PASS in both modes | SIGNOFF OPEN: routing, drc, slack, clocks, electrical | whole run, run 07 |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.9% of branches | sign-off `coverage` |
+| Timing views | every port, agreeing with flat timing | arcs on every port with a flat path; within 1 ps of flat timing, AXI inputs pessimistic by their reconvergence credit | `make views-check` |
+| Sign-off | SIGNOFF PASS in both modes | SIGNOFF OPEN: slack | whole run, run 09 |
 
 ## Status
 
 Closed:
 
-- specification, interface, design review table, and a document for each part;
-- the Python reference model with its encoder, 44 tests, and the generated bench vectors;
+- specification, interface, design review table, a document for each part, the rebank note and the integration notes;
+- the Python reference model with its encoder and tests, and the generated bench vectors, among them aimed cases for all three bubble cases of the entropy decoder;
 - the whole RTL at full size with `LANES` = 16, frozen at commit 1c49101, and the project's models of the three macros;
 - the top-level bench, twelve runs that pass on the RTL and, in the sign-off's gate-level check, on the synthesized and final netlists;
-- the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, all in CI;
-- the flow from synthesis to GDS: scan swap and stitching on 16 chains, the supply grid, a designed clock tree, global and detailed routing, fill and the stream, each stage with its own database and content-hash restarts;
-- `make views` (GDS, LEF, netlist, SPEF, SDC and a Liberty view per corner) and `make signoff` (flow, views, whole sign-off run and the own checks on the final design).
+- the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, all in CI, which now takes about 23 minutes;
+- the flow from synthesis to GDS with content-hash restarts: scan swap and stitching on 16 chains, pins on their tracks at their layers' widths, a supply grid stepping through M7, a clock tree shaped around the macros' slacks and the late regions, hold repair for each mode, a scan enable tree from the leaves up, detailed routing without violations, a threshold-swap ECO on the extracted wires, fill and the stream;
+- the resets' constraints as their synchronizers take them, with a bound and a written reason on every exception;
+- `make views` (GDS, LEF, netlist, SPEF for each corner, SDC for each mode, a Liberty view for each corner with arcs on every port, the pin order), `make views-check`, and `make signoff`;
+- the sign-off checks `routing`, `drc`, `lvs`, `clocks`, `electrical`, `constrained`, `ir` and every other check but `slack`.
 
 Open:
 
-- setup timing: -93.8 ps at SS after routing, worst from the context regfiles' read data, whose clock pins hang on leaves about 40 ps after the registers' mean; no timing ECO has been run on the routed database;
-- hold: -11.0 ps at FF in func mode, and -23.8 ps at FF in shift mode, where the flow never repairs hold;
-- routing and DRC: the detailed router's 2,022 violations and most of the deck's markers sit on the port pins (L-shaped jogs on M4 and M6); the deck also finds the grid's M6 straps wider than 640 nm;
-- the scan enable tree: its root net reaches the branch buffers with 0.66 ns of slew, so 3,393 pins break the slew limit at SS;
-- clock-pin slew of 90 ps at TT on the 45 registers behind one clock gate;
-- the Liberty views carry no arc on ports timed by `axi_clk` (`write_timing_model` drops the generated clock's paths);
-- `axi_aresetn` is named as an asynchronous reset crossing, but the functional SDC still times it as a synchronous AXI input, and the shift SDC has no hold exception on `rst_n`; both need the bound and hold exception that `rst_n` has in the functional SDC;
-- the cell count, about 82,000 against the plan's estimate of 50,000 (see `runs/synthesis_lanes.rst`);
-- CI takes about 40 minutes against the aim of 20, most of it synthesis and placement.
+- setup at SS: -84.3 ps on `axi_clk_en` into `axi_phase_pin`, where the hold repair of both modes put six hold buffers on a path whose 890 ps port budget leaves 221 ps inside the block, and -33.8 ps or better on the entropy decoder's next-step paths, which already run on SLVT cells; three attempts are recorded in `runs/09_release_build.rst`, and run 08, a trial with smaller hold margins, reached -22.9 ps;
+- hold in shift mode at FF: -1.5 ps on 15 AXI address inputs;
+- the resizer's own setup repair on the routed database stops with a segmentation fault (tool), so the ECO only swaps threshold flavours;
+- the cell count, about 82,000 after synthesis against the plan's estimate of 50,000 (see `runs/synthesis_lanes.rst`), and 98,166 at the end with the hold buffers of both modes.
 
 ## Running it
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs.
-It runs the model's tests, the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, the flow through placement, the placement gate, the floorplan check, and `signoff run --early` on the placed database, and ends with a line that counts the steps that passed and failed.
+It runs the model's tests, the flow through placement, the placement gate, the floorplan check and `signoff run --early` on the placed database, and beside them the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, and ends with a line that counts the steps that passed and failed.
 CI does not route; `make signoff` does.
 
 | Command | What it does |
@@ -76,8 +80,9 @@ CI does not route; `make signoff` does.
 | `make model-test` | the reference model's tests (pytest) |
 | `make cases` | writes the bench vectors in `tests/cases/` from the model |
 | `make bench` | builds the top-level bench with Verilator and runs its twelve runs |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `final`, `gds` | the flow stages; each saves its database in `build/flow/` and reruns only when its inputs' content changes |
-| `make views` | the hand-off views in `build/views/` from the final database |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `final`, `gds` | the flow stages; each saves its database in `build/flow/` and reruns only when its inputs' content changes |
+| `make views`, `make views-check`, `make views-check-cases` | the hand-off views in `build/views/` from the final database, their check against flat timing, and its broken inputs |
+| `make pin-doc` | copies the views' pin table into the integration notes |
 | `make signoff` | the flow to the GDS, the views, the whole sign-off run and the own checks on the final design |
 | `make check-place`, `make check-place-cases` | the placement gate, and its planted faults |
 | `make check-floorplan`, `make check-floorplan-cases` | the floorplan and scan targets, and their broken inputs |
@@ -98,6 +103,7 @@ The project needs these tools installed on the machine:
 ## Documents
 
 The specification is `doc/specification.rst`, with the interface in `doc/interface.rst` and one document for each part: residual coding and the model, the entropy decoder, the datapath, physical design, verification and the project's own checks.
+`doc/integration.rst` is the integration notes for the SoC, with the pin table in `doc/pin_table.rst`, and `doc/rebank.rst` the note on the coefficient buffer's rebank.
 `doc/design_review.rst` keeps the review table.
 `runs/index.rst` lists every flow run with a record of each, and `runs/signoff.csv` holds the figures of the last recorded sign-off run.
 Open items stand in `signoff/pending`.
