@@ -56,7 +56,7 @@ Closed:
 - the Python reference model with its encoder and tests, and the generated bench vectors, among them aimed cases for all three bubble cases of the entropy decoder;
 - the whole RTL at full size with `LANES` = 16, frozen at commit 1c49101, and the project's models of the three macros;
 - the top-level bench, twelve runs that pass on the RTL and, in the sign-off's gate-level check, on the synthesized and final netlists;
-- the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, all in CI, which now takes about 23 minutes;
+- the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, all in CI, which ran in 23 and 39 minutes in two clean clones on this machine (the aim is 20);
 - the flow from synthesis to GDS with content-hash restarts: scan swap and stitching on 16 chains, pins on their tracks at their layers' widths, a supply grid stepping through M7, a clock tree shaped around the macros' slacks and the late regions, hold repair for each mode, a scan enable tree from the leaves up, detailed routing without violations, a threshold-swap ECO on the extracted wires, fill and the stream;
 - the resets' constraints as their synchronizers take them, with a bound and a written reason on every exception;
 - `make views` (GDS, LEF, netlist, SPEF for each corner, SDC for each mode, a Liberty view for each corner with arcs on every port, the pin order), `make views-check`, and `make signoff`;
