@@ -1,0 +1,116 @@
+# Timing set-up shared by the sessions after global routing: the mode's constraints, read once
+# the parasitics are in, and the two corrections that a repair session needs beyond them.
+
+# MODE CONSTRAINTS
+# The port budgets count from the register nearest the mean clock arrival (at_mean_arrival),
+# which is chosen when the SDC is read. Sign-off reads its parasitics first, so a session reads
+# the SDC only after its wires are estimated or extracted; read before, the choice fell on
+# another register, and one AXI input's hold in shift mode read 9.4 ps apart (run 09's layout).
+#
+# In shift mode scan_en is held at 1, which also holds the test enable of every clock gate at 1,
+# and OpenSTA then passes no rising edge through the gate: the registers behind the 13 gates
+# (the AXI registers among them) go untimed in the session, while sign-off times them. In run 09
+# the shift hold repair so saw none of the AXI inputs, and sign-off found 15 of them 1.5 ps
+# short. The session therefore holds the flip-flops' scan enables at 1 in place of the port,
+# and leaves the gates' test enables free, with their paths from scan_en untimed, since those
+# are constant in the mode. The sign-off constraints are not changed.
+proc read_mode_sdc {mode} {
+    global rdec_root
+    set ::clock_tree_built 1
+    read_sdc $rdec_root/constraints/rdec_$mode.sdc
+    if {$mode eq "shift"} {
+        set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+        set flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+        if {[llength $gates] == 0 || [llength $flops] == 0} {
+            error "read_mode_sdc: [llength $gates] clock gates and [llength $flops] scan flip-flops found"
+        }
+        unset_case_analysis [get_ports scan_en]
+        set_case_analysis 1 [get_pins -of_objects $flops -filter "name == SE"]
+        set_false_path -through [get_pins -of_objects $gates -filter "name == SE"]
+        puts "read_mode_sdc: shift, scan enables of [llength $flops] flip-flops held at 1, [llength $gates] gates left free"
+    }
+}
+
+# SETUP GUARD AT THE FAST CORNER
+# Hold is repaired at FF, where only the FF delays are loaded, so the repair's setup margin
+# would be read on data paths about half as slow as at SS: in run 09 it let six hold buffers
+# (172 ps at SS) onto axi_clk_en's path, which has 117 ps inside the block at SS. Here the late
+# data paths are derated by the ratio of their SS to FF delays, so the setup slack that the
+# hold repair guards approaches that at SS. The ratio is the median over the 500 worst setup
+# endpoints at SS of their data path's delay at SS over its delay here; the SS session writes
+# the endpoints and delays (write_guard_paths). Cells and wires of late data paths are both
+# derated, since the ratio is taken over whole paths; clock paths and early paths are not, so
+# hold is timed as before.
+proc data_path_delay {path_end} {
+    set points [get_property $path_end points]
+    expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}
+}
+
+proc write_guard_paths {file_name} {
+    set file [open $file_name w]
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1] {
+        puts $file "[get_full_name [get_property $path_end endpoint]] [data_path_delay $path_end]"
+    }
+    close $file
+}
+
+proc guard_setup_at_fast_corner {file_name} {
+    set ratios {}
+    set file [open $file_name]
+    foreach line [split [read $file] \n] {
+        if {[llength $line] != 2} continue
+        lassign $line pin slow
+        set path_end [lindex [find_timing_paths -path_delay max -to [get_pins $pin]] 0]
+        if {$path_end eq ""} continue
+        set fast [data_path_delay $path_end]
+        if {$fast > 0} { lappend ratios [expr {$slow / $fast}] }
+    }
+    close $file
+    if {[llength $ratios] < 100} {
+        error "guard_setup_at_fast_corner: only [llength $ratios] of the endpoints in $file_name timed here"
+    }
+    set ratio [lindex [lsort -real $ratios] [expr {[llength $ratios] / 2}]]
+    if {$ratio < 1.2 || $ratio > 4.0} {
+        error "guard_setup_at_fast_corner: SS to FF ratio $ratio is out of range"
+    }
+    set before [worst_slack -max]
+    set_timing_derate -late -data -cell_delay -net_delay [expr {1.05 * $ratio}]
+    puts [format "guard: SS to FF ratio %.2f over %d paths; late data paths derated by %.2f; worst setup %.1f -> %.1f ps" \
+        $ratio [llength $ratios] [expr {1.05 * $ratio}] $before [worst_slack -max]]
+    return $ratio
+}
+
+# CLOCK SINKS
+# The registers and macros that a clock buffer drives, directly or through further clock
+# buffers, and the worst slack of a kind over their data inputs (setup_in, hold_in) or their
+# outputs (setup_out). Slack that no path sets reads as 1e30.
+proc clock_sinks {inst} {
+    set sinks {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set sink [$iterm getInst]
+        set master [$sink getMaster]
+        if {[$master isBlock] || [regexp {^(DFF|SDF)} [$master getName]]} {
+            lappend sinks $sink
+        } elseif {[regexp {^BUF} [$master getName]] && [[$sink findITerm Y] getNet] ne "NULL"} {
+            lappend sinks {*}[clock_sinks $sink]
+        }
+    }
+    return $sinks
+}
+
+proc sink_slack {sinks kind} {
+    set worst 1e30
+    foreach sink $sinks {
+        foreach iterm [$sink getITerms] {
+            if {[$iterm getNet] eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+            set pin_name [[$iterm getMTerm] getName]
+            if {[regexp {^(CLK|clk|rclk|wclk)$} $pin_name]} continue
+            set output [$iterm isOutputSignal]
+            if {$kind eq "setup_out" ? !$output : $output} continue
+            set value [get_property [get_pins [$sink getName]/$pin_name] [expr {$kind eq "hold_in" ? "slack_min" : "slack_max"}]]
+            if {[string is double -strict $value] && $value < $worst} { set worst $value }
+        }
+    }
+    return $worst
+}
