@@ -1,33 +1,128 @@
 source $::env(RDEC_ROOT)/flow/setup.tcl
+source $::env(RDEC_ROOT)/flow/mode_timing.tcl
 
 read_db $flow_build/5_eco_input.odb
 read_corners {SS}
 set_flow_rc
-set ::clock_tree_built 1
-read_sdc $rdec_root/constraints/rdec_func.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 
 # ROUTED PARASITICS
-# Written by eco_extract.tcl from the same wires, which this stage does not move.
+# Written by eco_extract.tcl from the same wires, which this stage does not move. The SDC
+# follows them, as at sign-off (mode_timing.tcl).
 read_spef $flow_build/eco_SS.spef
+read_mode_sdc func
 set before_setup [worst_slack -max]
 set before_tns [total_negative_slack -max]
 puts [format "eco: before %.1f ps setup, %.0f ps total" $before_setup $before_tns]
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end > $flow_build/eco_before.txt
 
-# THRESHOLD SWAP ON FAILING PATHS
-# The resizer stops with a segmentation fault when it edits this routed database with extracted
-# parasitics, so the ECO only swaps cells on failing paths to their SLVT twin. The twins share
-# the footprint and pins, so no wire moves and the database stays routed. Flip-flops, clock tree
-# cells, hold buffers and macros are left alone, so no hold path gets faster, and the SLVT share
-# stays under 30%, below the limit of 32%.
-proc slvt_twin {master_name} {
-    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $master_name -> base]} { return "" }
-    set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-    if {$twin eq "NULL" || [regexp {x1p|xp} $base]} { return "" }
-    return $twin
+# SWAPS
+# Every change in this stage is a swap to another threshold flavour of the same cell, which
+# shares its footprint and pins, so no wire moves and the database stays routed. Each swap is
+# listed with its kind in eco_swaps.txt, and the sessions at FF (eco_hold.tcl) undo any that
+# leaves less than 5 ps of hold in either mode.
+set swaps {}
+proc twin {master_name flavour} {
+    if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master_name -> base]} { return "" }
+    if {[regexp {x1p|xp} $base]} { return "" }
+    set found [[ord::get_db] findMaster ${base}_ASAP7_75t_$flavour]
+    return [expr {$found eq "NULL" ? "" : $found}]
 }
+proc flavour {inst} {
+    regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> found
+    return $found
+}
+proc swap {inst master kind} {
+    global swaps
+    set name [$inst getName]
+    if {![dict exists $swaps $name]} {
+        dict set swaps $name [list [[$inst getMaster] getName] $kind]
+    }
+    $inst swapMaster $master
+}
+proc unswap {inst} {
+    global swaps
+    set name [$inst getName]
+    $inst swapMaster [[ord::get_db] findMaster [lindex [dict get $swaps $name] 0]]
+    dict unset swaps $name
+}
+
+# MACRO CLOCKS
+# A macro whose read paths have less setup than the paths into it gets its clock buffer in a
+# faster flavour, step by step, while the worse of the two sides improves (run 09: the second
+# context regfile, -2.7 ps in and -33.8 ps out, read -14.4 and -20.5 with its BUFx8 in SLVT).
+# An earlier macro clock only adds hold on the macro's inputs; its read paths had 150 ps or
+# more of hold at FF in run 09, and the FF sessions check them.
+set macro_table [open $flow_build/eco_macro_clocks.txt w]
+puts $macro_table [format "%-20s %-40s %8s %8s %8s %8s" buffer macro in_before out_before in_after out_after]
+foreach inst [$block getInsts] {
+    if {![string match macro_clock_* [$inst getName]]} continue
+    set sinks [clock_sinks $inst]
+    set in [sink_slack $sinks setup_in]
+    set out [sink_slack $sinks setup_out]
+    set first [list $in $out]
+    foreach faster [dict get {R {L SL} L {SL} SL {}} [flavour $inst]] {
+        if {$out >= $in - 4.0} break
+        set master [twin [[$inst getMaster] getName] $faster]
+        if {$master eq ""} break
+        set old [[$inst getMaster] getName]
+        swap $inst $master macro_clock
+        set new_in [sink_slack $sinks setup_in]
+        set new_out [sink_slack $sinks setup_out]
+        if {min($new_in, $new_out) <= min($in, $out)} {
+            $inst swapMaster [$db findMaster $old]
+            if {[[$inst getMaster] getName] eq [lindex [dict get $swaps [$inst getName]] 0]} { dict unset swaps [$inst getName] }
+            break
+        }
+        set in $new_in
+        set out $new_out
+    }
+    puts $macro_table [format "%-20s %-40s %8.1f %8.1f %8.1f %8.1f" [$inst getName] [[lindex $sinks 0] getName] {*}$first $in $out]
+}
+close $macro_table
+
+# LEAVES
+# A leaf of the ungated tree whose registers end failing paths gets a slower flavour when that
+# raises the total and keeps the worst slack: a BUFx8 leaf from LVT to RVT arrived about 11 ps
+# later at SS and 4 ps later at FF on run 09's layout, with the setup of its registers 9 ps
+# better. The paths that its registers start pay the same, which the total counts.
+set leaves {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_property $path_end endpoint]
+    if {[$pin is_top_level_port]} continue
+    set register [sta::sta_to_db_inst [$pin instance]]
+    set clock_pin [$register findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf [$driver getInst]
+    if {[string match clkbuf_leaf_*_clk_regs [$leaf getName]]} { dict set leaves [$leaf getName] $leaf }
+}
+set leaf_count 0
+dict for {name inst} $leaves {
+    set slower [dict get {SL L L R R {}} [flavour $inst]]
+    if {$slower eq ""} continue
+    set master [twin [[$inst getMaster] getName] $slower]
+    if {$master eq ""} continue
+    set wns [worst_slack -max]
+    set tns [total_negative_slack -max]
+    swap $inst $master leaf
+    if {[total_negative_slack -max] > $tns + 1.0 && [worst_slack -max] >= $wns - 0.1} {
+        incr leaf_count
+    } else {
+        unswap $inst
+    }
+}
+puts [format "eco: %d of %d leaves slower, %.1f ps setup, %.0f ps total" $leaf_count [dict size $leaves] \
+    [worst_slack -max] [total_negative_slack -max]]
+
+# THRESHOLD SWAP ON FAILING PATHS
+# The cells on failing paths are swapped to their SLVT twin, round by round, while the SLVT
+# share stays under 30%, below the limit of 32%. Flip-flops, clock tree cells and macros are
+# left alone. Hold buffers are swapped too (run 09: six on axi_clk_en's path cost 172 ps at SS
+# and left 42.6 ps of hold at FF; in SLVT they cost 106 ps and left 25.0 ps), and like every
+# other swap are undone at FF where hold would fall under 5 ps.
 proc slvt_count {} {
     set slvt 0
     set cells 0
@@ -40,7 +135,6 @@ proc slvt_count {} {
     return [list $slvt $cells]
 }
 
-set swapped {}
 lassign [slvt_count] slvt cells
 for {set round 1} {$round <= 20} {incr round} {
     if {[worst_slack -max] >= 0} break
@@ -53,36 +147,35 @@ for {set round 1} {$round <= 20} {incr round} {
             set inst [$block findInst [string range $pin_name 0 [expr {$cut - 1}]]]
             if {$inst eq "NULL" || [dict exists $candidates [$inst getName]]} continue
             set name [$inst getName]
-            if {[regexp {^(clkbuf|delaybuf|macro_clock|hold|scan_en)} $name] || [string match *_delay_* $name]} continue
+            if {[regexp {^(clkbuf|delaybuf|macro_clock|scan_en)} $name] || [string match *_delay_* $name]} continue
             if {[regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} continue
             set clock_cell 0
             foreach iterm [$inst getITerms] {
                 if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_cell 1 }
             }
-            if {$clock_cell} continue
-            set twin [slvt_twin [[$inst getMaster] getName]]
-            if {$twin ne ""} { dict set candidates $name [list $inst $twin] }
+            if {$clock_cell || [flavour $inst] eq "SL"} continue
+            set master [twin [[$inst getMaster] getName] SL]
+            if {$master ne ""} { dict set candidates $name [list $inst $master] }
         }
     }
     if {[dict size $candidates] == 0} break
     set room [expr {int(0.30 * $cells) - $slvt}]
     if {$room <= 0} break
     foreach {name entry} [lrange $candidates 0 [expr {2 * $room - 1}]] {
-        lassign $entry inst twin
-        dict set swapped $name [[$inst getMaster] getName]
-        $inst swapMaster $twin
+        lassign $entry inst master
+        swap $inst $master [expr {[string match hold* $name] ? "hold" : "path"}]
         incr slvt
     }
     puts [format "eco: round %d swapped %d cells, %.1f ps setup, %.0f ps total" $round \
         [expr {min([dict size $candidates], $room)}] [worst_slack -max] [total_negative_slack -max]]
 }
 
-file delete $flow_build/eco_SS.spef
-write_db $flow_build/5_eco.odb
+write_db $flow_build/5_eco_setup.odb
 
 set table [open $flow_build/eco_swaps.txt w]
-dict for {name master} $swapped {
-    puts $table "$name $master [[[$block findInst $name] getMaster] getName]"
+dict for {name entry} $swaps {
+    lassign $entry old kind
+    puts $table "$name $old [[[$block findInst $name] getMaster] getName] $kind"
 }
 close $table
 
@@ -91,7 +184,9 @@ puts $summary [format "before_worst_slack_ps %.1f" $before_setup]
 puts $summary [format "before_tns_ps %.0f" $before_tns]
 puts $summary [format "worst_slack_ps %.1f" [worst_slack -max]]
 puts $summary [format "tns_ps %.0f" [total_negative_slack -max]]
-puts $summary "swapped_cells [dict size $swapped]"
+foreach kind {macro_clock leaf path hold} {
+    puts $summary "swapped_$kind [llength [lsearch -all -index 1 [dict values $swaps] $kind]]"
+}
 puts $summary [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
 close $summary
 puts [exec cat $flow_build/eco_summary.txt]
