@@ -13,7 +13,7 @@ estimate_parasitics -global_routing
 # Shift hold misses sit on the input ports, whose budget counts from the mean arrival of
 # scan_clk, and on the scan inputs between neighbours in a chain. The shift period leaves every
 # path ample setup, so this session cannot see what a buffer costs in functional mode. The
-# register inputs that the functional session found within 30 ps of setup at its derated
+# register inputs that the functional session found within 40 ps of setup at its derated
 # delays (grt_setup_critical.txt) are therefore left out of this repair: their hold in shift
 # mode is that of functional mode, which grt_fast.tcl repaired with its setup guard, since
 # both modes clock them from the same tree and drive them from the same input delays.

@@ -37,7 +37,8 @@ proc read_mode_sdc {mode} {
 # (172 ps at SS) onto axi_clk_en's path, which has 117 ps inside the block at SS. Here the late
 # data paths are derated by the ratio of their SS to FF delays, so the setup slack that the
 # hold repair guards approaches that at SS. The ratio is the median over the 500 worst setup
-# endpoints at SS of their data path's delay at SS over its delay here; the SS session writes
+# register inputs on clk at SS of their data path's delay at SS over its delay here (ports,
+# which carry their budgets, and the resets' bounds are left out); the SS session writes
 # the endpoints and delays (write_guard_paths). Cells and wires of late data paths are both
 # derated, since the ratio is taken over whole paths; clock paths and early paths are not, so
 # hold is timed as before.
@@ -49,7 +50,10 @@ proc data_path_delay {path_end} {
 proc write_guard_paths {file_name} {
     set file [open $file_name w]
     foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1] {
-        puts $file "[get_full_name [get_property $path_end endpoint]] [data_path_delay $path_end]"
+        set pin [get_property $path_end endpoint]
+        set clock [$path_end target_clk]
+        if {[$pin is_top_level_port] || $clock eq "NULL" || [get_name $clock] ne "clk"} continue
+        puts $file "[get_full_name $pin] [data_path_delay $path_end]"
     }
     close $file
 }
@@ -60,7 +64,9 @@ proc guard_setup_at_fast_corner {file_name} {
     foreach line [split [read $file] \n] {
         if {[llength $line] != 2} continue
         lassign $line pin slow
-        set path_end [lindex [find_timing_paths -path_delay max -to [get_pins $pin]] 0]
+        set pins [get_pins -quiet $pin]
+        if {[llength $pins] != 1} continue
+        set path_end [lindex [find_timing_paths -path_delay max -to $pins] 0]
         if {$path_end eq ""} continue
         set fast [data_path_delay $path_end]
         if {$fast > 0} { lappend ratios [expr {$slow / $fast}] }
