@@ -33,14 +33,15 @@ early: $(PLACE_ODB)
 ci:
 	@mkdir -p build/ci
 	@passed=0; failed=0; \
-	( $(MAKE) --no-print-directory function > build/ci/function.log 2>&1; echo $$? > build/ci/function.status ) & \
+	( $(MAKE) --no-print-directory function > build/ci/function.log 2>&1; echo $$? > build/ci/function.status; \
+	  echo "function ended $$(date -u +%T)" >> build/ci/function.log ) & \
 	function_job=$$!; \
 	for step in model-test place check-place check-floorplan early; do \
-	  echo "=== $$step"; \
+	  echo "=== $$step (start $$(date -u +%T))"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	wait $$function_job; \
-	echo "=== function"; cat build/ci/function.log; \
+	echo "=== function (joined $$(date -u +%T))"; cat build/ci/function.log; \
 	if [ "$$(cat build/ci/function.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: function failed"; fi; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0

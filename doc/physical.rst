@@ -461,9 +461,24 @@ Routing
 ~~~~~~~
 
 ``make grt`` routes globally on M2 to M7 (clock nets on M4 to M7) with an adjustment of 0.25, repairs design rules and timing with the routed wires at SS, and legalizes the changed cells with an incremental route (``flow/grt.tcl``).
-A second session loads only FF and repairs hold in functional mode, keeping 20 ps of setup margin at FF (``flow/grt_fast.tcl``), and a third loads FF with the shift SDC and repairs hold in shift mode (``flow/grt_shift.tcl``).
+Before the repair, each leaf of the ungated tree whose registers end paths more than 10 ps short gets one ``BUFx12`` delay buffer (about 21 ps at SS) ahead of it, when the paths that its registers start keep 40 ps after it and their inputs have 30 ps of hold at SS; ``grt_skew.txt`` lists every such leaf, delayed or not.
+In run 09 the failing setup endpoints at sign-off sat on 170 leaves, and on most of them the paths that the registers start had 150 to 250 ps to spare.
+A second session loads only FF and repairs hold in functional mode (``flow/grt_fast.tcl``), and a third loads FF with the shift SDC and repairs hold in shift mode (``flow/grt_shift.tcl``).
+The sessions share ``flow/mode_timing.tcl``, which does three things that the stock steps do not.
+
+* Each session reads its SDC only once the wires are estimated.
+  The port budgets count from the register nearest the mean clock arrival, which ``at_mean_arrival`` chooses when the SDC is read; sign-off reads its parasitics first.
+  Read before, the choice fell on another register, and one AXI input's hold in shift mode read -10.9 ps instead of sign-off's -1.5 ps on run 09's layout; the ECO's view of setup was 14 ps better than sign-off's there.
+* In shift mode ``scan_en`` at 1 also holds every clock gate's test enable at 1, and OpenSTA then passes no rising edge through the gate, so the registers behind the 13 gates went untimed in the flow's shift session, while sign-off times them.
+  Run 09's global-route database shows the AXI address inputs untimed there; sign-off then found 15 of them 1.5 ps short.
+  The shift session holds the flip-flops' scan enables at 1 instead of the port, and leaves the gates' test enables free with their paths from ``scan_en`` untimed, since they are constant in the mode.
+  The sign-off constraints are unchanged.
+* The FF session cannot see SS setup, so its hold repair used to guard setup on FF delays only; in run 09 that let six hold buffers (172 ps at SS) onto ``axi_clk_en``'s path, whose port budget leaves about 117 ps inside the block at SS.
+  The FF session now derates its late data paths (cells and wires, not clocks and not early paths) by the median ratio of the SS to FF data path delays over the 500 worst register inputs on ``clk`` at SS, which the SS session writes, and the hold repair keeps 25 ps of that derated setup.
+  On a trial with run 09's global-route database the ratio was 1.64 and the worst derated slack read -65.5 ps against -110.3 ps at SS, hence the 25 ps.
+  The shift session leaves the register inputs within 40 ps of that derated setup (``grt_setup_critical.txt``) to the functional repair, since both modes clock them from the same tree and drive them from the same input delays, and its own margin is 20 ps like the functional one.
+
 Up to run 07 the flow never repaired shift hold, and sign-off found 159 endpoints short at FF in that mode, the AXI address inputs among them.
-The shift hold buffers sit on input ports and scan inputs, whose functional setup has hundreds of picoseconds to spare, and the sign-off run reads what they cost.
 ``make route`` first builds the scan enable tree (``flow/scan_enable_tree.tcl``).
 Both modes hold ``scan_en`` by case analysis, so no repair sees its net, and the port buffer drives all 9,727 scan flip-flops and the 13 clock gates' test enables.
 With the case lifted, ``repair_design`` ran for over seven minutes on that net without a result, so the script builds the tree itself from the leaves up.
@@ -472,11 +487,19 @@ The leaves are grouped the same way by at most four under ``BUFx12`` buffers, an
 Run 07's tree had one ``BUFx16f`` driving 20 branch buffers across the die, and its root net reached them with 0.66 ns of slew against the limit of 0.32 ns.
 On run 07's routed placement the new tree has 512 leaves and five levels above them, and its worst input slew is 150 ps at SS with wires estimated from placement.
 It then runs the detailed router on M2 to M7, checks antennas and repairs them with jumpers where needed, since the kit has no diode cell (``flow/drt.tcl``).
-``make eco`` (``flow/eco.tcl``) takes the routed database, extracts its wires at SS with the platform's extraction rules (the same figures as sign-off's parasitics: -93.8 ps and -93.6 ns on run 07, against sign-off's -93.8 ps and -93.7 ns) and swaps the cells on failing setup paths to their SLVT twins, in up to eight rounds, while the SLVT share stays under 30%.
-The twins share the footprint and pins, so no wire moves and the database stays routed.
-Flip-flops, clock tree cells, hold buffers and macros keep their flavour, so no hold path gets faster.
-The resizer's own setup repair was tried first on run 07's routed database with the extracted parasitics, and it stopped with a segmentation fault at its first move in each of four tries (with and without an incremental global route, and without pin swaps), so it is not used after routing.
-On run 07's routed database the swap ECO took the worst setup slack from -93.8 to -91.4 ps and the total from -93.6 to -62.0 ns, with 3,556 cells swapped; the worst paths already ran on SLVT cells.
+``make eco`` (``flow/eco_extract.tcl``, ``flow/eco.tcl``, ``flow/eco_hold.tcl``) takes the routed database and extracts its wires with the platform's extraction rules, which have a single model, so the same parasitics serve SS and FF (sign-off's three SPEF files are identical too).
+Every change in the stage swaps a cell to another threshold flavour of itself, which shares its footprint and pins, so no wire moves and the database stays routed.
+At SS, in order:
+
+* each macro whose read paths have less setup than the paths into it gets its clock buffer in a faster flavour while the worse side improves (``eco_macro_clocks.txt``);
+* each leaf of the ungated tree whose registers end failing paths gets a slower flavour (LVT to RVT, about 11 ps later at SS and 4 ps at FF) when that raises the total negative slack and keeps the worst;
+* the cells on failing paths, hold buffers among them, go to their SLVT twins round by round while the SLVT share stays under 30%; flip-flops, clock gates and macros keep their flavour.
+
+Then one session at FF for each mode undoes, round by round, any swap that leaves less than 5 ps of hold through its output, or for a clock buffer on its registers' inputs, one swap per failing endpoint at a time (``eco_undone_func.txt``, ``eco_undone_shift.txt``).
+``eco_swaps.txt`` lists every swap with its kind, and ``eco_summary.txt`` the counts and slacks.
+On run 09's routed database the stage took setup at SS from -100.0 ps (total -19.9 ns) to -20.8 ps (-0.39 ns) with 193 leaves, one macro clock buffer, 1,001 path cells and 7 hold buffers swapped, and the FF sessions undid none (hold 6.5 ps in functional mode, -0.9 ps in shift mode, the latter on the AXI inputs that the new shift session at global route times).
+The resizer's own setup repair on the routed database, with the extracted parasitics and an incremental global route, stopped with a segmentation fault in each of four tries on run 07.
+Tried again on run 09's routed database with the same OpenROAD, it stopped with GRT-0013 at its first buffer removal; without buffer removal it ran, but after 786 iterations in about 25 minutes the worst slack stood at -58.5 ps against -86.2 ps before, and it is not used.
 ``make final`` fills the rows with decaps and fillers and writes ``6_final.odb``, ``6_final.v`` and ``6_final.def`` (``flow/final.tcl``), and ``make gds`` streams the DEF with the flow's klayout merge and the platform's layer map.
 The macros have no layout in the kit and stay empty cells in the GDS.
 The keep-out's routing obstructions stay in ``6_final.odb`` but leave the DEF that the GDS is streamed from.
