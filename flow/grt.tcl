@@ -44,14 +44,13 @@ set delayed 0
 foreach entry $skewed {
     lassign $entry inst setup_in setup_out hold_in delay
     if {$delay} {
-        set leaf_input [get_pins [$inst getName]/A]
-        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets -of_objects $leaf_input] -load_pins $leaf_input \
-            -buffer_name [$inst getName]_skew
+        delay_ahead $inst BUFx12_ASAP7_75t_L [$inst getName]_skew
         incr delayed
     }
     puts $table [format "%-32s %8.1f %8.1f %8.1f %8s" [$inst getName] $setup_in $setup_out $hold_in [expr {$delay ? "yes" : "no"}]]
 }
 close $table
+global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/grt_congestion_skew.rpt
 estimate_parasitics -global_routing

@@ -120,3 +120,27 @@ proc sink_slack {sinks kind} {
     }
     return $worst
 }
+
+# DELAY BUFFER AHEAD OF A CLOCK BUFFER
+# A buffer of the given master between a clock buffer's input and the net that fed it, placed
+# on the clock buffer for the next legalization. insert_buffer was not used here: in the
+# global-route session it stopped with a floating-point exception in the detailed placer's
+# legal-position search (dpl::Opendp::pointOffMacro) at the first leaf.
+proc delay_ahead {inst master_name name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} { error "delay_ahead: no master $master_name" }
+    set input [$inst findITerm A]
+    set feed [$input getNet]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    return $buffer
+}
