@@ -255,7 +255,8 @@ signoff:
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); results="$$results$$step: passed\n"; \
-	  else failed=$$((failed + 1)); results="$$results$$step: FAILED\n"; echo "signoff: $$step failed"; fi; \
+	  else failed=$$((failed + 1)); results="$$results$$step: FAILED\n"; echo "signoff: $$step failed"; \
+	    if [ $$step = gds ]; then results="$$results(the steps after gds were not run: they would read an older database)\n"; break; fi; fi; \
 	done; \
 	echo "==="; printf "$$results"; \
 	echo "signoff: $$passed passed, $$failed failed"; \
