@@ -461,7 +461,8 @@ Routing
 ~~~~~~~
 
 ``make grt`` routes globally on M2 to M7 (clock nets on M4 to M7) with an adjustment of 0.25, repairs design rules and timing with the routed wires at SS, and legalizes the changed cells with an incremental route (``flow/grt.tcl``).
-Before the repair, each leaf of the ungated tree whose registers end paths more than 10 ps short gets one ``BUFx12`` delay buffer (about 21 ps at SS) ahead of it, when the paths that its registers start keep 40 ps after it and their inputs have 30 ps of hold at SS; ``grt_skew.txt`` lists every such leaf, delayed or not.
+Before it, a session of its own (``flow/grt_skew.tcl``, wires estimated from placement as in the tree stage) gives each leaf of the ungated tree whose registers end paths more than 10 ps short one ``BUFx12`` delay buffer (about 21 ps at SS) ahead of it, when the paths that its registers start keep 40 ps after it and their inputs have 30 ps of hold at SS; ``grt_skew.txt`` lists every such leaf, delayed or not.
+The buffers are made and connected by odb and legalized by the detailed placer: ``insert_buffer`` stopped the global-route session with a floating-point exception in the placer's legal-position search, and buffers made by odb inside that session left its parasitics inconsistent (EST-0104 at the next ``repair_design``).
 In run 09 the failing setup endpoints at sign-off sat on 170 leaves, and on most of them the paths that the registers start had 150 to 250 ps to spare.
 A second session loads only FF and repairs hold in functional mode (``flow/grt_fast.tcl``), and a third loads FF with the shift SDC and repairs hold in shift mode (``flow/grt_shift.tcl``).
 The sessions share ``flow/mode_timing.tcl``, which does three things that the stock steps do not.

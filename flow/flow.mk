@@ -154,7 +154,7 @@ $(FLOW_STAMPS)/cts.hash: flow-force $(PLACE_ODB)
 	$(call content_stamp,$(PLACE_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl cts.tcl cts_repair.tcl) $(RDEC_ROOT)/constraints/rdec_func.sdc,$(RDEC_DONT_USE))
 
 $(FLOW_STAMPS)/grt.hash: flow-force $(CTS_ODB)
-	$(call content_stamp,$(CTS_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl mode_timing.tcl grt.tcl grt_fast.tcl grt_shift.tcl) \
+	$(call content_stamp,$(CTS_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl mode_timing.tcl grt_skew.tcl grt.tcl grt_fast.tcl grt_shift.tcl) \
 	  $(RDEC_ROOT)/constraints/rdec_func.sdc $(RDEC_ROOT)/constraints/rdec_shift.sdc,$(RDEC_DONT_USE))
 
 $(FLOW_STAMPS)/route.hash: flow-force $(GRT_ODB)
@@ -174,10 +174,11 @@ $(CTS_ODB): $(FLOW_STAMPS)/cts.hash
 	$(call flow_stage,cts_repair)
 	test -f $@
 
-# Global routing with repair at SS, then hold repair at FF in sessions of their own, one for
-# each mode.
+# Leaf delays for useful skew, global routing with repair at SS, then hold repair at FF in
+# sessions of their own, one for each mode.
 $(GRT_ODB): $(FLOW_STAMPS)/grt.hash
-	rm -f $(FLOW_BUILD)/5_grt_slow.odb $(FLOW_BUILD)/5_grt_fast.odb
+	rm -f $(FLOW_BUILD)/5_grt_skew.odb $(FLOW_BUILD)/5_grt_slow.odb $(FLOW_BUILD)/5_grt_fast.odb
+	$(call flow_stage,grt_skew)
 	$(call flow_stage,grt)
 	$(call flow_stage,grt_fast)
 	$(call flow_stage,grt_shift)

@@ -1,7 +1,7 @@
 source $::env(RDEC_ROOT)/flow/setup.tcl
 source $::env(RDEC_ROOT)/flow/mode_timing.tcl
 
-read_db $flow_build/5_cts.odb
+read_db $flow_build/5_grt_skew.odb
 read_corners {SS}
 set_flow_rc
 set_wire_rc -clock -layer M5
@@ -15,46 +15,6 @@ global_route -congestion_iterations 50 -congestion_report_file $flow_build/grt_c
 estimate_parasitics -global_routing
 read_mode_sdc func
 puts [format "grt: after routing %.0f ps setup, %.0f ps hold" [worst_slack -max] [worst_slack -min]]
-
-# USEFUL SKEW ON LEAVES
-# In run 09 the failing setup endpoints at sign-off sat on 170 leaves of clk, and on most of
-# them the paths that their registers start had 150 to 250 ps to spare (the entropy decoder's
-# neighbour columns, 332 ps at SS against a mean of 385). Each leaf of the ungated tree
-# (clkbuf_leaf_*_clk_regs) whose registers end paths more than 10 ps short gets one delay
-# buffer ahead of it (BUFx12, about 21 ps at SS) when the paths that they start keep 40 ps
-# after it and their inputs have 30 ps of hold at SS before it. The buffer costs about 9 ps of
-# hold at FF, which the hold repair at FF restores where setup allows (grt_fast.tcl). The
-# repair that follows sees the new arrivals. Every leaf with a register more than 10 ps short
-# is listed in grt_skew.txt, delayed or not.
-set skewed {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_*_clk_regs [$inst getName]]} continue
-    set sinks [clock_sinks $inst]
-    if {[llength $sinks] == 0} continue
-    set setup_in [sink_slack $sinks setup_in]
-    set setup_out [sink_slack $sinks setup_out]
-    if {$setup_in >= -10.0} continue
-    set hold_in [sink_slack $sinks hold_in]
-    lappend skewed [list $inst $setup_in $setup_out $hold_in [expr {$setup_out > 61.0 && $hold_in > 30.0}]]
-}
-global_route -start_incremental
-set table [open $flow_build/grt_skew.txt w]
-puts $table [format "%-32s %8s %8s %8s %8s" leaf setup_in setup_out hold_in delayed]
-set delayed 0
-foreach entry $skewed {
-    lassign $entry inst setup_in setup_out hold_in delay
-    if {$delay} {
-        delay_ahead $inst BUFx12_ASAP7_75t_L [$inst getName]_skew
-        incr delayed
-    }
-    puts $table [format "%-32s %8.1f %8.1f %8.1f %8s" [$inst getName] $setup_in $setup_out $hold_in [expr {$delay ? "yes" : "no"}]]
-}
-close $table
-global_connect
-detailed_placement
-global_route -end_incremental -congestion_report_file $flow_build/grt_congestion_skew.rpt
-estimate_parasitics -global_routing
-puts [format "grt: %d of %d leaves delayed, %.0f ps setup, %.0f ps hold" $delayed [llength $skewed] [worst_slack -max] [worst_slack -min]]
 
 # REPAIR WITH ROUTED WIRES
 # Setup and hold at SS; hold at FF follows in grt_fast.tcl, a session of its own.
