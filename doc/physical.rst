@@ -493,10 +493,13 @@ Every change in the stage swaps a cell to another threshold flavour of itself, w
 At SS, in order:
 
 * each macro whose read paths have less setup than the paths into it gets its clock buffer in a faster flavour while the worse side improves (``eco_macro_clocks.txt``);
-* each leaf of the ungated tree whose registers end failing paths gets a slower flavour (LVT to RVT, about 11 ps later at SS and 4 ps at FF) when that raises the total negative slack and keeps the worst;
+* each leaf of the ungated tree whose registers end failing paths gets a slower flavour (LVT to RVT, about 11 ps later at SS and 4 ps at FF) when that raises the total negative slack and keeps the worst, and then so does the delay buffer that global routing put ahead of it, if any;
 * the cells on failing paths, hold buffers among them, go to their SLVT twins round by round while the SLVT share stays under 30%; flip-flops, clock gates and macros keep their flavour.
 
 Then one session at FF for each mode undoes, round by round, any swap that leaves less than 5 ps of hold through its output, or for a clock buffer on its registers' inputs, one swap per failing endpoint at a time (``eco_undone_func.txt``, ``eco_undone_shift.txt``).
+Each session then mends the hold that the global route's estimate left and the extracted wires miss: each endpoint under 0.5 ps gets one data cell on its worst hold path slowed by a flavour step (SLVT to LVT, LVT to RVT), nearest the endpoint first, in up to three rounds (``eco_slowed_func.txt``, ``eco_slowed_shift.txt``).
+No cell is slowed whose output has less than 60 ps of functional setup on late data paths derated towards SS as at global route (``eco_setup_tight.txt``, written by the functional session).
+Run 10 ended its ECO with one such endpoint, a coefficient buffer macro's write data at -1.35 ps at FF in both modes, where the global-route sessions at FF had left no endpoint under 19.0 ps.
 ``eco_swaps.txt`` lists every swap with its kind, and ``eco_summary.txt`` the counts and slacks.
 On run 09's routed database the stage took setup at SS from -100.0 ps (total -19.9 ns) to -20.8 ps (-0.39 ns) with 193 leaves, one macro clock buffer, 1,001 path cells and 7 hold buffers swapped, and the FF sessions undid none (hold 6.5 ps in functional mode, -0.9 ps in shift mode, the latter on the AXI inputs that the new shift session at global route times).
 The resizer's own setup repair on the routed database, with the extracted parasitics and an incremental global route, stopped with a segmentation fault in each of four tries on run 07.

@@ -1,5 +1,6 @@
 source $::env(RDEC_ROOT)/flow/setup.tcl
 source $::env(RDEC_ROOT)/flow/mode_timing.tcl
+source $::env(RDEC_ROOT)/flow/eco_common.tcl
 
 read_db $flow_build/5_eco_input.odb
 read_corners {SS}
@@ -23,16 +24,6 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format
 # listed with its kind in eco_swaps.txt, and the sessions at FF (eco_hold.tcl) undo any that
 # leaves less than 5 ps of hold in either mode.
 set swaps {}
-proc twin {master_name flavour} {
-    if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master_name -> base]} { return "" }
-    if {[regexp {x1p|xp} $base]} { return "" }
-    set found [[ord::get_db] findMaster ${base}_ASAP7_75t_$flavour]
-    return [expr {$found eq "NULL" ? "" : $found}]
-}
-proc flavour {inst} {
-    regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> found
-    return $found
-}
 proc swap {inst master kind} {
     global swaps
     set name [$inst getName]
@@ -99,22 +90,31 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -en
     set leaf [$driver getInst]
     if {[string match clkbuf_leaf_*_clk_regs [$leaf getName]]} { dict set leaves [$leaf getName] $leaf }
 }
+# The delay buffer that global routing put ahead of a leaf (grt_skew.tcl) feeds that leaf alone,
+# so it is tried the same way after the leaf.
 set leaf_count 0
-dict for {name inst} $leaves {
-    set slower [dict get {SL L L R R {}} [flavour $inst]]
-    if {$slower eq ""} continue
-    set master [twin [[$inst getMaster] getName] $slower]
-    if {$master eq ""} continue
-    set wns [worst_slack -max]
-    set tns [total_negative_slack -max]
-    swap $inst $master leaf
-    if {[total_negative_slack -max] > $tns + 1.0 && [worst_slack -max] >= $wns - 0.1} {
-        incr leaf_count
-    } else {
-        unswap $inst
+dict for {name leaf} $leaves {
+    set tried [list $leaf]
+    set feed [[$leaf findITerm A] getNet]
+    if {$feed ne "NULL" && [$feed getFirstOutput] ne "NULL" && [[[$feed getFirstOutput] getInst] getName] eq "${name}_skew"} {
+        lappend tried [[$feed getFirstOutput] getInst]
+    }
+    foreach inst $tried {
+        set slower [dict get {SL L L R R {}} [flavour $inst]]
+        if {$slower eq ""} continue
+        set master [twin [[$inst getMaster] getName] $slower]
+        if {$master eq ""} continue
+        set wns [worst_slack -max]
+        set tns [total_negative_slack -max]
+        swap $inst $master leaf
+        if {[total_negative_slack -max] > $tns + 1.0 && [worst_slack -max] >= $wns - 0.1} {
+            incr leaf_count
+        } else {
+            unswap $inst
+        }
     }
 }
-puts [format "eco: %d of %d leaves slower, %.1f ps setup, %.0f ps total" $leaf_count [dict size $leaves] \
+puts [format "eco: %d leaves and delay buffers slower, of %d leaves, %.1f ps setup, %.0f ps total" $leaf_count [dict size $leaves] \
     [worst_slack -max] [total_negative_slack -max]]
 
 # THRESHOLD SWAP ON FAILING PATHS

@@ -1,9 +1,12 @@
 source $::env(RDEC_ROOT)/flow/setup.tcl
 source $::env(RDEC_ROOT)/flow/mode_timing.tcl
+source $::env(RDEC_ROOT)/flow/eco_common.tcl
 
-# HOLD GUARD OF THE ECO AT FF
+# HOLD AT FF AFTER THE ECO
 # One session a mode (ECO_MODE func, then shift), each reading the database that the one
 # before wrote. The extraction rules have a single model, so the SS extraction serves FF too.
+# Each session undoes the setup swaps that cost hold, and then slows a cell on each path that
+# routing left short of hold.
 set mode $::env(ECO_MODE)
 read_db $::env(ECO_INPUT)
 read_corners {FF}
@@ -72,11 +75,72 @@ for {set round 1} {$round <= 50} {incr round} {
     puts [format "eco_hold: round %d undid %d swaps, worst hold %.1f ps" $round [dict size $ends] [worst_slack -min]]
 }
 
+# HOLD MISSES FROM ROUTING
+# Hold that the global-route estimate left and the extracted wires miss (run 10: -1.4 ps at FF
+# in both modes, where the FF sessions at global route had left 19.0 ps or more) is mended by
+# flavour too: each endpoint under 0.5 ps gets one data cell on its worst hold path slowed by a
+# step (SLVT to LVT, LVT to RVT), nearest the endpoint first, in up to 3 rounds. A cell is not
+# slowed where its functional setup is tight: the functional session lists every cell whose
+# output has less than 60 ps of setup on late data paths derated towards SS (mode_timing.tcl),
+# and both sessions leave those alone, since a step costs a few picoseconds at SS.
+set tight_file $flow_build/eco_setup_tight.txt
+if {$mode eq "func"} {
+    guard_setup_at_fast_corner $flow_build/grt_guard_paths.txt
+    set tight [open $tight_file w]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![regexp {_ASAP7_75t_(L|SL)$} [$master getName]]} continue
+        set output ""
+        foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm } }
+        if {$output eq ""} continue
+        set value [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] slack_max]
+        if {[string is double -strict $value] && $value < 60.0} { puts $tight [$inst getName] }
+    }
+    close $tight
+}
+set tight {}
+set file [open $tight_file]
+foreach name [split [string trim [read $file]] \n] { dict set tight $name 1 }
+close $file
+
+set slowed {}
+for {set round 1} {$round <= 3} {incr round} {
+    set misses [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0.5]
+    if {[llength $misses] == 0} break
+    set count 0
+    foreach path_end $misses {
+        set points [lreverse [get_property $path_end points]]
+        foreach point [lrange $points 1 end-1] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set pin_name [get_full_name $pin]
+            set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+            if {$inst eq "NULL" || [dict exists $tight [$inst getName]]} continue
+            set master_name [[$inst getMaster] getName]
+            if {[regexp {^(DFF|SDF|ICG)} $master_name] || [regexp {^(clkbuf|delaybuf|macro_clock)} [$inst getName]]} continue
+            set slower [dict get {SL L L R R {}} [flavour $inst]]
+            if {$slower eq ""} continue
+            set master [twin $master_name $slower]
+            if {$master eq ""} continue
+            $inst swapMaster $master
+            lappend slowed [list [$inst getName] $master_name [$master getName] [get_full_name [get_property $path_end endpoint]]]
+            incr count
+            break
+        }
+    }
+    puts [format "eco_hold: hold round %d slowed %d cells for %d misses, worst hold %.1f ps" $round $count [llength $misses] [worst_slack -min]]
+    if {$count == 0} break
+}
+set table [open $flow_build/eco_slowed_$mode.txt w]
+foreach entry $slowed { puts $table [join $entry " "] }
+close $table
+
 set table [open $flow_build/eco_undone_$mode.txt w]
 foreach entry $undone { puts $table [format "%s %s %s %.1f" {*}$entry] }
 close $table
 set file [open $flow_build/eco_summary.txt a]
 puts $file [format "undone_%s %d" $mode [llength $undone]]
+puts $file [format "slowed_%s %d" $mode [llength $slowed]]
 puts $file [format "worst_hold_%s_ps %.1f" $mode [worst_slack -min]]
 close $file
 puts "eco_hold: $mode, [llength $undone] swaps undone, worst hold [format %.1f [worst_slack -min]] ps"
