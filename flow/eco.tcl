@@ -44,34 +44,39 @@ proc unswap {inst} {
 # faster flavour, step by step, while the worse of the two sides improves (run 09: the second
 # context regfile, -2.7 ps in and -33.8 ps out, read -14.4 and -20.5 with its BUFx8 in SLVT).
 # An earlier macro clock only adds hold on the macro's inputs; its read paths had 150 ps or
-# more of hold at FF in run 09, and the FF sessions check them.
-set macro_table [open $flow_build/eco_macro_clocks.txt w]
-puts $macro_table [format "%-20s %-40s %8s %8s %8s %8s" buffer macro in_before out_before in_after out_after]
-foreach inst [$block getInsts] {
-    if {![string match macro_clock_* [$inst getName]]} continue
-    set sinks [clock_sinks $inst]
-    set in [sink_slack $sinks setup_in]
-    set out [sink_slack $sinks setup_out]
-    set first [list $in $out]
-    foreach faster [dict get {R {L SL} L {SL} SL {}} [flavour $inst]] {
-        if {$out >= $in - 4.0} break
-        set master [twin [[$inst getMaster] getName] $faster]
-        if {$master eq ""} break
-        set old [[$inst getMaster] getName]
-        swap $inst $master macro_clock
-        set new_in [sink_slack $sinks setup_in]
-        set new_out [sink_slack $sinks setup_out]
-        if {min($new_in, $new_out) <= min($in, $out)} {
-            $inst swapMaster [$db findMaster $old]
-            if {[[$inst getMaster] getName] eq [lindex [dict get $swaps [$inst getName]] 0]} { dict unset swaps [$inst getName] }
-            break
+# more of hold at FF in run 09, and the FF sessions check them. The step runs before the other
+# swaps and again after them, since they change both sides: in run 10 the second regfile read
+# -25.3 ps in and -34.3 ps out before them, and +8.5 and -25.6 ps after.
+proc balance_macro_clocks {pass table} {
+    global db swaps
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match macro_clock_* [$inst getName]]} continue
+        set sinks [clock_sinks $inst]
+        set in [sink_slack $sinks setup_in]
+        set out [sink_slack $sinks setup_out]
+        set first [list $in $out]
+        foreach faster [dict get {R {L SL} L {SL} SL {}} [flavour $inst]] {
+            if {$out >= $in - 4.0} break
+            set master [twin [[$inst getMaster] getName] $faster]
+            if {$master eq ""} break
+            set old [[$inst getMaster] getName]
+            swap $inst $master macro_clock
+            set new_in [sink_slack $sinks setup_in]
+            set new_out [sink_slack $sinks setup_out]
+            if {min($new_in, $new_out) <= min($in, $out)} {
+                $inst swapMaster [$db findMaster $old]
+                if {[[$inst getMaster] getName] eq [lindex [dict get $swaps [$inst getName]] 0]} { dict unset swaps [$inst getName] }
+                break
+            }
+            set in $new_in
+            set out $new_out
         }
-        set in $new_in
-        set out $new_out
+        puts $table [format "%-8s %-20s %-40s %8.1f %8.1f %8.1f %8.1f" $pass [$inst getName] [[lindex $sinks 0] getName] {*}$first $in $out]
     }
-    puts $macro_table [format "%-20s %-40s %8.1f %8.1f %8.1f %8.1f" [$inst getName] [[lindex $sinks 0] getName] {*}$first $in $out]
 }
-close $macro_table
+set macro_table [open $flow_build/eco_macro_clocks.txt w]
+puts $macro_table [format "%-8s %-20s %-40s %8s %8s %8s %8s" pass buffer macro in_before out_before in_after out_after]
+balance_macro_clocks first $macro_table
 
 # LEAVES
 # A leaf of the ungated tree whose registers end failing paths gets a slower flavour when that
@@ -169,6 +174,10 @@ for {set round 1} {$round <= 20} {incr round} {
     puts [format "eco: round %d swapped %d cells, %.1f ps setup, %.0f ps total" $round \
         [expr {min([dict size $candidates], $room)}] [worst_slack -max] [total_negative_slack -max]]
 }
+
+balance_macro_clocks last $macro_table
+close $macro_table
+puts [format "eco: after the last macro clock step %.1f ps setup, %.0f ps total" [worst_slack -max] [total_negative_slack -max]]
 
 write_db $flow_build/5_eco_setup.odb
 
