@@ -492,7 +492,7 @@ It then runs the detailed router on M2 to M7, checks antennas and repairs them w
 Every change in the stage swaps a cell to another threshold flavour of itself, which shares its footprint and pins, so no wire moves and the database stays routed.
 At SS, in order:
 
-* each macro whose read paths have less setup than the paths into it gets its clock buffer in a faster flavour while the worse side improves (``eco_macro_clocks.txt``);
+* each macro whose read paths have less setup than the paths into it gets its clock buffer in a faster flavour while the worse side improves (``eco_macro_clocks.txt``); the step runs again after the other swaps, which change both sides (run 10's second context regfile read -25.3 ps in and -34.3 ps out before them, +8.5 and -25.6 ps after, and on run 10's routed database the second pass took the worst setup from -25.6 to -14.3 ps);
 * each leaf of the ungated tree whose registers end failing paths gets a slower flavour (LVT to RVT, about 11 ps later at SS and 4 ps at FF) when that raises the total negative slack and keeps the worst, and then so does the delay buffer that global routing put ahead of it, if any;
 * the cells on failing paths, hold buffers among them, go to their SLVT twins round by round while the SLVT share stays under 30%; flip-flops, clock gates and macros keep their flavour.
 

@@ -1,7 +1,7 @@
 Runs of the top-level flow
 ==========================
 
-Each row is one run of the whole block with 8 threads, ``make place`` up to run 06, ``make gds`` for run 07, stage by stage for run 08 and ``make signoff`` from a clean checkout for run 09.
+Each row is one run of the whole block with 8 threads, ``make place`` up to run 06, ``make gds`` for run 07, stage by stage for run 08, ``make signoff`` from a clean checkout for run 09, and ``make signoff`` in run 09's build from global routing on for run 10.
 Up to run 06, slack is at SS with ideal clocks after placement, overflow comes from ``make congestion``, and the drop is the worst static drop at TT with the timer's default activity, in mV and as a share of 0.70 V.
 From run 07 on, the slack, the hold and the drop are the sign-off run's, with extracted wires and the workload's activity, and the DRC column is the detailed router's count.
 Run 00 is the last run before these records, with the figures kept in the physical design notes.
@@ -132,3 +132,14 @@ Run 00 is the last run before these records, with the figures kept in the physic
      - 12,098
      - 53.39% placed
      - 9.73 / 11.2 mV (1.39% / 1.60%)
+   * - :doc:`10 <10_skew_and_guards>`
+     - 9897a59 (RTL of 1c49101), run 09's build up to the tree
+     - ``make signoff``: leaf delays, routed, guarded ECO, filled, streamed, views, whole sign-off run, own checks
+     - -25.6
+     - -1.45
+     - -1.35 (FF, both modes)
+     - 0
+     - 0
+     - 11,968
+     - 53.39% placed
+     - 9.75 / 11.2 mV (1.39% / 1.61%)
