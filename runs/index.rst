@@ -1,12 +1,12 @@
 Runs of the top-level flow
 ==========================
 
-Each row is one run of the whole block with 8 threads, ``make place`` up to run 06, ``make gds`` for run 07, stage by stage for run 08, ``make signoff`` from a clean checkout for run 09, and ``make signoff`` in run 09's build from global routing on for run 10.
+Each row is one run of the whole block with 8 threads, ``make place`` up to run 06, ``make gds`` for run 07, stage by stage for run 08, ``make signoff`` from a clean checkout for run 09, ``make signoff`` in run 09's build from global routing on for run 10, and from the ECO on for run 11.
 Up to run 06, slack is at SS with ideal clocks after placement, overflow comes from ``make congestion``, and the drop is the worst static drop at TT with the timer's default activity, in mV and as a share of 0.70 V.
 From run 07 on, the slack, the hold and the drop are the sign-off run's, with extracted wires and the workload's activity, and the DRC column is the detailed router's count.
 Run 00 is the last run before these records, with the figures kept in the physical design notes.
-``runs/place.png`` is the placement picture of run 05 and ``runs/final.png`` the routed layout of run 09, both scaled down by ``flow/shrink_picture.py``.
-``runs/signoff.csv`` holds the figures of run 09's recorded sign-off run.
+``runs/place.png`` is the placement picture of run 05 and ``runs/final.png`` the routed layout of run 11, both scaled down by ``flow/shrink_picture.py``.
+``runs/signoff.csv`` holds the figures of run 11's recorded sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -138,6 +138,17 @@ Run 00 is the last run before these records, with the figures kept in the physic
      - -25.6
      - -1.45
      - -1.35 (FF, both modes)
+     - 0
+     - 0
+     - 11,968
+     - 53.39% placed
+     - 9.75 / 11.2 mV (1.39% / 1.61%)
+   * - :doc:`11 <11_eco_macro_and_hold>`
+     - 8646055 (RTL of 1c49101), run 10's build up to detailed routing
+     - ``make signoff``: ECO with the second macro clock step and hold mending, filled, streamed, views, whole sign-off run, own checks
+     - -14.3
+     - -0.25
+     - +2.2 (FF, both modes)
      - 0
      - 0
      - 11,968
