@@ -602,7 +602,7 @@ On run 07's final database the views passed ``check_views.py`` and ``make views-
 Whole sign-off run
 ~~~~~~~~~~~~~~~~~~
 
-``make signoff`` runs these steps in order, each as its own make call, and every step runs even after one has failed:
+``make signoff`` runs these steps in order, each as its own make call, and every step runs even after one has failed, except that a failed ``gds`` step ends the target, since the later steps would read an older database:
 
 .. list-table::
    :header-rows: 1
@@ -649,53 +649,56 @@ Results
 -------
 
 The runs are listed in the run records (Runs of the top-level flow), one page for each run that decided something.
-Run 09 is the release build: ``make signoff`` from a clean checkout of commit 278ae18, with 8 threads, in 2 h 23 min from synthesis to the own checks.
-Run 08 was the trial that set its margins, and run 07 the first routed run.
+Run 11 is the latest: ``make signoff`` at commit 8646055, with 8 threads, in the build of runs 09 and 10, where only the ECO and the steps after it ran again (55 min).
+Run 10 ran every stage from global routing on at commit 9897a59, and run 09, the build of release 1.0, everything from synthesis in a clean checkout of commit 278ae18 (2 h 23 min).
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 09)
+   * - Figure (run 11)
      - Value
      - Where
    * - Setup at SS, func, extracted
-     - WNS -84.3 ps on ``axi_clk_en`` into ``axi_phase_pin``, TNS -7.96 ns over 731 of 20,864 endpoints
+     - WNS -14.3 ps on ``bypass_used_q[1]`` into ``entropy.contexts.slot_one[1]``, TNS -0.25 ns over 48 of 20,864 endpoints, all on the entropy decoder's next-step loop
      - sign-off ``slack``
-   * - Hold, func
-     - +6.5 ps at FF, +14.7 ps at TT, +21.5 ps at SS
-     - sign-off ``slack``
-   * - Hold, shift
-     - -1.5 ps at FF (15 endpoints, AXI address inputs)
+   * - Hold, func and shift
+     - +2.2 ps at FF, +12.9 ps at TT, +22.0 ps at SS, in each mode
      - sign-off ``slack``
    * - Clock arrival, mean at SS
-     - 361 ps (``clk``), 365 ps (``axi_clk``), port registers within 30 ps of the mean
+     - 373.4 ps (``clk``), 367.7 ps (``axi_clk``), port registers within 37.0 ps of the mean
      - sign-off ``clocks``
-   * - Ungated registers at SS, before repair
-     - 382.6 to 446.9 ps (369.4 to 469.3 ps as the tree builder left them)
-     - ``build/flow/cts_arrivals.txt``, ``cts_arrivals_unbalanced.txt``
+   * - Clock-pin slew at TT
+     - 53.5 ps at most
+     - sign-off ``clocks``
+   * - Leaf delays
+     - 120 of 241 short leaves (run 10)
+     - ``build/flow/grt_skew.txt``
    * - Cells
-     - 84,881 after the tree with 1,544 clock buffers, 98,166 at the end
+     - 84,881 after the tree with 1,544 clock buffers (run 09), 96,119 at the end
      - ``build/flow/cts_summary.txt``, sign-off figures
    * - Cell area, final
-     - 12,098 um2, 56.9% of the core with taps and macros
+     - 11,968 um2
      - sign-off figures
    * - SLVT share, final
-     - 10.4% of 98,166 standard cells
+     - 9.3% of 96,119 standard cells
      - ``make final-check-slvt``
    * - Global route
-     - no overflow, 22.68% of the resources on M2 to M7
+     - no overflow, 23.00% of the resources on M2 to M7 (run 10)
      - ``build/flow/logs/grt.log``
    * - Detailed route
-     - 0 violations after 8 iterations
+     - 0 violations after 6 iterations (run 10)
      - ``build/flow/logs/drt.log``
+   * - ECO
+     - 209 leaves and delay buffers, 967 path cells, 5 hold buffers and one macro clock buffer swapped; one cell slowed for hold; none undone
+     - ``build/flow/eco_summary.txt``
    * - Wire length
-     - 634,449 um
+     - 632,278 um
      - sign-off figures
    * - Power at TT, workload run
-     - 131.8 mW (estimate, typical-only SRAM views)
+     - 132.4 mW (estimate, typical-only SRAM views)
      - sign-off ``power``
    * - Static drop, workload activity
-     - 1.39% on VDD, 1.60% on VSS (estimate)
+     - 1.39% on VDD, 1.61% on VSS (estimate)
      - sign-off ``ir``
 
 The placement figures of run 02 follow as the record of the first placed netlist.
