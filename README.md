@@ -76,7 +76,7 @@ Open:
 - hold at FF has 2.2 ps in both modes, a thin margin for the SoC's flat timing, which was not run;
 - the resizer's own setup repair on the routed database: it stopped with a segmentation fault on run 07's database and, on run 09's, with GRT-0013 at its first buffer removal; without buffer removal it ran but left -58.5 ps from -86.2 ps after 25 minutes (tool), so the ECO only swaps threshold flavours;
 - the integration notes give release 1.0's (run 09's) figures; run 11's views passed the same checks, and no release has been cut from it;
-- CI takes 32 minutes (1,914 s on 9897a59 in a clean clone, beside a flow run with 8 threads; placement was the long pole at 28 minutes), against an aim of 20;
+- CI takes about 32 minutes (1,914 s on 9897a59 beside a flow run with 8 threads, and 1,930 s on 61fae84 alone, both in clean clones with an empty HOME), against an aim of 20; the flow to placement is the long pole (29 minutes on 61fae84, where the function group ended after 4), and its placement took 21 minutes there against 12.5 in run 09's build, for a reason not found;
 - the cell count, about 82,000 after synthesis against the plan's estimate of 50,000 (see `runs/synthesis_lanes.rst`), and 96,119 at the end with the hold buffers of both modes;
 - the stage scripts repeat their session preambles (reading the database, the corners and the layers), which a shared procedure could carry.
 
