@@ -1,8 +1,6 @@
 source $::env(RDEC_ROOT)/flow/setup.tcl
 
-read_db $flow_build/4_place.odb
-read_corners {SS}
-set_flow_rc
+open_stage $flow_build/4_place.odb -corners {SS}
 read_sdc $rdec_root/constraints/rdec_func.sdc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25

@@ -1,10 +1,8 @@
 source $::env(RDEC_ROOT)/flow/setup.tcl
 
-read_db $flow_build/4_place.odb
 # One corner a session: with SS and FF loaded together, axi_clk took the other corner's latency
 # up to its gate, and hold repair chased 2,709 misses that exist at neither corner.
-read_corners {SS}
-set_flow_rc
+open_stage $flow_build/4_place.odb -corners {SS}
 read_sdc $rdec_root/constraints/rdec_func.sdc
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

@@ -1,8 +1,6 @@
 source $::env(RDEC_ROOT)/flow/setup.tcl
 
-read_db $flow_build/5_cts_tree.odb
-read_corners {SS}
-set_flow_rc
+open_stage $flow_build/5_cts_tree.odb -corners {SS}
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc $rdec_root/constraints/rdec_func.sdc

@@ -1,7 +1,6 @@
 source $::env(RDEC_ROOT)/flow/setup.tcl
 
-read_db $flow_build/5_grt.odb
-set block [ord::get_db_block]
+open_stage $flow_build/5_grt.odb -block
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 

@@ -2,11 +2,7 @@ source $::env(RDEC_ROOT)/flow/setup.tcl
 source $::env(RDEC_ROOT)/flow/mode_timing.tcl
 source $::env(RDEC_ROOT)/flow/eco_common.tcl
 
-read_db $flow_build/5_eco_input.odb
-read_corners {SS}
-set_flow_rc
-set block [ord::get_db_block]
-set db [ord::get_db]
+open_stage $flow_build/5_eco_input.odb -corners {SS} -block -db
 
 # ROUTED PARASITICS
 # Written by eco_extract.tcl from the same wires, which this stage does not move. The SDC

@@ -1,7 +1,6 @@
 source $::env(RDEC_ROOT)/flow/setup.tcl
 
-read_db $flow_build/5_route.odb
-set block [ord::get_db_block]
+open_stage $flow_build/5_route.odb -block
 
 # NET NAMES
 # A net named like an instance confuses the SPEF reader, which then drops the net's nodes.

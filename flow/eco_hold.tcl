@@ -8,9 +8,7 @@ source $::env(RDEC_ROOT)/flow/eco_common.tcl
 # Each session undoes the setup swaps that cost hold, and then slows a cell on each path that
 # routing left short of hold.
 set mode $::env(ECO_MODE)
-read_db $::env(ECO_INPUT)
-read_corners {FF}
-set_flow_rc
+open_stage $::env(ECO_INPUT) -corners {FF}
 read_spef $flow_build/eco_SS.spef
 read_mode_sdc $mode
 set block [ord::get_db_block]

@@ -1,7 +1,6 @@
 source $::env(RDEC_ROOT)/flow/setup.tcl
 
-read_db $flow_build/5_eco.odb
-set block [ord::get_db_block]
+open_stage $flow_build/5_eco.odb -block
 
 # FILL
 # Decaps first, then plain fillers for the gaps that remain, in each threshold flavour, since

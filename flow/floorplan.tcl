@@ -1,7 +1,6 @@
 source $::env(RDEC_ROOT)/flow/setup.tcl
 
-read_db $flow_build/1_synth.odb
-read_corners {SS}
+open_stage $flow_build/1_synth.odb -corners {SS} -no_wire_rc
 read_sdc $rdec_root/constraints/rdec_func.sdc
 set block [ord::get_db_block]
 

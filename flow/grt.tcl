@@ -1,9 +1,7 @@
 source $::env(RDEC_ROOT)/flow/setup.tcl
 source $::env(RDEC_ROOT)/flow/mode_timing.tcl
 
-read_db $flow_build/5_grt_skew.odb
-read_corners {SS}
-set_flow_rc
+open_stage $flow_build/5_grt_skew.odb -corners {SS}
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

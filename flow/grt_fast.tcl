@@ -1,9 +1,7 @@
 source $::env(RDEC_ROOT)/flow/setup.tcl
 source $::env(RDEC_ROOT)/flow/mode_timing.tcl
 
-read_db $flow_build/5_grt_slow.odb
-read_corners {FF}
-set_flow_rc
+open_stage $flow_build/5_grt_slow.odb -corners {FF}
 set_wire_rc -clock -layer M5
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25

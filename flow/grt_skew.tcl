@@ -4,9 +4,7 @@ source $::env(RDEC_ROOT)/flow/mode_timing.tcl
 # A session of its own ahead of global routing, with wires estimated from placement as in the
 # tree stage: delay buffers placed by odb during the global-route session left it with
 # inconsistent parasitics (EST-0104 at the next repair_design).
-read_db $flow_build/5_cts.odb
-read_corners {SS}
-set_flow_rc
+open_stage $flow_build/5_cts.odb -corners {SS}
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 estimate_parasitics -placement

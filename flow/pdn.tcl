@@ -1,8 +1,6 @@
 source $::env(RDEC_ROOT)/flow/setup.tcl
 
-read_db $flow_build/2_floorplan.odb
-read_corners {TT}
-set_flow_rc
+open_stage $flow_build/2_floorplan.odb -corners {TT}
 read_sdc $rdec_root/constraints/rdec_func.sdc
 set block [ord::get_db_block]
 

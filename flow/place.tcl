@@ -1,8 +1,6 @@
 source $::env(RDEC_ROOT)/flow/setup.tcl
 
-read_db $flow_build/3_pdn.odb
-read_corners {SS TT}
-set_flow_rc
+open_stage $flow_build/3_pdn.odb -corners {SS TT}
 read_sdc $rdec_root/constraints/rdec_func.sdc
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

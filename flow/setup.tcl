@@ -42,6 +42,35 @@ proc set_flow_rc {} {
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
 
+# STAGE DATABASE
+# open_stage database ?-corners list? ?-no_wire_rc? ?-block? ?-db?
+# The wire RC is set only with corners. The globals block and db are set only on request,
+# since several stages fetch the block later, after reading their constraints.
+proc open_stage {database args} {
+    global block db
+    set corners {}
+    set wire_rc 1
+    set fetch_block 0
+    set fetch_db 0
+    while {[llength $args]} {
+        set args [lassign $args option]
+        switch -- $option {
+            -corners { set args [lassign $args corners] }
+            -no_wire_rc { set wire_rc 0 }
+            -block { set fetch_block 1 }
+            -db { set fetch_db 1 }
+            default { error "open_stage: unknown option $option" }
+        }
+    }
+    read_db $database
+    if {[llength $corners]} {
+        read_corners $corners
+        if {$wire_rc} { set_flow_rc }
+    }
+    if {$fetch_block} { set block [ord::get_db_block] }
+    if {$fetch_db} { set db [ord::get_db] }
+}
+
 # STATIC DROP AT TT
 # 4 mW for each 256x64 macro and 3 mW for each other one replace their Liberty power; placed
 # cells add their typical power at the timer's default activity. The bump sources come from

@@ -1,7 +1,6 @@
 source $::env(RDEC_ROOT)/flow/setup.tcl
 
-read_db $::env(VIEWS_ODB)
-set block [ord::get_db_block]
+open_stage $::env(VIEWS_ODB) -block
 set tech [ord::get_db_tech]
 set lef $::env(VIEWS_OUT)
 write_abstract_lef -bloat_occupied_layers $lef.full

@@ -1,6 +1,6 @@
 source $::env(RDEC_ROOT)/flow/setup.tcl
 
-read_db $::env(VIEWS_ODB)
+open_stage $::env(VIEWS_ODB)
 
 # The platform has one rule set, so a single extraction serves every corner.
 define_process_corner -ext_model_index 0 nominal

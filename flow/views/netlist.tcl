@@ -1,6 +1,6 @@
 source $::env(RDEC_ROOT)/flow/setup.tcl
 
-read_db $::env(VIEWS_ODB)
+open_stage $::env(VIEWS_ODB)
 
 # Taps, fill and decaps carry no logic, so the hand-off netlist leaves them out.
 set physical_only {}

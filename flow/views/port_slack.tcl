@@ -4,8 +4,7 @@ set out $::env(VIEWS_OUT)
 # FLAT RUN OR TIMING VIEW
 if {$::env(VIEWS_SOURCE) eq "flat"} {
     source $::env(RDEC_ROOT)/flow/setup.tcl
-    read_db $::env(VIEWS_ODB)
-    read_corners [list $corner]
+    open_stage $::env(VIEWS_ODB) -corners [list $corner] -no_wire_rc
     read_spef $::env(VIEWS_SPEF)
     set ::clock_tree_built 1
     read_sdc $::env(VIEWS_SDC)

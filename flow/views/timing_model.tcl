@@ -3,8 +3,7 @@ source $::env(RDEC_ROOT)/flow/setup.tcl
 # One corner a session: with several loaded, every view would get the slow corner's
 # clock-to-output.
 set corner $::env(VIEWS_CORNER)
-read_db $::env(VIEWS_ODB)
-read_corners [list $corner]
+open_stage $::env(VIEWS_ODB) -corners [list $corner] -no_wire_rc
 read_spef $::env(VIEWS_SPEF)
 
 # The model SDC has no set_driving_cell, which write_timing_model would add to every arc, and
