@@ -430,6 +430,10 @@ Every case passes in Verilator with no stalls, with ``STALL=30`` and with ``STAL
 The last three cases were run later in the same four ways, alone (``CASES="held inferred_dc inferred_ts_last"``), with the bubble counts above in each.
 That bench offers every word of a unit without holding one back, so ``held`` does not reach the held slots there.
 
+The cases above are those of the default run.
+``tests/unit/entropy_cases.py`` also writes two cases in ``tests/cases/precondition``, which break a rule of the interface document (section Descriptors) and fail in the unit bench with a time-out.
+``CASES_DIR=tests/cases/precondition`` runs them.
+
 Bin rate
 ~~~~~~~~
 
@@ -689,5 +693,5 @@ Open items
 * The held slots (a step waiting for bits after a decided bin, or after a conflict that read the predicted candidate) are reached only by the ``held`` case of the top-level testbench, whose parser holds back one word of a unit. The unit bench never lets the decoder run dry inside a unit.
 * Outside a bubble, the first held slot could equally be the raw slot of the decided candidate. The two differ only in the read address of the regfile that the held step does not use, so no test can tell them apart.
 * A decode error is raised only for a level above 32,767; the reference model stops on such a level instead of returning.
-* The template store covers a 32x32 region, so a transform-skip block 64 samples wide, which the descriptor does not forbid, is not decoded correctly.
+* The template store covers a 32x32 region, and a transform-skipped luma block 64 samples wide or tall does not end its unit. The interface document, section Descriptors, makes it a rule that the parser does not send one. The block does not check the rule.
 * The ``dq_`` data fields are not reset. They are qualified by ``dq_valid``, and the Icarus run of the unit bench checks that they are known whenever it is high.

@@ -219,6 +219,27 @@ Residual unit descriptor:
 A unit descriptor is malformed when a size is outside 2 to 6, ``chroma`` is set with a luma size below 8, a chroma coded flag is set without ``chroma``, ``cbf_y`` is set without ``luma``, ``joint`` is set with ``jcc_mode`` 0, or ``part`` is not 0 on a unit that opens a group.
 The block then takes the unit's ``prs_ad`` transfer, returns its range, offset and ``bitpos`` unchanged with the error flag, sends nothing to the transform or reconstruction, and sets ``ERROR.unit``.
 
+Transform skip is limited to blocks of at most 32 in each direction, as in VVC, where the largest transform-skip size is at most 32.
+The parser must leave ``ts_y`` at 0 in a unit whose ``log2_width`` or ``log2_height`` is 6.
+``ts_cb`` and ``ts_cr`` need no such rule, because a chroma block is half the luma size and so at most 32.
+The block does not check the rule.
+``bad_descriptor`` in ``rdec_entropy`` accepts the descriptor, and no ``ERROR`` bit is set.
+
+Two cases in ``tests/cases/precondition`` break the rule with a ``transform_skip_flag`` of 1 and ``ts_rc_off`` 0, ``oversized_skip`` on a 64x64 luma block and ``oversized_skip_tall`` on one 32 wide and 64 tall.
+A normal unit comes before and after each.
+Both were run on the RTL of commit 2704827, in the entropy decoder's unit bench and in a copy of the top-level testbench that runs the case, resets the core and then runs ``workload``.
+They gave the same result:
+
+* The unit did not end. No state was returned for it within 1,000,000 cycles, and its subblock position kept wrapping within the first eight subblock rows and columns without reaching the block's last subblock.
+* The block kept taking the filler words that the testbench's parser sends after a unit's own (4,000 and 4,199 words). The unit bench sends no filler, and there the decoder stayed busy until the bench's time-out.
+* Nothing of the unit left on ``xfm_coef`` or ``rec``, and the next unit's ``prs_ad`` was not taken. The unit before it returned and left correctly.
+* Read about 100,000 cycles into the unit, ``STATUS`` showed a unit being decoded, ``UNIT_COUNT`` counted only the unit before, and ``ERROR`` was 0.
+* After a core reset the block decoded ``workload`` in full with no mismatch.
+
+A 64-sized block whose flag decodes as 0, a block 64 wide and at most 32 tall, and a unit with ``ts_rc_off`` set were not run.
+The default runs skip these cases.
+``CASES_DIR=tests/cases/precondition tests/unit/run_entropy.sh`` runs them in the unit bench, which reports both as failed.
+
 In a joint Cb-Cr unit ``jcc_mode`` alone selects the coded chroma block, Cb for modes 1 and 2 and Cr for mode 3, and ``cbf_cb`` and ``cbf_cr`` are not read.
 ``joint`` without ``chroma`` is ignored.
 A unit with neither ``luma`` nor ``chroma`` is well formed: it reads no bits, sends no words and counts in the unit sequence number.

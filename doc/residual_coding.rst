@@ -19,7 +19,7 @@ A descriptor outside this subset is not produced by the parser, and the model do
 * Flat scaling only (``m`` = 16), with no scaling lists.
 * No subblock transform, so the zero-out size of a 64-sized luma block is always 32 (``log2ZoTbWidth`` = Min(``log2TbWidth``, 5)).
 * No BDPCM. The BDPCM contexts of ``abs_level_gtx_flag`` (ctxInc 67) and ``coeff_sign_flag`` (ctxInc 3 to 5) are absent, and the transform-skip level mapping is always applied.
-* Transform skip on blocks of at most 32 in each direction. The model accepts a 64-sized transform-skip block, but no case contains one.
+* Transform skip on blocks of at most 32 in each direction. The model accepts a 64-sized transform-skip block, and only the two cases in ``tests/cases/precondition`` hold one (see the interface document, section Descriptors).
 * The version 1 Rice derivation. Regular blocks take ``cRiceParam`` from the local template, and every ``abs_remainder`` of ``residual_ts_coding`` uses ``cRiceParam`` = 1.
 * Chroma blocks are always half the luma size, so a luma block narrower or shorter than 8 carries no chroma, and chroma blocks are at least 4x4. Every block therefore uses 4x4 subblocks.
 

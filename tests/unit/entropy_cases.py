@@ -4,6 +4,11 @@
 narrow: blocks one subblock high or wide with uniform levels, so the subblock just decoded is the
 right or lower neighbour of the next one and its template entries are taken in the cycle they are
 written.
+
+oversized_skip and oversized_skip_tall: a luma block of 64x64 and one 32 wide and 64 tall, each with a
+transform_skip_flag of 1, which a conforming parser never sends. The model decodes them as the syntax
+reads without the size limit. A normal unit follows each at once, and another after a context
+initialization. They are written under precondition/ so that the default runs do not pick them up.
 """
 
 import argparse
@@ -31,11 +36,36 @@ def case_narrow():
     return builder, 0
 
 
+def oversized_skip(seed, log2w, log2h):
+    rng = random.Random(seed)
+    builder = gen_cases.StreamBuilder(seed)
+    normal = gen_cases.sparse((1, 8), (1, 3), 2.0, 1.0)
+    builder.command(gen_cases.pack_command(gen_cases.CMD_INIT, 32, 1))
+    gen_cases.add_unit(builder, rng, gen_cases.unit_fields(4, 4), normal)
+    fields = gen_cases.unit_fields(log2w, log2h, chroma=False, ts_y=1, qp_y=30)
+    gen_cases.add_unit(builder, rng, fields, gen_cases.uniform(0.05), ts={0: 1})
+    gen_cases.add_unit(builder, rng, gen_cases.unit_fields(4, 4), normal)
+    builder.command(gen_cases.pack_command(gen_cases.CMD_INIT, 32, 1))
+    gen_cases.add_unit(builder, rng, gen_cases.unit_fields(4, 4), normal)
+    return builder, 0
+
+
+def case_oversized_skip():
+    return oversized_skip(202, 6, 6)
+
+
+def case_oversized_skip_tall():
+    return oversized_skip(203, 5, 6)
+
+
 CASES = {"narrow": case_narrow}
+PRECONDITION = "precondition"
+PRECONDITION_CASES = {"oversized_skip": case_oversized_skip, "oversized_skip_tall": case_oversized_skip_tall}
 
 
 def register():
     gen_cases.CASES.update(CASES)
+    gen_cases.CASES.update(PRECONDITION_CASES)
 
 
 def main():
@@ -43,9 +73,11 @@ def main():
     parser.add_argument("--out", default=gen_cases.CASES_DIR)
     arguments = parser.parse_args()
     register()
-    for name in CASES:
+    for name in list(CASES) + list(PRECONDITION_CASES):
         _, run, flags = gen_cases.build_case(name)
         case_dir = os.path.join(arguments.out, name)
+        if name in PRECONDITION_CASES:
+            case_dir = os.path.join(arguments.out, PRECONDITION, name)
         os.makedirs(case_dir, exist_ok=True)
         for file_name, text in gen_cases.case_files(run, flags).items():
             lines = text.splitlines()

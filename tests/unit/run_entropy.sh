@@ -37,7 +37,9 @@ else
   SIMULATE="$BUILD/obj/Vrdec_entropy_tb"
 fi
 
-CASES=${CASES:-$(cd "$ROOT/tests/cases" && for d in */; do [ -f "$d/tu.hex" ] && echo "${d%/}"; done)}
+# CASES_DIR=tests/cases/precondition runs the cases that break a rule of the interface
+CASES_DIR=$(cd "${CASES_DIR:-$ROOT/tests/cases}" && pwd)
+CASES=${CASES:-$(cd "$CASES_DIR" && for d in */; do [ -f "$d/tu.hex" ] && echo "${d%/}"; done)}
 passed=0
 failed=0
 for name in $CASES; do
@@ -47,7 +49,7 @@ for name in $CASES; do
     continue
   fi
   log=$BUILD/cases/$name/run.log
-  timeout 1200 $SIMULATE +case="$ROOT/tests/cases/$name" +expect="$BUILD/cases/$name/dq.hex" \
+  timeout 1200 $SIMULATE +case="$CASES_DIR/$name" +expect="$BUILD/cases/$name/dq.hex" \
     +seed="$SEED" +stall="$STALL" > "$log" 2>&1
   result=$(grep "^RESULT" "$log")
   echo "$name: ${result:-no result line}"
