@@ -4,11 +4,13 @@ module rdec_level_assembly (
   input  logic         rst,
 
   // SUBBLOCK STORAGE, RASTER ORDER
+  // Writes and level value come for both values of the decided bin, which picks them last.
+  input  logic         decided,
   input  logic         clear,
-  input  logic         level_write,
+  input  logic [1:0]   level_write,
   input  logic [3:0]   level_position,
-  input  logic [15:0]  level_value,
-  input  logic         state_write,
+  input  logic [15:0]  level_value [2],
+  input  logic [1:0]   state_write,
   input  logic [3:0]   state_position,
   input  logic [1:0]   state_value,
   input  logic [15:0]  sign_write,
@@ -50,6 +52,17 @@ module rdec_level_assembly (
 
   logic [1:0] state [16];
 
+  // LEVEL WRITES FOR EITHER BIN
+  logic [15:0] level_enable [2];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      for (int k = 0; k < 16; k++) begin
+        level_enable[b][k] = level_write[b] && (level_position == 4'(k));
+      end
+    end
+  end
+
   // STORAGE
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -59,8 +72,10 @@ module rdec_level_assembly (
       end
       sign <= 16'd0;
     end else begin
-      if (level_write) level[level_position] <= level_value;
-      if (state_write) state[state_position] <= state_value;
+      for (int k = 0; k < 16; k++) begin
+        if (level_enable[decided][k]) level[k] <= level_value[decided];
+      end
+      if (state_write[decided]) state[state_position] <= state_value;
       sign <= (sign & ~sign_write) | (sign_value & sign_write);
     end
   end

@@ -956,12 +956,15 @@ module rdec_residual_control (
 
   // Level at the current scan position
   logic [15:0] current_level;
+  logic [15:0] current_level_plus;          // after a greater-than flag of 1
 
   always_comb begin
     logic [3:0] raster;
     raster = raster_of(s.n);
     current_level = level[raster];
   end
+
+  assign current_level_plus = current_level + 16'd2;
 
   // NEXT STEP FOR EACH VALUE OF THE BIN
   fsm_t        future [2];
@@ -1311,7 +1314,7 @@ module rdec_residual_control (
           logic [15:0] later;
           f.budget = budget_after;
           level_write[b] = 1'b1;
-          level_value[b] = current_level + {14'd0, b[0], 1'b0};
+          level_value[b] = b[0] ? current_level_plus : current_level;
           if (b[0] && (s.j != 3'd4)) begin
             f.j = s.j + 3'd1;
           end else begin
@@ -1522,6 +1525,8 @@ module rdec_residual_control (
       logic left;
       logic above;
       logic same;
+      logic [3:0] prefix_x_bin;
+      logic [3:0] prefix_y_bin;
       logic [3:0] around;
       logic left_nonzero;
       logic above_nonzero;
@@ -1536,6 +1541,11 @@ module rdec_residual_control (
       c = future[b];
       // Bypass items are never followed by a context-coded bin, so their outcome stays off the read-ahead
       c.uses_context = (s.step != ITEMS);
+      // The scan position of the next step is taken from the current step, not from the next state.
+      // Through the next state it followed the last position, which waits for the suffix bins.
+      prefix_x_bin = (s.step == LAST_PREFIX_X) ? s.n + 4'd1 : 4'd0;
+      prefix_y_bin = (s.step == LAST_PREFIX_Y) ? s.n + 4'd1 : 4'd0;
+      same = ((s.step == TS_SIG_FLAG) && b[0]) || (s.step == TS_SIGN_FLAG);
       case (c.step)
         SKIP_FLAG: begin
           c.kind = SKIP;
@@ -1543,11 +1553,11 @@ module rdec_residual_control (
         end
         LAST_PREFIX_X: begin
           c.kind = LAST_X;
-          c.increment = {2'b0, last_offset_x} + 7'(c.n >> last_shift_x);
+          c.increment = {2'b0, last_offset_x} + 7'(prefix_x_bin >> last_shift_x);
         end
         LAST_PREFIX_Y: begin
           c.kind = LAST_Y;
-          c.increment = {2'b0, last_offset_y} + 7'(c.n >> last_shift_y);
+          c.increment = {2'b0, last_offset_y} + 7'(prefix_y_bin >> last_shift_y);
         end
         SB_FLAG: begin
           right = right_of_next_is_current ? ((s.step == SB_END) && s.coded) : next_row_coded;
@@ -1586,13 +1596,11 @@ module rdec_residual_control (
           c.increment = 7'd4 + {6'd0, left} + {6'd0, above};
         end
         TS_SIG_FLAG, TS_SIGN_FLAG, TS_GT1_FLAG: begin
-          same = (c.n == s.n) && ts_pass1;
           around = same ? ts_current_neighbours : ts_next_neighbours;
           left_nonzero = around[3];
           above_nonzero = around[1];
           // The position just finished is the upper neighbour of scan positions 1 and 15
-          if (!same && (((c.n == 4'd1) && (s.n == 4'd0)) || ((c.n == 4'd15) && (s.n == 4'd14)))
-              && ((s.step == TS_GT1_FLAG) || (s.step == TS_PAR_FLAG))) begin
+          if (((s.n == 4'd0) || (s.n == 4'd14)) && ((s.step == TS_GT1_FLAG) || (s.step == TS_PAR_FLAG))) begin
             above_nonzero = 1'b1;
           end
           if (c.step == TS_SIG_FLAG) begin
@@ -1804,10 +1812,11 @@ module rdec_residual_control (
   assign bubble_event = bubble;
 
   // STORAGE WRITES
-  logic        write_level;
+  // The level, state and template writes are formed for both values of the bin and picked by the
+  // decided bin in the storage itself, so the bin meets only the last select before the registers.
+  logic [1:0]  write_level;
   logic [3:0]  write_position;
-  logic [15:0] write_value;
-  logic        write_state;
+  logic [1:0]  write_state;
   logic [3:0]  write_state_position;
   logic [15:0] write_sign_mask;
   logic [15:0] write_sign_value;
@@ -1815,13 +1824,16 @@ module rdec_residual_control (
   logic        clear_template;
   logic        value_write;
   logic        value_state_write;
+  logic [1:0]  store_level;
+  logic [15:0] store_value [2];
+  logic [1:0]  store_state;
+  logic [1:0]  store_template;
 
   always_comb begin
-    write_level = 1'b0;
-    write_position = level_position[decided];
-    write_value = level_value[decided];
-    write_state = 1'b0;
-    write_state_position = state_position[decided];
+    write_level = 2'b00;
+    write_position = level_position[0];
+    write_state = 2'b00;
+    write_state_position = state_position[0];
     write_sign_mask = 16'd0;
     write_sign_value = 16'd0;
     if (go) begin
@@ -1831,8 +1843,8 @@ module rdec_residual_control (
           write_sign_value = {16{bypass_bins_q[0]}};
         end
       end else begin
-        write_level = level_write[decided];
-        write_state = state_write[decided];
+        write_level = {level_write[1], level_write[0]};
+        write_state = {state_write[1], state_write[0]};
         if (sign_write_flag[decided]) begin
           write_sign_mask = one_hot(raster_of(s.n));
           write_sign_value = {16{bin}};
@@ -1855,7 +1867,19 @@ module rdec_residual_control (
     value_state_write = value_valid && !ts_coding && !remainder_pass2;
   end
 
-  assign clear_levels = go && ((s.step == SB_END) || (s.step == BLOCK) || ((s.step == SB_FLAG) && !decided));
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      store_level[b] = write_level[b] || value_write;
+      store_value[b] = value_write ? item_value : level_value[b];
+      store_state[b] = write_state[b] || value_state_write;
+      store_template[b] = go && template_write[b];
+    end
+  end
+
+  // A subblock flag clears the levels whatever its bin, which keeps the bin off the clear of some
+  // 300 registers. The levels are zero there in any case, because the only steps that lead to it,
+  // the subblock end and a skipped subblock flag, have cleared them and nothing writes in between.
+  assign clear_levels = go && ((s.step == SB_END) || (s.step == BLOCK) || (s.step == SB_FLAG));
   assign clear_template = go && (s.step == BLOCK);
 
   // Subblock edges to the template store
@@ -1897,8 +1921,9 @@ module rdec_residual_control (
     .next_row_entry    (next_row_entry),
     .next_column_entry (next_column_entry),
     .next_corner       (next_corner),
-    .write             (go && template_write[decided]),
-    .write_coded       (template_coded[decided]),
+    .decided           (decided),
+    .write             (store_template),
+    .write_coded       ({template_coded[1], template_coded[0]}),
     .write_row         (template_row),
     .write_column      (template_column)
   );
@@ -1910,11 +1935,12 @@ module rdec_residual_control (
   rdec_level_assembly levels (
     .clk             (clk),
     .rst             (rst),
+    .decided         (decided),
     .clear           (clear_levels),
-    .level_write     (write_level || value_write),
+    .level_write     (store_level),
     .level_position  (value_write ? raster_of(remainder_item) : write_position),
-    .level_value     (value_write ? item_value : write_value),
-    .state_write     (write_state || value_state_write),
+    .level_value     (store_value),
+    .state_write     (store_state),
     .state_position  (value_state_write ? raster_of(remainder_item) : write_state_position),
     .state_value     (value_state_write ? dec_state : s.qstate),
     .sign_write      (write_sign_mask),

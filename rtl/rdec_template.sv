@@ -20,8 +20,9 @@ module rdec_template (
   output logic [5:0]  next_corner,
 
   // WRITE AT THE END OF A SUBBLOCK
-  input  logic        write,
-  input  logic        write_coded,
+  input  logic        decided,              // picks the write and its coded flag last
+  input  logic [1:0]  write,
+  input  logic [1:0]  write_coded,
   input  logic [67:0] write_row,
   input  logic [67:0] write_column
 );
@@ -46,6 +47,18 @@ module rdec_template (
 
   // The corner of a row keeps position 0 of the subblock that the row entry held before, which is
   // the lower right neighbour of the subblock decoded next on the row above.
+  logic [7:0] row_write [2];
+  logic [7:0] column_write [2];
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      for (int k = 0; k < 8; k++) begin
+        row_write[b][k] = write[b] && (sb_y == 3'(k));
+        column_write[b][k] = write[b] && (sb_x == 3'(k));
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (clear) begin
       rows <= '0;
@@ -53,16 +66,16 @@ module rdec_template (
       corners <= '0;
       rows_coded <= 8'd0;
       columns_coded <= 8'd0;
-    end else if (write) begin
+    end else begin
       for (int k = 0; k < 8; k++) begin
-        if (sb_y == 3'(k)) begin
+        if (row_write[decided][k]) begin
           rows[k] <= write_row;
           corners[k] <= row_entry[5:0];
-          rows_coded[k] <= write_coded;
+          rows_coded[k] <= write_coded[decided];
         end
-        if (sb_x == 3'(k)) begin
+        if (column_write[decided][k]) begin
           columns[k] <= write_column;
-          columns_coded[k] <= write_coded;
+          columns_coded[k] <= write_coded[decided];
         end
       end
     end
