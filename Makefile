@@ -29,20 +29,44 @@ early: $(PLACE_ODB)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_ODB) --out build/signoff-early
 
 # CI: every step runs, and the last line counts them. The sign-off function group runs beside
-# the flow, which it does not read, and its log is printed when both are done.
+# the flow, which it does not read, and its log is printed when all is done.
+# The threads are pinned. The flow keeps the full build's 8, and the function group gets 4 jobs
+# since it overlaps synthesis, which uses one core. The flow leaves out the drop analysis, whose
+# figures CI does not read.
+# The checks of the placed database run side by side. Each gets -o on the database, since their
+# stamp rules would otherwise race on the same files and could start the flow again.
+CI_THREADS := 8
+CI_FUNCTION_JOBS := 4
+CI_CHECKS := check-place check-floorplan early
+
 ci:
 	@mkdir -p build/ci
+	@rm -f build/ci/*.status
+	@echo "ci: $$(nproc) processors, the flow on $(CI_THREADS) threads and the function group on $(CI_FUNCTION_JOBS) jobs"
 	@passed=0; failed=0; \
-	( $(MAKE) --no-print-directory function > build/ci/function.log 2>&1; echo $$? > build/ci/function.status; \
-	  echo "function ended $$(date -u +%T)" >> build/ci/function.log ) & \
-	function_job=$$!; \
-	for step in model-test place check-place check-floorplan early; do \
+	( $(MAKE) --no-print-directory function SIGNOFF_JOBS=$(CI_FUNCTION_JOBS) > build/ci/function.log 2>&1; \
+	  echo $$? > build/ci/function.status; echo "function ended $$(date -u +%T)" >> build/ci/function.log ) & \
+	for step in model-test place; do \
 	  echo "=== $$step (start $$(date -u +%T))"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	  if $(MAKE) --no-print-directory $$step NUM_CORES=$(CI_THREADS) OPENROAD_PROGRAM=$(CURDIR)/.ci/openroad_without_drop; \
+	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
-	wait $$function_job; \
-	echo "=== function (joined $$(date -u +%T))"; cat build/ci/function.log; \
-	if [ "$$(cat build/ci/function.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: function failed"; fi; \
+	for file in $(SYNTH_ODB) $(PDN_ODB) $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/place_timing.txt $(PLACE_ODB); do \
+	  echo "ci: $$(basename $$file) written $$(date -u -r $$file +%T 2>/dev/null || echo never)"; \
+	done; \
+	echo "=== $(CI_CHECKS) (start $$(date -u +%T))"; \
+	for step in $(CI_CHECKS); do \
+	  if [ -f $(PLACE_ODB) ]; then \
+	    ( $(MAKE) --no-print-directory $$step NUM_CORES=$(CI_THREADS) -o $(PLACE_ODB) > build/ci/$$step.log 2>&1; \
+	      echo $$? > build/ci/$$step.status; echo "$$step ended $$(date -u +%T)" >> build/ci/$$step.log ) & \
+	  else echo "no placed database, so $$step did not run" > build/ci/$$step.log; fi; \
+	done; \
+	wait; \
+	for step in $(CI_CHECKS) function; do \
+	  echo "=== $$step"; cat build/ci/$$step.log; \
+	  if [ "$$(cat build/ci/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -26,7 +26,9 @@ FINAL_ODB := $(FLOW_BUILD)/6_final.odb
 FINAL_GDS := $(FLOW_BUILD)/6_final.gds
 
 FLOW_ENV := RDEC_ROOT=$(RDEC_ROOT) FLOW_BUILD=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_COPY) NUM_CORES=$(NUM_CORES)
-FLOW_OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+# CI sets OPENROAD_PROGRAM to a wrapper that leaves out the drop analysis.
+OPENROAD_PROGRAM ?= openroad
+FLOW_OPENROAD := $(OPENROAD_PROGRAM) -no_init -no_splash -exit -threads $(NUM_CORES)
 
 .PHONY: platform synth floorplan pdn place cts grt route eco final gds congestion check-floorplan check-floorplan-cases flow-force
 

@@ -76,7 +76,10 @@ Open:
 - hold at FF has 2.2 ps in both modes, a thin margin for the SoC's flat timing, which was not run;
 - the resizer's own setup repair on the routed database: it stopped with a segmentation fault on run 07's database and, on run 09's, with GRT-0013 at its first buffer removal; without buffer removal it ran but left -58.5 ps from -86.2 ps after 25 minutes (tool), so the ECO only swaps threshold flavours;
 - the integration notes give release 1.0's (run 09's) figures; run 11's views passed the same checks, and no release has been cut from it;
-- CI takes about 32 minutes (1,914 s on 9897a59 beside a flow run with 8 threads, and 1,930 s on 61fae84 alone, both in clean clones with an empty HOME), against an aim of 20; the flow to placement is the long pole (29 minutes on 61fae84, where the function group ended after 4), and its placement took 21 minutes there against 12.5 in run 09's build, for a reason not found;
+- CI took 2,324 s on 091ff2e with the pinned threads, without the drop analyses and with its checks side by side, in a clean clone with an empty HOME beside a full build of 2704827, against an aim of 20 minutes.
+  Its long pole is a buffer removal pass of the resizer in global placement's first timing-driven iteration, which runs on about one thread and took 18 minutes in CI and in the full build.
+  The slow placement was not CI's doing. The full build placed in 31 minutes, against 26.5 in CI and 12.5 in run 09's build, all on 8 threads, and the same synthesis used 420 s of processor time in both runs against 211 s in run 09's build, so the machine was slower per thread.
+  Leaving out the drop analyses saves 268 s by the full build's times (99 s and 169 s), and the checks ended after 260 s side by side where their times add up to 392 s, so CI gains about 400 s at the machine's present speed. CI's placed database matched run 09's byte for byte. Reaching 20 minutes needs a shorter global placement, which is the flow's and was not changed;
 - the cell count, about 82,000 after synthesis against the plan's estimate of 50,000 (see `runs/synthesis_lanes.rst`), and 96,119 at the end with the hold buffers of both modes;
 - the stage scripts repeat their session preambles (reading the database, the corners and the layers), which a shared procedure could carry.
 
@@ -84,6 +87,8 @@ Open:
 
 The test command is `make ci`, which `.ci/run` calls after installing what it needs.
 It runs the model's tests, the flow through placement, the placement gate, the floorplan check and `signoff run --early` on the placed database, and beside them the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, and ends with a line that counts the steps that passed and failed.
+CI pins the flow at 8 threads and the function group at 4 jobs, and prints the processor count.
+Its flow leaves out the two drop analyses, whose figures none of its checks read, and its three checks of the placed database run side by side.
 CI does not route; `make signoff` does.
 
 | Command | What it does |
