@@ -101,3 +101,26 @@ A row whose covering run has not passed yet says so in its last column.
      - medium
      - A joint word is taken only when the earlier FIFO contents have drained and its Cb word can cut through, else ``xfm_res_ready`` stays low. Cr is read out after the last Cb word.
      - ``backpressure`` run, which stalls ``rec_ready`` inside joint blocks
+
+Next-step change
+----------------
+
+The change to the entropy decoder's next-step loop (commit 47b01fe, entropy decoder document, section Timing) was read by one reviewer who had no part in it, given only the specification, the entropy decoder document and the change.
+The reviewer worked seven kinds of case through the old and the new logic cycle by cycle: a context used on two bins in a row, a bypass run at a subblock edge, a stall with bits short after a decided bin and on a last-prefix step, sign hiding, the 1.75-bin budget running out (regular and transform skip), units with every block transform-skipped, and last prefixes of both axes, luma and chroma.
+Each was backed by a random simulation of ``rdec_residual_control`` old against new (90 runs of a million cycles, every output, step, candidate, slot and storage write compared) and of the whole decoder (24 runs, 18.6 million context bins), with no mismatch, and by a sequential equivalence check of the two.
+The change showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - In ``rdec_residual_control`` alone, a remainder item whose prefix ends in its first group waits one cycle for its Rice parameter (``ITEM_RICE``). If the bit window is invalid in that cycle, ``rice_ready`` is reloaded to 0 and the item never ends. Present before the change as well.
+     - low
+     - None in the RTL. In the whole decoder the cycle before that wait consumes no bits, so the window stays valid there. The fix suggested for the control alone (keep ``rice_ready`` while the item waits) was not applied, since no input of the block reaches the case.
+     - unit bench check ``RICE WAIT WITHOUT BITS`` in every run of ``tests/unit/run_entropy.sh``, including ``GAP=99`` (word gaps on 99% of cycles); it fails on a copy of the RTL whose wait consumes bits

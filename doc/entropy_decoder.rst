@@ -202,6 +202,8 @@ Read-ahead and bubbles
 ``rdec_residual_control`` runs the syntax one bin ahead.
 In the cycle of a bin it forms the next step for a bin of 0 and for a bin of 1, and ``rdec_context_select`` maps both to their slots and presents them, one to each regfile.
 The decided bin picks the step and the state at the start of the next cycle.
+The scan position of a last-prefix candidate, and whether a transform-skip candidate stays at the current position, are taken from the current step rather than from the next state.
+The next state's select over all steps also holds the last position, which waits for the suffix bins of the step before.
 
 The template sums that the next significance and greater-than contexts need come from registers in the step state.
 While position ``n`` decodes, the template of ``n - 2`` is gathered from the subblock's levels and the neighbour entries and loaded with the step that leaves ``n``.
@@ -330,6 +332,11 @@ That is 1,148 flip-flops.
 The entries are packed vectors, written by a loop, because as arrays synthesis made them memories whose read ports absorbed the subblock position register (see the timing notes below).
 
 ``rdec_level_assembly`` holds the 16 levels, signs and quantizer states of the current subblock and forms TransCoeffLevel in the cycle of the beat: ``2 * AbsLevel - (QState > 1)`` under dependent quantization, the sign-hiding parity otherwise.
+
+The level, quantizer-state and template writes of a step are formed for a bin of 0 and for a bin of 1, enables and values alike, and the decided bin picks them in the storage after the position decode.
+The transform-skip greater-than level adds 2 before that select.
+A ``sb_coded_flag`` step clears the levels whatever its bin, so the bin stays off the clear of about 300 registers.
+The levels are zero at that step anyway, because only the subblock end and a skipped ``sb_coded_flag`` lead to it, both clear them, and no level is written in between.
 A beat is sent for every subblock whose ``sb_coded_flag`` is 1, decoded or inferred, then one unit-end beat per well-formed unit.
 
 Verification
@@ -429,6 +436,17 @@ None of the other cases reaches that bypass: with any one of its three terms (ro
 Every case passes in Verilator with no stalls, with ``STALL=30`` and with ``STALL=70`` (seed 7), and in Icarus with no stalls.
 The last three cases were run later in the same four ways, alone (``CASES="held inferred_dc inferred_ts_last"``), with the bubble counts above in each.
 That bench offers every word of a unit without holding one back, so ``held`` does not reach the held slots there.
+
+``GAP`` sets the percentage of cycles in which the parser of the bench leaves a gap before its next word.
+Every run also checks that the bit window is valid whenever a remainder item waits for its Rice parameter (``RICE WAIT WITHOUT BITS``), since the control would otherwise lose the parameter and never end the item.
+The default run meets 2,395 such waits over the twelve cases.
+The check was seen to fail (``dense`` with ``GAP=99``) on a copy of the RTL whose wait consumes four bypass bins.
+
+With ``GAP=50`` every case passes.
+With ``GAP=80`` and above, ``sizes`` fails on the returned bit position of units that have no coded block (four at ``GAP=80`` and ``GAP=90``, seven at ``GAP=95`` and ``GAP=99``), in the RTL of the freeze as well as the present one.
+Such a unit decodes no bin, and when it ends before its first chunk is taken the position is returned at the start of that chunk, without the bits of the chunk that precede the unit (39 comes back as 32).
+The fix would be to return the start position itself while the first chunk is pending. It is not in the RTL of this release, and the failing run stays in as a listed miss.
+Until then a parser that offers the unit's first word in the cycle after its ``prs_ad`` transfer, as the bench's parser does without gaps, is not affected (interface document, section Parser interface).
 
 The cases above are those of the default run.
 ``tests/unit/entropy_cases.py`` also writes two cases in ``tests/cases/precondition``, which break a rule of the interface document (section Descriptors) and fail in the unit bench with a time-out.

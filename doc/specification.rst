@@ -238,10 +238,13 @@ In ``func`` mode each reset input keeps its setup check to the synchronizer's fi
 RTL freeze
 ----------
 
-The RTL is frozen at commit 1c49101, the last commit that changed ``rtl/``.
-The clock tree and routing runs on it called for no RTL change.
+The RTL was frozen at commit 1c49101.
 The one failure found in simulation after it, in the zero-delay simulation of the synthesized netlist, was a race in the testbench's AXI agent, which was fixed in the testbench.
 From the freeze on, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+One change followed, at commit 47b01fe, for the setup misses of run 11 (48 endpoints, all on the entropy decoder's next-step loop).
+It shortens the logic behind the decided bin and the bypass results and keeps every register and cycle (entropy decoder document, section Timing).
+The outline below was not derived again: in the entropy decoder's own synthesis (``make -C flow/unit entropy``) the change takes its cell area from 4,798 to 4,706 um2, under 1% of the block's standard-cell area.
 
 The outline follows from the frozen netlist after scan replacement (run 06), at 53% utilization and 1.2:1:
 

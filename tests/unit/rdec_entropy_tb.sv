@@ -6,6 +6,7 @@ module rdec_entropy_tb;
   string       expect_file;
   int          seed;
   int          stall_percent;
+  int          word_gap_percent;
   logic [31:0] meta [8];
   logic [63:0] tu_words [4096];
   logic [63:0] ad_words [1024];
@@ -121,6 +122,11 @@ module rdec_entropy_tb;
         begin
           while (sent < count) begin
             @(negedge clk);
+            // The parser may leave gaps between words, never inside a transfer
+            while ((word_gap_percent > 0) && ($urandom_range(99) < word_gap_percent)) begin
+              prs_bs_valid = 1'b0;
+              @(negedge clk);
+            end
             prs_bs_valid = 1'b1;
             prs_bs_data = bs_words[word + sent];
             @(posedge clk);
@@ -202,6 +208,22 @@ module rdec_entropy_tb;
     end
   end
 
+  // RICE WAIT
+  // The residual control drops its Rice parameter if an item waits for bits while it waits for the
+  // parameter, and the item then never ends. The cycle before that wait consumes no bits, so the
+  // window must be valid in every such cycle.
+  int rice_waits = 0;
+
+  always @(posedge clk) begin
+    if (!rst && (dut.control.s.step == 5'd14) && !dut.control.s.fresh && (dut.control.item_phase == 3'd7)) begin
+      rice_waits++;
+      if (!dut.bits_ready) begin
+        errors++;
+        $display("RICE WAIT WITHOUT BITS at cycle %0d", cycles);
+      end
+    end
+  end
+
   // DEQUANTIZATION BEATS
   always @(negedge clk) begin
     dq_ready <= ($urandom_range(99) >= stall_percent);
@@ -231,6 +253,7 @@ module rdec_entropy_tb;
     if (!$value$plusargs("expect=%s", expect_file)) $fatal(1, "no +expect=FILE");
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
+    if (!$value$plusargs("gap=%d", word_gap_percent)) word_gap_percent = 0;
     if (!$value$plusargs("trace=%d", trace_unit)) trace_unit = -1;
     void'($urandom(seed));
     for (int k = 0; k < 65536; k++) dq_words[k] = '0;
@@ -262,6 +285,7 @@ module rdec_entropy_tb;
       errors++;
       $display("BEAT COUNT: %0d of %0d", beats, beat_count);
     end
+    $display("rice waits: %0d", rice_waits);
     $display("RESULT %s: %0d units, %0d beats, %0d cycles, %0d busy, %0d context bins, %0d bypass cycles, %0d bubbles, %0d errors",
              (errors == 0) ? "PASS" : "FAIL", returns, beats, cycles, busy_cycles, bin_total, bypass_cycles, bubbles, errors);
     $finish;

@@ -4,6 +4,7 @@ set -u
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=${BUILD:-$ROOT/build/entropy/unit}
 STALL=${STALL:-0}
+GAP=${GAP:-0}
 SEED=${SEED:-1}
 mkdir -p "$BUILD"
 
@@ -50,7 +51,7 @@ for name in $CASES; do
   fi
   log=$BUILD/cases/$name/run.log
   timeout 1200 $SIMULATE +case="$CASES_DIR/$name" +expect="$BUILD/cases/$name/dq.hex" \
-    +seed="$SEED" +stall="$STALL" > "$log" 2>&1
+    +seed="$SEED" +stall="$STALL" +gap="$GAP" > "$log" 2>&1
   result=$(grep "^RESULT" "$log")
   echo "$name: ${result:-no result line}"
   if echo "$result" | grep -q "RESULT PASS"; then
