@@ -701,11 +701,69 @@ The next cuts we see, none of them tried:
 * Register the block size and coding again, and split the next-step select so that the steps of pass 1 do not share their gates with the last-prefix and last-position steps. The block index is now the start of the worst read-ahead paths.
 * The bin loop is slower inside the whole decoder (-80.1 ps at ``offset``, -94.5 ps at the level registers) than in its harness (+30.9 ps), so its placement needs a look as well.
 
+Next-step loop in the whole block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 11 ended with setup at SS 14.3 ps short over 48 endpoints, every one on the next-step loop.
+We read its worst path into each family cell by cell in the final database, with the sign-off wires:
+
+* From ``bypass_used_q`` through about 25 gates into the context slots, window sizes, forward matches, presented slots and the second regfile's read address. The suffix bins of the step before formed the last position, the last position formed the scan position of the next state, and the read-ahead took the scan position of a last-prefix candidate and the same-position test of the transform-skip candidates from that next state.
+* From the regfile data and the arithmetic decoder into the level and template registers. The bin was decided about 650 ps after the clock, and about 380 ps of logic followed it: the buffering of the bin to its loads, the choice of the write and of the clear of some 300 registers, and the adder of the transform-skip greater-than level.
+
+The change (commit 47b01fe) takes the candidates' scan position and same-position test from the current step, forms the level, quantizer-state and template writes for both values of the bin so that the bin picks them last, moves the adder ahead of the select, and keeps the bin out of the clear (see the storage above).
+Every register and cycle stays as it was.
+Two other candidates were not taken. Forming the slot selects and read addresses for both values of the bypass flag was not needed, because the worst read-ahead paths no longer start at the flag once the scan position comes from the current step. Writing the levels a cycle after their bin would need forwarding into the template gather, which reads the level of the position decoded in the cycle before.
+
+The flow synthesizes with ABC's delay script, and small changes move its mapping a long way.
+In the decoder placed alone (``make -C flow/unit entropy``) the old RTL came out at -18.4 ps and three forms of the change at -86.0, -92.1 and -125.7 ps, with groups that the change does not touch (``offset``, ``rice_q``, ``entry_template``) moving as much as those it does.
+The whole block after placement, in two clean builds with 8 threads, reads as follows, from the flow's placed database with placement wires and ideal clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Commit 2704827 (old RTL)
+     - Commit 47b01fe
+   * - regfile read addresses
+     - -22.9 ps (``bypass_used_q``)
+     - +5.3 ps (step register)
+   * - window-size registers
+     - -40.4 ps (``bypass_used_q``)
+     - +1.8 ps (step register)
+   * - ``pick_`` registers
+     - -34.0 ps (``bypass_used_q``)
+     - +6.1 ps (step register)
+   * - context slots
+     - -35.5 ps (``bypass_used_q``)
+     - +11.8 ps (step register)
+   * - presented slots
+     - -38.6 ps (``bypass_used_q``)
+     - +10.9 ps (step register)
+   * - level registers
+     - -8.0 ps (regfile data)
+     - +4.6 ps (``range``)
+   * - template entries
+     - -21.8 ps (``range``)
+     - +17.0 ps (``range``)
+   * - step register
+     - -4.6 ps
+     - +14.2 ps
+   * - ``offset``
+     - -7.8 ps
+     - +8.3 ps
+   * - ``update_value``
+     - -6.4 ps
+     - -4.2 ps
+   * - worst slack, total
+     - -40.4 ps, -3.73 ns
+     - -4.2 ps, -0.006 ns
+
+The bin loop harness (``make -C flow/unit binloop``), whose modules the change does not touch, was run again on the present context store ports: +44.2 ps, worst from ``range`` into ``offset``, with ``update_value`` at +59.9 ps.
+
 Open items
 ----------
 
 * ``rdec_entropy`` misses the period by 94.5 ps when placed alone with the top-level synthesis settings (see the timing above), so the goal of -56 ps is not met there. In the whole block, placed with ideal clocks, the worst slack is -41 ps (run 05) and -23 ps (run 06), with nearly every failing endpoint in this decoder. After routing (run 07) the whole block misses setup by 93.8 ps at SS, worst from a context regfile's read data into the level registers.
-* The bin loop harness was not run again. The context store ports changed, so the harness now drives the new candidate and select ports from its slot registers; it was only compiled (Icarus).
 * The dense bin rate is bound by the bypass items, which now cost one cycle more each (see the bin rate above).
 * The second and third rows of the bubble table never cost a bubble in any stream (see the read-ahead above), so every bubble comes from the first row. The ``inferred_dc`` and ``inferred_ts_last`` cases aim at the steps of the other two, and the top-level testbench checks ``BUBBLE_COUNT`` after each against the model.
 * The held slots (a step waiting for bits after a decided bin, or after a conflict that read the predicted candidate) are reached only by the ``held`` case of the top-level testbench, whose parser holds back one word of a unit. The unit bench never lets the decoder run dry inside a unit.
