@@ -7,37 +7,19 @@ set block [ord::get_db_block]
 source $rdec_root/flow/scan_replace.tcl
 
 # OUTLINE
-# The core is sized from the scan netlist at 53% utilization, counting cells, taps and macros,
-# as a 1.2:1 rectangle. Taps and end caps are estimated at one per 25 um of row plus two.
-set target_utilization 0.53
-set aspect_ratio 1.2
+# The outline was fixed at the RTL freeze: 4,074 sites by 679 rows, which is 53% utilization at
+# 1.2:1 on run 06's scan netlist, counting cells, taps and macros. A later RTL change keeps it,
+# since the bump map and the SoC's floorplan follow it.
 set core_margin 1.08
 set row_height 0.27
 set site_width 0.054
 set macro_width 16.72
-set tap_area [expr {0.108 * $row_height}]
-
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-set tap_count [expr {$core_height / $row_height * ($aspect_ratio * $core_height / 25.0 + 2)}]
-set core_area [expr {($cell_area + $macro_area + $tap_count * $tap_area) / $target_utilization}]
-set core_height [expr {$row_height * ceil(sqrt($core_area / $aspect_ratio) / $row_height)}]
-set core_width [expr {$site_width * round($aspect_ratio * $core_height / $site_width)}]
+set core_width [expr {4074 * $site_width}]
+set core_height [expr {679 * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um" \
-    $cell_area $macro_area $die_width $die_height]
+
+puts [format "floorplan: die %.2f x %.2f um" $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
@@ -227,11 +209,13 @@ if {[llength $unplaced]} {
 # REPORT
 set tap_area 0.0
 set cell_area 0.0
+set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
     set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
-    if {[string match TAPCELL* [$master getName]]} {
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match TAPCELL* [$master getName]]} {
         set tap_area [expr {$tap_area + $area}]
     } else {
         set cell_area [expr {$cell_area + $area}]
