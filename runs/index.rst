@@ -154,3 +154,14 @@ Run 00 is the last run before these records, with the figures kept in the physic
      - 11,968
      - 53.39% placed
      - 9.75 / 11.2 mV (1.39% / 1.61%)
+   * - :doc:`12 <12_next_step_first_build>`
+     - 47b01fe, clean checkout
+     - ``make signoff``, stopped in global routing because the outline came out under the specification's
+     - -30.7 (flow, global routing)
+     - -2.52
+     - +14.8 (flow, SS)
+     - 0
+     - not routed
+     - 10,646 placed
+     - 53.48% placed
+     - 22.1 / 28.8 mV (3.16% / 4.57%), placement, default activity
