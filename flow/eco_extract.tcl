@@ -13,6 +13,19 @@ foreach net [$block getNets] {
 }
 puts "eco: $renamed nets renamed"
 
+# The tree's delay buffers ahead of a clock gate are named from the gate's escaped name, so a gate
+# inside a generate loop leaves backslashes in the buffer and its net (dequant_gate\_2\__stage_gate),
+# and the SPEF reader stops on them (STA-1670). They are dropped here, ahead of every reader.
+set unescaped 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    if {[string match {*_delay_*} $name] && [string first "\\" $name] >= 0} {
+        $object rename [string map {"\\" ""} $name]
+        incr unescaped
+    }
+}
+puts "eco: backslashes dropped from $unescaped delay buffer and net names"
+
 write_db $flow_build/5_eco_input.odb
 
 # ROUTED PARASITICS
