@@ -763,7 +763,7 @@ The bin loop harness (``make -C flow/unit binloop``), whose modules the change d
 Open items
 ----------
 
-* ``rdec_entropy`` misses the period by 94.5 ps when placed alone with the top-level synthesis settings (see the timing above), so the goal of -56 ps is not met there. In the whole block, placed with ideal clocks, the worst slack is -41 ps (run 05) and -23 ps (run 06), with nearly every failing endpoint in this decoder. After routing (run 07) the whole block misses setup by 93.8 ps at SS, worst from a context regfile's read data into the level registers.
+* ``rdec_entropy`` placed alone misses the period by 18.4 ps on the frozen RTL and by 86.0 to 125.7 ps on three forms of the next-step change, as ABC's mapping moves (see the timing above), so the goal of -56 ps is met only by the frozen RTL there. In the whole block after routing and the ECO the change took setup at SS from -14.3 ps (run 11) to -7.9 ps over 7 endpoints (run 13), still open, with the worst read-ahead paths at global routing starting at ``sign_mask`` and its four sign picks.
 * The dense bin rate is bound by the bypass items, which now cost one cycle more each (see the bin rate above).
 * The second and third rows of the bubble table never cost a bubble in any stream (see the read-ahead above), so every bubble comes from the first row. The ``inferred_dc`` and ``inferred_ts_last`` cases aim at the steps of the other two, and the top-level testbench checks ``BUBBLE_COUNT`` after each against the model.
 * The held slots (a step waiting for bits after a decided bin, or after a conflict that read the predicted candidate) are reached only by the ``held`` case of the top-level testbench, whose parser holds back one word of a unit. The unit bench never lets the decoder run dry inside a unit.

@@ -10,7 +10,8 @@ The register interface runs along the north edge.
 Outline
 -------
 
-The core is sized from the netlist after synthesis and scan replacement, at 53% utilization with standard cells, taps and macros counted over the core, as a rectangle of 1.2:1 (width to height).
+The core was sized at the RTL freeze from the netlist after synthesis and scan replacement, at 53% utilization with standard cells, taps and macros counted over the core, as a rectangle of 1.2:1 (width to height), and the flow now sets it as 4,074 sites by 679 rows.
+The RTL change of 47b01fe left fewer cells, and a core sized from them came out under the specification's outline (run 12), so the outline no longer follows the netlist.
 A 1.08 um margin (four rows) separates core and die on every side.
 
 .. list-table::
@@ -649,56 +650,56 @@ Results
 -------
 
 The runs are listed in the run records (Runs of the top-level flow), one page for each run that decided something.
-Run 11 is the latest: ``make signoff`` at commit 8646055, with 8 threads, in the build of runs 09 and 10, where only the ECO and the steps after it ran again (55 min).
-Run 10 ran every stage from global routing on at commit 9897a59, and run 09, the build of release 1.0, everything from synthesis in a clean checkout of commit 278ae18 (2 h 23 min).
+Run 13 is the latest: ``make signoff`` in a fresh clone of commit a2b1b24 with 8 threads, every stage from synthesis of the RTL of 47b01fe on, with its ECO and later steps run again in the same build after commit 3593d6f (2 h 50 min in all).
+Run 11 was the last build of the frozen RTL, and run 09, the build of release 1.0, its last clean one.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 11)
+   * - Figure (run 13)
      - Value
      - Where
    * - Setup at SS, func, extracted
-     - WNS -14.3 ps on ``bypass_used_q[1]`` into ``entropy.contexts.slot_one[1]``, TNS -0.25 ns over 48 of 20,864 endpoints, all on the entropy decoder's next-step loop
+     - WNS -7.9 ps on ``entropy.control.s[105]`` into ``entropy.contexts.bank[0].regfile.macro/raddr_in[5]``, TNS -0.026 ns over 7 of 20,864 endpoints, all on the entropy decoder's read-ahead and state update
      - sign-off ``slack``
    * - Hold, func and shift
-     - +2.2 ps at FF, +12.9 ps at TT, +22.0 ps at SS, in each mode
+     - +4.8 ps at FF, +18.6 ps at TT, +31.6 ps at SS, in each mode
      - sign-off ``slack``
    * - Clock arrival, mean at SS
-     - 373.4 ps (``clk``), 367.7 ps (``axi_clk``), port registers within 37.0 ps of the mean
+     - 385.4 ps (``clk``), 397.8 ps (``axi_clk``), port registers within 32.8 ps of the mean
      - sign-off ``clocks``
    * - Clock-pin slew at TT
-     - 53.5 ps at most
+     - 84.1 ps on ``dequant.lane[6].dequant_lane.coefficient[4]``, over the limit of 60 ps, the only pin over
      - sign-off ``clocks``
    * - Leaf delays
-     - 120 of 241 short leaves (run 10)
+     - none, no leaf ended paths more than 10 ps short
      - ``build/flow/grt_skew.txt``
    * - Cells
-     - 84,881 after the tree with 1,544 clock buffers (run 09), 96,119 at the end
+     - 85,218 after the tree with 1,532 clock buffers, 96,285 at the end
      - ``build/flow/cts_summary.txt``, sign-off figures
    * - Cell area, final
-     - 11,968 um2
+     - 11,913 um2
      - sign-off figures
    * - SLVT share, final
-     - 9.3% of 96,119 standard cells
+     - 7.8% of 96,285 standard cells
      - ``make final-check-slvt``
    * - Global route
-     - no overflow, 23.00% of the resources on M2 to M7 (run 10)
+     - no overflow, 22.95% of the resources on M2 to M7
      - ``build/flow/logs/grt.log``
    * - Detailed route
-     - 0 violations after 6 iterations (run 10)
+     - 0 violations after 3 optimization iterations
      - ``build/flow/logs/drt.log``
    * - ECO
-     - 209 leaves and delay buffers, 967 path cells, 5 hold buffers and one macro clock buffer swapped; one cell slowed for hold; none undone
+     - 43 leaves and delay buffers and 105 path cells swapped; no cell slowed for hold; none undone
      - ``build/flow/eco_summary.txt``
    * - Wire length
-     - 632,278 um
+     - 631,679 um
      - sign-off figures
    * - Power at TT, workload run
-     - 132.4 mW (estimate, typical-only SRAM views)
+     - 131.5 mW (estimate, typical-only SRAM views)
      - sign-off ``power``
    * - Static drop, workload activity
-     - 1.39% on VDD, 1.61% on VSS (estimate)
+     - 1.39% on VDD, 1.60% on VSS (estimate)
      - sign-off ``ir``
 
 The placement figures of run 02 follow as the record of the first placed netlist.

@@ -1,12 +1,12 @@
 Runs of the top-level flow
 ==========================
 
-Each row is one run of the whole block with 8 threads, ``make place`` up to run 06, ``make gds`` for run 07, stage by stage for run 08, ``make signoff`` from a clean checkout for run 09, ``make signoff`` in run 09's build from global routing on for run 10, and from the ECO on for run 11.
+Each row is one run of the whole block with 8 threads, ``make place`` up to run 06, ``make gds`` for run 07, stage by stage for run 08, ``make signoff`` from a clean checkout for run 09, ``make signoff`` in run 09's build from global routing on for run 10, from the ECO on for run 11, and ``make signoff`` from a clean checkout for runs 12 and 13.
 Up to run 06, slack is at SS with ideal clocks after placement, overflow comes from ``make congestion``, and the drop is the worst static drop at TT with the timer's default activity, in mV and as a share of 0.70 V.
 From run 07 on, the slack, the hold and the drop are the sign-off run's, with extracted wires and the workload's activity, and the DRC column is the detailed router's count.
 Run 00 is the last run before these records, with the figures kept in the physical design notes.
-``runs/place.png`` is the placement picture of run 05 and ``runs/final.png`` the routed layout of run 11, both scaled down by ``flow/shrink_picture.py``.
-``runs/signoff.csv`` holds the figures of run 11's recorded sign-off run.
+``runs/place.png`` is the placement picture of run 05 and ``runs/final.png`` the routed layout of run 13, both scaled down by ``flow/shrink_picture.py``.
+``runs/signoff.csv`` holds the figures of run 13's recorded sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -165,3 +165,14 @@ Run 00 is the last run before these records, with the figures kept in the physic
      - 10,646 placed
      - 53.48% placed
      - 22.1 / 28.8 mV (3.16% / 4.57%), placement, default activity
+   * - :doc:`13 <13_next_step_clean_build>`
+     - a2b1b24 (RTL of 47b01fe), clean checkout; ECO and later from 3593d6f
+     - ``make signoff``: routed, ECO, filled, streamed, views, whole sign-off run, own checks
+     - -7.9
+     - -0.03
+     - +4.8 (FF, both modes)
+     - 0
+     - 0
+     - 11,913
+     - 53.34% placed
+     - 9.72 / 11.2 mV (1.39% / 1.60%)
