@@ -666,7 +666,7 @@ Run 11 was the last build of the frozen RTL, and run 09, the build of release 1.
      - +4.8 ps at FF, +18.6 ps at TT, +31.6 ps at SS, in each mode
      - sign-off ``slack``
    * - Clock arrival, mean at SS
-     - 385.4 ps (``clk``), 397.8 ps (``axi_clk``), port registers within 32.8 ps of the mean
+     - 385.4 ps (``clk``), 397.8 ps (``axi_clk``), port registers within 32.6 ps of the mean on ``clk``
      - sign-off ``clocks``
    * - Clock-pin slew at TT
      - 84.1 ps on ``dequant.lane[6].dequant_lane.coefficient[4]``, over the limit of 60 ps, the only pin over

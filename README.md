@@ -31,7 +31,7 @@ Flow and sign-off figures come from run 13 (commit a2b1b24, ECO from 3593d6f, RT
 | Clock at SS, 0.63 V, 100 C | 900 MHz, no negative slack at sign-off | setup WNS -7.9 ps, TNS -0.026 ns over 7 endpoints on the entropy decoder's read-ahead and state update, open (run 11: -14.3 ps over 48) | sign-off `slack` |
 | Hold | no negative slack in either mode | +4.8 ps at FF in both modes | sign-off `slack`, passes |
 | Uncertainty, derates | 33 ps setup, 8 ps hold, 5% OCV, 10% on typical-only macros | in both modes' SDC | sign-off `sdc`, passes |
-| Port budgets | parser 440 ps, transform 560, reconstruction 500, AXI 890 | in the SDC from the mean clock arrival; port registers within 32.8 ps of the mean at SS | sign-off `sdc`, `clocks`, pass |
+| Port budgets | parser 440 ps, transform 560, reconstruction 500, AXI 890 | in the SDC from the mean clock arrival; port registers within 32.6 ps of the mean at SS on `clk` (32.8 ps on `scan_clk` in shift) | sign-off `sdc`, `clocks`, pass |
 | Clock tree | clock-pin slew at TT 60 ps at most | 84.1 ps on one flip-flop of a gated dequantizer branch, every other pin within the limit, open (run 11: 53.5 ps) | sign-off `clocks`, fails |
 | Electrical | Liberty's slew and capacitance limits | no pin over | sign-off `electrical`, passes |
 | Cells | about 50,000 (estimate); ceiling 100,000 | 81,029 after synthesis, 96,285 placed at the end (72,713 logic cells, buffers and ties aside) | sign-off `size`, passes |
