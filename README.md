@@ -77,7 +77,8 @@ Open:
 - the clock-pin slew of one flip-flop in run 13 (84.1 ps at TT): the tree placed the buffer of a gated dequantizer branch 43 um from it, and the ECO cannot move cells;
 - a unit without a coded block returns its bit position at the start of its first 32-bit chunk when it ends before that chunk is taken, which happens when the parser leaves gaps before the unit's first word (unit bench with `GAP=80` and above, `sizes` case). The fault is in the frozen RTL too and is listed in the interface's special cases; its fix is not in the RTL;
 - the resizer's own setup repair on the routed database: it stopped with a segmentation fault on run 07's database and, on run 09's, with GRT-0013 at its first buffer removal; without buffer removal it ran but left -58.5 ps from -86.2 ps after 25 minutes (tool), so the ECO only swaps threshold flavours;
-- CI took 2,324 s on 091ff2e with the pinned threads, without the drop analyses and with its checks side by side, in a clean clone with an empty HOME beside a full build of 2704827, against an aim of 20 minutes.
+- CI passed `.ci/run` with an empty HOME in a clean clone of c5ce99d in 1,507 s (6 passed, 0 failed) with nothing else running: synthesis 4 minutes, the flow to placement 23, its three checks side by side 2, and the function group beside synthesis. That is still over the aim of 20 minutes.
+  Earlier it took 2,324 s on 091ff2e with the pinned threads, without the drop analyses and with its checks side by side, in a clean clone with an empty HOME beside a full build of 2704827, against an aim of 20 minutes.
   Its long pole is a buffer removal pass of the resizer in global placement's first timing-driven iteration, which runs on about one thread and took 18 minutes in CI and in the full build.
   The slow placement was not CI's doing. The full build placed in 31 minutes, against 26.5 in CI and 12.5 in run 09's build, all on 8 threads, and the same synthesis used 420 s of processor time in both runs against 211 s in run 09's build, so the machine was slower per thread.
   Leaving out the drop analyses saves 268 s by the full build's times (99 s and 169 s), and the checks ended after 260 s side by side where their times add up to 392 s, so CI gains about 400 s at the machine's present speed. Reaching 20 minutes needs a shorter global placement, which is the flow's and was not changed;
