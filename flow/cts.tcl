@@ -62,6 +62,56 @@ foreach inst [$block getInsts] {
     }
 }
 
+# REGISTERS ON BRANCH NETS
+# The tree builder hung a few registers straight on a branch net beside the leaf buffers it
+# drives (run 13: dequant.lane[6].dequant_lane.coefficient[4], 49 um from the buffer of its
+# branch, 84.1 ps of clock slew at TT against 60, and a second register 64 um from another).
+# Each such register is moved onto the net of the nearest leaf buffer of that branch, which
+# also clocks it at the level of its neighbours.
+set regrouped 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+    set leaf_buffers {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set sink [$iterm getInst]
+        if {[string match clkbuf_* [$sink getName]]} {
+            set has_registers 0
+            foreach load [[[$sink findITerm Y] getNet] getITerms] {
+                if {[$load isInputSignal] && [string match *DF* [[[$load getInst] getMaster] getName]]} {
+                    set has_registers 1
+                    break
+                }
+            }
+            if {$has_registers} { lappend leaf_buffers $sink }
+        } elseif {[string match *DF* [[$sink getMaster] getName]]} {
+            lappend registers $iterm
+        }
+    }
+    if {[llength $leaf_buffers] == 0} continue
+    foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] x y
+        set best ""
+        set best_distance 0
+        foreach leaf $leaf_buffers {
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        $iterm disconnect
+        $iterm connect [[$best findITerm Y] getNet]
+        puts [format "cts: %s moved from %s to %s, %.1f um away" [[$iterm getInst] getName] [$net getName] \
+            [$best getName] [expr {$best_distance / 1000.0}]]
+        incr regrouped
+    }
+}
+puts "cts: $regrouped registers moved from branch nets to leaf nets"
+
 # LEAF BUFFERS TO THEIR SINKS
 # The tree builder left some leaf buffers 30 um or more from the registers they drive (run 07:
 # 90 ps of clock slew at TT behind the coefficient buffer's macro gate). Each leaf buffer is
