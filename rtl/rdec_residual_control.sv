@@ -859,6 +859,7 @@ module rdec_residual_control (
   logic [3:0]  sign_valid;
   logic [15:0] sign_left;
   logic [2:0]  sign_count;
+  logic        sign_last;
 
   always_comb begin
     logic [15:0] remaining;
@@ -871,7 +872,9 @@ module rdec_residual_control (
     sign_left = remaining;
   end
 
-  // The bin count is a saturated population count, which is shallower than the four picks
+  // The bin count and the end of the signs come from a saturated population count, which is
+  // shallower than the four picks: the mask is empty after the picks exactly when it held four
+  // bits or fewer
   always_comb begin
     logic [4:0] total;
     total = 5'd0;
@@ -879,6 +882,8 @@ module rdec_residual_control (
       total = total + {4'd0, sign_mask[k]};
     end
     sign_count = (total > 5'd4) ? 3'd4 : total[2:0];
+    // The last cycle of signs is the one that takes every bit left in the mask
+    sign_last = (total <= 5'd4);
   end
 
   // Significant positions of the subblock, for sign hiding
@@ -1188,7 +1193,7 @@ module rdec_residual_control (
         end
 
         SIGNS: begin
-          if (sign_left == 16'd0) f.step = SB_END;
+          if (sign_last) f.step = SB_END;
         end
 
         SB_END: begin
