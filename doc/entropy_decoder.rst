@@ -443,10 +443,10 @@ The default run meets 2,395 such waits over the twelve cases.
 The check was seen to fail (``dense`` with ``GAP=99``) on a copy of the RTL whose wait consumes four bypass bins.
 
 With ``GAP=50`` every case passes.
-With ``GAP=80`` and above, ``sizes`` fails on the returned bit position of units that have no coded block (four at ``GAP=80`` and ``GAP=90``, seven at ``GAP=95`` and ``GAP=99``), in the RTL of the freeze as well as the present one.
-Such a unit decodes no bin, and when it ends before its first chunk is taken the position is returned at the start of that chunk, without the bits of the chunk that precede the unit (39 comes back as 32).
-The fix would be to return the start position itself while the first chunk is pending. It is not in the RTL of this release, and the failing run stays in as a listed miss.
-Until then a parser that offers the unit's first word in the cycle after its ``prs_ad`` transfer, as the bench's parser does without gaps, is not affected (interface document, section Parser interface).
+Up to commit d6f5627, ``sizes`` failed with ``GAP=80`` and above on the returned bit position of units that have no coded block (four at ``GAP=80`` and ``GAP=90``, seven at ``GAP=95`` and ``GAP=99``), in the RTL of the freeze as well as the later one.
+Such a unit decodes no bin, and when it ended before its first chunk was taken the position came back at the start of that chunk, without the bits of the chunk that precede the unit (39 came back as 32).
+The fix (the commit after d6f5627, reason this failing run) keeps a flag, cleared by the ``prs_ad`` transfer and set by the first chunk taken, and returns the start position itself while it is clear.
+With it every case passes with ``GAP=0``, ``80`` and ``99``, with ``GAP=99`` and ``STALL=30`` or ``70`` (seed 7), and in Icarus with ``GAP=90``, and the default run keeps every cycle, busy and bubble count.
 
 The cases above are those of the default run.
 ``tests/unit/entropy_cases.py`` also writes two cases in ``tests/cases/precondition``, which break a rule of the interface document (section Descriptors) and fail in the unit bench with a time-out.

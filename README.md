@@ -75,7 +75,6 @@ Open:
   Attempts recorded: the tree's designed macro arrival (runs 07 to 08), repair after global routing with the threshold-swap ECO (run 08: -22.9 ps), useful skew on the leaves with a setup guard for hold repair (run 10: -25.6 ps), the macro clock balanced after the ECO's swaps (run 11: -14.3 ps), and the RTL change of 47b01fe in a clean build (run 13: -7.9 ps).
   At global routing the loop's families read -31.2 ps, short of the aim of +20 ps there. The worst read-ahead paths then start at `sign_mask` and pass the four sign picks of a `coeff_sign_flag` step, whose only use there a population count of the mask could take; that change was not made;
 - the clock-pin slew of one flip-flop in run 13 (84.1 ps at TT): the tree placed the buffer of a gated dequantizer branch 43 um from it, and the ECO cannot move cells;
-- a unit without a coded block returns its bit position at the start of its first 32-bit chunk when it ends before that chunk is taken, which happens when the parser leaves gaps before the unit's first word (unit bench with `GAP=80` and above, `sizes` case). The fault is in the frozen RTL too and is listed in the interface's special cases; its fix is not in the RTL;
 - the resizer's own setup repair on the routed database: it stopped with a segmentation fault on run 07's database and, on run 09's, with GRT-0013 at its first buffer removal; without buffer removal it ran but left -58.5 ps from -86.2 ps after 25 minutes (tool), so the ECO only swaps threshold flavours;
 - CI passed `.ci/run` with an empty HOME in a clean clone of c5ce99d in 1,507 s (6 passed, 0 failed) with nothing else running: synthesis 4 minutes, the flow to placement 23, its three checks side by side 2, and the function group beside synthesis. That is still over the aim of 20 minutes.
   Earlier it took 2,324 s on 091ff2e with the pinned threads, without the drop analyses and with its checks side by side, in a clean clone with an empty HOME beside a full build of 2704827, against an aim of 20 minutes.
