@@ -445,7 +445,7 @@ The check was seen to fail (``dense`` with ``GAP=99``) on a copy of the RTL whos
 With ``GAP=50`` every case passes.
 Up to commit d6f5627, ``sizes`` failed with ``GAP=80`` and above on the returned bit position of units that have no coded block (four at ``GAP=80`` and ``GAP=90``, seven at ``GAP=95`` and ``GAP=99``), in the RTL of the freeze as well as the later one.
 Such a unit decodes no bin, and when it ended before its first chunk was taken the position came back at the start of that chunk, without the bits of the chunk that precede the unit (39 came back as 32).
-The fix (the commit after d6f5627, reason this failing run) keeps a flag, cleared by the ``prs_ad`` transfer and set by the first chunk taken, and returns the start position itself while it is clear.
+The fix (commit 6f4b320, reason this failing run) keeps a flag, cleared by the ``prs_ad`` transfer and set by the first chunk taken, and returns the start position itself while it is clear.
 With it every case passes with ``GAP=0``, ``80`` and ``99``, with ``GAP=99`` and ``STALL=30`` or ``70`` (seed 7), and in Icarus with ``GAP=90``, and the default run keeps every cycle, busy and bubble count.
 
 The cases above are those of the default run.
@@ -761,7 +761,7 @@ The whole block after placement, in two clean builds with 8 threads, reads as fo
 The bin loop harness (``make -C flow/unit binloop``), whose modules the change does not touch, was run again on the present context store ports: +44.2 ps, worst from ``range`` into ``offset``, with ``update_value`` at +59.9 ps.
 
 Run 13, the clean build of this change, ended 7.9 ps short at SS after routing and the ECO, and at global routing its worst read-ahead paths started at ``sign_mask`` and ran through the four sign picks into the step register's select: the signs step ended when the mask was empty after the picks.
-A second change (commit after 583bd46, reason run 13) ends the signs step from the saturated population count that already gives the bypass bin count: the mask is empty after four picks exactly when it holds four bits or fewer.
+A second change (commit d6f5627, reason run 13) ends the signs step from the saturated population count that already gives the bypass bin count: the mask is empty after four picks exactly when it holds four bits or fewer.
 The picks still form the mask of the next cycle, which no step select reads.
 A sequential equivalence check (yosys ``equiv_make``, ``equiv_simple -seq 4``, ``equiv_induct -seq 4`` on ``rdec_residual_control`` with its level, template and context-select modules) proved it equal to the RTL of 47b01fe, and the same check failed on a copy that ends the step at three bits or fewer.
 
