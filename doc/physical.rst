@@ -495,9 +495,10 @@ At SS, in order:
 
 * each macro whose read paths have less setup than the paths into it gets its clock buffer in a faster flavour while the worse side improves (``eco_macro_clocks.txt``); the step runs again after the other swaps, which change both sides (run 10's second context regfile read -25.3 ps in and -34.3 ps out before them, +8.5 and -25.6 ps after, and on run 10's routed database the second pass took the worst setup from -25.6 to -14.3 ps);
 * each leaf of the ungated tree whose registers end failing paths gets a slower flavour (LVT to RVT, about 11 ps later at SS and 4 ps at FF) when that raises the total negative slack and keeps the worst, and then so does the delay buffer that global routing put ahead of it, if any;
-* the cells on failing paths, hold buffers among them, go to their SLVT twins round by round while the SLVT share stays under 30%; flip-flops, clock gates and macros keep their flavour.
+* the cells on failing paths, hold buffers and flip-flops among them, go to their SLVT twins round by round while the SLVT share stays under 30%; clock tree cells, clock gates and macros keep their flavour.
+  Up to run 13 the stage found each cell by its timing name, which missed every cell whose name has brackets, so no flip-flop was swapped; it now takes the cell from the timing pin. On run 13's routed database (``make eco`` alone, 4 threads) that took the stage from -7.9 ps to -0.4 ps, with 178 swaps and hold unchanged at 4.8 ps at FF; the launching ``SDFHx1`` of run 13's worst path had taken 78.9 ps from clock to output in LVT.
 
-Then one session at FF for each mode undoes, round by round, any swap that leaves less than 5 ps of hold through its output, or for a clock buffer on its registers' inputs, one swap per failing endpoint at a time (``eco_undone_func.txt``, ``eco_undone_shift.txt``).
+Then one session at FF for each mode undoes, round by round, any swap that leaves less than 5 ps of hold on its data pins (for a flip-flop, on the paths it ends as well as those it starts), or for a clock buffer on its registers' inputs, one swap per failing endpoint at a time (``eco_undone_func.txt``, ``eco_undone_shift.txt``).
 Each session then mends the hold that the global route's estimate left and the extracted wires miss: each endpoint under 0.5 ps gets one data cell on its worst hold path slowed by a flavour step (SLVT to LVT, LVT to RVT), nearest the endpoint first, in up to three rounds (``eco_slowed_func.txt``, ``eco_slowed_shift.txt``).
 No cell is slowed whose output has less than 60 ps of functional setup on late data paths derated towards SS as at global route (``eco_setup_tight.txt``, written by the functional session).
 Run 10 ended its ECO with one such endpoint, a coefficient buffer macro's write data at -1.35 ps at FF in both modes, where the global-route sessions at FF had left no endpoint under 19.0 ps.

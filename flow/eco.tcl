@@ -120,10 +120,14 @@ puts [format "eco: %d leaves and delay buffers slower, of %d leaves, %.1f ps set
 
 # THRESHOLD SWAP ON FAILING PATHS
 # The cells on failing paths are swapped to their SLVT twin, round by round, while the SLVT
-# share stays under 30%, below the limit of 32%. Flip-flops, clock tree cells and macros are
-# left alone. Hold buffers are swapped too (run 09: six on axi_clk_en's path cost 172 ps at SS
-# and left 42.6 ps of hold at FF; in SLVT they cost 106 ps and left 25.0 ps), and like every
-# other swap are undone at FF where hold would fall under 5 ps.
+# share stays under 30%, below the limit of 32%. Clock tree cells, clock gates and macros are
+# left alone. Flip-flops are swapped too: each cell is found from the timing pin itself, since
+# a lookup by the timing name missed every cell whose name has brackets, and so every
+# flip-flop (run 13: its launching SDFHx1 in LVT took 78.9 ps from clock to output on the worst
+# path; on run 13's routed database the stage then ended at -0.4 ps against -7.9). Hold
+# buffers are swapped too (run 09: six on axi_clk_en's path cost 172 ps at SS and left 42.6 ps
+# of hold at FF; in SLVT they cost 106 ps and left 25.0 ps), and like every other swap are
+# undone at FF where hold would fall under 5 ps.
 proc slvt_count {} {
     set slvt 0
     set cells 0
@@ -142,14 +146,13 @@ for {set round 1} {$round <= 20} {incr round} {
     set candidates {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 3000 -endpoint_path_count 1 -slack_max 0] {
         foreach pin [[$path_end path] pins] {
-            set pin_name [get_full_name $pin]
-            set cut [string last / $pin_name]
-            if {$cut < 0} continue
-            set inst [$block findInst [string range $pin_name 0 [expr {$cut - 1}]]]
+            if {[$pin is_top_level_port]} continue
+            set inst [sta::sta_to_db_inst [$pin instance]]
             if {$inst eq "NULL" || [dict exists $candidates [$inst getName]]} continue
             set name [$inst getName]
             if {[regexp {^(clkbuf|delaybuf|macro_clock|scan_en)} $name] || [string match *_delay_* $name]} continue
-            if {[regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} continue
+            if {![regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName]]} continue
+            if {[regexp {^ICG} [[$inst getMaster] getName]]} continue
             set clock_cell 0
             foreach iterm [$inst getITerms] {
                 if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clock_cell 1 }
@@ -177,10 +180,11 @@ puts [format "eco: after the last macro clock step %.1f ps setup, %.0f ps total"
 
 write_db $flow_build/5_eco_setup.odb
 
+# One Tcl list a line, so that the backslashes of escaped names survive the FF sessions' reading.
 set table [open $flow_build/eco_swaps.txt w]
 dict for {name entry} $swaps {
     lassign $entry old kind
-    puts $table "$name $old [[[$block findInst $name] getMaster] getName] $kind"
+    puts $table [list $name $old [[[$block findInst $name] getMaster] getName] $kind]
 }
 close $table
 

@@ -26,8 +26,9 @@ foreach line [split [string trim [read $file]] \n] {
 close $file
 puts "eco_hold: $mode, [dict size $swaps] swaps in place, worst hold [format %.1f [worst_slack -min]] ps"
 
-# A swap's hold is the worst hold slack through its output, or for a clock buffer, over the
-# data inputs of the registers and macros that it clocks.
+# A swap's hold is the worst hold slack on its data pins, inputs and output, so that a
+# flip-flop counts the paths it ends as well as those it starts, or for a clock buffer, over
+# the data inputs of the registers and macros that it clocks.
 proc output_pin {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} { return [get_pins [$inst getName]/[[$iterm getMTerm] getName]] }
@@ -38,8 +39,14 @@ proc guard_slack {inst kind} {
     if {$kind in {macro_clock leaf}} {
         return [sink_slack [clock_sinks $inst] hold_in]
     }
-    set value [get_property [output_pin $inst] slack_min]
-    return [expr {[string is double -strict $value] ? $value : 1e30}]
+    set worst 1e30
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+        set value [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min]
+        if {[string is double -strict $value] && $value < $worst} { set worst $value }
+    }
+    return $worst
 }
 
 # UNDO
