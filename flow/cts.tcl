@@ -67,7 +67,9 @@ foreach inst [$block getInsts] {
 # drives (run 13: dequant.lane[6].dequant_lane.coefficient[4], 49 um from the buffer of its
 # branch, 84.1 ps of clock slew at TT against 60, and a second register 64 um from another).
 # Each such register is moved onto the net of the nearest leaf buffer of that branch, which
-# also clocks it at the level of its neighbours.
+# also clocks it at the level of its neighbours, when that buffer is nearer to it than the
+# branch's own buffer. Without that condition, the first build with this step moved a register
+# onto a leaf 68 um away.
 set regrouped 0
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
@@ -91,8 +93,10 @@ foreach net [$block getNets] {
         }
     }
     if {[llength $leaf_buffers] == 0} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
     foreach iterm $registers {
         lassign [[$iterm getInst] getLocation] x y
+        set driver_distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
         set best ""
         set best_distance 0
         foreach leaf $leaf_buffers {
@@ -103,10 +107,15 @@ foreach net [$block getNets] {
                 set best_distance $distance
             }
         }
+        if {$best_distance >= $driver_distance} {
+            puts [format "cts: %s left on %s, %.1f um from its buffer, the nearest leaf %.1f um" \
+                [[$iterm getInst] getName] [$net getName] [expr {$driver_distance / 1000.0}] [expr {$best_distance / 1000.0}]]
+            continue
+        }
         $iterm disconnect
         $iterm connect [[$best findITerm Y] getNet]
-        puts [format "cts: %s moved from %s to %s, %.1f um away" [[$iterm getInst] getName] [$net getName] \
-            [$best getName] [expr {$best_distance / 1000.0}]]
+        puts [format "cts: %s moved from %s (%.1f um) to %s, %.1f um away" [[$iterm getInst] getName] [$net getName] \
+            [expr {$driver_distance / 1000.0}] [$best getName] [expr {$best_distance / 1000.0}]]
         incr regrouped
     }
 }
