@@ -163,7 +163,7 @@ $(FLOW_STAMPS)/route.hash: flow-force $(GRT_ODB)
 	$(call content_stamp,$(GRT_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl drt.tcl scan_enable_tree.tcl),)
 
 $(FLOW_STAMPS)/eco.hash: flow-force $(ROUTE_ODB)
-	$(call content_stamp,$(ROUTE_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl mode_timing.tcl eco_common.tcl eco_extract.tcl eco.tcl eco_hold.tcl) \
+	$(call content_stamp,$(ROUTE_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl mode_timing.tcl eco_common.tcl eco_extract.tcl eco.tcl eco_hold.tcl eco_slew.tcl) \
 	  $(RDEC_ROOT)/constraints/rdec_func.sdc $(RDEC_ROOT)/constraints/rdec_shift.sdc,$(RDEC_DONT_USE))
 
 $(FLOW_STAMPS)/final.hash: flow-force $(ECO_ODB)
@@ -191,17 +191,19 @@ $(ROUTE_ODB): $(FLOW_STAMPS)/route.hash
 	test -f $@
 
 # Threshold swaps for setup at SS on the extracted wires of the routed design, then a session
-# at FF for each mode that undoes the swaps which would cost hold.
+# at FF for each mode that undoes the swaps which would cost hold, then a buffer on each net
+# whose routed wires come near the slew limit.
 $(ECO_ODB): $(FLOW_STAMPS)/eco.hash
-	rm -f $@ $(FLOW_BUILD)/5_eco_setup.odb $(FLOW_BUILD)/5_eco_func.odb
+	rm -f $@ $(FLOW_BUILD)/5_eco_setup.odb $(FLOW_BUILD)/5_eco_func.odb $(FLOW_BUILD)/5_eco_hold.odb
 	$(call flow_stage,eco_extract)
 	$(call flow_stage,eco)
 	$(FLOW_ENV) ECO_MODE=func ECO_INPUT=$(FLOW_BUILD)/5_eco_setup.odb ECO_OUTPUT=$(FLOW_BUILD)/5_eco_func.odb \
 	  $(FLOW_OPENROAD) $(RDEC_ROOT)/flow/eco_hold.tcl > $(FLOW_LOGS)/eco_hold_func.log 2>&1 \
 	  || { tail -40 $(FLOW_LOGS)/eco_hold_func.log; exit 1; }
-	$(FLOW_ENV) ECO_MODE=shift ECO_INPUT=$(FLOW_BUILD)/5_eco_func.odb ECO_OUTPUT=$@ \
+	$(FLOW_ENV) ECO_MODE=shift ECO_INPUT=$(FLOW_BUILD)/5_eco_func.odb ECO_OUTPUT=$(FLOW_BUILD)/5_eco_hold.odb \
 	  $(FLOW_OPENROAD) $(RDEC_ROOT)/flow/eco_hold.tcl > $(FLOW_LOGS)/eco_hold_shift.log 2>&1 \
 	  || { tail -40 $(FLOW_LOGS)/eco_hold_shift.log; exit 1; }
+	$(call flow_stage,eco_slew)
 	rm -f $(FLOW_BUILD)/eco_SS.spef
 	test -f $@
 
