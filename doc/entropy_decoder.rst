@@ -761,7 +761,7 @@ The whole block after placement, in two clean builds with 8 threads, reads as fo
 The bin loop harness (``make -C flow/unit binloop``), whose modules the change does not touch, was run again on the present context store ports: +44.2 ps, worst from ``range`` into ``offset``, with ``update_value`` at +59.9 ps.
 
 Run 13, the clean build of this change, ended 7.9 ps short at SS after routing and the ECO, and at global routing its worst read-ahead paths started at ``sign_mask`` and ran through the four sign picks into the step register's select: the signs step ended when the mask was empty after the picks.
-A second change (commit after 583bd46, reason run 13) ends the signs step from the saturated population count that already gives the bypass bin count: the mask is empty after four picks exactly when it holds four bits or fewer.
+A second change (commit d6f5627, reason run 13) ends the signs step from the saturated population count that already gives the bypass bin count: the mask is empty after four picks exactly when it holds four bits or fewer.
 The picks still form the mask of the next cycle, which no step select reads.
 A sequential equivalence check (yosys ``equiv_make``, ``equiv_simple -seq 4``, ``equiv_induct -seq 4`` on ``rdec_residual_control`` with its level, template and context-select modules) proved it equal to the RTL of 47b01fe, and the same check failed on a copy that ends the step at three bits or fewer.
 

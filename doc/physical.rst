@@ -404,6 +404,7 @@ Clock tree
 * Buffers are ``BUFx4``, ``BUFx8`` and ``BUFx12`` in LVT, with sink clustering and level balancing, and without non-default rules or dummy loads (the builder found no layout for its dummy ``INVx3``).
 * The 17 macros' clock pins are taken off ``clk`` before the tree is built, since the builder would give them a tree of their own, clocked apart from the flip-flops around them.
 * The builder times the AXI clock gate as a plain sink of ``clk``, because ``axi_clk`` is built as a clock of its own, and puts a chain of 17 delay buffers in front of it. That clocked the AXI registers about 330 ps after the core registers, so every delay chain in front of a clock gate is removed.
+* A register that the builder hung straight on a branch net, beside the leaf buffers that net drives, is moved onto the net of the nearest of those leaves when that leaf is nearer to it than the branch's buffer (run 13: a register of a gated dequantizer branch 49 um from its branch buffer had 84.1 ps of clock slew at TT against 60). Run 14 moved three and left one whose nearest leaf was farther.
 * Every leaf buffer more than 5 um from the centre of its sinks is moved there. In run 07 the builder left the leaves behind the coefficient buffer's macro gate up to 40 um from their registers, which gave those 45 registers 90 ps of clock slew at TT against the limit of 60.
 * Each macro gets a ``BUFx8`` of its own beside its clock pins, fed from the input net of the nearest ungated leaf buffer. In run 07 the macros hung on the nearest leaf net, whose load they raised, and a context regfile's ``rclk`` arrived 93 ps after the register that took its read data.
 * The SDC is read again with ``::clock_tree_built`` set, so the clocks are propagated and the port budgets count from the tree's mean arrival.
@@ -489,7 +490,7 @@ The leaves are grouped the same way by at most four under ``BUFx12`` buffers, an
 Run 07's tree had one ``BUFx16f`` driving 20 branch buffers across the die, and its root net reached them with 0.66 ns of slew against the limit of 0.32 ns.
 On run 07's routed placement the new tree has 512 leaves and five levels above them, and its worst input slew is 150 ps at SS with wires estimated from placement.
 It then runs the detailed router on M2 to M7, checks antennas and repairs them with jumpers where needed, since the kit has no diode cell (``flow/drt.tcl``).
-``make eco`` (``flow/eco_extract.tcl``, ``flow/eco.tcl``, ``flow/eco_hold.tcl``) takes the routed database and extracts its wires with the platform's extraction rules, which have a single model, so the same parasitics serve SS and FF (sign-off's three SPEF files are identical too).
+``make eco`` (``flow/eco_extract.tcl``, ``flow/eco.tcl``, ``flow/eco_hold.tcl``, ``flow/eco_slew.tcl``) takes the routed database and extracts its wires with the platform's extraction rules, which have a single model, so the same parasitics serve SS and FF (sign-off's three SPEF files are identical too).
 Every change in the stage swaps a cell to another threshold flavour of itself, which shares its footprint and pins, so no wire moves and the database stays routed.
 At SS, in order:
 
@@ -503,6 +504,7 @@ Each session then mends the hold that the global route's estimate left and the e
 No cell is slowed whose output has less than 60 ps of functional setup on late data paths derated towards SS as at global route (``eco_setup_tight.txt``, written by the functional session).
 Run 10 ended its ECO with one such endpoint, a coefficient buffer macro's write data at -1.35 ps at FF in both modes, where the global-route sessions at FF had left no endpoint under 19.0 ps.
 ``eco_swaps.txt`` lists every swap with its kind, and ``eco_summary.txt`` the counts and slacks.
+Last, one session with SS and FF loaded reads the slew of the extracted wires against 90% of the Liberty limit of 320 ps (``flow/eco_slew.tcl``, ``eco_slew.txt``). Each signal net with a pin over it gets a ``BUFx12f`` at the centre of its loads, legalized with every other cell locked, and only the changed nets are routed again; a clock net over the margin, more than 20 such nets or an unread report line stop the stage. Run 14's first sign-off run failed ``electrical`` at FF on 24 pins of one routed net (``entropy.arith.pointer[1]`` buffered to 92 loads about 30 um from its ``BUFx10``: 336 ps at FF, 319 ps at SS, 18 ps at the buffer's output), which nothing before sign-off had read; the session buffered that net and two more near the limit (108 and 54 loads), and routing ended with no violation.
 On run 09's routed database the stage took setup at SS from -100.0 ps (total -19.9 ns) to -20.8 ps (-0.39 ns) with 193 leaves, one macro clock buffer, 1,001 path cells and 7 hold buffers swapped, and the FF sessions undid none (hold 6.5 ps in functional mode, -0.9 ps in shift mode, the latter on the AXI inputs that the new shift session at global route times).
 The resizer's own setup repair on the routed database, with the extracted parasitics and an incremental global route, stopped with a segmentation fault in each of four tries on run 07.
 Tried again on run 09's routed database with the same OpenROAD, it stopped with GRT-0013 at its first buffer removal; without buffer removal it ran, but after 786 iterations in about 25 minutes the worst slack stood at -58.5 ps against -86.2 ps before, and it is not used.
@@ -651,53 +653,50 @@ Results
 -------
 
 The runs are listed in the run records (Runs of the top-level flow), one page for each run that decided something.
-Run 13 is the latest: ``make signoff`` in a fresh clone of commit a2b1b24 with 8 threads, every stage from synthesis of the RTL of 47b01fe on, with its ECO and later steps run again in the same build after commit 3593d6f (2 h 50 min in all).
+Run 14, the build of release 1.1, is the latest: ``make signoff`` in a fresh clone of commit d6f5627 with 8 threads, every stage from synthesis on, with the tree run again after commit 5f5fa06 and the ECO and later steps after commit b156531 (4 h 8 min in all with the stops). It ended SIGNOFF PASS.
 Run 11 was the last build of the frozen RTL, and run 09, the build of release 1.0, its last clean one.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 13)
+   * - Figure (run 14)
      - Value
      - Where
    * - Setup at SS, func, extracted
-     - WNS -7.9 ps on ``entropy.control.s[105]`` into ``entropy.contexts.bank[0].regfile.macro/raddr_in[5]``, TNS -0.026 ns over 7 of 20,864 endpoints, all on the entropy decoder's read-ahead and state update
+     - WNS +0.086 ps on ``entropy.contexts.bank[1].regfile.macro/rdata_out[25]`` into ``entropy.control.neighbours.rows[10]``, no failing endpoint; +67.0 ps at TT, +91.3 ps at FF
      - sign-off ``slack``
    * - Hold, func and shift
-     - +4.8 ps at FF, +18.6 ps at TT, +31.6 ps at SS, in each mode
+     - +5.9 ps at FF, +15.4 ps at TT, +24.7 ps at SS, in each mode
      - sign-off ``slack``
    * - Clock arrival, mean at SS
-     - 385.4 ps (``clk``), 397.8 ps (``axi_clk``), port registers within 32.6 ps of the mean on ``clk``
+     - 367.5 ps (``clk``), 363.3 ps (``axi_clk``), port registers within 48.1 ps of the mean on ``clk`` (limit 55.6 ps)
      - sign-off ``clocks``
    * - Clock-pin slew at TT
-     - 84.1 ps on ``dequant.lane[6].dequant_lane.coefficient[4]``, over the limit of 60 ps, the only pin over
+     - 33.1 ps at worst (``coef_buffer.expected_position[12]``), limit 60 ps
      - sign-off ``clocks``
-   * - Leaf delays
-     - none, no leaf ended paths more than 10 ps short
-     - ``build/flow/grt_skew.txt``
    * - Cells
-     - 85,218 after the tree with 1,532 clock buffers, 96,285 at the end
+     - 83,075 after the tree with 1,567 clock buffers, 94,372 at the end
      - ``build/flow/cts_summary.txt``, sign-off figures
    * - Cell area, final
-     - 11,913 um2
+     - 11,807 um2
      - sign-off figures
    * - SLVT share, final
-     - 7.8% of 96,285 standard cells
+     - 9.0% of 94,372 standard cells
      - ``make final-check-slvt``
    * - Global route
-     - no overflow, 22.95% of the resources on M2 to M7
+     - no overflow, 22.89% of the resources on M2 to M7
      - ``build/flow/logs/grt.log``
    * - Detailed route
-     - 0 violations after 3 optimization iterations
+     - 0 violations after 4 optimization iterations
      - ``build/flow/logs/drt.log``
    * - ECO
-     - 43 leaves and delay buffers and 105 path cells swapped; no cell slowed for hold; none undone
-     - ``build/flow/eco_summary.txt``
+     - 1 macro clock buffer, 33 leaves and delay buffers, 188 path cells and 4 hold buffers swapped; no cell slowed for hold; none undone; 3 nets buffered for slew
+     - ``build/flow/eco_summary.txt``, ``build/flow/eco_slew.txt``
    * - Wire length
-     - 631,679 um
+     - 632,847 um
      - sign-off figures
    * - Power at TT, workload run
-     - 131.5 mW (estimate, typical-only SRAM views)
+     - 132.2 mW (estimate, typical-only SRAM views)
      - sign-off ``power``
    * - Static drop, workload activity
      - 1.39% on VDD, 1.60% on VSS (estimate)

@@ -1,12 +1,12 @@
 Runs of the top-level flow
 ==========================
 
-Each row is one run of the whole block with 8 threads, ``make place`` up to run 06, ``make gds`` for run 07, stage by stage for run 08, ``make signoff`` from a clean checkout for run 09, ``make signoff`` in run 09's build from global routing on for run 10, from the ECO on for run 11, and ``make signoff`` from a clean checkout for runs 12 and 13.
+Each row is one run of the whole block with 8 threads, ``make place`` up to run 06, ``make gds`` for run 07, stage by stage for run 08, ``make signoff`` from a clean checkout for run 09, ``make signoff`` in run 09's build from global routing on for run 10, from the ECO on for run 11, and ``make signoff`` from a clean checkout for runs 12 to 15.
 Up to run 06, slack is at SS with ideal clocks after placement, overflow comes from ``make congestion``, and the drop is the worst static drop at TT with the timer's default activity, in mV and as a share of 0.70 V.
 From run 07 on, the slack, the hold and the drop are the sign-off run's, with extracted wires and the workload's activity, and the DRC column is the detailed router's count.
 Run 00 is the last run before these records, with the figures kept in the physical design notes.
-``runs/place.png`` is the placement picture of run 05 and ``runs/final.png`` the routed layout of run 13, both scaled down by ``flow/shrink_picture.py``.
-``runs/signoff.csv`` holds the figures of run 13's recorded sign-off run.
+``runs/place.png`` is the placement picture of run 05 and ``runs/final.png`` the routed layout of run 14, both scaled down by ``flow/shrink_picture.py``.
+``runs/signoff.csv`` holds the figures of run 14's recorded sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -176,3 +176,25 @@ Run 00 is the last run before these records, with the figures kept in the physic
      - 11,913
      - 53.34% placed
      - 9.72 / 11.2 mV (1.39% / 1.60%)
+   * - :doc:`14 <14_release_build>`
+     - d6f5627, clean checkout; tree from 5f5fa06, ECO and later from b156531
+     - ``make signoff``: routed, ECO with the slew session, filled, streamed, views, whole sign-off run (SIGNOFF PASS), own checks
+     - +0.086
+     - 0
+     - +5.9 (FF, both modes)
+     - 0
+     - 0
+     - 11,807
+     - 53.04% placed
+     - 9.73 / 11.2 mV (1.39% / 1.60%)
+   * - :doc:`15 <15_return_fix_build>`
+     - 764a414 (RTL of 6f4b320), clean checkout; ECO from 3592fba, tree from dfc011e
+     - ``make signoff``, stopped after the ECO: setup missed, no sign-off run
+     - -16.0 (flow, ECO)
+     - -0.60
+     - +6.5 (flow, FF)
+     - 0
+     - 0
+     - 10,628 placed
+     - 53.28% placed
+     - not analysed

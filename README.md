@@ -6,44 +6,42 @@ It is one flat level, `rdec`, on ASAP7 at 900 MHz, with 17 SRAM macros.
 
 ![Routed layout](runs/final.png)
 
-The picture is the routed layout of run 13, the latest build (cells grey, macros green, the north-east keep-out brown).
+The picture is the routed layout of run 14, the build of release 1.1 (cells grey, macros green, the north-east keep-out brown).
 
 ## Builds
 
-The latest figures come from run 13 (`runs/13_next_step_clean_build.rst`): `make signoff NUM_CORES=8` in a fresh clone of commit a2b1b24 with an empty `build/`, every stage from synthesis on, with the RTL of commit 47b01fe.
-Its ECO stopped on a net name that the SPEF reader refused, and the same build went on from the ECO after commit 3593d6f, which changes only the ECO's extraction session.
-Commits after 3593d6f change only the documents, the run records, `signoff/pending`, `runs/signoff.csv` and `runs/final.png`.
-Run 12 (`runs/12_next_step_first_build.rst`) was the first build of 47b01fe, stopped in global routing because its outline came out under the specification's.
+Release 1.1 is run 14 (`runs/14_release_build.rst`): `make signoff NUM_CORES=8` in a fresh clone of commit d6f5627 with an empty `build/`, every stage from synthesis on, with the RTL of d6f5627.
+Three flow changes came in before the stages they change, with the earlier stages kept by their content hash: 9bdacad (the ECO swaps flip-flops too) before the ECO, 5f5fa06 (the tree's register moves) from the tree on, and b156531 (the ECO's slew session) from the ECO on.
+Commits after b156531 change only the documents, the run records, `signoff/pending`, `runs/signoff.csv` and `runs/final.png`.
 
-Release 1.0 is tagged `v1.0` at commit 36d7fac; its figures are run 09's (`runs/09_release_build.rst`).
-No release has been cut from runs 11 to 13, and release 1.1 waits for a build that is signed off.
-
-**The design is not signed off.** Run 13's sign-off run ends SIGNOFF FAIL: `clocks` fails on one clock pin's slew (84.1 ps at TT against 60), and `slack` stays open with setup at SS 7.9 ps short over 7 endpoints (0.026 ns in all). Both stand in `signoff/pending`. Hold passes in both modes at every corner (+4.8 ps at FF), and every other check passes.
+**Release 1.1 is signed off.** Run 14's sign-off run ends SIGNOFF PASS in `func` and `shift` at SS, TT and FF (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable), and every own check passes.
+Setup at SS is met by 0.086 ps, which is all the margin there is, and hold by 5.9 ps at FF.
+Release 1.0 is tagged `v1.0` at commit 36d7fac; its figures are run 09's (`runs/09_release_build.rst`), and it was not signed off.
 
 ## Targets and results
 
-The RTL was frozen at commit 1c49101 (specification, RTL freeze) and changed once since, at 47b01fe, for the setup misses of run 11 on the entropy decoder's next-step loop, keeping every register and cycle.
-The outline stays as the freeze fixed it: 10,480 um2 of standard cells after scan replacement and 10,661 um2 of macros gave, at 53% utilization and 1.2:1, a core of 220.00 x 183.33 um and a die of 222.16 x 185.49 um (41,208 um2), which the changed netlist fills to 52.70% at the floorplan.
-Flow and sign-off figures come from run 13 (commit a2b1b24, ECO from 3593d6f, RTL of 47b01fe); bench figures from the same run.
+The RTL was frozen at commit 1c49101 (specification, RTL freeze) and changed twice since for setup, keeping every register and cycle: at 47b01fe for the misses of run 11 on the entropy decoder's next-step loop, and at d6f5627 for those of run 13, where the signs step now ends from the sign mask's population count.
+The outline stays as the freeze fixed it: 10,480 um2 of standard cells after scan replacement and 10,661 um2 of macros gave, at 53% utilization and 1.2:1, a core of 220.00 x 183.33 um and a die of 222.16 x 185.49 um (41,208 um2), which the netlist of d6f5627 fills to 52.76% at the floorplan.
+Flow, sign-off and bench figures come from run 14.
 
-| Target | Limit | Measured (run 13) | Source |
+| Target | Limit | Measured (run 14) | Source |
 |---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 900 MHz, no negative slack at sign-off | setup WNS -7.9 ps, TNS -0.026 ns over 7 endpoints on the entropy decoder's read-ahead and state update, open (run 11: -14.3 ps over 48) | sign-off `slack` |
-| Hold | no negative slack in either mode | +4.8 ps at FF in both modes | sign-off `slack`, passes |
+| Clock at SS, 0.63 V, 100 C | 900 MHz, no negative slack at sign-off | setup WNS +0.086 ps at SS, +67.0 ps at TT, +91.3 ps at FF; no failing endpoint | sign-off `slack`, passes |
+| Hold | no negative slack in either mode | +5.9 ps at FF in both modes | sign-off `slack`, passes |
 | Uncertainty, derates | 33 ps setup, 8 ps hold, 5% OCV, 10% on typical-only macros | in both modes' SDC | sign-off `sdc`, passes |
-| Port budgets | parser 440 ps, transform 560, reconstruction 500, AXI 890 | in the SDC from the mean clock arrival; port registers within 32.6 ps of the mean at SS on `clk` (32.8 ps on `scan_clk` in shift) | sign-off `sdc`, `clocks`, pass |
-| Clock tree | clock-pin slew at TT 60 ps at most | 84.1 ps on one flip-flop of a gated dequantizer branch, every other pin within the limit, open (run 11: 53.5 ps) | sign-off `clocks`, fails |
-| Electrical | Liberty's slew and capacitance limits | no pin over | sign-off `electrical`, passes |
-| Cells | about 50,000 (estimate); ceiling 100,000 | 81,029 after synthesis, 96,285 placed at the end (72,713 logic cells, buffers and ties aside) | sign-off `size`, passes |
-| SLVT share | at most 32% of cells | 7.8% | `make final-check-slvt` |
+| Port budgets | parser 440 ps, transform 560, reconstruction 500, AXI 890 | in the SDC from the mean clock arrival; port registers within 48.1 ps of the mean at SS on `clk` (limit 55.6) and 48.2 ps on `scan_clk` in shift | sign-off `sdc`, `clocks`, pass |
+| Clock tree | clock-pin slew at TT 60 ps at most | 33.1 ps at worst | sign-off `clocks`, passes |
+| Electrical | Liberty's slew and capacitance limits | no pin over, after the ECO's slew session buffered three routed nets | sign-off `electrical`, passes |
+| Cells | about 50,000 (estimate); ceiling 100,000 | 80,864 after synthesis, 94,372 placed at the end (72,461 logic cells, buffers and ties aside) | sign-off `size`, passes |
+| SLVT share | at most 32% of cells | 9.0% | `make final-check-slvt` |
 | Outline | 1.2:1, 41,200 to 41,215 um2 | 222.16 x 185.49 um die (41,208 um2), 1.198:1 | sign-off `placement`, `goals`, pass |
-| Utilization | 53% at the start | 52.70% at the floorplan | `build/flow/floorplan_report.txt` |
+| Utilization | 53% at the start | 52.76% at the floorplan | `build/flow/floorplan_report.txt` |
 | North-east keep-out | 24 x 24 um, nothing below M6 | no cell, pin, supply shape or signal wire below M6 | `make final-check-floorplan`, `final-keepout-wires` |
 | Routing | M1 to M7, supply on M8 and M9, DRC clean | 0 detailed-route violations; no deck class beyond a stock block's | sign-off `routing`, `drc`, pass |
 | LVS | every database shape in the GDS, no short or open | passes (ASAP7 has no LVS deck; the GDS is traced to the cells' pins, macros as black boxes) | sign-off `lvs` |
 | Withdrawn 256x256 macro | none in the netlist | none | `make final-withdrawn-macro` |
 | Static IR drop | 3% per rail | 1.39% on VDD, 1.60% on VSS, an estimate: typical-only SRAM views | sign-off `ir`, passes |
-| Power at TT | none set | 131.5 mW on the workload run, an estimate | sign-off `power` |
+| Power at TT | none set | 132.2 mW on the workload run, an estimate | sign-off `power` |
 | Unit rate | 384 cycles per 64x64 unit | 384 | bench run `workload` |
 | Buffer read to transform port | 4 cycles at most | 3 in every run | every bench run |
 | Bench runs | all pass, on RTL and netlists | 12 of 12 on RTL, synthesized and final netlists | sign-off `bench`, `gatesim` |
@@ -51,7 +49,7 @@ Flow and sign-off figures come from run 13 (commit a2b1b24, ECO from 3593d6f, RT
 | Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, and 19 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.9% of branches | sign-off `coverage` |
 | Timing views | every port, agreeing with flat timing | passes at every corner | `make views-check` |
-| Sign-off | SIGNOFF PASS in both modes | SIGNOFF FAIL: clocks (one pin's slew); open: slack (setup only) | whole run, run 13 |
+| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS | whole run, run 14 |
 
 ## Status
 
@@ -59,30 +57,23 @@ Closed:
 
 - specification, interface, design review table, a document for each part, the rebank note and the integration notes;
 - the Python reference model with its encoder and tests, and the generated bench vectors, among them aimed cases for all three bubble cases of the entropy decoder;
-- the whole RTL at full size with `LANES` = 16, and the project's models of the three macros; the one change since the freeze (47b01fe) takes the read-ahead's scan position from the current step and lets the decided bin pick the storage writes last, proved equal to the frozen RTL by a sequential equivalence check but for a clear widened where the levels are zero, and read case by case by a reviewer with no part in it;
+- the whole RTL at full size with `LANES` = 16, and the project's models of the three macros; the two changes since the freeze (47b01fe and d6f5627) were each proved equal to the RTL before them by a sequential equivalence check (the first but for a clear widened where the levels are zero), and the first was read case by case by a reviewer with no part in it;
 - the top-level bench, twelve runs that pass on the RTL and, in the sign-off's gate-level check, on the synthesized and final netlists; the unit bench of the entropy decoder with word gaps and a check of the Rice-parameter wait;
 - the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, all in CI;
-- the flow from synthesis to GDS with content-hash restarts, every stage opening its database through one procedure (`open_stage`): scan swap and stitching on 16 chains, pins on their tracks at their layers' widths, the outline fixed at the freeze, a supply grid stepping through M7, a clock tree shaped around the macros' slacks and the late regions, delay buffers on the leaves whose registers end short paths, global routing with repair, hold repair for each mode in sessions of their own with a setup guard at FF and the gated registers timed in shift, a scan enable tree from the leaves up, detailed routing without violations, an ECO of threshold swaps on the extracted wires with a session at FF for each mode that undoes any swap costing hold and mends the hold that routing left short, fill and the stream;
-- every session from global routing on reads its SDC after its wires, as sign-off does, so the flow's and sign-off's slack agree (run 13: -7.9 ps in both);
+- the flow from synthesis to GDS with content-hash restarts, every stage opening its database through one procedure (`open_stage`): scan swap and stitching on 16 chains, pins on their tracks at their layers' widths, the outline fixed at the freeze, a supply grid stepping through M7, a clock tree shaped around the macros' slacks and the late regions with no register left on a branch net far from its leaves, delay buffers on the leaves whose registers end short paths, global routing with repair, hold repair for each mode in sessions of their own with a setup guard at FF and the gated registers timed in shift, a scan enable tree from the leaves up, detailed routing without violations, an ECO of threshold swaps (flip-flops among them) on the extracted wires with a session at FF for each mode that undoes any swap costing hold and mends the hold that routing left short, a last ECO session that buffers routed nets near the slew limit, fill and the stream;
+- every session from global routing on reads its SDC after its wires, as sign-off does, so the flow's and sign-off's slack agree (run 14: +0.1 ps in the ECO, +0.086 ps at sign-off);
 - the resets' constraints as their synchronizers take them, with a bound and a written reason on every exception;
 - `make views`, `make views-check` and `make signoff`, which stops when the flow fails;
-- hold at every corner in both modes (run 13: +4.8 ps at FF), and every sign-off check but `slack` and `clocks`;
-- the interface's rule that a transform-skipped luma block is at most 32 samples wide and tall, with what the block does when it is broken (it never ends the unit).
+- sign-off: SIGNOFF PASS in both modes at every corner (run 14), with every own check passing;
+- the interface's rule that a transform-skipped luma block is at most 32 samples wide and tall, with what the block does when it is broken (it never ends the unit);
+- CI: `.ci/run` with an empty HOME in a clean clone of 97e3c4f passed in 1,108 s (6 passed, 0 failed), under the aim of 20 minutes, while run 14's ECO and routing ran beside it. That commit is the main line's, whose CI inputs differ from this release only by the return-position fix below.
 
 Open:
 
-- setup at SS: -7.9 ps over 7 endpoints (-0.026 ns), on the entropy decoder's read-ahead into the first regfile's read address and the presented, pick and window-size registers, and on the state update.
-  Attempts recorded: the tree's designed macro arrival (runs 07 to 08), repair after global routing with the threshold-swap ECO (run 08: -22.9 ps), useful skew on the leaves with a setup guard for hold repair (run 10: -25.6 ps), the macro clock balanced after the ECO's swaps (run 11: -14.3 ps), and the RTL change of 47b01fe in a clean build (run 13: -7.9 ps).
-  At global routing the loop's families read -31.2 ps, short of the aim of +20 ps there. The worst read-ahead paths then start at `sign_mask` and pass the four sign picks of a `coeff_sign_flag` step, whose only use there a population count of the mask could take; that change was not made;
-- the clock-pin slew of one flip-flop in run 13 (84.1 ps at TT): the tree placed the buffer of a gated dequantizer branch 43 um from it, and the ECO cannot move cells;
-- a unit without a coded block returns its bit position at the start of its first 32-bit chunk when it ends before that chunk is taken, which happens when the parser leaves gaps before the unit's first word (unit bench with `GAP=80` and above, `sizes` case). The fault is in the frozen RTL too and is listed in the interface's special cases; its fix is not in the RTL;
-- the resizer's own setup repair on the routed database: it stopped with a segmentation fault on run 07's database and, on run 09's, with GRT-0013 at its first buffer removal; without buffer removal it ran but left -58.5 ps from -86.2 ps after 25 minutes (tool), so the ECO only swaps threshold flavours;
-- CI passed `.ci/run` with an empty HOME in a clean clone of c5ce99d in 1,507 s (6 passed, 0 failed) with nothing else running: synthesis 4 minutes, the flow to placement 23, its three checks side by side 2, and the function group beside synthesis. That is still over the aim of 20 minutes.
-  Earlier it took 2,324 s on 091ff2e with the pinned threads, without the drop analyses and with its checks side by side, in a clean clone with an empty HOME beside a full build of 2704827, against an aim of 20 minutes.
-  Its long pole is a buffer removal pass of the resizer in global placement's first timing-driven iteration, which runs on about one thread and took 18 minutes in CI and in the full build.
-  The slow placement was not CI's doing. The full build placed in 31 minutes, against 26.5 in CI and 12.5 in run 09's build, all on 8 threads, and the same synthesis used 420 s of processor time in both runs against 211 s in run 09's build, so the machine was slower per thread.
-  Leaving out the drop analyses saves 268 s by the full build's times (99 s and 169 s), and the checks ended after 260 s side by side where their times add up to 392 s, so CI gains about 400 s at the machine's present speed. Reaching 20 minutes needs a shorter global placement, which is the flow's and was not changed;
-- the cell count, about 81,000 after synthesis against the plan's estimate of 50,000 (see `runs/synthesis_lanes.rst`), and 96,285 at the end with the hold buffers of both modes.
+- a unit without a coded block returns its bit position at the start of its first 32-bit chunk when it ends before that chunk is taken, which happens when the parser leaves gaps before the unit's first word (unit bench with `GAP=80` and above, `sizes` case). The fault is in the RTL of this release and is listed in the interface's special cases and in `signoff/pending`. Its fix is commit 6f4b320 on the main line, whose clean build (run 15, `runs/15_return_fix_build.rst`) missed setup at SS by 16.0 ps after the ECO, so it is not in release 1.1;
+- setup margin: 0.086 ps at SS, so any change to the layout needs the whole ECO again, and the next-step loop's families read -15.1 ps at global routing against an aim of +20 ps there;
+- the resizer's own setup repair on the routed database: it stopped with a segmentation fault on run 07's database and, on run 09's, with GRT-0013 at its first buffer removal; without buffer removal it ran but left -58.5 ps from -86.2 ps after 25 minutes (tool), so the ECO only swaps threshold flavours and buffers the few nets near the slew limit;
+- the cell count, about 81,000 after synthesis against the plan's estimate of 50,000 (see `runs/synthesis_lanes.rst`), and 94,372 at the end with the hold buffers of both modes.
 
 ## Running it
 
