@@ -3,12 +3,17 @@ Boulder-RDEC integration notes
 
 ``rdec`` is handed to the SoC as a hard macro of 222.16 x 185.49 um on ASAP7, closed flat at 900 MHz with 17 SRAM macros inside.
 The parser abuts it on the west edge, the inverse transform faces it across a channel on the east edge, reconstruction sits on the south edge, and the AXI4-Lite registers, clock, resets and scan pins are on the north edge.
-The block is not signed off.
-The figures in these notes come from run 13, made with ``make signoff`` in a fresh clone of commit a2b1b24 with an empty build folder.
-Its RTL is that of commit 47b01fe, which changed the entropy decoder's next-step logic.
-The ECO and every step after it ran from commit 3593d6f in the same build, a commit that changed only the ECO's extraction session.
-Run 13's whole sign-off run ended SIGNOFF FAIL.
-Setup in ``func`` mode misses at SS by 7.9 ps, and the ``clocks`` check fails on the slew at one clock pin (see Open items).
+The block is signed off.
+The figures in these notes come from run 14, the build of release 1.1, made with ``make signoff`` in a fresh clone of commit d6f5627 with an empty build folder.
+Its RTL is that of commit d6f5627, which ends the entropy decoder's signs step from the sign mask's population count and keeps the next-step change of commit 47b01fe.
+Three flow commits were taken into the build, each before the stage it changes:
+
+* 9bdacad, with which the ECO swaps the flip-flops on failing paths, found from the timing pin.
+* 5f5fa06, with which the clock tree moves a register off a branch net only onto a leaf nearer to it than the branch's buffer.
+* b156531, which adds a last ECO session that buffers the nets whose routed wires come near the slew limit.
+
+Run 14's whole sign-off run ended SIGNOFF PASS, with 28 checks passed and the others not applicable.
+Setup in ``func`` mode is met at SS with almost no margin, and every register clock pin is within its slew limit (see Sign-off margins).
 
 Clocks
 ------
@@ -50,29 +55,29 @@ Cells and nets take 5% early and late derates, and the macros take 10% because t
 
 The block's own tree delays the clock to its registers.
 Each macro clock pin is given its own arrival, up to two buffer steps earlier or four later than the tree's, chosen from the setup and hold slack at that macro's pins (``build/flow/cts_macros.txt``).
-The mean arrival of the registers in run 13, from the sign-off ``clocks`` check:
+The mean arrival of the registers in run 14, from the sign-off ``clocks`` check:
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock (run 13)
+   * - Clock (run 14)
      - SS (ps)
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 385.4
-     - 286.8
-     - 232.4
+     - 367.5
+     - 274.0
+     - 222.3
    * - ``axi_clk``
-     - 397.8
-     - 296.5
-     - 240.3
+     - 363.3
+     - 268.9
+     - 216.8
    * - ``scan_clk``
-     - 385.6
-     - 286.9
-     - 232.5
+     - 367.5
+     - 273.9
+     - 222.2
 
-At SS every port register of ``clk`` lies within 32.6 ps of the mean and every port register of ``axi_clk`` within 1.8 ps (run 13).
+At SS every port register of ``clk`` lies within 48.1 ps of the mean and every port register of ``axi_clk`` within 2.2 ps (run 14).
 
 Resets
 ------
@@ -137,7 +142,7 @@ The constraints give the resets these checks:
      - the shift budget (5,000 ps) outside, bounded to one shift period (10,000 ps), no hold check
 
 No hold check is kept because the first stage may sample a reset in any phase, and a reset that does not move in shift has no hold window.
-Run 13 was timed with these checks.
+Run 14 was timed with these checks.
 
 Port budgets
 ------------
@@ -209,11 +214,11 @@ Both SDC files take their port delays from ``at_mean_arrival``, a procedure that
 Before the clock tree it returns only the clock, and the budgets count from the ideal edge.
 Once ``::clock_tree_built`` is 1, it measures the propagated arrival at the clock pin of every register of the clock (clock gates and macros are left out), takes their mean at each loaded corner, and returns the register whose arrival lies nearest that mean at every corner.
 Every ``set_input_delay`` and ``set_output_delay`` is then given with ``-reference_pin`` on that register's clock pin, so the external delay starts at the block's mean register arrival.
-In run 13's sign-off session at SS the references were ``entropy.control.neighbours.rows[410]`` for ``clk`` and ``axi_regs.scratch[21]`` for ``axi_clk``.
+In run 14's sign-off session at SS the references were ``recon_fifo.rec_data[24]`` for ``clk`` and ``axi_regs.axi_rdata[30]`` for ``axi_clk``.
 The choice is made again in every session that reads the SDC, from that session's layout and corners.
 
 For the SoC this means the neighbour's registers must take the clock at the time ``rdec``'s registers take it on average.
-The SoC's tree should treat the ``clk`` pin of ``rdec`` as a sink with the insertion delay in the table above (385.4 ps at SS in run 13).
+The SoC's tree should treat the ``clk`` pin of ``rdec`` as a sink with the insertion delay in the table above (367.5 ps at SS in run 14).
 The timing views were written with propagated clocks, so their arcs include that insertion delay.
 
 Scan
@@ -223,7 +228,7 @@ Scan is full.
 Every flip-flop except the two stages of each reset synchronizer is a scan flip-flop on one of 16 chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``.
 The flow stitches the chains by location after placement.
 Each chain runs south along the western half of its strip and back north along the eastern half, so both ends lie near the scan pins on the north edge.
-In run 13 the chains hold 9,727 flip-flops, 607 on chain 0 and 608 on each of chains 1 to 15.
+In run 14 the chains hold 9,728 flip-flops, 608 on each of the 16 chains.
 ASAP7's scan flip-flop has only QN, and each flip-flop's scan input takes QN of the one before, so every stage inverts and a chain of odd length returns its pattern inverted.
 The chain order is in the flow's chain list (``build/flow/scan_chains.txt``), and no scan description is among the views.
 
@@ -233,22 +238,22 @@ In ``func`` mode ``scan_en`` must be 0.
 Both modes hold ``scan_en`` by case analysis, so no constraint times it, and it must settle before the first shift edge and before capture.
 Only ``func`` and ``shift`` are constrained, and capture has no mode of its own.
 
-The shift path of run 13's final netlist was simulated through all 16 chains, without delays, with ``axi_clk_en`` held at 0, and every ``scan_out`` bit returned its chain's pattern (Checks outside sign-off, On the final design).
-In run 13 the shift mode has 4,357.3 ps of setup slack at SS and 4.8 ps of hold slack at FF, its least hold at any corner.
+The shift path of run 14's final netlist was simulated through all 16 chains, without delays, with ``axi_clk_en`` held at 0, and every ``scan_out`` bit returned its chain's pattern (Checks outside sign-off, On the final design).
+In run 14 the shift mode has 4,358.9 ps of setup slack at SS and 5.9 ps of hold slack at FF, its least hold at any corner.
 
 Supplies
 --------
 
 The block has one supply domain, ``VDD`` and ``VSS``.
 The timing views are written at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
-Run 13's abstract gives each supply as its 22 M9 straps (1.6 um wide, north to south, the two nets alternating every 5 um).
-In run 13 the grid below them has M8 straps east to west at 10.8 um pitch, M7 straps north to south at 10.8 um over the core and 4.0 um over the macros, M6 straps at 5.4 um, M5 straps at 1.8 um and the M1 and M2 rails on the rows.
+Run 14's abstract gives each supply as its 22 M9 straps (1.6 um wide, north to south, the two nets alternating every 5 um).
+In run 14 the grid below them has M8 straps east to west at 10.8 um pitch, M7 straps north to south at 10.8 um over the core and 4.0 um over the macros, M6 straps at 5.4 um, M5 straps at 1.8 um and the M1 and M2 rails on the rows.
 
 The static drop analysis assumes this feed:
 
 * The drop is judged at TT against 3% of 0.70 V (21 mV) on each rail.
 * Bumps sit on M9 in a 50 um grid for each rail, with ``VSS`` 25 um north of ``VDD`` in the same columns, centred on the die with every 20 um pad on it.
-* On run 13's outline each rail gets 5 columns of 3 bumps. The columns stand at x = 11.08, 61.08, 111.08, 161.08 and 211.08 um, the ``VDD`` rows at y = 30.25, 80.25 and 130.25 um, and the ``VSS`` rows at y = 55.25, 105.25 and 155.25 um.
+* On run 14's outline each rail gets 5 columns of 3 bumps. The columns stand at x = 11.08, 61.08, 111.08, 161.08 and 211.08 um, the ``VDD`` rows at y = 30.25, 80.25 and 130.25 um, and the ``VSS`` rows at y = 55.25, 105.25 and 155.25 um.
 * Each bump feeds the M9 straps of its net under its pad, modelled as source points every 2.5 um along each such strap (two straps and 18 points a bump, 270 points a rail).
 * Each ``fakeram_256x64`` draws 4 mW and each other macro 3 mW (65 mW in all), added to the cells' power at TT. The sign-off takes the cells' activity from the workload run.
 * M8 and M9 have 8.4e-3 and 8.9e-3 ohm per square, the extraction rules' values.
@@ -259,14 +264,14 @@ The SoC's bump map should feed the block's M9 straps at least this densely, or t
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run 13 sign-off, estimate)
+   * - Figure (run 14 sign-off, estimate)
      - Value
    * - Static drop, ``VDD``
-     - 9.72 mV (1.39%)
+     - 9.73 mV (1.39%)
    * - Static drop, ``VSS``
      - 11.2 mV (1.60%)
    * - Power at TT, workload run
-     - 131.5 mW
+     - 132.2 mW
 
 All three rest on the typical-only SRAM views and the specification's macro power, so they are estimates.
 
@@ -274,19 +279,19 @@ Keep-out
 --------
 
 The north-east corner, 24 x 24 um, is reserved for the SoC's process and temperature monitor.
-On run 13's outline it runs from x = 198.16 um and y = 161.49 um to the die corner.
+On run 14's outline it runs from x = 198.16 um and y = 161.49 um to the die corner.
 The block holds a hard placement blockage and routing obstructions on M1 to M5 there, the rows stop 1 um short of it, and the supply grid draws nothing below M6 in it.
 The abstract cuts the keep-out out of every obstruction on the implant layers and M1 to M5, so the SoC can place the monitor and route to it there.
 No pin lies beside it, because the north pins end 2 um west of it and the east pins 2 um below it.
 
-On run 13's final design the floorplan check and the keep-out wire check found no cell, pin, supply shape or signal wire below M6 in the keep-out.
-In run 13's routed DEF no signal wire on any layer enters it, and only the supply straps on M6 to M9 cross it.
+On run 14's final design the floorplan check and the keep-out wire check found no cell, pin, supply shape or signal wire below M6 in the keep-out.
+In run 14's routed DEF no signal wire on any layer enters it, and only the supply straps on M6 to M9 cross it.
 
 Views
 -----
 
 ``make views`` writes the hand-off views into ``build/views`` from the final database and stream.
-On run 13 it wrote every view, and its view check passed with 1,261 signal pins in the abstract, the netlist and each timing view.
+On run 14 it wrote every view, and its view check passed with 1,261 signal pins in the abstract, the netlist and each timing view.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +350,7 @@ Each view session therefore measures every arc on the flat routed design and wri
 
 ``make views-check`` times the block from each view in a one-instance wrapper with the same port constraints and compares every port's setup and hold slack with the flat run of that corner.
 A port passes if the wrapper's slack lies within 1 ps above the flat one and no further below than the flat run's clock reconvergence credit plus 1 ps, which a view cannot hold.
-On run 13's routed database (worst difference of each group, wrapper minus flat, in ps):
+On run 14's routed database (worst difference of each group, wrapper minus flat, in ps):
 
 .. list-table::
    :header-rows: 1
@@ -355,29 +360,29 @@ On run 13's routed database (worst difference of each group, wrapper minus flat,
      - TT setup / hold
      - FF setup / hold
    * - ``axi_*`` inputs (62)
-     - -34.64 / -34.64
-     - -26.45 / -26.45
-     - -21.72 / -21.72
+     - -31.26 / -31.26
+     - -23.70 / -23.70
+     - -19.30 / -19.30
    * - ``axi_*`` outputs (38)
-     - -0.52 / +0.44
-     - -0.33 / +0.31
-     - -0.25 / +0.22
+     - -0.62 / +0.51
+     - -0.41 / +0.35
+     - -0.28 / +0.26
    * - ``prs_*`` outputs (50)
-     - -0.36 / +0.32
-     - -0.23 / +0.21
-     - -0.16 / +0.15
+     - -0.55 / +0.46
+     - -0.34 / +0.32
+     - -0.25 / +0.23
    * - ``rec_*`` outputs (281)
-     - -0.32 / +0.31
-     - -0.21 / +0.21
-     - -0.15 / +0.15
+     - -0.71 / +0.58
+     - -0.47 / +0.40
+     - -0.33 / +0.29
    * - ``xfm_*`` outputs (281)
-     - -0.52 / +0.43
-     - -0.38 / +0.36
-     - -0.32 / +0.29
+     - -0.45 / +0.41
+     - -0.34 / +0.31
+     - -0.29 / +0.26
    * - ``scan_out`` (16)
-     - -0.25 / +0.25
-     - -0.17 / +0.16
-     - -0.13 / +0.11
+     - -0.24 / +0.23
+     - -0.16 / +0.15
+     - -0.12 / +0.11
    * - every other input (512)
      - 0.00
      - 0.00
@@ -387,14 +392,14 @@ The AXI inputs' differences are the flat run's reconvergence credit, because the
 The input arcs are single values measured without an input transition, so the effect of the SoC's real input slew is not modelled.
 Twenty ports have no arc because the flat run has no path through them either: ``scan_en`` (held by case analysis), ``prs_tu_data[63:54]`` (read by nothing), ``axi_araddr[1:0]`` and ``axi_awaddr[1:0]`` (unconnected), and ``axi_bresp``, ``axi_rresp`` and ``xfm_coef_info[19]`` (tied).
 
-The longest clock-to-output arc of run 13's timing views, tree insertion included, is 715.9 ps at FF, 905.3 ps at TT and 1,243.6 ps at SS.
-It lies on ``prs_tu_ready`` at FF and on ``prs_ad_ready`` at TT and SS, each at the largest load of its table.
+The longest clock-to-output arc of run 14's timing views, tree insertion included, is 636.2 ps at FF, 831.6 ps at TT and 1,176.2 ps at SS.
+It lies on ``prs_ad_ready`` at every corner, at the largest load of its table.
 
 Pin order
 ---------
 
 Each interface is placed on its own edge in the order of its data bits, spread evenly over the edge.
-In run 13 every pin lies on a routing track and reaches 0.4 um into the die, 24 nm wide on M4 and M5 and 32 nm wide on M6:
+In run 14 every pin lies on a routing track and reaches 0.4 um into the die, 24 nm wide on M4 and M5 and 32 nm wide on M6:
 
 .. list-table::
    :header-rows: 1
@@ -424,24 +429,25 @@ In run 13 every pin lies on a routing track and reaches 0.4 um into the die, 24 
 
 .. include:: pin_table.rst
 
-Open items
-----------
+Sign-off margins
+----------------
 
-Every figure below is from run 13 and its whole sign-off run, in which the ``slack`` check is open and the ``clocks`` check fails.
-Every other check passes or does not apply.
+Every figure below is from run 14 and its whole sign-off run, in which every check passes or does not apply.
+No item is open.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure (run 13)
+     - Figure (run 14)
      - What it means for the SoC
    * - Setup in ``func`` mode
-     - WNS -7.9 ps at SS and TNS -0.026 ns over 7 of 20,864 endpoints, after routing and the threshold-swap ECO. All seven misses are in the entropy decoder. The worst path runs from ``entropy.control.s[105]`` to the read address of ``entropy.contexts.bank[0].regfile.macro``. Four of the seven misses end at a read address of a context regfile macro or start at its read data, so they rest on the typical-only macro views and are estimates. Setup passes at TT (+64.2 ps) and FF (+93.9 ps).
-     - The block does not meet 900 MHz at SS. The ``axi_clk_en`` budget of 890 ps is met there, with 5.8 ps of setup slack on a path that carries two hold buffers (62.8 ps).
+     - +0.086 ps at SS after routing and the ECO, with no endpoint failing. The worst path runs from the read data of ``entropy.contexts.bank[1].regfile.macro`` to ``entropy.control.neighbours.rows[10]`` in the entropy decoder. Of the 86 endpoints with less than 5 ps at SS, 83 start or end at a macro pin, so they rest on the typical-only macro views and are estimates. Setup at TT (+67.0 ps) and FF (+91.3 ps) is least on the path from ``axi_clk_en``.
+     - The block meets 900 MHz at SS with almost nothing to spare, so a change to its layout needs the whole ECO again. The ``axi_clk_en`` budget of 890 ps is met there, with 26.6 ps of setup slack on a path that carries four hold buffers (70.1 ps).
    * - Clock slew at TT, both modes
-     - 84.1 ps at the clock pin of ``dequant.lane[6].dequant_lane.coefficient[4]``, against a limit of 60 ps. It is the only one of 9,731 register clock pins over the limit. The same flip-flop launches the least hold path of both modes at FF (+4.8 ps, into the write data of ``coef_buffer.half0_slice1.macro``).
-     - The pin belongs to an internal register of the dequantizer, not to a port register. The ``clocks`` check fails until that slew is within 60 ps, so closing setup alone does not sign the block off.
+     - 33.1 ps at worst, at the clock pin of ``coef_buffer.expected_position[12]``, against a limit of 60 ps. None of the 9,732 register clock pins is over the limit.
+     - The ``clocks`` check passes in both modes. The SoC's tree treats the ``clk`` pin as given in Reference of the budgets.
 
-Hold passes in both modes at every corner in run 13, with +4.8 ps at FF as the least.
+Hold passes in both modes at every corner in run 14, with +5.9 ps at FF as the least.
+That path ends at the write data of ``coef_buffer.half0_slice3.macro``, so its figure is an estimate.
 The hold misses of run 09 in ``shift`` mode on the AXI address inputs no longer occur.

@@ -46,7 +46,7 @@ The split leaves the read path as it was, because the half select is a 2:1 choic
 What it adds is fanout and clock load.
 Each of the ten address and control nets of a half drives four macro pins instead of one, and eight macro clock pins hang on the tree instead of two.
 The tree gives each of them its own arrival.
-In run 13 the clock of all eight macros comes two buffer steps early.
+In run 14 the clock of all eight macros comes two buffer steps early.
 
 Floorplan
 ---------
@@ -55,9 +55,9 @@ Each slice pairs its half 0 macro (MY, pins facing east) with its half 1 macro (
 The read data of both halves for one 64-bit lane therefore meet in that channel, where the half select and the zero fill take one gate level in front of the slice register.
 The four slices form a 2 x 2 array 20 um inside the east edge, just south of the north-east keep-out, because the word leaves on the east edge for the transform.
 The 20 um band east of the array is left for the transform port registers and the ready buffer tree of ``xfm_coef``.
-The gaps between the slices (4.12 um between columns, 1.97 um between rows) are narrower than 10 um and carry hard placement blockages (Boulder-RDEC physical design, Macros).
+The gaps between the slices (4.12 um between columns and 1.97 um between rows in run 14) are narrower than 10 um and carry hard placement blockages (Boulder-RDEC physical design, Macros).
 
-Macro positions in run 13, in um from the die's lower-left corner:
+Macro positions in run 14, in um from the die's lower-left corner:
 
 .. list-table::
    :header-rows: 1
@@ -88,13 +88,13 @@ Macro positions in run 13, in um from the die's lower-left corner:
      - 185.44 to 202.16
      - 117.50 to 159.50
 
-The array measures 91.00 x 85.97 um.
+In run 14 the array measures 91.00 x 85.97 um.
 Its east edge stands 20.00 um inside the die edge (x = 222.16 um) and its top 25.99 um below the die top, which keeps it 1.99 um clear of the keep-out (from x = 198.16 um and y = 161.49 um to the corner).
 
 Placement did not keep the slice registers in the channels.
-The ``xfm_coef`` pins take the lower half of the east edge (y = 2.12 to 80.59 um), because the east pins are spread in name order from the south and ``xfm_coef`` sorts before ``xfm_res``.
-In run 13 the 256 port registers stand along the east edge, beside the pins and above them (x = 210.4 to 219.6 um, y = 6.8 to 123.9 um), and the slice registers were pulled towards them.
-Of the 256 slice registers, 91 stand in the two channels, 77 in the band east of the array and 88 below the array.
+The ``xfm_coef`` pins take the lower half of the east edge (y = 2.12 to 80.59 um in run 14), because the east pins are spread in name order from the south and ``xfm_coef`` sorts before ``xfm_res``.
+In run 14 the 256 port registers stand along the east edge beside the pins (x = 208.7 to 219.6 um, y = 13.0 to 80.7 um), and the slice registers were pulled towards them.
+Of the 256 slice registers, 65 stand in the two channels, 94 in the band east of the array and 97 below the array.
 The word therefore runs south-east from the macros rather than straight east beside the keep-out.
 The timing below shows no cost, but nothing in the flow holds the slice registers in the channels.
 
@@ -123,10 +123,10 @@ The latency is counted from the edge that launches the read address to the edge 
      - the transform's 560 ps outside the block
 
 This gives 3 cycles against the limit of 4.
-The fourth cycle stays unused, since the path from the slice register to the port register has 609.3 ps of setup slack at SS in run 13 and needs no register of its own.
+The fourth cycle stays unused, since the path from the slice register to the port register has 658.8 ps of setup slack at SS in run 14 and needs no register of its own.
 When the transform stalls, the port register holds its word on the ready pin and the read side rewinds and reads the word again, so every word at the port was read exactly 3 cycles before and no skid buffer is needed (Boulder-RDEC datapath, Read side).
 
-Bench figures from run 13's whole sign-off run:
+Bench figures from run 14's whole sign-off run:
 
 .. list-table::
    :header-rows: 1
@@ -148,68 +148,68 @@ Bench figures from run 13's whole sign-off run:
      - 3 in every run
      - not summed
 
-The sign-off goal on ``bench_max_read_latency`` (at most 4) passed in run 13.
+The sign-off goal on ``bench_max_read_latency`` (at most 4) passed in run 14.
 The probe records reads of the slice 0 macros only, so a word is measured through its slice 0 data (Boulder-RDEC verification, Measurements).
 Slices 1 to 3 share that address register and enable, but no run measures them, and a word whose slice 0 data is zero is not measured.
 
 Timing after routing
 --------------------
 
-These figures come from run 13's routed database, timed in OpenROAD with the Liberty files, the extracted parasitics and the functional constraints of run 13's whole sign-off run, one corner in each session.
+These figures come from run 14's routed database, timed in OpenROAD with the Liberty files, the extracted parasitics and the functional constraints of run 14's whole sign-off run, one corner in each session.
 For the endpoints compared, the slacks equal the sign-off's own.
 Rows that start or end at a macro rest on the typical-only macro views (with their 10% derate) and are estimates.
 
 .. list-table::
    :header-rows: 1
 
-   * - Path (run 13, func)
+   * - Path (run 14, func)
      - SS setup / hold (ps)
      - TT setup / hold (ps)
      - FF setup / hold (ps)
    * - macro read data to slice register (estimate)
-     - 572.6 / 84.4
-     - 661.0 / 93.0
-     - 705.9 / 97.9
+     - 562.7 / 110.5
+     - 652.8 / 113.7
+     - 702.8 / 117.2
    * - slice register to port register
-     - 609.3 / 62.5
-     - 749.9 / 36.9
-     - 828.9 / 18.4
+     - 658.8 / 69.6
+     - 785.8 / 40.6
+     - 849.4 / 20.2
    * - ``xfm_coef_ready`` to port registers
-     - 0.5 / 147.6
-     - 133.4 / 93.4
-     - 204.6 / 57.0
+     - 8.2 / 148.7
+     - 139.6 / 93.2
+     - 214.0 / 61.1
    * - port register to ``xfm_coef_data``
-     - 225.5 / 117.0
-     - 317.6 / 83.8
-     - 367.3 / 64.5
+     - 233.6 / 114.2
+     - 330.6 / 75.2
+     - 382.0 / 53.0
    * - any path to an ``xfm_coef`` output
-     - 114.4 / 117.0
-     - 234.0 / 83.8
-     - 300.3 / 64.5
+     - 208.8 / 114.2
+     - 309.8 / 75.2
+     - 365.6 / 53.0
    * - into the macros, address (estimate)
-     - 280.6 / 93.0
-     - 525.7 / 50.8
-     - 661.1 / 25.7
+     - 262.7 / 80.5
+     - 484.5 / 37.2
+     - 605.4 / 12.7
    * - into the macros, chip and write enable (estimate)
-     - 373.1 / 124.0
-     - 574.4 / 62.8
-     - 687.6 / 27.5
+     - 417.2 / 124.4
+     - 604.3 / 67.8
+     - 709.5 / 34.6
    * - into the macros, write data (estimate)
-     - 674.3 / 43.8
-     - 788.0 / 19.6
-     - 845.4 / 4.8
+     - 649.5 / 63.3
+     - 773.4 / 27.7
+     - 840.2 / 5.9
 
 The word itself meets setup and hold at every corner.
-The least hold margin on it is 18.4 ps, on the path from the slice register to the port register at FF.
-The worst setup of an ``xfm_coef`` output (114.4 ps at SS) is ``xfm_coef_valid``, gated by the core reset synchronizer, not a data bit.
+The least hold margin on it is 20.2 ps, on the path from the slice register to the port register at FF.
+The worst setup of an ``xfm_coef`` output (208.8 ps at SS) is ``xfm_coef_valid``, gated by the core reset synchronizer, not a data bit.
 
-No path in the table misses in run 13.
+No path in the table misses in run 14.
 The two misses of run 07 are closed:
 
-* ``xfm_coef_ready`` reaches the hold multiplexers of the 279 data and info port registers through a buffer tree, after 560 ps of the period outside the block. At SS the tightest of them (``xfm_coef_data`` bit 114) keeps only 0.5 ps of setup slack in run 13, the smallest margin in the table.
-* Hold into the macros holds at FF with 4.8 ps on the write data of slice 1 of half 0 (estimate), beyond the 50 ps of hold that the macro view asks for. The write data comes from the last stage of the dequantization lanes, whose registers sit behind their own clock gate. Run 13 gives each macro clock its own arrival and repairs hold after global routing with a margin for the extracted wires. In run 13 this path starts at the one register clock pin whose slew fails the sign-off ``clocks`` check (Boulder-RDEC integration notes, Open items).
+* ``xfm_coef_ready`` reaches the hold multiplexers of the 279 data and info port registers through a buffer tree, after 560 ps of the period outside the block. At SS the tightest of them (``xfm_coef_data`` bit 103) keeps only 8.2 ps of setup slack in run 14, the smallest setup margin in the table.
+* Hold into the macros holds at FF with 5.9 ps on the write data of slice 3 of half 0 (estimate), beyond the 50 ps of hold that the macro view asks for. The write data comes from the last stage of the dequantization lanes, whose registers sit behind their own clock gate. Run 14 gives each macro clock its own arrival and repairs hold after global routing with a margin for the extracted wires. In run 14 this path, from ``dequant.lane[13].dequant_lane.coefficient[0]``, is also the least hold of the whole block (Boulder-RDEC integration notes, Sign-off margins).
 
-These figures include run 13's threshold-swap ECO after routing.
+These figures include run 14's ECO after routing, with its threshold swaps and the nets that its slew session buffered.
 
 Area and power against the withdrawn macro
 ------------------------------------------
@@ -233,13 +233,13 @@ The two macros have the same timing in their Liberty views (218 ps from clock to
      - 4 x 687.971 = 2,751.88 um2
      - 2,751.88 um2
    * - Macro area of the block
-     - 10,660.67 um2 (run 13)
+     - 10,660.67 um2 (run 14)
      - 10,628.75 um2, computed
    * - Leakage of the buffer, Liberty
      - 1.031 mW
      - 0.258 mW
    * - Power of the buffer macros at TT, workload activity
-     - 20.40 mW, 2.551 mW each (run 13 sign-off ``power``)
+     - 20.40 mW, 2.551 mW each (run 14 sign-off ``power``)
      - 5.10 mW, computed from the Liberty
    * - Macro power of the buffer in the drop budget
      - 8 x 4 mW = 32 mW
@@ -249,16 +249,16 @@ The two macros have the same timing in their Liberty views (218 ps from clock to
      - 2
 
 The macro area grows by 31.92 um2 (0.6%).
-The power of the buffer's macros grows by 15.3 mW at TT, since almost all of it is clock-pin energy (2.422 mW of each macro's 2.551 mW in run 13), which these views charge per macro whatever its width.
+The power of the buffer's macros grows by 15.3 mW at TT, since almost all of it is clock-pin energy (2.422 mW of each macro's 2.551 mW in run 14), which these views charge per macro whatever its width.
 No floorplan was drawn with the withdrawn macro, so the footprint of the array and its channels is not compared.
 
 Checks
 ------
 
-* The withdrawn-macro check fails on any netlist that instantiates ``fakeram7_256x256``. It runs on every synthesized netlist in the synthesis stage, and on the final netlist in ``make final-withdrawn-macro``. On run 13's final netlist it printed ``PASS: no withdrawn macro in 1 netlist(s)``. On ``tests/cases/withdrawn_macro.v``, which builds one half from the withdrawn macro, it prints the instance and ``FAIL: 1 instance(s) of withdrawn macros`` and exits with 1.
+* The withdrawn-macro check fails on any netlist that instantiates ``fakeram7_256x256``. It runs on every synthesized netlist in the synthesis stage, and on the final netlist in ``make final-withdrawn-macro``. On run 14's final netlist it printed ``PASS: no withdrawn macro in 1 netlist(s)``. On ``tests/cases/withdrawn_macro.v``, which builds one half from the withdrawn macro, it prints the instance and ``FAIL: 1 instance(s) of withdrawn macros`` and exits with 1.
 * The flow's platform copy leaves out every view of the withdrawn macro and stops if its name is left anywhere in the copy (Boulder-RDEC physical design, Flow).
 * Every bench run checks that each coefficient word was read at most 4 cycles before it reaches the port, prints ``FIGURE read_latency``, and the sign-off goal holds the maximum to 4.
-* The floorplan check counts 17 macros, each R0 or MY, and fails on a copy with a coefficient macro turned R180 (Boulder-RDEC physical design, The floorplan check). It passed on run 13's final database.
+* The floorplan check counts 17 macros, each R0 or MY, and fails on a copy with a coefficient macro turned R180 (Boulder-RDEC physical design, The floorplan check). It passed on run 14's final database.
 
 Not covered:
 

@@ -174,3 +174,15 @@ From the sign-off run's figures and the own checks:
 Every other sign-off check passed, among them bench, gate-level runs, equivalence, coverage (99.3% of lines, 98.9% of branches) and mutants (90%, and 95% in control).
 The views and ``make views-check`` passed at every corner, and so did the own checks: the scan shift through 16 chains of 608 flip-flops (9,728 in all), the four-state check, the SLVT share (9.0% of 94,372 standard cells), the floorplan, the keep-out wires and the withdrawn macro.
 ``runs/final.png`` is this run's layout and ``runs/signoff.csv`` its recorded figures.
+
+Release
+-------
+
+``signoff run signoff/rdec.toml --release`` ran on commit f81290f, the records of this build, in the same build folder from 03:43 to 03:59 UTC:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rdec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.1 is tagged ``v1.1`` on the commit that adds this section and the integration and rebank notes at run 14's figures.
