@@ -70,7 +70,7 @@ Closed:
 - `make views`, `make views-check` and `make signoff`, which stops when the flow fails;
 - sign-off: SIGNOFF PASS in both modes at every corner (run 14), with every own check passing;
 - the interface's rule that a transform-skipped luma block is at most 32 samples wide and tall, with what the block does when it is broken (it never ends the unit);
-- CI: `.ci/run` with an empty HOME in a clean clone of 97e3c4f passed in 1,108 s (6 passed, 0 failed), under the aim of 20 minutes, while run 14's ECO and routing ran beside it. Commits after 97e3c4f on the main line change only documents, run records, `signoff/pending`, `runs/signoff.csv` and `runs/final.png`.
+- CI: `.ci/run` with an empty HOME passed in clean clones of 97e3c4f (1,108 s, while run 14's ECO and routing ran beside it) and of 3463c55 (1,913 s, with nothing beside it), 6 passed and 0 failed each time. Their placements gave the same database, line for line in the log, in 11.8 and 22.8 minutes, so the machine's speed per thread varies by about two to one; the aim of 20 minutes was met in the first run only. Commits after 3463c55 on the main line change only documents.
 
 Open:
 
