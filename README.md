@@ -70,11 +70,12 @@ Closed:
 - `make views`, `make views-check` and `make signoff`, which stops when the flow fails;
 - sign-off: SIGNOFF PASS in both modes at every corner (run 14), with every own check passing;
 - the interface's rule that a transform-skipped luma block is at most 32 samples wide and tall, with what the block does when it is broken (it never ends the unit);
-- CI: `.ci/run` with an empty HOME passed in clean clones of 97e3c4f (1,108 s, while run 14's ECO and routing ran beside it) and of 3463c55 (1,913 s, with nothing beside it), 6 passed and 0 failed each time. Their placements gave the same database, line for line in the log, in 11.8 and 22.8 minutes, so the machine's speed per thread varies by about two to one; the aim of 20 minutes was met in the first run only. Commits after 3463c55 on the main line change only documents.
+- CI: `.ci/run` with an empty HOME passed in clean clones of 97e3c4f (1,108 s, while run 14's ECO and routing ran beside it) and of 3463c55 (1,913 s, with nothing beside it), 6 passed and 0 failed each time. Commits after 3463c55 on the main line change only documents.
 
 Open:
 
 - in release 1.1, a unit without a coded block returns its bit position at the start of its first 32-bit chunk when it ends before that chunk is taken, which happens when the parser leaves gaps before the unit's first word (unit bench with `GAP=80` and above, `sizes` case); the release's interface document lists it among the special cases. The main line fixes it (commit 6f4b320: the unit bench passes with `GAP` up to 99, and the sign-off command's bench, coverage and mutants checks pass), but its clean build (run 15) missed setup at SS by 16.0 ps after the ECO: the fix is off the next-step loop, and ABC's mapping of the entropy decoder moved against the loop (-53.3 ps at global routing against -15.1 ps in run 14). A build of the main line that closes setup is still to be made;
+- CI's time against the aim of 20 minutes: met on 97e3c4f (1,108 s), missed on 3463c55 (1,913 s). The two placements gave the same database, line for line in the log, in 11.8 and 22.8 minutes, so the machine's speed per thread varies by about two to one, and the long pole is still global placement;
 - setup margin: 0.086 ps at SS, so any change to the layout needs the whole ECO again, and the next-step loop's families read -15.1 ps at global routing against an aim of +20 ps there;
 - the resizer's own setup repair on the routed database: it stopped with a segmentation fault on run 07's database and, on run 09's, with GRT-0013 at its first buffer removal; without buffer removal it ran but left -58.5 ps from -86.2 ps after 25 minutes (tool), so the ECO only swaps threshold flavours and buffers the few nets near the slew limit;
 - the cell count, about 81,000 after synthesis against the plan's estimate of 50,000 (see `runs/synthesis_lanes.rst`), and 94,372 at the end with the hold buffers of both modes.
