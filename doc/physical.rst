@@ -406,7 +406,7 @@ Clock tree
 * The builder times the AXI clock gate as a plain sink of ``clk``, because ``axi_clk`` is built as a clock of its own, and puts a chain of 17 delay buffers in front of it. That clocked the AXI registers about 330 ps after the core registers, so every delay chain in front of a clock gate is removed.
 * A register that the builder hung straight on a branch net, beside the leaf buffers that net drives, is moved onto the net of the nearest of those leaves when that leaf is nearer to it than the branch's buffer (run 13: a register of a gated dequantizer branch 49 um from its branch buffer had 84.1 ps of clock slew at TT against 60). Run 14 moved three and left one whose nearest leaf was farther.
 * Every leaf buffer more than 5 um from the centre of its sinks is moved there. In run 07 the builder left the leaves behind the coefficient buffer's macro gate up to 40 um from their registers, which gave those 45 registers 90 ps of clock slew at TT against the limit of 60.
-* Each macro gets a ``BUFx8`` of its own beside its clock pins, fed from the input net of the nearest ungated leaf buffer. In run 07 the macros hung on the nearest leaf net, whose load they raised, and a context regfile's ``rclk`` arrived 93 ps after the register that took its read data.
+* Each macro gets a ``BUFx16f`` of its own beside its clock pins, fed from the input net of the nearest ungated leaf buffer. In run 07 the macros hung on the nearest leaf net, whose load they raised, and a context regfile's ``rclk`` arrived 93 ps after the register that took its read data. Up to run 15 the buffer was a ``BUFx8``, which arrived 57 ps after its tap at a context regfile (58.5 ps of slew on its clock pins at SS) while the regfile's read paths missed and its inputs had room; on run 15's placement the ``BUFx16f`` brings every macro's clock about 20 ps earlier.
 * The SDC is read again with ``::clock_tree_built`` set, so the clocks are propagated and the port budgets count from the tree's mean arrival.
 * Each macro's arrival is then chosen from the slack on both of its sides (see Macro clock arrival below).
 * Each gated branch whose registers are then more than 15 ps early against the ungated registers' mean gets delay buffers (``BUFx12``, about 21 ps each at SS) in front of its gate.
