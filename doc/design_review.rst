@@ -65,7 +65,7 @@ A row whose covering run has not passed yet says so in its last column.
      - At the slow corner a 10-bit adder in front of the LPS table left about 810 ps of logic after the 240 ps regfile read, against about 780 ps.
      - medium
      - The write-back stores the LPS table index and the most probable symbol with each state, and window sizes come from the table.
-     - the bin loop placed alone at the slow corner (``flow/unit``, +31 ps), then placed top-level timing within 5% of the period (-41 ps in run 05 and -23 ps in run 06, ideal clocks); after routing setup missed by 93.8 ps at SS in run 07, by 84.3 ps in the release build, run 09, where the worst path is the ``axi_clk_en`` input and the bin loop's paths miss by up to 33.8 ps, by 14.3 ps in run 11 over 48 endpoints, all on the bin loop's next-step paths, and, after the next-step change of 47b01fe, by 7.9 ps in run 13 over 7 endpoints (the harness at +44.2 ps on the present ports), and met by 0.086 ps in run 14, the release build of 1.1, after the sign picks' end from the population count (d6f5627) and the ECO's flip-flop swaps; closed for release 1.1, while the main line's build with the return-position fix (run 15) missed by 16.0 ps after its ECO
+     - the bin loop placed alone at the slow corner (``flow/unit``, +31 ps), then placed top-level timing within 5% of the period (-41 ps in run 05 and -23 ps in run 06, ideal clocks); after routing setup missed by 93.8 ps at SS in run 07, by 84.3 ps in the release build, run 09, where the worst path is the ``axi_clk_en`` input and the bin loop's paths miss by up to 33.8 ps, by 14.3 ps in run 11 over 48 endpoints, all on the bin loop's next-step paths, and, after the next-step change of 47b01fe, by 7.9 ps in run 13 over 7 endpoints (the harness at +44.2 ps on the present ports), and met by 0.086 ps in run 14, the release build of 1.1, after the sign picks' end from the population count (d6f5627) and the ECO's flip-flop swaps; closed for release 1.1, while the main line's builds with the return-position fix missed by 16.0 ps after the ECO (run 15) and, with the macro clocks on ``BUFx16f`` and the scan-input skew rule, by 3.1 ps at sign-off (run 18); release 1.1 was built again in one piece with the same figures (run 16)
    * - DR11
      - The stock power grid draws M1 and M2 rails and M5 straps across the north-east keep-out, where nothing below M6 may be routed.
      - medium

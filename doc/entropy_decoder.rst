@@ -768,7 +768,7 @@ A sequential equivalence check (yosys ``equiv_make``, ``equiv_simple -seq 4``, `
 Open items
 ----------
 
-* ``rdec_entropy`` placed alone misses the period by 18.4 ps on the frozen RTL and by 86.0 to 125.7 ps on three forms of the next-step change, as ABC's mapping moves (see the timing above), so the goal of -56 ps is met only by the frozen RTL there. In the whole block after routing and the ECO the change took setup at SS from -14.3 ps (run 11) to -7.9 ps over 7 endpoints (run 13). With the sign picks' end from the population count (d6f5627) and the ECO's flip-flop swaps, run 14 met it by 0.086 ps; run 15, the same RTL with the return-position fix, missed by 16.0 ps after its ECO, as ABC's mapping moved again (-53.3 ps at global routing against -15.1 ps in run 14).
+* ``rdec_entropy`` placed alone misses the period by 18.4 ps on the frozen RTL and by 86.0 to 125.7 ps on three forms of the next-step change, as ABC's mapping moves (see the timing above), so the goal of -56 ps is met only by the frozen RTL there. In the whole block after routing and the ECO the change took setup at SS from -14.3 ps (run 11) to -7.9 ps over 7 endpoints (run 13). With the sign picks' end from the population count (d6f5627) and the ECO's flip-flop swaps, run 14 met it by 0.086 ps; run 15, the same RTL with the return-position fix, missed by 16.0 ps after its ECO, as ABC's mapping moved again (-53.3 ps at global routing against -15.1 ps in run 14). With the macros' clock buffers on ``BUFx16f`` (the second regfile's reads were late under a ``BUFx8``) and the scan-input skew rule, run 18 on the same netlist missed by 3.1 ps at sign-off, on reads of the second regfile into level registers.
 * The dense bin rate is bound by the bypass items, which now cost one cycle more each (see the bin rate above).
 * The second and third rows of the bubble table never cost a bubble in any stream (see the read-ahead above), so every bubble comes from the first row. The ``inferred_dc`` and ``inferred_ts_last`` cases aim at the steps of the other two, and the top-level testbench checks ``BUBBLE_COUNT`` after each against the model.
 * The held slots (a step waiting for bits after a decided bin, or after a conflict that read the predicted candidate) are reached only by the ``held`` case of the top-level testbench, whose parser holds back one word of a unit. The unit bench never lets the decoder run dry inside a unit.

@@ -463,7 +463,7 @@ Routing
 ~~~~~~~
 
 ``make grt`` routes globally on M2 to M7 (clock nets on M4 to M7) with an adjustment of 0.25, repairs design rules and timing with the routed wires at SS, and legalizes the changed cells with an incremental route (``flow/grt.tcl``).
-Before it, a session of its own (``flow/grt_skew.tcl``, wires estimated from placement as in the tree stage) gives each leaf of the ungated tree whose registers end paths more than 10 ps short one ``BUFx12`` delay buffer (about 21 ps at SS) ahead of it, when the paths that its registers start keep 40 ps after it and their inputs have 30 ps of hold at SS; ``grt_skew.txt`` lists every such leaf, delayed or not.
+Before it, a session of its own (``flow/grt_skew.tcl``, wires estimated from placement as in the tree stage) gives each leaf of the ungated tree whose registers end paths more than 10 ps short one ``BUFx12`` delay buffer (about 21 ps at SS) ahead of it, when the paths that its registers start keep 40 ps after it and their data inputs have 30 ps of hold at SS; ``grt_skew.txt`` lists every such leaf, delayed or not. The hold figure leaves out the scan inputs, whose paths from the chain's previous flip-flop have most of a period of setup, so the hold repairs at FF mend them with buffers that cost no setup: in run 15 the leaves of the entropy decoder's neighbour registers, whose registers started paths with 144 to 225 ps to spare, were refused on 18 to 29 ps of hold at SS, each time on a scan input. With the scan inputs left out, 162 leaves instead of 122 were delayed on run 15's tree (run 17).
 The buffers are made and connected by odb and legalized by the detailed placer: ``insert_buffer`` stopped the global-route session with a floating-point exception in the placer's legal-position search, and buffers made by odb inside that session left its parasitics inconsistent (EST-0104 at the next ``repair_design``).
 In run 09 the failing setup endpoints at sign-off sat on 170 leaves, and on most of them the paths that the registers start had 150 to 250 ps to spare.
 A second session loads only FF and repairs hold in functional mode (``flow/grt_fast.tcl``), and a third loads FF with the shift SDC and repairs hold in shift mode (``flow/grt_shift.tcl``).
@@ -654,6 +654,8 @@ Results
 
 The runs are listed in the run records (Runs of the top-level flow), one page for each run that decided something.
 Run 14, the build of release 1.1, is the latest: ``make signoff`` in a fresh clone of commit d6f5627 with 8 threads, every stage from synthesis on, with the tree run again after commit 5f5fa06 and the ECO and later steps after commit b156531 (4 h 8 min in all with the stops). It ended SIGNOFF PASS.
+Run 16 built the tag v1.1 again in one uninterrupted ``make signoff`` from a fresh clone with an empty build folder and gave the same placed, routed and final databases and the same sign-off figures as run 14, so the table below stands for both.
+Run 18 is the latest build of the main line (commit 279dc4c, which adds the return-position fix, the scan-input rule of the useful skew and the ``BUFx16f`` macro clock buffers): it ended SIGNOFF OPEN with setup at SS 3.1 ps short on 8 endpoints, every other check passing; its record gives its figures.
 Run 11 was the last build of the frozen RTL, and run 09, the build of release 1.0, its last clean one.
 
 .. list-table::

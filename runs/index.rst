@@ -1,11 +1,11 @@
 Runs of the top-level flow
 ==========================
 
-Each row is one run of the whole block with 8 threads, ``make place`` up to run 06, ``make gds`` for run 07, stage by stage for run 08, ``make signoff`` from a clean checkout for run 09, ``make signoff`` in run 09's build from global routing on for run 10, from the ECO on for run 11, and ``make signoff`` from a clean checkout for runs 12 to 15.
+Each row is one run of the whole block with 8 threads, ``make place`` up to run 06, ``make gds`` for run 07, stage by stage for run 08, ``make signoff`` from a clean checkout for run 09, ``make signoff`` in run 09's build from global routing on for run 10, from the ECO on for run 11, ``make signoff`` from a clean checkout for runs 12 to 16, and ``make signoff`` in run 15's build from the useful-skew stage on for run 17 and from the tree on for run 18.
 Up to run 06, slack is at SS with ideal clocks after placement, overflow comes from ``make congestion``, and the drop is the worst static drop at TT with the timer's default activity, in mV and as a share of 0.70 V.
 From run 07 on, the slack, the hold and the drop are the sign-off run's, with extracted wires and the workload's activity, and the DRC column is the detailed router's count.
 Run 00 is the last run before these records, with the figures kept in the physical design notes.
-``runs/place.png`` is the placement picture of run 05 and ``runs/final.png`` the routed layout of run 14, both scaled down by ``flow/shrink_picture.py``.
+``runs/place.png`` is the placement picture of run 05 and ``runs/final.png`` the routed layout of run 14 (run 16's is the same), both scaled down by ``flow/shrink_picture.py``.
 ``runs/signoff.csv`` holds the figures of run 14's recorded sign-off run.
 
 .. list-table::
@@ -198,3 +198,36 @@ Run 00 is the last run before these records, with the figures kept in the physic
      - 10,628 placed
      - 53.28% placed
      - not analysed
+   * - :doc:`16 <16_release_rebuild>`
+     - 6a8ea84 (tag v1.1), clean checkout, no restart
+     - ``make signoff`` in one piece and ``--release`` (SIGNOFF PASS): the same databases as run 14
+     - +0.086
+     - 0
+     - +5.9 (FF, both modes)
+     - 0
+     - 0
+     - 11,807
+     - 53.04% placed
+     - 9.73 / 11.2 mV (1.39% / 1.60%)
+   * - :doc:`17 <17_scan_input_skew>`
+     - 012a15b (RTL of 6f4b320), run 15's build from the skew stage on
+     - global routing, stopped in the hold sessions
+     - -54.5 (flow, global routing)
+     - -29.5
+     - +14.3 (flow, SS)
+     - 0
+     - not routed
+     - not reported
+     - 53.28% placed
+     - not analysed
+   * - :doc:`18 <18_macro_clock_buffers>`
+     - 279dc4c (RTL of 6f4b320), run 15's build from the tree on
+     - ``make signoff``: routed, ECO, filled, streamed, views, whole sign-off run (SIGNOFF OPEN: slack), own checks
+     - -3.1
+     - -0.014
+     - +7.9 (FF, both modes)
+     - 0
+     - 0
+     - 11,949
+     - 53.28% placed
+     - 9.73 / 11.2 mV (1.39% / 1.60%)

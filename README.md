@@ -14,9 +14,12 @@ Release 1.1 is run 14 (`runs/14_release_build.rst`): `make signoff NUM_CORES=8` 
 Three flow changes came in before the stages they change, with the earlier stages kept by their content hash: 9bdacad (the ECO swaps flip-flops too) before the ECO, 5f5fa06 (the tree's register moves) from the tree on, and b156531 (the ECO's slew session) from the ECO on.
 On the release branch (`release-1.1`), the commits after b156531 change only the documents, the run records, `signoff/pending`, `runs/signoff.csv` and `runs/final.png`.
 `signoff run signoff/rdec.toml --release` passed on f81290f, run 14's records, in the same build folder (29 checks, `record` among them), and release 1.1 is tagged `v1.1` at 6a8ea84, which adds the integration and rebank notes at run 14's figures.
+Run 16 (`runs/16_release_rebuild.rst`) built the tag `v1.1` again in one `make signoff NUM_CORES=8` from a fresh clone with an empty `build/`, with no restart (2 h 2 min): its synthesized, placed, routed and final databases are those of run 14, checksum for checksum, it ends SIGNOFF PASS with the same figures, and `--release` passed on it too (29 checks).
 
-The main line after release 1.1 adds one RTL change, the return-position fix of commit 6f4b320 (below), and carries the same three flow changes as commits 3592fba, dfc011e and 97e3c4f.
-Its only clean build, run 15 (`runs/15_return_fix_build.rst`, from 764a414 with 3592fba and dfc011e), missed setup at SS by 16.0 ps after the ECO and was stopped there, so **the main line after the release is not signed off**; its miss stands in `signoff/pending`.
+The main line after release 1.1 adds one RTL change, the return-position fix of commit 6f4b320 (below), carries the same three flow changes as commits 3592fba, dfc011e and 97e3c4f, and two more flow changes: the useful-skew stage leaves the scan inputs out of its hold figure (012a15b) and each macro's clock buffer is a `BUFx16f` instead of a `BUFx8` (279dc4c).
+Its clean build, run 15 (`runs/15_return_fix_build.rst`), missed setup at SS by 16.0 ps after the ECO.
+Run 18 (`runs/18_macro_clock_buffers.rst`), `make signoff NUM_CORES=8` at 279dc4c in run 15's build from the tree on (synthesis and placement kept by their content hash), ends SIGNOFF OPEN: setup at SS misses by 3.1 ps on 8 level registers of the entropy decoder (-0.014 ns in all), and every other check, views-check and every own check pass.
+So **the main line after the release is not signed off**; its miss stands in `signoff/pending`.
 
 **Release 1.1 is signed off.** Run 14's sign-off run ends SIGNOFF PASS in `func` and `shift` at SS, TT and FF (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not applicable), and every own check passes.
 Setup at SS is met by 0.086 ps, which is all the margin there is, and hold by 5.9 ps at FF.
@@ -26,7 +29,7 @@ Release 1.0 is tagged `v1.0` at commit 36d7fac; its figures are run 09's (`runs/
 
 The RTL was frozen at commit 1c49101 (specification, RTL freeze) and changed twice since for setup, keeping every register and cycle: at 47b01fe for the misses of run 11 on the entropy decoder's next-step loop, and at d6f5627 for those of run 13, where the signs step now ends from the sign mask's population count.
 The outline stays as the freeze fixed it: 10,480 um2 of standard cells after scan replacement and 10,661 um2 of macros gave, at 53% utilization and 1.2:1, a core of 220.00 x 183.33 um and a die of 222.16 x 185.49 um (41,208 um2), which the netlist of d6f5627 fills to 52.76% at the floorplan.
-Flow, sign-off and bench figures come from run 14.
+Flow, sign-off and bench figures come from run 14, the build of release 1.1 (tag `v1.1`, commit 6a8ea84), which run 16 built again from that commit with the same figures; run 18's figures for the main line at 279dc4c are in its record.
 
 | Target | Limit | Measured (run 14) | Source |
 |---|---|---|---|
@@ -74,7 +77,7 @@ Closed:
 
 Open:
 
-- in release 1.1, a unit without a coded block returns its bit position at the start of its first 32-bit chunk when it ends before that chunk is taken, which happens when the parser leaves gaps before the unit's first word (unit bench with `GAP=80` and above, `sizes` case); the release's interface document lists it among the special cases. The main line fixes it (commit 6f4b320: the unit bench passes with `GAP` up to 99, and the sign-off command's bench, coverage and mutants checks pass), but its clean build (run 15) missed setup at SS by 16.0 ps after the ECO: the fix is off the next-step loop, and ABC's mapping of the entropy decoder moved against the loop (-53.3 ps at global routing against -15.1 ps in run 14). A build of the main line that closes setup is still to be made;
+- in release 1.1, a unit without a coded block returns its bit position at the start of its first 32-bit chunk when it ends before that chunk is taken, which happens when the parser leaves gaps before the unit's first word (unit bench with `GAP=80` and above, `sizes` case); the release's interface document lists it among the special cases. The main line fixes it (commit 6f4b320: the unit bench passes with `GAP` up to 99, and the sign-off command's bench, coverage and mutants checks pass), but no build of it closes setup: its clean build (run 15) missed by 16.0 ps after the ECO, ABC's mapping of the entropy decoder having moved against the next-step loop (-53.3 ps at global routing against -15.1 ps in run 14), and run 18, with the macro clocks on `BUFx16f` and the scan-input skew rule, misses by 3.1 ps (-39.6 ps at global routing). Its misses are reads of the second context regfile into level registers, with every cell of the worst paths in SLVT and the regfile's clock buffer in SLVT; two further ECO steps (a tree buffer one level above a leaf, and larger drives on the short paths) reached -0.3 ps on run 18's routed database in a session of their own, before any rerouting, and are not in the flow (run 18's record);
 - CI's time against the aim of 20 minutes: met on 97e3c4f (1,108 s), missed on 3463c55 (1,913 s). The two placements gave the same database, line for line in the log, in 11.8 and 22.8 minutes, so the machine's speed per thread varies by about two to one, and the long pole is still global placement;
 - setup margin: 0.086 ps at SS, so any change to the layout needs the whole ECO again, and the next-step loop's families read -15.1 ps at global routing against an aim of +20 ps there;
 - the resizer's own setup repair on the routed database: it stopped with a segmentation fault on run 07's database and, on run 09's, with GRT-0013 at its first buffer removal; without buffer removal it ran but left -58.5 ps from -86.2 ps after 25 minutes (tool), so the ECO only swaps threshold flavours and buffers the few nets near the slew limit;
