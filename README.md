@@ -73,12 +73,12 @@ Closed:
 - `make views`, `make views-check` and `make signoff`, which stops when the flow fails;
 - sign-off: SIGNOFF PASS in both modes at every corner (run 14), with every own check passing;
 - the interface's rule that a transform-skipped luma block is at most 32 samples wide and tall, with what the block does when it is broken (it never ends the unit);
-- CI: `.ci/run` with an empty HOME passed in clean clones of 97e3c4f (1,108 s, while run 14's ECO and routing ran beside it), of 3463c55 (1,913 s, with nothing beside it) and of 279dc4c (783 s, with nothing beside it), 6 passed and 0 failed each time. Commits after 279dc4c on the main line change only documents and run records.
+- CI: `.ci/run` with an empty HOME passed in clean clones of 97e3c4f (1,108 s, while run 14's ECO and routing ran beside it), of 3463c55 (1,913 s, with nothing beside it) of 279dc4c (783 s, with nothing beside it) and of 09ae312 (1,564 s, on a replaced machine, with nothing beside it), 6 passed and 0 failed each time. Commits after 279dc4c on the main line change only documents and run records.
 
 Open:
 
 - in release 1.1, a unit without a coded block returns its bit position at the start of its first 32-bit chunk when it ends before that chunk is taken, which happens when the parser leaves gaps before the unit's first word (unit bench with `GAP=80` and above, `sizes` case); the release's interface document lists it among the special cases. The main line fixes it (commit 6f4b320: the unit bench passes with `GAP` up to 99, and the sign-off command's bench, coverage and mutants checks pass), but no build of it closes setup: its clean build (run 15) missed by 16.0 ps after the ECO, ABC's mapping of the entropy decoder having moved against the next-step loop (-53.3 ps at global routing against -15.1 ps in run 14), and run 18, with the macro clocks on `BUFx16f` and the scan-input skew rule, misses by 3.1 ps (-39.6 ps at global routing). Its misses are reads of the second context regfile into level registers, with every cell of the worst paths in SLVT and the regfile's clock buffer in SLVT; two further ECO steps (a tree buffer one level above a leaf, and larger drives on the short paths) reached -0.3 ps on run 18's routed database in a session of their own, before any rerouting, and are not in the flow (run 18's record);
-- CI's time against the aim of 20 minutes: met on 97e3c4f (1,108 s) and 279dc4c (783 s, placement 8.5 minutes), missed on 3463c55 (1,913 s). The placements of 97e3c4f and 3463c55 gave the same database, line for line in the log, in 11.8 and 22.8 minutes, so the machine's speed per thread varies by about two to one, and the long pole is still global placement;
+- CI's time against the aim of 20 minutes: met on 97e3c4f (1,108 s) and 279dc4c (783 s, placement 8.5 minutes), missed on 3463c55 (1,913 s) and on 09ae312 (1,564 s). The placements of 97e3c4f and 3463c55 gave the same database, line for line in the log, in 11.8 and 22.8 minutes, so the machine's speed per thread varies by about two to one, and the long pole is still global placement;
 - setup margin: 0.086 ps at SS, so any change to the layout needs the whole ECO again, and the next-step loop's families read -15.1 ps at global routing against an aim of +20 ps there;
 - the resizer's own setup repair on the routed database: it stopped with a segmentation fault on run 07's database and, on run 09's, with GRT-0013 at its first buffer removal; without buffer removal it ran but left -58.5 ps from -86.2 ps after 25 minutes (tool), so the ECO only swaps threshold flavours and buffers the few nets near the slew limit;
 - the cell count, about 81,000 after synthesis against the plan's estimate of 50,000 (see `runs/synthesis_lanes.rst`), and 94,372 at the end with the hold buffers of both modes.
