@@ -153,14 +153,9 @@ detailed_placement
 puts "cts: $moved leaf buffers moved to their sinks"
 
 # MACRO CLOCK BUFFERS
-# Each macro gets a BUFx16f of its own beside its clock pins, fed from the input of the nearest
+# Each macro gets a BUFx8 of its own beside its clock pins, fed from the input of the nearest
 # ungated leaf buffer, so it starts at about the registers' arrival and loads no leaf. Its
-# arrival is set below from the slack on both sides of the macro. Up to run 15 it was a BUFx8,
-# which drove the two clock pins of a context regfile at 58.5 ps of slew and arrived 57 ps after
-# its tap at SS; run 15's ECO left those regfiles' read paths 16.0 and 9.7 ps short while their
-# read address inputs kept 19.8 and 13.0 ps and their write data 13.5 and 14.1 ps. On run 15's
-# placement the BUFx16f brings every macro's clock about 20 ps earlier (the second regfile
-# from 434.9 to 414.8 ps), which the steps below may still move.
+# arrival is set below from the slack on both sides of the macro.
 proc ungated_leaf {net} {
     set driver [$net getFirstOutput]
     while {$driver ne "NULL"} {
@@ -215,7 +210,7 @@ foreach macro [lsort [dict keys $pins_by_macro]] {
     }
     set tap [[$best findITerm A] getNet]
     set name macro_clock_$index
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx8_ASAP7_75t_L] $name]
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $tap

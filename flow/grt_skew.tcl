@@ -20,11 +20,7 @@ puts [format "grt_skew: before %.1f ps setup, %.0f ps total, %.1f ps hold" [wors
 # after it and their inputs have 30 ps of hold at SS before it. The buffer costs about 9 ps of
 # hold at FF, which the hold repair at FF restores where setup allows (grt_fast.tcl). The
 # repair that follows sees the new arrivals. Every leaf with a register more than 10 ps short
-# is listed in grt_skew.txt, delayed or not. The hold figure leaves out the scan inputs
-# (hold_in_data), which the hold repairs at FF serve with buffers that cost no setup: in run 15
-# the leaves of the entropy decoder's neighbour registers, ending the failing paths at its
-# ECO with 144 to 225 ps to spare on the paths they start, were refused on 18 to 29 ps of
-# hold at SS, each time on a scan input.
+# is listed in grt_skew.txt, delayed or not.
 set skewed {}
 foreach inst [$block getInsts] {
     if {![string match clkbuf_leaf_*_clk_regs [$inst getName]]} continue
@@ -33,7 +29,7 @@ foreach inst [$block getInsts] {
     set setup_in [sink_slack $sinks setup_in]
     set setup_out [sink_slack $sinks setup_out]
     if {$setup_in >= -10.0} continue
-    set hold_in [sink_slack $sinks hold_in_data]
+    set hold_in [sink_slack $sinks hold_in]
     lappend skewed [list $inst $setup_in $setup_out $hold_in [expr {$setup_out > 61.0 && $hold_in > 30.0}]]
 }
 set table [open $flow_build/grt_skew.txt w]

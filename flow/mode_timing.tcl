@@ -89,9 +89,7 @@ proc guard_setup_at_fast_corner {file_name} {
 # CLOCK SINKS
 # The registers and macros that a clock buffer drives, directly or through further clock
 # buffers, and the worst slack of a kind over their data inputs (setup_in, hold_in) or their
-# outputs (setup_out). hold_in_data leaves out the scan inputs, whose paths run from the
-# chain's previous flip-flop with most of a period of setup, so that a hold buffer on one costs
-# no setup. Slack that no path sets reads as 1e30.
+# outputs (setup_out). Slack that no path sets reads as 1e30.
 proc clock_sinks {inst} {
     set sinks {}
     foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
@@ -114,10 +112,9 @@ proc sink_slack {sinks kind} {
             if {[$iterm getNet] eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
             set pin_name [[$iterm getMTerm] getName]
             if {[regexp {^(CLK|clk|rclk|wclk)$} $pin_name]} continue
-            if {$kind eq "hold_in_data" && $pin_name eq "SI"} continue
             set output [$iterm isOutputSignal]
             if {$kind eq "setup_out" ? !$output : $output} continue
-            set value [get_property [get_pins [$sink getName]/$pin_name] [expr {[string match hold_in* $kind] ? "slack_min" : "slack_max"}]]
+            set value [get_property [get_pins [$sink getName]/$pin_name] [expr {$kind eq "hold_in" ? "slack_min" : "slack_max"}]]
             if {[string is double -strict $value] && $value < $worst} { set worst $value }
         }
     }
