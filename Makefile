@@ -9,6 +9,7 @@ SIGNOFF_CONFIG := signoff/rdec.toml
 -include flow/flow.mk
 -include scripts/checks.mk
 -include flow/views.mk
+-include eco/eco.mk
 
 .PHONY: ci model-test cases function early signoff
 
@@ -24,6 +25,16 @@ SIGNOFF_JOBS ?= 6
 
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-function
+	$(MAKE) --no-print-directory eco-function
+
+# WHOLE SIGN-OFF
+# Release 1.1's design from a clean checkout, then its return-position ECO, each with its own
+# sign-off run and own checks.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
 
 early: $(PLACE_ODB)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACE_ODB) --out build/signoff-early

@@ -124,3 +124,64 @@ The change showed no fault.
      - low
      - None in the RTL. In the whole decoder the cycle before that wait consumes no bits, so the window stays valid there. The fix suggested for the control alone (keep ``rice_ready`` while the item waits) was not applied, since no input of the block reaches the case.
      - unit bench check ``RICE WAIT WITHOUT BITS`` in every run of ``tests/unit/run_entropy.sh``, including ``GAP=99`` (word gaps on 99% of cycles); it fails on a copy of the RTL whose wait consumes bits
+
+Return-position patch
+---------------------
+
+The RTL patch of release 1.2 (``eco/rtl.patch``) was read against the specification, the interface and the entropy decoder document alone, with each case below worked cycle by cycle, before the ECO script was written.
+No case showed a fault. The rows keep the cases, the points where the documents were silent, and the runs that cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Case
+     - Severity
+     - Outcome or fix
+     - Covered by
+   * - E1
+     - A unit without a coded block ends before its first chunk is taken, after a gap before its first word: release 1.1 returns the chunk's start (32 for 39).
+     - medium
+     - The patch returns ``prs_ad_bitpos`` while no chunk has been taken.
+     - bench run ``sizes`` with ``first_word_gap=24`` (7 such units, all returned before their first word), which fails on release 1.1's RTL and passes on the patched copy (``make eco-bench-erratum``)
+   * - E2
+     - The ``prs_ad`` transfer and a chunk taken on the same edge. The clear wins, so a unit with a coded block whose first chunk came on that edge would return its start if it ended before its second chunk.
+     - none shown
+     - The bit window takes a unit's first chunk two edges after the transfer at the earliest, since a word offered on the transfer's edge is discarded (interface document, section Ordering where requests meet). A stale chunk on that edge belongs to the unit before, and losing it to the clear is correct.
+     - every bench run without a gap (first word one edge after the transfer), and ``sizes`` with ``tail_words=1``, where 41 leftover words are offered on a transfer's edge
+   * - E3
+     - Back-to-back units with and without coded blocks, in both orders, with a gap before each first word.
+     - none shown
+     - The flag is cleared by each transfer, so each unit returns from its own state.
+     - ``sizes`` with ``first_word_gap=24`` (units 3 to 5 and 38 to 40 alternate)
+   * - E4
+     - A unit that ends with no bit taken while the return before it is stalled, and a chunk that arrives while it waits.
+     - none shown
+     - Both forms of the position equal ``prs_ad_bitpos`` once the first chunk is taken, so the value loaded does not depend on when the chunk arrives.
+     - ``sizes`` with ``first_word_gap=24`` and ``return_stall=40``
+   * - E5
+     - A core reset in mid-unit, then a ``prs_ad`` transfer as early as the block allows.
+     - none shown
+     - Reset clears the flag, and the first transfer clears it again.
+     - ``core_reset`` with ``release_edges=4``, ``first_word_gap=24`` and the ``quiet_start`` case, whose first unit after the reset reads no bit; the state is taken on the first edge with ``prs_ad_ready`` high
+   * - E6
+     - Scan shift through the new register, and functional use after scan.
+     - none shown
+     - The register is a scan flip-flop in chain 0. After scan, reset or the next transfer clears it, as every other state of the decoder needs.
+     - ``make eco-scan-shift`` through every chain of the ECO'd netlist
+   * - E7
+     - The entropy decoder document gave only the chunk-count form of ``prs_ret_bitpos``.
+     - low
+     - The document now states the start-position case and which release has it.
+     - documents
+   * - E8
+     - The new register is a second register behind the ``prs_ad_valid`` pin, inside the parser's 440 ps budget.
+     - low
+     - It reads the pin after the input buffer that the other registers behind the pin share.
+     - sign-off ``slack`` and ``sdc`` on the ECO's configuration
+   * - E9
+     - ``ad_bitpos`` has no reset, so the start-position form is unknown until the first transfer.
+     - none shown
+     - The return register loads only after a transfer, so the unknown never reaches ``prs_ret_bitpos``.
+     - ``make eco-xcheck`` (four-state simulation of the patched RTL from reset)

@@ -89,6 +89,7 @@ The block then raises ``prs_ad_ready`` and takes the state.
 A malformed unit returns its range and offset unchanged with the bit position it was given, flags 0x80 and ``evt_bad_unit``, and sends no beat.
 A well-formed unit starts the arithmetic decoder and the residual control, and returns when the unit-end beat has been sent and the return register is free.
 Its ``prs_ret_bitpos`` is the chunk count since bit 127 of the unit's first word, times 32, less the bits still held in the ring.
+In release 1.2, a unit that ends before its first chunk is taken returns its start position, ``prs_ad_bitpos``, since it has read no bit; release 1.1 returns the start of that chunk then.
 The unit sequence number counts well-formed units from reset, modulo 8.
 
 Bit window
@@ -446,6 +447,7 @@ With ``GAP=50`` every case passes.
 Up to commit d6f5627, ``sizes`` failed with ``GAP=80`` and above on the returned bit position of units that have no coded block (four at ``GAP=80`` and ``GAP=90``, seven at ``GAP=95`` and ``GAP=99``), in the RTL of the freeze as well as the later one.
 Such a unit decodes no bin, and when it ended before its first chunk was taken the position came back at the start of that chunk, without the bits of the chunk that precede the unit (39 came back as 32).
 The fix (commit 6f4b320, reason this failing run) keeps a flag, cleared by the ``prs_ad`` transfer and set by the first chunk taken, and returns the start position itself while it is clear.
+Release 1.1 does not have it. Release 1.2 adds it to release 1.1's layout by ECO, with the RTL change kept as ``eco/rtl.patch`` (return-position ECO document).
 With it every case passes with ``GAP=0``, ``80`` and ``99``, with ``GAP=99`` and ``STALL=30`` or ``70`` (seed 7), and in Icarus with ``GAP=90``, and the default run keeps every cycle, busy and bubble count.
 
 The cases above are those of the default run.

@@ -403,7 +403,7 @@ Ordering where requests meet
    * - A bitstream word offered on the same edge as a ``prs_ad`` transfer
      - The word is discarded as part of the previous unit's tail. The parser sends a unit's words only after its ``prs_ad`` transfer.
    * - A unit without a coded block whose first word is offered some cycles after its ``prs_ad`` transfer
-     - The unit decodes no bin and can end before its first 32-bit chunk is taken. ``prs_ret_bitpos`` then gives ``prs_ad_bitpos``, since the unit has read no bit.
+     - The unit decodes no bin and can end before its first 32-bit chunk is taken. ``prs_ret_bitpos`` then gives ``prs_ad_bitpos``, since the unit has read no bit. Release 1.1 gives the start of that chunk instead (32 for 39), an erratum that release 1.2 corrects; a parser that offers a unit's first word in the cycle after its ``prs_ad`` transfer does not meet it.
    * - A residual word that could cut through while earlier words wait in the FIFO macros
      - The stored words leave first. A word cuts through only while the FIFO is empty and ``rec_ready`` is high, so the output keeps unit order.
    * - A joint Cb-Cr word while earlier FIFO contents have not drained

@@ -246,6 +246,7 @@ One change followed, at commit 47b01fe, for the setup misses of run 11 (48 endpo
 It shortens the logic behind the decided bin and the bypass results and keeps every register and cycle (entropy decoder document, section Timing).
 A second followed for the setup misses of run 13 (7 endpoints at SS, the worst read-ahead paths at global routing through the four sign picks): the signs step ends from the population count of the sign mask rather than from the mask left after the picks, with the same result in every cycle (entropy decoder document, section Timing).
 A third, at commit 6f4b320 on the main line after release 1.1, returns the start position from a unit that ends before its first bitstream chunk is taken (reason: the unit bench's failing ``sizes`` case with word gaps, entropy decoder document, section Verification).
+No build of it closed setup, so the RTL went back to release 1.1's, and the change is now the patch ``eco/rtl.patch``, which release 1.2 adds to release 1.1's layout by ECO (return-position ECO document).
 The outline below stays as it was fixed at the freeze, and the flow sets it directly rather than from the netlist. The scan netlist of the changed RTL has 10,397 um2 of standard cells, 52.70% of the core with taps and macros.
 
 The outline follows from the frozen netlist after scan replacement (run 06), at 53% utilization and 1.2:1:

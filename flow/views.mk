@@ -247,19 +247,19 @@ SIGNOFF_OUT := build/signoff
 SIGNOFF_STEPS := gds views views-check signoff-run xcheck final-scan-shift final-check-slvt final-check-floorplan final-keepout-wires \
   final-withdrawn-macro
 
-.PHONY: signoff signoff-run final-scan-shift final-check-slvt final-check-floorplan final-keepout-wires \
+.PHONY: signoff-base signoff-run final-scan-shift final-check-slvt final-check-floorplan final-keepout-wires \
   final-keepout-wires-cases final-withdrawn-macro
 
-signoff:
+signoff-base:
 	@passed=0; failed=0; results=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); results="$$results$$step: passed\n"; \
-	  else failed=$$((failed + 1)); results="$$results$$step: FAILED\n"; echo "signoff: $$step failed"; \
+	  else failed=$$((failed + 1)); results="$$results$$step: FAILED\n"; echo "signoff-base: $$step failed"; \
 	    if [ $$step = gds ]; then results="$$results(the steps after gds were not run: they would read an older database)\n"; break; fi; fi; \
 	done; \
 	echo "==="; printf "$$results"; \
-	echo "signoff: $$passed passed, $$failed failed"; \
+	echo "signoff-base: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # SIGNOFF OPEN counts as passed here, since its open items stand in signoff/pending. The run

@@ -502,6 +502,28 @@ def case_inferred_ts_last():
     return builder, 0
 
 
+def case_quiet_start():
+    """Units without a coded block, two of them ahead of the first initialization."""
+    rng = random.Random(112)
+    builder = StreamBuilder(112)
+    level_fn = sparse((1, 6), (1, 3), 1.5, 1.0)
+
+    # A unit that reads no bit needs no context, so the case can open with one straight after a reset.
+    def quiet(log2w, log2h, chroma=True, **overrides):
+        fields = unit_fields(log2w, log2h, chroma=chroma, cbf_y=0, cbf_cb=0, cbf_cr=0, **overrides)
+        builder.unit(pack_unit(**fields))
+
+    quiet(3, 3)
+    quiet(2, 2, chroma=False)
+    builder.command(pack_command(CMD_INIT, 32, 0))
+    add_unit(builder, rng, unit_fields(3, 3), level_fn)
+    quiet(4, 4)
+    add_unit(builder, rng, unit_fields(2, 3, chroma=False), level_fn)
+    quiet(3, 3, chroma=False)
+    add_unit(builder, rng, unit_fields(4, 3, cbf_cb=0), level_fn)
+    return builder, 0
+
+
 CASES = {
     "workload": case_workload,
     "sizes": case_sizes,
@@ -514,6 +536,7 @@ CASES = {
     "held": case_held,
     "inferred_dc": case_inferred_dc,
     "inferred_ts_last": case_inferred_ts_last,
+    "quiet_start": case_quiet_start,
 }
 
 # The testbench compares BUBBLE_COUNT after these cases with their bubbles.hex.

@@ -1,0 +1,93 @@
+Return-position ECO (release 1.2)
+=================================
+
+Release 1.2 is release 1.1's routed layout with one functional fix added by ECO.
+Release 1.1 returns the wrong bit position from a transform unit that ends before its first 32-bit bitstream chunk is taken.
+Such a unit decodes no bin, so it ends as soon as its descriptor is taken, and when the parser offers its first word some cycles after the ``prs_ad`` transfer, ``prs_ret_bitpos`` gives the start of that chunk instead of ``prs_ad_bitpos`` (32 for 39).
+Release 1.2 returns ``prs_ad_bitpos`` in that case, as the interface document specifies (section Ordering where requests meet).
+
+The frozen design is release 1.1's RTL, bench, constraints and flow, which ``make`` rebuilds checksum for checksum (run 16).
+The fix lives in ``eco/``:
+
+* ``eco/rtl.patch``, the RTL change (commit 6f4b320 of the earlier main line);
+* ``eco/bench.patch``, the top-level bench's gap runs;
+* ``eco/eco.mk``, which applies both patches to copies in ``build/eco/src``, synthesizes the patched RTL with the flow's own synthesis rule, and runs the ECO, fill, stream, views and sign-off on ``build/eco``;
+* ``eco/return_*.tcl``, the ECO sessions, and ``eco/touched_nets.py``, the check that keeps the ECO off the paths that set release 1.1's margin.
+
+The sign-off configuration is ``signoff/rdec_eco.toml``, which includes the same limits and common settings as ``signoff/rdec.toml`` and adds a ``[frozen]`` table and the ECO's bounds.
+
+The RTL change
+--------------
+
+A flag, ``chunk_taken``, is cleared by reset and by the ``prs_ad`` transfer, and set by the first chunk taken.
+While it is clear, the return register loads ``{13'd0, ad_bitpos}`` instead of ``{chunk_count, 5'b0} - buffered_bits``.
+Every other register and cycle stays as it was.
+
+The ECO logic
+-------------
+
+No tool computes the patch from the RTL, so the logic is written by hand from nets that the netlist of release 1.1 already has, and the equivalence check proves it against the patched RTL's synthesis.
+Two facts make it small:
+
+* ``return_valid``'s next state is high with ``return_valid`` low exactly when the return register loads out of reset, so ``!return_valid & D(return_valid)`` is ``return_load & !rst``;
+* ``chunk[0]`` of the bit window toggles on each chunk taken, so with neither reset nor a ``prs_ad`` transfer, its D differs from its Q exactly on ``chunk_take``.
+
+Every flip-flop is a scan flip-flop with QN only, so the logic reads QN where the RTL reads Q.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Function
+   * - ``SDFHx1`` (the new register, named as in the patched synthesis)
+     - 1
+     - ``chunk_taken``
+   * - ``XOR2x1``
+     - 1
+     - ``D(chunk[0]) ^ QN(chunk[0])``, which is ``!chunk_take``
+   * - ``AOI221x1``
+     - 1
+     - next state: ``!(prs_ad_valid & ready | !chunk_taken & !chunk_take | rst)``
+   * - ``NAND3x1``
+     - 2
+     - ``!sel``, one for bits 0 to 6 and one for bits 7 to 19, with ``sel = !chunk_taken & !return_valid & D(return_valid)``
+   * - ``NOR2x1`` and ``AO21x1``
+     - 7 each
+     - bits 0 to 6: ``sel ? ad_bitpos : D``
+   * - ``AND2x2``
+     - 13
+     - bits 7 to 19: ``sel ? 0 : D``
+
+That is 32 cells.
+The ``prs_ad_valid`` term is read after the port's input buffer, and ``ready`` ahead of ``prs_ad_ready``'s output buffer, where it is ``ad_ready & !rst``; the reset term in the same gate makes the two forms equal.
+The reset is read from the nearest buffer of the synchronizer's tree.
+
+The ECO routes again the nets whose pins change: the 32 new nets, the 20 old D nets of the return register, and the nets that the new cells read or that the new register joins (its clock leaf, its scan enable leaf, its scan input and the inputs listed above).
+
+Placement, clock and scan
+-------------------------
+
+Each new cell is put beside the cells it reads or drives, and every start cell is locked while the new ones are legalized, so none moves.
+The new register takes ``return_valid``'s clock leaf, after a check that the leaf reaches the ``clk`` port through buffers and inverters only: the patched synthesis clocks ``chunk_taken`` from ``clk`` without a gate.
+It follows ``return_valid`` in scan chain 0, after any hold buffers of that shift path, and the next stage shifts from its QN, so chain 0 is one stage longer.
+The ECO writes the new chain list in ``build/eco/flow/scan_chains.txt``, which the scan shift check reads.
+
+Timing
+------
+
+Hold on the new endpoints (the new register's D and SI, the next stage's SI and the 20 return bits) is checked at FF in each mode on placement parasitics, against the flow's margin of 20 ps at global routing.
+An endpoint short of it gets a buffer in front of its pin, up to three.
+
+Setup at SS is read on extracted wires of the start and of the result.
+Release 1.1 meets setup by 0.086 ps on the next-step loop, so no net that the ECO touches may carry a path within 10 ps of that at the start; ``eco/touched_nets.py`` lists every touched net with its slack before and after and fails the stage otherwise (seen to fail on ``tests/cases/eco/timing_close.txt``).
+
+Bounds
+------
+
+The ECO's sign-off configuration bounds its figures by what the patch needs:
+
+* ``cells_moved``: 0;
+* ``cells_added``: the 32 cells above, and no hold buffer unless the run record lists one;
+* ``nets_rerouted``: the nets listed above;
+* the outline and the bench goals of the base configuration.
