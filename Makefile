@@ -29,10 +29,12 @@ function:
 
 # WHOLE SIGN-OFF
 # Release 1.1's design from a clean checkout, then its return-position ECO, each with its own
-# sign-off run and own checks.
+# sign-off run and own checks. Once the base is routed, the ECO's build to the stream runs beside
+# the base's sign-off, which it does not read.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory final || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-base eco-gds || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 

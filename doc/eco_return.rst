@@ -88,6 +88,6 @@ Bounds
 The ECO's sign-off configuration bounds its figures by what the patch needs:
 
 * ``cells_moved``: 0;
-* ``cells_added``: the 32 cells above, and no hold buffer unless the run record lists one;
-* ``nets_rerouted``: the nets listed above;
+* ``cells_added``: 32, the cells above, with no hold buffer, since every new endpoint had 20 ps of hold or more at FF in both modes on placement parasitics in the trial;
+* ``nets_rerouted``: 80, for the 69 nets that the ECO routes again (32 new, 20 old D nets of the return register, and 17 that the new cells read or join) and the few neighbours whose wires the detailed router moves aside while it repairs (8 in the trial, which sign-off counted as 77 nets rerouted);
 * the outline and the bench goals of the base configuration.

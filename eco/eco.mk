@@ -56,11 +56,17 @@ eco-synth: eco-sources
 # ECO STAGE
 # The edit and placement, a hold session for each mode, the routing of the touched nets, and
 # setup at SS on extracted wires of the start and of the result, for the touched nets' slack.
-eco-route: $(ECO_ROUTE_ODB)
+# The start database's rule is left out of the stamp's prerequisites, so that the ECO can be built
+# beside the base's sign-off without a second make walking the base's stamps; eco-route builds
+# the base first.
+eco-route:
+	@$(MAKE) --no-print-directory final
+	@$(MAKE) --no-print-directory $(ECO_ROUTE_ODB)
 
 ECO_SCRIPTS := $(addprefix $(ECO_ROOT)/eco/,return_common.tcl return_position.tcl return_hold.tcl return_route.tcl return_timing.tcl)
 
-$(ECO_STAMPS)/eco.hash: flow-force $(ECO_START_ODB) eco-synth
+$(ECO_STAMPS)/eco.hash: flow-force eco-synth
+	@test -f $(ECO_START_ODB) || { echo "eco: no start database $(ECO_START_ODB); make final first"; exit 1; }
 	$(call content_stamp,$(ECO_START_ODB) $(ECO_SYNTH_NETLIST) $(ECO_ROOT)/build/flow/scan_chains.txt $(ECO_SCRIPTS) \
 	  $(addprefix $(ECO_ROOT)/flow/,setup.tcl mode_timing.tcl) $(ECO_ROOT)/constraints/rdec_func.sdc $(ECO_ROOT)/constraints/rdec_shift.sdc,)
 

@@ -23,9 +23,24 @@ set locked [lock_start_cells $added]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 global_route -start_incremental
+# The router takes up only nets made or changed inside the incremental window. A new net has no
+# wire to destroy, so it is made again there under its own name, with the same pins.
+set routed_again {}
 foreach net $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend routed_again $net
+        continue
+    }
+    set name [$net getName]
+    set iterms [$net getITerms]
+    foreach iterm $iterms { $iterm disconnect }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    foreach iterm $iterms { $iterm connect $net }
+    lappend routed_again $net
 }
+set touched $routed_again
 global_route -end_incremental
 detailed_route -output_drc $flow_build/eco_drc.rpt -droute_end_iter 12 -verbose 1
 set unrouted {}

@@ -9,6 +9,8 @@ set tag $::env(ECO_TIMING_TAG)
 open_stage $::env(ECO_TIMING_ODB) -corners {SS} -block -db
 define_process_corner -ext_model_index 0 SS
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_build/eco_$tag.spef
+read_spef $flow_build/eco_$tag.spef
 read_mode_sdc func
 
 # The worst path through a net is the slack at its driver.

@@ -15,13 +15,15 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.2 is release 1.1's layout with the return-position fix added by ECO"
 
 # ECO BOUNDS
+# The 32 cells of the patch and no more; the 69 nets that the ECO routes again, and up to 11
+# neighbours whose wires the detailed router moves aside (return-position ECO document, Bounds).
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 40
+max = 32
 
 [[goal]]
 figure = "nets_rerouted"
