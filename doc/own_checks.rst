@@ -181,3 +181,14 @@ Not covered
 * ``xcheck`` drives idle inputs only, so an X that needs traffic to reach a control output is not seen. An ``if`` on an X condition takes its ``else`` branch in RTL simulation, which can hide an X. Data outputs are not checked.
 * ``scan-shift`` tests the shift path only, with no delays, so neither capture nor shift timing is checked. It relies on the chain list for lengths and polarity, and it rejects a lockup latch in the list.
 * Only ``ICGx1_ASAP7_75t_R`` has a clock-gate model. A netlist with another clock-gate size fails to build.
+
+Release 1.2 ECO
+---------------
+
+Two more checks come with the return-position ECO, both in ``eco/eco.mk``.
+
+``eco/touched_nets.py`` reads the ECO's two timing reports, setup at SS on extracted wires of the start database and of the ECO'd one, and lists every net that the ECO routed again with its slack before and after.
+It fails when a net that existed at the start carries a path within 10 ps of release 1.1's margin of 0.086 ps, since the ECO must stay off the paths that set it, or when a report is missing a figure or has a line it cannot read.
+It fails on ``tests/cases/eco/timing_close.txt``, which gives one touched net 4.2 ps.
+
+``make eco-bench-erratum`` is described in the verification document (section Release 1.2 bench).

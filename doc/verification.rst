@@ -403,3 +403,37 @@ Not covered
 * ``STATUS`` bits 1 to 3 are checked as seen set during traffic and clear when idle, not cycle by cycle. Bit 4 is checked in the same way and once more with only the FIFO's output register holding data.
 * In ``isp`` the design returns a group's last unit before its first coefficient word leaves, so the transform's wait never stalls the port. The deadlock case is therefore not reached with the present design.
 * The reconstruction FIFO's cut-through path and its macros are not told apart from outside, so the rewrite of every FIFO word rests on the traffic volume and not on an observation.
+
+Release 1.2 bench
+-----------------
+
+Release 1.2's bench is release 1.1's with ``eco/bench.patch`` applied, in ``build/eco/src``.
+It adds four parser options:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Effect
+   * - ``first_word_gap=N``
+     - the parser waits N cycles after each ``prs_ad`` transfer before it offers the unit's first word, and checks that every unit that reads no bit returns before its first word is taken
+   * - ``tail_words=1``
+     - while it offers ``prs_ad``, the parser also offers a leftover word of the unit before, which the block must discard
+   * - ``return_stall=N``
+     - each return waits N cycles with ``prs_ret_ready`` low
+   * - ``reset_case=NAME``
+     - the case that the ``core_reset`` run starts after the reset (``small`` by default); the bench also checks that ``prs_ad_ready`` stays low until ``release_edges`` and that the first state is taken on the first edge it is high
+
+On a return mismatch the bench names the fields that differ.
+``make eco-bench`` runs the sixteen runs of the patched ``tb/bench.mk``: release 1.1's twelve and ``sizes`` with ``first_word_gap=24``, with ``tail_words=1``, with ``first_word_gap=24`` and ``return_stall=40``, and ``core_reset`` with ``release_edges=4``, ``first_word_gap=24`` and ``reset_case=quiet_start``.
+The sign-off command allows twelve runs, so the ECO's configuration runs twelve: ``sizes`` becomes ``sizes`` with ``first_word_gap=24`` and ``return_stall=40``, ``backpressure`` gets ``tail_words=1``, and ``backpressure`` with ``seed=2`` gives way to the ``core_reset`` run on ``quiet_start``.
+With a gap of 4 cycles or more the seven units of ``sizes`` that read no bit return their chunk's start on release 1.1's RTL; 24 leaves a wide margin.
+``quiet_start`` opens with two units that read no bit ahead of any context initialization, so the first unit after a reset starts as early as the block allows, and all four such units start off a 32-bit boundary (13, 18, 67 and 89).
+
+``make eco-bench-erratum`` runs the three gap runs with release 1.1's RTL and then with the patched copy. It fails unless the first fails only on returned bit positions (19 such errors) and the second passes; with no gap (``ECO_ERRATUM_RUNS=test=sizes``) it fails as it must.
+
+Known gaps of the release 1.2 bench:
+
+* A unit with neither luma nor chroma, which the specification allows, sends no words but counts in the unit sequence; the bench's ``rec_info`` check reports it as a unit out of order, so no case holds one.
+* The bench sees only the ports, so "ended before its first chunk" is checked as "returned before its first word was taken", which needs a gap of 6 cycles where the erratum shows from 4.
+* The gap and stall settings apply to each run's closing workload pass too.

@@ -1,7 +1,8 @@
 Runs of the top-level flow
 ==========================
 
-Each row is one run of the whole block with 8 threads, ``make place`` up to run 06, ``make gds`` for run 07, stage by stage for run 08, ``make signoff`` from a clean checkout for run 09, ``make signoff`` in run 09's build from global routing on for run 10, from the ECO on for run 11, ``make signoff`` from a clean checkout for runs 12 to 16, and ``make signoff`` in run 15's build from the useful-skew stage on for run 17 and from the tree on for run 18.
+Each row is one run of the whole block with 8 threads, ``make place`` up to run 06, ``make gds`` for run 07, stage by stage for run 08, ``make signoff`` from a clean checkout for run 09, ``make signoff`` in run 09's build from global routing on for run 10, from the ECO on for run 11, ``make signoff`` from a clean checkout for runs 12 to 16, and ``make signoff`` in run 15's build from the useful-skew stage on for run 17 and from the tree on for run 18. Run 19 is ``make final`` from a clean checkout of tag v1.1 followed by ``make signoff`` in its build, and run 20 is ``make signoff`` in run 19's build at the commit of release 1.2, with the base's stages kept by their content hash.
+The flow changes of runs 17 and 18 (the scan-input skew rule and the ``BUFx16f`` macro clock buffers) are not in the flow: the main line went back to release 1.1's flow at commit baea18c.
 Up to run 06, slack is at SS with ideal clocks after placement, overflow comes from ``make congestion``, and the drop is the worst static drop at TT with the timer's default activity, in mV and as a share of 0.70 V.
 From run 07 on, the slack, the hold and the drop are the sign-off run's, with extracted wires and the workload's activity, and the DRC column is the detailed router's count.
 Run 00 is the last run before these records, with the figures kept in the physical design notes.
@@ -230,4 +231,15 @@ Run 00 is the last run before these records, with the figures kept in the physic
      - 0
      - 11,949
      - 53.28% placed
+     - 9.73 / 11.2 mV (1.39% / 1.60%)
+   * - :doc:`19 <19_frozen_rebuild_eco_trial>`
+     - 6a8ea84 (tag v1.1), clean checkout; ECO trials of c6a9921 beside it
+     - ``make final``, then ``make signoff`` (SIGNOFF PASS); the ECO tried up to its frozen, equivalence, coverage and mutants checks
+     - +0.086
+     - 0
+     - +5.9 (FF, both modes)
+     - 0
+     - 0
+     - 11,807
+     - 53.04% placed
      - 9.73 / 11.2 mV (1.39% / 1.60%)
