@@ -2,6 +2,10 @@
 # The patches are applied to copies under build/eco/src, the patched RTL is synthesized there by
 # the flow's own synthesis rule, and the ECO edits the released routed database before fill.
 
+# A sub-make that runs a base rule on the ECO's folders sets ECO_SUBMAKE, so that the rules below,
+# whose targets are then the base rule's own, stay out of it.
+ifeq ($(ECO_SUBMAKE),)
+
 ECO_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ECO_BUILD := $(ECO_ROOT)/build/eco
 ECO_SOURCES := $(ECO_BUILD)/src
@@ -50,7 +54,7 @@ $(ECO_SOURCES)/design.json: $(ECO_BUILD)/stamps/sources.hash
 # The same synthesis rule and settings, with a platform copy of its own so that the base flow's
 # copy is never rewritten under a running stage.
 eco-synth: eco-sources
-	@$(MAKE) --no-print-directory synth FLOW_BUILD=$(ECO_SYNTH_BUILD) PLATFORM_COPY=$(ECO_PLATFORM) \
+	@$(MAKE) --no-print-directory synth ECO_SUBMAKE=1 FLOW_BUILD=$(ECO_SYNTH_BUILD) PLATFORM_COPY=$(ECO_PLATFORM) \
 	  RDEC_RTL="$$(echo $(ECO_SOURCES)/rtl/*.sv)" NUM_CORES=$(ECO_THREADS)
 
 # ECO STAGE
@@ -105,7 +109,7 @@ eco-gds: $(ECO_FINAL_GDS)
 
 $(ECO_FINAL_GDS): $(ECO_FINAL_ODB) $(ECO_ROOT)/flow/stream_def.py
 	rm -f $@
-	$(MAKE) --no-print-directory gds FLOW_BUILD=$(ECO_FLOW) -o $(ECO_FINAL_ODB)
+	$(MAKE) --no-print-directory gds ECO_SUBMAKE=1 FLOW_BUILD=$(ECO_FLOW) -o $(ECO_FINAL_ODB)
 	test -f $@
 
 # BENCH ON THE PATCHED COPIES
@@ -186,3 +190,5 @@ eco-signoff:
 	echo "==="; printf "$$results"; \
 	echo "eco-signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+endif
