@@ -109,6 +109,7 @@ eco-gds: $(ECO_FINAL_GDS)
 
 $(ECO_FINAL_GDS): $(ECO_FINAL_ODB) $(ECO_ROOT)/flow/stream_def.py
 	rm -f $@
+	mkdir -p $(ECO_FLOW)/orfs/logs/asap7/rdec/base $(ECO_FLOW)/orfs/reports/asap7/rdec/base
 	$(MAKE) --no-print-directory gds ECO_SUBMAKE=1 FLOW_BUILD=$(ECO_FLOW) -o $(ECO_FINAL_ODB)
 	test -f $@
 
