@@ -88,6 +88,14 @@ Bounds
 The ECO's sign-off configuration bounds its figures by what the patch needs:
 
 * ``cells_moved``: 0;
-* ``cells_added``: 32, the cells above, with no hold buffer, since every new endpoint had 20 ps of hold or more at FF in both modes on placement parasitics in the trial;
-* ``nets_rerouted``: 80, for the 69 nets that the ECO routes again (32 new, 20 old D nets of the return register, and 17 that the new cells read or join) and the few neighbours whose wires the detailed router moves aside while it repairs (8 in the trial, which sign-off counted as 77 nets rerouted);
+* ``cells_added``: 32, the cells above, with no hold buffer, since every new endpoint had 28.7 ps of hold or more at FF in both modes on placement parasitics (runs 19 and 20);
+* ``nets_rerouted``: 80, for the 69 nets that the ECO routes again (32 new, 20 old D nets of the return register, and 17 that the new cells read or join) and the few neighbours whose wires the detailed router moves aside while it repairs (sign-off counted 77 nets rerouted in runs 19 and 20);
 * the outline and the bench goals of the base configuration.
+
+Result
+------
+
+Run 20 built the ECO on release 1.1's database from a clean build and signed off both configurations (SIGNOFF PASS, 28 and 29 checks), with ``--release`` passing on the ECO's.
+The ECO added the 32 cells and no hold buffer, routed 69 nets again with no router violation, and sign-off counted 77 nets rerouted and no cell moved, removed or resized.
+Setup at SS stays at +0.086 ps and hold at FF at +5.9 ps, and the touched nets keep 247 ps of setup or more.
+Figures resting on the macros' typical-only views (power, drop, macro paths) are estimates.

@@ -15,6 +15,16 @@ Three flow commits were taken into the build, each before the stage it changes:
 Run 14's whole sign-off run ended SIGNOFF PASS, with 28 checks passed and the others not applicable.
 Setup in ``func`` mode is met at SS with almost no margin, and every register clock pin is within its slew limit (see Sign-off margins).
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's layout with the return-position fix added by ECO (return-position ECO document).
+A unit that ends before its first bitstream chunk is taken now returns ``prs_ad_bitpos`` on ``prs_ret_bitpos``; release 1.1 returns the start of that chunk.
+Nothing else changes at the ports: the pins, their shapes and order, the outline and every placed cell of release 1.1 stay where they were, which sign-off's ``frozen`` check confirms (run 20: 32 cells added, none moved, removed or resized).
+Scan chain 0 is one stage longer (section Scan).
+The views of release 1.2 are written from the ECO'd database into ``build/eco/views`` by ``make eco-views``; its pin table is release 1.1's.
+The figures below are release 1.1's (run 14) unless a line names run 20.
+
 Clocks
 ------
 
@@ -229,6 +239,7 @@ Every flip-flop except the two stages of each reset synchronizer is a scan flip-
 The flow stitches the chains by location after placement.
 Each chain runs south along the western half of its strip and back north along the eastern half, so both ends lie near the scan pins on the north edge.
 In run 14 the chains hold 9,728 flip-flops, 608 on each of the 16 chains.
+Release 1.2 adds one flip-flop, ``entropy.chunk_taken``, at position 101 of chain 0, after ``entropy.return_valid``, so chain 0 has 609 stages and returns its pattern inverted, and the chains hold 9,729 (run 20).
 ASAP7's scan flip-flop has only QN, and each flip-flop's scan input takes QN of the one before, so every stage inverts and a chain of odd length returns its pattern inverted.
 The chain order is in the flow's chain list (``build/flow/scan_chains.txt``), and no scan description is among the views.
 

@@ -6,8 +6,8 @@ The flow changes of runs 17 and 18 (the scan-input skew rule and the ``BUFx16f``
 Up to run 06, slack is at SS with ideal clocks after placement, overflow comes from ``make congestion``, and the drop is the worst static drop at TT with the timer's default activity, in mV and as a share of 0.70 V.
 From run 07 on, the slack, the hold and the drop are the sign-off run's, with extracted wires and the workload's activity, and the DRC column is the detailed router's count.
 Run 00 is the last run before these records, with the figures kept in the physical design notes.
-``runs/place.png`` is the placement picture of run 05 and ``runs/final.png`` the routed layout of run 14 (run 16's is the same), both scaled down by ``flow/shrink_picture.py``.
-``runs/signoff.csv`` holds the figures of run 14's recorded sign-off run.
+``runs/place.png`` is the placement picture of run 05 and ``runs/final.png`` the routed layout of run 20's ECO, release 1.2, both scaled down by ``flow/shrink_picture.py``.
+``runs/signoff.csv`` holds the figures of run 20's recorded sign-off runs, release 1.1's design under ``rdec`` and its ECO under ``rdec-eco``.
 
 .. list-table::
    :header-rows: 1
@@ -241,5 +241,16 @@ Run 00 is the last run before these records, with the figures kept in the physic
      - 0
      - 0
      - 11,807
+     - 53.04% placed
+     - 9.73 / 11.2 mV (1.39% / 1.60%)
+   * - :doc:`20 <20_release_1_2>`
+     - c6a9921 to f595d7e (release 1.1's RTL with ``eco/rtl.patch``), run 19's build
+     - ``make signoff``: the base's sign-off and the return-position ECO to its stream, views and sign-off run (SIGNOFF PASS for both configurations), ``--release`` on the ECO's
+     - +0.086
+     - 0
+     - +5.9 (FF, both modes)
+     - 0
+     - 0
+     - 11,810
      - 53.04% placed
      - 9.73 / 11.2 mV (1.39% / 1.60%)
