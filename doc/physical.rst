@@ -655,7 +655,8 @@ Results
 The runs are listed in the run records (Runs of the top-level flow), one page for each run that decided something.
 Run 14, the build of release 1.1, is the latest: ``make signoff`` in a fresh clone of commit d6f5627 with 8 threads, every stage from synthesis on, with the tree run again after commit 5f5fa06 and the ECO and later steps after commit b156531 (4 h 8 min in all with the stops). It ended SIGNOFF PASS.
 Run 16 built the tag v1.1 again in one uninterrupted ``make signoff`` from a fresh clone with an empty build folder and gave the same placed, routed and final databases and the same sign-off figures as run 14, so the table below stands for both.
-Run 18 is the latest build of the main line (commit 279dc4c, which adds the return-position fix, the scan-input rule of the useful skew and the ``BUFx16f`` macro clock buffers): it ended SIGNOFF OPEN with setup at SS 3.1 ps short on 8 endpoints, every other check passing; its record gives its figures.
+Run 18 was a build of the earlier main line (commit 279dc4c, which added the return-position fix, the scan-input rule of the useful skew and the ``BUFx16f`` macro clock buffers): it ended SIGNOFF OPEN with setup at SS 3.1 ps short on 8 endpoints, and none of its changes is in the flow now.
+Run 19 built release 1.1's design again from a clean checkout, and run 20 added release 1.2's return-position ECO to it (return-position ECO document); both end SIGNOFF PASS, and the ECO changes none of the figures below beyond what run 20's record lists.
 Run 11 was the last build of the frozen RTL, and run 09, the build of release 1.0, its last clean one.
 
 .. list-table::
