@@ -19,6 +19,7 @@ Release 1.2
 -----------
 
 Release 1.2 is release 1.1's layout with the return-position fix added by ECO (return-position ECO document).
+Both of its sign-off configurations passed in run 20, which was built in run 19's clean build of the base rather than from a clean checkout of its own commit.
 A unit that ends before its first bitstream chunk is taken now returns ``prs_ad_bitpos`` on ``prs_ret_bitpos``; release 1.1 returns the start of that chunk.
 Nothing else changes at the ports: the pins, their shapes and order, the outline and every placed cell of release 1.1 stay where they were, which sign-off's ``frozen`` check confirms (run 20: 32 cells added, none moved, removed or resized).
 Scan chain 0 is one stage longer (section Scan).

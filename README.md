@@ -10,10 +10,11 @@ The picture is the routed layout of release 1.2, run 20 (cells grey, macros gree
 
 ## Releases
 
-**Release 1.2 is signed off.** It is release 1.1's routed layout with one functional fix added by ECO: a transform unit that ends before its first 32-bit bitstream chunk is taken now returns `prs_ad_bitpos` on `prs_ret_bitpos`, where release 1.1 returns the start of that chunk (`doc/eco_return.rst`).
+**Release 1.2 passes sign-off in run 20**, though not yet in the one clean build that the sign-off rule asks for (below). It is release 1.1's routed layout with one functional fix added by ECO: a transform unit that ends before its first 32-bit bitstream chunk is taken now returns `prs_ad_bitpos` on `prs_ret_bitpos`, where release 1.1 returns the start of that chunk (`doc/eco_return.rst`).
 Run 20 (`runs/20_release_1_2.rst`) is `make signoff NUM_CORES=8` at commits c6a9921 to f595d7e in the build of run 19, which had built the frozen design from a clean checkout of tag `v1.1`; no stage of the base ran again, and the ECO ran from an empty `build/eco`.
 Both configurations end SIGNOFF PASS in `func` and `shift` at SS, TT and FF: `signoff/rdec.toml` (release 1.1's design, 28 checks) and `signoff/rdec_eco.toml` (the ECO, 29 checks, `frozen` and the ECO's bounds among them), and every own check passes on both (10 and 11 steps).
 `signoff run signoff/rdec_eco.toml --release` passed on run 20's build.
+A single `make signoff` of the release 1.2 commit from a clean checkout has not been run: run 20 reused run 19's clean build of the same base files, and three of its steps were repeated after fixes to `signoff/pending` and `eco/eco.mk` (its record).
 The ECO added 32 cells and moved, removed or resized none, and 77 nets were rerouted; setup at SS stays at +0.086 ps and hold at FF at +5.9 ps.
 Release 1.2 is tagged `v1.2`; commits after f595d7e change only documents, records, `runs/signoff.csv` and `runs/final.png`.
 
@@ -81,7 +82,7 @@ Open:
 - release 1.1 keeps its return-position erratum (above); release 1.2 corrects it;
 - the ECO's coverage and mutants checks run in `make signoff` but not in CI, which is already over its aim;
 - release 1.2's bench: a unit with neither luma nor chroma, which the specification allows, is reported out of order by the bench's `rec_info` check, so no case holds one (verification document, section Release 1.2 bench);
-- run 20 reused run 19's clean build of the base's files rather than building release 1.2's commit from a clean checkout in one piece;
+- one `make signoff NUM_CORES=8` of the release 1.2 commit from a clean checkout, in one piece, which would make release 1.2 signed off by the specification's rule; run 20 reused run 19's clean build of the base's files;
 - CI's time against the aim of 20 minutes: met on 97e3c4f (1,108 s) and 279dc4c (783 s, placement 8.5 minutes), missed on 3463c55 (1,913 s), on 09ae312 (1,564 s) and on f595d7e (1,420 s, with run 20 beside it). The placements of 97e3c4f and 3463c55 gave the same database, line for line in the log, in 11.8 and 22.8 minutes, so the machine's speed per thread varies by about two to one, and the long pole is still global placement;
 - setup margin: 0.086 ps at SS, so any change to the layout needs the whole ECO again, and the next-step loop's families read -15.1 ps at global routing against an aim of +20 ps there;
 - the resizer's own setup repair on the routed database: it stopped with a segmentation fault on run 07's database and, on run 09's, with GRT-0013 at its first buffer removal; without buffer removal it ran but left -58.5 ps from -86.2 ps after 25 minutes (tool), so the ECO only swaps threshold flavours and buffers the few nets near the slew limit;
