@@ -89,13 +89,14 @@ The ECO's sign-off configuration bounds its figures by what the patch needs:
 
 * ``cells_moved``: 0;
 * ``cells_added``: 32, the cells above, with no hold buffer, since every new endpoint had 28.7 ps of hold or more at FF in both modes on placement parasitics (runs 19 and 20);
-* ``nets_rerouted``: 80, for the 69 nets that the ECO routes again (32 new, 20 old D nets of the return register, and 17 that the new cells read or join) and the few neighbours whose wires the detailed router moves aside while it repairs (sign-off counted 77 nets rerouted in runs 19 and 20);
+* ``nets_rerouted``: 80, for the 69 nets that the ECO routes again (32 new, 20 old D nets of the return register, and 17 that the new cells read or join) and the few neighbours whose wires the detailed router moves aside while it repairs (sign-off counted 77 nets rerouted in runs 19, 20 and 21);
 * the outline and the bench goals of the base configuration.
 
 Result
 ------
 
-Run 20 built the ECO on release 1.1's database from a clean build and signed off both configurations (SIGNOFF PASS, 28 and 29 checks), with ``--release`` passing on the ECO's.
+Run 21, one ``make signoff`` from a clean checkout of the release 1.2 commit, built release 1.1's design, signed it off, built the ECO on its routed database and signed that off (SIGNOFF PASS, 28 and 29 checks), with ``--release`` passing on the ECO's (30 checks).
+Run 20 had done the same in run 19's clean build of the base, with the same figures and the same cells at the same places.
 The ECO added the 32 cells and no hold buffer, routed 69 nets again with no router violation, and sign-off counted 77 nets rerouted and no cell moved, removed or resized.
 Setup at SS stays at +0.086 ps and hold at FF at +5.9 ps, and the touched nets keep 247 ps of setup or more.
 Figures resting on the macros' typical-only views (power, drop, macro paths) are estimates.

@@ -19,12 +19,12 @@ Release 1.2
 -----------
 
 Release 1.2 is release 1.1's layout with the return-position fix added by ECO (return-position ECO document).
-Both of its sign-off configurations passed in run 20, which was built in run 19's clean build of the base rather than from a clean checkout of its own commit.
+Both of its sign-off configurations passed in run 21, one ``make signoff`` from a clean checkout of its commit, as they had in run 20.
 A unit that ends before its first bitstream chunk is taken now returns ``prs_ad_bitpos`` on ``prs_ret_bitpos``; release 1.1 returns the start of that chunk.
-Nothing else changes at the ports: the pins, their shapes and order, the outline and every placed cell of release 1.1 stay where they were, which sign-off's ``frozen`` check confirms (run 20: 32 cells added, none moved, removed or resized).
+Nothing else changes at the ports: the pins, their shapes and order, the outline and every placed cell of release 1.1 stay where they were, which sign-off's ``frozen`` check confirms (runs 20 and 21: 32 cells added, none moved, removed or resized).
 Scan chain 0 is one stage longer (section Scan).
 The views of release 1.2 are written from the ECO'd database into ``build/eco/views`` by ``make eco-views``; its pin table is release 1.1's.
-The figures below are release 1.1's (run 14) unless a line names run 20.
+The figures below are release 1.1's (run 14) unless a line names run 20 or 21, whose figures are the same.
 
 Clocks
 ------
@@ -240,7 +240,7 @@ Every flip-flop except the two stages of each reset synchronizer is a scan flip-
 The flow stitches the chains by location after placement.
 Each chain runs south along the western half of its strip and back north along the eastern half, so both ends lie near the scan pins on the north edge.
 In run 14 the chains hold 9,728 flip-flops, 608 on each of the 16 chains.
-Release 1.2 adds one flip-flop, ``entropy.chunk_taken``, at position 101 of chain 0, after ``entropy.return_valid``, so chain 0 has 609 stages and returns its pattern inverted, and the chains hold 9,729 (run 20).
+Release 1.2 adds one flip-flop, ``entropy.chunk_taken``, at position 101 of chain 0, after ``entropy.return_valid``, so chain 0 has 609 stages and returns its pattern inverted, and the chains hold 9,729 (runs 20 and 21).
 ASAP7's scan flip-flop has only QN, and each flip-flop's scan input takes QN of the one before, so every stage inverts and a chain of odd length returns its pattern inverted.
 The chain order is in the flow's chain list (``build/flow/scan_chains.txt``), and no scan description is among the views.
 

@@ -657,6 +657,7 @@ Run 14, the build of release 1.1, is the latest: ``make signoff`` in a fresh clo
 Run 16 built the tag v1.1 again in one uninterrupted ``make signoff`` from a fresh clone with an empty build folder and gave the same placed, routed and final databases and the same sign-off figures as run 14, so the table below stands for both.
 Run 18 was a build of the earlier main line (commit 279dc4c, which added the return-position fix, the scan-input rule of the useful skew and the ``BUFx16f`` macro clock buffers): it ended SIGNOFF OPEN with setup at SS 3.1 ps short on 8 endpoints, and none of its changes is in the flow now.
 Run 19 built release 1.1's design again from a clean checkout, and run 20 added release 1.2's return-position ECO to it (return-position ECO document); both end SIGNOFF PASS, and the ECO changes none of the figures below beyond what run 20's record lists.
+Run 21 did both in one ``make signoff`` from a clean checkout of the release 1.2 commit, with the same sign-off figures, the same routed database and the same final DEF and netlist; its tree and global routing databases differ from run 19's (one more cell mirrored by the detailed placer), so not every database repeats byte for byte as it did in run 16.
 Run 11 was the last build of the frozen RTL, and run 09, the build of release 1.0, its last clean one.
 
 .. list-table::

@@ -120,3 +120,4 @@ Before and after
 
 Sign-off's ``synth_cells`` and ``logic_cells`` count the configuration's synthesized netlist, so for release 1.2 they are the patched RTL's synthesis (80,977 and 72,722, against 80,864 and 72,461), which serves the equivalence proof; the layout holds release 1.1's cells and the 32 new ones.
 Not run here: a clean checkout of the release 1.2 commit through ``make signoff`` in one piece; the base's stages came from run 19's clean build of the same files.
+Run 21 then did that, with the same figures (its record).

@@ -1,13 +1,13 @@
 Runs of the top-level flow
 ==========================
 
-Each row is one run of the whole block with 8 threads, ``make place`` up to run 06, ``make gds`` for run 07, stage by stage for run 08, ``make signoff`` from a clean checkout for run 09, ``make signoff`` in run 09's build from global routing on for run 10, from the ECO on for run 11, ``make signoff`` from a clean checkout for runs 12 to 16, and ``make signoff`` in run 15's build from the useful-skew stage on for run 17 and from the tree on for run 18. Run 19 is ``make final`` from a clean checkout of tag v1.1 followed by ``make signoff`` in its build, and run 20 is ``make signoff`` in run 19's build at the commit of release 1.2, with the base's stages kept by their content hash.
+Each row is one run of the whole block with 8 threads, ``make place`` up to run 06, ``make gds`` for run 07, stage by stage for run 08, ``make signoff`` from a clean checkout for run 09, ``make signoff`` in run 09's build from global routing on for run 10, from the ECO on for run 11, ``make signoff`` from a clean checkout for runs 12 to 16, and ``make signoff`` in run 15's build from the useful-skew stage on for run 17 and from the tree on for run 18. Run 19 is ``make final`` from a clean checkout of tag v1.1 followed by ``make signoff`` in its build, and run 20 is ``make signoff`` in run 19's build at the commit of release 1.2, with the base's stages kept by their content hash. Run 21 is ``make signoff`` in one piece from a clean checkout of release 1.2's commit, the base and its ECO.
 The flow changes of runs 17 and 18 (the scan-input skew rule and the ``BUFx16f`` macro clock buffers) are not in the flow: the main line went back to release 1.1's flow at commit baea18c.
 Up to run 06, slack is at SS with ideal clocks after placement, overflow comes from ``make congestion``, and the drop is the worst static drop at TT with the timer's default activity, in mV and as a share of 0.70 V.
 From run 07 on, the slack, the hold and the drop are the sign-off run's, with extracted wires and the workload's activity, and the DRC column is the detailed router's count.
 Run 00 is the last run before these records, with the figures kept in the physical design notes.
-``runs/place.png`` is the placement picture of run 05 and ``runs/final.png`` the routed layout of run 20's ECO, release 1.2, both scaled down by ``flow/shrink_picture.py``.
-``runs/signoff.csv`` holds the figures of run 20's recorded sign-off runs, release 1.1's design under ``rdec`` and its ECO under ``rdec-eco``.
+``runs/place.png`` is the placement picture of run 05 and ``runs/final.png`` the routed layout of run 21's ECO, release 1.2 (the same picture as run 20's), both scaled down by ``flow/shrink_picture.py``.
+``runs/signoff.csv`` holds the figures of run 21's recorded sign-off runs, which equal run 20's, release 1.1's design under ``rdec`` and its ECO under ``rdec-eco``.
 
 .. list-table::
    :header-rows: 1
@@ -246,6 +246,17 @@ Run 00 is the last run before these records, with the figures kept in the physic
    * - :doc:`20 <20_release_1_2>`
      - c6a9921 to f595d7e (release 1.1's RTL with ``eco/rtl.patch``), run 19's build
      - ``make signoff``: the base's sign-off and the return-position ECO to its stream, views and sign-off run (SIGNOFF PASS for both configurations), ``--release`` on the ECO's
+     - +0.086
+     - 0
+     - +5.9 (FF, both modes)
+     - 0
+     - 0
+     - 11,810
+     - 53.04% placed
+     - 9.73 / 11.2 mV (1.39% / 1.60%)
+   * - :doc:`21 <21_release_1_2_clean_build>`
+     - d450d60 (tag v1.2: release 1.1's RTL with ``eco/rtl.patch``), clean checkout
+     - ``make signoff`` in one piece: the base to its stream, views, sign-off run and own checks, then the ECO to its stream, views, sign-off run and own checks (SIGNOFF PASS for both configurations), ``--release`` on the ECO's
      - +0.086
      - 0
      - +5.9 (FF, both modes)

@@ -6,19 +6,19 @@ It is one flat level, `rdec`, on ASAP7 at 900 MHz, with 17 SRAM macros.
 
 ![Routed layout](runs/final.png)
 
-The picture is the routed layout of release 1.2, run 20 (cells grey, macros green, the north-east keep-out brown).
+The picture is the routed layout of release 1.2, run 21 (cells grey, macros green, the north-east keep-out brown).
 
 ## Releases
 
-**Release 1.2 passes sign-off in run 20**, though not yet in the one clean build that the sign-off rule asks for (below). It is release 1.1's routed layout with one functional fix added by ECO: a transform unit that ends before its first 32-bit bitstream chunk is taken now returns `prs_ad_bitpos` on `prs_ret_bitpos`, where release 1.1 returns the start of that chunk (`doc/eco_return.rst`).
-Run 20 (`runs/20_release_1_2.rst`) is `make signoff NUM_CORES=8` at commits c6a9921 to f595d7e in the build of run 19, which had built the frozen design from a clean checkout of tag `v1.1`; no stage of the base ran again, and the ECO ran from an empty `build/eco`.
+**Release 1.2 is signed off** (tag `v1.2`, run 21). It is release 1.1's routed layout with one functional fix added by ECO: a transform unit that ends before its first 32-bit bitstream chunk is taken now returns `prs_ad_bitpos` on `prs_ret_bitpos`, where release 1.1 returns the start of that chunk (`doc/eco_return.rst`).
+Run 21 (`runs/21_release_1_2_clean_build.rst`) is one uninterrupted `make signoff NUM_CORES=8` in a fresh clone of commit d450d60 with an empty build folder (2 h 34 min): it built release 1.1's design, signed it off, built the ECO on its routed database and signed that off.
 Both configurations end SIGNOFF PASS in `func` and `shift` at SS, TT and FF: `signoff/rdec.toml` (release 1.1's design, 28 checks) and `signoff/rdec_eco.toml` (the ECO, 29 checks, `frozen` and the ECO's bounds among them), and every own check passes on both (10 and 11 steps).
-`signoff run signoff/rdec_eco.toml --release` passed on run 20's build.
-A single `make signoff` of the release 1.2 commit from a clean checkout has not been run: run 20 reused run 19's clean build of the same base files, and three of its steps were repeated after fixes to `signoff/pending` and `eco/eco.mk` (its record).
+`signoff run signoff/rdec_eco.toml --release` passed on run 21's build (30 checks).
 The ECO added 32 cells and moved, removed or resized none, and 77 nets were rerouted; setup at SS stays at +0.086 ps and hold at FF at +5.9 ps.
-Release 1.2 is tagged `v1.2`; commits after f595d7e change only documents, records, `runs/signoff.csv` and `runs/final.png`.
+Run 20 (`runs/20_release_1_2.rst`) had given the same figures in run 19's build, and run 21's ECO placed the same cells at the same places.
+Tag `v1.2` is on the commit that carries run 21's records; commits after d450d60 change only documents, records and `runs/final.png`.
 
-**Release 1.1 is signed off** (tag `v1.1` at 6a8ea84, run 14, rebuilt checksum for checksum by run 16 and again signed off by runs 19 and 20), with one erratum: with a gap between a unit's `prs_ad` transfer and its first word, a unit that reads no bit returns the start of its first chunk (32 for 39). A parser that offers the first word in the cycle after the transfer does not meet it.
+**Release 1.1 is signed off** (tag `v1.1` at 6a8ea84, run 14, rebuilt checksum for checksum by run 16 and again signed off by runs 19, 20 and 21), with one erratum: with a gap between a unit's `prs_ad` transfer and its first word, a unit that reads no bit returns the start of its first chunk (32 for 39). A parser that offers the first word in the cycle after the transfer does not meet it.
 Release 1.0 is tagged `v1.0` at commit 36d7fac; its figures are run 09's (`runs/09_release_build.rst`), and it was not signed off.
 
 The main line holds release 1.1's RTL, bench, constraints and flow (from commit baea18c), which `make` rebuilds, and release 1.2's fix as the patches and ECO scripts in `eco/`, which `make signoff` applies after the base.
@@ -28,9 +28,9 @@ The RTL change of the earlier main line (6f4b320) is `eco/rtl.patch`; no full re
 
 The RTL was frozen at commit 1c49101 (specification, RTL freeze) and changed twice since for setup, keeping every register and cycle: at 47b01fe for the misses of run 11 on the entropy decoder's next-step loop, and at d6f5627 for those of run 13, where the signs step now ends from the sign mask's population count.
 The outline stays as the freeze fixed it: 10,480 um2 of standard cells after scan replacement and 10,661 um2 of macros gave, at 53% utilization and 1.2:1, a core of 220.00 x 183.33 um and a die of 222.16 x 185.49 um (41,208 um2), which the netlist of d6f5627 fills to 52.76% at the floorplan.
-Flow, sign-off and bench figures come from run 20, release 1.2, at commit f595d7e; release 1.1's own figures (runs 14, 16, 19 and 20's base) differ only where the ECO's record says so.
+Flow, sign-off and bench figures come from run 21, release 1.2, at commit d450d60, and equal run 20's; release 1.1's own figures (runs 14, 16, 19, and the bases of runs 20 and 21) differ only where the ECO's records say so.
 
-| Target | Limit | Measured (run 20, release 1.2) | Source |
+| Target | Limit | Measured (run 21, release 1.2) | Source |
 |---|---|---|---|
 | Clock at SS, 0.63 V, 100 C | 900 MHz, no negative slack at sign-off | setup WNS +0.086 ps at SS, +66.7 ps at TT, +91.1 ps at FF; no failing endpoint | sign-off `slack`, passes |
 | Hold | no negative slack in either mode | +5.9 ps at FF in both modes | sign-off `slack`, passes |
@@ -57,7 +57,7 @@ Flow, sign-off and bench figures come from run 20, release 1.2, at commit f595d7
 | ECO: cells moved, added; nets rerouted | 0; 32 and 80 at most (ECO document, Bounds) | 0; 32; 77 | sign-off `frozen`, `goals`, pass |
 | ECO: return-position erratum | gap runs fail on release 1.1's RTL, pass on release 1.2's | 19 returns wrong in the bit position alone on release 1.1; all pass on release 1.2 | `make eco-bench-erratum` |
 | Timing views | every port, agreeing with flat timing | passes at every corner | `make eco-views-check` |
-| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS for both configurations | whole run, run 20 |
+| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS for both configurations, and `--release` on the ECO's | whole run, run 21 |
 
 ## Status
 
@@ -73,17 +73,17 @@ Closed:
 - every session from global routing on reads its SDC after its wires, as sign-off does, so the flow's and sign-off's slack agree (run 14: +0.1 ps in the ECO, +0.086 ps at sign-off);
 - the resets' constraints as their synchronizers take them, with a bound and a written reason on every exception;
 - `make views`, `make views-check` and `make signoff`, which builds the base, signs it off, then builds and signs off the ECO;
-- sign-off: SIGNOFF PASS in both modes at every corner for release 1.1's design and for release 1.2 (run 20), with every own check passing, and `--release` on release 1.2;
+- sign-off: SIGNOFF PASS in both modes at every corner for release 1.1's design and for release 1.2 in one `make signoff` from a clean checkout (run 21, as in run 20 before it), with every own check passing, and `--release` on release 1.2;
 - the interface's rule that a transform-skipped luma block is at most 32 samples wide and tall, with what the block does when it is broken (it never ends the unit);
-- CI: `.ci/run` with an empty HOME passed in clean clones of 97e3c4f (1,108 s, while run 14's ECO and routing ran beside it), of 3463c55 (1,913 s, with nothing beside it), of 279dc4c (783 s, with nothing beside it), of 09ae312 (1,564 s, on a replaced machine, with nothing beside it) and of f595d7e (1,420 s, while run 20's ECO sign-off ran beside it), 6 passed and 0 failed each time. Commits after f595d7e change only documents and run records.
+- CI: `.ci/run` with an empty HOME passed in clean clones of 97e3c4f (1,108 s, while run 14's ECO and routing ran beside it), of 3463c55 (1,913 s, with nothing beside it), of 279dc4c (783 s, with nothing beside it), of 09ae312 (1,564 s, on a replaced machine, with nothing beside it) and of f595d7e (1,420 s, while run 20's ECO sign-off ran beside it), 6 passed and 0 failed each time. Commits after f595d7e change only documents and run records, so CI was not run again on them.
 
 Open:
 
 - release 1.1 keeps its return-position erratum (above); release 1.2 corrects it;
 - the ECO's coverage and mutants checks run in `make signoff` but not in CI, which is already over its aim;
 - release 1.2's bench: a unit with neither luma nor chroma, which the specification allows, is reported out of order by the bench's `rec_info` check, so no case holds one (verification document, section Release 1.2 bench);
-- one `make signoff NUM_CORES=8` of the release 1.2 commit from a clean checkout, in one piece, which would make release 1.2 signed off by the specification's rule; run 20 reused run 19's clean build of the base's files;
 - CI's time against the aim of 20 minutes: met on 97e3c4f (1,108 s) and 279dc4c (783 s, placement 8.5 minutes), missed on 3463c55 (1,913 s), on 09ae312 (1,564 s) and on f595d7e (1,420 s, with run 20 beside it). The placements of 97e3c4f and 3463c55 gave the same database, line for line in the log, in 11.8 and 22.8 minutes, so the machine's speed per thread varies by about two to one, and the long pole is still global placement;
+- repeatability: run 21's tree stage wrote a database that differs from run 19's (its detailed placer mirrored one more cell), and so did the global routing stages, though the routed database came out identical; the final DEF and netlist of both the base and the ECO equal run 19's and 20's, while the final databases differ byte for byte (run 21's record), so a byte-for-byte rebuild of every database, as run 16 gave, is not assured;
 - setup margin: 0.086 ps at SS, so any change to the layout needs the whole ECO again, and the next-step loop's families read -15.1 ps at global routing against an aim of +20 ps there;
 - the resizer's own setup repair on the routed database: it stopped with a segmentation fault on run 07's database and, on run 09's, with GRT-0013 at its first buffer removal; without buffer removal it ran but left -58.5 ps from -86.2 ps after 25 minutes (tool), so the ECO only swaps threshold flavours and buffers the few nets near the slew limit;
 - the cell count, about 81,000 after synthesis against the plan's estimate of 50,000 (see `runs/synthesis_lanes.rst`), and 94,404 at the end with the hold buffers of both modes.
