@@ -75,14 +75,14 @@ Closed:
 - `make views`, `make views-check` and `make signoff`, which builds the base, signs it off, then builds and signs off the ECO;
 - sign-off: SIGNOFF PASS in both modes at every corner for release 1.1's design and for release 1.2 in one `make signoff` from a clean checkout (run 21, as in run 20 before it), with every own check passing, and `--release` on release 1.2;
 - the interface's rule that a transform-skipped luma block is at most 32 samples wide and tall, with what the block does when it is broken (it never ends the unit);
-- CI: `.ci/run` with an empty HOME passed in clean clones of 97e3c4f (1,108 s, while run 14's ECO and routing ran beside it), of 3463c55 (1,913 s, with nothing beside it), of 279dc4c (783 s, with nothing beside it), of 09ae312 (1,564 s, on a replaced machine, with nothing beside it) and of f595d7e (1,420 s, while run 20's ECO sign-off ran beside it), 6 passed and 0 failed each time. Commits after f595d7e change only documents and run records, so CI was not run again on them.
+- CI: `.ci/run` with an empty HOME passed in clean clones of 97e3c4f (1,108 s, while run 14's ECO and routing ran beside it), of 3463c55 (1,913 s, with nothing beside it), of 279dc4c (783 s, with nothing beside it), of 09ae312 (1,564 s, on a replaced machine, with nothing beside it) of f595d7e (1,420 s, while run 20's ECO sign-off ran beside it) and of 014cfc5 (1,303 s, with nothing beside it), 6 passed and 0 failed each time. Later commits change only the README.
 
 Open:
 
 - release 1.1 keeps its return-position erratum (above); release 1.2 corrects it;
 - the ECO's coverage and mutants checks run in `make signoff` but not in CI, which is already over its aim;
 - release 1.2's bench: a unit with neither luma nor chroma, which the specification allows, is reported out of order by the bench's `rec_info` check, so no case holds one (verification document, section Release 1.2 bench);
-- CI's time against the aim of 20 minutes: met on 97e3c4f (1,108 s) and 279dc4c (783 s, placement 8.5 minutes), missed on 3463c55 (1,913 s), on 09ae312 (1,564 s) and on f595d7e (1,420 s, with run 20 beside it). The placements of 97e3c4f and 3463c55 gave the same database, line for line in the log, in 11.8 and 22.8 minutes, so the machine's speed per thread varies by about two to one, and the long pole is still global placement;
+- CI's time against the aim of 20 minutes: met on 97e3c4f (1,108 s) and 279dc4c (783 s, placement 8.5 minutes), missed on 3463c55 (1,913 s), on 09ae312 (1,564 s), on f595d7e (1,420 s, with run 20 beside it) and on 014cfc5 (1,303 s, placement 15.4 minutes). The placements of 97e3c4f and 3463c55 gave the same database, line for line in the log, in 11.8 and 22.8 minutes, so the machine's speed per thread varies by about two to one, and the long pole is still global placement;
 - repeatability: run 21's tree stage wrote a database that differs from run 19's (its detailed placer mirrored one more cell), and so did the global routing stages, though the routed database came out identical; the final DEF and netlist of both the base and the ECO equal run 19's and 20's, while the final databases differ byte for byte (run 21's record), so a byte-for-byte rebuild of every database, as run 16 gave, is not assured;
 - setup margin: 0.086 ps at SS, so any change to the layout needs the whole ECO again, and the next-step loop's families read -15.1 ps at global routing against an aim of +20 ps there;
 - the resizer's own setup repair on the routed database: it stopped with a segmentation fault on run 07's database and, on run 09's, with GRT-0013 at its first buffer removal; without buffer removal it ran but left -58.5 ps from -86.2 ps after 25 minutes (tool), so the ECO only swaps threshold flavours and buffers the few nets near the slew limit;
