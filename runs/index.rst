@@ -265,3 +265,14 @@ Run 00 is the last run before these records, with the figures kept in the physic
      - 11,810
      - 53.04% placed
      - 9.73 / 11.2 mV (1.39% / 1.60%)
+   * - :doc:`22 <22_scan_diagnosis>`
+     - 659ae9d, run 21's databases read, nothing built
+     - the hold buffers of release 1.2's base by what they feed and by the session that made them, and every scan hop's skew, leaves, gates and hold at FF in both modes
+     - (run 21's)
+     - (run 21's)
+     - (run 21's)
+     - (run 21's)
+     - (run 21's)
+     - 11,807 (base)
+     - (run 21's)
+     - (run 21's)
