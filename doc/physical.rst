@@ -309,6 +309,42 @@ SI of each flip-flop takes QN of the one before, so each stage inverts.
 The tie-low buffers on ``scan_out`` are removed.
 No chain can end on a synchronizer stage, since those are not scan flip-flops.
 ``build/flow/scan_chains.txt`` lists chain, position from ``scan_in`` and instance for the shift simulation.
+From release 1.3 this order lives only until the tree exists: the chains are laid again on the tree (below), and ``build/flow/scan_order.txt`` and the views' scan description hold the order that the block is built with.
+
+Scan chain order on the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's base carries 11,319 hold buffers, 7.0% of its cell area, and 6,973 of them feed scan inputs only (run 22).
+Run 22 read where they come from on run 21's databases:
+
+* 84% were made by the functional hold repair at FF after global routing, which works to a margin of 20 ps on every input;
+* 58% of the hops in placement's order join two different leaves, 19% two gated branches or a branch and the ungated tree, and the gated branches give most of the large skews (492 of the 668 hops of more than 10 ps at FF);
+* but 5,088 of the 6,069 buffered hops have 5 ps of skew or less: an unbuffered hop within one leaf has about 20 ps of hold at FF (16 to 31 ps, tenth to ninetieth percentile), and the 20 ps margin buffered hops that already met hold;
+* at SS the same hops have about 48 ps, so SS binds only where skew passes about 35 ps;
+* the two modes clock every register through the same tree and gates, with the same arrivals at FF on every hop (run 22), so the order can be judged in one mode.
+
+Both causes are dealt with, in this order of the flow.
+
+1. Synthesis, the floorplan, placement with its stitching by strips, the tree, the tree's repair and the useful-skew session stay as released (``4_place.odb`` to ``5_grt_skew.odb`` byte for byte), because the order needs none of them changed and the useful-skew session sets the entropy decoder's loop, whose margin at SS is 0.086 ps.
+   The tree's repair at SS (margin 5 ps) therefore still runs before the order, on placement's chains, and the useful-skew session's hold figure still reads their scan inputs (it refused 28 leaves on hold at SS in run 21).
+   Its buffers that fed only scan inputs are left driving nothing by the new order and are removed (step 3).
+2. After the useful-skew session, two sessions, one a corner (SS, then FF), write every scan flip-flop's place, leaf net, gate and earliest clock arrival with the tree, its balancing buffers and the useful-skew buffers in place and the wires estimated from placement (``flow/scan_clocks.tcl``).
+3. ``flow/scan_order.py`` keeps each chain's members as placement's strips gave them (16 chains of 608, both ends at the north edge, where the scan pins are), and lays the walk between them again by 2-opt, with the scan ports held at both ends, on a cost of Manhattan wire length, 2 um for each hop between two leaves, and 20 um for each picosecond by which a hop's capture side arrives after its launch side beyond 5 ps at FF or 30 ps at SS.
+   ``flow/scan_restitch.tcl`` joins every scan input to the new previous stage, keeps the ports' buffers at both ends, and removes the buffers left driving nothing, into ``5_scan.odb``.
+   On run 21's ``5_grt_skew.odb`` the order gave, against placement's: wire length 22,554 um against 28,691 (scan ports included), 6,385 hops within a leaf against 4,071, 337 hops over 5 ps of skew at FF against 936, and 10 over 30 ps at SS against 75 (``build/flow/scan_order_report.txt``).
+4. The hold repairs that follow, at SS with global routing, at FF in functional mode and at FF in shift mode, repair the data inputs first at their released margins (15, 20 and 20 ps) with the scan inputs left out, and then the scan inputs with a margin of their own, 5 ps at SS and 10 ps at FF (``repair_hold_scan_apart`` in ``flow/mode_timing.tcl``).
+   The 10 ps cover the estimate's error on scan hops, within 3.8 ps in 19 of 20 cases in run 22; an unbuffered hop within one leaf needs no buffer at that margin, and one between leaves needs one only beyond about 5 to 10 ps of skew.
+5. The ECO stage is left as it is: its swaps are undone where they cost hold, and a hold miss after routing is mended by slowing a data cell on its path. A scan hop without cells has no such cell, so a miss there would stay open; each run's record says whether there was one.
+
+Registers behind clock gates and on ``axi_clk``:
+
+* In ``shift`` every gate passes the clock on its test enable and one clock, ``scan_clk`` on the ``clk`` port, drives every chain, so a hop into or out of a gated branch is an ordinary hop with the gate's delay in one clock path; no lock-up latch is needed, and none is used.
+* In ``func`` the gated registers are timed through their gates as enabled, with the same arrivals, and an ``axi_clk`` register between two ``clk`` registers is timed against ``axi_clk``, the divided clock generated at the AXI gate's output: at the edges that both clocks share its hold relation is that of a ``clk`` hop with the AXI gate in the capture path, and at the others it has a full ``clk`` period more, so the order treats it like any gated branch and needs no lock-up latch.
+* The order does not keep a branch's registers apart from the others; it charges every hop between leaves, and the skew limit steers the direction of a hop between an early and a late branch.
+
+The chain order becomes a view: ``make views`` traces the chains in the final database (``flow/views/scan_chains.tcl``) and writes ``rdec_scan_chains.txt`` (chain, position, instance) and ``rdec_scan.def`` (a DEF ``SCANCHAINS`` section); the scan shift simulation reads that table and shifts through every chain, and the base's check compares it with ``scan_order.txt``.
+The return-position ECO inserts its register after ``return_valid`` in whichever chain holds it, and drives that chain's ``scan_out`` buffer from it where ``return_valid`` ends its chain.
+``scripts/hold_buffers.py`` counts the hold buffers of the final netlist by what they feed, and ``make final-hold-buffers`` holds them to this release's bounds (5,000 in all, 1,000 feeding scan inputs only); its broken cases are in ``tests/cases/hold_buffers``.
 
 Flow
 ----
