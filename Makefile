@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/rdec.toml
 -include flow/views.mk
 -include eco/eco.mk
 
-.PHONY: ci model-test cases function early signoff
+.PHONY: ci model-test cases function early signoff own-cases
 
 # MODEL AND VECTORS
 model-test:
@@ -19,6 +19,9 @@ model-test:
 
 cases:
 	$(PYTHON) -m model.gen_cases
+
+# BROKEN INPUTS OF THE OWN SCRIPTS THAT NEED NO DATABASE
+own-cases: final-hold-buffers-cases scan-order-cases
 
 # SIGN-OFF GROUPS RUN BY CI
 SIGNOFF_JOBS ?= 6
@@ -28,7 +31,7 @@ function:
 	$(MAKE) --no-print-directory eco-function
 
 # WHOLE SIGN-OFF
-# Release 1.1's design from a clean checkout, then its return-position ECO, each with its own
+# The base (release 1.1's RTL) from a clean checkout, then its return-position ECO, each with its own
 # sign-off run and own checks. Once the base is routed, the ECO's build to the stream runs beside
 # the base's sign-off, which it does not read.
 signoff:
@@ -59,7 +62,7 @@ ci:
 	@passed=0; failed=0; \
 	( $(MAKE) --no-print-directory function SIGNOFF_JOBS=$(CI_FUNCTION_JOBS) > build/ci/function.log 2>&1; \
 	  echo $$? > build/ci/function.status; echo "function ended $$(date -u +%T)" >> build/ci/function.log ) & \
-	for step in model-test place; do \
+	for step in model-test own-cases place; do \
 	  echo "=== $$step (start $$(date -u +%T))"; \
 	  if $(MAKE) --no-print-directory $$step NUM_CORES=$(CI_THREADS) OPENROAD_PROGRAM=$(CURDIR)/.ci/openroad_without_drop; \
 	  then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \

@@ -340,6 +340,10 @@ On run 14 it wrote every view, and its view check passed with 1,261 signal pins 
      - ``rdec_pins.csv``
      - 
      - every port by edge and order, with its layer, position and shape (see Pin order)
+   * - Scan description
+     - ``rdec_scan_chains.txt``, ``rdec_scan.def``
+     - ``shift``
+     - the 16 chains as traced in the final database, as a chain table (chain, position from ``scan_in``, instance) and as a DEF ``SCANCHAINS`` section (see Scan)
 
 A reader of either SDC must set ``::clock_tree_built`` to 1 before reading it, and the files source the sign-off's SDC procedures (``/opt/signoff/sdc.tcl``) for ``at_mean_arrival``.
 

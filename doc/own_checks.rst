@@ -70,7 +70,7 @@ Scan shift
 
 The netlist is written from the placed database (``CHECKS_ODB``, by default ``build/flow/4_place.odb``) with OpenROAD's ``write_verilog``.
 ``CHECKS_NETLIST`` may name a Verilog netlist instead.
-The chain list (``SCAN_CHAINS``, by default ``build/flow/scan_chains.txt``) is the one that the flow's stitching writes.
+The chain list (``SCAN_CHAINS``, by default ``build/flow/scan_chains.txt``) is the one that placement's stitching writes; on the final database the sign-off steps pass the views' scan description (``build/views/rdec_scan_chains.txt``), traced in that database, after checking that it equals the order that the flow laid on the tree (``build/flow/scan_order.txt``).
 It has one line for each flip-flop, with the chain number, the position counted from ``scan_in`` and the instance name, and lines that start with ``#`` are comments:
 
 .. code-block:: text
@@ -91,6 +91,8 @@ Verilator builds the netlist with ``scripts/scan_shift/rdec_scan_shift.sv``.
 ``scan_en`` is held at 1, both resets at 1 and ``axi_clk_en`` at 0, so every clock gate passes ``clk`` through its test enable, and ``clk`` runs at 10 ns.
 Each chain gets its own xorshift sequence on its ``scan_in`` bit for twice the longest chain plus 64 cycles.
 From the edge count equal to its length on, each ``scan_out`` bit must equal the bit driven that many edges before, inverted where the chain inverts.
+After the last edge every listed flip-flop's QN is read by its hierarchical name, and the flip-flop at position p must show the bit driven p edges before the last one, inverted p + 1 times, so the list's order is checked as well as its lengths (``rdec_scan_positions.svh``, written by ``chains.py``).
+``make scan-shift-cases`` swaps positions 10 and 11 of chain 5 in a copy of the list, which keeps every length and polarity, and must see the check fail on the positions; on run 21's final database it did, with every ``scan_out`` bit still matching (``chain 5, 608 flops, 672 bits compared, 0 differ, 608 positions checked, 2 misplaced``).
 
 The check first ran before the block was placed, and it failed on the missing database.
 We then tested it on the scan-swapped floorplan database (``build/flow/2_floorplan.odb``), stitched into 16 chains in name order by ``scripts/scan_shift/stitch_sample.tcl``, which puts a buffer at each ``scan_out``.
@@ -144,7 +146,8 @@ On the final design
 ``make signoff`` runs each check again once the flow has written the final design (Boulder-RDEC physical design, Whole sign-off run):
 
 * ``xcheck`` runs on the RTL, as above, since it reads no database.
-* ``scan-shift`` runs on the netlist of ``build/flow/6_final.odb`` (``CHECKS_ODB``), with the flow's chain list.
+* ``scan-shift`` runs on the netlist of ``build/flow/6_final.odb`` (``CHECKS_ODB``), with the views' scan description, once that equals ``build/flow/scan_order.txt`` (``make final-scan-shift``); ``make views-scan-cases`` cuts one scan input of chain 3 in a copy of the database and the description must refuse it.
+* ``scripts/hold_buffers.py`` counts the hold buffers of ``build/flow/6_final.v`` by what they feed, through any further buffers, and fails over 5,000 in all or 1,000 feeding scan inputs only (``make final-hold-buffers``). ``make final-hold-buffers-cases`` runs it on the three netlists of ``tests/cases/hold_buffers``, each with bounds of its own, and each must fail with the message it names (scan-only buffers over their bound, a hold cell that is an inverter, no scan flip-flop).
 * ``check-slvt`` runs on the netlist of ``build/flow/6_final.odb``, whose fill and decaps are not counted.
 * The floorplan check runs on ``build/flow/6_final.odb``, and the withdrawn-macro check on ``build/flow/6_final.v``.
 * ``scripts/check_keepout_wires.py`` reads ``build/flow/6_final.def`` and fails on any routed signal wire or via on M1 to M5 that enters the 24 x 24 um keep-out. The floorplan check judges cells, pins and supply shapes there, and leaves signal wires to this script.
@@ -179,7 +182,7 @@ Not covered
 ~~~~~~~~~~~
 
 * ``xcheck`` drives idle inputs only, so an X that needs traffic to reach a control output is not seen. An ``if`` on an X condition takes its ``else`` branch in RTL simulation, which can hide an X. Data outputs are not checked.
-* ``scan-shift`` tests the shift path only, with no delays, so neither capture nor shift timing is checked. It relies on the chain list for lengths and polarity, and it rejects a lockup latch in the list.
+* ``scan-shift`` tests the shift path only, with no delays, so neither capture nor shift timing is checked. It reads lengths, polarity and every position from the chain list, and it rejects a lockup latch in the list.
 * Only ``ICGx1_ASAP7_75t_R`` has a clock-gate model. A netlist with another clock-gate size fails to build.
 
 Release 1.2 ECO

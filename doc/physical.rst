@@ -330,11 +330,13 @@ Both causes are dealt with, in this order of the flow.
    Its buffers that fed only scan inputs are left driving nothing by the new order and are removed (step 3).
 2. After the useful-skew session, two sessions, one a corner (SS, then FF), write every scan flip-flop's place, leaf net, gate and earliest clock arrival with the tree, its balancing buffers and the useful-skew buffers in place and the wires estimated from placement (``flow/scan_clocks.tcl``).
 3. ``flow/scan_order.py`` keeps each chain's members as placement's strips gave them (16 chains of 608, both ends at the north edge, where the scan pins are), and lays the walk between them again by 2-opt, with the scan ports held at both ends, on a cost of Manhattan wire length, 2 um for each hop between two leaves, and 20 um for each picosecond by which a hop's capture side arrives after its launch side beyond 5 ps at FF or 30 ps at SS.
+   The skew term has no part in a hop from a ``scan_in`` port or to a ``scan_out`` port, whose budgets count from the mean clock arrival, and the hops of the 384 flip-flops with less than 60 ps of setup at QN at SS may not grow over their length in placement's order (the charge is 50 um for each micron more), since placement's setup repair saw that load.
    ``flow/scan_restitch.tcl`` joins every scan input to the new previous stage, keeps the ports' buffers at both ends, and removes the buffers left driving nothing, into ``5_scan.odb``.
+   A scan input joins its new previous stage at the net that fed that stage's old next stage, back through any hold buffers: placement's setup repair had put some scan inputs behind buffers of their own to keep them off critical outputs (``entropy.arith.range[1]`` read 9 ps slower at QN with the scan input on it directly). Buffers that still drive logic stay as they are.
    On run 21's ``5_grt_skew.odb`` the order gave, against placement's: wire length 22,554 um against 28,691 (scan ports included), 6,385 hops within a leaf against 4,071, 337 hops over 5 ps of skew at FF against 936, and 10 over 30 ps at SS against 75 (``build/flow/scan_order_report.txt``).
 4. The hold repairs that follow, at SS with global routing, at FF in functional mode and at FF in shift mode, repair the data inputs first at their released margins (15, 20 and 20 ps) with the scan inputs left out, and then the scan inputs with a margin of their own, 5 ps at SS and 10 ps at FF (``repair_hold_scan_apart`` in ``flow/mode_timing.tcl``).
-   The 10 ps cover the estimate's error on scan hops, within 3.8 ps in 19 of 20 cases in run 22; an unbuffered hop within one leaf needs no buffer at that margin, and one between leaves needs one only beyond about 5 to 10 ps of skew.
-5. The ECO stage is left as it is: its swaps are undone where they cost hold, and a hold miss after routing is mended by slowing a data cell on its path. A scan hop without cells has no such cell, so a miss there would stay open; each run's record says whether there was one.
+   The 10 ps cover the estimate's error on scan hops, which lay between -3.8 and +2.2 ps in 18 of 20 cases in run 22, on the hops that had no cell at global routing and none at the end; its tail reached -36.9 ps, on hops whose capture branch moved after global routing. An unbuffered hop within one leaf needs no buffer at that margin, and one between leaves needs one only beyond about 5 to 10 ps of skew. The tail is why the ECO's hold sessions may slow the launching flip-flop of a scan hop (step 5).
+5. The ECO stage keeps its steps: its swaps are undone where they cost hold on any input, scan inputs included, and a hold miss after routing is mended by slowing a data cell on its path by one threshold step. A scan hop without cells has no such cell, so on a scan input the launching flip-flop may be slowed instead, where neither its QN nor its D has less than 60 ps of setup on the derated paths (``flow/eco_hold.tcl``). Each run's record gives the scan hops' hold after routing.
 
 Registers behind clock gates and on ``axi_clk``:
 
@@ -499,7 +501,7 @@ Routing
 ~~~~~~~
 
 ``make grt`` routes globally on M2 to M7 (clock nets on M4 to M7) with an adjustment of 0.25, repairs design rules and timing with the routed wires at SS, and legalizes the changed cells with an incremental route (``flow/grt.tcl``).
-Before it, a session of its own (``flow/grt_skew.tcl``, wires estimated from placement as in the tree stage) gives each leaf of the ungated tree whose registers end paths more than 10 ps short one ``BUFx12`` delay buffer (about 21 ps at SS) ahead of it, when the paths that its registers start keep 40 ps after it and their data inputs have 30 ps of hold at SS; ``grt_skew.txt`` lists every such leaf, delayed or not. The hold figure leaves out the scan inputs, whose paths from the chain's previous flip-flop have most of a period of setup, so the hold repairs at FF mend them with buffers that cost no setup: in run 15 the leaves of the entropy decoder's neighbour registers, whose registers started paths with 144 to 225 ps to spare, were refused on 18 to 29 ps of hold at SS, each time on a scan input. With the scan inputs left out, 162 leaves instead of 122 were delayed on run 15's tree (run 17).
+Before it, a session of its own (``flow/grt_skew.tcl``, wires estimated from placement as in the tree stage) gives each leaf of the ungated tree whose registers end paths more than 10 ps short one ``BUFx12`` delay buffer (about 21 ps at SS) ahead of it, when the paths that its registers start keep 40 ps after it and their inputs have 30 ps of hold at SS; ``grt_skew.txt`` lists every such leaf, delayed or not. The hold figure reads every input, scan inputs of placement's order among them. In run 15 the leaves of the entropy decoder's neighbour registers, whose registers started paths with 144 to 225 ps to spare, were refused on 18 to 29 ps of hold at SS, each time on a scan input; run 17 left the scan inputs out of the figure and delayed 162 leaves instead of 122 on run 15's tree, but that change is not in the flow (the main line went back to release 1.1's flow), and in run 21 the session refused 28 leaves on hold. Those refusals rest on hops of placement's order, which the chain order after this session removes; the session is left as released so that the useful skew, and with it setup at SS, stays as signed off.
 The buffers are made and connected by odb and legalized by the detailed placer: ``insert_buffer`` stopped the global-route session with a floating-point exception in the placer's legal-position search, and buffers made by odb inside that session left its parasitics inconsistent (EST-0104 at the next ``repair_design``).
 In run 09 the failing setup endpoints at sign-off sat on 170 leaves, and on most of them the paths that the registers start had 150 to 250 ps to spare.
 A second session loads only FF and repairs hold in functional mode (``flow/grt_fast.tcl``), and a third loads FF with the shift SDC and repairs hold in shift mode (``flow/grt_shift.tcl``).
@@ -607,6 +609,10 @@ Each OpenROAD session uses 4 threads and writes its log to ``build/views/logs``.
      - ``rdec_pins.csv``, ``pin_table.rst``
      - every port by edge and order with its layer, position and shape (``scripts/pin_order.tcl``)
      - counted by edge against the database by ``check_views.py``
+   * - Scan description
+     - ``rdec_scan_chains.txt``, ``rdec_scan.def``
+     - every chain traced in the database from its ``scan_in`` port through any buffers to its ``scan_out`` port (``flow/views/scan_chains.tcl``), as a chain table and as a DEF ``SCANCHAINS`` section with ``+ ORDERED`` lists
+     - the scan shift simulation reads the table and checks every flip-flop's position (``make final-scan-shift``), and the base's table is compared with the flow's order (``scan_order.txt``), the ECO's with its own list
 
 Each timing view is written in a session with only its own corner's Liberty loaded.
 With several corners loaded, the fast view gets the slow corner's clock-to-output, which would hide hold misses at the top.

@@ -1,6 +1,6 @@
-# RETURN-POSITION ECO ON THE RELEASE 1.1 LAYOUT
+# RETURN-POSITION ECO ON THE BASE LAYOUT
 # The patches are applied to copies under build/eco/src, the patched RTL is synthesized there by
-# the flow's own synthesis rule, and the ECO edits the released routed database before fill.
+# the flow's own synthesis rule, and the ECO edits the base's routed database before fill.
 
 # A sub-make that runs a base rule on the ECO's folders sets ECO_SUBMAKE, so that the rules below,
 # whose targets are then the base rule's own, stay out of it.
@@ -71,7 +71,7 @@ ECO_SCRIPTS := $(addprefix $(ECO_ROOT)/eco/,return_common.tcl return_position.tc
 
 $(ECO_STAMPS)/eco.hash: flow-force eco-synth
 	@test -f $(ECO_START_ODB) || { echo "eco: no start database $(ECO_START_ODB); make final first"; exit 1; }
-	$(call content_stamp,$(ECO_START_ODB) $(ECO_SYNTH_NETLIST) $(ECO_ROOT)/build/flow/scan_chains.txt $(ECO_SCRIPTS) \
+	$(call content_stamp,$(ECO_START_ODB) $(ECO_SYNTH_NETLIST) $(ECO_ROOT)/build/flow/scan_order.txt $(ECO_SCRIPTS) \
 	  $(addprefix $(ECO_ROOT)/flow/,setup.tcl mode_timing.tcl) $(ECO_ROOT)/constraints/rdec_func.sdc $(ECO_ROOT)/constraints/rdec_shift.sdc,)
 
 define eco_session
@@ -148,10 +148,10 @@ eco-function: eco-sources
 # The base's sign-off steps on the ECO's folder, with its own views, configuration and chain list.
 ECO_VIEWS := VIEWS_DIR=$(ECO_BUILD)/views VIEWS_ODB=$(ECO_FINAL_ODB) VIEWS_GDS=$(ECO_FINAL_GDS)
 ECO_SIGNOFF_STEPS := eco-gds eco-views eco-views-check eco-signoff-run eco-xcheck eco-scan-shift eco-check-slvt \
-  eco-check-floorplan eco-keepout-wires eco-withdrawn-macro eco-bench-erratum
+  eco-check-floorplan eco-keepout-wires eco-withdrawn-macro eco-hold-buffers eco-bench-erratum
 
 .PHONY: eco-views eco-views-check eco-signoff-run eco-xcheck eco-scan-shift eco-check-slvt eco-check-floorplan \
-  eco-keepout-wires eco-withdrawn-macro
+  eco-keepout-wires eco-withdrawn-macro eco-hold-buffers
 
 eco-views:
 	@$(MAKE) --no-print-directory views $(ECO_VIEWS)
@@ -165,8 +165,16 @@ eco-signoff-run:
 eco-xcheck: eco-sources
 	@$(MAKE) --no-print-directory xcheck XCHECK_SOURCES="$(XCHECK_MACROS) $$(echo $(ECO_SOURCES)/rtl/*.sv)"
 
+# The ECO's chain table among its views, traced from its final database; the ECO's own list
+# (scan_chains.txt in its flow folder) must agree with it.
 eco-scan-shift:
-	@$(MAKE) --no-print-directory scan-shift CHECKS_ODB=$(ECO_FINAL_ODB) SCAN_CHAINS=$(ECO_FLOW)/scan_chains.txt
+	@$(MAKE) --no-print-directory $(ECO_BUILD)/views/rdec_scan_chains.txt $(ECO_VIEWS)
+	@grep -v '^#' $(ECO_FLOW)/scan_chains.txt | diff -q - <(grep -v '^#' $(ECO_BUILD)/views/rdec_scan_chains.txt) > /dev/null \
+	  || { echo "eco-scan-shift: FAIL, the ECO's chain list and the chains traced in its database differ"; exit 1; }
+	@$(MAKE) --no-print-directory scan-shift CHECKS_ODB=$(ECO_FINAL_ODB) SCAN_CHAINS=$(ECO_BUILD)/views/rdec_scan_chains.txt
+
+eco-hold-buffers:
+	@$(MAKE) --no-print-directory final-hold-buffers SIGNOFF_NETLIST=$(ECO_FLOW)/6_final.v
 
 eco-check-slvt:
 	@$(MAKE) --no-print-directory check-slvt CHECKS_ODB=$(ECO_FINAL_ODB)

@@ -1,4 +1,4 @@
-# Objects of the return-position ECO, found by query on release 1.1's database.
+# Objects of the return-position ECO, found by query on the base's database.
 
 # The one instance whose name starts with a prefix, written as odb stores it (entropy.x\[0\]$).
 proc only_inst {prefix} {

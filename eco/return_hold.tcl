@@ -3,8 +3,9 @@ source $::env(RDEC_ROOT)/flow/mode_timing.tcl
 source $::env(RDEC_ROOT)/eco/return_common.tcl
 
 # HOLD ON THE NEW PATHS
-# One session a mode (ECO_MODE), at FF on placement parasitics, with the flow's hold margin at
-# global routing. An endpoint short of it gets a buffer in front of its pin alone, up to three.
+# One session a mode (ECO_MODE), at FF on placement parasitics, with the flow's hold margins at
+# global routing, 20 ps on data inputs and 10 ps on scan inputs. An endpoint short of its margin
+# gets a buffer in front of its pin alone, up to three.
 set mode $::env(ECO_MODE)
 open_stage $::env(ECO_INPUT) -corners {FF} -block -db
 estimate_parasitics -placement
@@ -12,12 +13,12 @@ read_mode_sdc $mode
 
 set added {}
 foreach name [read_list $flow_build/eco_added.txt] { lappend added [$block findInst $name] }
-set hold_margin 20.0
 set index [llength [lsearch -all [read_list $flow_build/eco_added.txt] return_eco_hold_*]]
 set report [open $flow_build/eco_hold_$mode.txt w]
 foreach endpoint [read_list $flow_build/eco_endpoints.txt] {
     set pin [get_pins $endpoint]
     if {[llength $pin] != 1} { error "eco: no pin $endpoint" }
+    set hold_margin [expr {[string match */SI $endpoint] ? 10.0 : 20.0}]
     for {set step 0} {$step < 3} {incr step} {
         set slack [get_property $pin slack_min]
         if {![string is double -strict $slack]} { error "eco: $endpoint is not timed for hold in $mode" }

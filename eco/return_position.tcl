@@ -152,8 +152,10 @@ for {set bit 0} {$bit < 20} {incr bit} {
 }
 
 # SCAN CHAIN
-# The register follows return_valid in its chain, and the stage after it shifts from its QN.
-set chains_in [open $::env(ECO_BASE_BUILD)/scan_chains.txt]
+# The register follows return_valid in its chain, and the stage after it, or the chain's
+# scan_out port where return_valid ends the chain, shifts from its QN. The chain order is the
+# one that the base flow laid on the clock tree (scan_order.txt).
+set chains_in [open $::env(ECO_BASE_BUILD)/scan_order.txt]
 set lines [split [string trim [read $chains_in]] \n]
 close $chains_in
 set valid_name [$return_valid getName]
@@ -176,16 +178,43 @@ foreach line $lines {
     }
 }
 if {!$inserted} { error "eco: $valid_name is in no chain" }
-if {$next_name eq ""} { error "eco: $valid_name ends its chain; the stage after it was expected to be a flip-flop" }
-set next_flop [$block findInst $next_name]
-# The shift path may hold buffers, which stay in front of the new register.
-set shift_net [pin_net $next_flop SI]
-if {[lsearch -exact [buffer_tree [pin_net $return_valid QN]] $shift_net] < 0} {
+if {$next_name ne ""} {
+    set next_flop [$block findInst $next_name]
+    set next_term [$next_flop findITerm SI]
+} else {
+    set next_name "scan_out\[$inserted_chain\]"
+    set next_term [$block findBTerm $next_name]
+}
+# Hold buffers on the shift path, which the flow put there for the hop from return_valid's
+# leaf to the next stage's, stay on that hop: the new register, on return_valid's leaf, takes
+# the net in front of them, and the first of them takes the register's QN. A buffer that also
+# drives other loads stays where it is, and the register takes the net after it.
+set shift_net [$next_term getNet]
+if {$shift_net eq "NULL" || [lsearch -exact [buffer_tree [pin_net $return_valid QN]] $shift_net] < 0} {
     error "eco: $next_name does not shift from $valid_name"
 }
-attach $register SI $shift_net
-[$next_flop findITerm SI] disconnect
-attach $next_flop SI $taken_n
+set tap $shift_net
+set first_hold ""
+while {1} {
+    set driver [net_driver $tap]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![string match hold* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} break
+    set loads 0
+    foreach iterm [$tap getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    if {$loads + [llength [$tap getBTerms]] != 1} break
+    set first_hold $inst
+    set tap [pin_net $inst A]
+}
+attach $register SI $tap
+if {$first_hold ne ""} {
+    [$first_hold findITerm A] disconnect
+    attach $first_hold A $taken_n
+    puts "eco: the hold buffers from [$first_hold getName] on stay ahead of $next_name"
+} else {
+    $next_term disconnect
+    $next_term connect $taken_n
+}
 set chains_out [open $flow_build/scan_chains.txt w]
 puts $chains_out [join $chain_lines \n]
 close $chains_out
@@ -205,7 +234,7 @@ check_placement -verbose
 set table [open $flow_build/eco_endpoints.txt w]
 puts $table "[$register getName]/D"
 puts $table "[$register getName]/SI"
-puts $table "[$next_flop getName]/SI"
+if {[info exists next_flop]} { puts $table "[$next_flop getName]/SI" }
 for {set bit 0} {$bit < 20} {incr bit} { puts $table "[[dict get $objects return_bit_$bit] getName]/D" }
 close $table
 set table [open $flow_build/eco_added.txt w]

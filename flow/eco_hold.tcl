@@ -88,6 +88,9 @@ for {set round 1} {$round <= 50} {incr round} {
 # slowed where its functional setup is tight: the functional session lists every cell whose
 # output has less than 60 ps of setup on late data paths derated towards SS (mode_timing.tcl),
 # and both sessions leave those alone, since a step costs a few picoseconds at SS.
+# A scan hop has no data cell when its order keeps it free of hold buffers, so on a scan input
+# the launching flip-flop itself may be slowed, where neither its output nor its data input is
+# on the tight list.
 set tight_file $flow_build/eco_setup_tight.txt
 if {$mode eq "func"} {
     guard_setup_at_fast_corner $flow_build/grt_guard_paths.txt
@@ -99,6 +102,10 @@ if {$mode eq "func"} {
         foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm } }
         if {$output eq ""} continue
         set value [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] slack_max]
+        if {[string match SDF* [$master getName]]} {
+            set data [get_property [get_pins [$inst getName]/D] slack_max]
+            if {[string is double -strict $data] && $data < $value} { set value $data }
+        }
         if {[string is double -strict $value] && $value < 60.0} { puts $tight [$inst getName] }
     }
     close $tight
@@ -122,7 +129,9 @@ for {set round 1} {$round <= 3} {incr round} {
             set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
             if {$inst eq "NULL" || [dict exists $tight [$inst getName]]} continue
             set master_name [[$inst getMaster] getName]
-            if {[regexp {^(DFF|SDF|ICG)} $master_name] || [regexp {^(clkbuf|delaybuf|macro_clock)} [$inst getName]]} continue
+            set scan_hop [string match */SI [get_full_name [get_property $path_end endpoint]]]
+            if {[regexp {^(DFF|ICG)} $master_name] || [regexp {^(clkbuf|delaybuf|macro_clock)} [$inst getName]]} continue
+            if {[string match SDF* $master_name] && !$scan_hop} continue
             set slower [dict get {SL L L R R {}} [flavour $inst]]
             if {$slower eq ""} continue
             set master [twin $master_name $slower]

@@ -156,7 +156,8 @@ $(FLOW_STAMPS)/cts.hash: flow-force $(PLACE_ODB)
 	$(call content_stamp,$(PLACE_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl cts.tcl cts_repair.tcl) $(RDEC_ROOT)/constraints/rdec_func.sdc,$(RDEC_DONT_USE))
 
 $(FLOW_STAMPS)/grt.hash: flow-force $(CTS_ODB)
-	$(call content_stamp,$(CTS_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl mode_timing.tcl grt_skew.tcl grt.tcl grt_fast.tcl grt_shift.tcl) \
+	$(call content_stamp,$(CTS_ODB) $(FLOW_BUILD)/scan_chains.txt \
+	  $(addprefix $(RDEC_ROOT)/flow/,setup.tcl mode_timing.tcl grt_skew.tcl scan_clocks.tcl scan_order.py scan_restitch.tcl grt.tcl grt_fast.tcl grt_shift.tcl) \
 	  $(RDEC_ROOT)/constraints/rdec_func.sdc $(RDEC_ROOT)/constraints/rdec_shift.sdc,$(RDEC_DONT_USE))
 
 $(FLOW_STAMPS)/route.hash: flow-force $(GRT_ODB)
@@ -176,11 +177,20 @@ $(CTS_ODB): $(FLOW_STAMPS)/cts.hash
 	$(call flow_stage,cts_repair)
 	test -f $@
 
-# Leaf delays for useful skew, global routing with repair at SS, then hold repair at FF in
-# sessions of their own, one for each mode.
+# Leaf delays for useful skew; the scan chains ordered on the tree's arrivals at SS and at FF,
+# each corner in a session of its own, and stitched again; global routing with repair at SS,
+# then hold repair at FF in sessions of their own, one for each mode.
 $(GRT_ODB): $(FLOW_STAMPS)/grt.hash
-	rm -f $(FLOW_BUILD)/5_grt_skew.odb $(FLOW_BUILD)/5_grt_slow.odb $(FLOW_BUILD)/5_grt_fast.odb
+	rm -f $(FLOW_BUILD)/5_grt_skew.odb $(FLOW_BUILD)/5_scan.odb $(FLOW_BUILD)/5_grt_slow.odb $(FLOW_BUILD)/5_grt_fast.odb
 	$(call flow_stage,grt_skew)
+	for corner in SS FF; do \
+	  $(FLOW_ENV) SCAN_CORNER=$$corner $(FLOW_OPENROAD) $(RDEC_ROOT)/flow/scan_clocks.tcl > $(FLOW_LOGS)/scan_clocks_$$corner.log 2>&1 \
+	    || { tail -40 $(FLOW_LOGS)/scan_clocks_$$corner.log; exit 1; }; \
+	done
+	python3 $(RDEC_ROOT)/flow/scan_order.py $(FLOW_BUILD)/scan_clocks_SS.txt $(FLOW_BUILD)/scan_clocks_FF.txt \
+	  $(FLOW_BUILD)/scan_chains.txt $(FLOW_BUILD)/scan_order.txt $(FLOW_BUILD)/scan_order_report.txt > $(FLOW_LOGS)/scan_order.log 2>&1 \
+	  || { tail -40 $(FLOW_LOGS)/scan_order.log; exit 1; }
+	$(call flow_stage,scan_restitch)
 	$(call flow_stage,grt)
 	$(call flow_stage,grt_fast)
 	$(call flow_stage,grt_shift)
@@ -253,3 +263,19 @@ check-floorplan-cases: $(PLACE_ODB)
 	done
 
 flow-force:
+
+# BROKEN INPUTS OF THE CHAIN ORDER
+# flow/scan_order.py must refuse corners that list different flip-flops; the inputs are written
+# by tests/cases/scan_order/make_cases.py.
+SCAN_ORDER_CASES := $(RDEC_ROOT)/tests/cases/scan_order
+
+.PHONY: scan-order-cases
+scan-order-cases:
+	@mkdir -p $(FLOW_BUILD)/scan_order_cases
+	@if python3 $(RDEC_ROOT)/flow/scan_order.py $(SCAN_ORDER_CASES)/clocks_SS.txt $(SCAN_ORDER_CASES)/clocks_FF_missing.txt \
+	    $(SCAN_ORDER_CASES)/placed.txt $(FLOW_BUILD)/scan_order_cases/order.txt $(FLOW_BUILD)/scan_order_cases/report.txt \
+	    > $(FLOW_BUILD)/scan_order_cases/missing.log 2>&1; then \
+	  echo "scan-order-cases: a corner without one flip-flop passed, it must fail"; exit 1; fi
+	@grep -q 'the two corners list different flip-flops' $(FLOW_BUILD)/scan_order_cases/missing.log \
+	  || { cat $(FLOW_BUILD)/scan_order_cases/missing.log; echo "scan-order-cases: failed for another reason"; exit 1; }
+	@echo "scan-order-cases: a corner without one flip-flop failed as it must"

@@ -1,7 +1,7 @@
 source $::env(RDEC_ROOT)/flow/setup.tcl
 source $::env(RDEC_ROOT)/flow/mode_timing.tcl
 
-open_stage $flow_build/5_grt_skew.odb -corners {SS}
+open_stage $flow_build/5_scan.odb -corners {SS}
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -27,7 +27,7 @@ repair_timing -setup -setup_margin 5 -repair_tns 20 -max_iterations 400 -max_uti
 # The hold margins here and at FF cover the gap between the global route's estimate and the
 # extracted wires, which left hold misses of up to 6 ps at SS, 7 ps at FF and, in shift mode,
 # 15 ps at FF in run 08.
-repair_timing -hold -hold_margin 15 -max_utilization 70
+repair_hold_scan_apart 15 5 -max_utilization 70
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/grt_congestion_timing.rpt

@@ -16,7 +16,7 @@ read_mode_sdc func
 # derated slack was -65.5 ps against -110.3 ps at SS, hence the margin.
 guard_setup_at_fast_corner $flow_build/grt_guard_paths.txt
 puts [format "grt_fast: before repair %.0f ps hold" [worst_slack -min]]
-repair_timing -hold -hold_margin 20 -setup_margin 25 -max_utilization 70
+repair_hold_scan_apart 20 10 -setup_margin 25 -max_utilization 70
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/grt_congestion_hold.rpt

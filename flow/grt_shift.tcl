@@ -30,7 +30,7 @@ set cells_before [llength [$block getInsts]]
 # on registers behind the AXI clock gate, which the session did not time before read_mode_sdc
 # (run 09's global-route database shows them untimed); the margin is now that of functional
 # mode.
-repair_timing -hold -hold_margin 20 -setup_margin 20 -max_utilization 70
+repair_hold_scan_apart 20 10 -setup_margin 20 -max_utilization 70
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/grt_congestion_shift.rpt

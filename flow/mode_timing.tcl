@@ -144,3 +144,31 @@ proc delay_ahead {inst master_name name} {
     [$buffer findITerm Y] connect $net
     return $buffer
 }
+
+# HOLD REPAIR, SCAN INPUTS APART
+# The scan chains are ordered on the tree (flow/scan_order.py), so a scan input's hop mostly
+# stays on one leaf, where it has about 19 ps of hold at FF with no cell between (the median of
+# the released layout's unbuffered hops within a leaf; the tenth percentile 16 ps) and about
+# 48 ps at SS. The margins of the data inputs, 20 ps at FF and 15 at SS, exceed that, and in
+# release 1.2 they put 6,973 hold buffers on hops that timed with positive hold. So the data
+# inputs are repaired first with the scan inputs left out, and the scan inputs then with their
+# own margin. Extracted against the global-route estimate, the released layout's unbuffered
+# scan hops at FF read 3.8 ps worse or better in 19 of 20 cases; the scan margin covers that.
+proc scan_input_pins {} {
+    set pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SI"]
+    if {[llength $pins] == 0} { error "scan_input_pins: no scan input found" }
+    return $pins
+}
+
+proc repair_hold_scan_apart {margin scan_margin args} {
+    set scan_inputs [scan_input_pins]
+    set_false_path -hold -to $scan_inputs
+    set before [llength [[ord::get_db_block] getInsts]]
+    repair_timing -hold -hold_margin $margin {*}$args
+    set middle [llength [[ord::get_db_block] getInsts]]
+    unset_path_exceptions -hold -to $scan_inputs
+    repair_timing -hold -hold_margin $scan_margin {*}$args
+    set after [llength [[ord::get_db_block] getInsts]]
+    puts [format "repair_hold_scan_apart: %d cells for data inputs at %.0f ps, %d for %d scan inputs at %.0f ps" \
+        [expr {$middle - $before}] $margin [expr {$after - $middle}] [llength $scan_inputs] $scan_margin]
+}

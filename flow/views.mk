@@ -25,7 +25,8 @@ VIEWS_OPENROAD := timeout 3600 openroad -no_init -no_splash -exit -threads $(VIE
 
 VIEW_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rdec_$(corner).lib)
 VIEW_SPEFS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/rdec_$(corner).spef)
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/,rdec.gds rdec.v rdec.lef rdec_func.sdc rdec_shift.sdc rdec_pins.csv pin_table.rst) \
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/,rdec.gds rdec.v rdec.lef rdec_func.sdc rdec_shift.sdc rdec_pins.csv pin_table.rst \
+  rdec_scan_chains.txt rdec_scan.def) \
   $(VIEW_SPEFS) $(VIEW_LIBS)
 
 .PHONY: views views-force views-check views-check-cases
@@ -130,6 +131,33 @@ $(VIEWS_DIR)/rdec_pins.csv $(VIEWS_DIR)/pin_table.rst &: $(VIEWS_STAMPS)/pins.ha
 	  PIN_ORDER_RST=$(VIEWS_DIR)/pin_table.rst $(VIEWS_OPENROAD) $(VIEWS_ROOT)/scripts/pin_order.tcl \
 	  > $(VIEWS_LOGS)/rdec_pins.csv.log 2>&1 || { tail -n 20 $(VIEWS_LOGS)/rdec_pins.csv.log; echo "views: FAIL, rdec_pins.csv not written"; exit 1; }
 	@tail -n 1 $(VIEWS_LOGS)/rdec_pins.csv.log
+
+# SCAN DESCRIPTION
+# The chain order traced in the database, as a chain table and as a DEF SCANCHAINS section.
+$(VIEWS_STAMPS)/scan.hash: views-force $(VIEWS_STAMPS)/odb.hash
+	$(call views_stamp,$(VIEWS_STAMPS)/odb.hash $(call VIEWS_SCRIPTS,scan_chains),)
+
+$(VIEWS_DIR)/rdec_scan_chains.txt $(VIEWS_DIR)/rdec_scan.def &: $(VIEWS_STAMPS)/scan.hash
+	@rm -f $(VIEWS_DIR)/rdec_scan.def.new
+	$(call views_session,scan_chains,VIEWS_SCAN_DEF=$(VIEWS_DIR)/rdec_scan.def.new)
+	@mv $(VIEWS_DIR)/rdec_scan.def.new $(VIEWS_DIR)/rdec_scan.def
+	@grep '^scan_chains:' $(VIEWS_LOGS)/rdec_scan_chains.txt.log
+
+# The description must refuse a database with one scan input taken off its net.
+.PHONY: views-scan-cases
+views-scan-cases: $(VIEWS_DIR)/rdec_scan_chains.txt
+	@mkdir -p $(VIEWS_DIR)/cases $(VIEWS_LOGS)
+	@$(VIEWS_ENV) SCAN_TABLE=$(VIEWS_DIR)/rdec_scan_chains.txt BROKEN_ODB=$(VIEWS_DIR)/cases/scan_broken.odb \
+	  $(VIEWS_OPENROAD) $(VIEWS_BAD_CASES)/scan_broken.tcl > $(VIEWS_LOGS)/scan_broken.log 2>&1 \
+	  || { tail -n 5 $(VIEWS_LOGS)/scan_broken.log; echo "views-scan-cases: the broken database was not written"; exit 1; }
+	@if $(VIEWS_ENV) VIEWS_ODB=$(VIEWS_DIR)/cases/scan_broken.odb VIEWS_OUT=$(VIEWS_DIR)/cases/scan_broken.txt \
+	    VIEWS_SCAN_DEF=$(VIEWS_DIR)/cases/scan_broken.def $(VIEWS_OPENROAD) $(VIEWS_ROOT)/flow/views/scan_chains.tcl \
+	    > $(VIEWS_LOGS)/scan_broken_view.log 2>&1; then \
+	  echo "views-scan-cases: the cut chain was traced, it must fail"; exit 1; fi
+	@grep -q 'chain 3 after .*: 0 scan loads' $(VIEWS_LOGS)/scan_broken_view.log \
+	  || { tail -n 5 $(VIEWS_LOGS)/scan_broken_view.log; echo "views-scan-cases: failed for another reason"; exit 1; }
+	@grep -o 'chain 3 after [^:]*: 0 scan loads' $(VIEWS_LOGS)/scan_broken_view.log | sed 's/^/views-scan-cases: failed as it must: /'
+	@rm -f $(VIEWS_DIR)/cases/scan_broken.odb
 
 # PARASITICS
 $(VIEWS_STAMPS)/spef.hash: views-force $(VIEWS_STAMPS)/odb.hash
@@ -245,10 +273,10 @@ SIGNOFF_ODB ?= $(VIEWS_ROOT)/build/flow/6_final.odb
 SIGNOFF_NETLIST ?= $(VIEWS_ROOT)/build/flow/6_final.v
 SIGNOFF_OUT := build/signoff
 SIGNOFF_STEPS := gds views views-check signoff-run xcheck final-scan-shift final-check-slvt final-check-floorplan final-keepout-wires \
-  final-withdrawn-macro
+  final-withdrawn-macro final-hold-buffers final-hold-buffers-cases views-scan-cases
 
 .PHONY: signoff-base signoff-run final-scan-shift final-check-slvt final-check-floorplan final-keepout-wires \
-  final-keepout-wires-cases final-withdrawn-macro
+  final-keepout-wires-cases final-withdrawn-macro final-hold-buffers final-hold-buffers-cases
 
 signoff-base:
 	@passed=0; failed=0; results=""; \
@@ -274,8 +302,36 @@ signoff-run:
 	  echo "signoff-run: $${verdict:-no verdict}, exit $$status"; \
 	  case "$$status:$$verdict" in "0:SIGNOFF PASS"*|"0:SIGNOFF OPEN"*) ;; *) exit 1;; esac
 
-final-scan-shift:
-	@$(MAKE) --no-print-directory scan-shift CHECKS_ODB=$(SIGNOFF_ODB)
+# The shift simulation reads the views' chain table, so that it checks the hand-off view, and
+# the table must equal the order that the flow laid on the tree.
+SIGNOFF_ORDER ?= $(VIEWS_ROOT)/build/flow/scan_order.txt
+
+final-scan-shift: $(VIEWS_DIR)/rdec_scan_chains.txt
+	@test -f $(SIGNOFF_ORDER) || { echo "final-scan-shift: FAIL, no chain order $(SIGNOFF_ORDER)"; exit 1; }
+	@diff -q <(grep -v '^#' $(SIGNOFF_ORDER)) <(grep -v '^#' $(VIEWS_DIR)/rdec_scan_chains.txt) > /dev/null \
+	  || { echo "final-scan-shift: FAIL, the chains traced in the database differ from $(SIGNOFF_ORDER)"; exit 1; }
+	@echo "final-scan-shift: the traced chains equal $(notdir $(SIGNOFF_ORDER))"
+	@$(MAKE) --no-print-directory scan-shift CHECKS_ODB=$(SIGNOFF_ODB) SCAN_CHAINS=$(VIEWS_DIR)/rdec_scan_chains.txt
+
+# HOLD BUFFERS
+# The hold buffers of the final netlist by what they feed, against this release's bounds. Each
+# case in tests/cases/hold_buffers must fail with its own bounds and the message it expects.
+HOLD_BUFFER_BOUNDS := --max-hold 5000 --max-scan-only 1000
+HOLD_BUFFER_CASES := $(VIEWS_ROOT)/tests/cases/hold_buffers
+
+final-hold-buffers:
+	python3 $(VIEWS_ROOT)/scripts/hold_buffers.py $(SIGNOFF_NETLIST) $(HOLD_BUFFER_BOUNDS)
+
+final-hold-buffers-cases:
+	@failed=0; for case in $(HOLD_BUFFER_CASES)/*.v; do \
+	  expected=$$(sed -n 's/^\/\/ expect: //p' $$case); bounds=$$(sed -n 's/^\/\/ bounds: //p' $$case); \
+	  if python3 $(VIEWS_ROOT)/scripts/hold_buffers.py $$case $$bounds > $$case.log.tmp 2>&1; then \
+	    echo "final-hold-buffers-cases: $$(basename $$case) passed, it must fail"; failed=1; \
+	  elif [ -z "$$expected" ] || ! grep -qF -- "$$expected" $$case.log.tmp; then \
+	    echo "final-hold-buffers-cases: $$(basename $$case) failed without '$$expected'"; cat $$case.log.tmp; failed=1; \
+	  else echo "final-hold-buffers-cases: $$(basename $$case) failed as it must: $$expected"; fi; \
+	  rm -f $$case.log.tmp; \
+	done; test $$failed -eq 0
 
 final-check-slvt:
 	@$(MAKE) --no-print-directory check-slvt CHECKS_ODB=$(SIGNOFF_ODB)

@@ -6,7 +6,7 @@ CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
 CHECKS_THREADS := 2
 FLOW_HOME ?= /opt/orfs/flow
 
-.PHONY: xcheck scan-shift check-slvt checks-force
+.PHONY: xcheck scan-shift scan-shift-cases check-slvt checks-force
 
 # FOUR-STATE RESET CHECK
 # XCHECK_SOURCES may be replaced, for example by a copy of the RTL with one file changed.
@@ -69,8 +69,8 @@ scan-shift: $(CHECKS_NETLIST) $(SCAN_CELL_MODELS)
 	@test -f $(SCAN_CHAINS) || { echo "scan-shift: FAIL, no chain list $(SCAN_CHAINS)"; exit 1; }
 	@rm -rf $(SCAN_BUILD) && mkdir -p $(SCAN_BUILD)
 	python3 $(CHECKS_ROOT)/scripts/scan_shift/chains.py $(CHECKS_NETLIST) $(SCAN_CHAINS) \
-	  $(SCAN_BUILD)/rdec_scan_chains_pkg.sv $(SCAN_BUILD)/physical_cells.v
-	@timeout 1800 verilator --binary --timing -j $(CHECKS_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  $(SCAN_BUILD)/rdec_scan_chains_pkg.sv $(SCAN_BUILD)/physical_cells.v $(SCAN_BUILD)/rdec_scan_positions.svh
+	@timeout 1800 verilator --binary --timing -j $(CHECKS_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -I$(SCAN_BUILD) \
 	  --top-module rdec_scan_shift -Mdir $(SCAN_BUILD)/obj $(SCAN_BUILD)/rdec_scan_chains_pkg.sv \
 	  $(SCAN_CELL_MODELS) $(SCAN_BUILD)/physical_cells.v $(CHECKS_ROOT)/tb/macros/ICGx1_ASAP7_75t_R.sv \
 	  $(CHECKS_ROOT)/tb/macros/rdec_probe_pkg.sv $(wildcard $(CHECKS_ROOT)/tb/macros/fake*.sv) \
@@ -86,3 +86,18 @@ scan-shift: $(CHECKS_NETLIST) $(SCAN_CELL_MODELS)
 # SLVT SHARE
 check-slvt: $(CHECKS_NETLIST)
 	python3 $(CHECKS_ROOT)/scripts/check_slvt.py $(CHECKS_NETLIST)
+
+# The shift check must fail on a chain list with two neighbours of chain 5 swapped, which keeps
+# every chain's length and polarity.
+scan-shift-cases:
+	@test -f $(SCAN_CHAINS) || { echo "scan-shift-cases: FAIL, no chain list $(SCAN_CHAINS)"; exit 1; }
+	@mkdir -p $(CHECKS_BUILD)/scan_cases
+	awk '$$1 == 5 && $$2 == 10 { held = $$3; next } $$1 == 5 && $$2 == 11 { print "5 10 " $$3; print "5 11 " held; next } { print }' \
+	  $(SCAN_CHAINS) > $(CHECKS_BUILD)/scan_cases/swapped.txt
+	@if cmp -s $(SCAN_CHAINS) $(CHECKS_BUILD)/scan_cases/swapped.txt; then echo "scan-shift-cases: the swap changed nothing"; exit 1; fi
+	@if $(MAKE) --no-print-directory scan-shift SCAN_CHAINS=$(CHECKS_BUILD)/scan_cases/swapped.txt > $(CHECKS_BUILD)/scan_cases/swapped.log 2>&1; then \
+	  echo "scan-shift-cases: the swapped list passed, it must fail"; exit 1; fi
+	@grep -q 'chain 5 position 10 holds another bit' $(CHECKS_BUILD)/scan_cases/swapped.log \
+	  || { tail -n 5 $(CHECKS_BUILD)/scan_cases/swapped.log; echo "scan-shift-cases: failed for another reason"; exit 1; }
+	@grep 'chain 5,' $(CHECKS_BUILD)/scan_cases/swapped.log
+	@echo "scan-shift-cases: the swapped list failed as it must"

@@ -87,11 +87,30 @@ module rdec_scan_shift;
   int mismatches [CHAINS];
   int checked [CHAINS];
 
+  // POSITIONS
+  // After the last edge E, the flip-flop at position p holds the bit driven before edge E - p,
+  // inverted p times, so its QN shows it inverted p + 1 times. A chain list with two flip-flops
+  // of a chain swapped passes the scan_out comparison but not this one.
+  int misplaced [CHAINS];
+  int placed_checked [CHAINS];
+
+  task automatic check_position(int chain, int position, logic value);
+    placed_checked[chain]++;
+    if (value !== (history[chain][CYCLES - 1 - position] ^ bit'((position + 1) % 2))) begin
+      if (misplaced[chain] == 0) begin
+        $display("SCAN: chain %0d position %0d holds another bit than its place in the list gives", chain, position);
+      end
+      misplaced[chain]++;
+    end
+  endtask
+
   initial begin
     for (int chain = 0; chain < CHAINS; chain++) begin
       state[chain] = 32'h9e37_79b9 ^ (32'(chain + 1) * 32'h0101_0101);
       mismatches[chain] = 0;
       checked[chain] = 0;
+      misplaced[chain] = 0;
+      placed_checked[chain] = 0;
     end
 
     for (int edge_count = 0; edge_count < CYCLES; edge_count++) begin
@@ -114,6 +133,8 @@ module rdec_scan_shift;
       #(PERIOD / 2);
       clk = 1'b0;
     end
+    #(PERIOD / 4);
+`include "rdec_scan_positions.svh"
     $finish;
   end
 
@@ -121,8 +142,9 @@ module rdec_scan_shift;
     int failed;
     failed = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("SCAN: chain %0d, %0d flops, %0d bits compared, %0d differ", chain, LENGTH[chain], checked[chain], mismatches[chain]);
-      if ((mismatches[chain] != 0) || (checked[chain] == 0)) begin
+      $display("SCAN: chain %0d, %0d flops, %0d bits compared, %0d differ, %0d positions checked, %0d misplaced",
+               chain, LENGTH[chain], checked[chain], mismatches[chain], placed_checked[chain], misplaced[chain]);
+      if ((mismatches[chain] != 0) || (checked[chain] == 0) || (misplaced[chain] != 0) || (placed_checked[chain] != LENGTH[chain])) begin
         failed++;
       end
     end
