@@ -185,3 +185,91 @@ No case showed a fault. The rows keep the cases, the points where the documents 
      - none shown
      - The return register loads only after a transfer, so the unknown never reaches ``prs_ret_bitpos``.
      - ``make eco-xcheck`` (four-state simulation of the patched RTL from reset)
+
+Scan chain order
+----------------
+
+The plan for release 1.3's chain order (physical design document, section Scan chain order on the clock tree) was read by one reviewer who had no part in it, given the specification, the physical design and integration documents and the plan, with the scripts of the order as they stood before the first trial (run 23).
+The reviewer worked five cases through it: a chain that crosses from an ungated leaf into a gated branch and back; an ``axi_clk`` register between two ``clk`` registers in ``func`` timing; the two ends of a chain at the north edge; the return-position ECO's new register, inserted after ``return_valid`` in whatever chain holds it; and a delay buffer added ahead of a leaf after the order was fixed.
+The rows give each finding with the case that shows it, the fix, and the run or check that covers it.
+A row whose covering run has not passed yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Case
+     - Severity
+     - Outcome or fix
+     - Covered by
+   * - S1
+     - Ungated leaf into a gated branch and back: the plan judged a hop by the difference of the earliest arrivals, but the hold check takes the capture clock late and the launch clock early (derates 1.05 and 0.95) less the common path's credit, so two hops of equal raw skew, one between sibling leaves and one between far branches, have different hold.
+     - medium
+     - ``flow/scan_order.py`` charges the hold skew as the timer takes it: late capture less early launch less the common part of both clock paths, from the cells of each leaf's path and their early and late arrivals written by ``flow/scan_clocks.tcl``.
+     - ``build/flow/scan_order_report.txt`` of the release build; ``make scan-order-cases``
+   * - S2
+     - An ``axi_clk`` register between two ``clk`` registers in ``func``: ``axi_clk`` is generated from ``clk`` at the AXI gate's output, so at the edges both share the hop is a ``clk`` hop with the gate in one clock path, and at the others it has a full period more.
+     - none shown
+     - No lock-up latch is needed; the order treats the register like one on any gated branch.
+     - sign-off ``slack`` in ``func`` at FF (hold)
+   * - S3
+     - The two ends at the north edge: the scan ports lie between x = 152 and 196 um, so the western chains' first and last hops run up to about 150 um, and the plan did not list them.
+     - low
+     - The order holds the ports at both ends and leaves the port hops out of the skew charge (their budgets count from the mean clock arrival); the integration notes give each chain's first and last flip-flop through the scan view.
+     - sign-off ``sdc`` and ``slack`` on the scan ports; ``rdec_scan_chains.txt``
+   * - S4
+     - Integration: the Scan section said the chains were stitched by location and gave no view, and release 1.2's patterns, built for placement's order, no longer apply.
+     - medium
+     - The Scan section names the view (``rdec_scan_chains.txt``, ``rdec_scan.def`` with ``START``, ``STOP`` and ``+ ORDERED`` lists) as the order to generate patterns from, and says that release 1.2's order does not hold for release 1.3.
+     - integration notes
+   * - S5
+     - The ECO's new register: placed after ``return_valid``, it must keep any hold buffers that stood on the hop to ``return_valid``'s old successor on the hop that now leaves the new register.
+     - medium
+     - ``eco/return_position.tcl`` hands the old hop, buffers and all, to the new register's QN, and joins the new register's scan input before them.
+     - ``make eco-scan-shift``, ECO sign-off
+   * - S6
+     - The ECO document gave one margin for its hold session and assumed chain 0; ``return_valid`` may end its chain, where the new register must drive the ``scan_out`` port's buffer.
+     - low
+     - The ECO document gives both margins (10 ps on scan inputs, 20 ps elsewhere) and the case of a chain's last stage, which the script handles.
+     - ECO document; ``make eco-scan-shift``
+   * - S7
+     - The chain list that the ECO writes and the chains in its database could differ without any check noticing.
+     - medium
+     - ``make eco-scan-shift`` and ``make final-scan-shift`` compare the list with the view traced in the database before simulating.
+     - both checks in the release build
+   * - S8
+     - A delay buffer added ahead of a leaf after the order was fixed moves that leaf later, and a scan hop into it without any cell may then miss hold after routing with no data cell to slow.
+     - high
+     - The ECO's hold sessions may slow the launching flip-flop of a scan hop by one threshold step, where neither its QN nor its D has less than 60 ps of setup (``flow/eco_hold.tcl``).
+     - sign-off ``slack`` in both modes at FF in the release build
+   * - S9
+     - Swaps of the setup ECO undone for hold on scan inputs were not reported apart.
+     - low
+     - Not changed: ``eco_undone_func.txt`` and ``eco_undone_shift.txt`` list each undone swap with its cell, flavour, kind and hold slack, but not the endpoint that undid it, so a swap undone for a scan input is not told apart from one undone for data.
+     - open
+   * - S10
+     - The Routing section still read the useful-skew session's hold refusals as caused by scan hops of the final order.
+     - low
+     - The section says that the refusals rest on placement's order, which the session still reads.
+     - physical design document
+   * - S11
+     - The plan gave the estimate's error on scan hops as a range that left out its tail (-36.9 ps on hops whose capture branch moved after global routing).
+     - high
+     - The plan gives the tail and what covers it (S8).
+     - physical design document; sign-off ``slack``
+   * - S12
+     - The trials' figures were not recorded.
+     - low
+     - Run 23 records them, as far as they were read before the machine was replaced.
+     - run 23
+   * - S13
+     - The own checks' list, the flow table and the step list did not name the new stage and checks.
+     - low
+     - The own checks document and the flow table name them.
+     - documents
+   * - S14
+     - A scan input joined straight to QN undoes the isolation buffers that placement's setup repair put on some scan inputs.
+     - medium
+     - The restitch joins each scan input at the net that fed the old successor, back through hold buffers only, so those buffers stay.
+     - sign-off ``slack`` at SS in the release build

@@ -329,7 +329,7 @@ Both causes are dealt with, in this order of the flow.
    The tree's repair at SS (margin 5 ps) therefore still runs before the order, on placement's chains, and the useful-skew session's hold figure still reads their scan inputs (it refused 28 leaves on hold at SS in run 21).
    Its buffers that fed only scan inputs are left driving nothing by the new order and are removed (step 3).
 2. After the useful-skew session, two sessions, one a corner (SS, then FF), write every scan flip-flop's place, leaf net, gate and earliest clock arrival with the tree, its balancing buffers and the useful-skew buffers in place and the wires estimated from placement (``flow/scan_clocks.tcl``).
-3. ``flow/scan_order.py`` keeps each chain's members as placement's strips gave them (16 chains of 608, both ends at the north edge, where the scan pins are), and lays the walk between them again by 2-opt, with the scan ports held at both ends, on a cost of Manhattan wire length, 2 um for each hop between two leaves, and 20 um for each picosecond by which a hop's capture side arrives after its launch side beyond 5 ps at FF or 30 ps at SS.
+3. ``flow/scan_order.py`` keeps each chain's members as placement's strips gave them (16 chains of 608, both ends at the north edge, where the scan pins are), and lays the walk between them again by 2-opt, with the scan ports held at both ends, on a cost of Manhattan wire length, 2 um for each hop between two leaves, and 20 um for each picosecond of hold skew beyond 8 ps at FF or 35 ps at SS, with 25 candidates a flip-flop in the search. The hold skew is what the timer takes off the hop's hold: the capture clock's late arrival less the launch clock's early one, less the credit for the part of both clock paths that they share, read from the cells of each leaf's clock path and their early and late arrivals.
    The skew term has no part in a hop from a ``scan_in`` port or to a ``scan_out`` port, whose budgets count from the mean clock arrival, and the hops of the 384 flip-flops with less than 60 ps of setup at QN at SS may not grow over their length in placement's order (the charge is 50 um for each micron more), since placement's setup repair saw that load.
    ``flow/scan_restitch.tcl`` joins every scan input to the new previous stage, keeps the ports' buffers at both ends, and removes the buffers left driving nothing, into ``5_scan.odb``.
    A scan input joins its new previous stage at the net that fed that stage's old next stage, back through any hold buffers: placement's setup repair had put some scan inputs behind buffers of their own to keep them off critical outputs (``entropy.arith.range[1]`` read 9 ps slower at QN with the scan input on it directly). Buffers that still drive logic stay as they are.
@@ -392,9 +392,9 @@ Runs on the whole design use 8 threads (``NUM_CORES``), experiments 4.
      - ``4_place.odb``
      - ``5_cts.odb``, ``cts_arrivals.txt``, ``cts_clock.txt``, ``cts_timing.txt``, ``cts_summary.txt``
    * - ``make grt``
-     - ``flow/grt.tcl``, ``flow/grt_fast.tcl``
-     - ``5_cts.odb``
-     - ``5_grt.odb``, ``route.guide``, ``grt_timing.txt``, ``grt_fast_timing.txt``, ``grt_summary.txt``
+     - ``flow/grt_skew.tcl``, ``flow/scan_clocks.tcl`` (SS, then FF), ``flow/scan_order.py``, ``flow/scan_restitch.tcl``, ``flow/grt.tcl``, ``flow/grt_fast.tcl``, ``flow/grt_shift.tcl``
+     - ``5_cts.odb``, ``scan_chains.txt``
+     - ``5_grt_skew.odb``, ``grt_skew.txt``, ``scan_clocks_SS.txt``, ``scan_clocks_FF.txt``, ``scan_order.txt``, ``scan_order_report.txt``, ``5_scan.odb``, ``scan_restitch_removed.txt``, ``5_grt.odb``, ``route.guide``, ``grt_timing.txt``, ``grt_fast_timing.txt``, ``grt_summary.txt``
    * - ``make route``
      - ``flow/drt.tcl``, ``flow/scan_enable_tree.tcl``
      - ``5_grt.odb``

@@ -72,7 +72,7 @@ ECO_SCRIPTS := $(addprefix $(ECO_ROOT)/eco/,return_common.tcl return_position.tc
 $(ECO_STAMPS)/eco.hash: flow-force eco-synth
 	@test -f $(ECO_START_ODB) || { echo "eco: no start database $(ECO_START_ODB); make final first"; exit 1; }
 	$(call content_stamp,$(ECO_START_ODB) $(ECO_SYNTH_NETLIST) $(ECO_ROOT)/build/flow/scan_order.txt $(ECO_SCRIPTS) \
-	  $(addprefix $(ECO_ROOT)/flow/,setup.tcl mode_timing.tcl) $(ECO_ROOT)/constraints/rdec_func.sdc $(ECO_ROOT)/constraints/rdec_shift.sdc,)
+	  $(addprefix $(ECO_ROOT)/flow/,setup.tcl mode_timing.tcl route_retry.tcl) $(ECO_ROOT)/constraints/rdec_func.sdc $(ECO_ROOT)/constraints/rdec_shift.sdc,)
 
 define eco_session
 	$(ECO_ENV) $(2) $(ECO_OPENROAD) $(ECO_ROOT)/eco/$(1).tcl > $(ECO_LOGS)/$(3).log 2>&1 \

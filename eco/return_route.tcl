@@ -1,5 +1,6 @@
 source $::env(RDEC_ROOT)/flow/setup.tcl
 source $::env(RDEC_ROOT)/eco/return_common.tcl
+source $::env(RDEC_ROOT)/flow/route_retry.tcl
 
 # ROUTING
 # Only the nets whose pins changed are routed again; every other wire stays as the release left it.
@@ -42,7 +43,8 @@ foreach net $touched {
 }
 set touched $routed_again
 global_route -end_incremental
-detailed_route -output_drc $flow_build/eco_drc.rpt -droute_end_iter 12 -verbose 1
+set freed [detailed_route_retrying -output_drc $flow_build/eco_drc.rpt -droute_end_iter 12 -verbose 1]
+puts "return_route: [llength $freed] more nets routed again after stops without pin access: $freed"
 set unrouted {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue

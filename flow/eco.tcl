@@ -74,6 +74,24 @@ set macro_table [open $flow_build/eco_macro_clocks.txt w]
 puts $macro_table [format "%-8s %-20s %-40s %8s %8s %8s %8s" pass buffer macro in_before out_before in_after out_after]
 balance_macro_clocks first $macro_table
 
+# TIMER CHECK
+# After a leaf's swap the timer's incremental update can leave a required time at zero: in run 24,
+# once the capture leaf of axi_phase_pin had been tried, the worst slack read -1432.4 ps, the
+# arrival at that pin less nothing, where a full update gave -41.1 ps, and every later choice of
+# the stage rested on that figure. No swap of this stage moves the worst slack by 50 ps, so a
+# reading 50 ps under the stage's start is taken again after a full update of the delays.
+set full_updates 0
+proc checked_worst_slack {} {
+    global before_setup full_updates
+    set slack [worst_slack -max]
+    if {$slack < $before_setup - 50.0} {
+        sta::delays_invalid
+        incr full_updates
+        set slack [worst_slack -max]
+    }
+    return $slack
+}
+
 # LEAVES
 # A leaf of the ungated tree whose registers end failing paths gets a slower flavour when that
 # raises the total and keeps the worst slack: a BUFx8 leaf from LVT to RVT arrived about 11 ps
@@ -105,10 +123,11 @@ dict for {name leaf} $leaves {
         if {$slower eq ""} continue
         set master [twin [[$inst getMaster] getName] $slower]
         if {$master eq ""} continue
-        set wns [worst_slack -max]
+        set wns [checked_worst_slack]
         set tns [total_negative_slack -max]
         swap $inst $master leaf
-        if {[total_negative_slack -max] > $tns + 1.0 && [worst_slack -max] >= $wns - 0.1} {
+        set new_wns [checked_worst_slack]
+        if {[total_negative_slack -max] > $tns + 1.0 && $new_wns >= $wns - 0.1} {
             incr leaf_count
         } else {
             unswap $inst
@@ -116,7 +135,7 @@ dict for {name leaf} $leaves {
     }
 }
 puts [format "eco: %d leaves and delay buffers slower, of %d leaves, %.1f ps setup, %.0f ps total" $leaf_count [dict size $leaves] \
-    [worst_slack -max] [total_negative_slack -max]]
+    [checked_worst_slack] [total_negative_slack -max]]
 
 # THRESHOLD SWAP ON FAILING PATHS
 # The cells on failing paths are swapped to their SLVT twin, round by round, while the SLVT
@@ -142,7 +161,7 @@ proc slvt_count {} {
 
 lassign [slvt_count] slvt cells
 for {set round 1} {$round <= 20} {incr round} {
-    if {[worst_slack -max] >= 0} break
+    if {[checked_worst_slack] >= 0} break
     set candidates {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 3000 -endpoint_path_count 1 -slack_max 0] {
         foreach pin [[$path_end path] pins] {
@@ -171,12 +190,13 @@ for {set round 1} {$round <= 20} {incr round} {
         incr slvt
     }
     puts [format "eco: round %d swapped %d cells, %.1f ps setup, %.0f ps total" $round \
-        [expr {min([dict size $candidates], $room)}] [worst_slack -max] [total_negative_slack -max]]
+        [expr {min([dict size $candidates], $room)}] [checked_worst_slack] [total_negative_slack -max]]
 }
 
 balance_macro_clocks last $macro_table
 close $macro_table
-puts [format "eco: after the last macro clock step %.1f ps setup, %.0f ps total" [worst_slack -max] [total_negative_slack -max]]
+puts [format "eco: after the last macro clock step %.1f ps setup, %.0f ps total" [checked_worst_slack] [total_negative_slack -max]]
+puts "eco: $full_updates full timing updates after readings 50 ps under the start"
 
 write_db $flow_build/5_eco_setup.odb
 
@@ -191,6 +211,7 @@ close $table
 set summary [open $flow_build/eco_summary.txt w]
 puts $summary [format "before_worst_slack_ps %.1f" $before_setup]
 puts $summary [format "before_tns_ps %.0f" $before_tns]
+sta::delays_invalid
 puts $summary [format "worst_slack_ps %.1f" [worst_slack -max]]
 puts $summary [format "tns_ps %.0f" [total_negative_slack -max]]
 foreach kind {macro_clock leaf path hold} {

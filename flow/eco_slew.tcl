@@ -1,5 +1,6 @@
 source $::env(RDEC_ROOT)/flow/setup.tcl
 source $::env(RDEC_ROOT)/flow/mode_timing.tcl
+source $::env(RDEC_ROOT)/flow/route_retry.tcl
 
 # SLEW ON THE ROUTED WIRES
 # Detailed routing can leave a high-fanout net more resistive than the global route estimated.
@@ -106,7 +107,8 @@ if {[dict size $nets]} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental
-    detailed_route -output_drc $flow_build/eco_slew_drc.rpt -droute_end_iter 12 -verbose 1
+    set freed [detailed_route_retrying -output_drc $flow_build/eco_slew_drc.rpt -droute_end_iter 12 -verbose 1]
+    puts "eco_slew: [llength $freed] more nets routed again after stops without pin access"
     if {![design_is_routed]} {
         error "eco_slew: the design has unrouted nets"
     }

@@ -23,7 +23,12 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_build/grt_congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5 -repair_tns 20 -max_iterations 400 -max_utilization 70
+# Two passes without gate cloning. On the scan order of release 1.3 (run 24) one pass with cloning
+# went from -51.5 ps through -87.7 ps, after 24 clones, to -39.9 ps; without cloning it ended at
+# -26.2 ps, and a second pass took that to -20.3 ps (run 24's trials at 4 threads, which gave the
+# same first pass as 8). Placement's order had ended one pass at -15.1 ps (run 21).
+repair_timing -setup -setup_margin 5 -repair_tns 20 -max_iterations 400 -max_utilization 70 -skip_gate_cloning
+repair_timing -setup -setup_margin 5 -repair_tns 20 -max_iterations 400 -max_utilization 70 -skip_gate_cloning
 # The hold margins here and at FF cover the gap between the global route's estimate and the
 # extracted wires, which left hold misses of up to 6 ps at SS, 7 ps at FF and, in shift mode,
 # 15 ps at FF in run 08.
