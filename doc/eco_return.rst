@@ -49,10 +49,10 @@ Every flip-flop is a scan flip-flop with QN only, so the logic reads QN where th
    * - ``AOI221x1``
      - 1
      - next state: ``!(prs_ad_valid & ready | !chunk_taken & !chunk_take | rst)``
-   * - ``NAND3x1``
+   * - ``NAND3x2`` (SLVT; ``NAND3x1`` RVT in release 1.2)
      - 2
      - ``!sel``, one for bits 0 to 6 and one for bits 7 to 19, with ``sel = !chunk_taken & !return_valid & D(return_valid)``
-   * - ``NOR2x1`` and ``AO21x1``
+   * - ``NOR2x1`` and ``AO21x1`` (SLVT; RVT in release 1.2)
      - 7 each
      - bits 0 to 6: ``sel ? ad_bitpos : D``
    * - ``AND2x2``

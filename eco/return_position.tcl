@@ -107,13 +107,18 @@ attach $next_gate Y $taken_next
 # RETURN SELECT
 # sel = !chunk_taken & !return_valid & return_valid's D, which is return_load out of reset.
 # Each group of return bits gets its own NAND3 at the centre of its flip-flops.
+# The select gates are NAND3x2 in SLVT, and the low group's bit cells SLVT too: on release 1.3's
+# base the path into return_valid's D, which the select reads, leaves so little that with
+# NAND3x1 and the bit cells in RVT (release 1.2's choice) the low bits missed setup at SS by
+# 6.2 ps at sign-off (run 25), behind a NAND3x1 driving 14 pins at 235 ps of slew. Those bits
+# kept 41.9 ps or more of hold at FF with the slower cells.
 set groups [dict create low {0 6} high {7 19}]
 dict for {group range} $groups {
     lassign $range first last
     set flops {}
     for {set bit $first} {$bit <= $last} {incr bit} { lappend flops [dict get $objects return_bit_$bit] }
     lassign [centre $flops] x y
-    set gate [add_cell NAND3x1_ASAP7_75t_R return_eco_select_$group $x $y]
+    set gate [add_cell NAND3x2_ASAP7_75t_SL return_eco_select_$group $x $y]
     set select_n($group) [add_net return_eco_select_${group}_n]
     attach $gate A $taken_n
     attach $gate B [pin_net $return_valid QN]
@@ -134,11 +139,11 @@ for {set bit 0} {$bit < 20} {incr bit} {
     attach $flop D $new
     if {$bit < 7} {
         set start [add_net return_eco_start_$bit]
-        set pick [add_cell NOR2x1_ASAP7_75t_R return_eco_start_$bit $x [expr {$y + 1.0}]]
+        set pick [add_cell NOR2x1_ASAP7_75t_SL return_eco_start_$bit $x [expr {$y + 1.0}]]
         attach $pick A $select_n($group)
         attach $pick B [pin_net [dict get $objects start_bit_$bit] QN]
         attach $pick Y $start
-        set merge [add_cell AO21x1_ASAP7_75t_R return_eco_bit_$bit $x [expr {$y - 1.0}]]
+        set merge [add_cell AO21x1_ASAP7_75t_SL return_eco_bit_$bit $x [expr {$y - 1.0}]]
         attach $merge A1 $select_n($group)
         attach $merge A2 $old
         attach $merge B $start
