@@ -189,7 +189,7 @@ No case showed a fault. The rows keep the cases, the points where the documents 
 Scan chain order
 ----------------
 
-The plan for release 1.3's chain order (physical design document, section Scan chain order on the clock tree) was read by one reviewer who had no part in it, given the specification, the physical design and integration documents and the plan, with the scripts of the order as they stood before the first trial (run 23).
+The plan for release 1.3's chain order (physical design document, section Scan chain order on the clock tree) was read by one reviewer who had no part in it, given the specification, the physical design and integration documents and the plan, before the order was first run (run 23).
 The reviewer worked five cases through it: a chain that crosses from an ungated leaf into a gated branch and back; an ``axi_clk`` register between two ``clk`` registers in ``func`` timing; the two ends of a chain at the north edge; the return-position ECO's new register, inserted after ``return_valid`` in whatever chain holds it; and a delay buffer added ahead of a leaf after the order was fixed.
 The rows give each finding with the case that shows it, the fix, and the run or check that covers it.
 A row whose covering run has not passed yet says so.
@@ -207,7 +207,7 @@ A row whose covering run has not passed yet says so.
      - Ungated leaf into a gated branch and back: the plan judged a hop by the difference of the earliest arrivals, but the hold check takes the capture clock late and the launch clock early (derates 1.05 and 0.95) less the common path's credit, so two hops of equal raw skew, one between sibling leaves and one between far branches, have different hold.
      - medium
      - ``flow/scan_order.py`` charges the hold skew as the timer takes it: late capture less early launch less the common part of both clock paths, from the cells of each leaf's path and their early and late arrivals written by ``flow/scan_clocks.tcl``.
-     - ``build/flow/scan_order_report.txt`` of the release build; ``make scan-order-cases``
+     - ``build/flow/scan_order_report.txt`` of run 25 (732 hops over 8 ps of hold skew at FF, against 2,245 in placement's order); ``make scan-order-cases``
    * - S2
      - An ``axi_clk`` register between two ``clk`` registers in ``func``: ``axi_clk`` is generated from ``clk`` at the AXI gate's output, so at the edges both share the hop is a ``clk`` hop with the gate in one clock path, and at the others it has a full period more.
      - none shown
@@ -237,12 +237,12 @@ A row whose covering run has not passed yet says so.
      - The chain list that the ECO writes and the chains in its database could differ without any check noticing.
      - medium
      - ``make eco-scan-shift`` and ``make final-scan-shift`` compare the list with the view traced in the database before simulating.
-     - both checks in the release build
+     - both checks in runs 25 and 26
    * - S8
      - A delay buffer added ahead of a leaf after the order was fixed moves that leaf later, and a scan hop into it without any cell may then miss hold after routing with no data cell to slow.
      - high
      - The ECO's hold sessions may slow the launching flip-flop of a scan hop by one threshold step, where neither its QN nor its D has less than 60 ps of setup (``flow/eco_hold.tcl``).
-     - sign-off ``slack`` in both modes at FF in the release build
+     - not exercised: in runs 25 and 26 the ECO's hold sessions found no miss to mend and slowed no cell; sign-off ``slack`` passes at FF in both modes (+0.61 ps, on a scan hop)
    * - S9
      - Swaps of the setup ECO undone for hold on scan inputs were not reported apart.
      - low
@@ -272,4 +272,4 @@ A row whose covering run has not passed yet says so.
      - A scan input joined straight to QN undoes the isolation buffers that placement's setup repair put on some scan inputs.
      - medium
      - The restitch joins each scan input at the net that fed the old successor, back through hold buffers only, so those buffers stay.
-     - sign-off ``slack`` at SS in the release build
+     - sign-off ``slack`` at SS in runs 25 and 26 (+0.72 ps)

@@ -70,13 +70,13 @@ Placement, clock and scan
 
 Each new cell is put beside the cells it reads or drives, and every start cell is locked while the new ones are legalized, so none moves.
 The new register takes ``return_valid``'s clock leaf, after a check that the leaf reaches the ``clk`` port through buffers and inverters only: the patched synthesis clocks ``chunk_taken`` from ``clk`` without a gate.
-It follows ``return_valid`` in scan chain 0, after any hold buffers of that shift path, and the next stage shifts from its QN, so chain 0 is one stage longer.
-The ECO writes the new chain list in ``build/eco/flow/scan_chains.txt``, which the scan shift check reads.
+It follows ``return_valid`` in whichever chain holds it in the base's chain order (``build/flow/scan_order.txt``; chain 0 at position 101 in releases 1.2 and 1.3), its scan input joined ahead of any hold buffers that stood on ``return_valid``'s hop, and those buffers stay on the hop from the new register to the next stage, which shifts from its QN; where ``return_valid`` ends its chain, the new register drives the ``scan_out`` port's buffer instead. That chain is one stage longer.
+The ECO writes the new chain list in ``build/eco/flow/scan_chains.txt``; ``make eco-scan-shift`` compares it with the chain view traced in the ECO'd database (``build/eco/views/rdec_scan_chains.txt``) and then shifts through every chain of the view, checking each flip-flop's position.
 
 Timing
 ------
 
-Hold on the new endpoints (the new register's D and SI, the next stage's SI and the 20 return bits) is checked at FF in each mode on placement parasitics, against the flow's margin of 20 ps at global routing.
+Hold on the new endpoints (the new register's D and SI, the next stage's SI and the 20 return bits) is checked at FF in each mode on placement parasitics, against the flow's margins at global routing: 10 ps on scan inputs and 20 ps on data inputs.
 An endpoint short of it gets a buffer in front of its pin, up to three.
 
 Setup at SS is read on extracted wires of the start and of the result.
@@ -100,3 +100,9 @@ Run 20 had done the same in run 19's clean build of the base, with the same figu
 The ECO added the 32 cells and no hold buffer, routed 69 nets again with no router violation, and sign-off counted 77 nets rerouted and no cell moved, removed or resized.
 Setup at SS stays at +0.086 ps and hold at FF at +5.9 ps, and the touched nets keep 247 ps of setup or more.
 Figures resting on the macros' typical-only views (power, drop, macro paths) are estimates.
+
+Release 1.3 puts the same ECO on a new base, whose chains are ordered on the clock tree (physical design document, section Scan chain order on the clock tree).
+In run 25, a clean build, the ECO with release 1.2's cells missed setup at SS by 6.2 ps on the low return bits: the path into ``return_valid``'s D, which the select gate reads, has little slack on the new base, and the ``NAND3x1`` select gate drove 14 pins at 235 ps of slew.
+With the select gates as ``NAND3x2`` and the low bits' cells in SLVT, run 26 built the ECO again in run 25's build and signed it off (SIGNOFF PASS, 29 checks, and ``--release``): 32 cells added, none moved, removed or resized, 72 nets rerouted, no hold buffer, the return bits' nets at 81.1 ps or more of setup by the flow's timing and their hold at FF at 36.9 ps or more on placement parasitics.
+The new register stands at position 101 of chain 0, after ``return_valid``, as in release 1.2. Setup at SS is +0.724 ps and hold at FF +0.61 ps, both the base's.
+The places of the 32 cells are listed in run 26's record.

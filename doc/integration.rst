@@ -24,7 +24,19 @@ A unit that ends before its first bitstream chunk is taken now returns ``prs_ad_
 Nothing else changes at the ports: the pins, their shapes and order, the outline and every placed cell of release 1.1 stay where they were, which sign-off's ``frozen`` check confirms (runs 20 and 21: 32 cells added, none moved, removed or resized).
 Scan chain 0 is one stage longer (section Scan).
 The views of release 1.2 are written from the ECO'd database into ``build/eco/views`` by ``make eco-views``; its pin table is release 1.1's.
-The figures below are release 1.1's (run 14) unless a line names run 20 or 21, whose figures are the same.
+
+Release 1.3
+-----------
+
+Release 1.3 has release 1.2's function, pins, pin order and outline, and a new layout from the scan stage on: the 16 scan chains are laid again on the clock tree, and global routing, hold repair, detailed routing and the ECO stages follow, with release 1.2's return-position fix added by ECO on top (physical design document, section Scan chain order on the clock tree; return-position ECO document).
+Its base was signed off in run 25, one ``make signoff`` from a clean checkout, and its ECO in run 26, built again in run 25's build after a change to the ECO's cells; ``--release`` passed on the ECO's configuration.
+For the SoC, three things change against release 1.2:
+
+* the scan chain order, which is now a view (section Scan); patterns generated for release 1.2 do not apply;
+* the timing: setup at SS, hold at FF and the views' arcs are release 1.3's, from the views that ``make eco-views`` writes in ``build/eco/views``; hold at FF inside the block is +0.61 ps in run 25's base, on a scan hop between two registers, against +5.9 ps in release 1.2, and the ports' timing is in those views;
+* 6,808 fewer placed cells (87,564 in run 25's base) and 490 um2 less cell area (11,317 um2).
+
+The figures below are release 1.1's (run 14) unless a line names a later run.
 
 Clocks
 ------
@@ -237,12 +249,23 @@ Scan
 
 Scan is full.
 Every flip-flop except the two stages of each reset synchronizer is a scan flip-flop on one of 16 chains, from ``scan_in[15:0]`` to ``scan_out[15:0]``.
-The flow stitches the chains by location after placement.
-Each chain runs south along the western half of its strip and back north along the eastern half, so both ends lie near the scan pins on the north edge.
-In run 14 the chains hold 9,728 flip-flops, 608 on each of the 16 chains.
-Release 1.2 adds one flip-flop, ``entropy.chunk_taken``, at position 101 of chain 0, after ``entropy.return_valid``, so chain 0 has 609 stages and returns its pattern inverted, and the chains hold 9,729 (runs 20 and 21).
 ASAP7's scan flip-flop has only QN, and each flip-flop's scan input takes QN of the one before, so every stage inverts and a chain of odd length returns its pattern inverted.
-The chain order is in the flow's chain list (``build/flow/scan_chains.txt``), and no scan description is among the views.
+
+Chain order in release 1.3.
+Placement divides the flip-flops into 16 strips of 608 from west to east, one a chain, and the flow lays each chain's walk again after the clock tree exists, so that neighbours share a clock leaf where they can and each hop between leaves runs in the direction that keeps its hold at FF without buffers (physical design document, section Scan chain order on the clock tree).
+Both ends of every chain lie near the scan pins on the north edge.
+The order is a hand-off view, written from the final database by ``make views`` (``make eco-views`` for the ECO'd design):
+
+* ``rdec_scan_chains.txt``: one line a stage, chain, position from ``scan_in`` (0 first) and instance;
+* ``rdec_scan.def``: a DEF ``SCANCHAINS`` section, each chain with its ``START PIN scan_in[n]``, its flip-flops in an ``+ ORDERED`` list (``( IN SI ) ( OUT QN )``) and its ``STOP PIN scan_out[n]``.
+
+Patterns must be generated from these views.
+Release 1.3's order differs from release 1.2's in almost every chain (7,854 scan inputs joined anew in run 25), so release 1.2's patterns do not apply to it; release 1.2's own order is the flow's chain list of its build (``build/flow/scan_chains.txt``), which has no view.
+In run 25 the base's chains hold 9,728 flip-flops, 608 on each chain.
+The ECO adds ``entropy.chunk_taken`` after ``entropy.return_valid`` in the chain that holds it, chain 0 at position 101 in run 25, so chain 0 has 609 stages and returns its pattern inverted, and the ECO'd chains hold 9,729.
+The shift check simulates the ECO'd netlist through every chain of the view and checks each flip-flop's position (Checks outside sign-off).
+
+The two modes clock every chain from one tree: in ``shift`` every clock gate passes the clock through its test enable and ``scan_clk`` on the ``clk`` port drives every flip-flop, ``axi_clk`` registers included, so no lock-up latch is needed and none is used.
 
 Shift runs at 100 MHz on ``clk`` (``scan_clk``) with ``scan_en`` at 1 and both resets at 1.
 Every clock gate then passes ``clk`` through its test enable.
@@ -250,8 +273,8 @@ In ``func`` mode ``scan_en`` must be 0.
 Both modes hold ``scan_en`` by case analysis, so no constraint times it, and it must settle before the first shift edge and before capture.
 Only ``func`` and ``shift`` are constrained, and capture has no mode of its own.
 
-The shift path of run 14's final netlist was simulated through all 16 chains, without delays, with ``axi_clk_en`` held at 0, and every ``scan_out`` bit returned its chain's pattern (Checks outside sign-off, On the final design).
-In run 14 the shift mode has 4,358.9 ps of setup slack at SS and 5.9 ps of hold slack at FF, its least hold at any corner.
+The shift path of run 25's final netlists, the base's and the ECO's, was simulated through all 16 chains of their views, without delays, with ``axi_clk_en`` held at 0: every ``scan_out`` bit returned its chain's pattern and every flip-flop stood at its position (Checks outside sign-off, On the final design).
+In run 25's base the shift mode has 4,383.5 ps of setup slack at SS and 0.61 ps of hold slack at FF, its least hold at any corner, on a scan hop (``dequant.lane[3].dequant_lane.coefficient[14]`` to ``coef_buffer.macro_position[0]``).
 
 Supplies
 --------

@@ -333,7 +333,7 @@ Both causes are dealt with, in this order of the flow.
    The skew term has no part in a hop from a ``scan_in`` port or to a ``scan_out`` port, whose budgets count from the mean clock arrival, and the hops of the 384 flip-flops with less than 60 ps of setup at QN at SS may not grow over their length in placement's order (the charge is 50 um for each micron more), since placement's setup repair saw that load.
    ``flow/scan_restitch.tcl`` joins every scan input to the new previous stage, keeps the ports' buffers at both ends, and removes the buffers left driving nothing, into ``5_scan.odb``.
    A scan input joins its new previous stage at the net that fed that stage's old next stage, back through any hold buffers: placement's setup repair had put some scan inputs behind buffers of their own to keep them off critical outputs (``entropy.arith.range[1]`` read 9 ps slower at QN with the scan input on it directly). Buffers that still drive logic stay as they are.
-   On run 21's ``5_grt_skew.odb`` the order gave, against placement's: wire length 22,554 um against 28,691 (scan ports included), 6,385 hops within a leaf against 4,071, 337 hops over 5 ps of skew at FF against 936, and 10 over 30 ps at SS against 75 (``build/flow/scan_order_report.txt``).
+   In run 25 (``5_grt_skew.odb`` as released) the order gave, against placement's: chain wire 25,959 um against 28,691 (scan ports included), 6,647 hops within a leaf against 4,071, 732 hops over 8 ps of hold skew at FF against 2,245, and 216 over 35 ps at SS against 1,202; 11 of the 384 setup-tight launches got a longer hop than placement's (``build/flow/scan_order_report.txt``). Run 23's first trial, which charged the raw skew with 10 candidates a flip-flop, had given 22,554 um.
 4. The hold repairs that follow, at SS with global routing, at FF in functional mode and at FF in shift mode, repair the data inputs first at their released margins (15, 20 and 20 ps) with the scan inputs left out, and then the scan inputs with a margin of their own, 5 ps at SS and 10 ps at FF (``repair_hold_scan_apart`` in ``flow/mode_timing.tcl``).
    The 10 ps cover the estimate's error on scan hops, which lay between -3.8 and +2.2 ps in 18 of 20 cases in run 22, on the hops that had no cell at global routing and none at the end; its tail reached -36.9 ps, on hops whose capture branch moved after global routing. An unbuffered hop within one leaf needs no buffer at that margin, and one between leaves needs one only beyond about 5 to 10 ps of skew. The tail is why the ECO's hold sessions may slow the launching flip-flop of a scan hop (step 5).
 5. The ECO stage keeps its steps: its swaps are undone where they cost hold on any input, scan inputs included, and a hold miss after routing is mended by slowing a data cell on its path by one threshold step. A scan hop without cells has no such cell, so on a scan input the launching flip-flop may be slowed instead, where neither its QN nor its D has less than 60 ps of setup on the derated paths (``flow/eco_hold.tcl``). Each run's record gives the scan hops' hold after routing.
@@ -347,6 +347,12 @@ Registers behind clock gates and on ``axi_clk``:
 The chain order becomes a view: ``make views`` traces the chains in the final database (``flow/views/scan_chains.tcl``) and writes ``rdec_scan_chains.txt`` (chain, position, instance) and ``rdec_scan.def`` (a DEF ``SCANCHAINS`` section); the scan shift simulation reads that table and shifts through every chain, and the base's check compares it with ``scan_order.txt``.
 The return-position ECO inserts its register after ``return_valid`` in whichever chain holds it, and drives that chain's ``scan_out`` buffer from it where ``return_valid`` ends its chain.
 ``scripts/hold_buffers.py`` counts the hold buffers of the final netlist by what they feed, and ``make final-hold-buffers`` holds them to this release's bounds (5,000 in all, 1,000 feeding scan inputs only); its broken cases are in ``tests/cases/hold_buffers``.
+
+Result of the order (runs 24 to 26).
+The first clean build with the order (run 24) showed three things that the plan had not foreseen, each mended before the release build: global routing's setup repair with gate cloning wandered to -87.7 ps and ended at -39.9 ps, so ``flow/grt.tcl`` now runs two passes without cloning (-20.3 ps, against -15.1 ps for placement's order in run 21); the timer in the ECO's leaf step read a required time of zero after a swap, so the ECO takes a full update whenever a reading falls 50 ps under its start; and the ECO's slew session stopped on a pin without an access point, so detailed routing after an ECO frees that pin's net and routes again (``flow/route_retry.tcl``; not needed in run 25).
+Run 25, the clean build of those changes, signed the base off with setup +0.72 ps at SS and hold +0.61 ps at FF, on a scan hop, with 4,456 hold buffers of which 627 feed only scan inputs, 87,564 placed cells and 11,317 um2 of cells (release 1.2: +0.086 ps, +5.9 ps, 11,319, 6,973, 94,372 and 11,807 um2).
+Its hold repairs made 248 and 84 cells at SS (data and scan inputs), 3,092 and 530 at FF in functional mode and 95 and 4 in shift mode; the ECO stage went from -42.5 ps to +0.7 ps with 17 leaves and 23 path cells swapped and undid no swap for hold.
+The return-position ECO on that base missed setup at SS by 6.2 ps on its low return bits, and run 26 built it again with faster select cells (return-position ECO document).
 
 Flow
 ----

@@ -1,13 +1,13 @@
 Runs of the top-level flow
 ==========================
 
-Each row is one run of the whole block with 8 threads, ``make place`` up to run 06, ``make gds`` for run 07, stage by stage for run 08, ``make signoff`` from a clean checkout for run 09, ``make signoff`` in run 09's build from global routing on for run 10, from the ECO on for run 11, ``make signoff`` from a clean checkout for runs 12 to 16, and ``make signoff`` in run 15's build from the useful-skew stage on for run 17 and from the tree on for run 18. Run 19 is ``make final`` from a clean checkout of tag v1.1 followed by ``make signoff`` in its build, and run 20 is ``make signoff`` in run 19's build at the commit of release 1.2, with the base's stages kept by their content hash. Run 21 is ``make signoff`` in one piece from a clean checkout of release 1.2's commit, the base and its ECO.
+Each row is one run of the whole block with 8 threads, ``make place`` up to run 06, ``make gds`` for run 07, stage by stage for run 08, ``make signoff`` from a clean checkout for run 09, ``make signoff`` in run 09's build from global routing on for run 10, from the ECO on for run 11, ``make signoff`` from a clean checkout for runs 12 to 16, and ``make signoff`` in run 15's build from the useful-skew stage on for run 17 and from the tree on for run 18. Run 19 is ``make final`` from a clean checkout of tag v1.1 followed by ``make signoff`` in its build, and run 20 is ``make signoff`` in run 19's build at the commit of release 1.2, with the base's stages kept by their content hash. Run 21 is ``make signoff`` in one piece from a clean checkout of release 1.2's commit, the base and its ECO. Run 22 reads run 21's databases and builds nothing; run 23 holds two trials of the chain order to global routing; run 24 is ``make signoff`` from a clean checkout that stopped in the ECO stage, with trials on its databases at 4 threads; run 25 is ``make signoff`` in one piece from a clean checkout of release 1.3's flow, and run 26 ``make signoff`` in run 25's build at the commit that changed only the ECO.
 The flow changes of runs 17 and 18 (the scan-input skew rule and the ``BUFx16f`` macro clock buffers) are not in the flow: the main line went back to release 1.1's flow at commit baea18c.
 Up to run 06, slack is at SS with ideal clocks after placement, overflow comes from ``make congestion``, and the drop is the worst static drop at TT with the timer's default activity, in mV and as a share of 0.70 V.
 From run 07 on, the slack, the hold and the drop are the sign-off run's, with extracted wires and the workload's activity, and the DRC column is the detailed router's count.
 Run 00 is the last run before these records, with the figures kept in the physical design notes.
-``runs/place.png`` is the placement picture of run 05 and ``runs/final.png`` the routed layout of run 21's ECO, release 1.2 (the same picture as run 20's), both scaled down by ``flow/shrink_picture.py``.
-``runs/signoff.csv`` holds the figures of run 21's recorded sign-off runs, which equal run 20's, release 1.1's design under ``rdec`` and its ECO under ``rdec-eco``.
+``runs/place.png`` is the placement picture of run 05 and ``runs/final.png`` the routed layout of run 26's ECO, release 1.3, both scaled down by ``flow/shrink_picture.py``.
+``runs/signoff.csv`` holds the figures of run 26's recorded sign-off runs, release 1.3's base under ``rdec`` (the same figures as run 25's) and its ECO under ``rdec-eco``.
 
 .. list-table::
    :header-rows: 1
@@ -276,3 +276,47 @@ Run 00 is the last run before these records, with the figures kept in the physic
      - 11,807 (base)
      - (run 21's)
      - (run 21's)
+   * - :doc:`23 <23_scan_order_trials>`
+     - 659ae9d with the uncommitted order, in a copy of run 21's build
+     - two trials of the chain order to global routing (not routed; the machine was replaced and the builds are lost)
+     - -22.1 and -40.2 at global routing
+     - (not kept)
+     - (not kept)
+     - 0
+     - not routed
+     - not reported
+     - (run 21's)
+     - not run
+   * - :doc:`24 <24_new_order_first_build>`
+     - fbd85d0, clean checkout, and trials on its databases
+     - ``make signoff``, stopped in the ECO's slew session (DRT-1231); trials of the setup repair at global routing, one of them routed and taken through the ECO
+     - -40.2 at global routing, -41.0 routed; trial +0.7 after the ECO
+     - -8.32 at global routing
+     - +5.1 at global routing (SS)
+     - 0
+     - 0 (base's detailed route)
+     - not reported
+     - not reported
+     - not run
+   * - :doc:`25 <25_release_1_3_clean_build>`
+     - 34f7e40 (release 1.1's RTL, release 1.3's flow), clean checkout
+     - ``make signoff`` in one piece: the base signed off (SIGNOFF PASS, 13 own steps), the ECO missed setup by 6.2 ps
+     - +0.724
+     - 0
+     - +0.61 (FF, both modes)
+     - 0
+     - 0
+     - 11,317
+     - 54.99% placed
+     - 9.73 / 11.2 mV (1.39% / 1.60%)
+   * - :doc:`26 <26_release_1_3_eco>`
+     - a64e95e, in run 25's build
+     - ``make signoff`` with the base kept by content hash, the ECO built again, both signed off (SIGNOFF PASS), ``--release`` on the ECO's
+     - +0.724
+     - 0
+     - +0.61 (FF, both modes)
+     - 0
+     - 0
+     - 11,321
+     - 54.99% placed (base)
+     - 9.73 / 11.2 mV (1.39% / 1.60%)
