@@ -14,6 +14,7 @@ The picture is the routed layout of release 1.3's ECO, run 26 (wires by layer, m
 Run 25 (`runs/25_release_1_3_clean_build.rst`) is one `make signoff NUM_CORES=8` in a fresh clone of commit 34f7e40 with an empty build folder: the base passed sign-off (`signoff/rdec.toml`, SIGNOFF PASS, 28 checks) and all 13 own steps, but the ECO built on it missed setup at SS by 6.2 ps on its return bits.
 Run 26 (`runs/26_release_1_3_eco.rst`) is `make signoff` in run 25's build at commit a64e95e, which changes only the ECO's cell choice (two select gates as `NAND3x2` in SLVT, the low bits' cells in SLVT): the base's stages were kept by their content hash and signed off again, and the ECO was built again and signed off (`signoff/rdec_eco.toml`, SIGNOFF PASS), and `signoff run signoff/rdec_eco.toml --release` passed on run 26's build.
 So release 1.3's base comes from one clean build, but its ECO does not: a clean `make signoff` of a64e95e has not been run (see Open).
+Tag `v1.3` is on the commit that carries the records of runs 25 and 26; commits after a64e95e change only documents, records, `runs/final.png` and `runs/signoff.csv`.
 
 **Release 1.2 is signed off** (tag `v1.2` at 659ae9d, run 21): release 1.1's routed layout with one functional fix added by ECO (a transform unit that ends before its first 32-bit bitstream chunk is taken returns `prs_ad_bitpos` on `prs_ret_bitpos`, where release 1.1 returns the start of that chunk; `doc/eco_return.rst`). Run 21 is one uninterrupted `make signoff NUM_CORES=8` in a fresh clone of d450d60 (2 h 34 min) with SIGNOFF PASS for both configurations and `--release` on the ECO. Release 1.2 stays buildable: `git checkout v1.2` (or 659ae9d) and `make signoff` build it; the main line now builds release 1.3.
 
