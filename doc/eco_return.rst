@@ -106,3 +106,4 @@ In run 25, a clean build, the ECO with release 1.2's cells missed setup at SS by
 With the select gates as ``NAND3x2`` and the low bits' cells in SLVT, run 26 built the ECO again in run 25's build and signed it off (SIGNOFF PASS, 29 checks, and ``--release``): 32 cells added, none moved, removed or resized, 72 nets rerouted, no hold buffer, the return bits' nets at 81.1 ps or more of setup by the flow's timing and their hold at FF at 36.9 ps or more on placement parasitics.
 The new register stands at position 101 of chain 0, after ``return_valid``, as in release 1.2. Setup at SS is +0.724 ps and hold at FF +0.61 ps, both the base's.
 The places of the 32 cells are listed in run 26's record.
+Run 27, one ``make signoff`` from a clean checkout of the commit tagged ``v1.3``, built the base and this ECO in one piece with the same cells, places, routing (the same DEF) and figures, SIGNOFF PASS and ``--release``.

@@ -29,12 +29,12 @@ Release 1.3
 -----------
 
 Release 1.3 has release 1.2's function, pins, pin order and outline, and a new layout from the scan stage on: the 16 scan chains are laid again on the clock tree, and global routing, hold repair, detailed routing and the ECO stages follow, with release 1.2's return-position fix added by ECO on top (physical design document, section Scan chain order on the clock tree; return-position ECO document).
-Its base was signed off in run 25, one ``make signoff`` from a clean checkout, and its ECO in run 26, built again in run 25's build after a change to the ECO's cells; ``--release`` passed on the ECO's configuration.
+Its base and its ECO were signed off together in run 27, one ``make signoff`` from a clean checkout of the commit tagged ``v1.3``, and ``--release`` passed on the ECO's configuration; runs 25 (the base) and 26 (the ECO, after a change to its cells) gave the same figures before it.
 For the SoC, three things change against release 1.2:
 
 * the scan chain order, which is now a view (section Scan); patterns generated for release 1.2 do not apply;
-* the timing: setup at SS, hold at FF and the views' arcs are release 1.3's, from the views that ``make eco-views`` writes in ``build/eco/views``; hold at FF inside the block is +0.61 ps in run 25's base, on a scan hop between two registers, against +5.9 ps in release 1.2, and the ports' timing is in those views;
-* 6,808 fewer placed cells (87,564 in run 25's base) and 490 um2 less cell area (11,317 um2).
+* the timing: setup at SS, hold at FF and the views' arcs are release 1.3's, from the views that ``make eco-views`` writes in ``build/eco/views``; hold at FF inside the block is +0.61 ps in run 27's base, on a scan hop between two registers, against +5.9 ps in release 1.2, and the ports' timing is in those views;
+* 6,808 fewer placed cells (87,564 in run 27's base) and 490 um2 less cell area (11,317 um2); leakage at TT does not fall (2.354 mW against 2.351 mW, estimates, runs 27 and 28).
 
 The figures below are release 1.1's (run 14) unless a line names a later run.
 

@@ -353,6 +353,7 @@ The first clean build with the order (run 24) showed three things that the plan 
 Run 25, the clean build of those changes, signed the base off with setup +0.72 ps at SS and hold +0.61 ps at FF, on a scan hop, with 4,456 hold buffers of which 627 feed only scan inputs, 87,564 placed cells and 11,317 um2 of cells (release 1.2: +0.086 ps, +5.9 ps, 11,319, 6,973, 94,372 and 11,807 um2).
 Its hold repairs made 248 and 84 cells at SS (data and scan inputs), 3,092 and 530 at FF in functional mode and 95 and 4 in shift mode; the ECO stage went from -42.5 ps to +0.7 ps with 17 leaves and 23 path cells swapped and undid no swap for hold.
 The return-position ECO on that base missed setup at SS by 6.2 ps on its low return bits, and run 26 built it again with faster select cells (return-position ECO document).
+Run 27, one clean ``make signoff`` of the commit tagged ``v1.3``, built the base and the ECO in one piece and signed both off with run 25's and run 26's figures; its base's final database is byte for byte run 25's.
 
 Flow
 ----

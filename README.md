@@ -6,15 +6,14 @@ It is one flat level, `rdec`, on ASAP7 at 900 MHz, with 17 SRAM macros.
 
 ![Routed layout](runs/final.png)
 
-The picture is the routed layout of release 1.3's ECO, run 26 (wires by layer, macros with their names, the north-east keep-out brown).
+The picture is the routed layout of release 1.3's ECO, run 26, which run 27 drew again byte for byte (wires by layer, macros with their names, the north-east keep-out brown).
 
 ## Releases
 
-**Release 1.3 is signed off** (tag `v1.3`, runs 25 and 26). It is release 1.2's function on a new layout from the scan stage on: the same RTL, synthesis, floorplan, placement, clock tree and useful-skew session as release 1.2, then the 16 scan chains laid again on the clock tree (each chain keeps placement's flip-flops and its ends at the north edge, and its walk is ordered so that neighbours share a leaf and hops between leaves keep their hold without buffers), global routing, hold repair, detailed routing and the ECO stages, and release 1.2's return-position fix added by ECO on top. It recovers area: 87,564 placed cells against 94,372 and 11,317 um2 of cells against 11,807, with 4,456 hold buffers against 11,319 (physical design document, section Scan chain order on the clock tree). The chain order is a new hand-off view (`rdec_scan_chains.txt`, `rdec_scan.def`; integration notes, section Scan), and release 1.2's scan patterns do not apply to it.
-Run 25 (`runs/25_release_1_3_clean_build.rst`) is one `make signoff NUM_CORES=8` in a fresh clone of commit 34f7e40 with an empty build folder: the base passed sign-off (`signoff/rdec.toml`, SIGNOFF PASS, 28 checks) and all 13 own steps, but the ECO built on it missed setup at SS by 6.2 ps on its return bits.
-Run 26 (`runs/26_release_1_3_eco.rst`) is `make signoff` in run 25's build at commit a64e95e, which changes only the ECO's cell choice (two select gates as `NAND3x2` in SLVT, the low bits' cells in SLVT): the base's stages were kept by their content hash and signed off again, and the ECO was built again and signed off (`signoff/rdec_eco.toml`, SIGNOFF PASS), and `signoff run signoff/rdec_eco.toml --release` passed on run 26's build.
-So release 1.3's base comes from one clean build, but its ECO does not: a clean `make signoff` of a64e95e has not been run (see Open).
-Tag `v1.3` is on the commit that carries the records of runs 25 and 26; commits after a64e95e change only documents, records, `runs/final.png` and `runs/signoff.csv`.
+**Release 1.3 is signed off** (tag `v1.3` at 59de5ec, run 27). It is release 1.2's function on a new layout from the scan stage on: the same RTL, synthesis, floorplan, placement, clock tree and useful-skew session as release 1.2, then the 16 scan chains laid again on the clock tree (each chain keeps placement's flip-flops and its ends at the north edge, and its walk is ordered so that neighbours share a leaf and hops between leaves keep their hold without buffers), global routing, hold repair, detailed routing and the ECO stages, and release 1.2's return-position fix added by ECO on top. It recovers area: 87,564 placed cells against 94,372 and 11,317 um2 of cells against 11,807, with 4,456 hold buffers against 11,319 (physical design document, section Scan chain order on the clock tree). The chain order is a new hand-off view (`rdec_scan_chains.txt`, `rdec_scan.def`; integration notes, section Scan), and release 1.2's scan patterns do not apply to it.
+Run 27 (`runs/27_release_1_3_clean_build.rst`) is one `make signoff NUM_CORES=8` in a fresh clone of 59de5ec, the tagged commit, with an empty build folder (3 h 13 min): SIGNOFF PASS for the base (`signoff/rdec.toml`, 28 checks) and its ECO (`signoff/rdec_eco.toml`, 29 checks) in `func` and `shift` at every corner, all 13 own steps of the base and 12 of the ECO passing, and then `signoff run signoff/rdec_eco.toml --release` passing with 30 checks; `runs/signoff.csv`, written with `--record`, came out unchanged.
+Its figures equal those of the two runs before it: run 25 (`runs/25_release_1_3_clean_build.rst`), a clean build of 34f7e40 whose base passed but whose ECO missed setup at SS by 6.2 ps on its return bits, and run 26 (`runs/26_release_1_3_eco.rst`), which built the corrected ECO of a64e95e (two select gates as `NAND3x2` in SLVT, the low bits' cells in SLVT) in run 25's build; the base's final database of run 27 is byte for byte run 25's, and its ECO's layout is run 26's (the same DEF).
+The flow, ECO scripts and configurations of 59de5ec are those of a64e95e. Later commits change only documents and records, and add `scripts/leakage_split.py`, an analysis that no build step or check runs.
 
 **Release 1.2 is signed off** (tag `v1.2` at 659ae9d, run 21): release 1.1's routed layout with one functional fix added by ECO (a transform unit that ends before its first 32-bit bitstream chunk is taken returns `prs_ad_bitpos` on `prs_ret_bitpos`, where release 1.1 returns the start of that chunk; `doc/eco_return.rst`). Run 21 is one uninterrupted `make signoff NUM_CORES=8` in a fresh clone of d450d60 (2 h 34 min) with SIGNOFF PASS for both configurations and `--release` on the ECO. Release 1.2 stays buildable: `git checkout v1.2` (or 659ae9d) and `make signoff` build it; the main line now builds release 1.3.
 
@@ -28,9 +27,9 @@ The RTL change of an earlier main line (6f4b320) is `eco/rtl.patch`; no full reb
 
 The RTL was frozen at commit 1c49101 (specification, RTL freeze) and changed twice since for setup, keeping every register and cycle: at 47b01fe for the misses of run 11 on the entropy decoder's next-step loop, and at d6f5627 for those of run 13, where the signs step now ends from the sign mask's population count.
 The outline stays as the freeze fixed it: 10,480 um2 of standard cells after scan replacement and 10,661 um2 of macros gave, at 53% utilization and 1.2:1, a core of 220.00 x 183.33 um and a die of 222.16 x 185.49 um (41,208 um2), which the netlist of d6f5627 fills to 52.76% at the floorplan.
-Flow, sign-off and bench figures of release 1.3 come from run 25 (its base, a clean build of commit 34f7e40) and run 26 (its ECO, commit a64e95e, in run 25's build; the base's figures there equal run 25's); release 1.2's are run 21's, at commit d450d60.
+Flow, sign-off and bench figures of release 1.3 come from run 27, the clean build of commit 59de5ec (tag `v1.3`), and equal runs 25 and 26; release 1.2's are run 21's, at commit d450d60.
 
-| Target | Limit | Release 1.3 (runs 25 and 26) | Release 1.2 (run 21) | Source |
+| Target | Limit | Release 1.3 (run 27) | Release 1.2 (run 21) | Source |
 |---|---|---|---|---|
 | Clock at SS, 0.63 V, 100 C | 900 MHz, no negative slack at sign-off | setup WNS +0.724 ps at SS, +69.0 ps at TT, +92.9 ps at FF with the ECO; base +0.724, +69.2, +92.5 ps | +0.086 ps at SS, +66.7 at TT, +91.1 at FF | sign-off `slack`, passes |
 | Hold | no negative slack in either mode | +0.61 ps at FF in both modes with the ECO; base +0.61 ps, on a scan hop | +5.9 ps at FF in both modes | sign-off `slack`, passes |
@@ -51,7 +50,7 @@ Flow, sign-off and bench figures of release 1.3 come from run 25 (its base, a cl
 | LVS | every database shape in the GDS, no short or open | passes (ASAP7 has no LVS deck; the GDS is traced to the cells' pins, macros as black boxes) | the same | sign-off `lvs` |
 | Withdrawn 256x256 macro | none in the netlist | none | none | `make eco-withdrawn-macro` |
 | Static IR drop | 3% per rail | 1.39% on VDD, 1.60% on VSS in the base, an estimate: typical-only SRAM views | 1.39%, 1.60% | sign-off `ir`, passes |
-| Power at TT | none set | 132.2 mW on the workload run with the ECO, an estimate; leakage 2.35 mW | 132.2 mW; leakage not recorded | sign-off `power` |
+| Power at TT | none set | 132.2 mW on the workload run with the ECO, an estimate; leakage 2.35 mW | 132.2 mW; leakage 2.35 mW (run 28, the base rebuilt from tag `v1.2`) | sign-off `power` |
 | Unit rate | 384 cycles per 64x64 unit | 384 | 384 | bench run `workload` |
 | Buffer read to transform port | 4 cycles at most | 3 in every run | 3 | every bench run |
 | Bench runs | all pass, on RTL and netlists | 12 of 12 on RTL, synthesized and final netlists (release 1.2's list) | the same | sign-off `bench`, `gatesim` |
@@ -62,7 +61,7 @@ Flow, sign-off and bench figures of release 1.3 come from run 25 (its base, a cl
 | ECO: return-position erratum | gap runs fail on release 1.1's RTL, pass on the patched RTL | 19 returns wrong in the bit position alone on release 1.1; all pass on the patched RTL | 19 wrong on release 1.1; all pass | `make eco-bench-erratum` |
 | Scan chain order as a view | every chain traced, shifted and each flip-flop at its place | 16 chains, 608 stages (609 in chain 0 with the ECO), 9,729 flip-flops | no view | `make eco-scan-shift`, `final-scan-shift` |
 | Timing views | every port, agreeing with flat timing | passes at every corner | the same | `make eco-views-check` |
-| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS for the base (runs 25 and 26) and its ECO (run 26), and `--release` on the ECO's | SIGNOFF PASS for both and `--release`, run 21 | whole run |
+| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS for the base and its ECO from one clean build, and `--release` on the ECO's (run 27) | SIGNOFF PASS for both and `--release`, run 21 | whole run |
 
 ## Status
 
@@ -79,25 +78,24 @@ Closed:
 - the resets' constraints as their synchronizers take them, with a bound and a written reason on every exception;
 - `make views`, `make views-check` and `make signoff`, which builds the base, signs it off, then builds and signs off the ECO; the views include the scan chain order (`rdec_scan_chains.txt`, `rdec_scan.def`), which the scan shift check reads and compares with the flow's order;
 - the hold buffer bounds of release 1.3 as an own check (`make final-hold-buffers`, `eco-hold-buffers`, with three broken cases), and the chain order script's broken case (`make scan-order-cases`), both in CI;
-- sign-off: SIGNOFF PASS in both modes at every corner for release 1.3's base in one `make signoff` from a clean checkout (run 25) and for its ECO in run 26 (run 25's build, ECO rebuilt), with every own check passing, and `--release` on release 1.3's ECO; release 1.2 likewise in run 21;
-- release 1.3's targets: placed cells 87,564 (at most 88,500), cell area 11,317 um2 (at most 11,450), hold buffers 4,456 (at most 5,000), of which 627 feed only scan inputs (at most 1,000), in run 25's base;
+- sign-off: SIGNOFF PASS in both modes at every corner for release 1.3's base and its ECO in one `make signoff` from a clean checkout of the tagged commit (run 27), with every own check passing, and `--release` on release 1.3's ECO; release 1.2 likewise in run 21;
+- release 1.3's targets: placed cells 87,564 (at most 88,500), cell area 11,317 um2 (at most 11,450), hold buffers 4,456 (at most 5,000), of which 627 feed only scan inputs (at most 1,000), in run 27's base (the same as run 25's);
+- leakage before and after, at TT on the workload run (estimates, typical-only SRAM views): release 1.2's base 2.3505 mW (run 28, built again from tag `v1.2` with the figures of run 21), release 1.3's 2.3540 mW (run 27); the area recovery did not lower it, since the standard cells hold about 0.18 mW of it and 209 more SLVT cells outweigh the 7,021 RVT cells removed (`scripts/leakage_split.py`, run 28's record);
 - the interface's rule that a transform-skipped luma block is at most 32 samples wide and tall, with what the block does when it is broken (it never ends the unit);
-- CI: `.ci/run` with an empty HOME passed in clean clones of 97e3c4f (1,108 s, while run 14's ECO and routing ran beside it), of 3463c55 (1,913 s, with nothing beside it), of 279dc4c (783 s, with nothing beside it), of 09ae312 (1,564 s, on a replaced machine, with nothing beside it) of f595d7e (1,420 s, while run 20's ECO sign-off ran beside it) and of 014cfc5 (1,303 s, with nothing beside it), 6 passed and 0 failed each time; and of a64e95e (1,582 s, while run 26's ECO ran beside it), 7 passed and 0 failed, with the own checks' broken cases (`make own-cases`) as the new step. Later commits change only documents, records and `runs/final.png`.
+- CI: `.ci/run` with an empty HOME passed in clean clones of 97e3c4f (1,108 s, while run 14's ECO and routing ran beside it), of 3463c55 (1,913 s, with nothing beside it), of 279dc4c (783 s, with nothing beside it), of 09ae312 (1,564 s, on a replaced machine, with nothing beside it) of f595d7e (1,420 s, while run 20's ECO sign-off ran beside it) and of 014cfc5 (1,303 s, with nothing beside it), 6 passed and 0 failed each time; and of a64e95e (1,582 s, while run 26's ECO ran beside it), 7 passed and 0 failed, with the own checks' broken cases (`make own-cases`) as the new step. Later commits change only documents, records and `runs/final.png`, and add `scripts/leakage_split.py`, which CI does not run; CI was not run on 59de5ec or later.
 
 Open:
 
-- release 1.3's ECO was not signed off from one clean build: run 25, the clean build, signed the base off but its ECO missed setup at SS by 6.2 ps; the ECO's fix (commit a64e95e) was built and signed off in run 25's build (run 26), with the base's stages kept by their content hash. A clean `make signoff` of a64e95e has not been run, so the release criterion of one clean build for the base and its ECO is met for the base only;
-- hold margin: +0.61 ps at FF in both modes in release 1.3's base, on a scan hop whose launching flip-flop sits in the dequantizer (run 25), against +5.9 ps in release 1.2; the flow's margins at global routing (10 ps on scan inputs) did not hold on that hop after routing;
+- hold margin: +0.61 ps at FF in both modes in release 1.3's base, on a scan hop whose launching flip-flop sits in the dequantizer (runs 25 and 27), against +5.9 ps in release 1.2; the flow's margins at global routing (10 ps on scan inputs) did not hold on that hop after routing;
 - setup margin: +0.72 ps at SS in release 1.3, so any change to the layout needs the whole ECO again;
-- the retry after a pin without an access point (`flow/route_retry.tcl`): on run 24's database the router, run again, ended with 59 spacing and short violations near the slew session's new buffers, and the cause was not found; runs 25 and 26 did not need the retry;
+- the retry after a pin without an access point (`flow/route_retry.tcl`): on run 24's database the router, run again, ended with 59 spacing and short violations near the slew session's new buffers, and the cause was not found; runs 25 to 27 did not need the retry;
 - the ECO's undone swaps are listed without the endpoint that undid them, so a swap undone for a scan input is not told apart from one undone for data (review table, S9);
 - release 1.1 keeps its return-position erratum (above); releases 1.2 and 1.3 correct it;
 - the ECO's coverage and mutants checks run in `make signoff` but not in CI, which is already over its aim;
 - release 1.2's bench: a unit with neither luma nor chroma, which the specification allows, is reported out of order by the bench's `rec_info` check, so no case holds one (verification document, section Release 1.2 bench);
 - CI's time against the aim of 20 minutes: met on 97e3c4f (1,108 s) and 279dc4c (783 s, placement 8.5 minutes), missed on 3463c55 (1,913 s), on 09ae312 (1,564 s), on f595d7e (1,420 s, with run 20 beside it), on 014cfc5 (1,303 s, placement 15.4 minutes) and on a64e95e (1,582 s, with run 26 beside it). The placements of 97e3c4f and 3463c55 gave the same database, line for line in the log, in 11.8 and 22.8 minutes, so the machine's speed per thread varies by about two to one, and the long pole is still global placement;
-- repeatability: run 21's tree stage wrote a database that differs from run 19's (its detailed placer mirrored one more cell), though the routed database came out identical, so a byte-for-byte rebuild of every database is not assured; release 1.3's `5_grt_skew.odb` was compared byte for byte with run 21's only in run 23, on the machine that built run 21;
+- repeatability: run 21's tree stage wrote a database that differs from run 19's (its detailed placer mirrored one more cell), though the routed database came out identical, so a byte-for-byte rebuild of every database is not assured; release 1.3's `5_grt_skew.odb` was compared byte for byte with run 21's only in run 23, on the machine that built run 21; run 27 gave run 25's final database byte for byte, but four of its intermediate databases (`5_cts`, `5_grt_fast`, `5_grt_slow`, `5_grt`) and its ECO's routed databases differ in their bytes from runs 25 and 26 (the ECO's DEF is the same), and what differs was not looked into;
 - the resizer's own setup repair on the routed database: it stopped with a segmentation fault on run 07's database and, on run 09's, with GRT-0013 at its first buffer removal; without buffer removal it ran but left -58.5 ps from -86.2 ps after 25 minutes (tool), so the ECO only swaps threshold flavours and buffers the few nets near the slew limit;
-- leakage before and after: release 1.3's base leaks 2.35 mW at TT (run 25); release 1.2's leakage was not kept in its records and was not measured again;
 - the cell count, about 81,000 after synthesis against the plan's estimate of 50,000 (see `runs/synthesis_lanes.rst`), and 87,596 at the end of release 1.3 with the ECO.
 
 ## Running it
