@@ -82,7 +82,7 @@ Closed:
 - release 1.3's targets: placed cells 87,564 (at most 88,500), cell area 11,317 um2 (at most 11,450), hold buffers 4,456 (at most 5,000), of which 627 feed only scan inputs (at most 1,000), in run 27's base (the same as run 25's);
 - leakage before and after, at TT on the workload run (estimates, typical-only SRAM views): release 1.2's base 2.3505 mW (run 28, built again from tag `v1.2` with the figures of run 21), release 1.3's 2.3540 mW (run 27); the area recovery did not lower it, since the standard cells hold about 0.18 mW of it and 209 more SLVT cells outweigh the 7,021 RVT cells removed (`scripts/leakage_split.py`, run 28's record);
 - the interface's rule that a transform-skipped luma block is at most 32 samples wide and tall, with what the block does when it is broken (it never ends the unit);
-- CI: `.ci/run` with an empty HOME passed in clean clones of 97e3c4f (1,108 s, while run 14's ECO and routing ran beside it), of 3463c55 (1,913 s, with nothing beside it), of 279dc4c (783 s, with nothing beside it), of 09ae312 (1,564 s, on a replaced machine, with nothing beside it) of f595d7e (1,420 s, while run 20's ECO sign-off ran beside it) and of 014cfc5 (1,303 s, with nothing beside it), 6 passed and 0 failed each time; and of a64e95e (1,582 s, while run 26's ECO ran beside it), 7 passed and 0 failed, with the own checks' broken cases (`make own-cases`) as the new step. Later commits change only documents, records and `runs/final.png`, and add `scripts/leakage_split.py`, which CI does not run; CI was not run on 59de5ec or later.
+- CI: `.ci/run` with an empty HOME passed in clean clones of 97e3c4f (1,108 s, while run 14's ECO and routing ran beside it), of 3463c55 (1,913 s, with nothing beside it), of 279dc4c (783 s, with nothing beside it), of 09ae312 (1,564 s, on a replaced machine, with nothing beside it) of f595d7e (1,420 s, while run 20's ECO sign-off ran beside it) and of 014cfc5 (1,303 s, with nothing beside it), 6 passed and 0 failed each time; and of a64e95e (1,582 s, while run 26's ECO ran beside it), 7 passed and 0 failed, with the own checks' broken cases (`make own-cases`) as the new step; and of fc063f1 (1,658 s, with nothing beside it), 7 passed and 0 failed. Commits after fc063f1 change only the README.
 
 Open:
 
@@ -93,7 +93,7 @@ Open:
 - release 1.1 keeps its return-position erratum (above); releases 1.2 and 1.3 correct it;
 - the ECO's coverage and mutants checks run in `make signoff` but not in CI, which is already over its aim;
 - release 1.2's bench: a unit with neither luma nor chroma, which the specification allows, is reported out of order by the bench's `rec_info` check, so no case holds one (verification document, section Release 1.2 bench);
-- CI's time against the aim of 20 minutes: met on 97e3c4f (1,108 s) and 279dc4c (783 s, placement 8.5 minutes), missed on 3463c55 (1,913 s), on 09ae312 (1,564 s), on f595d7e (1,420 s, with run 20 beside it), on 014cfc5 (1,303 s, placement 15.4 minutes) and on a64e95e (1,582 s, with run 26 beside it). The placements of 97e3c4f and 3463c55 gave the same database, line for line in the log, in 11.8 and 22.8 minutes, so the machine's speed per thread varies by about two to one, and the long pole is still global placement;
+- CI's time against the aim of 20 minutes: met on 97e3c4f (1,108 s) and 279dc4c (783 s, placement 8.5 minutes), missed on 3463c55 (1,913 s), on 09ae312 (1,564 s), on f595d7e (1,420 s, with run 20 beside it), on 014cfc5 (1,303 s, placement 15.4 minutes) on a64e95e (1,582 s, with run 26 beside it) and on fc063f1 (1,658 s, with nothing beside it). The placements of 97e3c4f and 3463c55 gave the same database, line for line in the log, in 11.8 and 22.8 minutes, so the machine's speed per thread varies by about two to one, and the long pole is still global placement;
 - repeatability: run 21's tree stage wrote a database that differs from run 19's (its detailed placer mirrored one more cell), though the routed database came out identical, so a byte-for-byte rebuild of every database is not assured; release 1.3's `5_grt_skew.odb` was compared byte for byte with run 21's only in run 23, on the machine that built run 21; run 27 gave run 25's final database byte for byte, but four of its intermediate databases (`5_cts`, `5_grt_fast`, `5_grt_slow`, `5_grt`) and its ECO's routed databases differ in their bytes from runs 25 and 26 (the ECO's DEF is the same), and what differs was not looked into;
 - the resizer's own setup repair on the routed database: it stopped with a segmentation fault on run 07's database and, on run 09's, with GRT-0013 at its first buffer removal; without buffer removal it ran but left -58.5 ps from -86.2 ps after 25 minutes (tool), so the ECO only swaps threshold flavours and buffers the few nets near the slew limit;
 - the cell count, about 81,000 after synthesis against the plan's estimate of 50,000 (see `runs/synthesis_lanes.rst`), and 87,596 at the end of release 1.3 with the ECO.
