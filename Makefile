@@ -9,7 +9,6 @@ SIGNOFF_CONFIG := signoff/rdec.toml
 -include flow/flow.mk
 -include scripts/checks.mk
 -include flow/views.mk
--include eco/eco.mk
 
 .PHONY: ci model-test cases function early signoff own-cases
 
@@ -28,17 +27,13 @@ SIGNOFF_JOBS ?= 6
 
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff-function
-	$(MAKE) --no-print-directory eco-function
 
 # WHOLE SIGN-OFF
-# The base (release 1.1's RTL) from a clean checkout, then its return-position ECO, each with its own
-# sign-off run and own checks. Once the base is routed, the ECO's build to the stream runs beside
-# the base's sign-off, which it does not read.
+# The flow to the stream from a clean checkout, then the sign-off run and the own checks.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory final || status=1; \
-	$(MAKE) --no-print-directory -j 2 signoff-base eco-gds || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
 	exit $$status
 
 early: $(PLACE_ODB)

@@ -70,17 +70,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=sizes",
+      "+test=sizes +first_word_gap=24 +return_stall=40",
       "+test=tools",
       "+test=wavefront",
       "+test=dense",
       "+test=isp",
       "+test=malformed",
-      "+test=backpressure",
+      "+test=backpressure +tail_words=1",
       "+test=core_reset +release_edges=4",
       "+test=axi_reset",
       "+test=registers",
-      "+test=backpressure +seed=2"
+      "+test=core_reset +release_edges=4 +first_word_gap=24 +reset_case=quiet_start"
     ]
   },
   "spec": "doc/specification.rst",

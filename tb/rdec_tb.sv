@@ -14,6 +14,10 @@ module rdec_tb;
   int watchdog_us = 200;
   int reset_edges = 2;        // edges after a mid-cycle reset before every port is closed
   int release_edges = 3;      // edges from a reset release to the first transfer it allows
+  int first_word_gap = 0;     // cycles from each prs_ad transfer to the offer of the unit's first word
+  int return_stall = 0;       // cycles each return waits with prs_ret_ready low
+  int tail_words = 0;         // 1 offers a tail word with each prs_ad
+  string reset_case = "small";  // case offered as the core_reset run releases the reset
   string cases_dir = "tests/cases/";
 
   // CLOCKS AND RESETS
@@ -310,6 +314,10 @@ module rdec_tb;
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     void'($value$plusargs("reset_edges=%d", reset_edges));
     void'($value$plusargs("release_edges=%d", release_edges));
+    void'($value$plusargs("first_word_gap=%d", first_word_gap));
+    void'($value$plusargs("return_stall=%d", return_stall));
+    void'($value$plusargs("tail_words=%d", tail_words));
+    void'($value$plusargs("reset_case=%s", reset_case));
     void'($value$plusargs("cases=%s", cases_dir));
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.111;
@@ -537,6 +545,48 @@ module rdec_tb;
     parser.start();
     wait_case(limit_cycles);
     $display("case %s: done at cycle %0d, %0d words past the units taken, %0d stale words discarded", name, cycle, parser.filler_taken, parser.stale_discarded);
+    check_unit_starts();
+  endtask
+
+  // UNIT STARTS
+  // A well-formed unit whose expected return position is its start position reads no bit. With a gap
+  // before the first word each such unit must return before that word is taken, or the run no longer
+  // reaches the return of a unit that ends before its first chunk.
+  task automatic check_unit_starts();
+    int quiet;
+    int quiet_early;
+    int soonest;
+    int latest;
+    int quiet_soonest;
+    int quiet_latest;
+    quiet = 0;
+    quiet_early = 0;
+    soonest = 0;
+    latest = 0;
+    quiet_soonest = 0;
+    quiet_latest = 0;
+    for (int i = 0; i < parser.returned; i++) begin
+      if (!ret_board.expected[i][45] && ret_board.expected[i][37:18] == 20'(parser.state_bitpos(i))) begin
+        quiet++;
+        if (quiet_soonest == 0 || parser.return_edges[i] < quiet_soonest)
+          quiet_soonest = parser.return_edges[i];
+        if (parser.return_edges[i] > quiet_latest)
+          quiet_latest = parser.return_edges[i];
+        if (parser.words_before_return[i] == 0)
+          quiet_early++;
+        else if (first_word_gap > 0)
+          fail($sformatf("case %s: unit %0d reads no bit but took %0d words before its return, so the gap ended before the unit",
+                         case_name, i, parser.words_before_return[i]));
+      end
+      if (parser.first_word_edges[i] > 0 && (soonest == 0 || parser.first_word_edges[i] < soonest))
+        soonest = parser.first_word_edges[i];
+      if (parser.first_word_edges[i] > latest)
+        latest = parser.first_word_edges[i];
+    end
+    $display("case %s: %0d units read no bit, returned %0d to %0d edges after the decoder state, %0d of them before their first word was taken",
+             case_name, quiet, quiet_soonest, quiet_latest, quiet_early);
+    $display("case %s: first words taken %0d to %0d edges after the decoder state, %0d tail words taken, %0d of them with a decoder state",
+             case_name, soonest, latest, parser.tail_taken, parser.tail_with_state);
   endtask
 
   // Words pass through the FIFO macros under back-pressure and wrap them, after two halves' worth of groups.
@@ -547,6 +597,18 @@ module rdec_tb;
     run_case("workload");
     check_registers_after_case(case_units);
   endtask
+
+  // RETURN FIELDS
+  // The scoreboard gives a return mismatch as one hex word, so name the fields here. The transfer is
+  // read at the falling edge, before the scoreboard moves to the next return.
+  always @(negedge clk) begin
+    if (core_check && prs_ret_valid && prs_ret_ready && ret_board.index < ret_board.count
+        && {prs_ret_flags, prs_ret_bitpos, prs_ret_offset, prs_ret_range} !== ret_board.expected[ret_board.index][45:0])
+      $display("%0.3f ns return %0d of case %s: range %0d offset %0d bit position %0d flags %h, the model gives %0d %0d %0d %h",
+               $realtime, ret_board.index, case_name, prs_ret_range, prs_ret_offset, prs_ret_bitpos, prs_ret_flags,
+               ret_board.expected[ret_board.index][8:0], ret_board.expected[ret_board.index][17:9],
+               ret_board.expected[ret_board.index][37:18], ret_board.expected[ret_board.index][45:38]);
+  end
 
   // EXPECTED ERROR
   // Reserved commands and the reserved initialization type set ERROR.opcode. The cases hold no decode error,
@@ -776,11 +838,31 @@ module rdec_tb;
     end
   end
 
+  // FIRST DECODER STATE AFTER THE RELEASE
+  bit release_watch = 1'b0;
+  int release_edge = 0;
+  int state_ready_edge = 0;
+  int state_taken_edge = 0;
+
+  always @(posedge clk) begin
+    if (release_watch) begin
+      release_edge++;
+      if (prs_ad_ready && state_ready_edge == 0)
+        state_ready_edge = release_edge;
+      if (prs_ad_valid && prs_ad_ready) begin
+        state_taken_edge = release_edge;
+        release_watch = 1'b0;
+      end
+    end
+  end
+
   task automatic run_core_reset();
     int returned_before;
     int edges;
     bit tu_seen;
     bit bs_seen;
+    int cut_unit;
+    int cut_words;
 
     sink_mode = SINK_RANDOM;
     parser.offer_in_reset = 1'b1;
@@ -791,12 +873,16 @@ module rdec_tb;
     parser.start();
 
     // wait for mid-traffic, with units returned and words on both transform ports
-    while (!(parser.returned >= 2 && xfm_coef_valid && xfm_res_valid))
+    // With a first-word gap the reset also waits for a unit inside its gap, far enough from its
+    // first word that no word of it is taken before the ports close.
+    while (!(parser.returned >= 2 && xfm_coef_valid && xfm_res_valid && (first_word_gap == 0 || parser.gap_left > reset_edges + 2)))
       @(posedge clk);
     returned_before = parser.returned;
     @(posedge clk);
     #(0.6);
     rst_n = 1'b0;
+    cut_unit = parser.started - 1;
+    cut_words = parser.started > parser.returned ? parser.next_word - parser.first_word[cut_unit] : -1;
     reset_window = 1'b1;
     reset_edge_count = 0;
     parser.stop();
@@ -822,12 +908,16 @@ module rdec_tb;
     axi.expect_read(REC_STALL, 32'd0, 32'hffff_ffff, "REC_STALL during the core reset");
 
     // release mid-cycle with the next case's first descriptor and a stale word already offered
-    load_case("small");
+    load_case(reset_case);
     parser.start();
     @(posedge clk);
     #(0.6);
     rst_n = 1'b1;
     reset_window = 1'b0;
+    release_watch = 1'b1;
+    release_edge = 0;
+    state_ready_edge = 0;
+    state_taken_edge = 0;
     coef_stalls = 0;
     rec_stalls = 0;
     edges = 0;
@@ -850,8 +940,24 @@ module rdec_tb;
     if (!tu_seen || !bs_seen)
       fail("no descriptor or stale word taken after the core reset");
     $display("returns before the reset %0d, stale words discarded after it %0d", returned_before, parser.stale_discarded);
+    if (cut_words < 0)
+      $display("core reset between units");
+    else
+      $display("core reset in unit %0d, %0d of its words taken", cut_unit, cut_words);
 
     wait_case(100000);
+    check_unit_starts();
+
+    // The state is offered from the edge after the descriptor transfer, so it goes on the first edge that allows it.
+    $display("first decoder state after the core reset taken %0d edges after the release, prs_ad_ready first high at edge %0d",
+             state_taken_edge, state_ready_edge);
+    if (state_taken_edge == 0)
+      fail("no decoder state taken after the core reset");
+    else if (state_ready_edge < release_edges)
+      fail($sformatf("prs_ad_ready high %0d edges after the core reset release, expected %0d or later", state_ready_edge, release_edges));
+    if (state_taken_edge != state_ready_edge)
+      fail($sformatf("first decoder state after the core reset taken at edge %0d, not on the first edge with prs_ad_ready high (%0d)",
+                     state_taken_edge, state_ready_edge));
     axi.expect_read(STATUS, 32'd0, 32'h0000_0001, "STATUS after the core reset");
     axi.expect_read(SCRATCH, 32'ha5a5_1234, 32'hffff_ffff, "SCRATCH after the core reset");
     axi.expect_read(CONTROL, 32'h0000_0002, 32'hffff_ffff, "CONTROL after the core reset");
@@ -1164,7 +1270,13 @@ module rdec_tb;
     parser.skew_ns = skew_ns;
     transform.skew_ns = skew_ns;
     axi.skew_ns = skew_ns;
+    parser.first_word_gap = first_word_gap;
+    parser.return_stall = return_stall;
+    parser.tail_words = tail_words != 0;
     $display("run %s, seed %0d", test, seed);
+    if (first_word_gap != 0 || return_stall != 0 || tail_words != 0)
+      $display("parser: first word %0d cycles after the decoder state, returns stalled %0d cycles, tail words %0d",
+               first_word_gap, return_stall, tail_words);
 
     // Both resets are held from time 0, and checks start once they have acted on the AXI side too, four axi_clk edges in.
     repeat (12) @(posedge clk);

@@ -33,12 +33,18 @@ module rdec_tb_parser (
   int unit_count = 0;
   int word_count = 0;
   int group_end [COMMANDS];   // last unit of each unit's group
+  int words_before_return [COMMANDS];  // unit words taken before its return was offered, -1 if never offered
+  int first_word_edges [COMMANDS];     // edges from the prs_ad transfer to the unit's first word taken, 0 for none
+  int return_edges [COMMANDS];         // edges from the prs_ad transfer to the return offered
 
   // SETTINGS
   real skew_ns = 0.2;
   bit random_mode = 1'b0;     // valid gaps and random prs_ret_ready
   int hold_cycles = 256;      // wait before a held word
   bit offer_in_reset = 1'b0;  // keep every input channel offered while the core is in reset
+  int first_word_gap = 0;     // cycles from a prs_ad transfer to the offer of the unit's first word
+  int return_stall = 0;       // cycles each return waits with prs_ret_ready low
+  bit tail_words = 1'b0;      // offer a tail word with every prs_ad, one a cycle until the transfer
   int unsigned random_state = 3;
 
   // PROGRESS
@@ -51,9 +57,17 @@ module rdec_tb_parser (
   int last_word = 0;          // end of the current unit's words
   int hold_word = -1;         // word of the current unit held back, -1 for none
   int hold_left = 0;
+  int gap_left = 0;
+  int return_waited = 0;
+  longint edge_count = 0;
+  longint state_edge = 0;     // edge of the current unit's prs_ad transfer
+  bit return_seen = 1'b0;     // the current unit's return has been offered
   bit streaming = 1'b0;
   bit stale = 1'b0;           // the word on prs_bs belongs to a finished unit
   int stale_discarded = 0;
+  bit tail = 1'b0;            // the word on prs_bs is a tail word, offered with a prs_ad
+  int tail_taken = 0;
+  int tail_with_state = 0;    // tail words taken on the edge of a prs_ad transfer
   int filler_taken = 0;       // words past the unit's own, as a parser streaming on would send
   int unsigned filler_state = 5;
   bit junk = 1'b0;
@@ -159,9 +173,14 @@ module rdec_tb_parser (
     returned = 0;
     next_word = 0;
     hold_word = -1;
+    gap_left = 0;
+    return_waited = 0;
     streaming = 1'b0;
     stale = prs_bs_valid;
     stale_discarded = 0;
+    tail = 1'b0;
+    tail_taken = 0;
+    tail_with_state = 0;
     filler_taken = 0;
     running = 1'b1;
   endtask
@@ -189,8 +208,17 @@ module rdec_tb_parser (
     bs_taken = prs_bs_valid && prs_bs_ready;
     ad_taken = prs_ad_valid && prs_ad_ready;
     ret_taken = prs_ret_valid && prs_ret_ready;
+    edge_count++;
 
     if (running && !core_reset) begin
+      // words of the unit taken before its return is offered, counted before this edge's word
+      if (streaming && prs_ret_valid && !return_seen) begin
+        return_seen = 1'b1;
+        words_before_return[started - 1] = next_word - first_word[started - 1];
+        return_edges[started - 1] = int'(edge_count - state_edge);
+      end
+      return_waited = ret_taken || !prs_ret_valid ? 0 : return_waited + 1;
+
       if (ret_taken) begin
         if (returned < started) begin
           return_time[returned] = $realtime;
@@ -208,16 +236,35 @@ module rdec_tb_parser (
         command_index++;
       end
       if (bs_taken) begin
-        if (stale)
+        if (stale) begin
           stale_discarded++;
-        else if (next_word < last_word)
+        end else if (tail) begin
+          tail_taken++;
+          if (ad_taken)
+            tail_with_state++;
+        end else if (next_word < last_word) begin
+          if (started > 0 && next_word == first_word[started - 1])
+            first_word_edges[started - 1] = int'(edge_count - state_edge);
           next_word++;
-        else
+        end else begin
           filler_taken++;
+        end
         stale = 1'b0;
+        tail = 1'b0;
       end
       if (ad_taken) begin
+        // The block takes every word until the prs_ad transfer, so a tail word left over would pass as the unit's first.
+        if (prs_bs_valid && tail && !bs_taken) begin
+          fail("parser: tail word offered with the decoder state still waiting after its transfer");
+          stale = 1'b1;
+          tail = 1'b0;
+        end
         start_time[started] = $realtime;
+        state_edge = edge_count;
+        words_before_return[started] = -1;
+        first_word_edges[started] = 0;
+        return_seen = 1'b0;
+        gap_left = first_word_gap;
         next_word = first_word[started];
         last_word = first_word[started + 1];
         hold_word = state_hold(started) == 0 ? -1 : first_word[started] + state_hold(started);
@@ -273,16 +320,22 @@ module rdec_tb_parser (
       // vectors aim at. The wait counts from the transfer of the word before.
       if (!prs_bs_valid || bs_taken) begin
         prs_bs_valid = 1'b0;
-        if (streaming && next_word == hold_word && hold_left > 0) begin
+        if (streaming && gap_left > 0) begin
+          gap_left--;
+        end else if (streaming && next_word == hold_word && hold_left > 0) begin
           hold_left--;
         end else if (streaming && !gap(20)) begin
           prs_bs_valid = 1'b1;
           prs_bs_data = next_word < last_word ? words[next_word][127:0] : {4{random_next(filler_state)}};
+        end else if (!streaming && tail_words && prs_ad_valid) begin
+          prs_bs_valid = 1'b1;
+          prs_bs_data = {4{random_next(filler_state)}};
+          tail = 1'b1;
         end
       end
 
       // returned state
-      prs_ret_ready = random_mode ? random_next(random_state) % 3 != 0 : 1'b1;
+      prs_ret_ready = random_mode ? random_next(random_state) % 3 != 0 : return_waited >= return_stall;
     end
   end
 
