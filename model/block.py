@@ -1,7 +1,7 @@
 from .bubbles import BubbleCount
 from .cabac import ArithmeticDecoder, Context
 from .context_tables import INIT_VALUE, NUM_CONTEXTS, SHIFT_IDX
-from .dequant import dequantize, joint_expand, scaling_qp, ts_residual
+from .dequant import COEFF_MAX, COEFF_MIN, dequantize, joint_expand, scaling_qp
 from .residual import BlockParams, DecodeIO, UnitFlags, code_block
 
 # DESCRIPTOR FIELDS
@@ -169,6 +169,14 @@ def block_params(block, fields):
                        dep_quant=bool(fields["dep_quant"]), sign_hiding=bool(fields["sign_hiding"]))
 
 
+def unit_flags(flags, blocks):
+    value = flags.lfnst_dc_only | (flags.lfnst_zero_out << 1) | (flags.mts_dc_only << 2) | (flags.mts_zero_out << 3)
+    for block in blocks:
+        if block.ts:
+            value |= 1 << (4 + block.comp)
+    return value
+
+
 # BLOCK MODEL
 
 class Block:
@@ -230,16 +238,20 @@ class Block:
             block.ts, block.result = code_block(io, params, flags, block.ts_present)
             block.ctx_bins = io.ctx_bins - before
             block.params = params
-            for row in block.result.level:
-                for level in row:
-                    if not -(1 << 15) <= level < (1 << 15):
-                        raise ValueError("TransCoeffLevel %d outside 16 bits" % level)
+            if any(not COEFF_MIN <= level <= COEFF_MAX for row in block.result.level for level in row):
+                out.error = "decode"
         out.range = decoder.range
         out.offset = decoder.offset
         out.bitpos = decoder.pos - pos
         out.ctx_bins = io.ctx_bins
         out.bypass_bins = io.bypass_bins
         out.bubbles = io.bubbles
+
+        # A unit with a TransCoeffLevel outside 16 bits is decoded to its end and sends no word.
+        if out.error:
+            self.error_bits |= 4
+            out.flags = 0x80 | unit_flags(flags, out.blocks)
+            return out
 
         # dequantization
         for block in out.blocks:
@@ -251,11 +263,7 @@ class Block:
             for y, row in enumerate(scaled):
                 block.coefficients[y][:len(row)] = row
 
-        # flags
-        out.flags = flags.lfnst_dc_only | (flags.lfnst_zero_out << 1) | (flags.mts_dc_only << 2) | (flags.mts_zero_out << 3)
-        for block in out.blocks:
-            if block.ts:
-                out.flags |= 1 << (4 + block.comp)
+        out.flags = unit_flags(flags, out.blocks)
 
         # coefficient words
         coded_chroma = 2 if (joint and mode == 3) else 1
@@ -270,10 +278,7 @@ class Block:
 
         # residuals through the identity transform
         for block in out.blocks:
-            if block.ts:
-                block.residual = ts_residual(block.coefficients, block.log2w, block.log2h)
-            else:
-                block.residual = block.coefficients
+            block.residual = block.coefficients
         if joint:
             source = out.blocks[-2] if coded_chroma == 1 else out.blocks[-1]
             target = out.blocks[-1] if coded_chroma == 1 else out.blocks[-2]

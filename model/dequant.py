@@ -15,18 +15,12 @@ def scaling_qp(qp, ts, qp_ts_min):
 def dequantize(levels, log2w, log2h, qp, ts, dep_quant):
     """Scaling process with flat m = 16; qp is the value after the transform-skip minimum."""
     rect = 1 if ((log2w + log2h) & 1) and not ts else 0
-    dq = 1 if dep_quant else 0
-    bd_shift = BIT_DEPTH + rect + ((log2w + log2h) >> 1) - 5 + dq
+    dq = 1 if dep_quant and not ts else 0
+    bd_shift = 10 if ts else BIT_DEPTH + rect + ((log2w + log2h) >> 1) - 5 + dq
     bd_offset = (1 << bd_shift) >> 1
     qp_scale = qp + dq
     scale = (16 * LEVEL_SCALE[rect][qp_scale % 6]) << (qp_scale // 6)
     return [[clip16((level * scale + bd_offset) >> bd_shift) for level in row] for row in levels]
-
-
-def ts_residual(coefficients, log2w, log2h):
-    ts_shift = 5 + ((log2w + log2h) >> 1)
-    bd_shift = max(20 - BIT_DEPTH, 0)
-    return [[clip16(((d << ts_shift) + (1 << (bd_shift - 1))) >> bd_shift) for d in row] for row in coefficients]
 
 
 def joint_expand(residual, mode, sign):

@@ -50,6 +50,18 @@ def uniform(density, large=0.0, escape=0.0):
     return level_fn
 
 
+def luma_unit(builder, fields, levels, ts=False):
+    """Add a luma-only unit with the given levels, a map from (x, y) to AbsLevel with the coefficient's sign."""
+    width = 1 << fields["log2_width"]
+    height = 1 << fields["log2_height"]
+    abs_level = empty(width, height)
+    sign = empty(width, height)
+    for (x, y), level in levels.items():
+        abs_level[y][x] = abs(level)
+        sign[y][x] = int(level < 0)
+    builder.unit(pack_unit(**fields), {0: (abs_level, sign, ts)})
+
+
 # HELD WORDS
 # A unit may name one of its bitstream words for the parser to hold back (ad.hex bits 31:25, counted
 # from the unit's first word). The decoder then runs out of bits exactly at the step after the last
@@ -198,6 +210,13 @@ def case_sizes():
                 add_unit(builder, rng, unit_fields(log2w, log2h, cbf_y=cbf_y, cbf_cb=cbf_cb, cbf_cr=cbf_cr,
                                                    dep_quant=(k >> 1) & 1), level_fn)
             k += 1
+
+    # Levels of 2 and more straight after an initialization read the greater-than-1 and greater-than-3
+    # contexts at their table values.
+    builder.command(pack_command(CMD_INIT, 32, 0))
+    luma_unit(builder, unit_fields(3, 3, chroma=False, qp_y=30),
+              {(0, 0): 7, (1, 0): -4, (0, 1): 3, (2, 0): 2, (1, 1): -2, (0, 2): 5, (3, 0): 2, (1, 2): -3,
+               (0, 3): 2, (4, 1): 2})
     return builder, 0
 
 
@@ -207,9 +226,10 @@ def case_tools():
     builder.command(pack_command(CMD_INIT, 30, 1))
     mixed = sparse((2, 20), (1, 8), 3.0, 2.0, large=0.1)
 
-    # transform skip on every component, with and without ts_rc_off
+    # transform skip on every component, with and without ts_rc_off; a slice sends ts_rc_off only
+    # without dependent quantization and sign hiding
     for ts_rc_off in (0, 1):
-        for dep_quant, sign_hiding in ((0, 0), (1, 0), (0, 1)):
+        for dep_quant, sign_hiding in (((0, 0), (1, 0), (0, 1)) if ts_rc_off == 0 else ((0, 0),)):
             fields = unit_fields(4, 4, ts_y=1, ts_cb=1, ts_cr=1, ts_rc_off=ts_rc_off, dep_quant=dep_quant,
                                  sign_hiding=sign_hiding, qp_y=rng.randint(20, 40), qp_ts_min=rng.choice((4, 22, 30)))
             add_unit(builder, rng, fields, uniform(0.3, large=0.1), ts={0: 1, 1: 1, 2: 1})
@@ -261,6 +281,16 @@ def case_tools():
     for dep_quant in (0, 1):
         fields = unit_fields(4, 4, dep_quant=dep_quant, sign_hiding=1 - dep_quant, qp_y=4, qp_cb=4, qp_cr=4)
         add_unit(builder, rng, fields, uniform(0.3, large=0.4, escape=0.15))
+
+    # transform-skip scaling at qP 40, where the DC saturates, and at qP 5
+    luma_unit(builder, unit_fields(2, 2, chroma=False, ts_y=1, qp_y=40, qp_ts_min=4), {(0, 0): 600}, ts=True)
+    luma_unit(builder, unit_fields(4, 4, chroma=False, ts_y=1, qp_y=5, qp_ts_min=4),
+              {(0, 0): 2, (1, 0): -2, (0, 1): 2, (5, 3): -2, (12, 15): 2}, ts=True)
+
+    # TransCoeffLevel -32768 in each residual syntax: plain, a hidden sign by odd parity, transform skip
+    luma_unit(builder, unit_fields(2, 2, chroma=False), {(0, 0): -32768})
+    luma_unit(builder, unit_fields(3, 3, chroma=False, sign_hiding=1), {(0, 0): -32768, (2, 1): 1, (3, 2): 2})
+    luma_unit(builder, unit_fields(2, 2, chroma=False, ts_y=1, qp_ts_min=4), {(0, 0): -32768, (1, 1): 3}, ts=True)
 
     # Two odd levels far from the DC take QState to 3, and the zeros below keep it there, so the
     # sig_coeff_flag contexts of QState 3 adapt over many bins of an empty low-frequency region.
@@ -351,6 +381,12 @@ def case_malformed():
         builder.command(pack_command(code))
     builder.command(pack_command(CMD_INIT, 40, 3))   # reserved initialization type
     good()
+
+    # Decode errors close the case: TransCoeffLevel 2 * 17000 with dependent quantization, and +32768
+    # without. A unit with a decode error takes a sequence number but sends no word, so a later unit
+    # would leave with a gap in the numbering.
+    luma_unit(builder, unit_fields(3, 3, chroma=False, dep_quant=1), {(0, 0): 17000, (1, 0): 1})
+    luma_unit(builder, unit_fields(2, 2, chroma=False), {(0, 0): 32768})
     return builder, 1
 
 
@@ -524,6 +560,32 @@ def case_quiet_start():
     return builder, 0
 
 
+def case_ts_chroma():
+    """Units whose Cb block alone is transform-skipped, between a transformed luma and Cr block."""
+    rng = random.Random(113)
+    builder = StreamBuilder(113)
+    builder.command(pack_command(CMD_INIT, 32, 0))
+    level_fn = sparse((4, 16), (2, 6), 2.0, 1.5, large=0.05)
+    for log2w, log2h in ((3, 3), (4, 4), (5, 5)) * 3 + ((6, 6), (6, 5), (5, 6)):
+        fields = unit_fields(log2w, log2h, ts_cb=1, qp_y=rng.randint(28, 36), qp_cb=rng.randint(28, 37),
+                             qp_cr=rng.randint(28, 37))
+        add_unit(builder, rng, fields, level_fn, ts={1: 1})
+    return builder, 0
+
+
+def case_ts_rate():
+    """64x64 units with both chroma blocks transform-skipped, at the workload's density."""
+    rng = random.Random(114)
+    builder = StreamBuilder(114)
+    builder.command(pack_command(CMD_INIT, 32, 2))
+    level_fn = sparse((24, 40), (1, 6), 3.0, 1.5)
+    for _ in range(8):
+        fields = unit_fields(6, 6, dep_quant=1, ts_cb=1, ts_cr=1, qp_y=rng.randint(30, 36),
+                             qp_cb=rng.randint(31, 37), qp_cr=rng.randint(31, 37))
+        add_unit(builder, rng, fields, level_fn, ts={1: 1, 2: 1})
+    return builder, 0
+
+
 CASES = {
     "workload": case_workload,
     "sizes": case_sizes,
@@ -537,6 +599,8 @@ CASES = {
     "inferred_dc": case_inferred_dc,
     "inferred_ts_last": case_inferred_ts_last,
     "quiet_start": case_quiet_start,
+    "ts_chroma": case_ts_chroma,
+    "ts_rate": case_ts_rate,
 }
 
 # The testbench compares BUBBLE_COUNT after these cases with their bubbles.hex.
@@ -565,8 +629,7 @@ def port_word(info, samples):
 def case_bubbles(run):
     total = BubbleCount()
     for unit in run.units:
-        if not unit.output.error:
-            total.add(unit.output.bubbles)
+        total.add(unit.output.bubbles)
     return total
 
 

@@ -149,7 +149,7 @@ def run_stream(builder, check=True, block=None):
         offset_in = decoder.offset
         output = block.unit(word, bits, start, range_in, offset_in)
         first_word = start // WORD_BITS
-        if output.error:
+        if output.error and output.error != "decode":
             count = 3
         else:
             end = start + output.bitpos

@@ -1,4 +1,4 @@
-from model.dequant import dequantize, joint_expand, scaling_qp, ts_residual
+from model.dequant import dequantize, joint_expand, scaling_qp
 
 
 def one(level, log2w, log2h, qp, ts=False, dep_quant=False):
@@ -20,8 +20,19 @@ def test_rectangular_and_dependent_quantization():
     assert one(2, 4, 3, 30) == 114
     # dependent quantization: qP + 1 = 31, ls = (16 * 45) << 5 = 23040, bdShift = 9, 45 per level
     assert one(3, 3, 3, 30, dep_quant=True) == 135
-    # transform skip has no rectangular factor: 16x8 at QP 30 gives (16 * 40) << 5, bdShift 8, 80 per level
-    assert one(1, 4, 3, 30, ts=True) == 80
+
+
+def test_transform_skip_scaling():
+    # rectNonTsFlag 0 and bdShift 10 at every size: 16x8 at QP 30 gives ((16 * 40) << 5 + 512) >> 10 = 20
+    assert one(1, 4, 3, 30, ts=True) == 20
+    assert one(1, 2, 2, 30, ts=True) == 20
+    # no dependent-quantization term, so qP stays 30 and bdShift 10
+    assert one(3, 3, 3, 30, ts=True, dep_quant=True) == 60
+    # 4x4 at QP 40: 600 * (1024 << 6) >> 10 = 38400, clipped once
+    assert one(600, 2, 2, 40, ts=True) == 32767
+    assert one(-600, 2, 2, 40, ts=True) == -32768
+    # 16x16 at QP 5: (2 * 1152 + 512) >> 10 = 2
+    assert one(2, 4, 4, 5, ts=True) == 2
 
 
 def test_rounding_and_clipping():
@@ -34,10 +45,7 @@ def test_rounding_and_clipping():
     assert scaling_qp(10, False, 22) == 10
 
 
-def test_transform_skip_residual_and_joint_expansion():
-    # 4x4: tsShift = 7, (5 << 7 + 512) >> 10 = 1
-    assert ts_residual([[5, -5, 8, 1000]], 2, 2) == [[1, -1, 1, 125]]
-    assert ts_residual([[32767]], 5, 5) == [[32767]]
+def test_joint_expansion():
     assert joint_expand([[-7, 6, -32768]], 1, 0) == [[-4, 3, -16384]]
     assert joint_expand([[-7, 6, -32768]], 2, 1) == [[7, -6, 32767]]
     assert joint_expand([[-7, 6]], 3, 1) == [[3, -3]]

@@ -1,7 +1,7 @@
 import random
 
 from model.block import CMD_INIT, info_fields, pack_command, pack_unit, unpack_unit
-from model.gen_cases import build_case
+from model.gen_cases import build_case, luma_unit
 from model.levels import sparse_levels, unit_targets
 from model.stream import StreamBuilder, run_stream
 
@@ -58,7 +58,7 @@ def test_transform_skip_block_bypasses_the_transform():
 def test_malformed_units():
     _, run, flags = build_case("malformed")
     assert flags == 1
-    bad = [u for u in run.units if u.output.error]
+    bad = [u for u in run.units if u.output.error and u.output.error != "decode"]
     assert len(bad) == 7
     for u in bad:
         assert u.output.flags == 0x80 and u.output.bitpos == 0
@@ -66,7 +66,14 @@ def test_malformed_units():
     good = [u for u in run.units if not u.output.error]
     sequences = [info_fields(u.output.rec_words[0][0])["sequence"] for u in good]
     assert sequences == [k % 8 for k in range(len(good))]
-    assert run.error_bits == 3
+    assert run.error_bits == 7
+
+
+def test_decode_errors_close_the_malformed_case():
+    _, run, _ = build_case("malformed")
+    assert [u.output.error for u in run.units[-2:]] == ["decode", "decode"]
+    assert [u.output.flags for u in run.units[-2:]] == [0x8A, 0x8F]
+    assert sum(u.output.error == "decode" for u in run.units) == 2
 
 
 def test_isp_group():
@@ -74,3 +81,56 @@ def test_isp_group():
     parts = [unpack_unit(u.word) for u in run.units]
     assert [p["group_end"] for p in parts] == [0, 0, 0, 1, 1]
     assert not any(u.output.error for u in run.units)
+
+
+# UNITS WITH GIVEN LEVELS
+
+def given(fields, levels, ts=False):
+    builder = StreamBuilder(5)
+    builder.command(pack_command(CMD_INIT, 32, 0))
+    luma_unit(builder, dict(dict(luma=1, cbf_y=1, group_end=1, qp_y=32, qp_ts_min=4), **fields), levels, ts)
+    return run_stream(builder).units[0].output
+
+
+def test_transform_skip_residual_is_the_dequantized_coefficient():
+    out = given(dict(log2_width=2, log2_height=2, ts_y=1, qp_y=40), {(0, 0): 600}, ts=True)
+    assert out.flags & 0x10 and not out.coef_words
+    assert out.rec_words[0][1][0] == 32767
+    out = given(dict(log2_width=4, log2_height=4, ts_y=1, qp_y=5), {(0, 0): 2, (3, 0): -2}, ts=True)
+    assert out.rec_words[0][1][:4] == [2, 0, 0, -2]
+
+
+def test_level_range_in_every_residual_syntax():
+    plain = dict(log2_width=2, log2_height=2)
+    assert not given(plain, {(0, 0): -32768}).error
+    assert given(plain, {(0, 0): 32768}).error == "decode"
+
+    # the hidden sign follows the parity of the subblock's sum
+    hiding = dict(log2_width=3, log2_height=3, sign_hiding=1)
+    assert not given(hiding, {(0, 0): -32768, (2, 1): 1, (3, 2): 2}).error
+    assert given(hiding, {(0, 0): 32768, (2, 1): 2, (3, 2): 2}).error == "decode"
+
+    # 2 * AbsLevel - (QState > 1): an odd level at scan position 1 takes QState to 2 at the DC
+    dependent = dict(log2_width=3, log2_height=3, dep_quant=1)
+    assert not given(dependent, {(0, 0): 16384, (0, 1): 1}).error
+    assert given(dependent, {(0, 0): 16385, (0, 1): 1}).error == "decode"
+    assert given(dependent, {(0, 0): 16384}).error == "decode"
+
+    skipped = dict(log2_width=2, log2_height=2, ts_y=1)
+    assert not given(skipped, {(0, 0): -32768}, ts=True).error
+    assert given(skipped, {(0, 0): 32768}, ts=True).error == "decode"
+
+
+def test_decode_error_unit_sends_nothing_and_takes_a_sequence_number():
+    rng = random.Random(4)
+    builder = StreamBuilder(4)
+    builder.command(pack_command(CMD_INIT, 32, 0))
+    fields = dict(log2_width=3, log2_height=3, luma=1, cbf_y=1, group_end=1, qp_y=32)
+    for levels in ({(0, 0): 3}, {(0, 0): 17000, (1, 0): 1}, {(0, 0): 3}):
+        luma_unit(builder, dict(fields, dep_quant=1), levels)
+    word = pack_unit(**fields)
+    builder.unit(word, unit_targets(rng, unpack_unit(word), level_fn))
+    units = [u.output for u in run_stream(builder).units]
+    assert units[1].error == "decode" and units[1].flags == 0x8A and units[1].bitpos > 0
+    assert not units[1].coef_words and not units[1].rec_words
+    assert [info_fields(units[k].rec_words[0][0])["sequence"] for k in (0, 2, 3)] == [0, 2, 3]
