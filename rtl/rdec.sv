@@ -229,7 +229,6 @@ module rdec #(
   logic         unit_push;
   logic [23:0]  unit_record;
   logic         unit_space;
-  logic         res_taken;
   logic [1:0]   half_full;
   logic         coef_stall;
 
@@ -257,7 +256,6 @@ module rdec #(
     .unit_push      (unit_push),
     .unit_record    (unit_record),
     .unit_space     (unit_space),
-    .res_taken      (res_taken),
     .half_full      (half_full),
     .coef_stall     (coef_stall)
   );
@@ -287,7 +285,6 @@ module rdec #(
     .unit_push        (unit_push),
     .unit_record      (unit_record),
     .unit_space       (unit_space),
-    .res_taken        (res_taken),
     .out_valid        (ret_valid),
     .out_ready        (ret_ready),
     .out_data         (ret_data),

@@ -27,7 +27,6 @@ module rdec_coef_buffer (
   output logic         unit_push,
   output logic [23:0]  unit_record,
   input  logic         unit_space,
-  input  logic         res_taken,
 
   output logic [1:0]   half_full,
   output logic         coef_stall
@@ -77,11 +76,16 @@ module rdec_coef_buffer (
   logic [6:0] end_blocks [3];
   logic [1:0] end_block_count;
   logic       end_later_ts;
+  logic       end_cb_behind;
 
   assign end_luma = in_unit[6] & ~in_unit[18];
   assign end_chroma = in_unit[7] & ~in_unit[18];
   assign end_joint = in_unit[11];
   assign end_joint_comp = (in_unit[13:12] == 2'd3) ? 2'd2 : 2'd1;
+
+  // A transform-skipped Cb between a transformed luma and Cr block is listed after Cr, because its
+  // bypass words wait for luma's residuals and a transform may hold those until it has Cr's last word.
+  assign end_cb_behind = end_luma & ~in_unit[8] & in_unit[9] & ~in_unit[10];
 
   always_comb begin
     end_blocks[0] = '0;
@@ -95,6 +99,10 @@ module rdec_coef_buffer (
     if (end_chroma && end_joint) begin
       end_blocks[end_block_count] = {1'b0, 1'b1, ~end_luma, write_units, end_joint_comp};
       end_block_count = end_block_count + 2'd1;
+    end else if (end_chroma && end_cb_behind) begin
+      end_blocks[end_block_count] = {1'b0, 1'b1, 1'b0, write_units, 2'd2};
+      end_blocks[end_block_count + 2'd1] = {1'b0, 1'b0, 1'b0, write_units, 2'd1};
+      end_block_count = end_block_count + 2'd2;
     end else if (end_chroma) begin
       end_blocks[end_block_count] = {1'b0, 1'b0, ~end_luma, write_units, 2'd1};
       end_blocks[end_block_count + 2'd1] = {1'b0, 1'b1, 1'b0, write_units, 2'd2};
@@ -165,6 +173,8 @@ module rdec_coef_buffer (
   logic [3:0]  lookup_ys_last;
   logic        lookup_ts;
   logic        lookup_half_last;
+  logic        lookup_pair;
+  logic        lookup_pair_last;
 
   assign lookup_entry = block_list[lookup_half][lookup_block];
   assign lookup_unit = unit_table[lookup_half][lookup_entry[3:2]];
@@ -176,6 +186,12 @@ module rdec_coef_buffer (
   assign lookup_ys_last = 4'((5'd1 << (lookup_log2h - 3'd2)) - 5'd1);
   assign lookup_ts = lookup_unit[5'd8 + 5'(lookup_comp)];
   assign lookup_half_last = ({1'b0, lookup_block} + 4'd1) >= block_count[lookup_half];
+
+  // Cr and the transform-skipped Cb listed behind it
+  assign lookup_pair = (lookup_comp != 2'd0) & lookup_unit[6] & ~lookup_unit[11] & ~lookup_unit[8] & lookup_unit[9]
+                     & ~lookup_unit[10];
+  assign lookup_pair_last = (lookup_comp == 2'd2) ? (({1'b0, lookup_block} + 4'd2) >= block_count[lookup_half])
+                                                  : lookup_half_last;
 
   always_comb begin
     case (lookup_comp)
@@ -213,6 +229,9 @@ module rdec_coef_buffer (
   logic       block_unit_last;
   logic       block_half_last;
   logic [1:0] block_unit;
+  logic       block_pair;
+  logic       block_turn;       // at its end, go on with the other block of the pair
+  logic       block_skip;       // at its end, pass over the finished Cb
 
   logic       row_end;
   logic       block_end;
@@ -234,7 +253,6 @@ module rdec_coef_buffer (
   logic [3:0] commit_up;
   logic       took;
   logic       last_launch_ts;
-  logic [9:0] outstanding;
   logic       drained;
   logic       launch_wait;
   logic       launch;
@@ -258,7 +276,6 @@ module rdec_coef_buffer (
   assign serial_past_commit = position_serial == commit_up;
   assign drained = took ? serial_past_commit : serial_at_commit;
   assign launch_wait = ((block_ts != last_launch_ts) & ~drained)
-                     | (block_ts & (outstanding != 10'd0))
                      | (unit_start & ~unit_space);
   assign launch = position_valid & ~position_reload & ~launch_wait & ~rewind;
 
@@ -289,9 +306,21 @@ module rdec_coef_buffer (
 
   logic       load_block;
   logic       next_half_ready;
+  logic       reload_other_done;
+  logic       reload_start;
+  logic       load_other_done;
+  logic       load_other_fresh;
 
   assign next_half_ready = readable[~position_half] & (block_count[~position_half] != 4'd0);
   assign load_block = position_reload | idle_start | (launch & block_end & (~block_half_last | next_half_ready));
+
+  // Order of a Cr and Cb pair
+  // The pair is walked in list order until one of its words is refused. A rewind then resumes the
+  // other block while it still has words, and each block's end goes on at the other's resume position.
+  // This serves a transform that holds luma's residuals until Cr's last word as well as one that holds
+  // Cr's behind Cb's bypass words. Only the block that ends second may end the half.
+  assign load_other_done = position_reload ? reload_other_done : (lookup_comp == 2'd1);
+  assign load_other_fresh = ~position_reload & (lookup_comp == 2'd2);
 
   always_ff @(posedge clk) begin
     if (load_block) begin
@@ -307,8 +336,11 @@ module rdec_coef_buffer (
       block_sequence <= lookup_unit[21:19];
       block_unit_first <= lookup_entry[4];
       block_unit_last <= lookup_ts ? lookup_entry[5] : lookup_entry[6];
-      block_half_last <= lookup_half_last;
+      block_half_last <= lookup_pair ? (lookup_pair_last & load_other_done) : lookup_half_last;
       block_unit <= lookup_entry[3:2];
+      block_pair <= lookup_pair;
+      block_turn <= lookup_pair & ~load_other_done & ~load_other_fresh;
+      block_skip <= lookup_pair & (lookup_comp == 2'd2) & load_other_done & ~lookup_pair_last;
     end
   end
 
@@ -320,6 +352,16 @@ module rdec_coef_buffer (
   logic [7:0] rewind_address;
   logic       rewind_outside;
   logic [3:0] rewind_ordinal;
+  logic       rewind_turn;
+
+  // Resume position of each pair block, from the commit stage
+  logic [1:0] pair_done;        // Cr, Cb
+  logic [2:0] pair_xs [2];
+  logic [2:0] pair_ys [2];
+  logic [5:0] pair_offset [2];
+  logic       turn_cr;
+
+  assign turn_cr = block_comp != 2'd2;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -329,6 +371,8 @@ module rdec_coef_buffer (
       position_serial <= 4'd0;
       position_ordinal <= 4'd0;
       release_half <= 2'b00;
+      reload_other_done <= 1'b1;
+      reload_start <= 1'b0;
     end else begin
       release_half <= 2'b00;
       if (rewind) begin
@@ -342,8 +386,13 @@ module rdec_coef_buffer (
         position_outside <= rewind_outside;
         position_ordinal <= rewind_ordinal;
         position_serial <= commit_next;
+        reload_other_done <= ~rewind_turn;
+        reload_start <= 1'b0;
       end else if (position_reload) begin
         position_reload <= 1'b0;
+        if (reload_start) begin
+          position_address <= lookup_base;
+        end
       end else if (idle_empty) begin
         release_half[position_half] <= 1'b1;
         position_half <= ~position_half;
@@ -362,6 +411,23 @@ module rdec_coef_buffer (
           position_ys <= next_ys;
           position_address <= block_base | (8'(next_ys[2:0]) << block_shift) | 8'(next_xs[2:0]);
           position_outside <= next_xs[3] | next_ys[3];
+        end else if (block_turn) begin
+          position_reload <= 1'b1;
+          position_block <= turn_cr ? position_block - 3'd1 : position_block + 3'd1;
+          position_xs <= {1'b0, pair_xs[turn_cr]};
+          position_ys <= {1'b0, pair_ys[turn_cr]};
+          position_address <= {1'b1, turn_cr, pair_offset[turn_cr]};
+          position_outside <= 1'b0;
+          reload_other_done <= 1'b1;
+          reload_start <= 1'b0;
+        end else if (block_skip) begin
+          position_reload <= 1'b1;
+          position_block <= position_block + 3'd2;
+          position_xs <= 4'd0;
+          position_ys <= 4'd0;
+          position_outside <= 1'b0;
+          reload_other_done <= 1'b1;
+          reload_start <= 1'b1;
         end else begin
           position_xs <= 4'd0;
           position_ys <= 4'd0;
@@ -408,7 +474,7 @@ module rdec_coef_buffer (
   logic        launch_ts;
   logic [23:0] launch_info;
   logic [3:0]  launch_serial;
-  logic [25:0] launch_position; // ordinal, half_last, outside, address, ys, xs, block, half
+  logic [29:0] launch_position; // pair, Cr, block_end, row_end, ordinal, half_last, outside, address, ys, xs, block, half
   logic        launch_clk;
 
   always_ff @(posedge clk) begin
@@ -434,7 +500,8 @@ module rdec_coef_buffer (
     launch_serial <= position_serial;
     launch_info <= {block_sequence, block_joint, 1'b0, block_end & block_unit_last, block_end, word_first,
                     block_log2h, block_log2w, position_ys, position_xs, block_comp};
-    launch_position <= {position_ordinal, block_end & block_half_last, position_outside,
+    launch_position <= {block_pair, block_comp == 2'd2, block_end, row_end,
+                        position_ordinal, block_end & block_half_last, position_outside,
                         position_address, position_ys, position_xs, position_block, position_half};
   end
 
@@ -470,7 +537,7 @@ module rdec_coef_buffer (
   logic        macro_ts;
   logic [23:0] macro_info;
   logic [3:0]  macro_serial;
-  logic [25:0] macro_position;
+  logic [29:0] macro_position;
   logic        macro_clk;
 
   always_ff @(posedge clk) begin
@@ -503,7 +570,7 @@ module rdec_coef_buffer (
   logic         slice_ts;
   logic [23:0]  slice_info;
   logic [3:0]   slice_serial;
-  logic [25:0]  slice_position;
+  logic [29:0]  slice_position;
   logic         slice_clk;
 
   always_ff @(posedge clk) begin
@@ -578,7 +645,7 @@ module rdec_coef_buffer (
   logic        ts_ready_q;
   logic        expected_q;
   logic        expected_ts_q;
-  logic [25:0] expected_position;
+  logic [29:0] expected_position;
 
   always_ff @(posedge clk) begin
     ready_q <= xfm_coef_ready;
@@ -601,37 +668,64 @@ module rdec_coef_buffer (
   assign commit_next = took ? commit_up : commit_serial;
   assign commit_release = took & expected_position[21];
   assign commit_half = expected_position[0];
-  assign coef_stall = port_valid_q & ~ready_q;
+
+  // The stall is taken from the port itself into a register with reset, since the copies above
+  // have none and would carry a stall from before a one-cycle reset into the cleared counter.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      coef_stall <= 1'b0;
+    end else begin
+      coef_stall <= xfm_coef_valid & ~xfm_coef_ready;
+    end
+  end
+
+  // A refused pair word moves the walk to the other block while that one still has words
+  logic expected_cr;
+  logic other_cr;
+
+  assign expected_cr = expected_position[28];
+  assign other_cr = ~expected_cr;
+  assign rewind_turn = expected_position[29] & ~pair_done[other_cr];
 
   assign rewind_half = expected_position[0];
-  assign rewind_block = expected_position[3:1];
-  assign rewind_xs = expected_position[7:4];
-  assign rewind_ys = expected_position[11:8];
-  assign rewind_address = expected_position[19:12];
-  assign rewind_outside = expected_position[20];
+  assign rewind_block = !rewind_turn ? expected_position[3:1]
+                      : expected_cr ? expected_position[3:1] + 3'd1 : expected_position[3:1] - 3'd1;
+  assign rewind_xs = rewind_turn ? {1'b0, pair_xs[other_cr]} : expected_position[7:4];
+  assign rewind_ys = rewind_turn ? {1'b0, pair_ys[other_cr]} : expected_position[11:8];
+  assign rewind_address = rewind_turn ? {1'b1, other_cr, pair_offset[other_cr]} : expected_position[19:12];
+  assign rewind_outside = ~rewind_turn & expected_position[20];
   assign rewind_ordinal = expected_position[25:22];
 
-  // Both neighbours of the count come from the register, because res_taken arrives late from the
-  // FIFO's ready chain.
-  logic       sent_to_transform;
-  logic [9:0] outstanding_up;
-  logic [9:0] outstanding_down;
+  // Pair progress
+  // A chroma block is stored row after row, so the word after a taken one is at the next address.
+  // Both entries go back to the blocks' first words once the pair's last word is taken.
+  logic expected_block_end;
+  logic expected_row_end;
 
-  assign sent_to_transform = took & ~expected_ts_q;
-  assign outstanding_up = outstanding + 10'd1;
-  assign outstanding_down = outstanding - 10'd1;
+  assign expected_block_end = expected_position[27];
+  assign expected_row_end = expected_position[26];
+
+  always_ff @(posedge clk) begin
+    if (rst || (took && expected_position[29] && expected_block_end && pair_done[other_cr])) begin
+      pair_done <= 2'b00;
+      for (int b = 0; b < 2; b++) begin
+        pair_xs[b] <= 3'd0;
+        pair_ys[b] <= 3'd0;
+        pair_offset[b] <= 6'd0;
+      end
+    end else if (took && expected_position[29]) begin
+      pair_done[expected_cr] <= expected_block_end;
+      pair_xs[expected_cr] <= expected_row_end ? 3'd0 : expected_position[6:4] + 3'd1;
+      pair_ys[expected_cr] <= expected_row_end ? expected_position[10:8] + 3'd1 : expected_position[10:8];
+      pair_offset[expected_cr] <= expected_position[17:12] + 6'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       commit_serial <= 4'd0;
-      outstanding <= 10'd0;
     end else begin
       commit_serial <= commit_next;
-      if (sent_to_transform && !res_taken) begin
-        outstanding <= outstanding_up;
-      end else if (res_taken && !sent_to_transform) begin
-        outstanding <= outstanding_down;
-      end
     end
   end
 

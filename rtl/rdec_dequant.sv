@@ -60,7 +60,10 @@ module rdec_dequant #(
   logic [6:0] level_scale;
   logic [4:0] shift_code;
 
-  assign qp_effective = dq_qp + 7'(dq_dep_quant);
+  logic       dependent;
+
+  assign dependent = dq_dep_quant & ~dq_ts;
+  assign qp_effective = dq_qp + 7'(dependent);
 
   always_comb begin
     qp_div6 = 4'd0;
@@ -74,8 +77,7 @@ module rdec_dequant #(
   assign qp_mod6 = 3'(qp_effective - 7'(6 * qp_div6));
   assign size_sum = {1'b0, dq_log2w} + {1'b0, dq_log2h};
   assign rect_non_ts = ~dq_ts & size_sum[0];
-  // Transform-skip blocks use the same shift with rectNonTsFlag 0, and the residual return scales them
-  assign bd_shift = 4'd5 + 4'(rect_non_ts) + 4'(size_sum[3:1]) + 4'(dq_dep_quant);
+  assign bd_shift = dq_ts ? 4'd10 : 4'd5 + 4'(rect_non_ts) + 4'(size_sum[3:1]) + 4'(dependent);
 
   always_comb begin
     case ({rect_non_ts, qp_mod6})

@@ -33,6 +33,7 @@ module rdec_level_assembly (
   input  logic         transform_skip,
   input  logic [23:0]  unit_record,
   output logic         beat_free,
+  output logic         overflow,            // a TransCoeffLevel of the subblock is outside 16 bits
 
   // DEQUANTIZATION CHANNEL
   output logic         dq_valid,
@@ -82,8 +83,9 @@ module rdec_level_assembly (
 
   // TRANSCOEFFLEVEL
   logic        parity;
-  logic [15:0] magnitude [16];
+  logic [16:0] magnitude [16];
   logic [15:0] coefficient [16];
+  logic [15:0] outside;
 
   always_comb begin
     parity = 1'b0;
@@ -96,14 +98,17 @@ module rdec_level_assembly (
     for (int k = 0; k < 16; k++) begin
       logic negative;
       if (dependent) begin
-        magnitude[k] = {level[k][14:0], 1'b0} - {15'd0, (state[k][1] && (level[k] != 16'd0))};
+        magnitude[k] = {level[k], 1'b0} - {16'd0, (state[k][1] && (level[k] != 16'd0))};
       end else begin
-        magnitude[k] = level[k];
+        magnitude[k] = {1'b0, level[k]};
       end
       negative = sign[k] ^ (hidden && parity && (hidden_position == k[3:0]));
-      coefficient[k] = negative ? -magnitude[k] : magnitude[k];
+      coefficient[k] = negative ? -magnitude[k][15:0] : magnitude[k][15:0];
+      outside[k] = negative ? (magnitude[k] > 17'd32768) : (magnitude[k] > 17'd32767);
     end
   end
+
+  assign overflow = |outside;
 
   // OUTPUT REGISTER
   assign beat_free = !dq_valid || dq_ready;

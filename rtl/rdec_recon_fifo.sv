@@ -107,7 +107,16 @@ module rdec_recon_fifo (
   end
 
   assign accepted = (offered_q != OFFER_NONE) & (~spare_valid_q | ready_q | ~out_valid_q);
-  assign rec_stall = out_valid_q & ~ready_q;
+
+  // The stall is taken from the port itself into a register with reset, since the copies above
+  // have none and would carry a stall from before a one-cycle reset into the cleared counter.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rec_stall <= 1'b0;
+    end else begin
+      rec_stall <= rec_valid & ~rec_ready;
+    end
+  end
 
   // STORE POINTERS
   logic [18:0] tail;

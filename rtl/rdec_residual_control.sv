@@ -237,6 +237,7 @@ module rdec_residual_control (
   logic        mts_dc_only;
   logic        mts_zero_out;
   logic        error;
+  logic        level_overflow;
   logic [4:0]  last_x;
   logic [4:0]  last_y;
   logic [15:0] item_mask;
@@ -809,7 +810,7 @@ module rdec_residual_control (
       else if ({1'b0, remainder} < zero_position) item_value_wide = {1'b0, remainder} + 19'd1;
       else item_value_wide = {1'b0, remainder};
     end
-    item_overflow = (item_value_wide > 19'd32767);
+    item_overflow = (item_value_wide > 19'd32768);
     item_value = item_value_wide[15:0];
   end
 
@@ -1790,7 +1791,7 @@ module rdec_residual_control (
       mts_zero_out <= 1'b1;
       error <= 1'b0;
     end else begin
-      if (value_valid && item_overflow) error <= 1'b1;
+      if ((value_valid && item_overflow) || (go && (s.step == SB_END) && s.coded && level_overflow)) error <= 1'b1;
     end
     if (!rst && !(unit_start && (s.step == IDLE)) && go) begin
       if (skip_write[decided]) skip_flags[s.block] <= bin;
@@ -1966,6 +1967,7 @@ module rdec_residual_control (
     .transform_skip  (skip_flags[s.block]),
     .unit_record     (record),
     .beat_free       (beat_free),
+    .overflow        (level_overflow),
     .dq_valid        (dq_valid),
     .dq_ready        (dq_ready),
     .dq_unit_end     (dq_unit_end),

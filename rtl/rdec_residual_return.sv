@@ -1,4 +1,4 @@
-// Residual return in unit order, with transform-skip scaling and joint Cb-Cr expansion.
+// Residual return in unit order, with joint Cb-Cr expansion.
 module rdec_residual_return (
   input  logic         clk,
   input  logic         rst,
@@ -17,7 +17,6 @@ module rdec_residual_return (
   input  logic         unit_push,
   input  logic [23:0]  unit_record,
   output logic         unit_space,
-  output logic         res_taken,
 
   output logic         out_valid,
   input  logic         out_ready,
@@ -158,8 +157,6 @@ module rdec_residual_return (
   logic        walk_ts;
   logic        walk_block_last;
   logic        walk_later_ts;     // every later block of the unit is transform-skipped
-  logic [2:0]  walk_ts_half;
-  logic [2:0]  walk_ts_round;
 
   logic        row_end;
   logic        block_end;
@@ -212,21 +209,6 @@ module rdec_residual_return (
   assign next_log2w = (next_comp == 2'd0) ? next_record[2:0] : next_record[2:0] - 3'd1;
   assign next_log2h = (next_comp == 2'd0) ? next_record[5:3] : next_record[5:3] - 3'd1;
 
-  // Transform-skip shift and rounding of the next block
-  logic [2:0] next_ts_half;
-  logic [2:0] next_ts_round;
-
-  assign next_ts_half = 3'((4'(next_log2w) + 4'(next_log2h)) >> 1);
-
-  always_comb begin
-    case (next_ts_half)
-      3'd2:    next_ts_round = 3'd4;
-      3'd3:    next_ts_round = 3'd2;
-      3'd4:    next_ts_round = 3'd1;
-      default: next_ts_round = 3'd0;
-    endcase
-  end
-
   // STAGE CONTROL
   logic advance;
   logic stage_valid;
@@ -238,7 +220,6 @@ module rdec_residual_return (
   assign take = advance & walk_valid & source_valid;
   assign ts_ready = advance & walk_valid & walk_ts;
   assign res_consume = take & ~walk_ts;
-  assign res_taken = res_consume;
 
   logic load_walk;
 
@@ -266,47 +247,9 @@ module rdec_residual_return (
       walk_ts <= next_record[5'd8 + 5'(next_comp)];
       walk_block_last <= (next_comp == 2'd0) ? ~next_record[7] : (next_record[11] | (next_comp == 2'd2));
       walk_later_ts <= next_later_ts;
-      walk_ts_half <= next_ts_half;
-      walk_ts_round <= next_ts_round;
     end else if (take) begin
       walk_xs <= row_end ? 4'd0 : walk_xs + 4'd1;
       walk_ys <= row_end ? walk_ys + 4'd1 : walk_ys;
-    end
-  end
-
-  // TRANSFORM-SKIP SCALING
-  // A bypass word is scaled on its way from the coefficient buffer, which leaves the output stage
-  // only the joint Cb-Cr expansion. tsShift is 5 + half the size sum (2 to 6), and
-  // ((d << tsShift) + 512) >> 10 is a rounded right shift by 3 to 1, no shift or a left shift by 1.
-  // The shift and the rounding constant are decoded when the block is loaded.
-  logic [255:0] ts_scaled;
-
-  for (genvar k = 0; k < 16; k++) begin : ts_sample
-    logic signed [15:0] coefficient;
-    logic signed [16:0] rounded;
-    logic signed [16:0] residual;
-
-    assign coefficient = ts_data[16 * k +: 16];
-    assign rounded = 17'(coefficient) + 17'(walk_ts_round);
-
-    always_comb begin
-      case (walk_ts_half)
-        3'd2:    residual = rounded >>> 3;
-        3'd3:    residual = rounded >>> 2;
-        3'd4:    residual = rounded >>> 1;
-        3'd5:    residual = rounded;
-        default: residual = rounded <<< 1;
-      endcase
-    end
-
-    always_comb begin
-      if (residual > 17'sd32767) begin
-        ts_scaled[16 * k +: 16] = 16'sh7FFF;
-      end else if (residual < -17'sd32768) begin
-        ts_scaled[16 * k +: 16] = -16'sh8000;
-      end else begin
-        ts_scaled[16 * k +: 16] = residual[15:0];
-      end
     end
   end
 
@@ -328,7 +271,7 @@ module rdec_residual_return (
   );
 
   always_ff @(posedge input_clk) begin
-    input_data <= walk_ts ? ts_scaled : res_data;
+    input_data <= walk_ts ? ts_data : res_data;
     input_info <= {expected_info[23:20], walk_ts, expected_info[18:0]};
     input_joint <= walk_record[11] & (walk_comp != 2'd0);
     input_mode <= walk_record[13:12];

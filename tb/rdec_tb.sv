@@ -161,6 +161,16 @@ module rdec_tb;
   assign core_reset = !rst_n;
   assign axi_reset = !axi_aresetn;
 
+  // A one-edge pulse on rst_n closes the ports two edges later, after rst_n has risen again. The
+  // handshake rules therefore start again only once the synchronizer has passed the release.
+  logic [1:0] rst_n_seen = 2'b00;   // rst_n at the last two clk edges
+  logic rules_check;
+
+  always @(posedge clk)
+    rst_n_seen <= {rst_n_seen[0], rst_n};
+
+  assign rules_check = core_check && rst_n_seen == 2'b11;
+
   // BENCH MODELS
   rdec_tb_parser parser (
     .clk            (clk),
@@ -247,7 +257,7 @@ module rdec_tb;
   // HANDSHAKE RULES
   rdec_tb_channel #(.WIDTH(46), .NAME("prs_ret")) ret_rules (
     .clk     (clk),
-    .check   (core_check),
+    .check   (rules_check),
     .sample  (1'b1),
     .valid   (prs_ret_valid),
     .ready   (prs_ret_ready),
@@ -256,7 +266,7 @@ module rdec_tb;
 
   rdec_tb_channel #(.WIDTH(280), .NAME("xfm_coef")) coef_rules (
     .clk     (clk),
-    .check   (core_check),
+    .check   (rules_check),
     .sample  (1'b1),
     .valid   (xfm_coef_valid),
     .ready   (xfm_coef_ready),
@@ -265,7 +275,7 @@ module rdec_tb;
 
   rdec_tb_channel #(.WIDTH(280), .NAME("rec")) rec_rules (
     .clk     (clk),
-    .check   (core_check),
+    .check   (rules_check),
     .sample  (1'b1),
     .valid   (rec_valid),
     .ready   (rec_ready),
@@ -379,7 +389,7 @@ module rdec_tb;
   end
 
   // RECONSTRUCTION SINK
-  typedef enum {SINK_READY, SINK_RANDOM, SINK_FILL, SINK_HOLD_LAST} sink_mode_t;
+  typedef enum {SINK_READY, SINK_RANDOM, SINK_FILL, SINK_HOLD_LAST, SINK_CLOSED} sink_mode_t;
   sink_mode_t sink_mode = SINK_READY;
   int unsigned sink_random = 11;
   bit sink_draining = 1'b0;
@@ -409,6 +419,8 @@ module rdec_tb;
         rec_ready = sink_draining;
       SINK_HOLD_LAST:
         rec_ready = sink_release || rec_board.index + 1 < rec_board.count;
+      SINK_CLOSED:
+        rec_ready = 1'b0;
     endcase
   end
 
@@ -425,12 +437,36 @@ module rdec_tb;
     end
   end
 
+  // LAST TRANSFER ON A CORE PORT
+  longint last_transfer_cycle = 0;
+  int idle_limit = 20000;
+
+  always @(posedge clk)
+    if (core_check && ((prs_tu_valid && prs_tu_ready) || (prs_bs_valid && prs_bs_ready) || (prs_ad_valid && prs_ad_ready)
+                       || (prs_ret_valid && prs_ret_ready) || (xfm_coef_valid && xfm_coef_ready)
+                       || (xfm_res_valid && xfm_res_ready) || (rec_valid && rec_ready)))
+      last_transfer_cycle = cycle;
+
   // UNIT TIMES AT THE RECONSTRUCTION PORT
   realtime unit_end_time [$];
 
   always @(posedge clk)
     if (core_check && rec_valid && rec_ready && rec_info[18])
       unit_end_time.push_back($realtime);
+
+  // first word of each unit, for the time a unit spends at the port
+  realtime unit_start_time [$];
+  bit rec_in_unit = 1'b0;
+
+  always @(posedge clk) begin
+    if (!core_check) begin
+      rec_in_unit = 1'b0;
+    end else if (rec_valid && rec_ready) begin
+      if (!rec_in_unit)
+        unit_start_time.push_back($realtime);
+      rec_in_unit = !rec_info[18];
+    end
+  end
 
   // READ LATENCY
   // The word's slice-0 data finds its buffer read in the probe, among the reads recorded before the word appeared.
@@ -529,11 +565,18 @@ module rdec_tb;
   task automatic wait_case(int limit_cycles);
     int waited;
     waited = 0;
+    last_transfer_cycle = cycle;
     while (!case_done()) begin
       @(posedge clk);
       if (++waited > limit_cycles) begin
         fail($sformatf("unfinished after %0d cycles: %s", limit_cycles, progress()));
         return;
+      end
+      // A hung core leaves words in the bench models that a core reset does not account for, so the run ends here.
+      if (cycle - last_transfer_cycle >= longint'(idle_limit)) begin
+        fail($sformatf("hang: no core port transferred a word for %0d cycles; %s", idle_limit, progress()));
+        $display("BENCH FAIL with %0d errors", errors);
+        $finish;
       end
     end
     // a late extra word still shows on its scoreboard
@@ -611,17 +654,22 @@ module rdec_tb;
   end
 
   // EXPECTED ERROR
-  // Reserved commands and the reserved initialization type set ERROR.opcode. The cases hold no decode error,
-  // so return flag 7 marks a malformed unit.
+  // Reserved commands and the reserved initialization type set ERROR.opcode. Return flag 7 marks a malformed
+  // unit, which returns its decoder state unchanged, or a decode error, which has read bits first.
   function automatic logic [31:0] expected_error();
     logic [31:0] error;
     error = '0;
     for (int i = 0; i < parser.command_count; i++)
       if ((parser.commands[i][2:0] >= 3'd4) || ((parser.commands[i][2:0] == 3'd1) && (parser.commands[i][10:9] == 2'd3)))
         error[0] = 1'b1;
-    for (int i = 0; i < ret_board.count; i++)
-      if (ret_board.expected[i][45])
-        error[1] = 1'b1;
+    for (int i = 0; i < ret_board.count; i++) begin
+      if (ret_board.expected[i][45]) begin
+        if (ret_board.expected[i][37:0] == {20'(parser.state_bitpos(i)), parser.state_offset(i), parser.state_range(i)})
+          error[1] = 1'b1;
+        else
+          error[2] = 1'b1;
+      end
+    end
     return error;
   endfunction
 
@@ -735,6 +783,32 @@ module rdec_tb;
       fail($sformatf("unit cycles %0.2f above 384", cycles));
   endtask
 
+  // Two rates from the unit times of one case: the span from the first unit's end to the last's over
+  // the units less one, as for unit_cycles, and the mean time from a unit's first word to its last.
+  task automatic print_rate_figure(string figure);
+    int units;
+    real cycles;
+    real span;
+    real decode;
+    units = unit_end_time.size();
+    if (units < 3 || unit_start_time.size() != units) begin
+      fail($sformatf("%s: %0d units began and %0d ended at the reconstruction port", figure, unit_start_time.size(), units));
+      return;
+    end
+    cycles = (unit_end_time[units - 1] - unit_end_time[0]) / period_ns / real'(units - 1);
+    span = 0.0;
+    for (int i = 0; i < units; i++)
+      span += (unit_end_time[i] - unit_start_time[i]) / period_ns + 1.0;
+    span /= real'(units);
+    decode = 0.0;
+    for (int i = 0; i < parser.unit_count; i++)
+      decode += (parser.return_time[i] - parser.start_time[i]) / period_ns;
+    decode /= real'(parser.unit_count);
+    $display("case %s: %0.2f cycles a unit over %0d units, %0.2f from a unit's first word to its last, decode %0.1f",
+             case_name, cycles, units - 1, span, decode);
+    $display("FIGURE %s %0d", figure, int'($ceil(cycles - 0.001)));
+  endtask
+
   // RUNS
   // The measured pass ends at FIGURE workload_end_ns, which bounds the power window.
   task automatic run_workload();
@@ -743,8 +817,27 @@ module rdec_tb;
     print_unit_cycles();
     check_registers_after_case(case_units);
     $display("FIGURE workload_end_ns %0d", int'($realtime));
+    run_skip_rate(1);
+    run_skip_rate(16);
     rewrite_pass();
     print_read_latency();
+  endtask
+
+  // 64x64 units with both chroma blocks transform-skipped. The transform's queue is deepened so that
+  // it does not limit the rate at 16 cycles of latency.
+  task automatic run_skip_rate(int latency);
+    core_reset_pulse(8);
+    clear_events();
+    sink_mode = SINK_READY;
+    transform.latency = latency;
+    transform.depth = 32;
+    unit_start_time.delete();
+    unit_end_time.delete();
+    run_case("ts_rate");
+    print_rate_figure($sformatf("ts_unit_cycles_latency%0d", latency));
+    check_registers_after_case(case_units);
+    transform.latency = 8;
+    transform.depth = 16;
   endtask
 
   task automatic run_cases(string name);
@@ -805,8 +898,31 @@ module rdec_tb;
     hold_for_group = 1'b0;
     $display("transform held for the group's last return in %0d cycles", held_cycles);
     check_registers_after_case(case_units);
+    run_whole_units();
     rewrite_pass();
     print_read_latency();
+  endtask
+
+  // The transform returns a unit's residuals only after it has taken the unit's last word. In ts_chroma
+  // the Cb block between luma and Cr is transform-skipped, so neither chroma block may wait for luma's return.
+  // The case is played again through the default transform, which holds 16 words and returns them one by
+  // one, so that Cr's residuals wait for Cb's bypass words while Cr's 32x32 block is still being sent.
+  task automatic run_whole_units();
+    core_reset_pulse(8);
+    clear_events();
+    sink_mode = SINK_FILL;
+    transform.whole_units = 1'b1;
+    transform.most_queued = 0;
+    run_case("ts_chroma");
+    transform.whole_units = 1'b0;
+    $display("case ts_chroma: up to %0d words held in the transform", transform.most_queued);
+    check_registers_after_case(case_units);
+    core_reset_pulse(8);
+    clear_events();
+    transform.most_queued = 0;
+    run_case("ts_chroma");
+    $display("case ts_chroma through the 16-word transform: up to %0d words held in the transform", transform.most_queued);
+    check_registers_after_case(case_units);
   endtask
 
   task automatic run_backpressure();
@@ -963,8 +1079,64 @@ module rdec_tb;
     axi.expect_read(CONTROL, 32'h0000_0002, 32'hffff_ffff, "CONTROL after the core reset");
     axi.expect_write(CONTROL, 32'h0000_0000, 4'hf, "CONTROL");
     check_registers_after_case(case_units);
+    reset_with_stalls(1);
+    reset_with_stalls(2);
     rewrite_pass();
     print_read_latency();
+  endtask
+
+  // STALLS ACROSS A SHORT CORE RESET
+  // A word waits at the transform port and another at the reconstruction port, both with ready low, when
+  // rst_n is held low across low_edges rising edges. Nothing moves afterwards, so both counters read 0.
+  task automatic reset_with_stalls(int low_edges);
+    int waited;
+    longint release_cycle;
+
+    core_reset_pulse(8);
+    clear_events();
+    parser.offer_in_reset = 1'b0;
+    transform.offer_in_reset = 1'b0;
+    transform.stop_at_unit_end = 1'b1;
+    sink_mode = SINK_CLOSED;
+    load_case("small");
+    parser.start();
+
+    // The transform takes the first unit alone, so its residuals wait at the south port and the
+    // next unit's word at the east port.
+    waited = 0;
+    while (!(parser.done() && transform.queue.size() == 0 && xfm_coef_valid && !xfm_coef_ready && rec_valid && !rec_ready)
+           && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 20000)
+      fail($sformatf("stall case: no word waits at both ports after %0d cycles; %s", waited, progress()));
+    repeat (8) @(posedge clk);
+    $display("stall case: %0d stalled cycles at xfm_coef and %0d at rec before a core reset of %0d edges",
+             coef_stalls, rec_stalls, low_edges);
+    if (coef_stalls == 0 || rec_stalls == 0)
+      fail("stall case: the ports did not stall before the core reset");
+
+    core_reset_at(0.6);
+    coef_board.abandon();
+    rec_board.abandon();
+    ret_board.abandon();
+    repeat (low_edges - 1) @(posedge clk);
+    core_release_at(0.6);
+    release_cycle = cycle;
+    coef_stalls = 0;
+    rec_stalls = 0;
+
+    repeat (16) @(posedge clk);
+    axi.expect_read(COEF_STALL, 32'd0, 32'hffff_ffff, $sformatf("COEF_STALL after a core reset of %0d edges", low_edges));
+    axi.expect_read(REC_STALL, 32'd0, 32'hffff_ffff, $sformatf("REC_STALL after a core reset of %0d edges", low_edges));
+    if (last_transfer_cycle > release_cycle || xfm_coef_valid || rec_valid)
+      fail($sformatf("stall case: traffic after the core reset of %0d edges", low_edges));
+
+    transform.stop_at_unit_end = 1'b0;
+    transform.stopped = 1'b0;
+    parser.offer_in_reset = 1'b1;
+    transform.offer_in_reset = 1'b1;
   endtask
 
   // Register reset in mid-traffic; the core must carry on.

@@ -28,12 +28,17 @@ module rdec_tb_transform (
   int latency = 8;
   bit random_mode = 1'b0;     // random latency, stalls and gaps
   bit offer_in_reset = 1'b0;  // keep a word on the residual port while the core is in reset
+  bit whole_units = 1'b0;     // take every word, return a unit only after its last word is taken
+  bit stop_at_unit_end = 1'b0;  // take no word after the next unit's last one
+  bit stopped = 1'b0;         // take no word
   int unsigned random_state = 1;
 
   // STATE
   entry_t queue[$];
   longint cycle = 0;
   longint last_due = 0;
+  int closed = 0;             // words at the front of the queue whose unit's last word is taken
+  int most_queued = 0;
   bit dummy = 1'b0;
 
   initial begin
@@ -59,9 +64,12 @@ module rdec_tb_transform (
     if (core_reset) begin
       queue.delete();
       last_due = 0;
+      closed = 0;
     end else begin
       if (res_taken) begin
         void'(queue.pop_front());
+        if (closed > 0)
+          closed--;
       end
       if (coef_taken) begin
         entry_t word;
@@ -76,6 +84,15 @@ module rdec_tb_transform (
         word.info = xfm_coef_info;
         word.due = due;
         queue.push_back(word);
+        if (queue.size() > most_queued)
+          most_queued = queue.size();
+
+        // unit end
+        if (xfm_coef_info[18]) begin
+          closed = queue.size();
+          if (stop_at_unit_end)
+            stopped = 1'b1;
+        end
       end
     end
 
@@ -90,7 +107,7 @@ module rdec_tb_transform (
     end else if (!(xfm_res_valid && !res_taken) || dummy) begin
       dummy = 1'b0;
       xfm_res_valid = 1'b0;
-      if (queue.size() > 0 && queue[0].due <= cycle + 1 && !(random_mode && chance(25))) begin
+      if (queue.size() > 0 && queue[0].due <= cycle + 1 && (!whole_units || closed > 0) && !(random_mode && chance(25))) begin
         xfm_res_valid = 1'b1;
         xfm_res_data = queue[0].data;
         xfm_res_info = queue[0].info;
@@ -98,7 +115,7 @@ module rdec_tb_transform (
     end
 
     // coefficient side
-    xfm_coef_ready = queue.size() < depth && released && !(random_mode && chance(35));
+    xfm_coef_ready = (whole_units || queue.size() < depth) && released && !stopped && !(random_mode && chance(35));
   end
 
 endmodule

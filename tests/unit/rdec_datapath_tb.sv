@@ -57,7 +57,6 @@ module rdec_datapath_tb;
   logic         unit_push;
   logic [23:0]  unit_record;
   logic         unit_space;
-  logic         res_taken;
   logic [1:0]   half_full;
   logic         coef_stall;
 
@@ -93,14 +92,14 @@ module rdec_datapath_tb;
     .in_xs(coef_xs), .in_ys(coef_ys), .in_log2w(coef_log2w), .in_unit(coef_unit),
     .xfm_coef_valid(xfm_coef_valid), .xfm_coef_ready(xfm_coef_ready), .xfm_coef_data(xfm_coef_data),
     .xfm_coef_info(xfm_coef_info), .ts_valid(ts_valid), .ts_ready(ts_ready), .ts_data(ts_data), .ts_info(ts_info),
-    .unit_push(unit_push), .unit_record(unit_record), .unit_space(unit_space), .res_taken(res_taken),
+    .unit_push(unit_push), .unit_record(unit_record), .unit_space(unit_space),
     .half_full(half_full), .coef_stall(coef_stall));
 
   rdec_residual_return residual_return (
     .clk(clk), .rst(rst), .scan_en(1'b0),
     .xfm_res_valid(xfm_res_valid), .xfm_res_ready(xfm_res_ready), .xfm_res_data(xfm_res_data), .xfm_res_info(xfm_res_info),
     .ts_valid(ts_valid), .ts_ready(ts_ready), .ts_data(ts_data), .ts_info(ts_info),
-    .unit_push(unit_push), .unit_record(unit_record), .unit_space(unit_space), .res_taken(res_taken),
+    .unit_push(unit_push), .unit_record(unit_record), .unit_space(unit_space),
     .out_valid(ret_valid), .out_ready(ret_ready), .out_data(ret_data), .out_info(ret_info),
     .out_last_block(ret_last_block), .out_joint(ret_joint), .out_second_data(ret_second_data),
     .out_second_info(ret_second_info), .evt_order(evt_order));
@@ -126,16 +125,10 @@ module rdec_datapath_tb;
     int qp_scale;
     longint scale;
     rect = (((log2w + log2h) & 1) == 1 && !ts) ? 1 : 0;
-    bd_shift = 10 + rect + ((log2w + log2h) >> 1) - 5 + int'(dep_quant);
-    qp_scale = qp + int'(dep_quant);
+    bd_shift = ts ? 10 : 10 + rect + ((log2w + log2h) >> 1) - 5 + int'(dep_quant);
+    qp_scale = qp + int'(dep_quant && !ts);
     scale = longint'(16 * level_scale[rect][qp_scale % 6]) << (qp_scale / 6);
     return clip16((longint'(level) * scale + ((longint'(1) << bd_shift) >> 1)) >>> bd_shift);
-  endfunction
-
-  function automatic int ts_residual(int d, int log2w, int log2h);
-    int ts_shift;
-    ts_shift = 5 + ((log2w + log2h) >> 1);
-    return clip16(((longint'(d) <<< ts_shift) + 512) >>> 10);
   endfunction
 
   function automatic int joint_other(int r, int mode, bit sign);
@@ -240,7 +233,6 @@ module rdec_datapath_tb;
         for (int k = 0; k < 16; k++) begin
           int v;
           v = values[(16 * y + x) * 16 + k];
-          if (ts) v = ts_residual(v, log2w, log2h);
           word.data[16 * k +: 16] = 16'(v);
         end
         word.info = make_info(comp, x, y, log2w, log2h, x == 0 && y == 0,
@@ -263,8 +255,7 @@ module rdec_datapath_tb;
           for (int k = 0; k < 16; k++) begin
             int v;
             v = values[(16 * y + x) * 16 + k];
-            if (ts) v = ts_residual(v, log2w, log2h);
-            if (pass != coded_comp) v = joint_other(v, mode, sign);
+              if (pass != coded_comp) v = joint_other(v, mode, sign);
             word.data[16 * k +: 16] = 16'(v);
           end
           word.info = make_info(pass, x, y, log2w, log2h, x == 0 && y == 0, last, pass == 2 && last, ts, 1'b1, seq);
