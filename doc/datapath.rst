@@ -22,9 +22,9 @@ Unit-end beats take one pass and leave in order with the subblocks.
 The scaling follows H.266 section 8.7.3 with the flat matrix entry m = 16:
 
 * ``rectNonTsFlag`` is set for an odd size sum when the block is not transform-skipped.
-* ``bdShift = 5 + rectNonTsFlag + ((log2W + log2H) >> 1) + dep_quant``, for transform-skipped blocks as well (where ``rectNonTsFlag`` is 0).
-* ``qP`` is incremented by one when dependent quantization applies, and the level scale is {40, 45, 51, 57, 64, 72} or {57, 64, 72, 80, 90, 102}.
-* The result is rounded with ``bdOffset`` and clipped to 16 bits.
+* ``bdShift = 5 + rectNonTsFlag + ((log2W + log2H) >> 1) + dep_quant`` for a transformed block, and ``bdShift = 10`` for a transform-skipped block, with no size term and no dependent-quantization term.
+* ``qP`` is incremented by one when dependent quantization applies, which is never in a transform-skipped block, and the level scale is {40, 45, 51, 57, 64, 72} or {57, 64, 72, 80, 90, 102}.
+* The result is rounded with ``bdOffset`` and clipped to -32768 to 32767.
 
 A lane has four registered stages: the seven partial products of the level reduced by full adders to a sum and a carry word, their sum as the 23-bit product (carry select at bit 12), the product aligned by the net shift ``bdShift - 4 - qP / 6`` (from 9 right to 9 left) with one fraction bit kept, and the rounded and clipped result.
 From the input register to the output word there are four cycles.
@@ -93,7 +93,8 @@ When the transform stalls, the port holds its word on ``xfm_coef_ready`` and the
 One cycle later the position stage is rewound to the first word not yet taken, its descriptor is reloaded, and the walk is launched again.
 Words launched before the rewind carry stale serial numbers and are dropped.
 Reading again is harmless because the half being read is never written, and no 256-bit skid buffer is needed.
-Each stall therefore costs three to four cycles after ``xfm_coef_ready`` returns, and every word at the port was read exactly 3 cycles before.
+A stall costs up to five cycles after ``xfm_coef_ready`` returns: the next word reaches the port seven cycles after the first stalled edge, and the walk is relaunched every six cycles while the stall lasts.
+Every word at the port was read exactly 3 cycles before.
 
 A half is released to the write side when its last word is taken.
 The walk may move on to the other half before that, and a half whose last word has been launched is not walked again until it is released.
@@ -103,9 +104,22 @@ An empty half (a group whose units all carry errors) is released only once every
 Transform-skipped blocks
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A transform-skipped block goes to the residual return instead of the transform port.
-Its first word is launched only when every earlier word has been taken and every word sent to the transform has come back (the buffer counts them).
-The block after it waits until the bypass words are taken, and the same rewind applies when the return cannot take a bypass word.
+A transform-skipped block goes to the residual return instead of the transform port, and the same rewind applies when the return cannot take a bypass word.
+
+Blocks are launched in unit order, with one exception. A transform-skipped Cb between a transformed luma and Cr block is listed after Cr, because its bypass words can only be taken once luma's residuals are back, and a transform may hold those until it has Cr's last word.
+A transform may equally return Cr's residuals before it has all of Cr, and those can only be taken after Cb's bypass words.
+The order within that pair therefore follows demand:
+
+* When a word of one block of the pair is refused, the rewind goes on with the other block at its first word not yet taken, while that block still has words.
+* When one block of the pair has been launched to its end, the walk goes on with the other at its first word not yet taken.
+* Only the block that ends second can end the half.
+
+The buffer keeps, for each block of the pair, the position after its last taken word and whether it is done, both set at the commit stage.
+No block waits for the return of an earlier one, and each turn between the two blocks costs a rewind or a reload, about five cycles.
+
+A transform-skipped block adds no cycle of its own on the read side, but its words wait at the residual return behind the residuals of the blocks before it.
+A 64x64 unit whose chroma blocks are both transform-skipped is set by decoding, since the transform-skip residual coding codes a flag for every subblock.
+In the ``ts_rate`` case of the ``workload`` run such units take 522 cycles each with a transform latency of 1 cycle and of 16 cycles (``ts_unit_cycles_latency1`` and ``ts_unit_cycles_latency16``), of which decoding takes about 517, and a unit's words leave the transform port within 384 and 387 cycles.
 
 Each unit is announced to the residual return when its first word is first launched, because the return cannot take a bypass word before it knows the unit.
 The announcement carries the unit record.
@@ -118,15 +132,12 @@ Residual return
 ``rdec_residual_return`` registers ``xfm_res_*`` at the pin and keeps a second word in a skid register, so ``xfm_res_ready`` is a register.
 A queue of 16 unit records tells it which word comes next.
 From the head unit it derives the expected info of every word and whether the word comes from the transform or from the coefficient buffer's bypass, then takes that word into its input register behind a 2:1 source mux.
-A bypass word is scaled on its way to that mux, so the input register holds residuals of either source.
+A bypass word reaches that mux unchanged, because the residual of a transform-skipped block is its dequantized coefficient (r = d, H.266 clause 8.7.2).
 A returned info that differs from the expected one raises ``evt_order``, and the expected info is used from then on.
 
-The residual is formed in two steps:
-
-* Transform-skip, before the input register: ``r = ((d << tsShift) + 512) >> 10`` with ``tsShift = 5 + ((log2W + log2H) >> 1)``, clipped to 16 bits.
-* Joint Cb-Cr, in the output stage: the other component is ``(CSign * c) >> 1`` in modes 1 and 3 and ``CSign * c`` in mode 2, with ``CSign = 1 - 2 * jcc_sign``, clipped to 16 bits. The FIFO gets Cb as the first word and Cr as the second.
-
-Both stages stall together on the FIFO's ready.
+The output stage forms the joint Cb-Cr residual.
+The other component is ``(CSign * c) >> 1`` in modes 1 and 3 and ``CSign * c`` in mode 2, with ``CSign = 1 - 2 * jcc_sign``, clipped to 16 bits, and the FIFO gets Cb as the first word and Cr as the second.
+The input and output stages stall together on the FIFO's ready.
 ``rec_info`` bit 19 is set for transform-skipped blocks, and bit 18 of a joint unit moves to the last Cr word.
 
 Reconstruction FIFO
@@ -190,7 +201,7 @@ Events are one-cycle pulses on ``clk``.
 Each sets a pending bit in the core domain, and the pending bits are cleared at the ``clk`` edges that are also ``axi_clk`` edges, where the register domain takes them into ``ERROR`` and ``EVENT``.
 The counters and the inputs of ``STATUS`` are registers on ``clk``.
 Each counter (``rdec_axi_regs_counter``) has two 16-bit halves, and the upper half steps on a registered flag that marks a lower half of all ones, so the value is exact at every edge.
-``COEF_STALL`` and ``REC_STALL`` count registered copies of the port handshakes, so they lag by one cycle.
+``COEF_STALL`` and ``REC_STALL`` count the cycles with valid high and ready low at the ports, taken into a register with reset, so they lag by one cycle and read 0 after every core reset.
 
 Clocks and resets
 -----------------
@@ -285,7 +296,7 @@ The next placement (with ``repair_timing``) left the datapath with the chain beh
    * - residual return
      - -98.1 ps
      - the transform-skip shift and rounding constant were decoded from the block size in front of the 256-bit rounding adders
-     - both are decoded when the block is loaded and kept in registers
+     - both decoded when the block was loaded and kept in registers
    * - residual return, coefficient buffer
      - -63 ps, -93.3 ps
      - the FIFO's ``in_ready`` reaches ``take``, the walk registers, the unit queue and, through ``res_taken``, the buffer's outstanding count, so the head mux above was part of these paths too
@@ -299,6 +310,7 @@ Eight of the nine unnamed flip-flops that fail (worst -128.8 ps) start at the en
 The ninth (-18.4 ps) loads the residual return's walk registers and lies on the FIFO ready chain above.
 In the later placements the datapath no longer limits timing.
 Run 05 has no failing datapath endpoint, and all but five of the 1,280 failing endpoints of run 06 are in the entropy decoder.
+The transform-skip scaling of both residual-return rows above is no longer in the block, because a bypass word passes unscaled (section Residual return).
 
 The pipeline figures after these changes:
 
@@ -406,7 +418,7 @@ The top level and each unit were mapped with yosys (``synth``, then ``abc`` to t
      - 1,198
      - 303
 
-The table predates the changes in the Timing section and has not been measured again.
+The table predates the changes in the Timing section and has not been measured again, and its ``rdec_residual_return`` row still holds the transform-skip scaling.
 Dequantization alone at 16 lanes was mapped before and after them with the flow's adder map and ABC restricted to the RVT inverter, buffer and simple-gate libraries: the flip-flops went from 1,591 to 1,981, and the cells from 21,313 to 17,170, because the carry-save reduction maps smaller than the multiplier it replaces.
 The reconstruction FIFO gained 19 flip-flops for the stepped head, the register block 5 for the counters' carry flags, and the residual return lost 7 from its input stage.
 

@@ -21,7 +21,7 @@ The context states of the residual syntax live in two ``rdec_regfile_64x64`` mac
    * - ``rdec_context_store``
      - both regfiles, candidate select, forwarding, initialization, snapshot
    * - ``rdec_context_table``
-     - initialization values and window sizes, generated from the reference model's tables
+     - initialization values and window sizes of H.266 clause 9.3.2.2, generated from the reference model's tables
    * - ``rdec_context_select``
      - context map and the same-regfile check of the two candidates
    * - ``rdec_residual_control``
@@ -244,7 +244,7 @@ A bubble cycle (``evt_bubble``) follows only when the bin is the LPS, and then t
      - Bubble
    * - ``abs_level_gtx_flag`` greater than 3 at scan position 1 or 15
      - two ``sig_coeff_flag`` contexts of the next position, increments ``c`` and ``c + 1``
-     - when ``c`` is odd (increments 1 and 2 sit in different words) and the bin is the LPS
+     - when ``c`` is odd (increments 1 and 2 sit in different words), the bin is the LPS and pass 1 goes on at the next position
    * - ``sig_coeff_flag`` at scan position 1 of a subblock whose DC is still inferable
      - greater-than-1 contexts of position 1 and of the inferred DC
      - when the two offsets sit in different words and the bin is the LPS
@@ -333,6 +333,8 @@ That is 1,148 flip-flops.
 The entries are packed vectors, written by a loop, because as arrays synthesis made them memories whose read ports absorbed the subblock position register (see the timing notes below).
 
 ``rdec_level_assembly`` holds the 16 levels, signs and quantizer states of the current subblock and forms TransCoeffLevel in the cycle of the beat: ``2 * AbsLevel - (QState > 1)`` under dependent quantization, the sign-hiding parity otherwise.
+A decode error is raised exactly when a TransCoeffLevel, after its sign, sign hiding and dependent quantization, falls outside -32768 to 32767, in every coding mode.
+The unit still decodes to its end and returns with flag bit 7 and ``evt_decode``.
 
 The level, quantizer-state and template writes of a step are formed for a bin of 0 and for a bin of 1, enables and values alike, and the decided bin picks them in the storage after the position decode.
 The transform-skip greater-than level adds 2 before that select.
@@ -775,6 +777,5 @@ Open items
 * The second and third rows of the bubble table never cost a bubble in any stream (see the read-ahead above), so every bubble comes from the first row. The ``inferred_dc`` and ``inferred_ts_last`` cases aim at the steps of the other two, and the top-level testbench checks ``BUBBLE_COUNT`` after each against the model.
 * The held slots (a step waiting for bits after a decided bin, or after a conflict that read the predicted candidate) are reached only by the ``held`` case of the top-level testbench, whose parser holds back one word of a unit. The unit bench never lets the decoder run dry inside a unit.
 * Outside a bubble, the first held slot could equally be the raw slot of the decided candidate. The two differ only in the read address of the regfile that the held step does not use, so no test can tell them apart.
-* A decode error is raised only for a level above 32,767; the reference model stops on such a level instead of returning.
 * The template store covers a 32x32 region, and a transform-skipped luma block 64 samples wide or tall does not end its unit. The interface document, section Descriptors, makes it a rule that the parser does not send one. The block does not check the rule.
 * The ``dq_`` data fields are not reset. They are qualified by ``dq_valid``, and the Icarus run of the unit bench checks that they are known whenever it is high.

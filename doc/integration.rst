@@ -68,6 +68,7 @@ Clocks
 The SoC's AXI clock must be ``clk`` divided by two, with its rising edges on rising edges of ``clk``, because the constraints build ``axi_clk`` from edges 1, 2 and 5 of ``clk`` and the bench drives it that way.
 ``axi_clk_en`` gives its phase.
 It is high in the ``clk`` cycle that ends with each rising edge of the AXI clock, so it toggles every cycle.
+``axi_clk_en`` may stop and start again in ``func``, and events wait in the core domain until ``axi_clk`` runs.
 Inside, ``axi_clk_en`` passes two registers without reset, the first at the pin, into the enable of the clock gate.
 The gated clock therefore rises on the SoC's own AXI edges, one AXI period after the phase that opened the gate, and the first rising edge after ``axi_clk_en`` starts toggling is skipped.
 Neither register has a reset, so a core reset never stops ``axi_clk``.
@@ -119,9 +120,10 @@ Resets
    * - ``axi_aresetn``
      - registers
      - ``axi_clk``
-     - third ``axi_clk`` edge
+     - fourth ``axi_clk`` edge
 
 Both resets are active low and asynchronous at the pin.
+Each must stay low for at least one period of its domain's clock plus the first stage's setup and hold (``rst_n`` 1.111 ns, ``axi_aresetn`` 2.222 ns with ``axi_clk_en`` toggling), and a shorter pulse may be ignored.
 Each enters its own two-flop synchronizer, whose flip-flops have no asynchronous clear, so assertion and release both wait for edges of the domain's clock.
 Every functional flip-flop that needs a reset takes it synchronously from the synchronizer, and every ready and valid output of the domain is ANDed with the synchronizer output after its pin register.
 When a reset falls between two edges, transfers can still complete on the next two edges.

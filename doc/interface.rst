@@ -23,7 +23,7 @@ Clock, reset and scan
    * - ``rst_n``
      - in
      - 1
-     - core-domain reset, active low, asynchronous to ``clk``
+     - core-domain reset, active low, asynchronous to ``clk``; must stay low for at least one ``clk`` period (1.111 ns) plus the first synchronizer stage's setup and hold, and a shorter pulse may be ignored
    * - ``axi_clk_en``
      - in
      - 1
@@ -31,7 +31,7 @@ Clock, reset and scan
    * - ``axi_aresetn``
      - in
      - 1
-     - register-domain reset, active low, asynchronous
+     - register-domain reset, active low, asynchronous; must stay low for at least one ``axi_clk`` period (2.222 ns, with ``axi_clk_en`` toggling) plus the first synchronizer stage's setup and hold, and a shorter pulse may be ignored
    * - ``scan_en``
      - in
      - 1
@@ -187,16 +187,16 @@ Residual unit descriptor:
      - ``sh_sign_data_hiding_used_flag``
    * - 21
      - ``ts_rc_off``
-     - ``sh_ts_residual_coding_disabled_flag``
+     - ``sh_ts_residual_coding_disabled_flag``; the parser never sets it together with ``dep_quant`` or ``sign_hiding``, since H.266 clause 7.3.7 sends it only when both flags are 0
    * - 28:22
      - ``qp_y``
      - ``Qp'Y``, 0 to 75
    * - 35:29
      - ``qp_cb``
-     - ``Qp'Cb``, or ``Qp'CbCr`` in a joint unit
+     - ``Qp'Cb``; in a joint unit the coded block's qP: ``Qp'Cb`` for ``jcc_mode`` 1, ``Qp'CbCr`` for 2, ``Qp'Cr`` for 3
    * - 42:36
      - ``qp_cr``
-     - ``Qp'Cr``
+     - ``Qp'Cr``; not read in a joint unit
    * - 48:43
      - ``qp_ts_min``
      - ``QpPrimeTsMin``
@@ -241,7 +241,7 @@ The default runs skip these cases.
 ``CASES_DIR=tests/cases/precondition tests/unit/run_entropy.sh`` runs them in the unit bench, which reports both as failed.
 
 In a joint Cb-Cr unit ``jcc_mode`` alone selects the coded chroma block, Cb for modes 1 and 2 and Cr for mode 3, and ``cbf_cb`` and ``cbf_cr`` are not read.
-``joint`` without ``chroma`` is ignored.
+``joint`` without ``chroma`` is ignored when ``jcc_mode`` is 1 to 3.
 A unit with neither ``luma`` nor ``chroma`` is well formed: it reads no bits, sends no words and counts in the unit sequence number.
 
 Units of one coding unit that share a coefficient buffer half (the subpartitions of an intra subpartition coding unit) carry ``group_end`` 0 on all but the last.
@@ -384,7 +384,7 @@ Reconstruction interface (south)
      - 24
      - word information
 
-Every unit leaves in full: luma, Cb and Cr blocks in that order, each in raster order of its subblocks.
+Every unit leaves in full (luma, Cb and Cr blocks in that order, each in raster order of its subblocks), except a unit with a decode error, which sends no word on either port and still takes its sequence number.
 A joint Cb-Cr unit leaves both chroma blocks, expanded from the returned one, both with the joint bit set and the transform-skip bit of the coded block.
 The unit sequence number starts at 0 after the core reset and counts well-formed units only.
 
@@ -413,7 +413,7 @@ Ordering where requests meet
    * - An event from the core and a write-one-to-clear of its bit in the same ``axi_clk`` cycle
      - The event wins, and the bit reads 1 afterwards.
    * - A transfer offered on the first edge after a reset ends
-     - Not taken. The core ports take their first transfer on the fourth ``clk`` edge after ``rst_n`` rises, and the AXI ports on the third ``axi_clk`` edge after ``axi_aresetn`` rises.
+     - Not taken. The core ports take their first transfer on the fourth ``clk`` edge after ``rst_n`` rises, and the AXI ports on the fourth ``axi_clk`` edge after ``axi_aresetn`` rises.
    * - A transfer offered while a reset input falls
      - Taken on the next two edges of that domain's clock if ready and valid are high, by logic that is still running; from the third edge no port of the domain takes or offers a transfer.
 
@@ -422,13 +422,14 @@ Register interface (north)
 --------------------------
 
 AXI4-Lite on ``axi_clk``, 12-bit addresses and 32-bit data.
+Address bits 1:0 are ignored.
 The ports are ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``, ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``, ``axi_arvalid``, ``axi_arready``, ``axi_araddr[11:0]``, ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]`` and ``axi_irq``.
 
 Every write is answered with ``OKAY``, and every read of an unmapped address returns 0 with ``OKAY``.
 ``awready`` and ``wready`` rise together, in a cycle in which both ``awvalid`` and ``wvalid`` are high and no write response is waiting.
 ``arready`` is high when no read response is waiting.
 A read and a write of the same register in one ``axi_clk`` cycle are both taken; the read returns the value from before the write.
-``axi_wstrb`` is honoured byte by byte on the read-write registers.
+``axi_wstrb`` is honoured byte by byte on the read-write and write-one-to-clear registers.
 
 .. list-table::
    :header-rows: 1
@@ -447,7 +448,7 @@ A read and a write of the same register in one ``axi_clk`` cycle are both taken;
      - ``CONTROL``
      - RW
      - 0
-     - bit 0 enables the error interrupt, bit 1 the unit interrupt
+     - bit 0 enables the error interrupt, bit 1 the unit interrupt; bits 31:2 read 0
    * - 0x008
      - ``STATUS``
      - RO
@@ -482,12 +483,12 @@ A read and a write of the same register in one ``axi_clk`` cycle are both taken;
      - ``COEF_STALL``
      - RO
      - 0
-     - cycles with ``xfm_coef_valid`` high and ``xfm_coef_ready`` low
+     - cycles with ``xfm_coef_valid`` high and ``xfm_coef_ready`` low since the core reset, wrapping
    * - 0x024
      - ``REC_STALL``
      - RO
      - 0
-     - cycles with ``rec_valid`` high and ``rec_ready`` low
+     - cycles with ``rec_valid`` high and ``rec_ready`` low since the core reset, wrapping
    * - 0x028
      - ``SCRATCH``
      - RW

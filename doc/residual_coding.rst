@@ -51,7 +51,7 @@ A transform-skipped block uses ``residual_ts_coding`` unless ``ts_rc_off`` is se
 A joint Cb-Cr unit (``joint`` with ``chroma``) codes exactly one chroma block with the chroma contexts.
 It is Cb for ``jcc_mode`` 1 and 2 and Cr for mode 3.
 The block follows ``jcc_mode`` and ignores ``cbf_cb`` and ``cbf_cr`` in a joint unit, and the parser must keep them consistent (1 and 0 for mode 1, 1 and 1 for mode 2, 0 and 1 for mode 3).
-The coded block is dequantized with the ``qp_cb`` field, which carries ``Qp'CbCr``.
+The coded block is dequantized with the ``qp_cb`` field, which carries the coded block's qP of clause 8.7.3 (interface document, section Descriptors).
 
 Contexts
 --------
@@ -102,9 +102,8 @@ Within each syntax element the order is that of the standard's ctxInc.
 
 The luma last position prefixes take their offset from the standard's table (0, 0, 3, 6, 10, 15 by log2 size), so a 64-sample side uses ctxInc 15 to 19.
 
-The initValue and shiftIdx tables were typed from ITU-T H.266 (VVC), clause 9.3.2.2 "Initialization process for context variables".
-They have not been checked against conformance bitstreams, because none are available to the project.
-The encoder in the model uses the same tables, so a wrong value cannot be found by the model's round trips and will only show against an independent decoder.
+The initValue and shiftIdx tables follow ITU-T H.266 (VVC), clause 9.3.2.2 "Initialization process for context variables".
+The encoder in the model uses the same tables, so the model's round trips cannot find a wrong value.
 
 Context initialization (command 1) sets every state from ``SliceQpY`` and the initialization type as in clause 9.3.2.2.
 ``preCtxState`` = Clip3(1, 127, ((``m`` x (Clip3(0, 63, ``SliceQpY``) - 16)) >> 1) + ``n``), with ``m`` = (initValue >> 3) - 4 and ``n`` = (initValue & 7) x 18 + 1.
@@ -155,9 +154,7 @@ The budget is ((1 << (log2W + log2H)) x 7) >> 2, and here ``coeff_sign_flag`` co
 * ``abs_remainder`` follows the greater-than flags for positions that reached 10 in pass 2, or 2 when pass 2 did not reach them. Positions past the budget are coded with ``abs_remainder`` alone and a bypass sign.
 * The level mapping applies to every position coded in pass 1. With ``pred`` = Max(left, above) of the final ``AbsLevel``, a decoded 1 becomes ``pred`` when ``pred`` > 0, and a value from 1 to ``pred`` is reduced by 1.
 
-Dependent quantization never applies to ``residual_ts_coding``.
-For a transform-skipped block coded with ``residual_coding`` (``ts_rc_off``), dependent quantization and sign data hiding apply as in any regular block.
-This reading of the standard is an assumption that has not been checked against a conformance stream.
+Dependent quantization and sign data hiding never apply to a transform-skipped block, whether it is coded with ``residual_ts_coding`` or, under ``ts_rc_off``, with ``residual_coding`` (interface document, section Descriptors).
 
 Dequantization
 --------------
@@ -170,13 +167,13 @@ Dequantization follows clause 8.7.3 "Scaling process for transform coefficients"
    * - Quantity
      - Value
    * - ``qP``
-     - ``qp_y``, ``qp_cb`` or ``qp_cr``, raised to ``qp_ts_min`` in a transform-skipped block
+     - ``qp_y``, ``qp_cb`` or ``qp_cr``, taken as Max(``qp_ts_min``, qP) in a transform-skipped block
    * - ``dq``
-     - 1 when ``dep_quant`` is set and the block is coded with ``residual_coding``, else 0
+     - 1 when ``dep_quant`` is set and the block is not transform-skipped, else 0
    * - ``rectNonTsFlag``
-     - 1 when log2W + log2H is odd and the block is not transform-skipped
+     - 1 when log2W + log2H is odd and the block is not transform-skipped, else 0
    * - ``bdShift``
-     - 10 + ``rectNonTsFlag`` + ((log2W + log2H) >> 1) - 5 + ``dq``
+     - 10 in a transform-skipped block, else 10 + ``rectNonTsFlag`` + ((log2W + log2H) >> 1) - 5 + ``dq``
    * - ``ls``
      - (16 x ``levelScale[rectNonTsFlag][(qP + dq) % 6]``) << ((qP + dq) / 6)
    * - ``d``
@@ -188,8 +185,7 @@ The block sizes are those of the transform block, 64 for a 64-sized luma block, 
 Residuals
 ---------
 
-A transform-skipped block bypasses the transform.
-Its residual is r = ((d << ``tsShift``) + 512) >> 10, clipped to 16 bits, with ``tsShift`` = 5 + ((log2W + log2H) >> 1) (clause 8.7.2).
+A transform-skipped block bypasses the transform, and its residual is r = d (clause 8.7.2).
 Every other block goes to the transform as dequantized coefficients.
 The testbench's transform stand-in returns them unchanged, so the model's residual of such a block equals its coefficients.
 

@@ -208,6 +208,7 @@ The enable passes two registers without reset, the first at the pin, before the 
 One register would open the gate one core cycle late, so ``axi_clk`` would rise half an AXI period after the SoC's edge while the SDC timed it as aligned.
 With two the delay is one whole AXI period and the gated clock rises on the SoC's own edges.
 The first rising edge after ``axi_clk_en`` starts toggling is skipped.
+``axi_clk_en`` may stop and start again in ``func``, and events wait in the core domain until ``axi_clk`` runs.
 Neither register has a reset, so a core reset never stops ``axi_clk``.
 ``axi_clk`` and ``clk`` share one tree, so paths between them are timed as synchronous and no synchronizer stands between them.
 
@@ -226,7 +227,7 @@ Every ready and valid output of a domain is ANDed with its synchronizer output a
 
 When a reset input falls between two edges of its domain's clock, transfers can still complete on the next two edges, taken by logic that is still running.
 From the third edge on the ports are closed, and the logic is reset on that edge.
-After the reset input rises, the core ports take their first transfer on the fourth ``clk`` edge (the synchronizer's two stages and the pin registers' first load), and the AXI ports on the third ``axi_clk`` edge.
+After the reset input rises, the core ports take their first transfer on the fourth ``clk`` edge (the synchronizer's two stages and the pin registers' first load), and the AXI ports on the fourth ``axi_clk`` edge (the synchronizer's two stages and the handshake registers' first load).
 What the other domain sees during and after a reset of one domain alone is given in the datapath document.
 
 In ``shift`` mode the tester holds both ``rst_n`` and ``axi_aresetn`` at 1.

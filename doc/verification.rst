@@ -18,7 +18,7 @@ Bench structure
    * - ``rdec_tb_parser``
      - parser: descriptors, decoder state and bitstream words of each unit, returned state taken
    * - ``rdec_tb_transform``
-     - transform stand-in: identity, a queue of 16 words, 8 cycles of latency
+     - transform stand-in: identity, a queue of 16 words, 8 cycles of latency, or whole units
    * - ``rdec_tb_axi``
      - AXI4-Lite master on the SoC's AXI edges
    * - ``rdec_tb_scoreboard``
@@ -55,12 +55,15 @@ The decoder then has fewer than six bits in its window after that bin, and the n
 
 The transform stand-in returns each coefficient word as the residual word with the same info, in order, 8 cycles after taking it.
 It takes no word while 16 are queued.
+In its whole-unit mode it keeps ``xfm_coef_ready`` high and returns a unit's words only after it has taken the unit's word with info bit 18.
+It then holds up to a whole 64x64 unit, 384 words.
 
-The reconstruction sink has four modes.
+The reconstruction sink has five modes.
 The workload measurement keeps ``rec_ready`` high.
 The back-pressure run gives random ready.
 Every other pass holds ``rec_ready`` low until no residual has been taken for 48 cycles, then drains the FIFO, so words go through the FIFO macros.
 The ``registers`` run also takes every word of a case at once except the last, which waits at the port until the bench lets it go.
+The short-reset passes of ``core_reset`` keep ``rec_ready`` low throughout.
 
 Checks
 ------
@@ -74,7 +77,11 @@ Every run checks these on every cycle once the reset has acted:
 * A core output changes only at a ``clk`` edge, and an AXI output only at a rising edge of the SoC's AXI clock or in the ``clk`` cycle after it.
 * ``awready`` and ``wready`` are equal whenever a write is offered.
 * The read latency of every coefficient word is at most 4.
-* At the end of each case, ``ERROR``, ``EVENT``, ``UNIT_COUNT``, ``COEF_STALL``, ``REC_STALL`` and ``STATUS`` read what the traffic gives. ``ERROR`` has ``opcode`` set when the case holds a reserved command and ``unit`` set when a return carries the error flag. The stall counts are the bench's own count of cycles with valid high and ready low.
+* At the end of each case, ``ERROR``, ``EVENT``, ``UNIT_COUNT``, ``COEF_STALL``, ``REC_STALL`` and ``STATUS`` read what the traffic gives. ``ERROR`` has ``opcode`` set when the case holds a reserved command, ``unit`` when a return carries the error flag with the decoder state unchanged, and ``decode`` when it carries the flag with a state that has moved. The stall counts are the bench's own count of cycles with valid high and ready low.
+* While a case runs, some core port must transfer a word at least once in 20,000 cycles. Otherwise the run fails with a hang message that gives the case's progress, and ends there.
+
+A short ``rst_n`` pulse closes the ports only after it has ended, because the synchronizer delays it by two edges.
+The handshake rules of the output ports are therefore not applied from the first edge that sees ``rst_n`` low until two edges after the first edge that sees it high again.
 
 Runs
 ----
@@ -90,9 +97,9 @@ Its 16 units write both coefficient halves eight times, and its 6,144 reconstruc
      - Checks beyond the common ones
      - Figures
    * - ``workload``
-     - ``workload``, no back-pressure
+     - ``workload``, no back-pressure; then ``ts_rate`` with a transform of 1 and of 16 cycles, each after a core reset
      - unit cycles at most 384
-     - ``unit_cycles``, ``workload_end_ns``, ``read_latency``
+     - ``unit_cycles``, ``workload_end_ns``, ``ts_unit_cycles_latency1``, ``ts_unit_cycles_latency16``, ``read_latency``
    * - ``sizes``
      - ``sizes``
      -
@@ -110,8 +117,8 @@ Its 16 units write both coefficient halves eight times, and its 6,144 reconstruc
      - ``BIN_COUNT`` is 3,742 (two units of 1,871 context-coded bins)
      - ``dense_cycles``, ``read_latency``
    * - ``isp``
-     - ``isp``; the transform takes no word of a group before the group's last unit has returned
-     - the case completes
+     - ``isp``; the transform takes no word of a group before the group's last unit has returned. Then, each after a core reset, ``ts_chroma`` with the whole-unit transform and with the default 16-word transform
+     - both cases complete
      - ``read_latency``
    * - ``malformed``
      - ``malformed``
@@ -122,7 +129,7 @@ Its 16 units write both coefficient halves eight times, and its 6,144 reconstruc
      - scoreboards catch a lost or repeated word
      - ``read_latency``
    * - ``core_reset``
-     - ``sizes`` cut by ``rst_n`` alone, then ``small``
+     - ``sizes`` cut by ``rst_n`` alone, then ``small``; then twice ``small`` cut by a short ``rst_n`` pulse with words waiting
      - see below
      - ``read_latency``
    * - ``axi_reset``
@@ -137,6 +144,11 @@ Its 16 units write both coefficient halves eight times, and its 6,144 reconstruc
      - as ``backpressure`` with another seed
      - as ``backpressure``
      - ``read_latency``
+
+``ts_chroma`` has twelve units with both chroma blocks, nine of 8x8 to 32x32 and one each of 64x64, 64x32 and 32x64, in which Cb is transform-skipped and luma and Cr are not.
+Under the whole-unit transform the luma residuals come back only after the last Cr word has been taken, so the block must send Cr to the transform without waiting for luma's return.
+Under the 16-word transform Cr's residuals come back word by word while a 16x32 or 32x32 Cr block is still being sent, and they can only be taken after Cb's bypass words, so the block must send Cb before Cr's last word.
+Every reconstruction word is checked in unit order as in any other case.
 
 Measurements
 ------------
@@ -156,6 +168,13 @@ Note that two words with equal slice-0 data read close together can still match 
 
 ``FIGURE dense_cycles`` is the longest time from a dense unit's decoder state transfer to its return, in periods.
 
+``ts_rate`` has eight 64x64 units whose chroma blocks are both transform-skipped.
+The ``workload`` run plays it with a transform latency of 1 cycle and of 16 cycles, with the stand-in's queue deepened to 32 words so that it does not limit the rate.
+Each pass is measured as ``unit_cycles`` is and gives ``ts_unit_cycles_latency1`` or ``ts_unit_cycles_latency16``.
+The run also prints the mean time at the port from a unit's first word to its last, and the mean decode time.
+On the present vectors each unit decodes in about 517 cycles, so both figures (522) are set by the decoder and do not show what a transform-skipped block costs the read side.
+The time from a unit's first word to its last is 384 cycles at a latency of 1 and 387 at 16.
+
 Resets
 ------
 
@@ -168,6 +187,12 @@ The parser model and the transform stand-in keep a word offered on every input d
 * ``SCRATCH``, ``CONTROL``, ``EVENT`` and ``ERROR`` keep the values written or set before the reset, and ``axi_irq`` stays high for the unit interrupt enabled before it.
 * ``rst_n`` is released 0.6 ns after an edge, with the next case's first descriptor and a stale bitstream word already offered. Both must be taken on the fourth edge after the release.
 * The ``small`` case then runs in full, and ``STATUS`` bit 0 reads 0.
+
+The ``core_reset`` run then plays ``small`` twice more, each from a core reset, with the transform taking only the first unit's words and ``rec_ready`` held low:
+
+* Once every unit has returned, a word waits at ``xfm_coef`` and another at ``rec``, and the bench has counted stalls on both.
+* ``rst_n`` falls 0.6 ns after an edge and rises 0.6 ns after the next edge in the first pass, so it is low across exactly one rising edge, and after the second edge in the second pass.
+* Nothing is offered afterwards and no port may transfer. ``COEF_STALL`` and ``REC_STALL`` must read 0 sixteen cycles after the release.
 
 In the ``axi_reset`` run, ``axi_aresetn`` falls 0.6 ns after an edge while a read is in flight and the workload runs.
 
@@ -200,7 +225,7 @@ The reference model counts the read-ahead pairs of the three rows of the bubble 
 At each step of a row it forms the candidate of the next step for a bin of 0 and for a bin of 1, maps both to their regfile slots, and counts a bubble when they sit in different words of one regfile and the bin is the LPS.
 Its slot map is compared with the one the context table is generated from.
 For every case of the unit bench's case table the model's count equals the bubble column.
-A copy of this testbench that read ``BUBBLE_COUNT`` after every case found the model's count for each of the eleven cases (``held`` has 13). Its read after ``wavefront`` in the ``registers`` run overlapped that run's ``STATUS`` polling on the AXI port and is left out.
+A copy of this testbench that read ``BUBBLE_COUNT`` after every case found the model's count for each of the eleven cases. That copy ran with the context tables before their correction to H.266 clause 9.3.2.2 and has not been run since. Its read after ``wavefront`` in the ``registers`` run overlapped that run's ``STATUS`` polling on the AXI port and is left out.
 
 Two cases aim at the second and third rows:
 
@@ -228,10 +253,10 @@ The step and bubble counts come from the model, and the last column from the ``t
      - 454
      - 215
      - 0
-     - 1, of the first row
-     - 1
+     - 0
+     - 0
 
-Neither row ever places its candidates in two words, for the reasons given in the entropy decoder document, so the two cases check that the block takes no bubble at these steps while it still takes those of the first row.
+Neither row ever places its candidates in two words, for the reasons given in the entropy decoder document, so the two cases check that the block takes no bubble at these steps, and ``inferred_dc`` that it still takes those of the first row.
 The model tests assert that each case reaches its row with the LPS at least 150 times, and that the candidates share a word every time.
 The ``tools`` run reads ``BUBBLE_COUNT`` after each of the two cases and fails unless it equals the count in the case's ``bubbles.hex``, which the generator writes from the model.
 A missing ``bubbles.hex``, or one without a count, fails the run as well.
@@ -305,6 +330,12 @@ Two checks were seen to fail on altered copies of an RTL file, built into the be
 
 * The ``STATUS`` bit 4 read of the ``registers`` run read 0 when the FIFO's ``nonempty`` looked only at the count of stored words.
 * The last six units of ``tools`` made ``tools`` and both ``backpressure`` runs fail at return 25 when bit 0 of the shift index of ``sig_coeff_flag`` ctxInc 28 was inverted on the first candidate's read port of the context table.
+
+Three newer checks were seen to fail on RTL that behaves as follows, with vectors written by a model of the same behaviour:
+
+* With a transform-skipped block launched only once every word sent to the transform has come back, the hang check ends ``isp`` in the whole-unit pass of the nine-unit ``ts_chroma`` after 4 of its 315 transform words and none of its reconstruction words.
+* With Cb listed after Cr in a fixed order, the hang check ends ``isp`` in the 16-word pass of ``ts_chroma`` after 589 of its 955 transform words and 634 of its 1,146 reconstruction words, while the whole-unit pass passes.
+* With the stall counters fed from registered copies of the port handshakes, which have no reset, ``COEF_STALL`` and ``REC_STALL`` both read 1 after the one-edge pulse of ``core_reset``. After the two-edge pulse they read 0.
 
 Mutation check
 --------------
