@@ -374,19 +374,19 @@ None of the other cases reaches that bypass: with any one of its three terms (ro
      - 18
      - 207
      - 0
-     - 343
+     - 342
    * - malformed
-     - 16
-     - 45
-     - 494
+     - 18
+     - 49
+     - 508
      - 0
-     - 785
+     - 845
    * - sizes
-     - 41
-     - 105
-     - 1,116
+     - 42
+     - 108
+     - 1,171
      - 2
-     - 1,896
+     - 1,983
    * - narrow
      - 20
      - 164
@@ -400,41 +400,41 @@ None of the other cases reaches that bypass: with any one of its three terms (ro
      - 0
      - 123
    * - tools
-     - 31
-     - 586
-     - 15,659
+     - 34
+     - 550
+     - 14,605
      - 5
-     - 26,836
+     - 25,611
    * - wavefront
      - 13
      - 61
      - 737
      - 1
-     - 1,169
+     - 1,166
    * - workload
      - 16
      - 126
      - 2,492
      - 3
-     - 3,423
+     - 3,421
    * - held
      - 36
      - 72
      - 1,136
-     - 13
-     - 2,778
+     - 3
+     - 2,766
    * - inferred_dc
      - 16
      - 676
      - 12,788
      - 57
-     - 16,441
+     - 16,443
    * - inferred_ts_last
      - 16
      - 624
      - 12,422
-     - 1
-     - 15,840
+     - 0
+     - 15,837
 
 Every case passes in Verilator with no stalls, with ``STALL=30`` and with ``STALL=70`` (seed 7), and in Icarus with no stalls.
 The last three cases were run later in the same four ways, alone (``CASES="held inferred_dc inferred_ts_last"``), with the bubble counts above in each.

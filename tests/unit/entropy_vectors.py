@@ -71,7 +71,8 @@ def case_beats(name):
     sequence = 0
     for unit in run.units:
         out = unit.output
-        if out.error:
+        # A malformed unit sends nothing; a unit with a decode error sends its beats and the error bit.
+        if out.error and out.error != "decode":
             continue
         fields = unpack_unit(unit.word)
         ts_flags = 0
@@ -88,7 +89,7 @@ def case_beats(name):
         record = (fields["log2_width"] | (fields["log2_height"] << 3) | (fields["luma"] << 6)
                   | (fields["chroma"] << 7) | (ts_flags << 8) | (fields["joint"] << 11) | (fields["jcc_mode"] << 12)
                   | (fields["jcc_sign"] << 14) | (fields["part"] << 15) | (fields["group_end"] << 17)
-                  | ((sequence & 7) << 19))
+                  | (int(out.error == "decode") << 18) | ((sequence & 7) << 19))
         lines.append(beat(unit_end=1, record=record))
         sequence += 1
     return lines
