@@ -125,7 +125,7 @@ Its 16 units write both coefficient halves eight times, and its 6,144 reconstruc
      - ``ERROR`` bits
      - ``read_latency``
    * - ``backpressure``
-     - ``workload``, a core reset, then ``tools``; random ready on ``xfm_coef``, ``rec`` and ``prs_ret``, random valid gaps on every input, random transform latency, random ``bready`` and ``rready``
+     - ``workload``, then ``tools`` and ``ts_chroma``, each after a core reset; random ready on ``xfm_coef``, ``rec`` and ``prs_ret``, random valid gaps on every input, random transform latency, random ``bready`` and ``rready``
      - scoreboards catch a lost or repeated word
      - ``read_latency``
    * - ``core_reset``
@@ -148,6 +148,7 @@ Its 16 units write both coefficient halves eight times, and its 6,144 reconstruc
 ``ts_chroma`` has twelve units with both chroma blocks, nine of 8x8 to 32x32 and one each of 64x64, 64x32 and 32x64, in which Cb is transform-skipped and luma and Cr are not.
 Under the whole-unit transform the luma residuals come back only after the last Cr word has been taken, so the block must send Cr to the transform without waiting for luma's return.
 Under the 16-word transform Cr's residuals come back word by word while a 16x32 or 32x32 Cr block is still being sent, and they can only be taken after Cb's bypass words, so the block must send Cb before Cr's last word.
+Under the random stalls of the ``backpressure`` runs the walk turns between the two blocks in both directions.
 Every reconstruction word is checked in unit order as in any other case.
 
 Measurements
@@ -435,11 +436,10 @@ Not covered
 * In ``isp`` the design returns a group's last unit before its first coefficient word leaves, so the transform's wait never stalls the port. The deadlock case is therefore not reached with the present design.
 * The reconstruction FIFO's cut-through path and its macros are not told apart from outside, so the rewrite of every FIFO word rests on the traffic volume and not on an observation.
 
-Release 1.2 bench
------------------
+Parser options
+--------------
 
-Release 1.2's bench is release 1.1's with ``eco/bench.patch`` applied, in ``build/eco/src``.
-It adds four parser options:
+Four parser options aim at the return of a unit's bit position:
 
 .. list-table::
    :header-rows: 1
@@ -456,15 +456,16 @@ It adds four parser options:
      - the case that the ``core_reset`` run starts after the reset (``small`` by default); the bench also checks that ``prs_ad_ready`` stays low until ``release_edges`` and that the first state is taken on the first edge it is high
 
 On a return mismatch the bench names the fields that differ.
-``make eco-bench`` runs the sixteen runs of the patched ``tb/bench.mk``: release 1.1's twelve and ``sizes`` with ``first_word_gap=24``, with ``tail_words=1``, with ``first_word_gap=24`` and ``return_stall=40``, and ``core_reset`` with ``release_edges=4``, ``first_word_gap=24`` and ``reset_case=quiet_start``.
-The sign-off command allows twelve runs, so the ECO's configuration runs twelve: ``sizes`` becomes ``sizes`` with ``first_word_gap=24`` and ``return_stall=40``, ``backpressure`` gets ``tail_words=1``, and ``backpressure`` with ``seed=2`` gives way to the ``core_reset`` run on ``quiet_start``.
-With a gap of 4 cycles or more the seven units of ``sizes`` that read no bit return their chunk's start on release 1.1's RTL; 24 leaves a wide margin.
+The sign-off command runs the twelve runs of ``design.json``, among them ``sizes`` with ``first_word_gap=24`` and ``return_stall=40``, ``backpressure`` with ``tail_words=1`` and ``core_reset`` with ``release_edges=4``, ``first_word_gap=24`` and ``reset_case=quiet_start``.
+``make bench`` runs those twelve and five more: ``sizes`` alone, with ``first_word_gap=24`` and with ``tail_words=1``, and ``backpressure`` alone and with ``seed=2``.
+With a gap of 4 cycles or more the seven units of ``sizes`` that read no bit return their chunk's start on release 1.1's RTL, which lacks the return-position change; 24 leaves a wide margin.
 ``quiet_start`` opens with two units that read no bit ahead of any context initialization, so the first unit after a reset starts as early as the block allows, and all four such units start off a 32-bit boundary (13, 18, 67 and 89).
 
-``make eco-bench-erratum`` runs the three gap runs with release 1.1's RTL and then with the patched copy. It fails unless the first fails only on returned bit positions (19 such errors) and the second passes; with no gap (``ECO_ERRATUM_RUNS=test=sizes``) it fails as it must.
+At tag ``v1.3``, ``make eco-bench-erratum`` runs the three gap runs with release 1.1's RTL and then with the patched copy, and fails unless the first fails only on returned bit positions (19 such errors) and the second passes.
 
-Known gaps of the release 1.2 bench:
+Known gaps of these runs:
 
 * A unit with neither luma nor chroma, which the specification allows, sends no words but counts in the unit sequence; the bench's ``rec_info`` check reports it as a unit out of order, so no case holds one.
+* A unit with a decode error does the same, so the decode-error units of ``malformed`` are its last units.
 * The bench sees only the ports, so "ended before its first chunk" is checked as "returned before its first word was taken", which needs a gap of 6 cycles where the erratum shows from 4.
 * The gap and stall settings apply to each run's closing workload pass too.

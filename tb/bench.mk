@@ -11,7 +11,7 @@ BENCH_SOURCES ?= tb/rdec_tb_pkg.sv tb/rdec_tb_channel.sv tb/rdec_tb_scoreboard.s
 # One entry for each run, with commas between the plusargs of an entry.
 BENCH_RUNS ?= test=workload test=sizes test=tools test=wavefront test=dense test=isp test=malformed \
               test=backpressure test=core_reset,release_edges=4 test=axi_reset test=registers test=backpressure,seed=2 \
-              test=sizes,first_word_gap=24 test=sizes,tail_words=1 test=sizes,first_word_gap=24,return_stall=40 \
+              test=sizes,first_word_gap=24 test=sizes,tail_words=1 test=sizes,first_word_gap=24,return_stall=40 test=backpressure,tail_words=1 \
               test=core_reset,release_edges=4,first_word_gap=24,reset_case=quiet_start
 
 BENCH_BINARY := $(BENCH_DIR)/obj/Vrdec_tb

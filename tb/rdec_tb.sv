@@ -936,6 +936,10 @@ module rdec_tb;
     clear_events();
     run_case("tools", 400000);
     check_registers_after_case(case_units);
+    core_reset_pulse(8);
+    clear_events();
+    run_case("ts_chroma", 400000);
+    check_registers_after_case(case_units);
     print_read_latency();
   endtask
 
