@@ -1,6 +1,6 @@
 source $::env(RDEC_ROOT)/flow/setup.tcl
 
-open_stage $flow_build/5_eco.odb -block
+open_stage $flow_build/5_eco_last.odb -block
 
 # FILL
 # Decaps first, then plain fillers for the gaps that remain, in each threshold flavour, since

@@ -22,6 +22,7 @@ CTS_ODB := $(FLOW_BUILD)/5_cts.odb
 GRT_ODB := $(FLOW_BUILD)/5_grt.odb
 ROUTE_ODB := $(FLOW_BUILD)/5_route.odb
 ECO_ODB := $(FLOW_BUILD)/5_eco.odb
+ECO_LAST_ODB := $(FLOW_BUILD)/5_eco_last.odb
 FINAL_ODB := $(FLOW_BUILD)/6_final.odb
 FINAL_GDS := $(FLOW_BUILD)/6_final.gds
 
@@ -167,8 +168,12 @@ $(FLOW_STAMPS)/eco.hash: flow-force $(ROUTE_ODB)
 	$(call content_stamp,$(ROUTE_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl mode_timing.tcl eco_common.tcl eco_extract.tcl eco.tcl eco_hold.tcl eco_slew.tcl route_retry.tcl) \
 	  $(RDEC_ROOT)/constraints/rdec_func.sdc $(RDEC_ROOT)/constraints/rdec_shift.sdc,$(RDEC_DONT_USE))
 
-$(FLOW_STAMPS)/final.hash: flow-force $(ECO_ODB)
-	$(call content_stamp,$(ECO_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl final.tcl),)
+$(FLOW_STAMPS)/eco_last.hash: flow-force $(ECO_ODB)
+	$(call content_stamp,$(ECO_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl mode_timing.tcl eco_common.tcl eco_last_extract.tcl eco_last.tcl eco_last_hold.tcl) \
+	  $(RDEC_ROOT)/constraints/rdec_func.sdc $(RDEC_ROOT)/constraints/rdec_shift.sdc,)
+
+$(FLOW_STAMPS)/final.hash: flow-force $(ECO_LAST_ODB)
+	$(call content_stamp,$(ECO_LAST_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl final.tcl),)
 
 # The tree is built and shaped in one session and repaired in another.
 $(CTS_ODB): $(FLOW_STAMPS)/cts.hash
@@ -216,6 +221,19 @@ $(ECO_ODB): $(FLOW_STAMPS)/eco.hash
 	$(call flow_stage,eco_slew)
 	rm -f $(FLOW_BUILD)/eco_SS.spef
 	test -f $@
+
+# Setup at SS on the wires of the ECO's result, swaps on the endpoints under 1 ps, and hold at FF
+# in each mode, which fails the stage under zero.
+$(ECO_LAST_ODB): $(FLOW_STAMPS)/eco_last.hash
+	rm -f $@ $(FLOW_BUILD)/5_eco_last_input.odb $(FLOW_BUILD)/5_eco_last_setup.odb
+	$(call flow_stage,eco_last_extract)
+	$(call flow_stage,eco_last)
+	for mode in func shift; do \
+	  $(FLOW_ENV) ECO_MODE=$$mode $(FLOW_OPENROAD) $(RDEC_ROOT)/flow/eco_last_hold.tcl > $(FLOW_LOGS)/eco_last_hold_$$mode.log 2>&1 \
+	    || { tail -40 $(FLOW_LOGS)/eco_last_hold_$$mode.log; exit 1; }; \
+	done
+	rm -f $(FLOW_BUILD)/eco_last_SS.spef $(FLOW_BUILD)/5_eco_last_input.odb
+	mv $(FLOW_BUILD)/5_eco_last_setup.odb $@
 
 $(FINAL_ODB): $(FLOW_STAMPS)/final.hash
 	$(call flow_stage,final)
