@@ -178,6 +178,12 @@ On run 07's final design (commit 4525e42) they had given SLVT 7.8% of 89,929 cel
 
 The netlist for ``scan-shift`` and ``check-slvt`` is named after the database's file (``build/checks/6_final.v``) and is written again whenever the database's content differs from the one it was written from, so a database copied in with an old date is not checked through the netlist of the one before.
 
+Hold in the last setup stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/eco_last_hold.tcl`` reads hold at FF in one mode on the wires of the ECO's result after the last setup swaps (physical design document, step 6 of the chain order's flow) and stops the flow when it falls under zero.
+``tests/cases/eco_last/hold_bad.tcl`` swaps the three hold buffers on ``axi_clk_en``'s path of run 29 to SLVT in a copy of ``5_eco_last_input.odb``, written as ``5_eco_last_setup.odb`` in a folder of its own beside the extraction of ``flow/eco_last_extract.tcl``; there the check read -3.5 ps in ``func`` mode and stopped (run 29's record). The case names run 29's instances and is run by hand.
+
 Not covered
 ~~~~~~~~~~~
 
@@ -194,4 +200,4 @@ Two more checks come with the return-position ECO, both in ``eco/eco.mk``.
 It fails when a net that existed at the start carries a path within 10 ps of release 1.1's margin of 0.086 ps, since the ECO must stay off the paths that set it, or when a report is missing a figure or has a line it cannot read.
 It fails on ``tests/cases/eco/timing_close.txt``, which gives one touched net 4.2 ps.
 
-``make eco-bench-erratum`` is described in the verification document (section Release 1.2 bench).
+Both build and run at tag ``v1.3`` only. ``make eco-bench-erratum`` is described in the verification document (section Parser options).

@@ -337,6 +337,7 @@ Both causes are dealt with, in this order of the flow.
 4. The hold repairs that follow, at SS with global routing, at FF in functional mode and at FF in shift mode, repair the data inputs first at their released margins (15, 20 and 20 ps) with the scan inputs left out, and then the scan inputs with a margin of their own, 5 ps at SS and 10 ps at FF (``repair_hold_scan_apart`` in ``flow/mode_timing.tcl``).
    The 10 ps cover the estimate's error on scan hops, which lay between -3.8 and +2.2 ps in 18 of 20 cases in run 22, on the hops that had no cell at global routing and none at the end; its tail reached -36.9 ps, on hops whose capture branch moved after global routing. An unbuffered hop within one leaf needs no buffer at that margin, and one between leaves needs one only beyond about 5 to 10 ps of skew. The tail is why the ECO's hold sessions may slow the launching flip-flop of a scan hop (step 5).
 5. The ECO stage keeps its steps: its swaps are undone where they cost hold on any input, scan inputs included, and a hold miss after routing is mended by slowing a data cell on its path by one threshold step. A scan hop without cells has no such cell, so on a scan input the launching flip-flop may be slowed instead, where neither its QN nor its D has less than 60 ps of setup on the derated paths (``flow/eco_hold.tcl``). Each run's record gives the scan hops' hold after routing.
+6. A last setup stage reads the wires of the ECO's result, which the ECO's own sessions, timing on wires extracted before its slew buffers and the routing after them, never read (``flow/eco_last_extract.tcl``, ``flow/eco_last.tcl``). Each endpoint under 1 ps at SS gets the cells of its worst path swapped to SLVT from the endpoint back until it meets 1 ps, and a session at FF for each mode fails the stage if hold falls under zero (``flow/eco_last_hold.tcl``). In run 29 it swapped one hold buffer on ``axi_clk_en``'s path into ``axi_phase_pin``, from -2.5 ps to +8.6 ps, with hold at FF unchanged at +0.8 ps in both modes.
 
 Registers behind clock gates and on ``axi_clk``:
 
@@ -354,6 +355,7 @@ Run 25, the clean build of those changes, signed the base off with setup +0.72 p
 Its hold repairs made 248 and 84 cells at SS (data and scan inputs), 3,092 and 530 at FF in functional mode and 95 and 4 in shift mode; the ECO stage went from -42.5 ps to +0.7 ps with 17 leaves and 23 path cells swapped and undid no swap for hold.
 The return-position ECO on that base missed setup at SS by 6.2 ps on its low return bits, and run 26 built it again with faster select cells (return-position ECO document).
 Run 27, one clean ``make signoff`` of the commit tagged ``v1.3``, built the base and the ECO in one piece and signed both off with run 25's and run 26's figures; its base's final database is byte for byte run 25's.
+Run 29 built the main line's RTL, with the return-position change and five functional mends, on this flow from synthesis on, and its sign-off found the input path that the last setup stage (step 6) now mends.
 
 Flow
 ----

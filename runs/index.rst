@@ -1,13 +1,13 @@
 Runs of the top-level flow
 ==========================
 
-Each row is one run of the whole block with 8 threads, ``make place`` up to run 06, ``make gds`` for run 07, stage by stage for run 08, ``make signoff`` from a clean checkout for run 09, ``make signoff`` in run 09's build from global routing on for run 10, from the ECO on for run 11, ``make signoff`` from a clean checkout for runs 12 to 16, and ``make signoff`` in run 15's build from the useful-skew stage on for run 17 and from the tree on for run 18. Run 19 is ``make final`` from a clean checkout of tag v1.1 followed by ``make signoff`` in its build, and run 20 is ``make signoff`` in run 19's build at the commit of release 1.2, with the base's stages kept by their content hash. Run 21 is ``make signoff`` in one piece from a clean checkout of release 1.2's commit, the base and its ECO. Run 22 reads run 21's databases and builds nothing; run 23 holds two trials of the chain order to global routing; run 24 is ``make signoff`` from a clean checkout that stopped in the ECO stage, with trials on its databases at 4 threads; run 25 is ``make signoff`` in one piece from a clean checkout of release 1.3's flow, run 26 ``make signoff`` in run 25's build at the commit that changed only the ECO, and run 27 ``make signoff`` in one piece from a clean checkout of the commit tagged ``v1.3``. Run 28 is ``make final`` from a clean checkout of tag ``v1.2``, built again for its leakage alone.
+Each row is one run of the whole block with 8 threads, ``make place`` up to run 06, ``make gds`` for run 07, stage by stage for run 08, ``make signoff`` from a clean checkout for run 09, ``make signoff`` in run 09's build from global routing on for run 10, from the ECO on for run 11, ``make signoff`` from a clean checkout for runs 12 to 16, and ``make signoff`` in run 15's build from the useful-skew stage on for run 17 and from the tree on for run 18. Run 19 is ``make final`` from a clean checkout of tag v1.1 followed by ``make signoff`` in its build, and run 20 is ``make signoff`` in run 19's build at the commit of release 1.2, with the base's stages kept by their content hash. Run 21 is ``make signoff`` in one piece from a clean checkout of release 1.2's commit, the base and its ECO. Run 22 reads run 21's databases and builds nothing; run 23 holds two trials of the chain order to global routing; run 24 is ``make signoff`` from a clean checkout that stopped in the ECO stage, with trials on its databases at 4 threads; run 25 is ``make signoff`` in one piece from a clean checkout of release 1.3's flow, run 26 ``make signoff`` in run 25's build at the commit that changed only the ECO, and run 27 ``make signoff`` in one piece from a clean checkout of the commit tagged ``v1.3``. Run 28 is ``make final`` from a clean checkout of tag ``v1.2``, built again for its leakage alone. Run 29 is ``make final`` of the main line's mended RTL in a copy of the working tree, followed by ``make signoff`` in its build at two later commits, the second with a last setup stage.
 The flow changes of runs 17 and 18 (the scan-input skew rule and the ``BUFx16f`` macro clock buffers) are not in the flow: the main line went back to release 1.1's flow at commit baea18c.
 Up to run 06, slack is at SS with ideal clocks after placement, overflow comes from ``make congestion``, and the drop is the worst static drop at TT with the timer's default activity, in mV and as a share of 0.70 V.
 From run 07 on, the slack, the hold and the drop are the sign-off run's, with extracted wires and the workload's activity, and the DRC column is the detailed router's count.
 Run 00 is the last run before these records, with the figures kept in the physical design notes.
-``runs/place.png`` is the placement picture of run 05 and ``runs/final.png`` the routed layout of run 26's ECO, release 1.3, which run 27 drew again byte for byte, both scaled down by ``flow/shrink_picture.py``.
-``runs/signoff.csv`` holds the figures of run 27's recorded sign-off runs, release 1.3's base under ``rdec`` and its ECO under ``rdec-eco``, the same as runs 25 and 26 recorded.
+``runs/place.png`` is the placement picture of run 05 and ``runs/final.png`` the routed layout of run 29, both scaled down by ``flow/shrink_picture.py``.
+``runs/signoff.csv`` holds the figures of run 29's recorded sign-off run under ``rdec``, and those of release 1.3's ECO under ``rdec-eco`` from run 27.
 
 .. list-table::
    :header-rows: 1
@@ -342,3 +342,14 @@ Run 00 is the last run before these records, with the figures kept in the physic
      - 11,807
      - 56.20% placed
      - not run
+   * - :doc:`29 <29_mended_block>`
+     - 01a56b6 (the mends; flow of 9e04d3e, then 15e2c64)
+     - ``make final`` in a copy of the working tree; ``make signoff`` in its build at 9e04d3e (one setup miss, -2.5 ps), then at 15e2c64 with the last setup stage: SIGNOFF PASS, 13 own steps
+     - +2.61
+     - 0
+     - +0.785 (FF, both modes)
+     - 0 (22.69% of capacity used)
+     - 0
+     - 11,093
+     - 52.24% at the floorplan
+     - 9.72 / 11.2 mV (1.39% / 1.60%)
