@@ -48,6 +48,12 @@ The second sign-off run (commit 15e2c64):
    signoff-base: 13 passed, 0 failed
 
 The run wrote ``runs/signoff.csv`` with ``--record``.
+``signoff run signoff/rdec.toml --release`` in the same build then ran from 20:56 to 21:27 UTC:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS rdec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Figures
 -------

@@ -19,7 +19,7 @@ It mends five faults that releases 1.0 to 1.3 all carry, and it carries release 
 - no transform-skipped block waits for the transform's return: a transform-skipped Cb between a transformed luma and Cr block goes after Cr, or before its end when the transform holds Cr's residuals back, so neither a transform that returns a unit only after its last word (which hangs the earlier releases) nor one that returns word by word hangs the block;
 - `COEF_STALL` and `REC_STALL` read 0 after a one-cycle core reset, where the earlier releases read 1.
 
-Run 29 (`runs/29_mended_block.rst`) built it with `make final NUM_CORES=8` and then `make signoff` in the same build: at 9e04d3e every check passed but one input path at SS (-2.5 ps), and at 15e2c64, which adds a last setup stage on the wires of the ECO's result, SIGNOFF PASS with 28 checks in `func` and `shift` at every corner and all 13 own steps. `--release` had not finished when this was written.
+Run 29 (`runs/29_mended_block.rst`) built it with `make final NUM_CORES=8` and then `make signoff` in the same build: at 9e04d3e every check passed but one input path at SS (-2.5 ps), and at 15e2c64, which adds a last setup stage on the wires of the ECO's result, SIGNOFF PASS with 28 checks in `func` and `shift` at every corner and all 13 own steps; `signoff run signoff/rdec.toml --release` then passed with 29 checks against the recorded figures.
 Its flow stages up to the ECO were made in a copy of the working tree with the same RTL, flow and constraints, and kept by their content hash; no clean-checkout build of the main line has finished (section Status).
 The return-position ECO of releases 1.2 and 1.3 (`eco/`, `signoff/rdec_eco.toml`) is no longer built: the main line's make file does not include `eco/eco.mk`, and its patches are already in `rtl/` and `tb/`. They build and run at tag `v1.3` (59de5ec), where `make signoff` applies them after the base.
 
@@ -67,7 +67,7 @@ The main line's figures come from run 29 (commit 15e2c64), release 1.3's from ru
 | Coverage | 90% of lines and branches | 99.1% of lines, 98.7% of branches | 99.3%, 98.9% | sign-off `coverage` |
 | Scan chain order as a view | every chain traced, shifted and each flip-flop at its place | 16 chains of 609 and 610 stages, 9,759 flip-flops | 16 chains, 9,729 flip-flops | `make final-scan-shift` |
 | Timing views | every port, agreeing with flat timing | passes at every corner | the same | `make views-check` |
-| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS and the 13 own steps (run 29, at 15e2c64) | SIGNOFF PASS for the base and its ECO from one clean build, `--release` on the ECO's | whole run |
+| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS and the 13 own steps (run 29, at 15e2c64), and `--release` | SIGNOFF PASS for the base and its ECO from one clean build, `--release` on the ECO's | whole run |
 
 ## Status
 
@@ -84,7 +84,7 @@ Closed:
 - the resets' constraints as their synchronizers take them, with a bound and a written reason on every exception;
 - `make views`, `make views-check` and `make signoff`; the views include the scan chain order (`rdec_scan_chains.txt`, `rdec_scan.def`), which the scan shift check reads and compares with the flow's order;
 - the hold buffer bounds as an own check (`make final-hold-buffers`, with three broken cases), and the chain order script's broken case (`make scan-order-cases`), both in CI;
-- sign-off of the main line: SIGNOFF PASS in both modes at every corner in run 29 at commit 15e2c64, with every own check passing;
+- sign-off of the main line: SIGNOFF PASS in both modes at every corner in run 29 at commit 15e2c64, with every own check passing, and `--release`;
 - releases 1.1, 1.2 and 1.3 signed off at their tags (runs 14, 21 and 27), with release 1.3's area targets met in run 27 and kept as targets of the main line;
 - leakage of releases 1.2 and 1.3 at TT (estimates): 2.3505 mW and 2.3540 mW (runs 28 and 27, `scripts/leakage_split.py`);
 - the interface's rule that a transform-skipped luma block is at most 32 samples wide and tall, with what the block does when it is broken (it never ends the unit);
