@@ -48,7 +48,7 @@ The second sign-off run (commit 15e2c64):
    signoff-base: 13 passed, 0 failed
 
 The run wrote ``runs/signoff.csv`` with ``--record``.
-``signoff run signoff/rdec.toml --release`` in the same build then ran from 20:56 to 21:27 UTC:
+``signoff run signoff/rdec.toml --release`` in the same build then ran from 20:56 to 21:22 UTC:
 
 .. code-block:: text
 
