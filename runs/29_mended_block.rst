@@ -144,5 +144,4 @@ A trial of an earlier state of the RTL (the scaling, decode-error and counter me
 Not run
 -------
 
-* No clean-checkout ``make signoff`` of the main line: about two and a half hours, which did not fit before the session's end.
-* A clean build of 9e04d3e, started in a fresh clone beside the first sign-off run at 18:42 at a lower scheduling priority, ran on to its ECO stage; its placed database is byte for byte run 29's, and its routed and ECO databases differ in their bytes with the same ECO figures (-4.4 ps before, +2.6 ps after). Its global routing was stopped once at 19:24 by a kill meant for the whole run and was started again from the useful-skew session by the same ``make``. It was stopped at 20:49 in its views step, after fill and the stream, and the clone was moved to 15e2c64 to go on with ``make signoff`` (run 30).
+* A clean build of 9e04d3e, started in a fresh clone beside the first sign-off run at 18:42 at a lower scheduling priority, ran on to its ECO stage; its placed database is byte for byte run 29's, and its routed and ECO databases differ in their bytes with the same ECO figures (-4.4 ps before, +2.6 ps after). Its global routing was stopped once at 19:24 by a kill meant for the whole run and was started again from the useful-skew session by the same ``make``. It was stopped at 20:49 in its views step, after fill and the stream, and the clone was moved to 15e2c64 to go on with ``make signoff`` (run 30, which signed off with this run's figures).

@@ -10,7 +10,7 @@ The picture is the routed layout of the main line, run 29 (wires by layer, macro
 
 ## Releases
 
-**The main line passes sign-off** (SIGNOFF PASS in run 29, with the RTL, flow and configuration of commit 15e2c64), in the build of its own flow rather than from a clean checkout.
+**The main line is signed off** (runs 29 and 30, with the RTL, flow and configuration of commit 15e2c64).
 It mends five faults that releases 1.0 to 1.3 all carry, and it carries release 1.2's return-position change in `rtl/`, on a new layout from synthesis on with release 1.3's flow:
 
 - the context initialization table now holds the values of H.266 clause 9.3.2.2, where 296 entries differed, so the earlier releases decode every conforming stream wrongly once a differing context is read;
@@ -20,7 +20,7 @@ It mends five faults that releases 1.0 to 1.3 all carry, and it carries release 
 - `COEF_STALL` and `REC_STALL` read 0 after a one-cycle core reset, where the earlier releases read 1.
 
 Run 29 (`runs/29_mended_block.rst`) built it with `make final NUM_CORES=8` and then `make signoff` in the same build: at 9e04d3e every check passed but one input path at SS (-2.5 ps), and at 15e2c64, which adds a last setup stage on the wires of the ECO's result, SIGNOFF PASS with 28 checks in `func` and `shift` at every corner and all 13 own steps; `signoff run signoff/rdec.toml --release` then passed with 29 checks against the recorded figures.
-Its flow stages up to the ECO were made in a copy of the working tree with the same RTL, flow and constraints, and kept by their content hash; no clean-checkout build of the main line has finished (section Status).
+Run 30 (`runs/30_main_line_clean_build.rst`) built it again from a clean checkout, at 9e04d3e up to the ECO stage and at 15e2c64 from the last setup stage on, and gave SIGNOFF PASS, all 13 own steps, run 29's figures and run 29's DEF.
 The return-position ECO of releases 1.2 and 1.3 (`eco/`, `signoff/rdec_eco.toml`) is no longer built: the main line's make file does not include `eco/eco.mk`, and its patches are already in `rtl/` and `tb/`. They build and run at tag `v1.3` (59de5ec), where `make signoff` applies them after the base.
 
 **Release 1.3 is signed off** (tag `v1.3` at 59de5ec, run 27). It is release 1.2's function on a new layout from the scan stage on, with the 16 scan chains laid again on the clock tree and release 1.2's return-position fix added by ECO on top, and recovers area against release 1.2: 87,564 placed cells against 94,372 and 11,317 um2 of cells against 11,807, with 4,456 hold buffers against 11,319 (physical design document, section Scan chain order on the clock tree). Run 27 is one `make signoff NUM_CORES=8` in a fresh clone of 59de5ec with SIGNOFF PASS for the base and its ECO and `--release` on the ECO; runs 25 and 26 gave the same figures before it.
@@ -35,7 +35,7 @@ Each release builds from its tag with `make signoff`.
 
 The RTL was frozen at commit 1c49101 (specification, RTL freeze) and changed since for setup at 47b01fe and d6f5627, keeping every register and cycle, for the return position (release 1.2, in `rtl/` since 407a01d) and for the five mends above (01a56b6).
 The outline stays as the freeze fixed it: 10,480 um2 of standard cells after scan replacement and 10,661 um2 of macros gave, at 53% utilization and 1.2:1, a core of 220.00 x 183.33 um and a die of 222.16 x 185.49 um (41,208 um2).
-The main line's figures come from run 29 (commit 15e2c64), release 1.3's from run 27 (commit 59de5ec, tag `v1.3`).
+The main line's figures come from run 29 (commit 15e2c64), which run 30 repeated from a clean checkout, release 1.3's from run 27 (commit 59de5ec, tag `v1.3`).
 
 | Target | Limit | Main line (run 29) | Release 1.3 (run 27) | Source |
 |---|---|---|---|---|
@@ -84,7 +84,7 @@ Closed:
 - the resets' constraints as their synchronizers take them, with a bound and a written reason on every exception;
 - `make views`, `make views-check` and `make signoff`; the views include the scan chain order (`rdec_scan_chains.txt`, `rdec_scan.def`), which the scan shift check reads and compares with the flow's order;
 - the hold buffer bounds as an own check (`make final-hold-buffers`, with three broken cases), and the chain order script's broken case (`make scan-order-cases`), both in CI;
-- sign-off of the main line: SIGNOFF PASS in both modes at every corner in run 29 at commit 15e2c64, with every own check passing, and `--release`;
+- sign-off of the main line: SIGNOFF PASS in both modes at every corner in run 29 at commit 15e2c64 and again from a clean checkout in run 30, with every own check passing, and `--release`;
 - releases 1.1, 1.2 and 1.3 signed off at their tags (runs 14, 21 and 27), with release 1.3's area targets met in run 27 and kept as targets of the main line;
 - leakage of releases 1.2 and 1.3 at TT (estimates): 2.3505 mW and 2.3540 mW (runs 28 and 27, `scripts/leakage_split.py`);
 - the interface's rule that a transform-skipped luma block is at most 32 samples wide and tall, with what the block does when it is broken (it never ends the unit);
@@ -93,7 +93,7 @@ Closed:
 Open:
 
 - clock-pin slew at TT: 57.7 ps at worst in run 29 (on `residual_return.out_second_data[215]`) against the limit of 60 ps, where release 1.3 had 32.3 ps; the cause was not looked into;
-- no clean-checkout build of the main line: run 29 built the flow to the ECO in a copy of the working tree whose RTL, flow and constraints equal commit 9e04d3e's, and its stages up to the ECO were reused by their content hash when `make signoff` ran at the later commits; a clean `make signoff` of the main line takes about two and a half hours and was not run;
+- run 30, the clean-checkout build, ran in two pieces (9e04d3e to the ECO stage, then 15e2c64, whose flow up to the ECO is the same), and its global routing was started twice; no single uninterrupted `make signoff` of 15e2c64 was run. Its routed and final databases differ in their bytes from run 29's while the DEF is identical, as in the repeatability item below;
 - hold margin: +0.785 ps at FF in both modes, on a scan hop in run 29, on a scan hop; setup margin +2.61 ps at SS, so any change to the layout needs the ECO stages again;
 - the launch order of the Cr and Cb pair: each turn between the two blocks costs a rewind or a reload, about five cycles, and under random stalls the walk can turn often (a probe outside the repository, with a transform of random latency, stalls and a 16-word queue, measured 1,167 cycles per 64x64 unit of that kind with 174 turns); the bypass past a finished Cb (`rdec_coef_buffer` lines 393 and 423) is reached only when the pair's unit is not its group's last, which the group rules forbid, so no passing case covers it;
 - the rows of the context initialization table other than those corrected (both prefix rows, `sb_coded_flag`, `par_level_flag`, `sig_coeff_flag` of initialization type 0 and its shift index, and the other rows of `transform_skip_flag` and `coeff_sign_flag`) were not checked against the standard's text, which is not on this machine;
