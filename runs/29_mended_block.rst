@@ -141,7 +141,7 @@ Stage times (UTC): synthesis to 16:44, placement to 17:09, tree to 17:14, useful
 
 A trial of an earlier state of the RTL (the scaling, decode-error and counter mends without the context table and the launch order) ran ``make grt NUM_CORES=6`` from 15:21 to 16:22 UTC, before this run, and read +2.8 ps setup and +5.1 ps hold after global routing, so the mends cost no timing at that stage; it was not routed.
 
-Not run
--------
+Beside this run
+---------------
 
 * A clean build of 9e04d3e, started in a fresh clone beside the first sign-off run at 18:42 at a lower scheduling priority, ran on to its ECO stage; its placed database is byte for byte run 29's, and its routed and ECO databases differ in their bytes with the same ECO figures (-4.4 ps before, +2.6 ps after). Its global routing was stopped once at 19:24 by a kill meant for the whole run and was started again from the useful-skew session by the same ``make``. It was stopped at 20:49 in its views step, after fill and the stream, and the clone was moved to 15e2c64 to go on with ``make signoff`` (run 30, which signed off with this run's figures).
