@@ -88,7 +88,7 @@ Closed:
 - releases 1.1, 1.2 and 1.3 signed off at their tags (runs 14, 21 and 27), with release 1.3's area targets met in run 27 and kept as targets of the main line;
 - leakage of releases 1.2 and 1.3 at TT (estimates): 2.3505 mW and 2.3540 mW (runs 28 and 27, `scripts/leakage_split.py`);
 - the interface's rule that a transform-skipped luma block is at most 32 samples wide and tall, with what the block does when it is broken (it never ends the unit);
-- CI: `.ci/run` with an empty HOME passed in clean clones of earlier commits from 97e3c4f to fc063f1 (runs 14 to 27's records), and of 9e04d3e, whose code, bench and flow up to placement are the main line's (1,923 s, with run 29's flow beside it), 7 passed and 0 failed. Commits after 9e04d3e add the last setup stage (15e2c64), which CI does not reach, and change documents and records.
+- CI: `.ci/run` with an empty HOME passed in clean clones of earlier commits from 97e3c4f to fc063f1 (runs 14 to 27's records), and of 9e04d3e, whose code, bench and flow up to placement are the main line's (1,923 s, with run 29's flow beside it), 7 passed and 0 failed. And of 882f6a4, which adds the last setup stage (15e2c64) and run 29's records (2,003 s, with run 30 and `--release` beside it), 7 passed and 0 failed; commits after 882f6a4 change only records and the README.
 
 Open:
 
@@ -101,7 +101,7 @@ Open:
 - the retry after a pin without an access point (`flow/route_retry.tcl`): on run 24's database the router, run again, ended with 59 spacing and short violations near the slew session's new buffers, and the cause was not found; runs 25 to 29 did not need the retry;
 - the ECO's undone swaps are listed without the endpoint that undid them, so a swap undone for a scan input is not told apart from one undone for data (review table, S9);
 - the bench: a unit with neither luma nor chroma, or with a decode error, sends no words but takes a sequence number, and the locked `rec_info` check then reports the next unit out of order, so no case holds the first and the decode-error units close `malformed` (verification document, section Parser options);
-- CI's time against the aim of 20 minutes: missed on 9e04d3e (1,923 s, with run 29 beside it) as on every clean clone since 014cfc5; the long pole is global placement, whose time per thread varies about two to one on this machine;
+- CI's time against the aim of 20 minutes: missed on 9e04d3e (1,923 s, with run 29 beside it) and on 882f6a4 (2,003 s, with run 30 beside it), as on every clean clone since 014cfc5; the long pole is global placement, whose time per thread varies about two to one on this machine;
 - repeatability: run 27 gave run 25's final database byte for byte, but four of its intermediate databases and its ECO's routed databases differ in their bytes from runs 25 and 26 (the ECO's DEF is the same), and what differs was not looked into;
 - the resizer's own setup repair on the routed database stopped with a segmentation fault on run 07's database and with GRT-0013 on run 09's (tool), so the ECO only swaps threshold flavours and buffers the few nets near the slew limit;
 - the cell count, 78,791 after synthesis and 85,404 placed, against the plan's estimate of 50,000 (see `runs/synthesis_lanes.rst`).
