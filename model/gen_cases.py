@@ -586,6 +586,30 @@ def case_ts_rate():
     return builder, 0
 
 
+def case_ts_sparse():
+    """64x64 units with Cb, Cr or both transform-skipped, each decoding well within 384 cycles."""
+    rng = random.Random(115)
+    builder = StreamBuilder(115)
+    builder.command(pack_command(CMD_INIT, 32, 2))
+
+    # A transform-skipped block has its one level at its last position, so every earlier subblock
+    # costs only its coded_sub_block_flag. A transformed block has its level at the DC.
+    def one_level(r, comp, log2w, log2h):
+        width = 1 << log2w
+        height = 1 << log2h
+        abs_level = empty(width, height)
+        sign = empty(width, height)
+        x, y = (width - 1, height - 1) if comp in skipped else (0, 0)
+        abs_level[y][x] = r.choice((1, 1, 2, 3))
+        sign[y][x] = r.randrange(2)
+        return abs_level, sign
+
+    for skipped in ((1, 2), (1,), (2,), (2,), (1, 2), (1,), (2,), (1, 2), (1, 2), (1,), (2,), (2,)):
+        fields = unit_fields(6, 6, ts_cb=int(1 in skipped), ts_cr=int(2 in skipped))
+        add_unit(builder, rng, fields, one_level, ts={comp: 1 for comp in skipped})
+    return builder, 0
+
+
 CASES = {
     "workload": case_workload,
     "sizes": case_sizes,
@@ -601,6 +625,7 @@ CASES = {
     "quiet_start": case_quiet_start,
     "ts_chroma": case_ts_chroma,
     "ts_rate": case_ts_rate,
+    "ts_sparse": case_ts_sparse,
 }
 
 # The testbench compares BUBBLE_COUNT after these cases with their bubbles.hex.

@@ -783,19 +783,20 @@ module rdec_tb;
       fail($sformatf("unit cycles %0.2f above 384", cycles));
   endtask
 
-  // Two rates from the unit times of one case: the span from the first unit's end to the last's over
-  // the units less one, as for unit_cycles, and the mean time from a unit's first word to its last.
-  task automatic print_rate_figure(string figure);
+  // Two rates from the unit times of one case: the span from the end of unit first to the last's over
+  // the units between, as for unit_cycles, and the mean time from a unit's first word to its last.
+  // A limit above 0 fails the run when the figure exceeds it.
+  task automatic print_rate_figure(string figure, int first = 0, int limit = 0);
     int units;
     real cycles;
     real span;
     real decode;
     units = unit_end_time.size();
-    if (units < 3 || unit_start_time.size() != units) begin
+    if (units < first + 3 || unit_start_time.size() != units) begin
       fail($sformatf("%s: %0d units began and %0d ended at the reconstruction port", figure, unit_start_time.size(), units));
       return;
     end
-    cycles = (unit_end_time[units - 1] - unit_end_time[0]) / period_ns / real'(units - 1);
+    cycles = (unit_end_time[units - 1] - unit_end_time[first]) / period_ns / real'(units - 1 - first);
     span = 0.0;
     for (int i = 0; i < units; i++)
       span += (unit_end_time[i] - unit_start_time[i]) / period_ns + 1.0;
@@ -805,8 +806,10 @@ module rdec_tb;
       decode += (parser.return_time[i] - parser.start_time[i]) / period_ns;
     decode /= real'(parser.unit_count);
     $display("case %s: %0.2f cycles a unit over %0d units, %0.2f from a unit's first word to its last, decode %0.1f",
-             case_name, cycles, units - 1, span, decode);
+             case_name, cycles, units - 1 - first, span, decode);
     $display("FIGURE %s %0d", figure, int'($ceil(cycles - 0.001)));
+    if (limit > 0 && cycles > real'(limit) + 0.001)
+      fail($sformatf("%s: %0.2f cycles a unit, above %0d", figure, cycles, limit));
   endtask
 
   // RUNS
@@ -817,15 +820,18 @@ module rdec_tb;
     print_unit_cycles();
     check_registers_after_case(case_units);
     $display("FIGURE workload_end_ns %0d", int'($realtime));
-    run_skip_rate(1);
-    run_skip_rate(16);
+    run_skip_rate("ts_rate", 1, "ts_unit_cycles_latency1");
+    run_skip_rate("ts_rate", 16, "ts_unit_cycles_latency16");
+
+    // sparse units decode well within 384 cycles, so the read side alone sets their rate
+    run_skip_rate("ts_sparse", 16, "ts_sparse_unit_cycles", 1, 384);
     rewrite_pass();
     print_read_latency();
   endtask
 
-  // 64x64 units with both chroma blocks transform-skipped. The transform's queue is deepened so that
-  // it does not limit the rate at 16 cycles of latency.
-  task automatic run_skip_rate(int latency);
+  // 64x64 units with transform-skipped chroma blocks. The transform's queue is deepened so that it
+  // does not limit the rate at 16 cycles of latency.
+  task automatic run_skip_rate(string name, int latency, string figure, int first = 0, int limit = 0);
     core_reset_pulse(8);
     clear_events();
     sink_mode = SINK_READY;
@@ -833,8 +839,8 @@ module rdec_tb;
     transform.depth = 32;
     unit_start_time.delete();
     unit_end_time.delete();
-    run_case("ts_rate");
-    print_rate_figure($sformatf("ts_unit_cycles_latency%0d", latency));
+    run_case(name);
+    print_rate_figure(figure, first, limit);
     check_registers_after_case(case_units);
     transform.latency = 8;
     transform.depth = 16;

@@ -2,6 +2,7 @@ import os
 
 import pytest
 
+from model.block import unpack_unit
 from model.gen_cases import CASES, CASES_DIR, COUNTED, HEADER, generate, unit_statistics, build_case
 
 
@@ -48,7 +49,20 @@ def test_output_volume_and_workload():
         with open(os.path.join(CASES_DIR, name, "meta.hex")) as handle:
             meta = [int(line, 16) for line in handle if not line.startswith("//")]
         total += meta[3] + meta[4]
-    assert total <= 30000
+    assert total <= 40000
     _, run, _ = build_case("workload")
     low, mean, high = unit_statistics(run)
     assert len(run.units) == 16 and high < 300
+
+
+def test_ts_sparse_mixes_skipped_chroma_blocks():
+    _, run, _ = build_case("ts_sparse")
+    skipped = []
+    for unit in run.units:
+        fields = unpack_unit(unit.word)
+        assert (fields["log2_width"], fields["log2_height"]) == (6, 6) and not unit.output.error
+        assert unit.output.ctx_bins + unit.output.bypass_bins < 192
+        skipped.append(tuple(block.comp for block in unit.output.blocks if block.ts))
+    assert len(skipped) == 12
+    assert all(skipped.count(kind) >= 3 for kind in ((1,), (2,), (1, 2)))
+    assert any(2 in first and 2 in second for first, second in zip(skipped, skipped[1:]))
