@@ -58,7 +58,8 @@ Write side
 ~~~~~~~~~~
 
 Subblock beats are written into the write half, and a bitmap of 256 bits per half records which words were written.
-A unit-end beat stores the unit record and appends the unit's blocks to a list of up to eight blocks for the half: luma when the unit has one, then Cb and Cr, or only the coded chroma block of a joint unit.
+A unit-end beat stores the unit record and lists the unit's blocks in unit order (luma when the unit has one, then Cb and Cr, or only the coded chroma block of a joint unit).
+Blocks that go to the transform and transform-skipped blocks are listed apart, each list up to eight blocks for the half, and a unit with at least one block also goes on the half's list of units.
 Units with the error flag add no block.
 When the beat carries ``group_end``, the half is handed to the read side and the write side moves to the other half.
 The buffer's ready is low while the write half is still held by the read side, so ``dq_ready`` falls when no half is free.
@@ -66,8 +67,10 @@ The buffer's ready is low while the write half is still held by the read side, s
 Read side
 ~~~~~~~~~
 
-The read side walks every word of every listed block of a full half in raster order of subblocks.
-It is a chain of stages, each one cycle:
+The read side has two walks (``rdec_coef_walk``), one for the blocks that go to the transform and one for the transform-skipped blocks.
+Each walks every word of its own list of a full half in raster order of subblocks, and goes on to the other half's list when it is full.
+Each walk has its own launch and macro registers, so both launch in one cycle when they read different halves, and on one half the bypass walk goes first.
+A word passes these stages, each one cycle:
 
 .. list-table::
    :header-rows: 1
@@ -81,50 +84,43 @@ It is a chain of stages, each one cycle:
    * - macro
      - the macros take the address at this edge
    * - slice
-     - the half select and the zero fill, into the slice register
+     - the half select and the zero fill, into the slice register, or into the bypass queue for a transform-skipped word, which ends there
    * - port
-     - the transform port register on the east edge, or the residual return's input register for a transform-skipped block
+     - the transform port register on the east edge
 
 From the edge that launches an address to the edge that launches the word at ``xfm_coef_data`` there are 3 cycles (the limit is 4).
 A word sampled at the port at edge t was therefore read by the macro at edge t - 3.
 
-Every launched word carries a 4-bit serial number, and the port takes only the word whose number is the next expected one.
+Every word launched to the transform carries a 4-bit serial number, and the port takes only the word whose number is the next expected one.
 When the transform stalls, the port holds its word on ``xfm_coef_ready`` and the slice word is lost.
-One cycle later the position stage is rewound to the first word not yet taken, its descriptor is reloaded, and the walk is launched again.
+One cycle later the transform walk is rewound to the first word not yet taken, its descriptor is reloaded, and the walk is launched again.
 Words launched before the rewind carry stale serial numbers and are dropped.
 Reading again is harmless because the half being read is never written, and no 256-bit skid buffer is needed.
 A stall costs up to five cycles after ``xfm_coef_ready`` returns: the next word reaches the port seven cycles after the first stalled edge, and the walk is relaunched every six cycles while the stall lasts.
+This holds for every transformed block, also next to a transform-skipped one, except that a bypass word launched from the same half in the meantime takes that cycle first.
 Every word at the port was read exactly 3 cycles before.
 
-A half is released to the write side when its last word is taken.
-The walk may move on to the other half before that, and a half whose last word has been launched is not walked again until it is released.
-A rewind discards every later launch, so it clears that mark.
-An empty half (a group whose units all carry errors) is released only once every launched word is taken, because a rewind could otherwise walk back across it.
+A half is released to the write side when the transform has taken its last transformed word, its last transform-skipped word has been read and all its units have been announced.
+A walk may move on to the other half before that, and a half that a walk has launched to its end is not walked again by it until it is released.
+A rewind discards every later launch, so it clears the transform walk's marks.
+The transform walk passes a half with no transformed block only once every word it launched is taken, because a rewind could otherwise walk back across that half and then skip a group.
 
 Transform-skipped blocks
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A transform-skipped block goes to the residual return instead of the transform port, and the same rewind applies when the return cannot take a bypass word.
+A transform-skipped word goes from the macro stage into a bypass queue of four words, which feeds the residual return, instead of to the transform port.
+The return takes words in unit order, so a bypass word waits in the queue until the return has taken the residuals of the blocks before it in the unit.
+The bypass walk launches a word only while the queue has room for it, counting the words in flight, so a bypass word is never refused and never read twice.
+Four words cover the four cycles from a take to the arrival of the word launched for it, so the queue sends one word a cycle.
+The transform walk does not wait for bypass words, so it runs ahead into the next unit while they wait, and the transform stays fed.
+Neither a transform that holds a unit's residuals until it has taken the unit's last transformed word nor one that returns word by word with a small queue can hang the block, because each walk follows the return's order within its own list and the bypass walk is stopped only by its own queue.
+A 64x64 unit with transform-skipped chroma blocks leaves every 384 cycles when it decodes within 384 cycles and the transform keeps the residuals that run ahead (20 words at a latency of 16).
+In the ``ts_sparse`` case of the ``workload`` run, with Cb, Cr or both skipped over twelve units, ``ts_sparse_unit_cycles`` is 384 at a transform latency of 16.
+The units of ``ts_rate`` decode in about 517 cycles and leave every 522 (``ts_unit_cycles_latency1`` and ``ts_unit_cycles_latency16``).
+A unit whose unit-end beat comes more than about 340 cycles after its first word is written (300 at a transform latency of 40) leaves more slowly, because its half is released too late for the next unit's luma to run ahead of the bypass words.
 
-Blocks are launched in unit order, with one exception. A transform-skipped Cb between a transformed luma and Cr block is listed after Cr, because its bypass words can only be taken once luma's residuals are back, and a transform may hold those until it has Cr's last word.
-A transform may equally return Cr's residuals before it has all of Cr, and those can only be taken after Cb's bypass words.
-The order within that pair therefore follows demand:
-
-* When a word of one block of the pair is refused, the rewind goes on with the other block at its first word not yet taken, while that block still has words.
-* When one block of the pair has been launched to its end, the walk goes on with the other at its first word not yet taken.
-* Only the block that ends second can end the half.
-
-The buffer keeps, for each block of the pair, the position after its last taken word and whether it is done, both set at the commit stage.
-No block waits for the return of an earlier one, and each turn between the two blocks costs a rewind or a reload, about five cycles.
-
-A transform-skipped block adds no cycle of its own on the read side, but its words wait at the residual return behind the residuals of the blocks before it.
-A 64x64 unit whose chroma blocks are both transform-skipped is set by decoding, since the transform-skip residual coding codes a flag for every subblock.
-In the ``ts_rate`` case of the ``workload`` run such units take 522 cycles each with a transform latency of 1 cycle and of 16 cycles (``ts_unit_cycles_latency1`` and ``ts_unit_cycles_latency16``), of which decoding takes about 517, and a unit's words leave the transform port within 384 and 387 cycles.
-
-Each unit is announced to the residual return when its first word is first launched, because the return cannot take a bypass word before it knows the unit.
-The announcement carries the unit record.
-A relaunch after a rewind carries an older unit ordinal and is not announced again.
-A unit is launched only while the return's unit queue has room for eight more units.
+Units are announced to the residual return in order, with their unit records, as soon as their group is complete and the return's unit queue has room for eight more units.
+The return cannot take a word before it knows the word's unit, and words launched before the announcement wait at the transform or in the bypass queue.
 
 Residual return
 ---------------

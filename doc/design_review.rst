@@ -125,6 +125,39 @@ The change showed no fault.
      - None in the RTL. In the whole decoder the cycle before that wait consumes no bits, so the window stays valid there. The fix suggested for the control alone (keep ``rice_ready`` while the item waits) was not applied, since no input of the block reaches the case.
      - unit bench check ``RICE WAIT WITHOUT BITS`` in every run of ``tests/unit/run_entropy.sh``, including ``GAP=99`` (word gaps on 99% of cycles); it fails on a copy of the RTL whose wait consumes bits
 
+Split walks
+-----------
+
+The change that lists transformed and transform-skipped blocks apart, walks them apart and queues bypass words (datapath document, sections Read side and Transform-skipped blocks) was read by one reviewer who had no part in it, given only the requirements, the plan of the change, the specification, the interface and datapath documents and the change.
+The reviewer worked hangs, word and unit order, half release across rewinds, the bypass queue's credit, core resets in mid-traffic and the 64x64 rate through it, with a probe simulation of ``rdec_coef_buffer`` and ``rdec_residual_return`` outside the repository that checks every word on both ports and at the return's output, against a transform that holds a unit's residuals until its last word and one with a queue of 4 or 16 words at latencies of 1, 16 and 40.
+The probe was seen to fail on a copy of the RTL with one more credit.
+Its 135 runs pass on the RTL as changed by W1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - 64x64 units with a transformed luma and both chroma blocks transform-skipped, whose unit-end beat comes 250 to 300 cycles after their words, left every 387 to 427 cycles at transform latencies of 1 to 40. The bypass walk took every launch cycle while the return took bypass words, and the half was released only at the end of that window, so the next unit's luma could not run ahead.
+     - medium
+     - Each walk has its own launch and macro registers, so both launch in one cycle when they read different halves. Such units then leave every 384 cycles up to a tail of 340 cycles at latencies of 1 and 16, and of 300 at 40.
+     - the probe's rate runs; ``ts_sparse_unit_cycles`` in the ``workload`` run
+   * - W2
+     - With the tail longer than that (360 cycles at a latency of 16, 340 at 40) such units leave every 387 to 398 cycles.
+     - low
+     - None. A unit's decoding then nearly fills its 384 cycles.
+     - open
+   * - W3
+     - Up to 14 units can have words inside the transform at once, more than the eight that the 3-bit sequence number of the word info tells apart.
+     - low
+     - None. The interface gives the transform the unit-last bit to find a unit's end, and no rule lets it tell units apart by the sequence number.
+     - the probe's runs
+
 Return-position patch
 ---------------------
 

@@ -131,7 +131,7 @@ module rdec_residual_return (
       if (queue_pop) begin
         queue_head <= queue_head_next;
       end
-      // Leaves room for the units already launched by the coefficient buffer
+      // Leaves room for the units announced before the count moves
       if (queue_grow) begin
         queue_count <= queue_count_up;
         unit_space <= queue_count <= 5'd7;

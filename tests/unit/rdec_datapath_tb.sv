@@ -466,7 +466,7 @@ module rdec_datapath_tb;
     hold_loads <= hold_loads + int'(recon_fifo.hold_load);
     ts_words <= ts_words + int'(ts_valid & ts_ready);
     if (int'(recon_fifo.count) > fifo_peak) fifo_peak <= int'(recon_fifo.count);
-    queue_full <= queue_full + int'(coef_buffer.position_valid & coef_buffer.unit_start & ~unit_space);
+    queue_full <= queue_full + int'(coef_buffer.announce_open & ~unit_space);
   end
 
   // Read latency, from the slice-0 read to the word at the transform port
@@ -517,10 +517,11 @@ module rdec_datapath_tb;
 
   always @(posedge clk) begin
     if (trace != 0 && cycle < trace) begin
-      $display("%0d dq %b%b cf %b%b end%b hf %b pos v%b r%b h%b b%0d x%0d y%0d s%0d L%b C%0d xc %b%b %06h ts %b%b xr %b%b ret %b%b rec %b%b %06h q%0d ws%b",
+      $display("%0d dq %b%b cf %b%b end%b hf %b pos v%b r%b h%b b%0d x%0d y%0d s%0d B%b o%0d C%0d xc %b%b %06h ts %b%b xr %b%b ret %b%b rec %b%b %06h q%0d ws%b",
         cycle, dq_valid, dq_ready, coef_valid, coef_ready, coef_unit_end, half_full,
-        coef_buffer.position_valid, coef_buffer.position_reload, coef_buffer.position_half, coef_buffer.position_block,
-        coef_buffer.position_xs, coef_buffer.position_ys, coef_buffer.position_serial, coef_buffer.launch,
+        coef_buffer.transform_walk.valid, coef_buffer.transform_walk.reload, coef_buffer.transform_half,
+        coef_buffer.transform_walk.block, coef_buffer.transform_walk.xs, coef_buffer.transform_walk.ys,
+        coef_buffer.position_serial, coef_buffer.bypass_launch, coef_buffer.bypass_owed,
         coef_buffer.commit_serial, xfm_coef_valid, xfm_coef_ready, xfm_coef_info, ts_valid, ts_ready,
         xfm_res_valid, xfm_res_ready, ret_valid, ret_ready, rec_valid, rec_ready, rec_info,
         residual_return.queue_count, residual_return.walk_valid);
@@ -532,14 +533,17 @@ module rdec_datapath_tb;
     end
   end
 
-  logic last_position_half;
+  logic last_transform_half;
+  logic last_bypass_half;
   always @(posedge clk) begin
     if (trace != 0) begin
       if (coef_buffer.write_end && coef_unit[17]) $display("%0d write group end half %0d units %0d", cycle, coef_buffer.write_half, coef_buffer.write_units);
-      if (coef_buffer.position_half != last_position_half) $display("%0d position half %0d valid %b rewind %b idle_empty %b", cycle, coef_buffer.position_half, coef_buffer.position_valid, coef_buffer.rewind, coef_buffer.idle_empty);
+      if (coef_buffer.transform_half != last_transform_half) $display("%0d transform half %0d rewind %b pass %b", cycle, coef_buffer.transform_half, coef_buffer.rewind, coef_buffer.transform_pass);
+      if (coef_buffer.bypass_half != last_bypass_half) $display("%0d bypass half %0d pass %b", cycle, coef_buffer.bypass_half, coef_buffer.bypass_pass);
       if (coef_buffer.release_half != 0) $display("%0d release %b", cycle, coef_buffer.release_half);
     end
-    last_position_half <= coef_buffer.position_half;
+    last_transform_half <= coef_buffer.transform_half;
+    last_bypass_half <= coef_buffer.bypass_half;
   end
 
   initial begin
