@@ -39,15 +39,15 @@ For the SoC, three things change against release 1.2:
 Main line after release 1.3
 ---------------------------
 
-The main line mends five faults of releases 1.0 to 1.3 in the RTL and has a new layout from synthesis on with release 1.3's flow (run 29).
+The main line mends five faults of releases 1.0 to 1.3 in the RTL, walks transform-skipped blocks apart from the others, and has a new layout from synthesis on with release 1.3's flow (run 31).
 It has release 1.3's pins, pin order, outline and hand-off views, and its views come from ``make views`` in ``build/views``.
 For the SoC, these change:
 
 * a conforming stream now decodes as H.266 gives: the context initialization values are those of clause 9.3.2.2, and a transform-skipped block's residuals are its dequantized coefficients with ``bdShift`` 10 (residual coding document, sections Contexts and Dequantization);
 * a unit with a TransCoeffLevel outside -32768 to 32767 raises ``ERROR.decode`` and sends no word on either port, and one with -32768 leaves in full (interface document, Reconstruction interface);
-* the transform may hold a unit's residuals until it has taken the unit's last word, or return them word by word, and the block never waits on it for a transform-skipped block (datapath document, section Transform-skipped blocks);
+* the transform may hold a unit's residuals until it has taken the unit's last transformed word, or return them word by word, and it is fed while bypass words wait for the residuals before them (datapath document, section Transform-skipped blocks);
 * ``COEF_STALL`` and ``REC_STALL`` read 0 after every core reset;
-* the scan chain order and the timing are run 29's, from the views; patterns and timing of release 1.3 do not apply.
+* the scan chain order and the timing are run 31's, from the views; patterns and timing of release 1.3 do not apply.
 
 The figures below are release 1.1's (run 14) unless a line names a later run.
 

@@ -147,8 +147,7 @@ Its 16 units write both coefficient halves eight times, and its 6,144 reconstruc
 
 ``ts_chroma`` has twelve units with both chroma blocks, nine of 8x8 to 32x32 and one each of 64x64, 64x32 and 32x64, in which Cb is transform-skipped and luma and Cr are not.
 Under the whole-unit transform the luma residuals come back only after the last Cr word has been taken, so the block must send Cr to the transform without waiting for luma's return.
-Under the 16-word transform Cr's residuals come back word by word while a 16x32 or 32x32 Cr block is still being sent, and they can only be taken after Cb's bypass words, so the block must send Cb before Cr's last word.
-Under the random stalls of the ``backpressure`` runs the walk turns between the two blocks in both directions.
+Under the 16-word transform Cr's residuals come back word by word while a 16x32 or 32x32 Cr block is still being sent, and they can only be taken after Cb's bypass words, so the block must send Cb's words while Cr's wait.
 Every reconstruction word is checked in unit order as in any other case.
 
 Measurements
@@ -174,7 +173,12 @@ The ``workload`` run plays it with a transform latency of 1 cycle and of 16 cycl
 Each pass is measured as ``unit_cycles`` is and gives ``ts_unit_cycles_latency1`` or ``ts_unit_cycles_latency16``.
 The run also prints the mean time at the port from a unit's first word to its last, and the mean decode time.
 On the present vectors each unit decodes in about 517 cycles, so both figures (522) are set by the decoder and do not show what a transform-skipped block costs the read side.
-The time from a unit's first word to its last is 384 cycles at a latency of 1 and 387 at 16.
+The time from a unit's first word to its last is 384 cycles at both latencies.
+
+``ts_sparse`` has twelve 64x64 units with one level in each block, whose luma is transformed and whose Cb, Cr or both chroma blocks are transform-skipped (three, five and four units), two pairs of them with Cr skipped in a row.
+Each decodes in 177 to 322 cycles, so the read side sets the rate.
+The ``workload`` run plays it at a transform latency of 16 with a 32-word queue and measures from the second unit's last word to the twelfth's, since the first two units fill the pipeline differently, as ``ts_sparse_unit_cycles``.
+The run fails when it is above 384.
 
 Resets
 ------

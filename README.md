@@ -6,20 +6,21 @@ It is one flat level, `rdec`, on ASAP7 at 900 MHz, with 17 SRAM macros.
 
 ![Routed layout](runs/final.png)
 
-The picture is the routed layout of the main line, run 29 (wires by layer, macros with their names, the north-east keep-out brown).
+The picture is the routed layout of run 29 at commit 15e2c64 (wires by layer, macros with their names, the north-east keep-out brown), whose RTL the main line has since changed.
 
 ## Releases
 
-**The main line is signed off** (runs 29 and 30, with the RTL, flow and configuration of commit 15e2c64).
-It mends five faults that releases 1.0 to 1.3 all carry, and it carries release 1.2's return-position change in `rtl/`, on a new layout from synthesis on with release 1.3's flow:
+**The main line is not signed off.** Its RTL walks transform-skipped blocks apart from the others (below), and no `make signoff` of that RTL has run yet.
+Before that change, runs 29 and 30 gave SIGNOFF PASS for commit 15e2c64, but neither was one uninterrupted `make signoff` from a clean checkout of that commit, which is what signs a commit off: run 29 ran `make final` in a copy of the working tree and `make signoff` in that build, and run 30 was built in two pieces.
+The main line mends five faults that releases 1.0 to 1.3 all carry, keeps the 384-cycle rate for units with transform-skipped blocks, and carries release 1.2's return-position change in `rtl/`, for a new layout from synthesis on with release 1.3's flow:
 
 - the context initialization table now holds the values of H.266 clause 9.3.2.2, where 296 entries differed, so the earlier releases decode every conforming stream wrongly once a differing context is read;
 - a transform-skipped block is scaled as H.266 clauses 8.7.3 and 8.7.2 give (`bdShift` 10, residual equal to the coefficient), where the earlier releases rounded twice and saturated a 4x4 block at 4096;
 - the decode error is raised exactly when a TransCoeffLevel falls outside -32768 to 32767, in every coding mode, where the earlier releases dropped a conforming unit at -32768 and passed an out-of-range level under dependent quantization with its sign flipped;
-- no transform-skipped block waits for the transform's return: a transform-skipped Cb between a transformed luma and Cr block goes after Cr, or before its end when the transform holds Cr's residuals back, so neither a transform that returns a unit only after its last word (which hangs the earlier releases) nor one that returns word by word hangs the block;
+- transform-skipped blocks are walked apart from the others and wait in a queue of their own, so neither a transform that returns a unit only after its last word (which hangs the earlier releases) nor one that returns word by word hangs the block, and the transform is fed while bypass words wait: 64x64 units with transform-skipped chroma leave every 384 cycles when they decode within 384 (`ts_sparse`), where commit 15e2c64 gave 406 in that case;
 - `COEF_STALL` and `REC_STALL` read 0 after a one-cycle core reset, where the earlier releases read 1.
 
-Run 29 (`runs/29_mended_block.rst`) built it with `make final NUM_CORES=8` and then `make signoff` in the same build: at 9e04d3e every check passed but one input path at SS (-2.5 ps), and at 15e2c64, which adds a last setup stage on the wires of the ECO's result, SIGNOFF PASS with 28 checks in `func` and `shift` at every corner and all 13 own steps; `signoff run signoff/rdec.toml --release` then passed with 29 checks against the recorded figures.
+Run 29 (`runs/29_mended_block.rst`) built commit 15e2c64's RTL with `make final NUM_CORES=8` and then `make signoff` in the same build: at 9e04d3e every check passed but one input path at SS (-2.5 ps), and at 15e2c64, which adds a last setup stage on the wires of the ECO's result, SIGNOFF PASS with 28 checks in `func` and `shift` at every corner and all 13 own steps; `signoff run signoff/rdec.toml --release` then passed with 29 checks against the recorded figures.
 Run 30 (`runs/30_main_line_clean_build.rst`) built it again from a clean checkout, at 9e04d3e up to the ECO stage and at 15e2c64 from the last setup stage on, and gave SIGNOFF PASS, all 13 own steps, run 29's figures and run 29's DEF.
 The return-position ECO of releases 1.2 and 1.3 (`eco/`, `signoff/rdec_eco.toml`) is no longer built: the main line's make file does not include `eco/eco.mk`, and its patches are already in `rtl/` and `tb/`. They build and run at tag `v1.3` (59de5ec), where `make signoff` applies them after the base.
 
@@ -33,11 +34,11 @@ Each release builds from its tag with `make signoff`.
 
 ## Targets and results
 
-The RTL was frozen at commit 1c49101 (specification, RTL freeze) and changed since for setup at 47b01fe and d6f5627, keeping every register and cycle, for the return position (release 1.2, in `rtl/` since 407a01d) and for the five mends above (01a56b6).
+The RTL was frozen at commit 1c49101 (specification, RTL freeze) and changed since for setup at 47b01fe and d6f5627, keeping every register and cycle, for the return position (release 1.2, in `rtl/` since 407a01d), for the five mends above (01a56b6) and to walk transform-skipped blocks apart.
 The outline stays as the freeze fixed it: 10,480 um2 of standard cells after scan replacement and 10,661 um2 of macros gave, at 53% utilization and 1.2:1, a core of 220.00 x 183.33 um and a die of 222.16 x 185.49 um (41,208 um2).
-The main line's figures come from run 29 (commit 15e2c64), which run 30 repeated from a clean checkout, release 1.3's from run 27 (commit 59de5ec, tag `v1.3`).
+The layout figures below are commit 15e2c64's from run 29, which run 30 repeated from a clean checkout, and release 1.3's from run 27 (commit 59de5ec, tag `v1.3`); the main line's RTL has changed since 15e2c64 and has no layout yet. The unit rate and the bench rows are the main line's.
 
-| Target | Limit | Main line (run 29) | Release 1.3 (run 27) | Source |
+| Target | Limit | 15e2c64 (run 29) | Release 1.3 (run 27) | Source |
 |---|---|---|---|---|
 | Clock at SS, 0.63 V, 100 C | 900 MHz, no negative slack at sign-off | setup WNS +2.61 ps at SS, +69.4 ps at TT, +98.4 ps at FF | +0.724 ps at SS, +69.0 at TT, +92.9 at FF with the ECO | sign-off `slack`, passes |
 | Hold | no negative slack in either mode | +0.785 ps at FF in both modes, on a scan hop | +0.61 ps at FF in both modes, on a scan hop | sign-off `slack`, passes |
@@ -46,8 +47,8 @@ The main line's figures come from run 29 (commit 15e2c64), which run 30 repeated
 | Clock tree | clock-pin slew at TT 60 ps at most | 57.7 ps at worst | 32.3 ps at worst in the base | sign-off `clocks`, passes |
 | Electrical | Liberty's slew and capacitance limits | no pin over | no pin over | sign-off `electrical`, passes |
 | Cells | about 50,000 (estimate); ceiling 100,000 | 85,404 placed; 78,791 after synthesis | 87,596 placed with the ECO; 80,977 after synthesis | sign-off `size`, passes |
-| Placed cells (release 1.3's target, kept) | at most 88,500 | 85,404 | 87,564 (base) | sign-off `goals` (`placed_cells`), passes |
-| Cell area (release 1.3's target, kept) | at most 11,450 um2 | 11,093 um2 | 11,317 um2 (base) | sign-off `goals` (`cell_area_um2`), passes |
+| Placed cells (release 1.3's goal, raised by the split walks' cost) | at most 94,350 (88,500 in release 1.3) | 85,404 | 87,564 (base) | sign-off `goals` (`placed_cells`), passes |
+| Cell area (release 1.3's goal, raised by the split walks' cost) | at most 12,350 um2 (11,450 in release 1.3) | 11,093 um2 | 11,317 um2 (base) | sign-off `goals` (`cell_area_um2`), passes |
 | Hold buffers (release 1.3's target, kept) | at most 5,000 | 4,256 | 4,456 (base) | `make final-hold-buffers` |
 | Hold buffers feeding only scan inputs (release 1.3's target, kept) | at most 1,000 | 640 | 627 (base) | `make final-hold-buffers` |
 | SLVT share | at most 32% of cells | 8.7% (7,436 of 85,404) | 9.9% | `make final-check-slvt` |
@@ -59,24 +60,26 @@ The main line's figures come from run 29 (commit 15e2c64), which run 30 repeated
 | Withdrawn 256x256 macro | none in the netlist | none | none | `make final-withdrawn-macro` |
 | Static IR drop | 3% per rail | 1.39% on VDD, 1.60% on VSS, an estimate: typical-only SRAM views | 1.39%, 1.60% in the base | sign-off `ir`, passes |
 | Power at TT | none set | 131.9 mW, leakage 2.33 mW on the workload run, an estimate | 132.2 mW; leakage 2.35 mW | sign-off `power` |
-| Unit rate | 384 cycles per 64x64 unit | 384; 522 for 64x64 units with both chroma blocks transform-skipped, set by decoding (`ts_rate`) | 384 | bench run `workload` |
+| Unit rate | 384 cycles per 64x64 unit | main line: 384, and 384 for 64x64 units with transform-skipped chroma that decode within 384 (`ts_sparse`, transform latency 16); 522 for `ts_rate`, whose units decode in about 517 | 384 | bench run `workload` |
 | Buffer read to transform port | 4 cycles at most | 3 in every run | 3 | every bench run |
-| Bench runs | all pass, on RTL and netlists | 12 of 12 on RTL, synthesized and final netlists; 17 of 17 in `make bench` | 12 of 12 | sign-off `bench`, `gatesim` |
+| Bench runs | all pass, on RTL and netlists | main line: 17 of 17 in `make bench` on RTL; 15e2c64: 12 of 12 on RTL, synthesized and final netlists | 12 of 12 | sign-off `bench`, `gatesim` |
 | Equivalence | final netlist against synthesis and RTL | both proved | the same | sign-off `equiv`, `rtl` |
 | Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, and 19 of 20 | 27 of 30, and 19 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.1% of lines, 98.7% of branches | 99.3%, 98.9% | sign-off `coverage` |
 | Scan chain order as a view | every chain traced, shifted and each flip-flop at its place | 16 chains of 609 and 610 stages, 9,759 flip-flops | 16 chains, 9,729 flip-flops | `make final-scan-shift` |
 | Timing views | every port, agreeing with flat timing | passes at every corner | the same | `make views-check` |
-| Sign-off | SIGNOFF PASS in both modes | SIGNOFF PASS and the 13 own steps (run 29, at 15e2c64), and `--release` | SIGNOFF PASS for the base and its ECO from one clean build, `--release` on the ECO's | whole run |
+| Sign-off | SIGNOFF PASS in both modes from one `make signoff` of a clean checkout | main line: not signed off, since no `make signoff` of its RTL has run; 15e2c64: SIGNOFF PASS and the 13 own steps (run 29), but from no single clean `make signoff` | SIGNOFF PASS for the base and its ECO from one clean build, `--release` on the ECO's | whole run |
 
 ## Status
 
 Closed:
 
 - specification, interface, design review table, a document for each part, the rebank note and the integration notes;
-- the Python reference model with its encoder and tests, the context initialization values of H.266 clause 9.3.2.2 typed as literals in a model test for the rows that were found to differ, and the generated bench vectors, among them aimed cases for all three bubble cases of the entropy decoder, for the five mends and for a transform-skipped Cb between transformed luma and Cr up to 64x64;
+- the Python reference model with its encoder and tests, the context initialization values of H.266 clause 9.3.2.2 typed as literals in a model test for the rows that were found to differ, and the generated bench vectors, among them aimed cases for all three bubble cases of the entropy decoder, for the five mends, for a transform-skipped Cb between transformed luma and Cr up to 64x64, and for the rate of 64x64 units with transform-skipped chroma (`ts_sparse`);
+- the context initialization table: every entry of `rdec_context_table.sv` and the model, the initValue of all three initialization types and the shiftIdx of all 225 contexts, equals the values of ITU-T H.266 clause 9.3.2.2 as FFmpeg's VVC decoder gives them (`libavcodec/vvc/cabac.c`, conformance-tested); that comparison was made outside this repository, since neither the standard nor that source is on this machine;
 - the whole RTL at full size with `LANES` = 16, and the project's models of the three macros; the two timing changes since the freeze (47b01fe and d6f5627) were each proved equal to the RTL before them by a sequential equivalence check (the first but for a clear widened where the levels are zero), and the first was read case by case by a reviewer with no part in it;
-- the five mends (01a56b6), each with a bench test that fails on the RTL before it and passes after: the context table (every run fails before it), transform-skip scaling (`tools`), the decode error on TransCoeffLevel (`tools`, `malformed`), the launch order of a transform-skipped Cb (`isp` through a whole-unit transform and a 16-word transform, and `backpressure` under random stalls), and the stall counters after a one-edge reset (both `core_reset` runs);
+- the five mends (01a56b6), each with a bench test that fails on the RTL before it and passes after: the context table (every run fails before it), transform-skip scaling (`tools`), the decode error on TransCoeffLevel (`tools`, `malformed`), a transform-skipped Cb between transformed luma and Cr (`isp` through a whole-unit transform and a 16-word transform, and `backpressure` under random stalls), and the stall counters after a one-edge reset (both `core_reset` runs);
+- the split walks of the coefficient buffer, with the bypass queue and a launch path for each walk: `ts_sparse_unit_cycles` in the `workload` run fails on the RTL before (406) and passes after (384), every bench run and the datapath unit bench pass, and the change has its rows in the design review table (section Split walks);
 - the top-level bench, twelve runs in `design.json` that pass on the RTL and, in the sign-off's gate-level check, on the synthesized and final netlists, seventeen in `make bench`, with the return-position runs of release 1.2's bench, a hang check that fails a run after 20,000 cycles without a transfer, and the unit benches of the entropy decoder and the datapath, which pass on the mended RTL (run by hand, not in CI);
 - the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, in CI;
 - the flow from synthesis to GDS with content-hash restarts, every stage opening its database through one procedure (`open_stage`): scan swap and stitching on 16 chains at placement, the chains ordered again on the clock tree after the useful-skew session and restitched behind the scan ports' buffers, pins on their tracks at their layers' widths, the outline fixed at the freeze, a supply grid stepping through M7, a clock tree shaped around the macros' slacks and the late regions, delay buffers on the leaves whose registers end short paths, global routing with two setup passes without gate cloning, hold repair for each mode in sessions of their own with the scan inputs repaired apart, a scan enable tree from the leaves up, detailed routing without violations, an ECO of threshold swaps on the extracted wires with a session at FF for each mode that undoes any swap costing hold, a last ECO session that buffers routed nets near the slew limit, detailed routing after each ECO, a last setup stage on the wires of the ECO's result with hold checked at FF in both modes (15e2c64), fill and the stream;
@@ -84,7 +87,7 @@ Closed:
 - the resets' constraints as their synchronizers take them, with a bound and a written reason on every exception;
 - `make views`, `make views-check` and `make signoff`; the views include the scan chain order (`rdec_scan_chains.txt`, `rdec_scan.def`), which the scan shift check reads and compares with the flow's order;
 - the hold buffer bounds as an own check (`make final-hold-buffers`, with three broken cases), and the chain order script's broken case (`make scan-order-cases`), both in CI;
-- sign-off of the main line: SIGNOFF PASS in both modes at every corner in run 29 at commit 15e2c64 and again from a clean checkout in run 30, with every own check passing, and `--release`;
+- SIGNOFF PASS in both modes at every corner for commit 15e2c64 in run 29 and again in run 30, with every own check passing, and `--release` (neither one `make signoff` of a clean checkout);
 - releases 1.1, 1.2 and 1.3 signed off at their tags (runs 14, 21 and 27), with release 1.3's area targets met in run 27 and kept as targets of the main line;
 - leakage of releases 1.2 and 1.3 at TT (estimates): 2.3505 mW and 2.3540 mW (runs 28 and 27, `scripts/leakage_split.py`);
 - the interface's rule that a transform-skipped luma block is at most 32 samples wide and tall, with what the block does when it is broken (it never ends the unit);
@@ -93,11 +96,10 @@ Closed:
 Open:
 
 - clock-pin slew at TT: 57.7 ps at worst in run 29 (on `residual_return.out_second_data[215]`) against the limit of 60 ps, where release 1.3 had 32.3 ps; the cause was not looked into;
-- run 30, the clean-checkout build, ran in two pieces (9e04d3e to the ECO stage, then 15e2c64, whose flow up to the ECO is the same), and its global routing was started twice; no single uninterrupted `make signoff` of 15e2c64 was run. Its routed and final databases differ in their bytes from run 29's while the DEF is identical, as in the repeatability item below;
+- sign-off of the main line: no `make signoff` of its RTL has run, so it is not signed off and has no layout figures;
+- run 30, the clean-checkout build of 15e2c64, ran in two pieces (9e04d3e to the ECO stage, then 15e2c64, whose flow up to the ECO is the same), and its global routing was started twice. Its routed and final databases differ in their bytes from run 29's while the DEF is identical, as in the repeatability item below;
 - hold margin: +0.785 ps at FF in both modes, on a scan hop in run 29, on a scan hop; setup margin +2.61 ps at SS, so any change to the layout needs the ECO stages again;
-- the launch order of the Cr and Cb pair: each turn between the two blocks costs a rewind or a reload, about five cycles, and under random stalls the walk can turn often (a probe outside the repository, with a transform of random latency, stalls and a 16-word queue, measured 1,167 cycles per 64x64 unit of that kind with 174 turns); the bypass past a finished Cb (`rdec_coef_buffer` lines 393 and 423) is reached only when the pair's unit is not its group's last, which the group rules forbid, so no passing case covers it;
-- the rows of the context initialization table other than those corrected (both prefix rows, `sb_coded_flag`, `par_level_flag`, `sig_coeff_flag` of initialization type 0 and its shift index, and the other rows of `transform_skip_flag` and `coeff_sign_flag`) were not checked against the standard's text, which is not on this machine;
-- the `ts_rate` case is limited by decoding (about 517 cycles of 522 a unit), so the bench measures no cost of the bypass on the read side; the cost of 393 and 408 cycles that the old wait gave on a sparser case was not reproduced;
+- 64x64 units with transform-skipped chroma whose unit-end beat comes more than about 340 cycles after their first word (300 at a transform latency of 40) leave every 387 to 398 cycles in a probe outside the repository, though they decode within 384 (review table, W2); no bench case holds such units;
 - the retry after a pin without an access point (`flow/route_retry.tcl`): on run 24's database the router, run again, ended with 59 spacing and short violations near the slew session's new buffers, and the cause was not found; runs 25 to 29 did not need the retry;
 - the ECO's undone swaps are listed without the endpoint that undid them, so a swap undone for a scan input is not told apart from one undone for data (review table, S9);
 - the bench: a unit with neither luma nor chroma, or with a decode error, sends no words but takes a sequence number, and the locked `rec_info` check then reports the next unit out of order, so no case holds the first and the decode-error units close `malformed` (verification document, section Parser options);
