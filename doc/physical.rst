@@ -430,7 +430,8 @@ The RTL moves while the flow runs, so synthesis reads a copy in ``build/flow/rtl
 When the checkout holds half-edited RTL, ``make place RTL_COMMIT=<commit>`` synthesizes that commit instead, and the stamp then follows the commit rather than the files.
 The context initialization table is a 256 x 24 ROM, so ``SYNTH_MEMORY_MAX_BITS`` is raised to 8,192 to let the memory check pass it.
 
-Placement is timing-driven and routability-driven at a target density of 0.60.
+Placement is timing-driven and routability-driven at a target density of 0.60, with a quarter of the nets weighted by their slack (the default is a tenth) and a weight of at most three.
+With the default weighting the placer drew the entropy decoder's bin loop around the context regfile across the core once the split walks had added their registers near the coefficient buffer (run 32: -146 ps before repair); with this weighting the same netlist read -99 ps there, in a placement trial on run 32's power-grid database.
 Ports are buffered after the chains are stitched.
 ``buffer_ports`` skips ``scan_en``, which the functional SDC holds at 0, so its buffer is inserted by hand.
 After ``repair_design``, ``repair_timing -setup`` works on the global placement with a margin of 20 ps and all failing endpoints in scope (``-repair_tns 100``), with all three threshold flavours free.
@@ -438,6 +439,8 @@ The margin covers what legalization and the clock tree usually take back.
 Setup is judged at SS; the TT corner is loaded for the drop analysis and never binds.
 Hold is not repaired here, because the clocks are still ideal.
 Detailed placement follows the repair.
+Legalization moves the cells that the repair sized up or added: in run 32 it took setup from -6 ps back to -83.9 ps.
+A second ``repair_timing -setup`` with the same margin therefore runs on the legal placement, and a second detailed placement legalizes the cells that it changed; in a placement trial on run 32's power-grid database, with the default tenth of the nets weighted, this gave +20.6 ps after the second legalization.
 The stage reports the slow corner's worst paths with scan flip-flops, clock gates, derates and uncertainty in, and clocks still ideal.
 ``place_summary.txt`` holds the worst setup and hold slack, the total negative slack, the cell count by flavour, the cell area and the utilization, and the stage stops if SLVT exceeds 32% of the standard cells.
 ``make congestion`` routes the placed design globally, without writing it back, for its overflow and its slack with routed wires.

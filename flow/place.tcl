@@ -7,7 +7,10 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+# A quarter of the nets, not the default tenth, are weighted by slack, at most three times: with the
+# default the bin loop around the context regfile was drawn across the core (-146 ps before repair).
+global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1 \
+    -timing_driven_nets_percentage 25 -timing_driven_net_weight_max 3
 
 source $rdec_root/flow/scan_stitch.tcl
 
@@ -30,6 +33,15 @@ estimate_parasitics -placement
 puts "place: after setup repair [format %.0f [worst_slack -max]] ps worst, [format %.0f [total_negative_slack -max]] ps total"
 
 # DETAILED PLACEMENT
+detailed_placement
+estimate_parasitics -placement
+puts "place: after legalization [format %.0f [worst_slack -max]] ps worst, [format %.0f [total_negative_slack -max]] ps total"
+
+# SETUP REPAIR AFTER LEGALIZATION
+# Legalization moves the cells that the first repair sized up or added, and can take back more than
+# its margin; a second repair on the legal placement, with the same margin, and a second
+# legalization of the cells it changed give that back.
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_utilization 70
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -364,3 +364,25 @@ Run 00 is the last run before these records, with the figures kept in the physic
      - 11,093
      - 52.24% at the floorplan
      - 9.72 / 11.2 mV (1.39% / 1.60%)
+   * - :doc:`31 <31_split_walks_trial>`
+     - fa7dca1 with the split walks' RTL, worktree
+     - ``make final``, stopped in placement; synthesis and floorplan figures only
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 11,045.5 at the floorplan
+     - 54.31% at the floorplan
+     - not read
+   * - :doc:`32 <32_split_walks_clean_build>`
+     - 019a03b, clean checkout
+     - ``make signoff``, stopped after the tree (-77.1 ps at SS with estimated wires); four placement trials on its power-grid database
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 11,045.5 at the floorplan
+     - 54.31% at the floorplan
+     - not read
