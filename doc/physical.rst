@@ -540,6 +540,8 @@ The leaves are grouped the same way by at most four under ``BUFx12`` buffers, an
 Run 07's tree had one ``BUFx16f`` driving 20 branch buffers across the die, and its root net reached them with 0.66 ns of slew against the limit of 0.32 ns.
 On run 07's routed placement the new tree has 512 leaves and five levels above them, and its worst input slew is 150 ps at SS with wires estimated from placement.
 It then runs the detailed router on M2 to M7, checks antennas and repairs them with jumpers where needed, since the kit has no diode cell (``flow/drt.tcl``).
+The router stops after 12 iterations; each signal net named in a marker that it leaves then loses its wires and is routed again with every other wire in place, for at most three rounds, and a marker that names no signal net, a report line that can't be read or a marker after the third round stops the stage (``flow/route_markers.tcl``).
+In run 33 the router left 8 markers after its 12th iteration (shorts and spacing on M3 between signal wires and the supply vias at x 215 to 218 um, y 109 to 117 um, the count still falling), which the flow then had no step to mend.
 ``make eco`` (``flow/eco_extract.tcl``, ``flow/eco.tcl``, ``flow/eco_hold.tcl``, ``flow/eco_slew.tcl``) takes the routed database and extracts its wires with the platform's extraction rules, which have a single model, so the same parasitics serve SS and FF (sign-off's three SPEF files are identical too).
 Every change in the stage swaps a cell to another threshold flavour of itself, which shares its footprint and pins, so no wire moves and the database stays routed.
 At SS, in order:

@@ -1,4 +1,6 @@
 source $::env(RDEC_ROOT)/flow/setup.tcl
+source $::env(RDEC_ROOT)/flow/route_retry.tcl
+source $::env(RDEC_ROOT)/flow/route_markers.tcl
 
 open_stage $flow_build/5_grt.odb -block
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -30,6 +32,13 @@ if {[check_antennas -report_file $flow_build/route_antennas.txt] && ![catch {rep
     check_antennas -report_file $flow_build/route_antennas.txt
 } elseif {[info exists message]} {
     puts "drt: antenna repair failed: $message"
+}
+
+# MARKERS
+set rounds [route_marker_rounds $flow_build/route_drc.rpt]
+puts "drt: $rounds rounds on the router's markers"
+if {$rounds > 0 && [check_antennas -report_file $flow_build/route_antennas.txt]} {
+    error "drt: antenna violations after the rounds on the router's markers"
 }
 
 if {![design_is_routed]} {
