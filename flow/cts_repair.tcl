@@ -1,12 +1,23 @@
 source $::env(RDEC_ROOT)/flow/setup.tcl
+source $::env(RDEC_ROOT)/flow/clock_slew.tcl
 
-open_stage $flow_build/5_cts_tree.odb -corners {SS}
+open_stage $flow_build/5_cts_repeated.odb -corners {SS}
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc $rdec_root/constraints/rdec_func.sdc
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 estimate_parasitics -placement
+
+# CLOCK SLEW
+# The repeater session before this one read every clock net fresh from its database; this
+# session reads them fresh again, after the repeaters, and stops on a clock pin over 250 ps.
+set over [clock_nets_over $clock_slew_limit]
+if {[llength $over]} {
+    error "cts_repair: clock nets over [format %.0f $clock_slew_limit] ps at SS: [join [lmap net $over {$net getName}] { }]"
+}
+puts "cts_repair: no clock pin over [format %.0f $clock_slew_limit] ps at SS"
+
 
 # SETUP AND HOLD REPAIR
 # Setup and hold are repaired at SS here, and hold at FF after global routing. Setup repair

@@ -17,10 +17,12 @@ global_route -end_incremental -congestion_report_file $flow_build/route_congesti
 if {![grt::have_routes]} {
     read_guides $flow_build/route.guide
 }
-# The router is stopped after 12 iterations. In run 07 the count of violations fell to about
-# 2,000 by the fifth and then moved between 2,000 and 2,400 for twenty more.
+# The router is stopped after 20 iterations. In run 07 the count of violations fell to about
+# 2,000 by the fifth and then moved between 2,000 and 2,400 for twenty more; in run 33 it fell
+# from 89 to 8 over the 9th to the 12th, where the router then stopped, and those passes took
+# about a minute each.
 detailed_route -output_drc $flow_build/route_drc.rpt -output_maze $flow_build/route_maze.log \
-    -droute_end_iter 12 -verbose 1
+    -droute_end_iter 20 -verbose 1
 write_db $flow_build/5_route_before_antennas.odb
 
 # ANTENNAS
@@ -28,7 +30,7 @@ write_db $flow_build/5_route_before_antennas.odb
 # A failed repair leaves the violations to the report and the sign-off antenna check.
 if {[check_antennas -report_file $flow_build/route_antennas.txt] && ![catch {repair_antennas -jumper_only} message]} {
     detailed_route -output_drc $flow_build/route_drc.rpt -output_maze $flow_build/route_maze.log \
-        -droute_end_iter 12 -verbose 1
+        -droute_end_iter 20 -verbose 1
     check_antennas -report_file $flow_build/route_antennas.txt
 } elseif {[info exists message]} {
     puts "drt: antenna repair failed: $message"

@@ -154,7 +154,7 @@ eco: $(ECO_ODB)
 final: $(FINAL_ODB)
 
 $(FLOW_STAMPS)/cts.hash: flow-force $(PLACE_ODB)
-	$(call content_stamp,$(PLACE_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl cts.tcl cts_repair.tcl) $(RDEC_ROOT)/constraints/rdec_func.sdc,$(RDEC_DONT_USE))
+	$(call content_stamp,$(PLACE_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl cts.tcl clock_slew.tcl cts_repeaters.tcl cts_repair.tcl) $(RDEC_ROOT)/constraints/rdec_func.sdc,$(RDEC_DONT_USE))
 
 $(FLOW_STAMPS)/grt.hash: flow-force $(CTS_ODB)
 	$(call content_stamp,$(CTS_ODB) $(FLOW_BUILD)/scan_chains.txt \
@@ -175,10 +175,12 @@ $(FLOW_STAMPS)/eco_last.hash: flow-force $(ECO_ODB)
 $(FLOW_STAMPS)/final.hash: flow-force $(ECO_LAST_ODB)
 	$(call content_stamp,$(ECO_LAST_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl final.tcl),)
 
-# The tree is built and shaped in one session and repaired in another.
+# The tree is built and shaped in one session, its long nets get repeaters in a second, and it
+# is repaired in a third.
 $(CTS_ODB): $(FLOW_STAMPS)/cts.hash
-	rm -f $(FLOW_BUILD)/5_cts_tree.odb
+	rm -f $(FLOW_BUILD)/5_cts_tree.odb $(FLOW_BUILD)/5_cts_repeated.odb
 	$(call flow_stage,cts)
+	$(call flow_stage,cts_repeaters)
 	$(call flow_stage,cts_repair)
 	test -f $@
 

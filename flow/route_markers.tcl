@@ -1,7 +1,7 @@
 # MARKERS LEFT BY THE DETAILED ROUTER
-# The router is stopped after 12 iterations, and can leave a few markers there with their count
-# still falling: in run 33 it left 8 (M3 shorts and spacing between signal wires and the supply
-# vias at x 215 to 218 um, y 109 to 117 um). Each signal net that a marker names loses its wires
+# The router is stopped after 20 iterations, and can leave a few markers there with their count
+# still falling: in run 33, stopped after 12, it left 8 (M3 shorts and spacing between signal wires
+# and the supply vias at x 215 to 218 um, y 109 to 117 um). Each signal net that a marker names loses its wires
 # and is routed again with every other wire in place, at most three rounds. A marker that names
 # no signal net, a report line that can't be read, a missing report or markers after the third
 # round end the stage.
