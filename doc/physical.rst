@@ -460,9 +460,16 @@ Clock tree
 * The SDC is read again with ``::clock_tree_built`` set, so the clocks are propagated and the port budgets count from the tree's mean arrival.
 * Each macro's arrival is then chosen from the slack on both of its sides (see Macro clock arrival below).
 * Each gated branch whose registers are then more than 15 ps early against the ungated registers' mean gets delay buffers (``BUFx12``, about 21 ps each at SS) in front of its gate.
-* Each ungated leaf whose registers arrive more than 15 ps before the ungated mean gets such delay buffers in front of it, and each ``BUFx8`` leaf more than 12 ps after the mean becomes a ``BUFx12``.
+* The highest buffer of ``clk`` whose registers, 30 or more, arrive more than 20 ps after the ungated mean on average is fed from one level higher in the tree.
+* Each ungated leaf whose registers arrive more than 15 ps before the ungated mean gets such delay buffers in front of it, and each one more than 15 ps after the mean is fed from one level higher in the tree.
 
 ``build/flow/cts_arrivals_unbalanced.txt`` and ``build/flow/cts_arrivals.txt`` list the arrival at every register, gate and macro pin, grouped by the gate in front of it, before and after the last two steps.
+
+Feeding a late leaf from one level higher hangs it and its wire on the upper net.
+In run 33, 23 late leaves under ``clkbuf_6_59__f_clk_regs`` went onto ``clknet_5_29_0_clk_regs``, whose driver stood 120 to 154 um away, and that net reached them with 300 ps of slew at SS with the tree's wire estimate, 339 ps with the global route's wires and 343 ps extracted, over the Liberty limit of 320 ps; the ECO's slew session then stopped the run, since it does not repair the tree.
+A session of its own (``flow/cts_repeaters.tcl``) therefore opens the tree's database, gives each clock net with an input pin over 250 ps at SS a ``BUFx12`` at the centre of its far loads (those more than half the farthest load's distance from the driver), which then drives them, and legalizes it; on run 33's tree that gave 95 ps on the long net and 54 ps behind the repeater.
+The repair session, which opens the database fresh, stops on any clock pin still over 250 ps.
+Each check of clock slew is in a session that opened its database fresh, because after a repeater was made by odb in the same session the timer gave its loads' slews from before the edit (300 ps) and 0 ps at its output.
 
 Macro clock arrival
 ~~~~~~~~~~~~~~~~~~~
@@ -540,8 +547,8 @@ The leaves are grouped the same way by at most four under ``BUFx12`` buffers, an
 Run 07's tree had one ``BUFx16f`` driving 20 branch buffers across the die, and its root net reached them with 0.66 ns of slew against the limit of 0.32 ns.
 On run 07's routed placement the new tree has 512 leaves and five levels above them, and its worst input slew is 150 ps at SS with wires estimated from placement.
 It then runs the detailed router on M2 to M7, checks antennas and repairs them with jumpers where needed, since the kit has no diode cell (``flow/drt.tcl``).
-The router stops after 12 iterations; each signal net named in a marker that it leaves then loses its wires and is routed again with every other wire in place, for at most three rounds, and a marker that names no signal net, a report line that can't be read or a marker after the third round stops the stage (``flow/route_markers.tcl``).
-In run 33 the router left 8 markers after its 12th iteration (shorts and spacing on M3 between signal wires and the supply vias at x 215 to 218 um, y 109 to 117 um, the count still falling), which the flow then had no step to mend.
+The router stops after 20 iterations; each signal net named in a marker that it leaves then loses its wires and is routed again with every other wire in place, for at most three rounds, and a marker that names no signal net, a report line that can't be read or a marker after the third round stops the stage (``flow/route_markers.tcl``).
+In run 33, when the router stopped after 12 iterations, it left 8 markers (shorts and spacing on M3 between signal wires and the supply vias at x 215 to 218 um, y 109 to 117 um), with the count falling from 89 over its last four iterations.
 ``make eco`` (``flow/eco_extract.tcl``, ``flow/eco.tcl``, ``flow/eco_hold.tcl``, ``flow/eco_slew.tcl``) takes the routed database and extracts its wires with the platform's extraction rules, which have a single model, so the same parasitics serve SS and FF (sign-off's three SPEF files are identical too).
 Every change in the stage swaps a cell to another threshold flavour of itself, which shares its footprint and pins, so no wire moves and the database stays routed.
 At SS, in order:
