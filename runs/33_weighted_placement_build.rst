@@ -53,4 +53,4 @@ Two faults stopped the layout from signing off:
 Commit a876a4e mends both: a session after the tree gives each clock net over 250 ps a repeater at the centre of its far loads, the repair session stops on any clock pin still over 250 ps, and the router runs up to 20 iterations before up to three rounds that route the marked nets again.
 On run 33's tree database the repeater session repeated ``clknet_5_29_0_clk_regs`` for 25 of its 26 loads at (213.2, 96.7) um, and the repair session then read no clock pin over 250 ps (a trial outside the build).
 
-A trial of the marker rounds on run 33's routed database (``flow/route_markers.tcl`` from commit 99badd0, 4 threads) freed the 7 signal nets of the 8 markers; the router then stopped with DRT-1231, a pin without an access point, on scan-enable pins of nets that the round had not touched, in each of its attempts, and the retry freed one or two more scan-enable leaf nets each time.
+A trial of the marker rounds on run 33's routed database (``flow/route_markers.tcl`` from commit 99badd0, 4 threads) freed the 7 signal nets of the 8 markers; the router then stopped with DRT-1231, a pin without an access point, on scan-enable pins of nets that the round had not touched, in each of its first three attempts (about ten minutes each), and the retry freed one or two more scan-enable leaf nets each time; the fourth and last attempt was stopped unfinished at 04:58 to free the machine for run 36, so the rounds were not seen to clear a marker.
