@@ -10,7 +10,7 @@ The picture is the routed layout of run 29 at commit 15e2c64 (wires by layer, ma
 
 ## Releases
 
-**The main line is not signed off.** Its RTL walks transform-skipped blocks apart from the others (below), and no `make signoff` of that RTL has run yet.
+**The main line is not signed off.** Its RTL walks transform-skipped blocks apart from the others (below), and no `make signoff` of that RTL has passed: runs 32 to 35, each one `make signoff` from a clean checkout, were stopped before the sign-off run, on setup after the tree (runs 32 and 34), on a clock net over the slew margin and 8 router markers (run 33), and to restart with the mends of run 33's faults (run 35).
 Before that change, runs 29 and 30 gave SIGNOFF PASS for commit 15e2c64, but neither was one uninterrupted `make signoff` from a clean checkout of that commit, which is what signs a commit off: run 29 ran `make final` in a copy of the working tree and `make signoff` in that build, and run 30 was built in two pieces.
 The main line mends five faults that releases 1.0 to 1.3 all carry, keeps the 384-cycle rate for units with transform-skipped blocks, and carries release 1.2's return-position change in `rtl/`, for a new layout from synthesis on with release 1.3's flow:
 
@@ -68,7 +68,7 @@ The layout figures below are commit 15e2c64's from run 29, which run 30 repeated
 | Coverage | 90% of lines and branches | 99.1% of lines, 98.7% of branches | 99.3%, 98.9% | sign-off `coverage` |
 | Scan chain order as a view | every chain traced, shifted and each flip-flop at its place | 16 chains of 609 and 610 stages, 9,759 flip-flops | 16 chains, 9,729 flip-flops | `make final-scan-shift` |
 | Timing views | every port, agreeing with flat timing | passes at every corner | the same | `make views-check` |
-| Sign-off | SIGNOFF PASS in both modes from one `make signoff` of a clean checkout | main line: not signed off, since no `make signoff` of its RTL has run; 15e2c64: SIGNOFF PASS and the 13 own steps (run 29), but from no single clean `make signoff` | SIGNOFF PASS for the base and its ECO from one clean build, `--release` on the ECO's | whole run |
+| Sign-off | SIGNOFF PASS in both modes from one `make signoff` of a clean checkout | main line: not signed off, since no `make signoff` of its RTL has passed (runs 32 to 35 stopped before sign-off); 15e2c64: SIGNOFF PASS and the 13 own steps (run 29), but from no single clean `make signoff` | SIGNOFF PASS for the base and its ECO from one clean build, `--release` on the ECO's | whole run |
 
 ## Status
 
@@ -82,7 +82,7 @@ Closed:
 - the split walks of the coefficient buffer, with the bypass queue and a launch path for each walk: `ts_sparse_unit_cycles` in the `workload` run fails on the RTL before (406) and passes after (384), every bench run and the datapath unit bench pass, and the change has its rows in the design review table (section Split walks);
 - the top-level bench, twelve runs in `design.json` that pass on the RTL and, in the sign-off's gate-level check, on the synthesized and final netlists, seventeen in `make bench`, with the return-position runs of release 1.2's bench, a hang check that fails a run after 20,000 cycles without a transfer, and the unit benches of the entropy decoder and the datapath, which pass on the mended RTL (run by hand, not in CI);
 - the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, in CI;
-- the flow from synthesis to GDS with content-hash restarts, every stage opening its database through one procedure (`open_stage`): scan swap and stitching on 16 chains at placement, the chains ordered again on the clock tree after the useful-skew session and restitched behind the scan ports' buffers, pins on their tracks at their layers' widths, the outline fixed at the freeze, a supply grid stepping through M7, a clock tree shaped around the macros' slacks and the late regions, delay buffers on the leaves whose registers end short paths, global routing with two setup passes without gate cloning, hold repair for each mode in sessions of their own with the scan inputs repaired apart, a scan enable tree from the leaves up, detailed routing without violations, an ECO of threshold swaps on the extracted wires with a session at FF for each mode that undoes any swap costing hold, a last ECO session that buffers routed nets near the slew limit, detailed routing after each ECO, a last setup stage on the wires of the ECO's result with hold checked at FF in both modes (15e2c64), fill and the stream;
+- the flow from synthesis to GDS with content-hash restarts, every stage opening its database through one procedure (`open_stage`): scan swap and stitching on 16 chains at placement, the chains ordered again on the clock tree after the useful-skew session and restitched behind the scan ports' buffers, pins on their tracks at their layers' widths, the outline fixed at the freeze, a supply grid stepping through M7, a clock tree shaped around the macros' slacks and the late regions, with a repeater on each clock net over 250 ps, delay buffers on the leaves whose registers end short paths, global routing with two setup passes without gate cloning, hold repair for each mode in sessions of their own with the scan inputs repaired apart, a scan enable tree from the leaves up, detailed routing for up to 20 iterations, an ECO of threshold swaps on the extracted wires with a session at FF for each mode that undoes any swap costing hold, a last ECO session that buffers routed nets near the slew limit, detailed routing after each ECO, a last setup stage on the wires of the ECO's result with hold checked at FF in both modes (15e2c64), fill and the stream;
 - every session from global routing on reads its SDC after its wires, as sign-off does;
 - the resets' constraints as their synchronizers take them, with a bound and a written reason on every exception;
 - `make views`, `make views-check` and `make signoff`; the views include the scan chain order (`rdec_scan_chains.txt`, `rdec_scan.def`), which the scan shift check reads and compares with the flow's order;
@@ -96,7 +96,8 @@ Closed:
 Open:
 
 - clock-pin slew at TT: 57.7 ps at worst in run 29 (on `residual_return.out_second_data[215]`) against the limit of 60 ps, where release 1.3 had 32.3 ps; the cause was not looked into;
-- sign-off of the main line: no `make signoff` of its RTL has run, so it is not signed off and has no layout figures;
+- sign-off of the main line: no `make signoff` of its RTL has passed, so it is not signed off and has no layout figures;
+- the rounds that route the detailed router's markers again (`flow/route_markers.tcl`) were not seen to clear a marker: in a trial on run 33's routed database the router stopped on a pin without an access point in each of its first three attempts, and the fourth was stopped unfinished (run 33's record);
 - run 30, the clean-checkout build of 15e2c64, ran in two pieces (9e04d3e to the ECO stage, then 15e2c64, whose flow up to the ECO is the same), and its global routing was started twice. Its routed and final databases differ in their bytes from run 29's while the DEF is identical, as in the repeatability item below;
 - hold margin: +0.785 ps at FF in both modes, on a scan hop in run 29, on a scan hop; setup margin +2.61 ps at SS, so any change to the layout needs the ECO stages again;
 - 64x64 units with transform-skipped chroma whose unit-end beat comes more than about 340 cycles after their first word (300 at a transform latency of 40) leave every 387 to 398 cycles in a probe outside the repository, though they decode within 384 (review table, W2); no bench case holds such units;
