@@ -3,7 +3,7 @@ Boulder-RDEC integration notes
 
 ``rdec`` is handed to the SoC as a hard macro of 222.16 x 185.49 um on ASAP7, closed flat at 900 MHz with 17 SRAM macros inside.
 The parser abuts it on the west edge, the inverse transform faces it across a channel on the east edge, reconstruction sits on the south edge, and the AXI4-Lite registers, clock, resets and scan pins are on the north edge.
-The block is signed off.
+Releases 1.1, 1.2 and 1.3 are signed off; the main line is not (section Main line after release 1.3).
 The figures in these notes come from run 14, the build of release 1.1, made with ``make signoff`` in a fresh clone of commit d6f5627 with an empty build folder.
 Its RTL is that of commit d6f5627, which ends the entropy decoder's signs step from the sign mask's population count and keeps the next-step change of commit 47b01fe.
 Three flow commits were taken into the build, each before the stage it changes:
@@ -39,7 +39,8 @@ For the SoC, three things change against release 1.2:
 Main line after release 1.3
 ---------------------------
 
-The main line mends five faults of releases 1.0 to 1.3 in the RTL, walks transform-skipped blocks apart from the others, and has a new layout from synthesis on with release 1.3's flow (run 31).
+The main line mends five faults of releases 1.0 to 1.3 in the RTL, walks transform-skipped blocks apart from the others, and is laid out anew from synthesis on with release 1.3's flow and the placement, clock tree and routing changes that the physical design document describes.
+No layout of it has signed off yet (README, Releases).
 It has release 1.3's pins, pin order, outline and hand-off views, and its views come from ``make views`` in ``build/views``.
 For the SoC, these change:
 
@@ -47,7 +48,7 @@ For the SoC, these change:
 * a unit with a TransCoeffLevel outside -32768 to 32767 raises ``ERROR.decode`` and sends no word on either port, and one with -32768 leaves in full (interface document, Reconstruction interface);
 * the transform may hold a unit's residuals until it has taken the unit's last transformed word, or return them word by word, and it is fed while bypass words wait for the residuals before them (datapath document, section Transform-skipped blocks);
 * ``COEF_STALL`` and ``REC_STALL`` read 0 after every core reset;
-* the scan chain order and the timing are run 31's, from the views; patterns and timing of release 1.3 do not apply.
+* the scan chain order and the timing are those of the main line's own layout, from its views; patterns and timing of release 1.3 do not apply.
 
 The figures below are release 1.1's (run 14) unless a line names a later run.
 
