@@ -15,8 +15,17 @@ set margin 1.0
 set swapped {}
 set before [worst_slack -max]
 
+# The endpoints are read before any swap: a swap frees the timer's path ends, and reading one
+# found before it crashed the session in run 36 (an assertion in sta::Properties::getProperty).
+set endpoints {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max [expr {$margin / 1000.0}]] {
-    set endpoint [get_property $path_end endpoint]
+    lappend endpoints [get_full_name [get_property $path_end endpoint]]
+}
+foreach endpoint_name $endpoints {
+    set endpoint [get_pins -quiet $endpoint_name]
+    if {$endpoint eq ""} { set endpoint [get_ports $endpoint_name] }
+    set path_end [lindex [find_timing_paths -path_delay max -to $endpoint] 0]
+    if {[get_property $path_end slack] >= $margin} continue
     set cells {}
     foreach pin [[$path_end path] pins] {
         if {[$pin is_top_level_port]} continue
