@@ -337,7 +337,7 @@ Both causes are dealt with, in this order of the flow.
 4. The hold repairs that follow, at SS with global routing, at FF in functional mode and at FF in shift mode, repair the data inputs first at their released margins (15, 20 and 20 ps) with the scan inputs left out, and then the scan inputs with a margin of their own, 5 ps at SS and 10 ps at FF (``repair_hold_scan_apart`` in ``flow/mode_timing.tcl``).
    The 10 ps cover the estimate's error on scan hops, which lay between -3.8 and +2.2 ps in 18 of 20 cases in run 22, on the hops that had no cell at global routing and none at the end; its tail reached -36.9 ps, on hops whose capture branch moved after global routing. An unbuffered hop within one leaf needs no buffer at that margin, and one between leaves needs one only beyond about 5 to 10 ps of skew. The tail is why the ECO's hold sessions may slow the launching flip-flop of a scan hop (step 5).
 5. The ECO stage keeps its steps: its swaps are undone where they cost hold on any input, scan inputs included, and a hold miss after routing is mended by slowing a data cell on its path by one threshold step. A scan hop without cells has no such cell, so on a scan input the launching flip-flop may be slowed instead, where neither its QN nor its D has less than 60 ps of setup on the derated paths (``flow/eco_hold.tcl``). Each run's record gives the scan hops' hold after routing.
-6. A last setup stage reads the wires of the ECO's result, which the ECO's own sessions, timing on wires extracted before its slew buffers and the routing after them, never read (``flow/eco_last_extract.tcl``, ``flow/eco_last.tcl``). Each endpoint under 1 ps at SS gets the cells of its worst path swapped to SLVT from the endpoint back until it meets 1 ps, and a session at FF for each mode fails the stage if hold falls under zero (``flow/eco_last_hold.tcl``). In run 29 it swapped one hold buffer on ``axi_clk_en``'s path into ``axi_phase_pin``, from -2.5 ps to +8.6 ps, with hold at FF unchanged at +0.8 ps in both modes.
+6. A last setup stage reads the wires of the ECO's result, which the ECO's own sessions, timing on wires extracted before its slew buffers and the routing after them, never read (``flow/eco_last_extract.tcl``, ``flow/eco_last.tcl``). Each endpoint under 1 ps at SS gets the cells of its worst path swapped to SLVT from the endpoint back until it meets 1 ps, and a session at FF for each mode fails the stage if hold falls under zero (``flow/eco_last_hold.tcl``). In run 29 it swapped one hold buffer on ``axi_clk_en``'s path into ``axi_phase_pin``, from -2.5 ps to +8.6 ps, with hold at FF unchanged at +0.8 ps in both modes. The endpoints are listed before the first swap and each one's path is found afresh, since a swap frees the timer's path ends: reading one found before a swap stopped run 36 with an assertion in the timer.
 
 Registers behind clock gates and on ``axi_clk``:
 

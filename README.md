@@ -10,7 +10,7 @@ The picture is the routed layout of run 29 at commit 15e2c64 (wires by layer, ma
 
 ## Releases
 
-**The main line is not signed off.** Its RTL walks transform-skipped blocks apart from the others (below), and no `make signoff` of that RTL has passed: runs 32 to 35, each one `make signoff` from a clean checkout, were stopped before the sign-off run, on setup after the tree (runs 32 and 34), on a clock net over the slew margin and 8 router markers (run 33), and to restart with the mends of run 33's faults (run 35).
+**The main line is not signed off.** Its RTL walks transform-skipped blocks apart from the others (below), and no `make signoff` of that RTL has passed: runs 32 to 36, each one `make signoff` from a clean checkout, stopped before the sign-off run, on setup after the tree (runs 32 and 34), on a clock net over the slew margin and 8 router markers (run 33), to restart with the mends of run 33's faults (run 35), and on a crash of the last setup stage (run 36, commit a876a4e), which commit a106484 mends; run 36's ECO also left hold at -6.0 ps at FF in both modes, which the stage after it does not allow.
 Before that change, runs 29 and 30 gave SIGNOFF PASS for commit 15e2c64, but neither was one uninterrupted `make signoff` from a clean checkout of that commit, which is what signs a commit off: run 29 ran `make final` in a copy of the working tree and `make signoff` in that build, and run 30 was built in two pieces.
 The main line mends five faults that releases 1.0 to 1.3 all carry, keeps the 384-cycle rate for units with transform-skipped blocks, and carries release 1.2's return-position change in `rtl/`, for a new layout from synthesis on with release 1.3's flow:
 
@@ -68,7 +68,7 @@ The layout figures below are commit 15e2c64's from run 29, which run 30 repeated
 | Coverage | 90% of lines and branches | 99.1% of lines, 98.7% of branches | 99.3%, 98.9% | sign-off `coverage` |
 | Scan chain order as a view | every chain traced, shifted and each flip-flop at its place | 16 chains of 609 and 610 stages, 9,759 flip-flops | 16 chains, 9,729 flip-flops | `make final-scan-shift` |
 | Timing views | every port, agreeing with flat timing | passes at every corner | the same | `make views-check` |
-| Sign-off | SIGNOFF PASS in both modes from one `make signoff` of a clean checkout | main line: not signed off, since no `make signoff` of its RTL has passed (runs 32 to 35 stopped before sign-off); 15e2c64: SIGNOFF PASS and the 13 own steps (run 29), but from no single clean `make signoff` | SIGNOFF PASS for the base and its ECO from one clean build, `--release` on the ECO's | whole run |
+| Sign-off | SIGNOFF PASS in both modes from one `make signoff` of a clean checkout | main line: not signed off, since no `make signoff` of its RTL has passed (runs 32 to 36 stopped before sign-off); 15e2c64: SIGNOFF PASS and the 13 own steps (run 29), but from no single clean `make signoff` | SIGNOFF PASS for the base and its ECO from one clean build, `--release` on the ECO's | whole run |
 
 ## Status
 
@@ -91,12 +91,13 @@ Closed:
 - releases 1.1, 1.2 and 1.3 signed off at their tags (runs 14, 21 and 27), with release 1.3's area targets met in run 27 and kept as targets of the main line;
 - leakage of releases 1.2 and 1.3 at TT (estimates): 2.3505 mW and 2.3540 mW (runs 28 and 27, `scripts/leakage_split.py`);
 - the interface's rule that a transform-skipped luma block is at most 32 samples wide and tall, with what the block does when it is broken (it never ends the unit);
-- CI: `.ci/run` with an empty HOME passed in clean clones of earlier commits from 97e3c4f to fc063f1 (runs 14 to 27's records), and of 9e04d3e, whose code, bench and flow up to placement are the main line's (1,923 s, with run 29's flow beside it), 7 passed and 0 failed. And of 882f6a4, which adds the last setup stage (15e2c64) and run 29's records (2,003 s, with run 30 and `--release` beside it), 7 passed and 0 failed; commits after 882f6a4 change only records and the README.
+- CI: `.ci/run` with an empty HOME passed in clean clones of earlier commits from 97e3c4f to fc063f1 (runs 14 to 27's records), and of 9e04d3e, whose code, bench and flow up to placement are the main line's (1,923 s, with run 29's flow beside it), 7 passed and 0 failed. And of 882f6a4, which adds the last setup stage (15e2c64) and run 29's records (2,003 s, with run 30 and `--release` beside it), 7 passed and 0 failed; commits after 882f6a4 change only records and the README. And of 5e267c9, the split walks with the flow of runs 33 to 36 (2,392 s, beside run 36 at the lowest scheduling priority), 7 passed and 0 failed; the commits after it change the last setup stage, which CI does not reach, records and documents.
 
 Open:
 
 - clock-pin slew at TT: 57.7 ps at worst in run 29 (on `residual_return.out_second_data[215]`) against the limit of 60 ps, where release 1.3 had 32.3 ps; the cause was not looked into;
 - sign-off of the main line: no `make signoff` of its RTL has passed, so it is not signed off and has no layout figures;
+- hold after the ECO: run 36's hold sessions left -6.0 ps at FF in both modes (14 misses in `func` after two rounds), and the cause was not looked into; the last setup stage, mended at a106484, has run only in a trial on run 36's database (-1.3 ps to +4.2 ps at SS), not in a whole build;
 - the rounds that route the detailed router's markers again (`flow/route_markers.tcl`) were not seen to clear a marker: in a trial on run 33's routed database the router stopped on a pin without an access point in each of its first three attempts, and the fourth was stopped unfinished (run 33's record);
 - run 30, the clean-checkout build of 15e2c64, ran in two pieces (9e04d3e to the ECO stage, then 15e2c64, whose flow up to the ECO is the same), and its global routing was started twice. Its routed and final databases differ in their bytes from run 29's while the DEF is identical, as in the repeatability item below;
 - hold margin: +0.785 ps at FF in both modes, on a scan hop in run 29, on a scan hop; setup margin +2.61 ps at SS, so any change to the layout needs the ECO stages again;
@@ -104,7 +105,7 @@ Open:
 - the retry after a pin without an access point (`flow/route_retry.tcl`): on run 24's database the router, run again, ended with 59 spacing and short violations near the slew session's new buffers, and the cause was not found; runs 25 to 29 did not need the retry;
 - the ECO's undone swaps are listed without the endpoint that undid them, so a swap undone for a scan input is not told apart from one undone for data (review table, S9);
 - the bench: a unit with neither luma nor chroma, or with a decode error, sends no words but takes a sequence number, and the locked `rec_info` check then reports the next unit out of order, so no case holds the first and the decode-error units close `malformed` (verification document, section Parser options);
-- CI's time against the aim of 20 minutes: missed on 9e04d3e (1,923 s, with run 29 beside it) and on 882f6a4 (2,003 s, with run 30 beside it), as on every clean clone since 014cfc5; the long pole is global placement, whose time per thread varies about two to one on this machine;
+- CI's time against the aim of 20 minutes: missed on 9e04d3e (1,923 s, with run 29 beside it), on 882f6a4 (2,003 s, with run 30 beside it) and on 5e267c9 (2,392 s, beside run 36), as on every clean clone since 014cfc5; the long pole is global placement, whose time per thread varies about two to one on this machine;
 - repeatability: run 27 gave run 25's final database byte for byte, but four of its intermediate databases and its ECO's routed databases differ in their bytes from runs 25 and 26 (the ECO's DEF is the same), and what differs was not looked into;
 - the resizer's own setup repair on the routed database stopped with a segmentation fault on run 07's database and with GRT-0013 on run 09's (tool), so the ECO only swaps threshold flavours and buffers the few nets near the slew limit;
 - the cell count, 78,791 after synthesis and 85,404 placed, against the plan's estimate of 50,000 (see `runs/synthesis_lanes.rst`).
