@@ -114,10 +114,9 @@ The bypass walk launches a word only while the queue has room for it, counting t
 Four words cover the four cycles from a take to the arrival of the word launched for it, so the queue sends one word a cycle.
 The transform walk does not wait for bypass words, so it runs ahead into the next unit while they wait, and the transform stays fed.
 Neither a transform that holds a unit's residuals until it has taken the unit's last transformed word nor one that returns word by word with a small queue can hang the block, because each walk follows the return's order within its own list and the bypass walk is stopped only by its own queue.
-A 64x64 unit with transform-skipped chroma blocks leaves every 384 cycles when it decodes within 384 cycles and the transform keeps the residuals that run ahead (20 words at a latency of 16).
+A 64x64 unit with transform-skipped chroma blocks leaves every 384 cycles when it decodes within 384 cycles and the transform can hold its latency plus 7 words whose residuals the block has not taken (23 at a latency of 16).
 In the ``ts_sparse`` case of the ``workload`` run, with Cb, Cr or both skipped over twelve units, ``ts_sparse_unit_cycles`` is 384 at a transform latency of 16.
 The units of ``ts_rate`` decode in about 517 cycles and leave every 522 (``ts_unit_cycles_latency1`` and ``ts_unit_cycles_latency16``).
-A unit whose unit-end beat comes more than about 340 cycles after its first word is written (300 at a transform latency of 40) leaves more slowly, because its half is released too late for the next unit's luma to run ahead of the bypass words.
 
 Units are announced to the residual return in order, with their unit records, as soon as their group is complete and the return's unit queue has room for eight more units.
 The return cannot take a word before it knows the word's unit, and words launched before the announcement wait at the transform or in the bypass queue.

@@ -150,7 +150,7 @@ Its 135 runs pass on the RTL as changed by W1.
    * - W2
      - With the tail longer than that (360 cycles at a latency of 16, 340 at 40) such units leave every 387 to 398 cycles.
      - low
-     - None. A unit's decoding then nearly fills its 384 cycles.
+     - None. The rate of the specification (Data flow) is for units whose bins decode within 384 cycles, and the probe did not show that its units did.
      - open
    * - W3
      - Up to 14 units can have words inside the transform at once, more than the eight that the 3-bit sequence number of the word info tells apart.

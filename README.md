@@ -101,7 +101,6 @@ Open:
 - the rounds that route the detailed router's markers again (`flow/route_markers.tcl`) were not seen to clear a marker: in a trial on run 33's routed database the router stopped on a pin without an access point in each of its first three attempts, and the fourth was stopped unfinished (run 33's record);
 - run 30, the clean-checkout build of 15e2c64, ran in two pieces (9e04d3e to the ECO stage, then 15e2c64, whose flow up to the ECO is the same), and its global routing was started twice. Its routed and final databases differ in their bytes from run 29's while the DEF is identical, as in the repeatability item below;
 - hold margin: +0.785 ps at FF in both modes, on a scan hop in run 29, on a scan hop; setup margin +2.61 ps at SS, so any change to the layout needs the ECO stages again;
-- 64x64 units with transform-skipped chroma whose unit-end beat comes more than about 340 cycles after their first word (300 at a transform latency of 40) leave every 387 to 398 cycles in a probe outside the repository, though they decode within 384 (review table, W2); no bench case holds such units;
 - the retry after a pin without an access point (`flow/route_retry.tcl`): on run 24's database the router, run again, ended with 59 spacing and short violations near the slew session's new buffers, and the cause was not found; runs 25 to 29 did not need the retry;
 - the ECO's undone swaps are listed without the endpoint that undid them, so a swap undone for a scan input is not told apart from one undone for data (review table, S9);
 - the bench: a unit with neither luma nor chroma, or with a decode error, sends no words but takes a sequence number, and the locked `rec_info` check then reports the next unit out of order, so no case holds the first and the decode-error units close `malformed` (verification document, section Parser options);
