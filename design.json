@@ -18,6 +18,7 @@
     "rtl/rdec_entropy.sv",
     "rtl/rdec_dequant_lane.sv",
     "rtl/rdec_dequant.sv",
+    "rtl/rdec_coef_walk.sv",
     "rtl/rdec_coef_buffer.sv",
     "rtl/rdec_residual_return.sv",
     "rtl/rdec_recon_fifo.sv",

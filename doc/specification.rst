@@ -23,7 +23,7 @@ Units
      - ``rdec_dequant``, ``LANES`` x ``rdec_dequant_lane``
      - one 16-coefficient subblock a cycle, flat scaling (m = 16), clipped to 16 bits
    * - Coefficient buffer
-     - ``rdec_coef_buffer``
+     - ``rdec_coef_buffer``, two ``rdec_coef_walk``
      - ping-pong halves of four 256x64 macros, zero fill, 256-bit words to the transform, transform-skip bypass
    * - Residual return
      - ``rdec_residual_return``

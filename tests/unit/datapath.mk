@@ -3,7 +3,7 @@ BUILD ?= $(ROOT)/build/datapath/unit
 LANES ?= 16
 MACROS := $(ROOT)/tb/macros/rdec_probe_pkg.sv $(ROOT)/tb/macros/fakeram_256x64.sv $(ROOT)/tb/macros/ICGx1_ASAP7_75t_R.sv
 DATAPATH := $(addprefix $(ROOT)/rtl/,rdec_clock_gate.sv rdec_sram_256x64.sv rdec_dequant_lane.sv rdec_dequant.sv \
-  rdec_coef_buffer.sv rdec_residual_return.sv rdec_recon_fifo.sv)
+  rdec_coef_walk.sv rdec_coef_buffer.sv rdec_residual_return.sv rdec_recon_fifo.sv)
 VERILATOR := verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -MAKEFLAGS OPT_FAST=-O1
 
 .PHONY: all datapath dequant axi_regs
