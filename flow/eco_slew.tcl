@@ -1,6 +1,7 @@
 source $::env(RDEC_ROOT)/flow/setup.tcl
 source $::env(RDEC_ROOT)/flow/mode_timing.tcl
 source $::env(RDEC_ROOT)/flow/route_retry.tcl
+source $::env(RDEC_ROOT)/flow/eco_hold_buffers.tcl
 
 # SLEW ON THE ROUTED WIRES
 # Detailed routing can leave a high-fanout net more resistive than the global route estimated.
@@ -60,7 +61,16 @@ if {[dict size $nets] > 20} {
     error "eco_slew: [dict size $nets] nets over the margin; that is the flow's to mend, not this stage's"
 }
 
-if {[dict size $nets]} {
+# HOLD BUFFERS
+# The endpoints that the FF sessions left under 5 ps of hold get delay buffers in the same
+# routing pass (eco_hold_buffers.tcl).
+set hold_plan [hold_buffer_plan [hold_buffer_pins [list $flow_build/eco_hold_short_func.txt $flow_build/eco_hold_short_shift.txt]]]
+puts "eco_slew: [llength $hold_plan] pins under 5 ps of hold get hold buffers"
+set file [open $flow_build/eco_summary.txt a]
+puts $file [format "hold_buffer_pins %d" [llength $hold_plan]]
+close $file
+
+if {[dict size $nets] || [llength $hold_plan]} {
     # Every placed cell keeps its place; only the new buffers are legalized.
     set locked {}
     foreach inst [$block getInsts] {
@@ -94,10 +104,11 @@ if {[dict size $nets]} {
         lappend changed $db_net
         incr index
     }
+    set changed [concat $changed [insert_hold_buffers $hold_plan $flow_build/eco_hold_buffers.txt]]
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
     foreach inst [$block getInsts] {
-        if {[string match slew_buffer_* [$inst getName]]} {
+        if {[string match slew_buffer_* [$inst getName]] || [string match hold_eco_* [$inst getName]]} {
             foreach iterm [$inst getITerms] {
                 if {([$iterm isInputSignal] || [$iterm isOutputSignal]) && [$iterm getNet] ne "NULL"} { lappend changed [$iterm getNet] }
             }
@@ -113,6 +124,8 @@ if {[dict size $nets]} {
         error "eco_slew: the design has unrouted nets"
     }
 }
+
+if {![llength $hold_plan]} { insert_hold_buffers {} $flow_build/eco_hold_buffers.txt }
 
 # The new wires are not timed here: sign-off extracts and judges them.
 write_db $flow_build/5_eco.odb

@@ -165,7 +165,7 @@ $(FLOW_STAMPS)/route.hash: flow-force $(GRT_ODB)
 	$(call content_stamp,$(GRT_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl drt.tcl scan_enable_tree.tcl route_retry.tcl route_markers.tcl),)
 
 $(FLOW_STAMPS)/eco.hash: flow-force $(ROUTE_ODB)
-	$(call content_stamp,$(ROUTE_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl mode_timing.tcl eco_common.tcl eco_extract.tcl eco.tcl eco_hold.tcl eco_slew.tcl route_retry.tcl) \
+	$(call content_stamp,$(ROUTE_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl mode_timing.tcl eco_common.tcl eco_extract.tcl eco.tcl eco_hold.tcl eco_hold_buffers.tcl eco_slew.tcl route_retry.tcl) \
 	  $(RDEC_ROOT)/constraints/rdec_func.sdc $(RDEC_ROOT)/constraints/rdec_shift.sdc,$(RDEC_DONT_USE))
 
 $(FLOW_STAMPS)/eco_last.hash: flow-force $(ECO_ODB)
@@ -208,8 +208,9 @@ $(ROUTE_ODB): $(FLOW_STAMPS)/route.hash
 	test -f $@
 
 # Threshold swaps for setup at SS on the extracted wires of the routed design, then a session
-# at FF for each mode that undoes the swaps which would cost hold, then a buffer on each net
-# whose routed wires come near the slew limit.
+# at FF for each mode that undoes the swaps which would cost hold and lists the endpoints left
+# short of hold, then a buffer on each net whose routed wires come near the slew limit and delay
+# buffers before each endpoint listed.
 $(ECO_ODB): $(FLOW_STAMPS)/eco.hash
 	rm -f $@ $(FLOW_BUILD)/5_eco_setup.odb $(FLOW_BUILD)/5_eco_func.odb $(FLOW_BUILD)/5_eco_hold.odb
 	$(call flow_stage,eco_extract)
