@@ -149,13 +149,13 @@ for {set round 1} {$round <= 3} {incr round} {
 # What a flavour step cannot mend is listed for the routed session (eco_slew.tcl), which puts
 # delay buffers before each listed pin (eco_hold_buffers.tcl). In run 36 the 14 endpoints left
 # at -6.0 ps at FF in both modes were all behind hold buffers already in RVT, or behind a
-# flip-flop on the tight list. The list takes every endpoint under 5 ps, the margin of the
-# undo rounds above, since sign-off extracts the wires again.
+# flip-flop on the tight list. The list takes every endpoint under 8 ps, since the routed
+# session then routes every net again on its guides, which moves hold by a few picoseconds.
 set short [open $flow_build/eco_hold_short_$mode.txt w]
-foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 5.0] {
+foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 8.0] {
     set endpoint [get_full_name [get_property $path_end endpoint]]
     if {[string first / $endpoint] < 0} {
-        error "eco_hold: hold under 5 ps at port $endpoint; a port is not mended here"
+        error "eco_hold: hold under 8 ps at port $endpoint; a port is not mended here"
     }
     puts $short [format "%s %.2f" $endpoint [get_property $path_end slack]]
 }

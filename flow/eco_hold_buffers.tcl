@@ -1,12 +1,14 @@
 # HOLD BUFFERS ON THE ROUTED DATABASE
 # For eco_slew.tcl. The FF sessions (eco_hold.tcl) list, for each mode, the endpoints that
-# their flavour steps leave under 5 ps of hold, with their slack. Each listed pin gets a chain
-# of BUFx2 in RVT between its net and the pin, one buffer for each 10 ps that it lacks of 8 ps,
-# at least one: in run 36 the routed tree's hold buffers in RVT gave 12 to 17 ps each at FF.
-# A buffer costs a path up to about 35 ps at SS, so a pin with less than 50 ps of setup for each
-# buffer stops the session, and so do more than 100 pins, which are the flow's to mend. The
-# chains are not timed here: the last setup stage times them at SS and checks hold at FF in
-# each mode (eco_last.tcl, eco_last_hold.tcl).
+# their flavour steps leave under 8 ps of hold, with their slack. Each listed pin gets a chain
+# of BUFx2 in RVT between its net and the pin, one buffer for each 10 ps that it lacks of 12 ps,
+# at least one: in run 36 the routed tree's hold buffers in RVT gave 12 to 17 ps each at FF. On
+# run 36's database, chains sized for 8 ps on the pins under 5 ps left 5.1 ps at worst at FF in
+# both modes after the last setup stage, with only the changed nets routed again. A buffer
+# costs a path up to about 35 ps at SS, so a pin with less than 50 ps of setup for each buffer
+# stops the session, and so do more than 200 pins, which are the flow's to mend. The chains are
+# not timed here: the last setup stage times them at SS and checks hold at FF in each mode
+# (eco_last.tcl, eco_last_hold.tcl).
 
 # The listed pins as a dict of pin name to worst slack over the modes.
 proc hold_buffer_pins {files} {
@@ -24,8 +26,8 @@ proc hold_buffer_pins {files} {
         }
         close $file
     }
-    if {[dict size $pins] > 100} {
-        error "eco_hold_buffers: [dict size $pins] pins under 5 ps of hold; that is the flow's to mend, not this stage's"
+    if {[dict size $pins] > 200} {
+        error "eco_hold_buffers: [dict size $pins] pins under 8 ps of hold; that is the flow's to mend, not this stage's"
     }
     return $pins
 }
@@ -34,7 +36,7 @@ proc hold_buffer_pins {files} {
 proc hold_buffer_plan {pins} {
     set plan {}
     dict for {pin slack} $pins {
-        set count [expr {max(1, int(ceil((8.0 - $slack) / 10.0)))}]
+        set count [expr {max(1, int(ceil((12.0 - $slack) / 10.0)))}]
         set setup [get_property [get_pins $pin] slack_max]
         if {![string is double -strict $setup] || $setup < 50.0 * $count} {
             error "eco_hold_buffers: $pin has $setup ps of setup, too little for $count hold buffers"

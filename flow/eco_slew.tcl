@@ -1,6 +1,7 @@
 source $::env(RDEC_ROOT)/flow/setup.tcl
 source $::env(RDEC_ROOT)/flow/mode_timing.tcl
 source $::env(RDEC_ROOT)/flow/route_retry.tcl
+source $::env(RDEC_ROOT)/flow/route_markers.tcl
 source $::env(RDEC_ROOT)/flow/eco_hold_buffers.tcl
 
 # SLEW ON THE ROUTED WIRES
@@ -9,8 +10,8 @@ source $::env(RDEC_ROOT)/flow/eco_hold_buffers.tcl
 # away, reached its far pins with 336 ps at FF and 319 ps at SS against the Liberty limit of
 # 320 ps, while the buffer's own output had 18 ps, and nothing before sign-off read the routed
 # wires' slew. Each signal net with a pin above 90% of its limit at SS or FF gets a buffer at
-# the centre of its loads, which then drives them all, and only the nets that changed are
-# routed again. The extracted wires of the ECO serve both corners, as in the other ECO sessions.
+# the centre of its loads, which then drives them all, and the design is routed again on its
+# guides (below). The extracted wires of the ECO serve both corners, as in the other ECO sessions.
 open_stage $flow_build/5_eco_hold.odb -corners {SS FF} -block -db
 read_spef $flow_build/eco_SS.spef
 read_mode_sdc func
@@ -62,10 +63,10 @@ if {[dict size $nets] > 20} {
 }
 
 # HOLD BUFFERS
-# The endpoints that the FF sessions left under 5 ps of hold get delay buffers in the same
+# The endpoints that the FF sessions left under 8 ps of hold get delay buffers in the same
 # routing pass (eco_hold_buffers.tcl).
 set hold_plan [hold_buffer_plan [hold_buffer_pins [list $flow_build/eco_hold_short_func.txt $flow_build/eco_hold_short_shift.txt]]]
-puts "eco_slew: [llength $hold_plan] pins under 5 ps of hold get hold buffers"
+puts "eco_slew: [llength $hold_plan] pins under 8 ps of hold get hold buffers"
 set file [open $flow_build/eco_summary.txt a]
 puts $file [format "hold_buffer_pins %d" [llength $hold_plan]]
 close $file
@@ -118,8 +119,43 @@ if {[dict size $nets] || [llength $hold_plan]} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental
-    set freed [detailed_route_retrying -output_drc $flow_build/eco_slew_drc.rpt -droute_end_iter 12 -verbose 1]
+
+    # DETAILED ROUTE ON THE GUIDES
+    # Routed among the other nets' wires, the changed nets did not route clean: in run 36 the
+    # router left 53 shorts and spacing markers after 12 iterations, most on the 102-load net
+    # net8339 near its new slew buffer, and nothing read them; on run 36's database with the hold
+    # buffers it first stopped three times on pins without access points (DRT-1231) on nets it
+    # had not been given, and then left 79 markers. So every net loses its wires and is routed
+    # again on the guides, as in the routing stage (flow/drt.tcl): its 20 iterations, the
+    # antenna jumpers and the rounds on the markers left, and a marker after those rounds, an
+    # antenna violation after them or an unrouted net stops the stage.
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "eco_slew: wires of $destroyed nets destroyed; every net is routed on its guide"
+    set report $flow_build/eco_slew_drc.rpt
+    file delete $report
+    set freed [detailed_route_retrying -output_drc $report -droute_end_iter 20 -verbose 1]
     puts "eco_slew: [llength $freed] more nets routed again after stops without pin access"
+    if {[check_antennas -report_file $flow_build/eco_slew_antennas.txt] && ![catch {repair_antennas -jumper_only} message]} {
+        file delete $report
+        detailed_route_retrying -output_drc $report -droute_end_iter 20 -verbose 1
+        if {[check_antennas -report_file $flow_build/eco_slew_antennas.txt]} {
+            error "eco_slew: antenna violations after the jumpers"
+        }
+    } elseif {[info exists message]} {
+        error "eco_slew: antenna repair failed: $message"
+    }
+    set rounds [route_marker_rounds $report]
+    puts "eco_slew: $rounds rounds on the router's markers"
+    if {$rounds > 0 && [check_antennas -report_file $flow_build/eco_slew_antennas.txt]} {
+        error "eco_slew: antenna violations after the rounds on the router's markers"
+    }
     if {![design_is_routed]} {
         error "eco_slew: the design has unrouted nets"
     }

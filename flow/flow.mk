@@ -165,7 +165,7 @@ $(FLOW_STAMPS)/route.hash: flow-force $(GRT_ODB)
 	$(call content_stamp,$(GRT_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl drt.tcl scan_enable_tree.tcl route_retry.tcl route_markers.tcl),)
 
 $(FLOW_STAMPS)/eco.hash: flow-force $(ROUTE_ODB)
-	$(call content_stamp,$(ROUTE_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl mode_timing.tcl eco_common.tcl eco_extract.tcl eco.tcl eco_hold.tcl eco_hold_buffers.tcl eco_slew.tcl route_retry.tcl) \
+	$(call content_stamp,$(ROUTE_ODB) $(addprefix $(RDEC_ROOT)/flow/,setup.tcl mode_timing.tcl eco_common.tcl eco_extract.tcl eco.tcl eco_hold.tcl eco_hold_buffers.tcl eco_slew.tcl route_retry.tcl route_markers.tcl) \
 	  $(RDEC_ROOT)/constraints/rdec_func.sdc $(RDEC_ROOT)/constraints/rdec_shift.sdc,$(RDEC_DONT_USE))
 
 $(FLOW_STAMPS)/eco_last.hash: flow-force $(ECO_ODB)
