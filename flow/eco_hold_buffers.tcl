@@ -32,16 +32,23 @@ proc hold_buffer_pins {files} {
     return $pins
 }
 
-# Buffers for each pin, checked against its setup; returns a list of {pin slack count}.
+# Buffers for each pin, checked against its setup; returns a list of {pin slack count setup}.
+# A pin whose setup can't take its chain keeps its hold where that is not under zero, with a
+# count of 0, and stops the session where it is: on run 36's database axi_phase_pin's D had
+# 4.1 ps of setup and between 5 and 8 ps of hold.
 proc hold_buffer_plan {pins} {
     set plan {}
     dict for {pin slack} $pins {
         set count [expr {max(1, int(ceil((12.0 - $slack) / 10.0)))}]
         set setup [get_property [get_pins $pin] slack_max]
-        if {![string is double -strict $setup] || $setup < 50.0 * $count} {
-            error "eco_hold_buffers: $pin has $setup ps of setup, too little for $count hold buffers"
+        if {![string is double -strict $setup]} { error "eco_hold_buffers: no setup slack at $pin" }
+        if {$setup < 50.0 * $count} {
+            if {$slack < 0.0} {
+                error "eco_hold_buffers: $pin has $slack ps of hold and $setup ps of setup, too little for $count hold buffers"
+            }
+            set count 0
         }
-        lappend plan [list $pin $slack $count]
+        lappend plan [list $pin $slack $count $setup]
     }
     return $plan
 }
@@ -53,11 +60,15 @@ proc insert_hold_buffers {plan table_path} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set table [open $table_path w]
-    puts $table [format "%-60s %9s %7s  %s" pin slack_ps buffers driver_net]
+    puts $table [format "%-60s %9s %9s %7s  %s" pin slack_ps setup_ps buffers driver_net]
     set changed {}
     set index 0
     foreach entry $plan {
-        lassign $entry pin slack count
+        lassign $entry pin slack count setup
+        if {$count == 0} {
+            puts $table [format "%-60s %9.2f %9.2f %7d  %s" $pin $slack $setup 0 "(setup too tight for a buffer)"]
+            continue
+        }
         set iterm [sta::sta_to_db_pin [get_pins $pin]]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco_hold_buffers: $pin has no net" }
         set driver_net [$iterm getNet]
@@ -70,7 +81,7 @@ proc insert_hold_buffers {plan table_path} {
                 -buffer_name hold_eco_$index -net_name hold_eco_net_$index
             incr index
         }
-        puts $table [format "%-60s %9.2f %7d  %s" $pin $slack $count [$driver_net getName]]
+        puts $table [format "%-60s %9.2f %9.2f %7d  %s" $pin $slack $setup $count [$driver_net getName]]
     }
     close $table
     return $changed

@@ -66,9 +66,12 @@ if {[dict size $nets] > 20} {
 # The endpoints that the FF sessions left under 8 ps of hold get delay buffers in the same
 # routing pass (eco_hold_buffers.tcl).
 set hold_plan [hold_buffer_plan [hold_buffer_pins [list $flow_build/eco_hold_short_func.txt $flow_build/eco_hold_short_shift.txt]]]
-puts "eco_slew: [llength $hold_plan] pins under 8 ps of hold get hold buffers"
+set kept 0
+foreach entry $hold_plan { if {[lindex $entry 2] == 0} { incr kept } }
+puts "eco_slew: [llength $hold_plan] pins under 8 ps of hold, [expr {[llength $hold_plan] - $kept}] get hold buffers and $kept have too little setup for one"
 set file [open $flow_build/eco_summary.txt a]
-puts $file [format "hold_buffer_pins %d" [llength $hold_plan]]
+puts $file [format "hold_buffer_pins %d" [expr {[llength $hold_plan] - $kept}]]
+puts $file [format "hold_buffer_pins_kept %d" $kept]
 close $file
 
 if {[dict size $nets] || [llength $hold_plan]} {

@@ -210,7 +210,7 @@ $(ROUTE_ODB): $(FLOW_STAMPS)/route.hash
 # Threshold swaps for setup at SS on the extracted wires of the routed design, then a session
 # at FF for each mode that undoes the swaps which would cost hold and lists the endpoints left
 # short of hold, then a buffer on each net whose routed wires come near the slew limit and delay
-# buffers before each endpoint listed.
+# buffers before each endpoint listed, with every net then routed again on its guide.
 $(ECO_ODB): $(FLOW_STAMPS)/eco.hash
 	rm -f $@ $(FLOW_BUILD)/5_eco_setup.odb $(FLOW_BUILD)/5_eco_func.odb $(FLOW_BUILD)/5_eco_hold.odb
 	$(call flow_stage,eco_extract)
