@@ -570,7 +570,10 @@ module rdec_coef_buffer (
     end
   end
 
-  for (genvar e = 0; e < 4; e++) begin : bypass_slot
+  // The genvar is declared apart, since Icarus does not elaborate an unpacked array element
+  // indexed by a genvar declared in the loop header.
+  genvar e;
+  for (e = 0; e < 4; e++) begin : bypass_slot
     logic         entry_clk;
     logic [279:0] word;
 
