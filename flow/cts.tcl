@@ -458,17 +458,29 @@ foreach leaf $early_leaves {
             -buffer_name [$inst getName]_delay_$index
     }
 }
+# A late leaf moves only where the driver one level up stands within 50 um of it. In run 36 the
+# 120 leaves moved stood 90 um from their new drivers at the median, the registers' latest
+# arrival stayed at 541 ps, and the 25 far loads of clknet_5_29_0_clk_regs needed a repeater
+# that clocked their port registers 87 ps after the port registers' mean at SS at sign-off
+# (limit 55.6 ps).
+set moved 0
 foreach inst $late_leaves {
     set input [$inst findITerm A]
     set parent [[$input getNet] getFirstOutput]
     if {$parent eq "NULL" || ![string match clkbuf_* [[$parent getInst] getName]]} continue
     set upstream [[[$parent getInst] findITerm A] getNet]
+    set upstream_driver [$upstream getFirstOutput]
+    if {$upstream_driver eq "NULL"} continue
+    lassign [$inst getLocation] x y
+    lassign [[$upstream_driver getInst] getLocation] upstream_x upstream_y
+    if {hypot($x - $upstream_x, $y - $upstream_y) > 50.0 * [$block getDbUnitsPerMicron]} continue
     $input disconnect
     $input connect $upstream
+    incr moved
 }
 detailed_placement
 estimate_parasitics -placement
-puts "cts: [llength $early_leaves] early leaves delayed, [llength $late_leaves] late leaves moved up a level"
+puts "cts: [llength $early_leaves] early leaves delayed, [llength $late_leaves] late leaves, $moved of them moved up a level"
 
 write_arrivals $flow_build/cts_arrivals.txt
 puts [exec cat $flow_build/cts_arrivals_unbalanced.txt]
