@@ -149,8 +149,59 @@ foreach inst [$block getInsts] {
     $inst setLocation $x $y
     incr moved
 }
+
+# BRANCH BUFFERS TO THEIR CHILDREN
+# The builder also left branch buffers where their parents stand, far from the buffers they
+# drive: in run 36's tree clkbuf_6_58__f_clk_regs stood at (156, 162) um and its 14 leaf buffers
+# around (217, 95), 128 um away, and 25 more branch buffers stood 60 um or more from their
+# children. Behind that one, clkbuf_leaf_542_clk_regs took 207 ps at SS, and the reconstruction
+# return's port registers under it arrived 159 ps after the port registers' mean with the tree's
+# wire estimate. Each branch buffer 20 um or more from the centre of the buffers it drives is
+# moved there, children before parents, so that the long wire runs into one input pin rather than
+# out to all the children.
+proc clock_buffer_height {inst heights} {
+    upvar $heights memo
+    set name [$inst getName]
+    if {[info exists memo($name)]} { return $memo($name) }
+    set height 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+            set height [expr {max($height, 1 + [clock_buffer_height [$iterm getInst] memo])}]
+        }
+    }
+    set memo($name) $height
+    return $height
+}
+array set heights {}
+set branches {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set height [clock_buffer_height $inst heights]
+    if {$height > 0} { lappend branches [list $height $inst] }
+}
+set branch_moves 0
+foreach entry [lsort -integer -index 0 $branches] {
+    set inst [lindex $entry 1]
+    set children {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend children [[$iterm getInst] getLocation] }
+    }
+    if {[llength $children] == 0} continue
+    set sum_x 0
+    set sum_y 0
+    foreach child $children {
+        incr sum_x [lindex $child 0]
+        incr sum_y [lindex $child 1]
+    }
+    set x [expr {$sum_x / [llength $children]}]
+    set y [expr {$sum_y / [llength $children]}]
+    lassign [$inst getLocation] old_x old_y
+    if {abs($x - $old_x) + abs($y - $old_y) < 20000} continue
+    $inst setLocation $x $y
+    incr branch_moves
+}
 detailed_placement
-puts "cts: $moved leaf buffers moved to their sinks"
+puts "cts: $moved leaf buffers moved to their sinks, $branch_moves branch buffers to their children"
 
 # MACRO CLOCK BUFFERS
 # Each macro gets a BUFx8 of its own beside its clock pins, fed from the input of the nearest
