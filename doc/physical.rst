@@ -456,18 +456,20 @@ Clock tree
 * The builder times the AXI clock gate as a plain sink of ``clk``, because ``axi_clk`` is built as a clock of its own, and puts a chain of 17 delay buffers in front of it. That clocked the AXI registers about 330 ps after the core registers, so every delay chain in front of a clock gate is removed.
 * A register that the builder hung straight on a branch net, beside the leaf buffers that net drives, is moved onto the net of the nearest of those leaves when that leaf is nearer to it than the branch's buffer (run 13: a register of a gated dequantizer branch 49 um from its branch buffer had 84.1 ps of clock slew at TT against 60). Run 14 moved three and left one whose nearest leaf was farther.
 * Every leaf buffer more than 5 um from the centre of its sinks is moved there. In run 07 the builder left the leaves behind the coefficient buffer's macro gate up to 40 um from their registers, which gave those 45 registers 90 ps of clock slew at TT against the limit of 60.
+* Every branch buffer 20 um or more from the centre of the buffers it drives is moved there, children before parents. The builder leaves branch buffers where their parents stand: in run 36's tree ``clkbuf_6_58__f_clk_regs`` stood at (156, 162) um and its 14 leaf buffers around (217, 95), and 25 more branch buffers stood 60 um or more from their children; behind that one ``clkbuf_leaf_542_clk_regs`` took 207 ps at SS. On run 36's placement the step moved 97 branch buffers, and the tree stage then read +11.4 ps setup and +1.3 ps hold after its repair, against +10.6 and -9.6 ps in run 36 (a trial of the tree stage alone, outside the build).
 * Each macro gets a ``BUFx16f`` of its own beside its clock pins, fed from the input net of the nearest ungated leaf buffer. In run 07 the macros hung on the nearest leaf net, whose load they raised, and a context regfile's ``rclk`` arrived 93 ps after the register that took its read data. Up to run 15 the buffer was a ``BUFx8``, which arrived 57 ps after its tap at a context regfile (58.5 ps of slew on its clock pins at SS) while the regfile's read paths missed and its inputs had room; on run 15's placement the ``BUFx16f`` brings every macro's clock about 20 ps earlier.
 * The SDC is read again with ``::clock_tree_built`` set, so the clocks are propagated and the port budgets count from the tree's mean arrival.
 * Each macro's arrival is then chosen from the slack on both of its sides (see Macro clock arrival below).
 * Each gated branch whose registers are then more than 15 ps early against the ungated registers' mean gets delay buffers (``BUFx12``, about 21 ps each at SS) in front of its gate.
 * The highest buffer of ``clk`` whose registers, 30 or more, arrive more than 20 ps after the ungated mean on average is fed from one level higher in the tree.
-* Each ungated leaf whose registers arrive more than 15 ps before the ungated mean gets such delay buffers in front of it, and each one more than 15 ps after the mean is fed from one level higher in the tree.
+* Each ungated leaf whose registers arrive more than 15 ps before the ungated mean gets such delay buffers in front of it, and each one more than 15 ps after the mean is fed from one level higher in the tree where the driver one level up stands within 50 um of it.
 
 ``build/flow/cts_arrivals_unbalanced.txt`` and ``build/flow/cts_arrivals.txt`` list the arrival at every register, gate and macro pin, grouped by the gate in front of it, before and after the last two steps.
 
-Feeding a late leaf from one level higher hangs it and its wire on the upper net.
+Feeding a late leaf from one level higher hangs it and its wire on the upper net, so a leaf moves only where the upper driver stands within 50 um.
+In run 36 the 120 leaves moved stood 90 um from their new drivers at the median, and the registers' latest arrival stayed at 541 ps.
 In run 33, 23 late leaves under ``clkbuf_6_59__f_clk_regs`` went onto ``clknet_5_29_0_clk_regs``, whose driver stood 120 to 154 um away, and that net reached them with 300 ps of slew at SS with the tree's wire estimate, 339 ps with the global route's wires and 343 ps extracted, over the Liberty limit of 320 ps; the ECO's slew session then stopped the run, since it does not repair the tree.
-A session of its own (``flow/cts_repeaters.tcl``) therefore opens the tree's database, gives each clock net with an input pin over 250 ps at SS a ``BUFx12`` at the centre of its far loads (those more than half the farthest load's distance from the driver), which then drives them, and legalizes it; on run 33's tree that gave 95 ps on the long net and 54 ps behind the repeater.
+A session of its own (``flow/cts_repeaters.tcl``) therefore opens the tree's database, gives each clock net with an input pin over 250 ps at SS a ``BUFx12`` at the centre of its far loads (those more than half the farthest load's distance from the driver), which then drives them, and legalizes it; on run 33's tree that gave 95 ps on the long net and 54 ps behind the repeater. In run 36 the repeater's path took 96 ps, and in a sign-off trial of run 36's layout the port registers behind it were clocked 87 ps after the port registers' mean at SS (limit 55.6 ps); with the two rules above, the trial of the tree stage on run 36's placement repeated no net.
 The repair session, which opens the database fresh, stops on any clock pin still over 250 ps.
 Each check of clock slew is in a session that opened its database fresh, because after a repeater was made by odb in the same session the timer gave its loads' slews from before the edit (300 ps) and 0 ps at its output.
 
@@ -549,8 +551,8 @@ On run 07's routed placement the new tree has 512 leaves and five levels above t
 It then runs the detailed router on M2 to M7, checks antennas and repairs them with jumpers where needed, since the kit has no diode cell (``flow/drt.tcl``).
 The router stops after 20 iterations; each signal net named in a marker that it leaves then loses its wires and is routed again with every other wire in place, for at most three rounds, and a marker that names no signal net, a report line that can't be read or a marker after the third round stops the stage (``flow/route_markers.tcl``).
 In run 33, when the router stopped after 12 iterations, it left 8 markers (shorts and spacing on M3 between signal wires and the supply vias at x 215 to 218 um, y 109 to 117 um), with the count falling from 89 over its last four iterations.
-``make eco`` (``flow/eco_extract.tcl``, ``flow/eco.tcl``, ``flow/eco_hold.tcl``, ``flow/eco_slew.tcl``) takes the routed database and extracts its wires with the platform's extraction rules, which have a single model, so the same parasitics serve SS and FF (sign-off's three SPEF files are identical too).
-Every change in the stage swaps a cell to another threshold flavour of itself, which shares its footprint and pins, so no wire moves and the database stays routed.
+``make eco`` (``flow/eco_extract.tcl``, ``flow/eco.tcl``, ``flow/eco_hold.tcl``, ``flow/eco_slew.tcl``, ``flow/eco_hold_buffers.tcl``) takes the routed database and extracts its wires with the platform's extraction rules, which have a single model, so the same parasitics serve SS and FF (sign-off's three SPEF files are identical too).
+Its sessions at SS and FF swap cells to other threshold flavours of themselves, which share their footprints and pins, so no wire moves; only its last session adds buffers, and it then routes every net again.
 At SS, in order:
 
 * each macro whose read paths have less setup than the paths into it gets its clock buffer in a faster flavour while the worse side improves (``eco_macro_clocks.txt``); the step runs again after the other swaps, which change both sides (run 10's second context regfile read -25.3 ps in and -34.3 ps out before them, +8.5 and -25.6 ps after, and on run 10's routed database the second pass took the worst setup from -25.6 to -14.3 ps);
@@ -562,8 +564,9 @@ Then one session at FF for each mode undoes, round by round, any swap that leave
 Each session then mends the hold that the global route's estimate left and the extracted wires miss: each endpoint under 0.5 ps gets one data cell on its worst hold path slowed by a flavour step (SLVT to LVT, LVT to RVT), nearest the endpoint first, in up to three rounds (``eco_slowed_func.txt``, ``eco_slowed_shift.txt``).
 No cell is slowed whose output has less than 60 ps of functional setup on late data paths derated towards SS as at global route (``eco_setup_tight.txt``, written by the functional session).
 Run 10 ended its ECO with one such endpoint, a coefficient buffer macro's write data at -1.35 ps at FF in both modes, where the global-route sessions at FF had left no endpoint under 19.0 ps.
+Each session then lists every endpoint still under 8 ps (``eco_hold_short_func.txt``, ``eco_hold_short_shift.txt``) for the last session's hold buffers. In run 36 the sessions left 14 endpoints at down to -6.0 ps in both modes; the worst were in the residual return, whose capture clock arrived about 70 ps after the launching flip-flops' at FF, behind hold buffers already in RVT or flip-flops with tight setup, so no flavour step was left to take.
 ``eco_swaps.txt`` lists every swap with its kind, and ``eco_summary.txt`` the counts and slacks.
-Last, one session with SS and FF loaded reads the slew of the extracted wires against 90% of the Liberty limit of 320 ps (``flow/eco_slew.tcl``, ``eco_slew.txt``). Each signal net with a pin over it gets a ``BUFx12f`` at the centre of its loads, legalized with every other cell locked, and only the changed nets are routed again; a clock net over the margin, more than 20 such nets or an unread report line stop the stage. Run 14's first sign-off run failed ``electrical`` at FF on 24 pins of one routed net (``entropy.arith.pointer[1]`` buffered to 92 loads about 30 um from its ``BUFx10``: 336 ps at FF, 319 ps at SS, 18 ps at the buffer's output), which nothing before sign-off had read; the session buffered that net and two more near the limit (108 and 54 loads), and routing ended with no violation.
+Last, one session with SS and FF loaded reads the slew of the extracted wires against 90% of the Liberty limit of 320 ps (``flow/eco_slew.tcl``, ``eco_slew.txt``). Each signal net with a pin over it gets a ``BUFx12f`` at the centre of its loads, legalized with every other cell locked; a clock net over the margin, more than 20 such nets or an unread report line stop the stage. In the same routing pass each endpoint that the FF sessions listed gets a chain of ``BUFx2`` in RVT between its net and the pin, placed at the pin, one buffer for each 10 ps that it lacks of 12 ps (``flow/eco_hold_buffers.tcl``, ``eco_hold_buffers.txt``); a pin with less than 50 ps of setup for each buffer gets none where its hold is not under zero (listed in the table) and stops the stage where it is, and more than 200 pins stop it too. Then every net loses its wires and is routed again on its guide, as in the routing stage: 20 iterations, antenna jumpers and up to three rounds on the markers left, and a marker, an antenna violation or an unrouted net after them stops the stage. Routed alone among the other nets' wires, the changed nets had not routed clean: run 36's session left 53 markers after 12 iterations, most on the 102-load net ``net8339`` beside its new slew buffer, which nothing read. The chains are timed by the last setup stage, whose FF sessions fail the flow on hold under zero. Run 14's first sign-off run failed ``electrical`` at FF on 24 pins of one routed net (``entropy.arith.pointer[1]`` buffered to 92 loads about 30 um from its ``BUFx10``: 336 ps at FF, 319 ps at SS, 18 ps at the buffer's output), which nothing before sign-off had read; the session buffered that net and two more near the limit (108 and 54 loads), and routing ended with no violation.
 On run 09's routed database the stage took setup at SS from -100.0 ps (total -19.9 ns) to -20.8 ps (-0.39 ns) with 193 leaves, one macro clock buffer, 1,001 path cells and 7 hold buffers swapped, and the FF sessions undid none (hold 6.5 ps in functional mode, -0.9 ps in shift mode, the latter on the AXI inputs that the new shift session at global route times).
 The resizer's own setup repair on the routed database, with the extracted parasitics and an incremental global route, stopped with a segmentation fault in each of four tries on run 07.
 Tried again on run 09's routed database with the same OpenROAD, it stopped with GRT-0013 at its first buffer removal; without buffer removal it ran, but after 786 iterations in about 25 minutes the worst slack stood at -58.5 ps against -86.2 ps before, and it is not used.
