@@ -11,6 +11,7 @@ The picture is the routed layout of run 29 at commit 15e2c64 (wires by layer, ma
 ## Releases
 
 **The main line is not signed off.** Its RTL walks transform-skipped blocks apart from the others (below), and no `make signoff` of that RTL has passed: runs 32 to 36, each one `make signoff` from a clean checkout, stopped before the sign-off run, on setup after the tree (runs 32 and 34), on a clock net over the slew margin and 8 router markers (run 33), to restart with the mends of run 33's faults (run 35), and on a crash of the last setup stage (run 36, commit a876a4e), which commit a106484 mends; run 36's ECO also left hold at -6.0 ps at FF in both modes, which the stage after it does not allow.
+Run 37's trials on run 36's databases mended that hold with delay buffers (0c1b481, 2620d25), found that the ECO's routing had left 53 router markers that no stage read (every net is now routed again on its guide, 83d3669) and that the four-state reset check could not compile the split walks (fa75e16), and ran sign-off on run 36's layout with the hold buffers: every check passed but `lock` (the worktree's design description was older) and `port_skew`, whose port registers were clocked up to 87.4 ps from their mean against 55.6 ps, and among the own steps the hold buffers were over their bounds (`signoff/pending`). Commits 19cf77f and ab223f1 rework the tree for that, and no `make signoff` of them has ended yet.
 Before that change, runs 29 and 30 gave SIGNOFF PASS for commit 15e2c64, but neither was one uninterrupted `make signoff` from a clean checkout of that commit, which is what signs a commit off: run 29 ran `make final` in a copy of the working tree and `make signoff` in that build, and run 30 was built in two pieces.
 The main line mends five faults that releases 1.0 to 1.3 all carry, keeps the 384-cycle rate for units with transform-skipped blocks, and carries release 1.2's return-position change in `rtl/`, for a new layout from synthesis on with release 1.3's flow:
 
@@ -97,8 +98,11 @@ Open:
 
 - clock-pin slew at TT: 57.7 ps at worst in run 29 (on `residual_return.out_second_data[215]`) against the limit of 60 ps, where release 1.3 had 32.3 ps; the cause was not looked into;
 - sign-off of the main line: no `make signoff` of its RTL has passed, so it is not signed off and has no layout figures;
-- hold after the ECO: run 36's hold sessions left -6.0 ps at FF in both modes (14 misses in `func` after two rounds), and the cause was not looked into; the last setup stage, mended at a106484, has run only in a trial on run 36's database (-1.3 ps to +4.2 ps at SS), not in a whole build;
-- the rounds that route the detailed router's markers again (`flow/route_markers.tcl`) were not seen to clear a marker: in a trial on run 33's routed database the router stopped on a pin without an access point in each of its first three attempts, and the fourth was stopped unfinished (run 33's record);
+- port registers' clock spread (`signoff/pending`): in run 37's sign-off trial of run 36's layout the port registers of `clk` were clocked up to 87.4 ps from their mean at SS against 55.6 ps, behind a tree whose builder had left branch buffers up to 128 um from the buffers they drive; the tree of ab223f1 moves them to their children, which on run 36's placement took the registers over the limit with the tree's wire estimate from 344 to 89, the worst still 123.2 ps (run 37, trial D);
+- hold buffers (`signoff/pending`): 6,631 against the bound of 5,000, and 1,495 feeding only scan inputs against 1,000, in the same trial;
+- the ECO's hold buffers and its routing of every net on its guide (2620d25) ran in a trial on run 36's routed database (run 37, trial B: 70 pins buffered, 0 markers, +4.4 ps at SS, +5.7 ps hold at FF), not yet in a whole build;
+- the rounds that route the detailed router's markers again (`flow/route_markers.tcl`) were not seen to clear a marker: in a trial on run 33's routed database the router stopped on a pin without an access point in each of its first three attempts, and the fourth was stopped unfinished (run 33's record); in run 37's trials no round was needed;
+- the router's markers and sign-off: in run 37's trial A the ECO's router report listed 79 markers, and sign-off's `drc` and `routing` checks passed on that layout; which of the two is right was not looked into;
 - run 30, the clean-checkout build of 15e2c64, ran in two pieces (9e04d3e to the ECO stage, then 15e2c64, whose flow up to the ECO is the same), and its global routing was started twice. Its routed and final databases differ in their bytes from run 29's while the DEF is identical, as in the repeatability item below;
 - hold margin: +0.785 ps at FF in both modes, on a scan hop in run 29, on a scan hop; setup margin +2.61 ps at SS, so any change to the layout needs the ECO stages again;
 - the retry after a pin without an access point (`flow/route_retry.tcl`): on run 24's database the router, run again, ended with 59 spacing and short violations near the slew session's new buffers, and the cause was not found; runs 25 to 29 did not need the retry;
