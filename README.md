@@ -83,7 +83,7 @@ Closed:
 - the split walks of the coefficient buffer, with the bypass queue and a launch path for each walk: `ts_sparse_unit_cycles` in the `workload` run fails on the RTL before (406) and passes after (384), every bench run and the datapath unit bench pass, and the change has its rows in the design review table (section Split walks);
 - the top-level bench, twelve runs in `design.json` that pass on the RTL and, in the sign-off's gate-level check, on the synthesized and final netlists, seventeen in `make bench`, with the return-position runs of release 1.2's bench, a hang check that fails a run after 20,000 cycles without a transfer, and the unit benches of the entropy decoder and the datapath, which pass on the mended RTL (run by hand, not in CI);
 - the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, in CI;
-- the flow from synthesis to GDS with content-hash restarts, every stage opening its database through one procedure (`open_stage`): scan swap and stitching on 16 chains at placement, the chains ordered again on the clock tree after the useful-skew session and restitched behind the scan ports' buffers, pins on their tracks at their layers' widths, the outline fixed at the freeze, a supply grid stepping through M7, a clock tree shaped around the macros' slacks and the late regions, with a repeater on each clock net over 250 ps, delay buffers on the leaves whose registers end short paths, global routing with two setup passes without gate cloning, hold repair for each mode in sessions of their own with the scan inputs repaired apart, a scan enable tree from the leaves up, detailed routing for up to 20 iterations, an ECO of threshold swaps on the extracted wires with a session at FF for each mode that undoes any swap costing hold, a last ECO session that buffers routed nets near the slew limit, detailed routing after each ECO, a last setup stage on the wires of the ECO's result with hold checked at FF in both modes (15e2c64), fill and the stream;
+- the flow from synthesis to GDS with content-hash restarts, every stage opening its database through one procedure (`open_stage`): scan swap and stitching on 16 chains at placement, the chains ordered again on the clock tree after the useful-skew session and restitched behind the scan ports' buffers, pins on their tracks at their layers' widths, the outline fixed at the freeze, a supply grid stepping through M7, a clock tree shaped around the macros' slacks and the late regions, with its branch buffers moved to the centre of the buffers they drive and a repeater on each clock net over 250 ps, delay buffers on the leaves whose registers end short paths, global routing with two setup passes without gate cloning, hold repair for each mode in sessions of their own with the scan inputs repaired apart, a scan enable tree from the leaves up, detailed routing for up to 20 iterations, an ECO of threshold swaps on the extracted wires with a session at FF for each mode that undoes any swap costing hold, a last ECO session that buffers routed nets near the slew limit and puts delay buffers before the endpoints that the FF sessions leave under 8 ps of hold, and then routes every net again on its guide, a last setup stage on the wires of the ECO's result with hold checked at FF in both modes (15e2c64), fill and the stream;
 - every session from global routing on reads its SDC after its wires, as sign-off does;
 - the resets' constraints as their synchronizers take them, with a bound and a written reason on every exception;
 - `make views`, `make views-check` and `make signoff`; the views include the scan chain order (`rdec_scan_chains.txt`, `rdec_scan.def`), which the scan shift check reads and compares with the flow's order;
