@@ -6,12 +6,12 @@ It is one flat level, `rdec`, on ASAP7 at 900 MHz, with 17 SRAM macros.
 
 ![Routed layout](runs/final.png)
 
-The picture is the routed layout of run 29 at commit 15e2c64 (wires by layer, macros with their names, the north-east keep-out brown), whose RTL the main line has since changed.
+The picture is the routed layout of run 38 at commit ab223f1 (wires by layer, macros with their names, the north-east keep-out brown), which is not signed off.
 
 ## Releases
 
 **The main line is not signed off.** Its RTL walks transform-skipped blocks apart from the others (below), and no `make signoff` of that RTL has passed: runs 32 to 36, each one `make signoff` from a clean checkout, stopped before the sign-off run, on setup after the tree (runs 32 and 34), on a clock net over the slew margin and 8 router markers (run 33), to restart with the mends of run 33's faults (run 35), and on a crash of the last setup stage (run 36, commit a876a4e), which commit a106484 mends; run 36's ECO also left hold at -6.0 ps at FF in both modes, which the stage after it does not allow.
-Run 37's trials on run 36's databases mended that hold with delay buffers (0c1b481, 2620d25), found that the ECO's routing had left 53 router markers that no stage read (every net is now routed again on its guide, 83d3669) and that the four-state reset check could not compile the split walks (fa75e16), and ran sign-off on run 36's layout with the hold buffers: every check passed but `lock` (the worktree's design description was older) and `port_skew`, whose port registers were clocked up to 87.4 ps from their mean against 55.6 ps, and among the own steps the hold buffers were over their bounds (`signoff/pending`). Commits 19cf77f and ab223f1 rework the tree for that, and no `make signoff` of them has ended yet.
+Run 37's trials on run 36's databases mended that hold with delay buffers (0c1b481, 2620d25), found that the ECO's routing had left 53 router markers that no stage read (every net is now routed again on its guide, 83d3669) and that the four-state reset check could not compile the split walks (fa75e16), and ran sign-off on run 36's layout with the hold buffers: every check passed but `lock` (the worktree's design description was older) and `port_skew`, whose port registers were clocked up to 87.4 ps from their mean against 55.6 ps, and among the own steps the hold buffers were over their bounds (`signoff/pending`). Commits 19cf77f and ab223f1 rework the tree for that. Run 38, one `make signoff` from a clean checkout of ab223f1, ended with SIGNOFF FAIL: setup -22.6 ps at SS on the transform port's registers from `xfm_coef_ready`, hold -9.4 ps at SS on one scan hop, port registers up to 86.4 ps from their mean (28 of 1,624 over, against 141 in run 37's trial), and 6,376 hold buffers against the bound of 5,000; every other check and own step passed (`runs/38_reworked_tree_clean_build.rst`, `signoff/pending`).
 Before that change, runs 29 and 30 gave SIGNOFF PASS for commit 15e2c64, but neither was one uninterrupted `make signoff` from a clean checkout of that commit, which is what signs a commit off: run 29 ran `make final` in a copy of the working tree and `make signoff` in that build, and run 30 was built in two pieces.
 The main line mends five faults that releases 1.0 to 1.3 all carry, keeps the 384-cycle rate for units with transform-skipped blocks, and carries release 1.2's return-position change in `rtl/`, for a new layout from synthesis on with release 1.3's flow:
 
@@ -37,39 +37,39 @@ Each release builds from its tag with `make signoff`.
 
 The RTL was frozen at commit 1c49101 (specification, RTL freeze) and changed since for setup at 47b01fe and d6f5627, keeping every register and cycle, for the return position (release 1.2, in `rtl/` since 407a01d), for the five mends above (01a56b6) and to walk transform-skipped blocks apart.
 The outline stays as the freeze fixed it: 10,480 um2 of standard cells after scan replacement and 10,661 um2 of macros gave, at 53% utilization and 1.2:1, a core of 220.00 x 183.33 um and a die of 222.16 x 185.49 um (41,208 um2).
-The layout figures below are commit 15e2c64's from run 29, which run 30 repeated from a clean checkout, and release 1.3's from run 27 (commit 59de5ec, tag `v1.3`); the main line's RTL has changed since 15e2c64 and has no layout yet. The unit rate and the bench rows are the main line's.
+The layout figures below are the main line's from run 38 (commit ab223f1, not signed off) and release 1.3's from run 27 (commit 59de5ec, tag `v1.3`); commit 15e2c64's, before the split walks, are in run 29's record. The unit rate and the bench rows are the main line's.
 
-| Target | Limit | 15e2c64 (run 29) | Release 1.3 (run 27) | Source |
+| Target | Limit | Main line, ab223f1 (run 38, not signed off) | Release 1.3 (run 27) | Source |
 |---|---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 900 MHz, no negative slack at sign-off | setup WNS +2.61 ps at SS, +69.4 ps at TT, +98.4 ps at FF | +0.724 ps at SS, +69.0 at TT, +92.9 at FF with the ECO | sign-off `slack`, passes |
-| Hold | no negative slack in either mode | +0.785 ps at FF in both modes, on a scan hop | +0.61 ps at FF in both modes, on a scan hop | sign-off `slack`, passes |
+| Clock at SS, 0.63 V, 100 C | 900 MHz, no negative slack at sign-off | setup WNS -22.6 ps at SS (49 endpoints from `xfm_coef_ready`), +63.2 ps at TT, +90.7 ps at FF | +0.724 ps at SS, +69.0 at TT, +92.9 at FF with the ECO | sign-off `slack`, passes |
+| Hold | no negative slack in either mode | +3.3 ps at FF in both modes; -9.4 ps at SS in both modes on one scan hop | +0.61 ps at FF in both modes, on a scan hop | sign-off `slack`, passes |
 | Uncertainty, derates | 33 ps setup, 8 ps hold, 5% OCV, 10% on typical-only macros | in both modes' SDC | the same | sign-off `sdc`, passes |
-| Port budgets | parser 440 ps, transform 560, reconstruction 500, AXI 890 | in the SDC from the mean clock arrival; port registers within 25.0 ps of the mean at SS on `clk` (limit 55.6) | port registers within 34.2 ps of the mean at SS | sign-off `sdc`, `clocks`, pass |
-| Clock tree | clock-pin slew at TT 60 ps at most | 57.7 ps at worst | 32.3 ps at worst in the base | sign-off `clocks`, passes |
+| Port budgets | parser 440 ps, transform 560, reconstruction 500, AXI 890 | in the SDC from the mean clock arrival; port registers up to 86.4 ps from the mean at SS on `clk` (limit 55.6), 28 of 1,624 over | port registers within 34.2 ps of the mean at SS | sign-off `sdc`, `clocks`, pass |
+| Clock tree | clock-pin slew at TT 60 ps at most | 50.6 ps at worst | 32.3 ps at worst in the base | sign-off `clocks`, passes |
 | Electrical | Liberty's slew and capacitance limits | no pin over | no pin over | sign-off `electrical`, passes |
-| Cells | about 50,000 (estimate); ceiling 100,000 | 85,404 placed; 78,791 after synthesis | 87,596 placed with the ECO; 80,977 after synthesis | sign-off `size`, passes |
-| Placed cells (release 1.3's goal, raised by the split walks' cost) | at most 94,350 (88,500 in release 1.3) | 85,404 | 87,564 (base) | sign-off `goals` (`placed_cells`), passes |
-| Cell area (release 1.3's goal, raised by the split walks' cost) | at most 12,350 um2 (11,450 in release 1.3) | 11,093 um2 | 11,317 um2 (base) | sign-off `goals` (`cell_area_um2`), passes |
-| Hold buffers (release 1.3's target, kept) | at most 5,000 | 4,256 | 4,456 (base) | `make final-hold-buffers` |
-| Hold buffers feeding only scan inputs (release 1.3's target, kept) | at most 1,000 | 640 | 627 (base) | `make final-hold-buffers` |
-| SLVT share | at most 32% of cells | 8.7% (7,436 of 85,404) | 9.9% | `make final-check-slvt` |
+| Cells | about 50,000 (estimate); ceiling 100,000 | 93,262 placed; 84,190 after synthesis | 87,596 placed with the ECO; 80,977 after synthesis | sign-off `size`, passes |
+| Placed cells (release 1.3's goal, raised by the split walks' cost) | at most 94,350 (88,500 in release 1.3) | 93,262 | 87,564 (base) | sign-off `goals` (`placed_cells`), passes |
+| Cell area (release 1.3's goal, raised by the split walks' cost) | at most 12,350 um2 (11,450 in release 1.3) | 12,172.8 um2 | 11,317 um2 (base) | sign-off `goals` (`cell_area_um2`), passes |
+| Hold buffers (release 1.3's target, kept) | at most 5,000 | 6,376, over | 4,456 (base) | `make final-hold-buffers` |
+| Hold buffers feeding only scan inputs (release 1.3's target, kept) | at most 1,000 | 1,379, over | 627 (base) | `make final-hold-buffers` |
+| SLVT share | at most 32% of cells | 9.3% (8,689 of 93,262) | 9.9% | `make final-check-slvt` |
 | Outline | 1.2:1, 41,200 to 41,215 um2 | 222.16 x 185.49 um die (41,208 um2), 1.198:1 | the same | sign-off `placement`, `goals`, pass |
-| Utilization | 53% at the start | 52.24% at the floorplan | 52.76% | `build/flow/floorplan_report.txt` |
+| Utilization | 53% at the start | 54.31% at the floorplan | 52.76% | `build/flow/floorplan_report.txt` |
 | North-east keep-out | 24 x 24 um, nothing below M6 | no cell, pin, supply shape or signal wire below M6 | the same | `make final-check-floorplan`, `final-keepout-wires` |
-| Routing | M1 to M7, supply on M8 and M9, DRC clean | 0 detailed-route violations; no deck class beyond a stock block's; 620,024 um of wire | 0; 626,023 um with the ECO | sign-off `routing`, `drc`, pass |
+| Routing | M1 to M7, supply on M8 and M9, DRC clean | 0 detailed-route violations; 0 deck violations; 665,938 um of wire | 0; 626,023 um with the ECO | sign-off `routing`, `drc`, pass |
 | LVS | every database shape in the GDS, no short or open | passes (ASAP7 has no LVS deck; the GDS is traced to the cells' pins, macros as black boxes) | the same | sign-off `lvs` |
 | Withdrawn 256x256 macro | none in the netlist | none | none | `make final-withdrawn-macro` |
-| Static IR drop | 3% per rail | 1.39% on VDD, 1.60% on VSS, an estimate: typical-only SRAM views | 1.39%, 1.60% in the base | sign-off `ir`, passes |
-| Power at TT | none set | 131.9 mW, leakage 2.33 mW on the workload run, an estimate | 132.2 mW; leakage 2.35 mW | sign-off `power` |
+| Static IR drop | 3% per rail | 1.68% at worst, an estimate: typical-only SRAM views | 1.39%, 1.60% in the base | sign-off `ir`, passes |
+| Power at TT | none set | 133.6 mW, leakage 2.35 mW on the workload run, an estimate | 132.2 mW; leakage 2.35 mW | sign-off `power` |
 | Unit rate | 384 cycles per 64x64 unit | main line: 384, and 384 for 64x64 units with transform-skipped chroma that decode within 384 (`ts_sparse`, transform latency 16); 522 for `ts_rate`, whose units decode in about 517 | 384 | bench run `workload` |
 | Buffer read to transform port | 4 cycles at most | 3 in every run | 3 | every bench run |
-| Bench runs | all pass, on RTL and netlists | main line: 17 of 17 in `make bench` on RTL; 15e2c64: 12 of 12 on RTL, synthesized and final netlists | 12 of 12 | sign-off `bench`, `gatesim` |
+| Bench runs | all pass, on RTL and netlists | sign-off `bench` 15 of 15 items and `gatesim` 24 of 24 on the synthesized and final netlists (run 38); `make bench`, 17 runs, last passed before the file move and the genvar change and was not run again | 12 of 12 | sign-off `bench`, `gatesim` |
 | Equivalence | final netlist against synthesis and RTL | both proved | the same | sign-off `equiv`, `rtl` |
-| Mutants | 26 of 30, and 14 of 20 in control | 27 of 30, and 19 of 20 | 27 of 30, and 19 of 20 | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 99.1% of lines, 98.7% of branches | 99.3%, 98.9% | sign-off `coverage` |
-| Scan chain order as a view | every chain traced, shifted and each flip-flop at its place | 16 chains of 609 and 610 stages, 9,759 flip-flops | 16 chains, 9,729 flip-flops | `make final-scan-shift` |
+| Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 19 of 20 | 27 of 30, and 19 of 20 | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.9% of branches | 99.3%, 98.9% | sign-off `coverage` |
+| Scan chain order as a view | every chain traced, shifted and each flip-flop at its place | 16 chains of 688 stages, 11,008 flip-flops | 16 chains, 9,729 flip-flops | `make final-scan-shift` |
 | Timing views | every port, agreeing with flat timing | passes at every corner | the same | `make views-check` |
-| Sign-off | SIGNOFF PASS in both modes from one `make signoff` of a clean checkout | main line: not signed off, since no `make signoff` of its RTL has passed (runs 32 to 36 stopped before sign-off); 15e2c64: SIGNOFF PASS and the 13 own steps (run 29), but from no single clean `make signoff` | SIGNOFF PASS for the base and its ECO from one clean build, `--release` on the ECO's | whole run |
+| Sign-off | SIGNOFF PASS in both modes from one `make signoff` of a clean checkout | not signed off: run 38, one `make signoff` of a clean checkout, SIGNOFF FAIL on `slack` and `clocks` (`port_skew`) and the hold-buffer bound | SIGNOFF PASS for the base and its ECO from one clean build, `--release` on the ECO's | whole run |
 
 ## Status
 
@@ -92,19 +92,18 @@ Closed:
 - releases 1.1, 1.2 and 1.3 signed off at their tags (runs 14, 21 and 27), with release 1.3's area targets met in run 27 and kept as targets of the main line;
 - leakage of releases 1.2 and 1.3 at TT (estimates): 2.3505 mW and 2.3540 mW (runs 28 and 27, `scripts/leakage_split.py`);
 - the interface's rule that a transform-skipped luma block is at most 32 samples wide and tall, with what the block does when it is broken (it never ends the unit);
-- CI: `.ci/run` with an empty HOME passed in clean clones of earlier commits from 97e3c4f to fc063f1 (runs 14 to 27's records), and of 9e04d3e, whose code, bench and flow up to placement are the main line's (1,923 s, with run 29's flow beside it), 7 passed and 0 failed. And of 882f6a4, which adds the last setup stage (15e2c64) and run 29's records (2,003 s, with run 30 and `--release` beside it), 7 passed and 0 failed; commits after 882f6a4 change only records and the README. And of 5e267c9, the split walks with the flow of runs 33 to 36 (2,392 s, beside run 36 at the lowest scheduling priority), 7 passed and 0 failed; the commits after it change the last setup stage, which CI does not reach, records and documents.
+- CI: `.ci/run` with an empty HOME passed in clean clones of earlier commits from 97e3c4f to fc063f1 (runs 14 to 27's records), and of 9e04d3e, whose code, bench and flow up to placement are the main line's (1,923 s, with run 29's flow beside it), 7 passed and 0 failed. And of 882f6a4, which adds the last setup stage (15e2c64) and run 29's records (2,003 s, with run 30 and `--release` beside it), 7 passed and 0 failed; commits after 882f6a4 change only records and the README. And of 5e267c9, the split walks with the flow of runs 33 to 36 (2,392 s, beside run 36 at the lowest scheduling priority), 7 passed and 0 failed. And of ab223f1, the commit of run 38 (2,562 s, beside run 38 at the lowest scheduling priority), 7 passed and 0 failed; the commits after it change records, documents and `signoff/pending`.
 
 Open:
 
-- clock-pin slew at TT: 57.7 ps at worst in run 29 (on `residual_return.out_second_data[215]`) against the limit of 60 ps, where release 1.3 had 32.3 ps; the cause was not looked into;
-- sign-off of the main line: no `make signoff` of its RTL has passed, so it is not signed off and has no layout figures;
-- port registers' clock spread (`signoff/pending`): in run 37's sign-off trial of run 36's layout the port registers of `clk` were clocked up to 87.4 ps from their mean at SS against 55.6 ps, behind a tree whose builder had left branch buffers up to 128 um from the buffers they drive; the tree of ab223f1 moves them to their children, which on run 36's placement took the registers over the limit with the tree's wire estimate from 344 to 89, the worst still 123.2 ps (run 37, trial D);
-- hold buffers (`signoff/pending`): 6,631 against the bound of 5,000, and 1,495 feeding only scan inputs against 1,000, in the same trial;
-- the ECO's hold buffers and its routing of every net on its guide (2620d25) ran in a trial on run 36's routed database (run 37, trial B: 70 pins buffered, 0 markers, +4.4 ps at SS, +5.7 ps hold at FF), not yet in a whole build;
+- clock-pin slew at TT: 50.6 ps at worst in run 38 against the limit of 60 ps (57.7 ps in run 29), where release 1.3 had 32.3 ps; the cause was not looked into;
+- sign-off of the main line: no `make signoff` of its RTL has passed, so it is not signed off; run 38's figures are in the table above;
+- setup and hold in run 38 (`signoff/pending`): -22.6 ps at SS on 49 transform port registers (`coef_buffer.xfm_coef_data`) from the input `xfm_coef_ready`, which global routing's estimate passed at +3.7 ps and the routed wires missed by about 140 ps before the ECO, and -9.4 ps of hold at SS on one scan hop, which the flow's hold sessions (FF only) do not time; the causes were not looked into further;
+- port registers' clock spread (`signoff/pending`): up to 86.4 ps from their mean at SS against 55.6 ps in run 38, 28 of 1,624 over (141 over in run 37's trial of run 36's tree, the worst 87.4 ps); the worst, `coef_buffer.xfm_coef_data[239]`, is behind `clkbuf_3_5_0_clk_regs` with 10 loads;
+- hold buffers (`signoff/pending`): 6,376 against the bound of 5,000, and 1,379 feeding only scan inputs against 1,000, in run 38;
 - the rounds that route the detailed router's markers again (`flow/route_markers.tcl`) were not seen to clear a marker: in a trial on run 33's routed database the router stopped on a pin without an access point in each of its first three attempts, and the fourth was stopped unfinished (run 33's record); in run 37's trials no round was needed;
 - the router's markers and sign-off: in run 37's trial A the ECO's router report listed 79 markers, and sign-off's `drc` and `routing` checks passed on that layout; which of the two is right was not looked into;
 - run 30, the clean-checkout build of 15e2c64, ran in two pieces (9e04d3e to the ECO stage, then 15e2c64, whose flow up to the ECO is the same), and its global routing was started twice. Its routed and final databases differ in their bytes from run 29's while the DEF is identical, as in the repeatability item below;
-- hold margin: +0.785 ps at FF in both modes, on a scan hop in run 29, on a scan hop; setup margin +2.61 ps at SS, so any change to the layout needs the ECO stages again;
 - the retry after a pin without an access point (`flow/route_retry.tcl`): on run 24's database the router, run again, ended with 59 spacing and short violations near the slew session's new buffers, and the cause was not found; runs 25 to 29 did not need the retry;
 - the ECO's undone swaps are listed without the endpoint that undid them, so a swap undone for a scan input is not told apart from one undone for data (review table, S9);
 - the bench: a unit with neither luma nor chroma, or with a decode error, sends no words but takes a sequence number, and the locked `rec_info` check then reports the next unit out of order, so no case holds the first and the decode-error units close `malformed` (verification document, section Parser options);
