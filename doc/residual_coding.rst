@@ -286,28 +286,28 @@ The model then plays the parser's part. It decodes the parser bins, hands each u
    * - ``workload``
      - 17
      - 16
-     - 77
+     - 75
      - 5888
      - 6144
      - the sustained workload below
    * - ``sizes``
+     - 44
      - 42
-     - 41
-     - 149
-     - 2311
-     - 2311
+     - 155
+     - 2315
+     - 2315
      - every luma size from 4 to 64 in each direction, with and without chroma, coded flags cycled
    * - ``tools``
-     - 32
-     - 31
-     - 327
-     - 715
-     - 899
+     - 35
+     - 34
+     - 325
+     - 720
+     - 874
      - transform skip on every component with and without ``ts_rc_off``, joint Cb-Cr in every mode and sign, dependent quantization, sign data hiding, LFNST and MTS flags cleared and kept, escape codes including the 17-one prefix, and six dependent-quantization luma blocks with two odd levels far from DC
    * - ``wavefront``
      - 21
      - 13
-     - 53
+     - 54
      - 312
      - 312
      - initialization and four CTU rows with snapshot save and restore
@@ -326,9 +326,9 @@ The model then plays the parser's part. It decodes the parser bins, hands each u
      - 96
      - four 32x8 subpartitions (``group_end`` 0, 0, 0, 1, chroma with the last) and an ordinary unit
    * - ``malformed``
-     - 22
-     - 16
-     - 56
+     - 24
+     - 18
+     - 63
      - 54
      - 54
      - reserved commands 4 to 7, an initialization of the reserved type 3 and seven malformed unit descriptors between good units
@@ -339,15 +339,22 @@ The model then plays the parser's part. It decodes the parser bins, hands each u
      - 19
      - 19
      - three small units for reset and back-pressure runs
+   * - ``joint_small``
+     - 4
+     - 3
+     - 10
+     - 17
+     - 19
+     - a 16x8 unit with a joint Cb-Cr block of two words in each chroma component, then two small units, for a reset with the block's first Cr word inside the block
    * - ``held``
      - 37
      - 36
-     - 152
+     - 156
      - 36
      - 36
      - 36 luma 4x4 units under dependent quantization, 15 of them with a word that the parser holds back, so the decoder waits for bits right after a decided bin
 
-These cases together hold 19,942 expected output words.
+The ten cases of the table hold 19,966 expected output words, as their ``meta.hex`` files give them.
 The ``narrow`` case of the entropy decoder's unit bench is written by ``tests/unit/entropy_cases.py`` from the same model.
 
 Sustained workload

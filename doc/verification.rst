@@ -58,12 +58,12 @@ It takes no word while 16 are queued.
 In its whole-unit mode it keeps ``xfm_coef_ready`` high and returns a unit's words only after it has taken the unit's word with info bit 18.
 It then holds up to a whole 64x64 unit, 384 words.
 
-The reconstruction sink has five modes.
+The reconstruction sink has six modes.
 The workload measurement keeps ``rec_ready`` high.
 The back-pressure run gives random ready.
 Every other pass holds ``rec_ready`` low until no residual has been taken for 48 cycles, then drains the FIFO, so words go through the FIFO macros.
 The ``registers`` run also takes every word of a case at once except the last, which waits at the port until the bench lets it go.
-The short-reset passes of ``core_reset`` keep ``rec_ready`` low throughout.
+The short-reset passes of ``core_reset`` on ``small`` keep ``rec_ready`` low throughout, and the one on ``joint_small`` keeps it high until the first word of a joint Cb-Cr block is offered and low from then on.
 
 Checks
 ------
@@ -129,7 +129,7 @@ Its 16 units write both coefficient halves eight times, and its 6,144 reconstruc
      - scoreboards catch a lost or repeated word
      - ``read_latency``
    * - ``core_reset``
-     - ``sizes`` cut by ``rst_n`` alone, then ``small``; then twice ``small`` cut by a short ``rst_n`` pulse with words waiting
+     - ``sizes`` cut by ``rst_n`` alone, then ``small``; then twice ``small`` and once ``joint_small`` cut by a short ``rst_n`` pulse with words waiting
      - see below
      - ``read_latency``
    * - ``axi_reset``
@@ -198,6 +198,12 @@ The ``core_reset`` run then plays ``small`` twice more, each from a core reset, 
 * Once every unit has returned, a word waits at ``xfm_coef`` and another at ``rec``, and the bench has counted stalls on both.
 * ``rst_n`` falls 0.6 ns after an edge and rises 0.6 ns after the next edge in the first pass, so it is low across exactly one rising edge, and after the second edge in the second pass.
 * Nothing is offered afterwards and no port may transfer. ``COEF_STALL`` and ``REC_STALL`` must read 0 sixteen cycles after the release.
+
+A third such pass plays ``joint_small`` with a one-edge pulse.
+Its first unit is 16x8 with a joint Cb-Cr block (``jcc_mode`` 2) of two words in each chroma component, followed by an 8x8 unit with chroma and a 4x4 luma unit.
+The sink keeps ``rec_ready`` high until the block's first Cb word is offered and low from then on.
+The block returns the Cb and Cr words of a joint block side by side, so the first Cr word is then inside the block, waiting behind the Cb words.
+The bench checks that the word waiting at ``rec`` before the reset is that first Cb word, and then applies the three checks above: no transfer and no valid after the release, and both stall counters at 0.
 
 In the ``axi_reset`` run, ``axi_aresetn`` falls 0.6 ns after an edge while a read is in flight and the workload runs.
 
@@ -341,6 +347,12 @@ Three newer checks were seen to fail on RTL that behaves as follows, with vector
 * With a transform-skipped block launched only once every word sent to the transform has come back, the hang check ends ``isp`` in the whole-unit pass of the nine-unit ``ts_chroma`` after 4 of its 315 transform words and none of its reconstruction words.
 * With Cb listed after Cr in a fixed order, the hang check ends ``isp`` in the 16-word pass of ``ts_chroma`` after 589 of its 955 transform words and 634 of its 1,146 reconstruction words, while the whole-unit pass passes.
 * With the stall counters fed from registered copies of the port handshakes, which have no reset, ``COEF_STALL`` and ``REC_STALL`` both read 1 after the one-edge pulse of ``core_reset``. After the two-edge pulse they read 0.
+
+The ``joint_small`` pass of ``core_reset`` was seen to fail on a copy of ``rtl/rdec_recon_fifo.sv`` whose reset branch does not clear the hold register's valid flag (the line ``hold_valid <= 1'b0;`` replaced by an empty statement), built into the bench in place of the original.
+Both ``core_reset`` runs then fail: after the release the block offers the joint block's first Cr word at ``rec`` (info ``114c02``), so the bench reports traffic after the reset and ``REC_STALL`` reads 21 where 0 is due.
+The bench without that pass (commit 748827d) passes all 17 runs of ``make bench`` with the same copy: its other resets cut ``sizes`` and ``small``, which hold no joint block, or come between cases.
+The unchanged file passes all 17 runs with the new pass, and the sign-off's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` checks pass on it, with the draw's figures unchanged (28 of 30 mutants, 19 of 20 in control logic, 99.5% of lines and 98.9% of branches).
+The sign-off's ``gatesim`` passes all twelve runs, the new pass among them, on the synthesized netlist of ab223f1's RTL (12 of 12 items); the final netlist was not built on this machine, so the check's runs on it have not been made with the new pass.
 
 Mutation check
 --------------

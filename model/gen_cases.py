@@ -401,6 +401,18 @@ def case_small():
     return builder, 0
 
 
+def case_joint_small():
+    """A joint Cb-Cr unit of two-word chroma blocks, then two small units."""
+    rng = random.Random(116)
+    builder = StreamBuilder(116)
+    builder.command(pack_command(CMD_INIT, 32, 2))
+    level_fn = sparse((1, 6), (1, 3), 1.5, 1.0)
+    add_unit(builder, rng, unit_fields(4, 3, joint=1, jcc_mode=2, jcc_sign=1), level_fn)
+    add_unit(builder, rng, unit_fields(3, 3), level_fn)
+    add_unit(builder, rng, unit_fields(2, 2, chroma=False), level_fn)
+    return builder, 0
+
+
 def case_held():
     """4x4 luma units whose read-ahead step waits for a held word in the cycle after a decided bin of 1."""
     rng = random.Random(109)
@@ -619,6 +631,7 @@ CASES = {
     "isp": case_isp,
     "malformed": case_malformed,
     "small": case_small,
+    "joint_small": case_joint_small,
     "held": case_held,
     "inferred_dc": case_inferred_dc,
     "inferred_ts_last": case_inferred_ts_last,

@@ -389,7 +389,7 @@ module rdec_tb;
   end
 
   // RECONSTRUCTION SINK
-  typedef enum {SINK_READY, SINK_RANDOM, SINK_FILL, SINK_HOLD_LAST, SINK_CLOSED} sink_mode_t;
+  typedef enum {SINK_READY, SINK_RANDOM, SINK_FILL, SINK_HOLD_LAST, SINK_CLOSE_AT_JOINT, SINK_CLOSED} sink_mode_t;
   sink_mode_t sink_mode = SINK_READY;
   int unsigned sink_random = 11;
   bit sink_draining = 1'b0;
@@ -419,6 +419,14 @@ module rdec_tb;
         rec_ready = sink_draining;
       SINK_HOLD_LAST:
         rec_ready = sink_release || rec_board.index + 1 < rec_board.count;
+      SINK_CLOSE_AT_JOINT:
+        // ready until the first word of a joint Cb-Cr block is offered, then closed
+        if (rec_valid && rec_info[20] && rec_info[16]) begin
+          sink_mode = SINK_CLOSED;
+          rec_ready = 1'b0;
+        end else begin
+          rec_ready = 1'b1;
+        end
       SINK_CLOSED:
         rec_ready = 1'b0;
     endcase
@@ -1091,6 +1099,7 @@ module rdec_tb;
     check_registers_after_case(case_units);
     reset_with_stalls(1);
     reset_with_stalls(2);
+    reset_with_stalls(1, 1'b1);
     rewrite_pass();
     print_read_latency();
   endtask
@@ -1098,7 +1107,10 @@ module rdec_tb;
   // STALLS ACROSS A SHORT CORE RESET
   // A word waits at the transform port and another at the reconstruction port, both with ready low, when
   // rst_n is held low across low_edges rising edges. Nothing moves afterwards, so both counters read 0.
-  task automatic reset_with_stalls(int low_edges);
+  // In the joint pass the case is joint_small, whose first unit has a joint Cb-Cr block of two words in
+  // each component, and the reconstruction port closes only as the block's first Cb word is offered. That
+  // word waits at the port while the block's first Cr word, returned beside it, waits inside the block.
+  task automatic reset_with_stalls(int low_edges, bit joint = 1'b0);
     int waited;
     longint release_cycle;
 
@@ -1107,8 +1119,8 @@ module rdec_tb;
     parser.offer_in_reset = 1'b0;
     transform.offer_in_reset = 1'b0;
     transform.stop_at_unit_end = 1'b1;
-    sink_mode = SINK_CLOSED;
-    load_case("small");
+    sink_mode = joint ? SINK_CLOSE_AT_JOINT : SINK_CLOSED;
+    load_case(joint ? "joint_small" : "small");
     parser.start();
 
     // The transform takes the first unit alone, so its residuals wait at the south port and the
@@ -1122,10 +1134,12 @@ module rdec_tb;
     if (waited >= 20000)
       fail($sformatf("stall case: no word waits at both ports after %0d cycles; %s", waited, progress()));
     repeat (8) @(posedge clk);
-    $display("stall case: %0d stalled cycles at xfm_coef and %0d at rec before a core reset of %0d edges",
-             coef_stalls, rec_stalls, low_edges);
+    $display("stall case %s: %0d stalled cycles at xfm_coef and %0d at rec before a core reset of %0d edges, info %h waiting at rec",
+             case_name, coef_stalls, rec_stalls, low_edges, rec_info);
     if (coef_stalls == 0 || rec_stalls == 0)
       fail("stall case: the ports did not stall before the core reset");
+    if (joint && !(rec_info[20] && rec_info[16] && rec_info[1:0] == 2'd1))
+      fail($sformatf("stall case: the first Cb word of the joint block does not wait at rec (info %h)", rec_info));
 
     core_reset_at(0.6);
     coef_board.abandon();
@@ -1141,7 +1155,8 @@ module rdec_tb;
     axi.expect_read(COEF_STALL, 32'd0, 32'hffff_ffff, $sformatf("COEF_STALL after a core reset of %0d edges", low_edges));
     axi.expect_read(REC_STALL, 32'd0, 32'hffff_ffff, $sformatf("REC_STALL after a core reset of %0d edges", low_edges));
     if (last_transfer_cycle > release_cycle || xfm_coef_valid || rec_valid)
-      fail($sformatf("stall case: traffic after the core reset of %0d edges", low_edges));
+      fail($sformatf("stall case: traffic after the core reset of %0d edges (xfm_coef_valid %b, rec_valid %b, rec_info %h)",
+                     low_edges, xfm_coef_valid, rec_valid, rec_info));
 
     transform.stop_at_unit_end = 1'b0;
     transform.stopped = 1'b0;
