@@ -63,7 +63,7 @@ The layout figures below are the main line's from run 38 (commit ab223f1, not si
 | Power at TT | none set | 133.6 mW, leakage 2.35 mW on the workload run, an estimate | 132.2 mW; leakage 2.35 mW | sign-off `power` |
 | Unit rate | 384 cycles per 64x64 unit | main line: 384, and 384 for 64x64 units with transform-skipped chroma that decode within 384 (`ts_sparse`, transform latency 16); 522 for `ts_rate`, whose units decode in about 517 | 384 | bench run `workload` |
 | Buffer read to transform port | 4 cycles at most | 3 in every run | 3 | every bench run |
-| Bench runs | all pass, on RTL and netlists | sign-off `bench` 15 of 15 items and `gatesim` 24 of 24 on the synthesized and final netlists (run 38); `make bench`, 17 runs, last passed before the file move and the genvar change and was not run again | 12 of 12 | sign-off `bench`, `gatesim` |
+| Bench runs | all pass, on RTL and netlists | sign-off `bench` 15 of 15 items and `gatesim` 24 of 24 on the synthesized and final netlists (run 38); `make bench`, 17 of 17 runs, and sign-off `bench` 15 of 15 items on the RTL of ab223f1 with the bench that adds the `joint_small` reset pass | 12 of 12 | sign-off `bench`, `gatesim` |
 | Equivalence | final netlist against synthesis and RTL | both proved | the same | sign-off `equiv`, `rtl` |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 19 of 20 | 27 of 30, and 19 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.9% of branches | 99.3%, 98.9% | sign-off `coverage` |
@@ -79,6 +79,7 @@ Closed:
 - the Python reference model with its encoder and tests, the context initialization values of H.266 clause 9.3.2.2 typed as literals in a model test for the rows that were found to differ, and the generated bench vectors, among them aimed cases for all three bubble cases of the entropy decoder, for the five mends, for a transform-skipped Cb between transformed luma and Cr up to 64x64, and for the rate of 64x64 units with transform-skipped chroma (`ts_sparse`);
 - the context initialization table: every entry of `rdec_context_table.sv` and the model, the initValue of all three initialization types and the shiftIdx of all 225 contexts, equals the values of ITU-T H.266 clause 9.3.2.2 as FFmpeg's VVC decoder gives them (`libavcodec/vvc/cabac.c`, conformance-tested); that comparison was made outside this repository, since neither the standard nor that source is on this machine;
 - the whole RTL at full size with `LANES` = 16, and the project's models of the three macros; the two timing changes since the freeze (47b01fe and d6f5627) were each proved equal to the RTL before them by a sequential equivalence check (the first but for a clear widened where the levels are zero), and the first was read case by case by a reviewer with no part in it;
+- the reset of the reconstruction FIFO's hold register, tested at the ports: the third short-reset pass of both `core_reset` runs resets the block while the first Cr word of a joint Cb-Cr block waits inside it (case `joint_small`), and fails on a copy of the FIFO whose reset leaves the hold register's valid flag as it was (verification document, section Resets);
 - the five mends (01a56b6), each with a bench test that fails on the RTL before it and passes after: the context table (every run fails before it), transform-skip scaling (`tools`), the decode error on TransCoeffLevel (`tools`, `malformed`), a transform-skipped Cb between transformed luma and Cr (`isp` through a whole-unit transform and a 16-word transform, and `backpressure` under random stalls), and the stall counters after a one-edge reset (both `core_reset` runs);
 - the split walks of the coefficient buffer, with the bypass queue and a launch path for each walk: `ts_sparse_unit_cycles` in the `workload` run fails on the RTL before (406) and passes after (384), every bench run and the datapath unit bench pass, and the change has its rows in the design review table (section Split walks);
 - the top-level bench, twelve runs in `design.json` that pass on the RTL and, in the sign-off's gate-level check, on the synthesized and final netlists, seventeen in `make bench`, with the return-position runs of release 1.2's bench, a hang check that fails a run after 20,000 cycles without a transfer, and the unit benches of the entropy decoder and the datapath, which pass on the mended RTL (run by hand, not in CI);
@@ -152,5 +153,5 @@ The specification is `doc/specification.rst`, with the interface in `doc/interfa
 `doc/integration.rst` is the integration notes for the SoC, with the pin table in `doc/pin_table.rst`, and `doc/rebank.rst` the note on the coefficient buffer's rebank.
 `doc/design_review.rst` keeps the review table, and `doc/eco_return.rst` describes the return-position ECO of releases 1.2 and 1.3.
 `runs/index.rst` lists every flow run with a record of each, and `runs/signoff.csv` holds the figures of the last recorded sign-off run of each configuration.
-Open items stand in `signoff/pending`, which is empty.
+Open items stand in `signoff/pending`.
 
