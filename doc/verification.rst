@@ -352,7 +352,7 @@ The ``joint_small`` pass of ``core_reset`` was seen to fail on a copy of ``rtl/r
 Both ``core_reset`` runs then fail: after the release the block offers the joint block's first Cr word at ``rec`` (info ``114c02``), so the bench reports traffic after the reset and ``REC_STALL`` reads 21 where 0 is due.
 The bench without that pass (commit 748827d) passes all 17 runs of ``make bench`` with the same copy: its other resets cut ``sizes`` and ``small``, which hold no joint block, or come between cases.
 The unchanged file passes all 17 runs with the new pass, and the sign-off's ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` checks pass on it, with the draw's figures unchanged (28 of 30 mutants, 19 of 20 in control logic, 99.5% of lines and 98.9% of branches).
-The sign-off's ``gatesim`` passes all twelve runs, the new pass among them, on the synthesized netlist of ab223f1's RTL (12 of 12 items); the final netlist was not built on this machine, so the check's runs on it have not been made with the new pass.
+The sign-off's ``gatesim`` passes all twelve runs, the new pass among them, on the synthesized and on the final netlist of run 39, a ``make final`` of ab223f1's RTL and flow (24 of 24 items).
 
 Mutation check
 --------------
@@ -445,7 +445,7 @@ Not covered
 -----------
 
 * Scan shift and ``scan_out`` are not exercised. ``scan_en`` is held at 0.
-* The sign-off's gate-level check runs the same bench, without delays, on the synthesized and the final netlist of run 07, and every run passes from each start. No simulation with delays has been run.
+* The sign-off's gate-level check runs the same bench, without delays, on the synthesized and the final netlist (last in run 39), and every run passes from each start. No simulation with delays has been run.
 * The bench is two-state under Verilator, so the unknown-value checks act only in a four-state simulation.
 * ``BIN_COUNT`` is checked against a known value only in the ``dense`` run, and ``BUBBLE_COUNT`` against the model only after ``inferred_dc`` and ``inferred_ts_last``.
 * ``STATUS`` bits 1 to 3 are checked as seen set during traffic and clear when idle, not cycle by cycle. Bit 4 is checked in the same way and once more with only the FIFO's output register holding data.

@@ -1,7 +1,7 @@
 Runs of the top-level flow
 ==========================
 
-Each row is one run of the whole block with 8 threads, ``make place`` up to run 06, ``make gds`` for run 07, stage by stage for run 08, ``make signoff`` from a clean checkout for run 09, ``make signoff`` in run 09's build from global routing on for run 10, from the ECO on for run 11, ``make signoff`` from a clean checkout for runs 12 to 16, and ``make signoff`` in run 15's build from the useful-skew stage on for run 17 and from the tree on for run 18. Run 19 is ``make final`` from a clean checkout of tag v1.1 followed by ``make signoff`` in its build, and run 20 is ``make signoff`` in run 19's build at the commit of release 1.2, with the base's stages kept by their content hash. Run 21 is ``make signoff`` in one piece from a clean checkout of release 1.2's commit, the base and its ECO. Run 22 reads run 21's databases and builds nothing; run 23 holds two trials of the chain order to global routing; run 24 is ``make signoff`` from a clean checkout that stopped in the ECO stage, with trials on its databases at 4 threads; run 25 is ``make signoff`` in one piece from a clean checkout of release 1.3's flow, run 26 ``make signoff`` in run 25's build at the commit that changed only the ECO, and run 27 ``make signoff`` in one piece from a clean checkout of the commit tagged ``v1.3``. Run 28 is ``make final`` from a clean checkout of tag ``v1.2``, built again for its leakage alone. Run 29 is ``make final`` of the main line's mended RTL in a copy of the working tree, followed by ``make signoff`` in its build at two later commits, the second with a last setup stage. Run 30 is ``make signoff`` from a clean checkout, at 9e04d3e up to the ECO stage and at 15e2c64 from the last setup stage on. Run 31 is ``make final`` of the split walks in a worktree, stopped in placement, and runs 32 to 36 are ``make signoff`` from clean checkouts of the split walks that stopped before sign-off, with placement trials on run 32's databases; run 36 ran 14 threads. Run 37 is four trials on copies of run 36's build at 14 threads: the ECO with hold buffers followed by ``make signoff`` in a worktree (its figures below), the ECO with every net routed again, and the tree stage twice. Run 38 is ``make signoff`` from a clean checkout of ab223f1 at 14 threads.
+Each row is one run of the whole block with 8 threads, ``make place`` up to run 06, ``make gds`` for run 07, stage by stage for run 08, ``make signoff`` from a clean checkout for run 09, ``make signoff`` in run 09's build from global routing on for run 10, from the ECO on for run 11, ``make signoff`` from a clean checkout for runs 12 to 16, and ``make signoff`` in run 15's build from the useful-skew stage on for run 17 and from the tree on for run 18. Run 19 is ``make final`` from a clean checkout of tag v1.1 followed by ``make signoff`` in its build, and run 20 is ``make signoff`` in run 19's build at the commit of release 1.2, with the base's stages kept by their content hash. Run 21 is ``make signoff`` in one piece from a clean checkout of release 1.2's commit, the base and its ECO. Run 22 reads run 21's databases and builds nothing; run 23 holds two trials of the chain order to global routing; run 24 is ``make signoff`` from a clean checkout that stopped in the ECO stage, with trials on its databases at 4 threads; run 25 is ``make signoff`` in one piece from a clean checkout of release 1.3's flow, run 26 ``make signoff`` in run 25's build at the commit that changed only the ECO, and run 27 ``make signoff`` in one piece from a clean checkout of the commit tagged ``v1.3``. Run 28 is ``make final`` from a clean checkout of tag ``v1.2``, built again for its leakage alone. Run 29 is ``make final`` of the main line's mended RTL in a copy of the working tree, followed by ``make signoff`` in its build at two later commits, the second with a last setup stage. Run 30 is ``make signoff`` from a clean checkout, at 9e04d3e up to the ECO stage and at 15e2c64 from the last setup stage on. Run 31 is ``make final`` of the split walks in a worktree, stopped in placement, and runs 32 to 36 are ``make signoff`` from clean checkouts of the split walks that stopped before sign-off, with placement trials on run 32's databases; run 36 ran 14 threads. Run 37 is four trials on copies of run 36's build at 14 threads: the ECO with hold buffers followed by ``make signoff`` in a worktree (its figures below), the ECO with every net routed again, and the tree stage twice. Run 38 is ``make signoff`` from a clean checkout of ab223f1 at 14 threads. Run 39 is ``make final`` at dc76df0 (run 38's RTL and flow) at 14 threads, followed by the sign-off's ``gatesim`` check alone.
 The flow changes of runs 17 and 18 (the scan-input skew rule and the ``BUFx16f`` macro clock buffers) are not in the flow: the main line went back to release 1.1's flow at commit baea18c.
 Up to run 06, slack is at SS with ideal clocks after placement, overflow comes from ``make congestion``, and the drop is the worst static drop at TT with the timer's default activity, in mV and as a share of 0.70 V.
 From run 07 on, the slack, the hold and the drop are the sign-off run's, with extracted wires and the workload's activity, and the DRC column is the detailed router's count.
@@ -452,3 +452,14 @@ Run 00 is the last run before these records, with the figures kept in the physic
      - 12,172.8
      - 57.11%
      - 1.68% at worst (estimate)
+   * - :doc:`39 <39_final_netlist_gatesim>`
+     - dc76df0 (RTL and flow of ab223f1) in the main checkout
+     - ``make final`` with 14 threads, then ``signoff run --only gatesim``: 24 of 24 items; no other check
+     - -22.6 (last setup stage's log)
+     - not read
+     - +3.3 (FF, ``func``, last setup stage's log)
+     - not read
+     - not read
+     - 11,189.7 after placement
+     - 54.67% after placement
+     - not run

@@ -63,7 +63,7 @@ The layout figures below are the main line's from run 38 (commit ab223f1, not si
 | Power at TT | none set | 133.6 mW, leakage 2.35 mW on the workload run, an estimate | 132.2 mW; leakage 2.35 mW | sign-off `power` |
 | Unit rate | 384 cycles per 64x64 unit | main line: 384, and 384 for 64x64 units with transform-skipped chroma that decode within 384 (`ts_sparse`, transform latency 16); 522 for `ts_rate`, whose units decode in about 517 | 384 | bench run `workload` |
 | Buffer read to transform port | 4 cycles at most | 3 in every run | 3 | every bench run |
-| Bench runs | all pass, on RTL and netlists | sign-off `bench` 15 of 15 items and `gatesim` 24 of 24 on the synthesized and final netlists (run 38); `make bench`, 17 of 17 runs, and sign-off `bench` 15 of 15 items on the RTL of ab223f1 with the bench that adds the `joint_small` reset pass | 12 of 12 | sign-off `bench`, `gatesim` |
+| Bench runs | all pass, on RTL and netlists | sign-off `bench` 15 of 15 items and `gatesim` 24 of 24 on the synthesized and final netlists (run 38, and run 39 with the `joint_small` pass); `make bench`, 17 of 17 runs, and sign-off `bench` 15 of 15 items on the RTL of ab223f1 with the bench that adds the `joint_small` reset pass | 12 of 12 | sign-off `bench`, `gatesim` |
 | Equivalence | final netlist against synthesis and RTL | both proved | the same | sign-off `equiv`, `rtl` |
 | Mutants | 26 of 30, and 14 of 20 in control | 28 of 30, and 19 of 20 | 27 of 30, and 19 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.5% of lines, 98.9% of branches | 99.3%, 98.9% | sign-off `coverage` |
@@ -82,7 +82,7 @@ Closed:
 - the reset of the reconstruction FIFO's hold register, tested at the ports: the third short-reset pass of both `core_reset` runs resets the block while the first Cr word of a joint Cb-Cr block waits inside it (case `joint_small`), and fails on a copy of the FIFO whose reset leaves the hold register's valid flag as it was (verification document, section Resets);
 - the five mends (01a56b6), each with a bench test that fails on the RTL before it and passes after: the context table (every run fails before it), transform-skip scaling (`tools`), the decode error on TransCoeffLevel (`tools`, `malformed`), a transform-skipped Cb between transformed luma and Cr (`isp` through a whole-unit transform and a 16-word transform, and `backpressure` under random stalls), and the stall counters after a one-edge reset (both `core_reset` runs);
 - the split walks of the coefficient buffer, with the bypass queue and a launch path for each walk: `ts_sparse_unit_cycles` in the `workload` run fails on the RTL before (406) and passes after (384), every bench run and the datapath unit bench pass, and the change has its rows in the design review table (section Split walks);
-- the top-level bench, twelve runs in `design.json` that pass on the RTL and, in the sign-off's gate-level check, on the synthesized netlist and (run 38, before the `joint_small` pass) on the final netlist, seventeen in `make bench`, with the return-position runs of release 1.2's bench, a hang check that fails a run after 20,000 cycles without a transfer, and the unit benches of the entropy decoder and the datapath, which pass on the mended RTL (run by hand, not in CI);
+- the top-level bench, twelve runs in `design.json` that pass on the RTL and, in the sign-off's gate-level check, on the synthesized and final netlists (run 39, a `make final` of run 38's RTL and flow with the bench that adds the `joint_small` pass), seventeen in `make bench`, with the return-position runs of release 1.2's bench, a hang check that fails a run after 20,000 cycles without a transfer, and the unit benches of the entropy decoder and the datapath, which pass on the mended RTL (run by hand, not in CI);
 - the sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants` checks, in CI;
 - the flow from synthesis to GDS with content-hash restarts, every stage opening its database through one procedure (`open_stage`): scan swap and stitching on 16 chains at placement, the chains ordered again on the clock tree after the useful-skew session and restitched behind the scan ports' buffers, pins on their tracks at their layers' widths, the outline fixed at the freeze, a supply grid stepping through M7, a clock tree shaped around the macros' slacks and the late regions, with its branch buffers moved to the centre of the buffers they drive and a repeater on each clock net over 250 ps, delay buffers on the leaves whose registers end short paths, global routing with two setup passes without gate cloning, hold repair for each mode in sessions of their own with the scan inputs repaired apart, a scan enable tree from the leaves up, detailed routing for up to 20 iterations, an ECO of threshold swaps on the extracted wires with a session at FF for each mode that undoes any swap costing hold, a last ECO session that buffers routed nets near the slew limit and puts delay buffers before the endpoints that the FF sessions leave under 8 ps of hold, and then routes every net again on its guide, a last setup stage on the wires of the ECO's result with hold checked at FF in both modes (15e2c64), fill and the stream;
 - every session from global routing on reads its SDC after its wires, as sign-off does;
@@ -107,7 +107,6 @@ Open:
 - run 30, the clean-checkout build of 15e2c64, ran in two pieces (9e04d3e to the ECO stage, then 15e2c64, whose flow up to the ECO is the same), and its global routing was started twice. Its routed and final databases differ in their bytes from run 29's while the DEF is identical, as in the repeatability item below;
 - the retry after a pin without an access point (`flow/route_retry.tcl`): on run 24's database the router, run again, ended with 59 spacing and short violations near the slew session's new buffers, and the cause was not found; runs 25 to 29 did not need the retry;
 - the ECO's undone swaps are listed without the endpoint that undid them, so a swap undone for a scan input is not told apart from one undone for data (review table, S9);
-- the `joint_small` reset pass on the final netlist: the sign-off's `gatesim` has run it on the synthesized netlist (12 of 12 items) but not on a final netlist, since none was built after the pass was added;
 - the bench: a unit with neither luma nor chroma, or with a decode error, sends no words but takes a sequence number, and the locked `rec_info` check then reports the next unit out of order, so no case holds the first and the decode-error units close `malformed` (verification document, section Parser options);
 - CI's time against the aim of 20 minutes: missed on 9e04d3e (1,923 s, with run 29 beside it), on 882f6a4 (2,003 s, with run 30 beside it) and on 5e267c9 (2,392 s, beside run 36), as on every clean clone since 014cfc5; the long pole is global placement, whose time per thread varies about two to one on this machine;
 - repeatability: run 27 gave run 25's final database byte for byte, but four of its intermediate databases and its ECO's routed databases differ in their bytes from runs 25 and 26 (the ECO's DEF is the same), and what differs was not looked into;
