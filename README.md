@@ -93,7 +93,7 @@ Closed:
 - releases 1.1, 1.2 and 1.3 signed off at their tags (runs 14, 21 and 27), with release 1.3's area targets met in run 27 and kept as targets of the main line;
 - leakage of releases 1.2 and 1.3 at TT (estimates): 2.3505 mW and 2.3540 mW (runs 28 and 27, `scripts/leakage_split.py`);
 - the interface's rule that a transform-skipped luma block is at most 32 samples wide and tall, with what the block does when it is broken (it never ends the unit);
-- CI: `.ci/run` with an empty HOME passed in clean clones of earlier commits from 97e3c4f to fc063f1 (runs 14 to 27's records), and of 9e04d3e, whose code, bench and flow up to placement are the main line's (1,923 s, with run 29's flow beside it), 7 passed and 0 failed. And of 882f6a4, which adds the last setup stage (15e2c64) and run 29's records (2,003 s, with run 30 and `--release` beside it), 7 passed and 0 failed; commits after 882f6a4 change only records and the README. And of 5e267c9, the split walks with the flow of runs 33 to 36 (2,392 s, beside run 36 at the lowest scheduling priority), 7 passed and 0 failed. And of ab223f1, the commit of run 38 (2,562 s, beside run 38 at the lowest scheduling priority), 7 passed and 0 failed. And of dc76df0, which adds the `joint_small` reset pass to the bench (2,038 s, run alone), 7 passed and 0 failed.
+- CI: `.ci/run` with an empty HOME passed in clean clones of earlier commits from 97e3c4f to fc063f1 (runs 14 to 27's records), and of 9e04d3e, whose code, bench and flow up to placement are the main line's (1,923 s, with run 29's flow beside it), 7 passed and 0 failed. And of 882f6a4, which adds the last setup stage (15e2c64) and run 29's records (2,003 s, with run 30 and `--release` beside it), 7 passed and 0 failed; commits after 882f6a4 change only records and the README. And of 5e267c9, the split walks with the flow of runs 33 to 36 (2,392 s, beside run 36 at the lowest scheduling priority), 7 passed and 0 failed. And of ab223f1, the commit of run 38 (2,562 s, beside run 38 at the lowest scheduling priority), 7 passed and 0 failed. And of dc76df0, which adds the `joint_small` reset pass to the bench (2,038 s, run alone), 7 passed and 0 failed. The commits after it change records and documents only.
 
 Open:
 
