@@ -41,11 +41,11 @@ The layout figures below are the main line's from run 38 (commit ab223f1, not si
 
 | Target | Limit | Main line, ab223f1 (run 38, not signed off) | Release 1.3 (run 27) | Source |
 |---|---|---|---|---|
-| Clock at SS, 0.63 V, 100 C | 900 MHz, no negative slack at sign-off | setup WNS -22.6 ps at SS (49 endpoints from `xfm_coef_ready`), +63.2 ps at TT, +90.7 ps at FF | +0.724 ps at SS, +69.0 at TT, +92.9 at FF with the ECO | sign-off `slack`, passes |
-| Hold | no negative slack in either mode | +3.3 ps at FF in both modes; -9.4 ps at SS in both modes on one scan hop | +0.61 ps at FF in both modes, on a scan hop | sign-off `slack`, passes |
+| Clock at SS, 0.63 V, 100 C | 900 MHz, no negative slack at sign-off | setup WNS -22.6 ps at SS (49 endpoints from `xfm_coef_ready`), +63.2 ps at TT, +90.7 ps at FF | +0.724 ps at SS, +69.0 at TT, +92.9 at FF with the ECO | sign-off `slack`: fails on the main line, passes in release 1.3 |
+| Hold | no negative slack in either mode | +3.3 ps at FF in both modes; -9.4 ps at SS in both modes on one scan hop | +0.61 ps at FF in both modes, on a scan hop | sign-off `slack`: fails on the main line, passes in release 1.3 |
 | Uncertainty, derates | 33 ps setup, 8 ps hold, 5% OCV, 10% on typical-only macros | in both modes' SDC | the same | sign-off `sdc`, passes |
-| Port budgets | parser 440 ps, transform 560, reconstruction 500, AXI 890 | in the SDC from the mean clock arrival; port registers up to 86.4 ps from the mean at SS on `clk` (limit 55.6), 28 of 1,624 over | port registers within 34.2 ps of the mean at SS | sign-off `sdc`, `clocks`, pass |
-| Clock tree | clock-pin slew at TT 60 ps at most | 50.6 ps at worst | 32.3 ps at worst in the base | sign-off `clocks`, passes |
+| Port budgets | parser 440 ps, transform 560, reconstruction 500, AXI 890 | in the SDC from the mean clock arrival; port registers up to 86.4 ps from the mean at SS on `clk` (limit 55.6), 28 of 1,624 over | port registers within 34.2 ps of the mean at SS | sign-off `sdc`, passes; `clocks` (`port_skew`): fails on the main line, passes in release 1.3 |
+| Clock tree | clock-pin slew at TT 60 ps at most | 50.6 ps at worst | 32.3 ps at worst in the base | sign-off `clocks`: fails on the main line (on `port_skew`), passes in release 1.3 |
 | Electrical | Liberty's slew and capacitance limits | no pin over | no pin over | sign-off `electrical`, passes |
 | Cells | about 50,000 (estimate); ceiling 100,000 | 93,262 placed; 84,190 after synthesis | 87,596 placed with the ECO; 80,977 after synthesis | sign-off `size`, passes |
 | Placed cells (release 1.3's goal, raised by the split walks' cost) | at most 94,350 (88,500 in release 1.3) | 93,262 | 87,564 (base) | sign-off `goals` (`placed_cells`), passes |
@@ -111,7 +111,7 @@ Open:
 - CI's time against the aim of 20 minutes: missed on 9e04d3e (1,923 s, with run 29 beside it), on 882f6a4 (2,003 s, with run 30 beside it) and on 5e267c9 (2,392 s, beside run 36), as on every clean clone since 014cfc5; the long pole is global placement, whose time per thread varies about two to one on this machine;
 - repeatability: run 27 gave run 25's final database byte for byte, but four of its intermediate databases and its ECO's routed databases differ in their bytes from runs 25 and 26 (the ECO's DEF is the same), and what differs was not looked into;
 - the resizer's own setup repair on the routed database stopped with a segmentation fault on run 07's database and with GRT-0013 on run 09's (tool), so the ECO only swaps threshold flavours and buffers the few nets near the slew limit;
-- the cell count, 78,791 after synthesis and 85,404 placed, against the plan's estimate of 50,000 (see `runs/synthesis_lanes.rst`).
+- the cell count, 84,190 after synthesis and 93,262 placed (run 38), against the plan's estimate of 50,000 (see `runs/synthesis_lanes.rst`).
 
 ## Running it
 
